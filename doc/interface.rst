@@ -1,0 +1,256 @@
+Mbira-RUA interface
+===================
+
+Mbira-RUA takes 128-bit remote updates from four fabric links and one host port, keeps them in one ring for each destination bin, and sends each bin's updates on as packets of one to eight updates. This page gives everything that can be seen at the pins of ``rua_top`` and ``rua_port``: the ports, the link format, the registers, the resets, and the outcome wherever two requests meet on one resource. You can verify the block from this page alone.
+
+All times are in core_clk cycles unless a unit is given. A pulse is one cycle high. Bit 0 is the least significant bit.
+
+Update format
+-------------
+
+Every port carries the same 128-bit update. The block never reads the opcode, address or operand.
+
+============  ==========  ====================================================
+Bits          Field       Meaning
+============  ==========  ====================================================
+127:124       opcode      carried unchanged
+123:104       dest        destination endpoint (20 bits)
+103:64        address     carried unchanged
+63:0          operand     carried unchanged
+============  ==========  ====================================================
+
+Top ports
+---------
+
+==================================  =====  ========  ==========================================================
+Port                                Dir    Clock     Use
+==================================  =====  ========  ==========================================================
+``core_clk``                        in               1.0 GHz core clock
+``core_rst_n``                      in     async     core reset, low active
+``cfg_clk``                         in               100 MHz register port clock
+``cfg_rst_n``                       in     async     register port reset, low active
+``rx_fclk0`` .. ``rx_fclk3``        in               forwarded receive clock of fabric port N
+``rx_rst_n0`` .. ``rx_rst_n3``      in     async     receive reset of fabric port N, low active
+``rxN_laneL`` [31:0]                in     rx_fclkN  receive lane L of fabric port N
+``tx_fclk0`` .. ``tx_fclk3``        out              forwarded transmit clock of fabric port N
+``txN_laneL`` [31:0]                out    tx_fclkN  transmit lane L of fabric port N
+``host_in_valid``                   in     core_clk  an update from the host is on ``host_in_update``
+``host_in_update`` [127:0]          in     core_clk  update from the host
+``host_in_credit``                  out    core_clk  pulse: one host input entry freed
+``host_out_valid``                  out    core_clk  an update to the host is on ``host_out_update``
+``host_out_update`` [127:0]         out    core_clk  update to the host
+``host_out_credit``                 in     core_clk  pulse: the host freed one entry of its own buffer
+``host_ready``                      out    core_clk  high when the host port accepts transfers
+``reg_req``                         in     cfg_clk   register request
+``reg_write``                       in     cfg_clk   1 for a write
+``reg_addr`` [11:0]                 in     cfg_clk   register address
+``reg_wdata`` [31:0]                in     cfg_clk   write data
+``reg_ack``                         out    cfg_clk   register acknowledge
+``reg_rdata`` [31:0]                out    cfg_clk   read data, valid while ``reg_ack`` is high
+``scan_en``                         in               scan shift enable
+``scan_in`` [37:0]                  in               scan chain inputs
+``scan_out`` [37:0]                 out              scan chain outputs
+==================================  =====  ========  ==========================================================
+
+Bits 8N+7 to 8N of ``scan_in`` and ``scan_out`` belong to the chains of ``u_portN``. Bits 37 to 32 are the top's own chains, of which bit 37 is on cfg_clk. Hold ``scan_en`` low in functional operation.
+
+Port partition ports
+--------------------
+
+``rua_port`` has the lane names without the port digit on its south edge, and its core side on the north edge. Every core-side signal is registered on both sides of the boundary.
+
+============================  =====  ========  ==========================================================
+Port                          Dir    Clock     Use
+============================  =====  ========  ==========================================================
+``rx_fclk``                   in               forwarded receive clock
+``rx_rst_n``                  in     async     receive reset
+``rx_lane0`` .. ``rx_lane3``  in     rx_fclk   receive lanes [31:0]
+``tx_fclk``                   out              forwarded transmit clock
+``tx_lane0`` .. ``tx_lane3``  out    tx_fclk   transmit lanes [31:0]
+``core_clk``                  in               core clock
+``core_rst_n``                in     async     core reset
+``rxq_valid``                 out    core_clk  a received update is on ``rxq_update``
+``rxq_update`` [127:0]        out    core_clk  received update
+``rxq_credit``                in     core_clk  pulse: the top freed one write window entry of this port
+``txq_valid``                 in     core_clk  an update to send is on ``txq_update``
+``txq_first``                 in     core_clk  the update is the first of a packet
+``txq_count`` [3:0]           in     core_clk  updates in the packet (1 to 8), valid with ``txq_first``
+``txq_update`` [127:0]        in     core_clk  update to send
+``txq_credit``                out    core_clk  pulse: one TX buffer entry freed
+``link_up``                   out    core_clk  the link is up and the counts below are valid
+``link_peer_freed`` [15:0]    out    core_clk  the peer's freed count from its last good trailer
+``link_crc_errors`` [15:0]    out    core_clk  packets dropped for a bad CRC or a short packet
+``link_realigns`` [15:0]      out    core_clk  lane words discarded to realign the lanes
+``port_enable``               in     core_clk  static: the link may train
+``scan_en``                   in               scan shift enable
+``scan_in`` [7:0]             in               scan chain inputs
+``scan_out`` [7:0]            out              scan chain outputs
+============================  =====  ========  ==========================================================
+
+The top gives the partition eight write window credits after a core reset. The partition sends one update on ``rxq`` for each credit it holds, at most one a cycle, and the top returns a credit on ``rxq_credit`` when the entry is written to its bank. The top holds twelve TX buffer credits after a core reset, takes one for each update that it sends on ``txq``, and gets one back for each ``txq_credit`` pulse.
+
+The top delivers the updates of one packet on ``txq`` in consecutive cycles, the first with ``txq_first`` and ``txq_count``. It leaves at least two idle cycles on ``txq`` between packets, and at least four in one gap in every 512 cycles, so that the transmitter has room for trailers, headers and idle words.
+
+Clocks
+------
+
+===============  =========  ===============================================================
+Clock            Period     Notes
+===============  =========  ===============================================================
+core_clk         1.0 ns     all core logic, the banks and the partitions' core side
+rx_fclkN         1.0 ns     ±100 ppm, asynchronous to core_clk and to each other
+tx_fclkN         1.0 ns     core_clk inverted and delayed, so its rise is centered in each bit
+cfg_clk          10 ns      asynchronous
+===============  =========  ===============================================================
+
+Receive lanes are valid from 450 ps before to 350 ps after each rise of rx_fclkN. Transmit lanes are valid from 350 ps before to 350 ps after each rise of tx_fclkN. Host port signals have 450 ps of input and output delay against core_clk, and register port signals 4 ns against cfg_clk. In scan shift every clock runs at 5 ns and ``scan_en`` is high.
+
+Fabric link format
+------------------
+
+A link word is 128 bits wide and one word is sent on each rise of the forwarded clock. Lane L carries bits 32L+31 to 32L. Words are header, update, trailer or idle. A packet is a header, zero to eight updates and a trailer, sent in consecutive words. Idle words fill every other cycle.
+
+Header
+~~~~~~
+
+Every lane carries the same 32-bit header slice.
+
+=======  =========  ====================================================================
+Bits     Field      Meaning
+=======  =========  ====================================================================
+31:24    start      ``8'hFB``
+23:20    count      updates in the packet, 0 to 8
+19       ready      1 when the sender's link is up
+18       ack        1 when the sender, training, has received a good packet with ready 0
+17:16    zero       0
+15:8     seq        packet sequence number, one higher for every packet sent, modulo 256
+7:0      check      bitwise complement of seq
+=======  =========  ====================================================================
+
+A lane slice is a start code when bits 31:24 are ``8'hFB``, count is at most 8 and check is the complement of seq.
+
+Trailer
+~~~~~~~
+
+=======  ==========  ===================================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================================
+127:64   zero        0
+63:48    sent        the sender's count of updates sent since its link came up, modulo 2\ :sup:`16`
+47:32    freed       the sender's freed count (see Credits), modulo 2\ :sup:`16`
+31:0     crc         CRC-32 of the packet
+=======  ==========  ===================================================================
+
+The CRC uses the polynomial ``0x04C11DB7`` with the register set to all ones at the header. Each word is fed most significant bit first: the header, each update, and the trailer with its crc field taken as zero. There is no reflection and no final inversion. The CRC therefore covers both counts.
+
+Idle
+~~~~
+
+Every lane of an idle word is ``32'h0707_0707``. A transmitter sends an idle word in each cycle in which it has no packet word to send, and at least one in every 1,024 words.
+
+Receiving
+~~~~~~~~~
+
+Each lane is captured on rx_fclk and written into its own elastic FIFO of eight words. Between packets a lane writes only start codes. After writing a start code with count N, the lane writes the next N + 1 words whatever they hold, then looks for a start code again. A lane whose FIFO is full drops the word and looks for the next start code.
+
+On core_clk the four FIFOs are read together. A packet starts only when all four lane heads are start codes with the same count, seq, ready and ack. If the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head and the N + 1 words that follow it. A head that is not a start code is discarded. Each discarded lane word adds one to ``link_realigns``. A bit error in one lane therefore loses only the packets that it touches.
+
+Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. A start code in any lane where an update or trailer was due ends the packet as damaged, and is kept as the next header.
+
+A packet is good when its trailer's crc matches. The updates of a good packet are committed to the receive buffer, and its ready, ack, sent and freed fields are used. A packet that is damaged or whose crc does not match is dropped, its updates are discarded, none of its fields is used, and ``link_crc_errors`` counts it.
+
+Link start
+~~~~~~~~~~
+
+A port's link is DOWN, TRAINING or UP. It is DOWN while ``port_enable`` is low, and TRAINING after any reset of the port.
+
+- In DOWN the transmitter sends idle words only, and received packets are dropped.
+- In TRAINING the transmitter sends a status packet, with count 0, ready 0 and its ack bit, every 32 cycles. Its ack bit is cleared on entry to TRAINING and set by a good packet with ready 0. A good packet with ready 0 and ack 1, or with ready 1 while the ack bit is set, moves the port to UP. The updates of a packet with ready 1 that moves the port to UP are accepted.
+- In UP every packet has ready 1 and ack 1. A good packet with ready 0 and ack 0 means that the peer restarted, and moves the port to TRAINING with its ack bit set. A good packet with ready 0 and ack 1 is ignored.
+- A port whose rx_fclk has not toggled for 64 core_clk cycles goes to TRAINING and stays there until the clock runs again.
+
+``link_up`` is high in UP. On every entry to UP the port sets its sent count to 0, its count of received updates to 0, its record of the peer's freed count to 0, and its own freed count to the number of free receive buffer entries. It then sends a packet with count 0 at once, to give the peer its credits.
+
+Credits
+~~~~~~~
+
+The receive buffer holds 80 updates. A port's freed count is the number of free entries at link start, plus every entry freed since (an update passed to the top), plus every update that the peer sent and this port never committed. The last term is learnt from each good trailer: the peer's sent count less this port's received count is added to the freed count, and the received count is then set to the sent count.
+
+The sender may send updates while the peer's freed count less its own sent count is positive. The top reads the peer's freed count on ``link_peer_freed`` and picks a packet only when that count less the updates that it has picked since ``link_up`` rose is at least eight.
+
+A port sends a packet with count 0 when it has nothing else to send and either its freed count has changed since its last trailer or 256 cycles have passed since its last packet. When 512 words or more have passed since its last idle word, a free cycle is given to an idle word first.
+
+Updates arriving on ``txq`` while the link is not UP are discarded, and each frees its TX buffer entry at once.
+
+Host port
+---------
+
+``host_ready`` is low while the core is in reset and rises two cycles after ``core_rst_n`` is released. While it is low the block ignores ``host_in_valid`` and drives ``host_out_valid`` low. On its rise the host sets its input credits to 8, the depth of the host write window, and the block sets its output credits to the HOST_CREDITS register (8 after reset).
+
+The host may assert ``host_in_valid`` in any cycle in which it holds a credit, the first cycle with ``host_ready`` high included. Each cycle with ``host_in_valid`` high transfers one update and costs the host one credit. ``host_in_credit`` returns one.
+
+The block asserts ``host_out_valid`` for one cycle for each update, and only while it holds an output credit. Each ``host_out_credit`` pulse returns one. The host scheduler sends single updates.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on cfg_clk. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holds them until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` falls. The requester must see ``reg_ack`` low before it raises the next request. ``reg_rdata`` is valid while ``reg_ack`` is high, for reads and writes. The access is made on core_clk, and a request takes about ten cfg_clk cycles.
+
+Registers are 32 bits wide at word addresses. A write to a read-only or unused address is ignored. A read of an unused address returns 0. Fields not listed read as 0.
+
+=============  ==============  ====  ===============  ==================================================================
+Address        Name            Type  Reset            Fields
+=============  ==============  ====  ===============  ==================================================================
+``0x000``      ID              RO    ``0x5255_0040``  31:16 ``0x5255``, 15:0 the number of bins
+``0x001``      GROUP           RW    0                19:0 local group number
+``0x002``      ENDPOINT_BITS   RW    5                4:0 endpoint bits E of a destination, 0 to 19
+``0x003``      TIMEOUT         RW    1024             15:0 bin timeout T in cycles, 4 or more
+``0x004``      HOST_CREDITS    RW    8                3:0 host output credits given at the rise of ``host_ready``
+``0x010+N``    PORT_CONTROL    RW    1                0 ``port_enable`` of fabric port N
+``0x018+N``    PORT_STATUS     RO                     0 ``link_up`` of fabric port N
+``0x020+N``    CRC_ERRORS      RO                     15:0 ``link_crc_errors`` of fabric port N
+``0x028+N``    REALIGNS        RO                     15:0 ``link_realigns`` of fabric port N
+``0x030+P``    RX_UPDATES      RO                     31:0 updates taken from port P (0 to 3 fabric, 4 host), wrapping
+``0x038+P``    TX_UPDATES      RO                     31:0 updates sent to port P, wrapping
+``0x100+B``    NEXT_HOP        RW    B mod 4          2:0 next-hop port of bin B: 0 to 3 fabric, 4 host
+``0x200+B``    BIN_COUNT       RO                     5:0 updates held in bin B and not yet picked
+=============  ==============  ====  ===============  ==================================================================
+
+A write to NEXT_HOP of a value above 4 stores 4.
+
+Bins and rings
+--------------
+
+A destination is split into a group, ``dest >> E``, and an endpoint, the low E bits. With NB bins, a destination whose group equals GROUP goes to bin NB/2 + (endpoint mod NB/2), and any other to bin (group mod NB/2). The design has NB = 64.
+
+Each bin keeps its updates in a ring of 2048/NB slots in the banks, in arrival order. Slot S of bin B is in bank (B + S) mod 8 at row B × (2048/NB)/8 + S/8. A bin is eligible when it holds at least eight updates, or when it holds at least one and its oldest has waited long enough. The wait is counted in ticks of T/4 cycles: a bin becomes eligible on the fourth tick after it became non-empty, or after its last pick if that left updates in it. A bin under eight updates is therefore sent between 0.75 T and T + 20 cycles after its oldest update arrived.
+
+The scheduler of the bin's next-hop port sends the bin as a packet of min(count, 8) updates in ring order. A fabric port's scheduler picks only while its peer credit is at least eight, and the host port's only while it holds an output credit, one update at a time. Each port's scheduler serves its eligible bins round robin.
+
+A ring that is full holds further updates for its bin in the write window of the port that brought them, which then returns no credit for them. They stay in order and are written as picks make room.
+
+Where requests meet
+-------------------
+
+=============================================  ============================================================================
+Case                                           Outcome
+=============================================  ============================================================================
+Two ports write one bin in one cycle           One is written, the other a later cycle. The order between ports is free, the order within one port is kept.
+A read and a write of one bank in one cycle    The read is granted. The write waits.
+Two read streams want one bank                 A stream starts only on a bank that no running stream uses in that cycle. Among streams waiting for the same bank, the lowest port number after the last one granted goes first.
+A write of NEXT_HOP during traffic             Takes effect for picks after the write. Updates already in the bin go to the new port. A packet already picked is sent to the old port.
+A write of GROUP or ENDPOINT_BITS in traffic   Takes effect for updates mapped after the write. Updates already in a bin stay there.
+A write of TIMEOUT during traffic              The next tick uses the new value.
+A host transfer in the first cycle of ready    Accepted.
+A register request in the first cycle after    Accepted. During a core reset a request waits, and is made after the release with the register file at its reset values.
+any reset
+A receive reset of port N                      Clears both sides of port N's elastic FIFOs, its deframer and the updates of a packet not yet committed, and takes its link to TRAINING. Committed updates are kept and passed to the top.
+A core reset                                   Clears every register, bin and window, and every port's link goes to TRAINING. The peers see a status packet with ready 0 and ack 0, and restart their counts.
+A register port reset                          Clears ``reg_ack`` and ``reg_rdata``. An access already made in the core is not undone.
+A core reset while rx_fclkN is stopped         Port N's core side stays in reset until rx_fclkN has run for at least two edges after both resets are released, so no stale FIFO word is read.
+=============================================  ============================================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. A port's receive side and core side leave reset together: the core side is held in reset until the receive side has seen two rx_fclk edges with both ``rx_rst_n`` and ``core_rst_n`` high, and the receive side is held until both are high. ``rx_rst_n`` reaches core_clk logic only as a level through a two-stage synchronizer, for both assertion and release.
