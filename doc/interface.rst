@@ -155,7 +155,7 @@ Each lane is captured on rx_fclk and written into its own elastic FIFO of eight 
 
 On core_clk the four FIFOs are read together. A packet starts only when all four lane heads are start codes with the same count, seq, ready and ack. If the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head and the N + 1 words that follow it. A head that is not a start code is discarded. Each discarded lane word adds one to ``link_realigns``. A bit error in one lane therefore loses only the packets that it touches.
 
-Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. A start code in any lane where an update or trailer was due ends the packet as damaged, and is kept as the next header.
+Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. Each FIFO word carries a mark that its lane's write side sets on the start codes that it writes. A marked word in any lane where an update or trailer was due ends the packet as damaged, and is kept as the next header. If the heads are start codes with the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head and the N + 1 words that follow it.
 
 A packet is good when its trailer's crc matches. The updates of a good packet are committed to the receive buffer, and its ready, ack, sent and freed fields are used. A packet that is damaged or whose crc does not match is dropped, its updates are discarded, none of its fields is used, and ``link_crc_errors`` counts it.
 
@@ -164,7 +164,7 @@ Link start
 
 A port's link is DOWN, TRAINING or UP. It is DOWN while ``port_enable`` is low, and TRAINING after any reset of the port.
 
-- In DOWN the transmitter sends idle words only, and received packets are dropped.
+- In DOWN the transmitter sends idle words only, and received packets are dropped. A packet being sent when ``port_enable`` falls is cut short.
 - In TRAINING the transmitter sends a status packet, with count 0, ready 0 and its ack bit, every 32 cycles. Its ack bit is cleared on entry to TRAINING and set by a good packet with ready 0. A good packet with ready 0 and ack 1, or with ready 1 while the ack bit is set, moves the port to UP. The updates of a packet with ready 1 that moves the port to UP are accepted.
 - In UP every packet has ready 1 and ack 1. A good packet with ready 0 and ack 0 means that the peer restarted, and moves the port to TRAINING with its ack bit set. A good packet with ready 0 and ack 1 is ignored.
 - A port whose rx_fclk has not toggled for 64 core_clk cycles goes to TRAINING and stays there until the clock runs again.
@@ -223,7 +223,7 @@ Bins and rings
 
 A destination is split into a group, ``dest >> E``, and an endpoint, the low E bits. With NB bins, a destination whose group equals GROUP goes to bin NB/2 + (endpoint mod NB/2), and any other to bin (group mod NB/2). The design has NB = 64.
 
-Each bin keeps its updates in a ring of 2048/NB slots in the banks, in arrival order. Slot S of bin B is in bank (B + S) mod 8 at row B × (2048/NB)/8 + S/8. A bin is eligible when it holds at least eight updates, or when it holds at least one and its oldest has waited long enough. The wait is counted in ticks of T/4 cycles: a bin becomes eligible on the fourth tick after it became non-empty, or after its last pick if that left updates in it. A bin under eight updates is therefore sent between 0.75 T and T + 20 cycles after its oldest update arrived.
+Each bin keeps its updates in a ring of 2048/NB slots in the banks, in arrival order. Slot S of bin B is in bank (B + S) mod 8 at row B × (2048/NB)/8 + S/8. A bin is eligible when it holds at least eight updates, or when it holds at least one and its oldest has waited long enough. The wait is counted in ticks of T/4 cycles: a bin becomes eligible on the fourth tick after it became non-empty, or after its last pick if that left updates in it. A tick is T/4 cycles rounded down. A bin under eight updates is therefore picked between 0.75 T and T cycles after its oldest update arrived, when its port holds the credit and no other bin of that port is waiting, and reaches the port's pins within 20 cycles of the pick.
 
 The scheduler of the bin's next-hop port sends the bin as a packet of min(count, 8) updates in ring order. A fabric port's scheduler picks only while its peer credit is at least eight, and the host port's only while it holds an output credit, one update at a time. Each port's scheduler serves its eligible bins round robin.
 
@@ -235,7 +235,7 @@ Where requests meet
 =============================================  ============================================================================
 Case                                           Outcome
 =============================================  ============================================================================
-Two ports write one bin in one cycle           One is written, the other a later cycle. The order between ports is free, the order within one port is kept.
+Two ports write one bin in one cycle           One is written, the other a later cycle. The order between ports is free. The updates of one bin from one port keep their order.
 A read and a write of one bank in one cycle    The read is granted. The write waits.
 Two read streams want one bank                 A stream starts only on a bank that no running stream uses in that cycle. Among streams waiting for the same bank, the lowest port number after the last one granted goes first.
 A write of NEXT_HOP during traffic             Takes effect for picks after the write. Updates already in the bin go to the new port. A packet already picked is sent to the old port.

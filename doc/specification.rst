@@ -1,0 +1,518 @@
+Mbira-RUA specification
+=======================
+
+Mbira-RUA is the remote update aggregator of a supercomputer NIC. Updates of 128 bits arrive from four fabric links and the host, are placed in one of 64 bins by their destination, wait in an SRAM ring for that bin, and leave on the bin's next-hop port in packets of one to eight updates once the bin is full or has waited long enough. The block is built in ASAP7 at 1.0 GHz as a top level, ``rua_top``, with eight SRAM banks and four copies of one hardened port partition, ``rua_port``. Each partition terminates one fabric link of four 32-bit lanes in each direction.
+
+The ports, the link format, the registers, the resets and the outcome wherever two requests meet are given in the interface specification (``doc/interface.rst``), and are not repeated here. This page describes the units behind those pins, the loops and budgets that size them, and the floorplan. Where the interface specification leaves a rule to the design, the rule is settled here.
+
+Levels and instances
+--------------------
+
+==================  ==================================  ======================  =================  ===================
+Level               Module                              Instances               Planned cells      ``cells`` in limits
+==================  ==================================  ======================  =================  ===================
+Top                 ``rua_top``                         one                     17,000 of its own  34,000
+Port partition      ``rua_port``                        ``u_port0`` to          23,000 each        46,000
+                                                        ``u_port3``
+SRAM bank           ``rua_bank`` (``fakeram_256x128``)  ``u_bank0`` to          macro
+                                                        ``u_bank7``
+==================  ==================================  ======================  =================  ===================
+
+``rua_port`` is hardened once and placed four times, and its RTL stays in the top's file list so that the top can also be simulated and timed flat. The ``cells`` figures are the planned sizes held in ``signoff/rua_top.limits.toml`` and ``signoff/rua_port.limits.toml``.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+
+=====================  ==============================================================================
+Wrapper                Contents
+=====================  ==============================================================================
+``rua_bank``           one ``fakeram_256x128``, 256 rows of 128 bits, single port
+``rua_clock_gate``     one ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``
+``rua_sync``           two flip-flops in series, for a level that crosses into the clock of the wrapper
+``rua_reset_sync``     two flip-flops that assert at once and release after two clock edges
+=====================  ==============================================================================
+
+The flip-flops inside ``rua_reset_sync`` are the only ones with an asynchronous reset, because no ASAP7 scan flip-flop has one. Every other flip-flop is reset synchronously from the output of a reset synchronizer.
+
+Clocks and modes
+----------------
+
+=================  ========================  =====================  ==========================================================
+Clock              Source                    Period                 Drives
+=================  ========================  =====================  ==========================================================
+``core_clk``       top pin, north edge       1.0 ns                 the top, the banks, the core side of each partition
+``rx_fclkN``       top pin, south edge       1.0 ns ±100 ppm        lane capture and the write side of port N's elastic FIFOs
+``tx_fclkN``       generated in ``u_portN``  1.0 ns                 nothing inside the block, forwarded to the PHY
+``cfg_clk``        top pin, north edge       10 ns                  the register port handshake
+=================  ========================  =====================  ==========================================================
+
+The four ``rx_fclk`` clocks are asynchronous to ``core_clk``, to ``cfg_clk`` and to each other. Only the elastic FIFOs and the synchronizers listed under Clock-domain crossings join them.
+
+Forwarded transmit clock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_fclk`` is ``core_clk`` inverted by one clock inverter, followed by a chain of delay cells, and leaves the partition on its south edge beside the keep-out. The lane output registers launch on the rise of ``core_clk``, so the inversion alone puts the rise of ``tx_fclk`` half a period after each launch. The delay cells then add what the lane registers' clock-to-output adds to the data, so that the rise sits in the middle of each bit at every corner. The SS library gives a lane register (``DFFHQNx2_ASAP7_75t_R``, 10 ps clock slew, 5.8 fF) about 103 ps of clock-to-output and the FF library about 51 ps. The inverter and the 128 lane output registers of a partition hang on one balanced branch of the ``core_clk`` tree, so that the skew between them stays small. The window budget that the match must meet is derived under Interface timing.
+
+Static timing sees ``tx_fclk`` as a clock generated from ``core_clk`` with inversion at the partition's ``tx_fclk`` pin, and the lane outputs are constrained against it. The setup check from a ``core_clk`` rise then falls on the next rise of ``tx_fclk``, half a period later, which is the intended relation, so no multicycle exception is needed.
+
+Modes
+~~~~~
+
+=========  ==============================================================================================
+Mode       Conditions
+=========  ==============================================================================================
+``func``   the clocks above, ``scan_en`` low
+``shift``  every clock at 5 ns (200 MHz), ``scan_en`` high, clock gates held open by their test enable
+=========  ==============================================================================================
+
+``tx_fclk`` follows ``core_clk`` into ``shift``. No capture mode is timed.
+
+Scan chains
+~~~~~~~~~~~
+
+No chain mixes clocks. Each chain has its own bit of ``scan_in`` and ``scan_out`` at the top, 38 of each.
+
+==============  ======  ===================  =================================  =====================
+Level           Chains  Clock                ``scan_in`` bits at the top        Planned length
+==============  ======  ===================  =================================  =====================
+``u_portN``     7       ``core_clk``         8N to 8N+6                         about 2,000 each
+``u_portN``     1       ``rx_fclk``          8N+7                               about 1,400
+``rua_top``     5       ``core_clk``         32 to 36                           about 2,200 each
+``rua_top``     1       ``cfg_clk``          37                                 about 40
+==============  ======  ===================  =================================  =====================
+
+The planned lengths divide the flip-flop budgets given under Sizes and margins. The measured lengths are set by the scan insertion of the first synthesis and are to be measured. The longest chain, at about 2,200 flip-flops, takes about 11 us to load at 200 MHz.
+
+Resets
+------
+
+Each clock domain has its own reset pin, asserted asynchronously and released through a ``rua_reset_sync`` in its own clock. You can assert any reset alone, in any cycle, and the block ends in a state from which traffic resumes without a duplicate or a lost credit. Updates that the block had accepted can be lost by a reset, as the table says, but none is delivered twice.
+
+=================  ==========================================================  ==========================================================
+Reset              Clears                                                      Keeps
+=================  ==========================================================  ==========================================================
+``core_rst_n``     the whole top: bin state, write windows, schedulers,        the SRAM contents, which are never read before they are
+                   register file, counters, host port. In every partition      written again
+                   the core side, its receive buffer and TX buffer, and
+                   through the receive side reset also both sides of its
+                   elastic FIFOs. Every link goes to TRAINING.
+``rx_rst_nN``      port N's lane capture and FIFO write sides, its FIFO read   the committed entries of port N's receive buffer, which are
+                   sides, its deframer and the uncommitted entries of its      still passed to the top, its TX buffer, its counters, the
+                   receive buffer. Port N's link goes to TRAINING.             top and every other port
+``cfg_rst_n``      ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the  every register value, and an access already made on
+                   register handshake                                          ``core_clk``
+=================  ==========================================================  ==========================================================
+
+A port's two clock domains leave reset together, so that its elastic FIFOs never hold words from before the reset:
+
+- The receive side (``rx_fclk``) is reset by a ``rua_reset_sync`` whose input is the AND of ``rx_rst_n`` and ``core_rst_n``. It is therefore held until both are high and released after two ``rx_fclk`` edges. Because its output is low on those two edges, the synchronously reset FIFO pointers are cleared even when ``rx_fclk`` was stopped for the whole reset.
+- The released receive side reset crosses into ``core_clk`` through a ``rua_sync``. The whole core side of the partition is held in reset until it arrives, after a core reset as well as after a receive reset. A core reset while ``rx_fclk`` is stopped therefore keeps that port's core side in reset until the clock runs again.
+- ``rx_rst_n`` reaches ``core_clk`` logic only as a level through a ``rua_sync``, for both assertion and release. An asynchronous assertion could catch the commit pointer of the receive buffer in the middle of an update, and that pointer must survive a receive reset.
+
+Within the core side, a receive reset alone resets only the receive path (FIFO read sides, deframer, CRC check, the receive buffer's write pointer back to its commit pointer, link state and link counts). The commit and read pointers, the write window credits, the TX buffer and the two error counters are reset by a core reset only.
+
+While a partition's core side is in reset, its lane output registers hold the idle word, ``32'h0707_0707`` on every lane. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==========================  ==========================================================
+Crossing                       Signals                     Scheme
+=============================  ==========================  ==========================================================
+``rx_fclk`` to ``core_clk``    lane words                  elastic FIFO, Gray-coded write pointer through ``rua_sync``
+``core_clk`` to ``rx_fclk``    FIFO read pointer           Gray code through ``rua_sync``
+``rx_fclk`` to ``core_clk``    clock activity              a bit toggled every fourth ``rx_fclk`` edge, through ``rua_sync``
+``rx_fclk`` to ``core_clk``    receive side out of reset   ``rua_sync``
+``rx_rst_n`` to ``core_clk``   receive reset level         ``rua_sync``
+``cfg_clk`` to ``core_clk``    ``reg_req``                 ``rua_sync``, with address, data and direction held stable
+                                                           by the requester while the request is high
+``core_clk`` to ``cfg_clk``    acknowledge                 ``rua_sync``, with the read data held stable while the
+                                                           acknowledge is high
+=============================  ==========================  ==========================================================
+
+Port partition
+--------------
+
+Data flows north through the receive path and south through the transmit path. Every core-side port is registered inside the partition at its north edge, and again in the top's band above it.
+
+Lane capture and elastic FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins, registered once more while its start code is recognized, and written into its own elastic FIFO of eight words. A small write-side state machine in each lane decides which words are written. Between packets it writes only start codes, so idle words never enter the FIFO. After a start code with count N it writes the next N + 1 words as they come. A lane whose FIFO is full drops the word and goes back to looking for a start code.
+
+Each FIFO entry holds 33 bits, the 32-bit slice and a mark set on the words that the write side took as start codes. The read side uses only this mark to find headers. A slice of update data that happens to look like a start code is never treated as one, because it was written as part of a packet and carries no mark.
+
+On ``core_clk`` the four FIFOs are read together, one word from each, whenever every lane holds a word. Reading all lanes of a link only once each holds a word removes the skew between lanes, in the same way as the two-dimensional FIFO described in "User Logic Development for the Muon Identifier Common Readout Unit for the ALICE Experiment at the Large Hadron Collider", section System Architecture, subsection Data Synchronization. There, one FIFO per local card is read once the AND of their empty flags shows that all have data. Here, one FIFO per lane is read once all four are non-empty.
+
+The FIFO depth covers the pointer crossing and the lane skew. A word written on ``rx_fclk`` reaches the head register on ``core_clk`` after about four cycles (one for the Gray pointer, two in the synchronizer, one to load the head), so the earliest lane holds about four words in steady operation. The PHY must keep the lanes of a link within two words of each other, which brings the earliest lane to six, and two entries remain for drift. The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2 words in 1,024. The idle word that every transmitter sends at least once in 1,024 words is not written, so the read side always catches up.
+
+Realignment
+~~~~~~~~~~~
+
+A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification. They rely on each lane's write side having taken exactly N + 1 words after its own start code, so that a lane that discards its head and the N + 1 entries after it lands on its next start code. The design settles three cases the interface specification does not cover:
+
+- Heads with equal seq that differ in count, ready or ack are all discarded, each lane with the N + 1 entries after it by its own count, and each discarded entry is added to ``link_realigns``.
+- When no lane's seq is newer than every other by 1 to 127 (two seq values 128 apart), every lane discards its head in the same way.
+- An entry without the mark where a header was due is discarded and counted, as the interface specification says.
+
+Sequence numbers matter because a bit error that destroys one lane's start code leaves that lane waiting for the next one. Without seq, that lane would be one packet behind the others for good, and with equal counts every later packet would fail its CRC. With seq, the other lanes see that their heads are older and discard them until all four agree again.
+
+Deframer and CRC
+~~~~~~~~~~~~~~~~
+
+The deframer reads the lanes in lockstep and passes each word to the CRC check, which splits each step of the CRC-32 into a data half and a state half in two pipeline stages and compares the result with the trailer's crc field in a third. The CRC covers the header, the updates and the trailer with its crc field taken as zero, so the trailer's sent and freed counts are protected too. Each update is written into the receive buffer as it leaves the check. On a match at the trailer the packet commits: its updates become visible to the top, and its header and trailer fields are used. Otherwise the receive buffer's write pointer returns to its commit pointer and ``link_crc_errors`` counts the packet. A marked start code where an update or the trailer was due ends the packet in the same way and is kept as the next header.
+
+An update that finds the receive buffer full, which only a peer that breaks the credit rule can cause, is not written, and its packet is dropped at the trailer without being counted. Because the peer's sent count includes its updates, their credit comes back with the next good trailer.
+
+Receive buffer
+~~~~~~~~~~~~~~
+
+The receive buffer holds 80 updates in clock-gated flip-flops, as a ring with a write pointer, a commit pointer and a read pointer. Committed updates leave on ``rxq`` one a cycle while the partition holds a write window credit from the top. The entry is freed, and the freed count raised, in the cycle its update leaves. The size is derived under Credit loops.
+
+TX buffer and packetizer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TX buffer holds 12 updates. A packet's header goes out on the lanes in the cycle its first update arrives on ``txq`` (with ``txq_first`` and ``txq_count``), each update one cycle after it arrived, and the trailer after the last update. An entry is freed, and a ``txq_credit`` pulse sent, in the cycle its update goes out. The trailer carries the sent count, the freed count of the port's own receive buffer in that cycle, and the CRC. The seq number rises by one for every packet, status and count-0 packets included.
+
+The transmitter sends a count-0 packet or an idle word only in a cycle in which no packet word is waiting, and gives an idle word priority once 512 words have passed since the last one. The lag that this can cause is derived under Credit loops.
+
+A started packet whose link goes from UP to TRAINING is still completed on the lanes. Its remaining updates are sent as they arrive, and its trailer carries the complement of its CRC, so the peer drops it and counts it. When ``port_enable`` falls, the transmitter sends idle words from the next cycle, and the peer drops the cut packet by its CRC. Updates that arrive on ``txq`` outside a completed packet while the link is not UP are discarded, and each frees its entry and returns its credit at once.
+
+Link control
+~~~~~~~~~~~~
+
+Each partition keeps the DOWN, TRAINING and UP states and the counts of the interface specification. Two mechanisms decide that a link is alive:
+
+- A bit on ``rx_fclk`` that toggles on every fourth edge, reset with the receive side, is synchronized into ``core_clk``. If it has not changed for 64 cycles, the clock is taken as stopped and the link goes to TRAINING. This test does not depend on data, because a quiet link writes nothing into the FIFOs. The toggle is slowed by four so that the synchronizer samples every change.
+- The peer's state is learnt only from framed packets, the status packets of TRAINING and the ready and ack bits of every header, which are covered by the CRC.
+
+``link_up``, ``link_peer_freed``, ``link_crc_errors`` and ``link_realigns`` are registered at the north edge. The two error counters wrap at 2\ :sup:`16` and are cleared by a core reset only.
+
+Top
+---
+
+The top's logic lies in a band above the partitions and the bank cluster, gathered around the cluster. Received updates flow from the partitions into the write windows, through the write crossbar into the banks, and out through the read crossbar to the next-hop port.
+
+Bin mapper
+~~~~~~~~~~
+
+The bin of each update is computed from the top's input register, with the GROUP and ENDPOINT_BITS registers as they stand in that cycle, and is written with the update into its write window entry in the same cycle. A separate mapping stage would add a cycle to the window refill. Bins 0 to 31 serve remote groups and bins 32 to 63 the endpoints of the local group.
+
+Write windows
+~~~~~~~~~~~~~
+
+Each of the five ports has a write window of eight entries, each holding an update, its bin and a valid bit. A fabric port's window is filled from ``rxq`` and the host's from ``host_in``. An entry's credit goes back (``rxq_credit`` or ``host_in_credit``) when its update is written to a bank.
+
+The windows and banks meet in a single request, grant and accept step each cycle:
+
+1. Each window offers, for every bin it holds, only the oldest entry of that bin, and only if the bin's ring has a free slot. The entry requests the bank of the bin's next free slot.
+2. Each bank not taken by a read grants one requesting window, round robin over the five windows starting after the one it granted last.
+3. Each window accepts at most one grant, the one for its oldest entry, and that entry is written.
+
+Two windows holding the same bin request the same bank, because the bank follows from the bin's tail, so one bin is written at most once a cycle. The order of a bin's updates from one port is kept, and updates to different bins from one port may be written in any order. This is how the interface specification's "the order within one port is kept" is meant.
+
+A freed entry is refilled within four cycles (see Credit loops), so at 0.8 updates a cycle a window offers about 8 - 0.8 x 4 = 4.8 entries to the arbiter, enough for four offered entries at full load.
+
+Banks and access policy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot S of bin B is in bank (B + S) mod 8 at row 4B + S/8, for 64 bins of 32 slots. Consecutive slots of a bin are in consecutive banks. Each bank makes one access a cycle, reads first and writes in the banks left over.
+
+A read stream reads a packet's slots on consecutive cycles, and therefore on consecutive banks. A stream starts only on a bank that no running stream uses in that cycle. Since every running stream moves one bank a cycle, streams that start apart stay apart, and a packet's reads are never held up once it has started. With at most five streams (four fabric ports and the host), at least three banks are left to the writes in every cycle.
+
+When several streams wait for the same first bank, the port that comes first after the port that last started a stream, in the order 0, 1, 2, 3, 4 (host), starts. One rotating pointer serves all banks.
+
+A slot becomes free for writing when its read is granted, not at the pick. The ring-full test therefore counts picked slots that have not been read yet. Without this, a write into a full ring just after a pick could overwrite a slot that its stream has not read.
+
+The SRAM address, data and control are registered in the bank channel in the cycle of the grant, and the macro samples them one cycle later. Driving the macro straight from the arbiter would save a cycle if the placed timing allows it, and the credit loop below is planned without that saving.
+
+Bin state and eligibility
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bin keeps, in flip-flops:
+
+- its head and tail slots, and the number of slots in use (written and not yet read),
+- its count, the updates held and not yet picked, which BIN_COUNT reads,
+- an age of zero to four ticks.
+
+A single tick counter for the whole top fires every T/4 cycles, with T from the TIMEOUT register rounded down to a multiple of four (values below four act as four). A write to TIMEOUT that brings T/4 to or below the counter's current value makes the next cycle a tick. A bin's age is cleared when the bin goes from empty to non-empty and when a pick leaves updates in it, and rises by one on each tick up to four. A bin is eligible when its count is at least eight, or when its count is at least one and its age is four. The eligible flags are registered.
+
+A bin under eight updates therefore becomes eligible between 0.75 T and T after its oldest update arrived. The interface specification's bound of T + 20 cycles to the send holds when the next-hop port holds credit and no other bin of that port is eligible: the pick follows within 11 cycles (a running stream of up to eight reads, the two-cycle gap and the registered flag), and the first update is on the lanes seven cycles after the pick. Under load, each other eligible bin of the same port can add one packet to the wait.
+
+Schedulers and read streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has one scheduler, round robin over the eligible bins whose NEXT_HOP is that port. It picks in a single cycle from the registered eligible flags and its own credit flag, and in the same cycle lowers the bin's count and clears or keeps its eligibility. A pipelined pick would see the old flags and send the bin twice, so the pick, the count update and the eligibility update must close in one cycle.
+
+- A fabric scheduler picks only while ``link_up`` is high and the peer's freed count (``link_peer_freed``) less the updates it has picked since ``link_up`` rose is at least eight, computed modulo 2\ :sup:`16` and registered as a flag. A pick takes min(count, 8) updates.
+- The host scheduler picks one update at a time while it holds an output credit.
+- Each port has one read stream at a time. The next pick waits until the last read of the current stream is granted, and on a fabric port for two more cycles. On a fabric port this leaves at least two idle cycles on ``txq`` between packets.
+- Once in every 512 cycles, a fabric scheduler makes one of those gaps four cycles long.
+
+TX buffer credits are taken one for each update, at its read grant, not at the pick. The pick needs none, because the credit loop guarantees that a started packet finds a credit for every read (see Credit loops).
+
+Read and write crossbars
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read crossbar is an 8:1 select of 128 bits for each of the five ports, steered by the stream's bank in that cycle, into a port register. A transport register in the band above each partition then drives ``txq``. The host's port register drives ``host_out_update`` directly.
+
+The write crossbar is a 5:1 select of 128 bits for each bank, from the windows that won that bank, into the bank's input registers in the bank channel.
+
+Host port and register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host port has the write window above and the host scheduler. ``host_ready`` rises when the top's core reset synchronizer releases, two cycles after ``core_rst_n`` is released. The block's output credits are loaded from HOST_CREDITS on that rise.
+
+The register port takes ``reg_req`` into ``core_clk`` through a ``rua_sync``. The access is made on ``core_clk`` in the cycle after the synchronized request rises, using the address and data that the requester holds stable. The read data is registered on ``core_clk`` and held while the acknowledge crosses back through a ``rua_sync``, and ``reg_rdata`` is loaded on ``cfg_clk`` from the held data no later than ``reg_ack`` rises. The request falls and the acknowledge follows it down the same way. The round trip takes about ten ``cfg_clk`` cycles.
+
+The register file holds GROUP, ENDPOINT_BITS, TIMEOUT, HOST_CREDITS, PORT_CONTROL and the 64 NEXT_HOP entries on ``core_clk``. PORT_CONTROL drives each partition's ``port_enable``, which is static and needs no synchronizer. The update counters of every port count on ``core_clk``.
+
+Credit loops
+------------
+
+Three credit loops set the sizes of the TX buffer, the receive buffer and the write windows. The counts below are planned from the pipeline of each unit. The counts in the RTL are to be measured by the testbench's latency checks and repeated in the reference model.
+
+Transmit credit loop
+~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from the pick through the SRAM read, the read crossbar and the partition's TX buffer, and back through ``txq_credit``. It must close in 12 cycles or fewer so that 12 entries are enough. It is planned at 11.
+
+======  ========================================================================  ======================
+Cycle   Step                                                                      Place
+======  ========================================================================  ======================
+0       pick, bin count and head updated                                          scheduler
+1       bank grant, TX buffer credit taken, SRAM inputs registered                bank channel
+2       SRAM samples its inputs                                                   bank cluster
+3       SRAM data, read crossbar, port register                                   bank cluster
+4       transport register                                                        top band
+5       ``txq`` input register                                                    partition, north edge
+6       TX buffer written, header on the lanes                                    partition
+7       update on the lanes, entry freed                                          partition, south edge
+8       ``txq_credit`` output register                                            partition, north edge
+9       transport register                                                        top band
+10      credit counter updated, usable by the grant in cycle 11                   scheduler
+======  ========================================================================  ======================
+
+The SRAM access in cycle 3 is 218 ps in the macro's Liberty file, which has a typical corner only. With a 10% derate it is about 240 ps, which leaves about 760 ps less clock uncertainty for the 8:1 select and the wire to the port register. This figure rests on the typical-only SRAM model and is an estimate.
+
+A credit taken by the grant in cycle 1 can be used again by the grant in cycle 11, so it is away for ten cycles. The top sends at most eight updates in any ten consecutive cycles, because a packet holds at most eight and two idle cycles follow it. A port therefore never has more than eight credits away, and four of the twelve are spare. Each word of lag in the transmitter keeps at most one more credit away, so the spare credits absorb a lag of up to four words.
+
+Spacing on ``txq`` and transmitter lag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet of N updates takes N + 2 words on the lanes, header and trailer included. The two idle cycles that the top leaves between packets on ``txq`` give the transmitter exactly the two extra words, so back-to-back packets fill the lanes with no free word. The four-cycle gap in every 512 cycles gives two free words. One of them carries the idle word, which the transmitter must send at least once in 1,024 words and sends with priority after 512. The other allows a count-0 packet or recovers a lag.
+
+The transmitter starts a count-0 packet or an idle word only in a cycle in which no packet word is waiting. A count-0 packet takes two words. If the next packet's first update arrives in the second of them, that header and every later word leave one cycle late. While the transmitter is late, some update is always waiting at the end of each packet, so no other count-0 packet can start until a free word has removed the lag. The lag is therefore at most one word, against four spare credits.
+
+The spacing costs 2 cycles in 10 for full packets and 2 cycles in 512 for the long gap, so a fabric port can send at most 8/10 x (1 - 2/512) = 0.797 updates a cycle, and four ports 3.19 a cycle, against the target of 3.0.
+
+Receive buffer
+~~~~~~~~~~~~~~
+
+The sender's top picks only when at least eight credits are free, so up to seven credits can sit unused at the sender. The other 73 entries of the 80 must cover the time that a credit is away from the receive buffer at 0.8 updates a cycle, so that time must stay within (80 - 7) / 0.8 = 91 cycles on average. Its stages are listed below for update k (0 to 7) of a full packet. The counts for the partition's receive path are taken from its RTL as it stands, and the trailer wait is the average at full load in both directions.
+
+====  ======================================================================  ==========  ============
+Step  Stage                                                                   Where       Cycles
+====  ======================================================================  ==========  ============
+1     entry freed and counted, wait for the next trailer (0 to 10), lanes     receiver    6
+2     PHYs and channel                                                        outside     20
+3     lane capture and staging, FIFO crossing, head register, deframer        sender      7
+4     CRC stages, freed count taken                                           sender      4
+5     ``link_peer_freed`` to the scheduler's credit flag                      sender      2
+6     pick to the update on the lanes (transmit loop, cycle 7 + k)            sender      7 + k
+7     PHYs and channel                                                        outside     20
+8     lane capture to the receive buffer write                                receiver    11
+9     written until the packet commits                                        receiver    8 - k
+10    commit to ``rxq``, entry freed                                          receiver    2
+Sum   the block's own stages (1, 3 to 6, 8 to 10)                                         47
+Sum   the round trip with 20 cycles each way outside                                      87
+RTL   the round trip, measured                                                            to be measured
+====  ======================================================================  ==========  ============
+
+The count does not depend on k, because a packet commits as a whole. The PHYs and the channel are therefore allowed 20 cycles in each direction, which leaves 4 cycles of margin against 91. A stage added anywhere in these paths comes out of that margin or out of the channel allowance. When the receiver's own transmit direction is idle, the freed count leaves in a count-0 packet within two cycles instead of waiting for a trailer.
+
+Write window
+~~~~~~~~~~~~
+
+======  ============================================================  ======================
+Cycle   Step                                                          Place
+======  ============================================================  ======================
+0       window entry written to its bank, credit pulse                top, bank channel
+1       ``rxq_credit`` transport register                             top band
+2       ``rxq_credit`` input register                                 partition, north edge
+3       next committed update selected, ``rxq`` output register       partition
+4       top input register, window entry filled                       top band
+======  ============================================================  ======================
+
+A freed entry is filled again four cycles later when the receive buffer holds a committed update, so 3.2 entries are in refill at 0.8 updates a cycle and 4.8 are offered. A window of six entries would offer only 1.2 to 2.8 at a refill of four to six cycles. The final depth is confirmed by the reference model with the RTL's refill latency, and that figure is to be measured.
+
+Interface timing
+----------------
+
+Transmit window
+~~~~~~~~~~~~~~~
+
+The PHY needs each transmit lane valid from 350 ps before to 350 ps after each rise of ``tx_fclk``. In a 1,000 ps bit, the data may therefore move up to 150 ps from the ideal on each side. That allowance is shared as follows, in ps.
+
+==================================================================  ===============  ===============
+Item                                                                Late data, SS    Early data, FF
+==================================================================  ===============  ===============
+allowance, 500 less 350                                             150              150
+clock uncertainty                                                   30               10
+5% OCV on the unshared clock and data paths (planned)               15               10
+skew between the lane registers and the inverter (planned)          20               20
+data-to-clock spread within one lane (target)                       40               40
+left for the offset between clock-to-output and the clock chain     45               70
+offset measured, worst lane                                         to be measured   to be measured
+==================================================================  ===============  ===============
+
+The offset is the lane registers' clock-to-output less the inverter and delay cells. At SS, about 103 ps against about 36 ps through an inverter alone would leave a late offset of about 67 ps, outside the 45 ps, which is why the delay cells are needed. The chain must match within 45 ps late at SS and 70 ps early at FF. The per-lane figures come from ``signoff`` timing of the TX ports against ``tx_fclk`` at both corners, at the partition and flat at the top, and from the project's per-lane script.
+
+Receive capture
+~~~~~~~~~~~~~~~
+
+Receive lanes are valid from 450 ps before to 350 ps after each rise of ``rx_fclk``. At a capture flip-flop, let the clock insertion less the data path delay from the pin be D. Setup needs D to be at least t\ :sub:`setup` + 30 ps - 450 ps, and hold needs D to be at most 350 ps - 10 ps - t\ :sub:`hold`, with OCV taken from both margins. The hold side is the tight one. With ``rx_fclk`` insertion near its limit of 350 ps and a data path of a few tens of ps from a pin to the flip-flop above it, D comes close to the hold bound, so the ``rx_fclk`` tree must stay well below its limit or the data paths must carry the difference. The measured D and its spread within each lane (at most 40 ps) are to be measured by the per-lane script.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is about 840 x 168 um (5:1). Along its south edge, from west to east, lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, each partition facing its PHY. The host port, the register port, ``core_clk`` and scan enter on the north edge near the middle. The band above the partitions and the cluster holds the write windows, the crossbars, the bin state and the schedulers, around the cluster. The strip below each partition holds the top's lane buffers.
+
+The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 84.0 um with its pins and supply rails on M4 along its west edge. In each pair the west macro is mirrored (MY) and the east one is not (R0), so that both face a 12 um channel that holds their input registers and hold buffers. A pair is therefore 45.4 um wide and the cluster about 182 um. Four partitions of 155 um and the cluster leave about 38 um for the four channels beside the partitions and the two ends. No channel is wider than 12 um. The macros keep R0 or MY, because rotation would put their M4 pins and rails across the tracks.
+
+Port partition
+~~~~~~~~~~~~~~
+
+Each partition is about 155 x 78 um (2:1), with its south edge 4 um above the top's core edge. Lane pins are on the south edge on M5 in lane order, lane 0 to the west, with each lane's receive and transmit bits together. ``rx_fclk`` and ``tx_fclk`` sit on either side of the keep-out. The core-side pins are on the north edge. The capture flip-flops, FIFO write sides and lane output registers are placed in columns over their own lane's pins. The receive buffer and TX buffer are placed near the north edge.
+
+The south edge carries 258 pins along about 140 um, outside a 14 um gap around the keep-out, and the north edge about 320. Both are far below the M5 track count. On the north edge the ``rxq`` and ``txq`` bits of each lane's 32-bit slice sit over that lane's column, and the control, status, clock, reset and scan pins sit in the middle.
+
+Keep-outs
+~~~~~~~~~
+
+Each partition has a 10 x 8 um keep-out for the SerDes voltage and process monitor, centered on its south edge between lanes 1 and 2. Since the partition sits 4 um above the top's core edge, 4 um of the keep-out height lies inside the partition and 4 um in the top's strip. At both levels the keep-out holds no cells and no metal below M5, supply rails included. It pushes the cells of lanes 1 and 2 aside and their wires up to M5 and above, and those lanes must still meet their 40 ps spread.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+==================  ===========  ==============================================
+Level               Signals      Supply
+==================  ===========  ==============================================
+``rua_port``        M1 to M6     M1 and M2 rails, M5 and M6 straps, pins on M6
+``rua_top``         M1 to M7     M1 and M2 rails, M5 to M9 straps
+SRAM                M1 to M4     M4 rails inside the macro
+==================  ===========  ==============================================
+
+Power grid
+~~~~~~~~~~
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, and brings its supplies out as M6 pins. The top has M1 and M2 rails and M5 and M6 straps in its own areas, a grid over each SRAM that reaches its M4 rails, M7 straps over the whole die that land on the partitions' M6 pins, and M8 and M9 straps over the whole die, widened over the bank cluster. The chip feeds each rail through bumps at a 50 um pitch, about 16 x 3 sites for each rail over the die. The top's drop analysis takes its sources as 16 um pads on the M9 straps at those sites.
+
+The drop of a partition and the drop of the top add, because a partition's rails are fed through the top's grid. The 2% limit for each rail is shared out as 0.3% inside a partition and 1.7% at the top. A partition is small and is fed at many M6 pins, while the top carries the current of the whole block from the bumps.
+
+The SRAMs alone bring a bank pair to 7 mW over 45.4 x 84 um, which is 1.83 W/mm², so the grid is planned from a power estimate for each region rather than from one average. The SRAM power is taken as 3.5 mW each. The drops by level are to be measured by ``signoff`` at the floorplan stage and after routing, and the sum by the project's own script.
+
+Sizes and margins
+-----------------
+
+Flip-flops
+~~~~~~~~~~
+
+==============================================  ==============  ===============================================
+Port partition                                  Flip-flops      Basis
+==============================================  ==============  ===============================================
+receive buffer entries                          10,240          80 x 128
+TX buffer entries                               1,980           12 x (128 + 32 + 4 + 1), update, CRC data half,
+                                                                count and first flag
+elastic FIFO storage                            1,056           4 lanes x 8 x 33
+lane capture, staging and output registers      384             3 x 128
+deframer and CRC pipeline                       about 620       four 128-bit word registers and control
+receive buffer write and read ports             about 420       write and read registers, entry selects
+boundary, pointers, link control, counters      about 700
+total, planned                                  about 15,400
+total, first synthesis                          to be measured
+==============================================  ==============  ===============================================
+
+Counted from the partition's RTL, this is about 1,000 flip-flops above the earlier estimate of 14,400, mainly because each TX buffer entry also keeps the data half of its CRC step and the CRC check is pipelined in three stages. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
+
+==============================================  ==============  ===============================================
+Top                                             Flip-flops      Basis
+==============================================  ==============  ===============================================
+write windows                                   5,400           5 x 8 x (128 + 6 + 1)
+bank input registers                            1,104           8 x (128 + 8 + 2)
+read crossbar port registers                    640             5 x 128
+``txq`` transport registers                     536             4 x 134
+``rxq`` input registers                         516             4 x 129
+bin state                                       about 1,600     64 x 25
+register file and counters                      about 640       NEXT_HOP 64 x 3, counters 10 x 32, settings
+host port, schedulers, streams, credits         about 670
+total, planned                                  about 11,100
+total, first synthesis                          to be measured
+==============================================  ==============  ===============================================
+
+Cell counts
+~~~~~~~~~~~
+
+==============  =============  ==================================  ===============================
+Level           Planned cells  First synthesis                     After clock tree (hold buffers)
+==============  =============  ==================================  ===============================
+``rua_port``    23,000         to be measured                      to be measured
+``rua_top``     17,000         to be measured                      to be measured
+==============  =============  ==================================  ===============================
+
+The top will come out above 17,000 cells. About 11,000 of its cells are flip-flops, and the SRAM hold buffers and the 128-bit crossbars alone are estimated at about 13,000 cells. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. The planned sizes are corrected to the measured counts after the first synthesis.
+
+Bin count
+~~~~~~~~~
+
+``NUM_BINS`` must be a power of two from 32 to 128, because the ring of 2,048 / ``NUM_BINS`` slots is spread over eight banks in whole rows. It is set at the first synthesis to the value that brings the top's own cell count nearest to 17,000. Going from 64 to 32 bins is estimated to save only about 1,400 cells, mostly bin state, NEXT_HOP entries and scheduler width. The interface specification fixes 64 bins at present, and the ID register reports the number. If the rule selects another value, the interface specification changes with it (the ID reset value, the BIN_COUNT field width and the bin formulas).
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of cells and macros over the core area less the keep-outs. At the top, the partitions and the SRAMs count as macros.
+
+=================================================  ================  =================
+Quantity                                           ``rua_port``      ``rua_top``
+=================================================  ================  =================
+core area less keep-outs                           12,050 um²        140,960 um²     
+target                                             58%               46%
+cell and macro area at the target                  6,990 um²         64,840 um²
+macros (4 partitions, 8 SRAMs)                                       59,600 um²
+room for standard cells                            6,990 um²         about 5,250 um²
+measured at placement                              to be measured    to be measured
+=================================================  ================  =================
+
+Cell area grows by 8 to 24% on this kit from the scan netlist to routing. The partition outline is therefore set so that the scan netlist fills no more than about 58% / 1.24 = 47% of it. The planned scan netlist, estimated at about 5,740 um², would fill 55% of a 145 x 72 um outline and 59 to 68% after routing, so the outline was widened to 155 x 78 um. There it would fill about 48%, and 51 to 59% after routing, which is at the edge of the rule. The scan netlist area is to be measured at the first synthesis, and the outline is set again from it.
+
+Targets
+-------
+
+==========================  ===============================================================  =================================
+Item                        Limit                                                            Checked by
+==========================  ===============================================================  =================================
+setup and hold              every mode, SS 0.63 V 100 C and FF, 5% OCV, 30 ps setup and      ``signoff`` (slack)
+                            10 ps hold uncertainty
+``core_clk``                insertion at most 600 ps, skew at most 100 ps through the        project script, flat timing
+                            hierarchy and 80 ps inside a partition
+``rx_fclk``                 insertion at most 350 ps, skew at most 80 ps                     project script
+each lane                   data-to-clock spread at most 40 ps at the capture flip-flops     project per-lane script
+                            and at the TX pins
+SLVT                        at most 25% of cells                                             project script
+utilization                 58% in a partition, 46% at the top                               CI floorplan script
+channels                    at most 12 um                                                    CI floorplan script
+static IR drop              2% for each rail, 0.3% in a partition and 1.7% at the top        ``signoff`` (ir), project script
+                                                                                             for the sum
+throughput                  at least 3.0 updates a cycle in each direction, uniform          testbench, ``+test=workload``
+                            destinations
+SRAM power                  3.5 mW each                                                      ``signoff`` power settings
+==========================  ===============================================================  =================================
+
+Verification
+------------
+
+The reference model (``model/rua_model.py``) is a cycle-level Python model of the bank policy, the credit loops and the links, described in ``doc/models.rst``. It must reach 3.0 updates a cycle or more in each direction with the credits, refill latency and stream starts exactly as the RTL takes them, before the RTL is frozen. The link's credit protocol and the scheduler pipeline are to be checked in Murphi, and ``doc/models.rst`` says what each model leaves out. The self-checking testbench works from this page and the interface specification, and its sustained run (``+test=workload``) measures the throughput and gives the activity for power. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends.
+
+At this revision none of these runs, no synthesis and no placement has been made, and no figure in this page comes from them. Every place marked "to be measured" is filled from the run named beside it. The findings of the design review, with their fixes and the tests that are to cover them, are listed in ``doc/design_review.rst``.
