@@ -153,9 +153,9 @@ Receiving
 
 Each lane is captured on rx_fclk and written into its own elastic FIFO of eight words. Between packets a lane writes only start codes. After writing a start code with count N, the lane writes the next N + 1 words whatever they hold, then looks for a start code again. A lane whose FIFO is full drops the word and looks for the next start code.
 
-On core_clk the four FIFOs are read together. A packet starts only when all four lane heads are start codes with the same count, seq, ready and ack. If the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head and the N + 1 words that follow it. A head that is not a start code is discarded. Each discarded lane word adds one to ``link_realigns``. A bit error in one lane therefore loses only the packets that it touches.
+On core_clk the four FIFOs are read together. Each FIFO word carries a mark that its lane's write side sets on the start codes that it writes. A packet starts only when all four lane heads are marked start codes with the same count, seq, ready and ack. Between packets a lane discards any head that is not marked. If the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head. If they have the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head. If some lanes hold a start code and the others stay empty for four cycles, the lanes holding a start code discard it. Each discarded lane word adds one to ``link_realigns``. A lane that discards its head therefore goes on to discard the rest of that packet, up to the next marked word, and a bit error in one lane loses only the packets that it touches.
 
-Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. Each FIFO word carries a mark that its lane's write side sets on the start codes that it writes. A marked word in any lane where an update or trailer was due ends the packet as damaged, and is kept as the next header. If the heads are start codes with the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head and the N + 1 words that follow it.
+Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. A marked word in any lane where an update or trailer was due ends the packet as damaged, and is kept as the next header.
 
 A packet is good when its trailer's crc matches. The updates of a good packet are committed to the receive buffer, and its ready, ack, sent and freed fields are used. A packet that is damaged or whose crc does not match is dropped, its updates are discarded, none of its fields is used, and ``link_crc_errors`` counts it.
 

@@ -1,0 +1,61 @@
+// Receive lane framing
+
+module rua_port_lane_rx (
+  input  logic        rx_fclk,
+  input  logic        rx_side_rst_n,
+  input  logic [31:0] lane,
+  input  logic        fifo_full,
+  output logic        write_enable,
+  output logic [32:0] write_data
+);
+
+  logic [31:0] captured;
+  logic        captured_start;
+  logic [31:0] word;
+  logic        word_start;
+  logic        hunting;
+  logic [3:0]  remaining;
+
+  // Capture the lane next to its pins
+  always_ff @(posedge rx_fclk) begin
+    captured <= lane;
+  end
+
+  // Flag start codes
+  assign captured_start = (captured[31:24] == 8'hFB) && (captured[23:20] <= 4'd8) && (captured[7:0] == ~captured[15:8]);
+
+  always_ff @(posedge rx_fclk) begin
+    word <= captured;
+  end
+
+  always_ff @(posedge rx_fclk) begin
+    if (!rx_side_rst_n) begin
+      word_start <= 1'b0;
+    end else begin
+      word_start <= captured_start;
+    end
+  end
+
+  // Write start codes between packets, and every word inside one
+  assign write_enable = (word_start || !hunting) && !fifo_full;
+  assign write_data = {word_start, word};
+
+  always_ff @(posedge rx_fclk) begin
+    if (!rx_side_rst_n) begin
+      hunting <= 1'b1;
+      remaining <= 4'd0;
+    end else if (hunting) begin
+      if (word_start && !fifo_full) begin
+        hunting <= 1'b0;
+        remaining <= word[23:20] + 4'd1;
+      end
+    end else begin
+      // Drop the rest of the packet on overflow and hunt for the next start code
+      if (fifo_full || remaining == 4'd1) begin
+        hunting <= 1'b1;
+      end
+      remaining <= remaining - 4'd1;
+    end
+  end
+
+endmodule
