@@ -185,7 +185,7 @@ Updates arriving on ``txq`` while the link is not UP are discarded, and each fre
 Host port
 ---------
 
-``host_ready`` is low while the core is in reset and rises two cycles after ``core_rst_n`` is released. While it is low the block ignores ``host_in_valid`` and drives ``host_out_valid`` low. On its rise the host sets its input credits to 8, the depth of the host write window, and the block sets its output credits to the HOST_CREDITS register (8 after reset).
+``host_ready`` is low while the core is in reset and rises two cycles after ``core_rst_n`` is released. While it is low the block ignores ``host_in_valid`` and drives ``host_out_valid`` low. On its rise the host sets its input credits to 8, the depth of the host write window, and the block sets its output credits to 8. A host with a larger buffer writes its size to HOST_CREDITS while no update is on its way to it.
 
 The host may assert ``host_in_valid`` in any cycle in which it holds a credit, the first cycle with ``host_ready`` high included. Each cycle with ``host_in_valid`` high transfers one update and costs the host one credit. ``host_in_credit`` returns one.
 
@@ -201,11 +201,11 @@ Registers are 32 bits wide at word addresses. A write to a read-only or unused a
 =============  ==============  ====  ===============  ==================================================================
 Address        Name            Type  Reset            Fields
 =============  ==============  ====  ===============  ==================================================================
-``0x000``      ID              RO    ``0x5255_0040``  31:16 ``0x5255``, 15:0 the number of bins
+``0x000``      ID              RO    ``0x5255_0020``  31:16 ``0x5255``, 15:0 the number of bins
 ``0x001``      GROUP           RW    0                19:0 local group number
-``0x002``      ENDPOINT_BITS   RW    5                4:0 endpoint bits E of a destination, 0 to 19
+``0x002``      ENDPOINT_BITS   RW    4                4:0 endpoint bits E of a destination, 0 to 19
 ``0x003``      TIMEOUT         RW    1024             15:0 bin timeout T in cycles, 4 or more
-``0x004``      HOST_CREDITS    RW    8                3:0 host output credits given at the rise of ``host_ready``
+``0x004``      HOST_CREDITS    RW    8                3:0 host output credits, loaded into the credit count when written
 ``0x010+N``    PORT_CONTROL    RW    1                0 ``port_enable`` of fabric port N
 ``0x018+N``    PORT_STATUS     RO                     0 ``link_up`` of fabric port N
 ``0x020+N``    CRC_ERRORS      RO                     15:0 ``link_crc_errors`` of fabric port N
@@ -213,17 +213,17 @@ Address        Name            Type  Reset            Fields
 ``0x030+P``    RX_UPDATES      RO                     31:0 updates taken from port P (0 to 3 fabric, 4 host), wrapping
 ``0x038+P``    TX_UPDATES      RO                     31:0 updates sent to port P, wrapping
 ``0x100+B``    NEXT_HOP        RW    B mod 4          2:0 next-hop port of bin B: 0 to 3 fabric, 4 host
-``0x200+B``    BIN_COUNT       RO                     5:0 updates held in bin B and not yet picked
+``0x200+B``    BIN_COUNT       RO                     6:0 updates held in bin B and not yet picked
 =============  ==============  ====  ===============  ==================================================================
 
-A write to NEXT_HOP of a value above 4 stores 4.
+A write to NEXT_HOP of a value above 4 stores 4. A value of ENDPOINT_BITS above 19 makes every destination an endpoint of group 0. ``reg_rdata`` returns the value stored after a write, and the value read after a read.
 
 Bins and rings
 --------------
 
-A destination is split into a group, ``dest >> E``, and an endpoint, the low E bits. With NB bins, a destination whose group equals GROUP goes to bin NB/2 + (endpoint mod NB/2), and any other to bin (group mod NB/2). The design has NB = 64.
+A destination is split into a group, ``dest >> E``, and an endpoint, the low E bits. With NB bins, a destination whose group equals GROUP goes to bin NB/2 + (endpoint mod NB/2), and any other to bin (group mod NB/2). The design has NB = 32, so each ring holds 64 updates.
 
-Each bin keeps its updates in a ring of 2048/NB slots in the banks, in arrival order. Slot S of bin B is in bank (B + S) mod 8 at row B × (2048/NB)/8 + S/8. A bin is eligible when it holds at least eight updates, or when it holds at least one and its oldest has waited long enough. The wait is counted in ticks of T/4 cycles: a bin becomes eligible on the fourth tick after it became non-empty, or after its last pick if that left updates in it. A tick is T/4 cycles rounded down. A bin under eight updates is therefore picked between 0.75 T and T cycles after its oldest update arrived, when its port holds the credit and no other bin of that port is waiting, and reaches the port's pins within 20 cycles of the pick.
+Each bin keeps its updates in a ring of 2048/NB slots in the banks, in arrival order. Slot S of bin B is in bank (B + S) mod 8 at row B × (2048/NB)/8 + S/8. A bin is eligible when it holds at least eight updates, or when it holds at least one and its oldest has waited long enough. The wait is counted in ticks of T/4 cycles: a bin becomes eligible on the fourth tick after it became non-empty, or after its last fabric pick if that left updates in it. A host pick takes one update and leaves the age as it is, so the rest of an aged bin follows one update at a time. A tick is T/4 cycles rounded down. A bin under eight updates is therefore picked between 0.75 T and T cycles after its oldest update arrived, when its port holds the credit and no other bin of that port is waiting, and reaches the port's pins within 20 cycles of the pick.
 
 The scheduler of the bin's next-hop port sends the bin as a packet of min(count, 8) updates in ring order. A fabric port's scheduler picks only while its peer credit is at least eight, and the host port's only while it holds an output credit, one update at a time. Each port's scheduler serves its eligible bins round robin.
 

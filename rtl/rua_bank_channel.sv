@@ -1,0 +1,126 @@
+// Bank input registers
+
+module rua_bank_channel
+  import rua_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // Read grants of this cycle
+  input  logic [NUM_PORTS-1:0]                  read_grant,
+  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   read_bank,
+  input  logic [NUM_PORTS-1:0][ROW_BITS-1:0]    read_row,
+
+  // Writes accepted in the previous cycle
+  input  logic [NUM_PORTS-1:0]                  write_valid,
+  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_bank,
+  input  logic [NUM_PORTS-1:0][ROW_BITS-1:0]    write_row,
+  input  logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] write_update,
+
+  // SRAM inputs
+  output logic [NUM_BANKS-1:0]                  ram_enable,
+  output logic [NUM_BANKS-1:0]                  ram_write,
+  output logic [NUM_BANKS-1:0][ROW_BITS-1:0]    ram_addr,
+  output logic [NUM_BANKS-1:0][UPDATE_BITS-1:0] ram_wdata
+);
+
+  // Register the read grants, so that they reach the SRAM in the same cycle as the
+  // writes accepted with them
+  logic [NUM_BANKS-1:0]               read_q;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0] read_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= '0;
+      read_row_q <= '0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        logic [ROW_BITS-1:0]  row;
+        logic                 hit;
+        logic [NUM_BANKS-1:0] port_bank;
+        hit = 1'b0;
+        row = '0;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          port_bank = read_bank[port];
+          if (read_grant[port] && port_bank[bank]) begin
+            hit = 1'b1;
+            row = row | read_row[port];
+          end
+        end
+        read_q[bank] <= hit;
+        read_row_q[bank] <= row;
+      end
+    end
+  end
+
+  // Select the write of each bank, 5 to 1
+  logic [NUM_BANKS-1:0]                  write_hit;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]    write_row_selected;
+  logic [NUM_BANKS-1:0][UPDATE_BITS-1:0] write_update_selected;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [NUM_BANKS-1:0] port_bank;
+      write_hit[bank] = 1'b0;
+      write_row_selected[bank] = '0;
+      write_update_selected[bank] = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        port_bank = write_bank[port];
+        if (write_valid[port] && port_bank[bank]) begin
+          write_hit[bank] = 1'b1;
+          write_row_selected[bank] = write_row_selected[bank] | write_row[port];
+          write_update_selected[bank] = write_update_selected[bank] | write_update[port];
+        end
+      end
+    end
+  end
+
+  // SRAM address, data and control
+  logic [NUM_BANKS-1:0]                  enable_q;
+  logic [NUM_BANKS-1:0]                  write_q;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]    addr_q;
+  logic [NUM_BANKS-1:0][UPDATE_BITS-1:0] wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+      write_q <= '0;
+      addr_q <= '0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        enable_q[bank] <= read_q[bank] || write_hit[bank];
+        write_q[bank] <= write_hit[bank];
+        addr_q[bank] <= read_q[bank] ? read_row_q[bank] : write_row_selected[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (write_hit[bank]) begin
+        wdata_q[bank] <= write_update_selected[bank];
+      end
+    end
+  end
+
+  assign ram_enable = enable_q;
+  assign ram_write = write_q;
+  assign ram_addr = addr_q;
+  assign ram_wdata = wdata_q;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        assert (!(read_q[bank] && write_hit[bank]));
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int other = port + 1; other < NUM_PORTS; other++) begin
+          assert (!(read_grant[port] && read_grant[other] && (read_bank[port] & read_bank[other]) != '0));
+          assert (!(write_valid[port] && write_valid[other] && (write_bank[port] & write_bank[other]) != '0));
+        end
+      end
+    end
+  end
+
+endmodule
