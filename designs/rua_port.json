@@ -1,6 +1,20 @@
 {
   "top": "rua_port",
-  "files": ["rtl/rua_sync.sv", "rtl/rua_reset_sync.sv", "rtl/rua_clock_gate.sv"],
+  "files": ["rtl/rua_sync.sv",
+            "rtl/rua_reset_sync.sv",
+            "rtl/rua_clock_gate.sv",
+            "rtl/rua_port_fwd_clock.sv",
+            "rtl/rua_port_lane_rx.sv",
+            "rtl/rua_port_elastic_fifo.sv",
+            "rtl/rua_port_clock_monitor.sv",
+            "rtl/rua_port_deframer.sv",
+            "rtl/rua_port_crc32.sv",
+            "rtl/rua_port_rx_check.sv",
+            "rtl/rua_port_rx_buffer.sv",
+            "rtl/rua_port_link.sv",
+            "rtl/rua_port_tx_buffer.sv",
+            "rtl/rua_port_packetizer.sv",
+            "rtl/rua_port.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -10,8 +24,42 @@
   "more_resets": [
     {"port": "rx_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "rua_tb", "files": [], "inc": [], "data": [], "seconds": 40,
-            "timescale": "1ns/1fs", "instance": "dut.u_port0", "plusargs": ["+test=workload"]},
+  "bench": {"top": "rua_tb",
+            "files": ["rtl/rua_pkg.sv",
+                      "rtl/rua_bank.sv",
+                      "rtl/rua_bin_map.sv",
+                      "rtl/rua_bin_state.sv",
+                      "rtl/rua_write_window.sv",
+                      "rtl/rua_write_arbiter.sv",
+                      "rtl/rua_bank_channel.sv",
+                      "rtl/rua_scheduler.sv",
+                      "rtl/rua_stream_arbiter.sv",
+                      "rtl/rua_read_stream.sv",
+                      "rtl/rua_read_xbar.sv",
+                      "rtl/rua_tx_credit.sv",
+                      "rtl/rua_host_port.sv",
+                      "rtl/rua_reg_port.sv",
+                      "rtl/rua_reg_file.sv",
+                      "rtl/rua_top.sv",
+                      "tb/rua_tb_pkg.sv",
+                      "tb/rua_tb_scoreboard.sv",
+                      "tb/rua_tb_clock.sv",
+                      "tb/rua_peer.sv",
+                      "tb/rua_host.sv",
+                      "tb/rua_reg_driver.sv",
+                      "tb/rua_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1fs",
+            "instance": "dut.u_port0",
+            "plusargs": ["+test=workload",
+                         "+test=host",
+                         "+test=registers",
+                         "+test=core_reset",
+                         "+test=rx_reset",
+                         "+test=link_errors",
+                         "+test=clocks",
+                         "+test=full_rings",
+                         "+test=timeout",
+                         "+test=tx_loop"]},
   "spec": "doc/specification.rst",
   "model": "model/rua_model.py",
   "macros": [],

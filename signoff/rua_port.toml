@@ -5,3 +5,98 @@ design = "designs/rua_port.json"
 synth = "build/rua_port/synth.v"
 odb = "build/rua_port/final.odb"
 gds = "build/rua_port/final.gds"
+
+# Functional mode and scan shift, from one SDC keyed on MODE
+[[mode]]
+name = "func"
+sdc = ["flow/rua_port.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rua_port.sdc"]
+vars = { MODE = "shift" }
+
+# Receive lanes, center-aligned on rx_fclk
+[[timing.port]]
+name = "rx_lane*"
+modes = ["func"]
+input_ns = [0.35, 0.55]
+against = "pin"
+
+# Transmit lanes, center-aligned on tx_fclk
+[[timing.port]]
+name = "tx_lane*"
+modes = ["func"]
+output_ns = [-0.35, 0.35]
+against = "pin"
+
+# Core side and scan, registered on both sides of the boundary
+[[timing.port]]
+name = "rxq_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "txq_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "port_enable"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.6]
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of every port, as at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_fifo.u_write_sync.async_in*", "g_lane*.u_fifo.read_gray*", "u_clock_monitor.toggle"]
+reason = "Gray pointers of the elastic FIFOs (the write pointer register is named after its synchronizer's input) and the receive clock monitor's toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*rx_side_rst_n"]
+reason = "the receive side's released reset, passed to core_clk as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_fifo.storage*"]
+reason = "FIFO words, loaded into the head register only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+reason = "asynchronous resets, released through two-stage reset synchronizers"
+
+# Scan enable, chains and outputs are added to the netlist after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and are stitched by location"
