@@ -52,7 +52,7 @@ Port                                Dir    Clock     Use
 ``scan_out`` [37:0]                 out              scan chain outputs
 ==================================  =====  ========  ==========================================================
 
-Bits 8N+7 to 8N of ``scan_in`` and ``scan_out`` belong to the chains of ``u_portN``. Bits 37 to 32 are the top's own chains, of which bit 37 is on cfg_clk. Hold ``scan_en`` low in functional operation.
+Bits 8N+7 to 8N of ``scan_in`` and ``scan_out`` belong to the chains of ``u_portN``, of which bit 8N+7 is on rx_fclkN and the others on core_clk. Bits 37 to 32 are the top's own chains, of which bit 37 is on cfg_clk. Hold ``scan_en`` low in functional operation.
 
 Port partition ports
 --------------------
