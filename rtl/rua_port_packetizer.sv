@@ -49,6 +49,7 @@ module rua_port_packetizer
   logic [15:0] trailer_freed;
   logic [15:0] sent_count;
   logic [15:0] last_freed;
+  logic        entry_settle;
   logic [4:0]  status_timer;
   logic [8:0]  quiet_timer;
   logic [9:0]  idle_timer;
@@ -92,7 +93,7 @@ module rua_port_packetizer
       header_count = queued_count;
     end else if (training && status_timer == 5'd31) begin
       send_header = 1'b1;
-    end else if (up && (credit_request || freed != last_freed || quiet_timer[8])) begin
+    end else if (up && !entry_settle && (credit_request || freed != last_freed || quiet_timer[8])) begin
       send_header = 1'b1;
     end else begin
       send_idle = 1'b1;
@@ -154,6 +155,16 @@ module rua_port_packetizer
       if (send_trailer) begin
         last_freed <= trailer_freed;
       end
+    end
+  end
+
+  // Hold credit packets for the cycle after link start, while the link sets the freed count
+  // that their trailer must carry.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_settle <= 1'b0;
+    end else begin
+      entry_settle <= up_entry;
     end
   end
 
