@@ -1,7 +1,7 @@
 // Lane elastic FIFO
 
 module rua_port_elastic_fifo #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 16
 ) (
   input  logic        rx_fclk,
   input  logic        rx_side_rst_n,

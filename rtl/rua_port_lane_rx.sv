@@ -37,8 +37,9 @@ module rua_port_lane_rx (
   end
 
   // Write start codes between packets, and every word inside one
+  // Mark only the start codes found while hunting, since payload slices can look like one.
   assign write_enable = (word_start || !hunting) && !fifo_full;
-  assign write_data = {word_start, word};
+  assign write_data = {word_start && hunting, word};
 
   always_ff @(posedge rx_fclk) begin
     if (!rx_side_rst_n) begin

@@ -100,3 +100,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and are stitched by location"
+
+# The top's banks, simulated around the partition where it stands
+[[macro]]
+name = "fakeram_256x128"

@@ -1,0 +1,1194 @@
+// Mbira-RUA top-level testbench
+
+`timescale 1ns/1fs
+
+module rua_tb;
+
+  import rua_tb_pkg::*;
+  import rua_tb_scoreboard::*;
+
+  // Clocks and resets
+  logic core_clk;
+  logic cfg_clk;
+  logic rx_fclk [NUM_PORTS];
+  logic tx_fclk [NUM_PORTS];
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic rx_rst_n [NUM_PORTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  // Lanes, indexed by port and lane
+  logic [31:0] rx_lane [NUM_PORTS][4];
+  logic [31:0] tx_lane [NUM_PORTS][4];
+
+  // Host and register ports
+  logic host_in_valid;
+  logic [127:0] host_in_update;
+  logic host_in_credit;
+  logic host_out_valid;
+  logic [127:0] host_out_update;
+  logic host_out_credit;
+  logic host_ready;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [37:0] scan_out;
+
+  rua_tb_clock #(.INDEX(CORE_CLOCK)) u_core_clock (.clock(core_clk));
+  rua_tb_clock #(.INDEX(CFG_CLOCK)) u_cfg_clock (.clock(cfg_clk));
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_link
+    rua_tb_clock #(.INDEX(RX_CLOCK + port)) u_rx_clock (.clock(rx_fclk[port]));
+
+    rua_peer #(.PORT(port)) u_peer (
+      .send_clock    (rx_fclk[port]),
+      .send_lane0    (rx_lane[port][0]),
+      .send_lane1    (rx_lane[port][1]),
+      .send_lane2    (rx_lane[port][2]),
+      .send_lane3    (rx_lane[port][3]),
+      .receive_clock (tx_fclk[port]),
+      .receive_lane0 (tx_lane[port][0]),
+      .receive_lane1 (tx_lane[port][1]),
+      .receive_lane2 (tx_lane[port][2]),
+      .receive_lane3 (tx_lane[port][3])
+    );
+  end
+
+  rua_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_n),
+    .rx_fclk0        (rx_fclk[0]),
+    .rx_fclk1        (rx_fclk[1]),
+    .rx_fclk2        (rx_fclk[2]),
+    .rx_fclk3        (rx_fclk[3]),
+    .rx_rst_n0       (rx_rst_n[0]),
+    .rx_rst_n1       (rx_rst_n[1]),
+    .rx_rst_n2       (rx_rst_n[2]),
+    .rx_rst_n3       (rx_rst_n[3]),
+    .rx0_lane0       (rx_lane[0][0]),
+    .rx0_lane1       (rx_lane[0][1]),
+    .rx0_lane2       (rx_lane[0][2]),
+    .rx0_lane3       (rx_lane[0][3]),
+    .rx1_lane0       (rx_lane[1][0]),
+    .rx1_lane1       (rx_lane[1][1]),
+    .rx1_lane2       (rx_lane[1][2]),
+    .rx1_lane3       (rx_lane[1][3]),
+    .rx2_lane0       (rx_lane[2][0]),
+    .rx2_lane1       (rx_lane[2][1]),
+    .rx2_lane2       (rx_lane[2][2]),
+    .rx2_lane3       (rx_lane[2][3]),
+    .rx3_lane0       (rx_lane[3][0]),
+    .rx3_lane1       (rx_lane[3][1]),
+    .rx3_lane2       (rx_lane[3][2]),
+    .rx3_lane3       (rx_lane[3][3]),
+    .tx_fclk0        (tx_fclk[0]),
+    .tx_fclk1        (tx_fclk[1]),
+    .tx_fclk2        (tx_fclk[2]),
+    .tx_fclk3        (tx_fclk[3]),
+    .tx0_lane0       (tx_lane[0][0]),
+    .tx0_lane1       (tx_lane[0][1]),
+    .tx0_lane2       (tx_lane[0][2]),
+    .tx0_lane3       (tx_lane[0][3]),
+    .tx1_lane0       (tx_lane[1][0]),
+    .tx1_lane1       (tx_lane[1][1]),
+    .tx1_lane2       (tx_lane[1][2]),
+    .tx1_lane3       (tx_lane[1][3]),
+    .tx2_lane0       (tx_lane[2][0]),
+    .tx2_lane1       (tx_lane[2][1]),
+    .tx2_lane2       (tx_lane[2][2]),
+    .tx2_lane3       (tx_lane[2][3]),
+    .tx3_lane0       (tx_lane[3][0]),
+    .tx3_lane1       (tx_lane[3][1]),
+    .tx3_lane2       (tx_lane[3][2]),
+    .tx3_lane3       (tx_lane[3][3]),
+    .host_in_valid   (host_in_valid),
+    .host_in_update  (host_in_update),
+    .host_in_credit  (host_in_credit),
+    .host_out_valid  (host_out_valid),
+    .host_out_update (host_out_update),
+    .host_out_credit (host_out_credit),
+    .host_ready      (host_ready),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (1'b0),
+    .scan_in         (38'd0),
+    .scan_out        (scan_out)
+  );
+
+  rua_host u_host (
+    .clock      (core_clk),
+    .ready      (host_ready),
+    .in_valid   (host_in_valid),
+    .in_update  (host_in_update),
+    .in_credit  (host_in_credit),
+    .out_valid  (host_out_valid),
+    .out_update (host_out_update),
+    .out_credit (host_out_credit)
+  );
+
+  rua_reg_driver u_registers (
+    .clock       (cfg_clk),
+    .reset_n     (cfg_rst_n),
+    .request     (reg_req),
+    .write       (reg_write),
+    .address     (reg_addr),
+    .write_data  (reg_wdata),
+    .acknowledge (reg_ack),
+    .read_data   (reg_rdata)
+  );
+
+  always @(posedge core_clk) cycle = cycle + 1;
+
+  // A host update is taken to be in its bin at most this many cycles after its transfer, on an idle block
+  localparam int HOST_TO_BIN = 8;
+
+  string test_name;
+  longint core_release_cycle = 0;
+  longint watchdog_ns = 0;
+
+  // Common steps
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void set_rx_ppm(int port, real ppm);
+    clock_half_ns[RX_CLOCK + port] = period_ns * (1.0 - ppm * 1.0e-6) / 2.0;
+  endfunction
+
+  // Start every clock, with each receive clock off by its own ppm and phase
+  function automatic void clocks_start();
+    clock_half_ns[CORE_CLOCK] = period_ns / 2.0;
+    clock_half_ns[CFG_CLOCK] = 10.001 * period_ns / 2.0;
+    clock_phase_ns[CFG_CLOCK] = 3.3 * period_ns;
+    clock_phase_ns[RX_CLOCK + 0] = 0.13 * period_ns;
+    clock_phase_ns[RX_CLOCK + 1] = 0.41 * period_ns;
+    clock_phase_ns[RX_CLOCK + 2] = 0.77 * period_ns;
+    clock_phase_ns[RX_CLOCK + 3] = 0.29 * period_ns;
+    set_rx_ppm(0, 30.0);
+    set_rx_ppm(1, -70.0);
+    set_rx_ppm(2, 90.0);
+    set_rx_ppm(3, -20.0);
+  endfunction
+
+  function automatic void checks_on(bit on);
+    for (int port = 0; port < NUM_PORTS; port++) peer_config[port].check_tx = on;
+  endfunction
+
+  task automatic wait_links(int limit);
+    int waited;
+    bit all_up;
+    waited = 0;
+    do begin
+      cycles(10);
+      waited += 10;
+      all_up = 1'b1;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (peer_state[port].state != LINK_UP || peer_state[port].dut_state != LINK_UP) all_up = 1'b0;
+      end
+    end while (!all_up && waited < limit);
+    if (!all_up) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (peer_state[port].state != LINK_UP || peer_state[port].dut_state != LINK_UP) begin
+          fail($sformatf("link %0d not up after %0d cycles", port, waited));
+        end
+      end
+    end else begin
+      say($sformatf("all links up after %0d cycles", waited));
+    end
+  endtask
+
+  // Reset every domain, release them, and bring the links up
+  task automatic startup();
+    say($sformatf("test %s: reset", test_name));
+    cycles(8);
+    reset_seen = 1'b1;
+    #(0.3 * period_ns);
+    for (int port = 0; port < NUM_PORTS; port++) rx_rst_n[port] = 1'b1;
+    cfg_rst_n = 1'b1;
+    cycles(2);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    cycles(30);
+    checks_on(1'b1);
+    wait_links(3000);
+  endtask
+
+  // Register accesses, keeping the shadow copy
+  task automatic write_register(int register, logic [31:0] data);
+    logic [31:0] returned;
+    logic [31:0] wanted;
+    bit ok;
+    int bin;
+    bin = register - REG_NEXT_HOP;
+    if (register >= REG_NEXT_HOP && register < REG_NEXT_HOP + NUM_BINS) begin
+      previous_hop[bin] = next_hop[bin];
+      previous_hop_until[bin] = 64'h7FFF_FFFF_FFFF;
+      next_hop[bin] = data[2:0] > 3'd4 ? 4 : int'(data[2:0]);
+    end
+    u_registers.access(1'b1, register, data, returned, ok);
+    if (!ok) fail($sformatf("write of 0x%03h not completed", register));
+    else if (stored_value(register, data, wanted) && returned !== wanted) begin
+      fail($sformatf("write of 0x%08h to 0x%03h returned 0x%08h, expected 0x%08h", data, register, returned, wanted));
+    end
+    if (register >= REG_NEXT_HOP && register < REG_NEXT_HOP + NUM_BINS) begin
+      previous_hop_until[bin] = cycle + 200;
+    end
+    case (register)
+      REG_GROUP: group_number = int'(data[19:0]);
+      REG_ENDPOINT_BITS: endpoint_bits = int'(data[4:0]);
+      REG_TIMEOUT: timeout_cycles = int'(data[15:0]);
+      REG_HOST_CREDITS: begin
+        host_credits = int'(data[3:0]);
+        host_config.reload = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // The value that a write leaves in a register, where the bench knows it
+  function automatic bit stored_value(int register, logic [31:0] data, output logic [31:0] value);
+    value = '0;
+    case (register)
+      REG_ID: value = ID_VALUE;
+      REG_GROUP: value = {12'd0, data[19:0]};
+      REG_ENDPOINT_BITS: value = {27'd0, data[4:0]};
+      REG_TIMEOUT: value = {16'd0, data[15:0]};
+      REG_HOST_CREDITS: value = {28'd0, data[3:0]};
+      default: begin
+        if (register >= REG_PORT_CONTROL && register < REG_PORT_CONTROL + NUM_PORTS) value = {31'd0, data[0]};
+        else if (register >= REG_NEXT_HOP && register < REG_NEXT_HOP + NUM_BINS) value = data[2:0] > 3'd4 ? 32'd4 : {29'd0, data[2:0]};
+        else if (register >= REG_PORT_STATUS && register < REG_PORT_STATUS + NUM_PORTS) return 1'b0;
+        else if (register >= REG_CRC_ERRORS && register < REG_RX_UPDATES + NUM_SOURCES) return 1'b0;
+        else if (register >= REG_TX_UPDATES && register < REG_TX_UPDATES + NUM_SOURCES) return 1'b0;
+        else if (register >= REG_BIN_COUNT && register < REG_BIN_COUNT + NUM_BINS) return 1'b0;
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic read_register(int register, output logic [31:0] data);
+    bit ok;
+    u_registers.access(1'b0, register, 32'd0, data, ok);
+    if (!ok) fail($sformatf("read of 0x%03h not completed", register));
+  endtask
+
+  task automatic expect_register(int register, logic [31:0] wanted);
+    logic [31:0] data;
+    read_register(register, data);
+    if (data !== wanted) fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", register, data, wanted));
+  endtask
+
+  function automatic void peer_traffic(int mask, bit on, int load);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (mask[port]) begin
+        peer_config[port].traffic = on;
+        peer_config[port].load_percent = load;
+      end
+    end
+  endfunction
+
+  function automatic void traffic_off();
+    peer_traffic(4'hF, 1'b0, 0);
+    host_config.traffic = 1'b0;
+  endfunction
+
+  // Bins whose next hop is a port under the reset table
+  function automatic void bins_of_hop(int port, ref int bin_set [$]);
+    bin_set.delete();
+    for (int bin = 0; bin < NUM_BINS; bin++) if (next_hop[bin] == port) bin_set.push_back(bin);
+  endfunction
+
+  // Stop traffic, let every bin leave, and check that credits come back in full
+  task automatic drain();
+    longint last_outstanding;
+    int quiet;
+    int waited;
+    say("drain: traffic stopped");
+    traffic_off();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      peer_config[port].drain_stop = 1'b0;
+      peer_config[port].drain_percent = 100;
+    end
+    host_config.drain_stop = 1'b0;
+    host_config.drain_percent = 100;
+    if (timeout_cycles > 64) write_register(REG_TIMEOUT, 64);
+
+    quiet = 0;
+    waited = 0;
+    last_outstanding = board.outstanding;
+    while (quiet < 400 && waited < 20000) begin
+      cycles(20);
+      waited += 20;
+      if (board.outstanding == last_outstanding) quiet += 20;
+      else quiet = 0;
+      last_outstanding = board.outstanding;
+    end
+
+    // Every entry of the DUT's receive buffers must come back as credit
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      while (peer_state[port].state == LINK_UP && peer_state[port].credit != RX_ENTRIES && waited < 21000) begin
+        cycles(10);
+        waited += 10;
+      end
+      if (peer_state[port].state != LINK_UP) fail($sformatf("drain: link %0d is down", port));
+      else if (peer_state[port].credit != RX_ENTRIES) begin
+        fail($sformatf("drain: peer %0d holds %0d credits, not %0d", port, peer_state[port].credit, RX_ENTRIES));
+      end
+    end
+    say($sformatf("drain: done after %0d cycles", waited));
+  endtask
+
+  // Compare the update counters with the scoreboard, for a run without loss since the core reset
+  task automatic check_counters();
+    logic [31:0] data;
+    for (int port = 0; port <= HOST_PORT; port++) begin
+      read_register(REG_RX_UPDATES + port, data);
+      expect_equal($sformatf("RX_UPDATES[%0d]", port), data,
+                   32'(board.injected_since_reset[port] - board.dropped_since_reset[port] - board.lost_before(port)));
+      read_register(REG_TX_UPDATES + port, data);
+      expect_equal($sformatf("TX_UPDATES[%0d]", port), data, 32'(board.delivered_since_reset[port]));
+    end
+  endtask
+
+  task automatic finish();
+    board.final_check();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      say($sformatf("peer %0d: %0d sent, %0d received, %0d link starts, %0d restarts by the DUT, %0d packets dropped, %0d lane words discarded",
+                    port, peer_state[port].sent_total, peer_state[port].received_total, peer_state[port].ups,
+                    peer_state[port].restarts, peer_state[port].crc_errors, peer_state[port].realigns));
+    end
+    say($sformatf("host: %0d sent, %0d received", host_state.sent_total, host_state.received_total));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Core reset alone, with the scoreboard told what it may lose
+  task automatic core_reset_pulse(int length);
+    longint asserted;
+    checks_on(1'b0);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
+    asserted = cycle;
+    board.core_reset(asserted);
+    cycles(1);
+    if (host_ready) fail("host_ready high one cycle into a core reset");
+    cycles(length - 1);
+    if (host_ready) fail("host_ready high during a core reset");
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    shadow_reset();
+    board.allow_loss(5'h1F, 5'h1F, 0, cycle, 1 << 30, "held by the DUT at a core reset");
+    say($sformatf("core reset for %0d cycles", length));
+  endtask
+
+  // Updates that a peer sent before it saw its link restart may be lost
+  function automatic void allow_restart_loss(int port, longint from_cycle, string reason);
+    board.allow_loss(1 << port, 5'h1F, from_cycle, peer_state[port].up_cycle, 1 << 30, reason);
+  endfunction
+
+  // Check that host_ready rose two cycles after the core reset ended
+  task automatic check_host_rise();
+    int rises;
+    rises = host_state.rises;
+    cycles(6);
+    if (host_state.rises == rises && !host_ready) begin
+      fail("host_ready did not rise after the core reset");
+    end else if (host_state.rise_cycle - core_release_cycle != 2) begin
+      fail($sformatf("host_ready rose %0d cycles after the core reset", host_state.rise_cycle - core_release_cycle));
+    end else begin
+      say($sformatf("host_ready rose %0d cycles after release", host_state.rise_cycle - core_release_cycle));
+    end
+  endtask
+
+  // Runs
+
+  // Sustained load on every fabric port
+  task automatic run_workload();
+    longint rx_start;
+    longint tx_start;
+    longint cycle_start;
+    real rx_rate;
+    real tx_rate;
+    startup();
+    peer_traffic(4'hF, 1'b1, 100);
+    say("workload: four peers at full rate, uniform destinations");
+    cycles(2500);
+
+    rx_start = 0;
+    tx_start = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      rx_start += peer_state[port].sent_total;
+      tx_start += peer_state[port].received_total;
+    end
+    cycle_start = cycle;
+    cycles(6000);
+    rx_rate = 0.0;
+    tx_rate = 0.0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      rx_rate += real'(peer_state[port].sent_total);
+      tx_rate += real'(peer_state[port].received_total);
+    end
+    rx_rate = (rx_rate - real'(rx_start)) / real'(cycle - cycle_start);
+    tx_rate = (tx_rate - real'(tx_start)) / real'(cycle - cycle_start);
+    say($sformatf("workload: measured over %0d cycles", cycle - cycle_start));
+    $display("FIGURE rx_updates_per_cycle %0.3f", rx_rate);
+    $display("FIGURE tx_updates_per_cycle %0.3f", tx_rate);
+
+    drain();
+    check_counters();
+  endtask
+
+  // Host traffic both ways
+  task automatic run_host();
+    int sizes [2];
+    sizes = '{3, 12};
+    host_config.traffic = 1'b1;
+    host_config.send_in_reset = 1'b1;
+    host_config.drain_percent = 60;
+    startup();
+    host_config.send_in_reset = 1'b0;
+    if (host_state.first_transfer_cycle != host_state.rise_cycle) begin
+      fail("host: no transfer in the first cycle of host_ready");
+    end
+    check_host_rise();
+
+    say("host: a quarter of the bins go to the host");
+    for (int bin = 3; bin < NUM_BINS; bin += 4) write_register(REG_NEXT_HOP + bin, 4);
+    peer_traffic(4'hF, 1'b1, 50);
+    cycles(2000);
+
+    say("host: host frees no entries for a while");
+    host_config.drain_stop = 1'b1;
+    cycles(1500);
+    if (host_state.occupancy != HOST_WINDOW) begin
+      fail($sformatf("host: %0d entries held with %0d credits", host_state.occupancy, HOST_WINDOW));
+    end
+    host_config.drain_stop = 1'b0;
+    cycles(1000);
+
+    // Change the size of the host's buffer while nothing is on its way to it
+    foreach (sizes[index]) begin
+      say($sformatf("host: HOST_CREDITS set to %0d", sizes[index]));
+      for (int bin = 3; bin < NUM_BINS; bin += 4) write_register(REG_NEXT_HOP + bin, bin % 4);
+      cycles(400);
+      write_register(REG_HOST_CREDITS, sizes[index]);
+      expect_register(REG_HOST_CREDITS, sizes[index]);
+      host_config.drain_stop = 1'b1;
+      for (int bin = 3; bin < NUM_BINS; bin += 4) write_register(REG_NEXT_HOP + bin, 4);
+      cycles(800);
+      if (host_state.occupancy != sizes[index]) begin
+        fail($sformatf("host: %0d entries held with HOST_CREDITS %0d", host_state.occupancy, sizes[index]));
+      end
+      host_config.drain_stop = 1'b0;
+      cycles(500);
+    end
+
+    drain();
+    check_counters();
+  endtask
+
+  // Every register, and resets of the register port
+  task automatic run_registers();
+    logic [31:0] data;
+    int unused_addresses [$];
+    startup();
+
+    say("registers: update counters before traffic");
+    for (int port = 0; port <= HOST_PORT; port++) begin
+      expect_register(REG_RX_UPDATES + port, 0);
+      expect_register(REG_TX_UPDATES + port, 0);
+    end
+
+    peer_traffic(4'hF, 1'b1, 30);
+    host_config.traffic = 1'b1;
+    host_config.load_percent = 20;
+    say("registers: reset values");
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_GROUP, 0);
+    expect_register(REG_ENDPOINT_BITS, 4);
+    expect_register(REG_TIMEOUT, 1024);
+    expect_register(REG_HOST_CREDITS, 8);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      expect_register(REG_PORT_CONTROL + port, 1);
+      expect_register(REG_PORT_STATUS + port, 1);
+      expect_register(REG_CRC_ERRORS + port, 0);
+      expect_register(REG_REALIGNS + port, 0);
+    end
+    for (int bin = 0; bin < NUM_BINS; bin++) expect_register(REG_NEXT_HOP + bin, bin % 4);
+
+    say("registers: unused addresses");
+    unused_addresses = '{12'h005, 12'h00F, 12'h014, 12'h01C, 12'h024, 12'h02C, 12'h035, 12'h03D,
+                         12'h040, 12'h0FF, 12'h140, 12'h1FF, 12'h240, 12'h800, 12'hFFF};
+    foreach (unused_addresses[index]) expect_register(unused_addresses[index], 0);
+    foreach (unused_addresses[index]) write_register(unused_addresses[index], 32'hFFFF_FFFF);
+    foreach (unused_addresses[index]) expect_register(unused_addresses[index], 0);
+
+    say("registers: writes to read-only registers");
+    write_register(REG_ID, 0);
+    write_register(REG_PORT_STATUS + 1, 0);
+    read_register(REG_CRC_ERRORS + 2, data);
+    write_register(REG_CRC_ERRORS + 2, 32'h1234);
+    expect_register(REG_CRC_ERRORS + 2, data);
+    read_register(REG_REALIGNS + 3, data);
+    write_register(REG_REALIGNS + 3, 32'h1234);
+    expect_register(REG_REALIGNS + 3, data);
+    write_register(REG_RX_UPDATES + 0, 0);
+    write_register(REG_TX_UPDATES + 4, 0);
+    write_register(REG_BIN_COUNT + 7, 32'h1F);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_PORT_STATUS + 1, 1);
+    expect_register(REG_GROUP, 0);
+    expect_register(REG_TIMEOUT, 1024);
+
+    say("registers: read-write fields");
+    write_register(REG_TIMEOUT, 32'hFFFF_0123);
+    expect_register(REG_TIMEOUT, 32'h0123);
+    write_register(REG_HOST_CREDITS, 32'hFFFF_FFF5);
+    expect_register(REG_HOST_CREDITS, 5);
+    write_register(REG_HOST_CREDITS, 8);
+    write_register(REG_NEXT_HOP + 9, 5);
+    expect_register(REG_NEXT_HOP + 9, 4);
+    write_register(REG_NEXT_HOP + 9, 6);
+    expect_register(REG_NEXT_HOP + 9, 4);
+    write_register(REG_NEXT_HOP + 9, 32'hFFFF_FFFF);
+    expect_register(REG_NEXT_HOP + 9, 4);
+    write_register(REG_NEXT_HOP + 9, 32'hFFFF_FFF9);
+    expect_register(REG_NEXT_HOP + 9, 1);
+
+    // Mapping fields change only while no update is in flight
+    traffic_off();
+    cycles(300);
+    write_register(REG_GROUP, 32'hFFFF_FFFF);
+    expect_register(REG_GROUP, 32'h000F_FFFF);
+    write_register(REG_ENDPOINT_BITS, 32'hFFFF_FFF3);
+    expect_register(REG_ENDPOINT_BITS, 19);
+    write_register(REG_ENDPOINT_BITS, 7);
+    write_register(REG_GROUP, 32'h1A5);
+    expect_register(REG_GROUP, 32'h1A5);
+    expect_register(REG_ENDPOINT_BITS, 7);
+    say("registers: traffic with group 0x1A5 and 7 endpoint bits");
+    peer_traffic(4'hF, 1'b1, 30);
+    host_config.traffic = 1'b1;
+    cycles(1500);
+
+    say("registers: NEXT_HOP written during traffic");
+    peer_config[0].bin_set = '{5, 21};
+    peer_config[1].bin_set = '{5, 21};
+    peer_traffic(4'h3, 1'b1, 100);
+    cycles(300);
+    write_register(REG_NEXT_HOP + 5, 2);
+    write_register(REG_NEXT_HOP + 21, 4);
+    cycles(500);
+    write_register(REG_NEXT_HOP + 5, 1);
+    write_register(REG_NEXT_HOP + 21, 1);
+    peer_config[0].bin_set.delete();
+    peer_config[1].bin_set.delete();
+    peer_traffic(4'hF, 1'b1, 30);
+
+    say("registers: port 3 disabled and enabled");
+    peer_config[3].check_tx = 1'b0;
+    board.allow_loss(5'h1F, 5'h08, cycle - 100, cycle + 600, 40, "sent to port 3 while it was disabled");
+    board.allow_loss(5'h08, 5'h1F, cycle - 100, cycle + 1200, 1 << 30, "sent by peer 3 while its port was disabled");
+    write_register(REG_PORT_CONTROL + 3, 0);
+    cycles(100);
+    expect_register(REG_PORT_STATUS + 3, 0);
+    begin
+      int packets;
+      packets = peer_state[3].packets_received;
+      cycles(300);
+      if (peer_state[3].packets_received != packets) fail("port 3 sent packets while disabled");
+    end
+    write_register(REG_PORT_CONTROL + 3, 1);
+    cycles(40);
+    peer_config[3].check_tx = 1'b1;
+    wait_links(2000);
+    expect_register(REG_PORT_STATUS + 3, 1);
+
+    say("registers: register port reset in traffic");
+    fork
+      begin
+        logic [31:0] result;
+        bit ok;
+        u_registers.access(1'b1, REG_TIMEOUT, 2000, result, ok);
+      end
+      begin
+        repeat (4) @(posedge cfg_clk);
+        #(2.0 * period_ns);
+        cfg_rst_n = 1'b0;
+      end
+    join
+    repeat (3) @(posedge cfg_clk);
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'd0) fail("reg_ack or reg_rdata not cleared by the register port reset");
+    #(1.0 * period_ns);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    #(1.0 * period_ns);
+    begin
+      logic [31:0] result;
+      bit ok;
+      u_registers.access(1'b0, REG_ID, 0, result, ok);
+      if (!ok || result != ID_VALUE) fail($sformatf("read right after the register port reset gave 0x%08h", result));
+    end
+    read_register(REG_TIMEOUT, data);
+    if (data != timeout_cycles && data != 2000) fail($sformatf("TIMEOUT reads %0d after an access cut by reset", data));
+    timeout_cycles = int'(data);
+    expect_register(REG_GROUP, 32'h1A5);
+    expect_register(REG_NEXT_HOP + 9, 1);
+
+    drain();
+    say("registers: bin counts and update counters when idle");
+    for (int bin = 0; bin < NUM_BINS; bin++) expect_register(REG_BIN_COUNT + bin, 0);
+    for (int port = 0; port < NUM_PORTS; port++) expect_register(REG_CRC_ERRORS + port, 0);
+  endtask
+
+  // Core reset alone at full load
+  task automatic run_core_reset();
+    int restarts [NUM_PORTS];
+    int held;
+    int ring_total;
+    logic [31:0] data;
+    int stuck_bins [$];
+    longint fill_start;
+
+    host_config.traffic = 1'b1;
+    startup();
+    check_host_rise();
+    for (int bin = 3; bin < NUM_BINS; bin += 8) write_register(REG_NEXT_HOP + bin, 4);
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(1500);
+
+    say("core reset: 20 cycles at full load");
+    for (int port = 0; port < NUM_PORTS; port++) restarts[port] = peer_state[port].restarts;
+    fork
+      core_reset_pulse(20);
+      begin
+        // This write waits for the end of the core reset
+        cycles(5);
+        write_register(REG_TIMEOUT, 300);
+      end
+    join
+    check_host_rise();
+    if (host_state.first_transfer_cycle != host_state.rise_cycle) begin
+      fail("host: no transfer in the first cycle of host_ready after the core reset");
+    end
+    cycles(30);
+    checks_on(1'b1);
+    wait_links(3000);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (peer_state[port].restarts == restarts[port]) fail($sformatf("peer %0d did not see the link restart", port));
+      allow_restart_loss(port, core_release_cycle - 40, "sent by a peer before it saw the core reset");
+    end
+    expect_register(REG_TIMEOUT, 300);
+    expect_register(REG_GROUP, 0);
+    expect_register(REG_NEXT_HOP + 3, 3);
+    timeout_cycles = 300;
+    cycles(1500);
+
+    say("core reset: full receive buffer when a peer restarts its link");
+    traffic_off();
+    cycles(400);
+    peer_config[1].drain_stop = 1'b1;
+    stuck_bins = '{5};
+    peer_config[0].bin_set = stuck_bins;
+    peer_config[0].min_count = 1;
+    fill_start = cycle;
+    peer_traffic(4'h1, 1'b1, 100);
+    begin
+      int waited;
+      waited = 0;
+      while (waited < 600 || peer_state[0].credit > 0 && waited < 6000) begin
+        cycles(50);
+        waited += 50;
+      end
+    end
+    cycles(300);
+    held = board.held_from(0, fill_start);
+    ring_total = 0;
+    foreach (stuck_bins[index]) begin
+      read_register(REG_BIN_COUNT + stuck_bins[index], data);
+      ring_total += int'(data);
+    end
+    say($sformatf("core reset: %0d updates of peer 0 held, %0d of them in bins", held, ring_total));
+    if (ring_total != RING_DEPTH * stuck_bins.size()) fail($sformatf("stuck bins hold %0d updates", ring_total));
+
+    peer_config[0].check_tx = 1'b0;
+    board.allow_loss(5'h1F, 5'h01, 0, cycle, 20, "sent to peer 0 as it restarted");
+    board.allow_loss(5'h01, 5'h1F, cycle - 100, cycle + 100, 8, "cut from a packet by the peer restart");
+    peer_config[0].restart = 1'b1;
+    cycles(40);
+    peer_config[0].check_tx = 1'b1;
+    wait_links(2000);
+    cycles(50);
+    begin
+      int room;
+      room = RX_ENTRIES - (held - ring_total - 8);
+      if (room > RX_ENTRIES) room = RX_ENTRIES;
+      say($sformatf("core reset: peer 0 got %0d credits at link start, at most %0d free", peer_state[0].first_credit, room));
+      if (peer_state[0].first_credit > room) fail("peer 0 got credit for entries still in use");
+    end
+    cycles(800);
+    peer_config[1].drain_stop = 1'b0;
+    peer_config[0].bin_set.delete();
+    cycles(1500);
+    drain();
+  endtask
+
+  // Receive reset of one port in mid-packet
+  task automatic run_rx_reset();
+    longint asserted;
+    int restarts;
+    peer_config[2].skew = '{0, 1, 0, 0};
+    startup();
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(2000);
+
+    say("receive reset: port 2 in mid-packet, one word of lane skew");
+    while (peer_state[2].pin_kind != HIT_UPDATE) @(posedge rx_fclk[2]);
+    #(0.2 * period_ns);
+    restarts = peer_state[2].restarts;
+    peer_config[2].check_tx = 1'b0;
+    rx_rst_n[2] = 1'b0;
+    asserted = cycle;
+    board.allow_loss(5'h1F, 5'h04, 0, asserted + 100, 40, "sent to port 2 while its link restarted");
+    repeat (10) @(posedge rx_fclk[2]);
+    #(0.3 * period_ns);
+    rx_rst_n[2] = 1'b1;
+    cycles(40);
+    peer_config[2].check_tx = 1'b1;
+    wait_links(2000);
+    if (peer_state[2].restarts == restarts) fail("peer 2 did not see its link restart");
+    allow_restart_loss(2, asserted - CHANNEL_WORDS - 40, "sent by peer 2 but not committed before its receive reset");
+    cycles(2000);
+    drain();
+  endtask
+
+  // Bit errors on the lanes
+  task automatic hit(int port, hit_kind_t kind, int lane, int bit_index);
+    peer_config[port].hit_kind.push_back(kind);
+    peer_config[port].hit_lane.push_back(lane);
+    peer_config[port].hit_bit.push_back(bit_index);
+  endtask
+
+  task automatic wait_hits(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      bit pending;
+      pending = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) if (peer_config[port].hit_kind.size() > 0) pending = 1'b1;
+      if (!pending) break;
+      cycles(20);
+      waited += 20;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (peer_config[port].hit_kind.size() > 0) fail($sformatf("peer %0d: %0d planned bit errors not made", port,
+                                                                peer_config[port].hit_kind.size()));
+    end
+  endtask
+
+  // One damaged word that must cost exactly its packet, counted in CRC_ERRORS
+  task automatic crc_hit(int port, hit_kind_t kind, int lane, int bit_index);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    read_register(REG_CRC_ERRORS + port, count_before);
+    hit(port, kind, lane, bit_index);
+    wait_hits(4000);
+    cycles(60);
+    read_register(REG_CRC_ERRORS + port, count_after);
+    if (count_after != count_before + 1) begin
+      fail($sformatf("CRC_ERRORS[%0d] went from %0d to %0d for one %s", port, count_before, count_after, kind.name()));
+    end
+  endtask
+
+  task automatic run_link_errors();
+    logic [31:0] data;
+    int realigns;
+    startup();
+
+    // Send updates with slices like start codes, which the lanes must carry as data. They are left out of the
+    // later cases, since a lane that hunts through a damaged packet would take one for a header.
+    say("link errors: update data that looks like start codes, full load");
+    start_code_percent = 5;
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(1500);
+    traffic_off();
+    cycles(300);
+    start_code_percent = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      expect_register(REG_CRC_ERRORS + port, 0);
+      expect_register(REG_REALIGNS + port, 0);
+    end
+
+    // Light load uses packets of up to four updates, so that a packet and the next header fit a lane FIFO,
+    // and peers that free their buffers in bursts, so that credit packets leave the links mostly idle.
+    say("link errors: light load, idle and header slices of port 1");
+    peer_traffic(4'hF, 1'b1, 10);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      peer_config[port].min_count = 1;
+      peer_config[port].max_count = 4;
+      peer_config[port].drain_percent = 5;
+      peer_config[port].drain_burst = 8;
+    end
+    cycles(300);
+    hit(1, HIT_IDLE, 2, 5);
+    hit(1, HIT_IDLE, 0, 31);
+    hit(1, HIT_IDLE, 1, -1);
+    wait_hits(4000);
+    cycles(200);
+    hit(1, HIT_HEADER, 3, 27);
+    wait_hits(4000);
+    cycles(200);
+    hit(1, HIT_HEADER, 0, 12);
+    wait_hits(4000);
+    cycles(200);
+    hit(1, HIT_HEADER, 2, 3);
+    wait_hits(4000);
+    cycles(300);
+
+    say("link errors: damaged updates, trailer counts and CRC on port 0, light load");
+    crc_hit(0, HIT_CRC, 0, 7);
+    crc_hit(0, HIT_UPDATE, 2, 17);
+    crc_hit(0, HIT_TRAILER_SENT, 1, 3);
+    crc_hit(0, HIT_TRAILER_FREED, 1, 9);
+
+    say("link errors: dropped headers on port 2, light load");
+    for (int index = 0; index < 12; index++) begin
+      hit(2, HIT_HEADER, index % 4, 24 + index % 8);
+      wait_hits(4000);
+      cycles(100);
+    end
+    cycles(300);
+
+    say("link errors: full load");
+    peer_traffic(4'hF, 1'b1, 100);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      peer_config[port].min_count = 8;
+      peer_config[port].max_count = 8;
+      peer_config[port].drain_percent = 100;
+      peer_config[port].drain_burst = 1;
+    end
+    cycles(500);
+    crc_hit(0, HIT_TRAILER_SENT, 1, 0);
+    crc_hit(0, HIT_TRAILER_FREED, 1, 15);
+    crc_hit(0, HIT_CRC, 0, 31);
+    crc_hit(0, HIT_UPDATE, 3, 4);
+    hit(1, HIT_IDLE, 3, 2);
+    wait_hits(4000);
+    cycles(200);
+    say("link errors: damaged header slices at full load");
+    begin
+      int lanes [16];
+      int bits [16];
+      lanes = '{1, 2, 0, 3, 2, 1, 3, 0, 0, 1, 2, 3, 3, 2, 1, 0};
+      bits = '{30, 23, 19, 20, 8, 2, 26, 14, 31, 10, 5, 28, 12, 0, 24, 9};
+      // Each realignment leaves the lane FIFOs a few words fuller until idle words drain them, so let the
+      // links go quiet between errors as they would between rare bit errors
+      foreach (lanes[index]) begin
+        hit(1, HIT_HEADER, lanes[index], bits[index]);
+        wait_hits(4000);
+        cycles(60);
+        peer_traffic(4'hF, 1'b0, 100);
+        cycles(100);
+        peer_traffic(4'hF, 1'b1, 100);
+        cycles(200);
+      end
+    end
+    cycles(250);
+
+    drain();
+    read_register(REG_REALIGNS + 1, data);
+    realigns = int'(data);
+    if (realigns == 0) fail("REALIGNS[1] did not count the damaged headers");
+    read_register(REG_REALIGNS + 2, data);
+    if (data == 0) fail("REALIGNS[2] did not count the dropped headers");
+    expect_register(REG_CRC_ERRORS + 3, 0);
+    expect_register(REG_REALIGNS + 3, 0);
+    say($sformatf("link errors: REALIGNS[1] %0d, REALIGNS[2] %0d", realigns, data));
+  endtask
+
+  // Receive clocks off frequency, quiet links, and a stopped clock
+  task automatic run_clocks();
+    int restarts [NUM_PORTS];
+    set_rx_ppm(0, 100.0);
+    set_rx_ppm(1, -100.0);
+    set_rx_ppm(2, 100.0);
+    set_rx_ppm(3, -100.0);
+    peer_config[0].skew = '{0, 0, 0, 2};
+    peer_config[1].skew = '{2, 0, 1, 0};
+    peer_config[3].skew = '{0, 2, 2, 0};
+    startup();
+
+    say("clocks: full load with receive clocks 100 ppm fast and slow, lane skew of two words");
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(5000);
+
+    say("clocks: quiet links");
+    traffic_off();
+    for (int port = 0; port < NUM_PORTS; port++) restarts[port] = peer_state[port].restarts;
+    cycles(4000);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (peer_state[port].restarts != restarts[port] || peer_state[port].state != LINK_UP) begin
+        fail($sformatf("link %0d went down while quiet", port));
+      end
+      expect_register(REG_PORT_STATUS + port, 1);
+    end
+
+    say("clocks: rx_fclk3 stopped, core reset, clock restarted");
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(500);
+    clock_running[RX_CLOCK + 3] = 1'b0;
+    cycles(100);
+    core_reset_pulse(20);
+    cycles(80);
+    clock_running[RX_CLOCK + 3] = 1'b1;
+    cycles(30);
+    checks_on(1'b1);
+    wait_links(3000);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      allow_restart_loss(port, core_release_cycle - 40, "sent by a peer before it saw the core reset");
+    end
+    cycles(1500);
+    drain();
+  endtask
+
+  // Full rings and exhausted credits
+  task automatic run_full_rings();
+    logic [31:0] data;
+    startup();
+
+    say("full rings: peer 2 stops freeing its buffer");
+    peer_config[2].drain_stop = 1'b1;
+    peer_config[0].bin_set = '{6};
+    peer_config[1].bin_set = '{6};
+    peer_config[3].bin_set = '{10};
+    host_config.bin_set = '{10};
+    for (int port = 0; port < NUM_PORTS; port++) peer_config[port].min_count = 1;
+    peer_traffic(4'hB, 1'b1, 100);
+    host_config.traffic = 1'b1;
+    cycles(1500);
+
+    say("full rings: every source stalled");
+    if (peer_state[2].occupancy != RX_ENTRIES) fail($sformatf("peer 2 holds %0d updates", peer_state[2].occupancy));
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (port != 2 && peer_state[port].credit != 0) fail($sformatf("peer %0d still holds %0d credits", port,
+                                                                    peer_state[port].credit));
+    end
+    if (host_state.in_credits != 0) fail($sformatf("host still holds %0d input credits", host_state.in_credits));
+    expect_register(REG_BIN_COUNT + 6, RING_DEPTH);
+    expect_register(REG_BIN_COUNT + 10, RING_DEPTH);
+    expect_register(REG_PORT_STATUS + 2, 1);
+    cycles(1000);
+
+    say("full rings: peer 2 frees again");
+    peer_config[2].drain_stop = 1'b0;
+    cycles(2000);
+    drain();
+    expect_register(REG_BIN_COUNT + 6, 0);
+    expect_register(REG_BIN_COUNT + 10, 0);
+  endtask
+
+  // Bin timeout
+  task automatic timeout_case(int timeout);
+    int bin_set [4];
+    int sizes [4];
+    longint first [4];
+    int log_start [4];
+    bin_set = '{17, 2, 7, 12};
+    sizes = '{1, 3, 7, 2};
+    if (timeout != timeout_cycles) write_register(REG_TIMEOUT, timeout);
+    say($sformatf("timeout: T = %0d", timeout));
+    for (int port = 0; port < NUM_PORTS; port++) log_start[port] = peer_state[port].packet_cycles.size();
+
+    // Send each bin's updates from the host, one a cycle
+    foreach (bin_set[index]) begin
+      longint sent;
+      sent = host_state.sent_total;
+      host_config.bin_set = '{bin_set[index]};
+      host_config.budget = sizes[index];
+      host_config.traffic = 1'b1;
+      while (host_state.sent_total == sent) @(posedge core_clk);
+      first[index] = host_state.last_transfer_cycle;
+      while (host_config.budget > 0) @(posedge core_clk);
+      host_config.traffic = 1'b0;
+      cycles(1);
+    end
+    cycles(timeout + 200);
+
+    foreach (bin_set[index]) begin
+      int port;
+      int found;
+      port = next_hop[bin_set[index]];
+      found = 0;
+      for (int entry = log_start[port]; entry < peer_state[port].packet_cycles.size(); entry++) begin
+        longint delay;
+        delay = peer_state[port].packet_cycles[entry] - first[index];
+        if (peer_state[port].packet_counts[entry] == sizes[index] && found == 0) begin
+          found = 1;
+          say($sformatf("timeout: bin %0d with %0d updates left after %0d cycles", bin_set[index], sizes[index], delay));
+          if (real'(delay) < 0.75 * real'(timeout) || delay > timeout + 20 + HOST_TO_BIN) begin
+            fail($sformatf("bin %0d left %0d cycles after its oldest update, T = %0d", bin_set[index], delay, timeout));
+          end
+        end
+      end
+      if (found == 0) fail($sformatf("bin %0d did not leave as one packet of %0d", bin_set[index], sizes[index]));
+    end
+  endtask
+
+  task automatic run_timeout();
+    longint first_header;
+    int port;
+    int entries;
+    startup();
+    timeout_case(1024);
+    timeout_case(200);
+
+    say("timeout: ten updates, the last two wait for the timeout after the pick");
+    port = next_hop[21];
+    entries = peer_state[port].packet_cycles.size();
+    host_config.bin_set = '{21};
+    host_config.budget = 10;
+    host_config.traffic = 1'b1;
+    cycles(200 + 300);
+    host_config.traffic = 1'b0;
+    if (peer_state[port].packet_cycles.size() != entries + 2) begin
+      fail($sformatf("bin 21 left in %0d packets", peer_state[port].packet_cycles.size() - entries));
+    end else begin
+      longint gap;
+      gap = peer_state[port].packet_cycles[entries + 1] - peer_state[port].packet_cycles[entries];
+      say($sformatf("timeout: packets of %0d and %0d, %0d cycles apart", peer_state[port].packet_counts[entries],
+                    peer_state[port].packet_counts[entries + 1], gap));
+      if (peer_state[port].packet_counts[entries] != 8 || peer_state[port].packet_counts[entries + 1] != 2) begin
+        fail("bin 21 did not leave as 8 and 2 updates");
+      end
+      if (real'(gap) < 0.75 * 200.0 || gap > 200 + 20) fail($sformatf("the last two left %0d cycles after the pick", gap));
+    end
+    drain();
+  endtask
+
+  // Transmit loop of one port
+  task automatic run_tx_loop();
+    int bin_set [$];
+    int long_gaps;
+    longint last_long;
+    int entries;
+    startup();
+
+    for (int round = 0; round < 2; round++) begin
+      say($sformatf("transmit loop: bins of port 0 filled while peer 0 holds its credits, round %0d", round));
+      peer_config[0].drain_stop = 1'b1;
+      bins_of_hop(0, bin_set);
+      peer_config[1].bin_set = bin_set;
+      peer_config[2].bin_set = bin_set;
+      peer_config[3].bin_set = bin_set;
+      peer_traffic(4'hE, 1'b1, 100);
+      cycles(1200);
+      traffic_off();
+      cycles(200);
+
+      say("transmit loop: peer 0 frees again, back-to-back packets");
+      entries = peer_state[0].packet_cycles.size();
+      peer_config[0].drain_stop = 1'b0;
+      cycles(700);
+      long_gaps = 0;
+      last_long = 0;
+
+      // Judge the packets while the bins still hold full packets
+      if (peer_state[0].packet_cycles.size() - entries < 48) begin
+        fail($sformatf("transmit loop: port 0 sent only %0d packets in 700 cycles", peer_state[0].packet_cycles.size() - entries));
+      end
+      for (int entry = entries + 8; entry < entries + 48 && entry < peer_state[0].packet_cycles.size(); entry++) begin
+        longint gap;
+        gap = peer_state[0].packet_cycles[entry] - peer_state[0].packet_cycles[entry - 1];
+        if (peer_state[0].packet_counts[entry - 1] != 8 || peer_state[0].packet_counts[entry] != 8) continue;
+        if (gap > 12) begin
+          fail($sformatf("headers of packets %0d and %0d of port 0 %0d cycles apart", entry - entries - 1,
+                         entry - entries, gap));
+        end else if (gap > 10) begin
+          if (last_long > 0 && peer_state[0].packet_cycles[entry] - last_long < 500) begin
+            fail($sformatf("headers of port 0 more than 10 cycles apart twice within %0d cycles",
+                           peer_state[0].packet_cycles[entry] - last_long));
+          end
+          last_long = peer_state[0].packet_cycles[entry];
+          long_gaps++;
+        end
+      end
+      say($sformatf("transmit loop: %0d packets, %0d gaps of 11 or 12 cycles",
+                    peer_state[0].packet_cycles.size() - entries, long_gaps));
+      for (int port = 1; port < NUM_PORTS; port++) peer_config[port].bin_set.delete();
+      drain();
+    end
+
+    say("transmit loop: two-update bins then full bins on port 0, other ports busy");
+    write_register(REG_TIMEOUT, 16);
+    for (int port = 1; port < NUM_PORTS; port++) begin
+      bins_of_hop(port, bin_set);
+      peer_config[port].bin_set = bin_set;
+    end
+    peer_traffic(4'hE, 1'b1, 100);
+    cycles(300);
+    for (int round = 0; round < 24; round++) begin
+      host_config.bin_set = '{(4 * round) % NUM_BINS};
+      host_config.budget = 2;
+      host_config.traffic = 1'b1;
+      while (host_config.budget > 0) @(posedge core_clk);
+      cycles(round % 8);
+      host_config.bin_set = '{(4 * round + 20) % NUM_BINS};
+      host_config.budget = 8;
+      while (host_config.budget > 0) @(posedge core_clk);
+      host_config.traffic = 1'b0;
+      cycles(30);
+    end
+    drain();
+  endtask
+
+  // Main
+
+  initial begin
+    objects_build();
+    board = new;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    clocks_start();
+    $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
+
+    // Watchdog
+    watchdog_ns = 200000;
+    fork
+      begin
+        #(real'(watchdog_ns) * period_ns);
+        fail("watchdog expired");
+        $display("BENCH FAIL: watchdog after %0d cycles", cycle);
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "host": run_host();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "rx_reset": run_rx_reset();
+      "link_errors": run_link_errors();
+      "clocks": run_clocks();
+      "full_rings": run_full_rings();
+      "timeout": run_timeout();
+      "tx_loop": run_tx_loop();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule

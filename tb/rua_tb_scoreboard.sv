@@ -1,0 +1,264 @@
+// Testbench scoreboard
+
+package rua_tb_scoreboard;
+
+  import rua_tb_pkg::*;
+
+  typedef struct {
+    logic [127:0] update;
+    int source;
+    int bin;
+    longint injected;
+    longint deliver_by;
+    bit delivered;
+    bit must_drop;
+    bit excused;
+  } record_t;
+
+  typedef struct {
+    int source_mask;
+    int port_mask;
+    longint from_cycle;
+    longint to_cycle;
+    int limit;
+    int used;
+    string reason;
+  } allowance_t;
+
+  class scoreboard;
+    record_t records [int];
+    int next_serial [NUM_SOURCES];
+    int last_serial [NUM_BINS][NUM_SOURCES][NUM_SOURCES];
+    longint injected [NUM_SOURCES];
+    longint delivered [NUM_SOURCES];
+    longint injected_since_reset [NUM_SOURCES];
+    longint dropped_since_reset [NUM_SOURCES];
+    longint delivered_since_reset [NUM_SOURCES];
+    longint outstanding = 0;
+    longint dropped = 0;
+    allowance_t allowances [$];
+
+    function new();
+      for (int source = 0; source < NUM_SOURCES; source++) begin
+        next_serial[source] = 1;
+        injected[source] = 0;
+        delivered[source] = 0;
+        injected_since_reset[source] = 0;
+        dropped_since_reset[source] = 0;
+        delivered_since_reset[source] = 0;
+        for (int bin = 0; bin < NUM_BINS; bin++) begin
+          for (int port = 0; port < NUM_SOURCES; port++) last_serial[bin][source][port] = 0;
+        end
+      end
+    endfunction
+
+    // Create and record a new update
+    function logic [127:0] inject(int source, int bin);
+      logic [127:0] update;
+      record_t record;
+      update = make_update(source, next_serial[source], bin);
+      next_serial[source]++;
+      record.update = update;
+      record.source = source;
+      record.bin = bin;
+      record.injected = cycle;
+      record.deliver_by = -1;
+      record.delivered = 1'b0;
+      record.must_drop = 1'b0;
+      records[int'(tag_of(update))] = record;
+      injected[source]++;
+      injected_since_reset[source]++;
+      outstanding++;
+      return update;
+    endfunction
+
+    // A packet that the DUT must drop
+    function void mark_dropped(logic [127:0] update);
+      int tag;
+      tag = int'(tag_of(update));
+      if (!records.exists(tag)) return;
+      if (!records[tag].must_drop) begin
+        records[tag].must_drop = 1'b1;
+        dropped_since_reset[records[tag].source]++;
+      end
+    endfunction
+
+    // An update of a packet that the link may lose, since the bench damaged it or a word near it
+    function void excuse(logic [127:0] update);
+      int tag;
+      tag = int'(tag_of(update));
+      if (records.exists(tag)) records[tag].excused = 1'b1;
+    endfunction
+
+    // Updates of a source that the DUT may never have taken
+    function longint lost_before(int source);
+      longint count;
+      count = 0;
+      foreach (records[tag]) begin
+        if (records[tag].source == source && records[tag].excused && !records[tag].delivered
+            && !records[tag].must_drop) count++;
+      end
+      return count;
+    endfunction
+
+    function bit route_ok(int port, int bin);
+      if (port == next_hop[bin]) return 1'b1;
+      return port == previous_hop[bin] && cycle <= previous_hop_until[bin];
+    endfunction
+
+    // Check one update that left the DUT on a port
+    function void deliver(int port, logic [127:0] update);
+      int tag;
+      int source;
+      int serial;
+      tag = int'(tag_of(update));
+      source = tag >>> 29;
+      serial = tag & 32'h1FFF_FFFF;
+      if (!records.exists(tag)) begin
+        fail($sformatf("port %0d delivered an unknown update %h", port, update));
+        return;
+      end
+      if (records[tag].update != update) begin
+        fail($sformatf("port %0d delivered a corrupted update %h, sent %h", port, update, records[tag].update));
+        return;
+      end
+      if (records[tag].delivered) begin
+        fail($sformatf("port %0d delivered update %0d.%0d twice", port, source, serial));
+        return;
+      end
+      if (records[tag].must_drop) begin
+        fail($sformatf("port %0d delivered update %0d.%0d of a packet that had to be dropped", port, source, serial));
+      end
+      if (records[tag].deliver_by >= 0 && cycle > records[tag].deliver_by) begin
+        fail($sformatf("port %0d delivered update %0d.%0d from before a core reset", port, source, serial));
+      end
+      if (!route_ok(port, records[tag].bin)) begin
+        fail($sformatf("update %0d.%0d of bin %0d left on port %0d, next hop is %0d",
+                       source, serial, records[tag].bin, port, next_hop[records[tag].bin]));
+      end
+      if (serial < last_serial[records[tag].bin][source][port]) begin
+        fail($sformatf("update %0d.%0d of bin %0d left on port %0d after %0d.%0d", source, serial, records[tag].bin,
+                       port, source, last_serial[records[tag].bin][source][port]));
+      end else begin
+        last_serial[records[tag].bin][source][port] = serial;
+      end
+      records[tag].delivered = 1'b1;
+      delivered[port]++;
+      delivered_since_reset[port]++;
+      outstanding--;
+    endfunction
+
+    // Check that a packet holds one bin
+    function void check_packet(int port, logic [127:0] updates [$]);
+      int bin;
+      if (updates.size() == 0) return;
+      if (updates.size() > 8) fail($sformatf("port %0d packet holds %0d updates", port, updates.size()));
+      bin = bin_of_update(updates[0]);
+      foreach (updates[index]) begin
+        if (bin_of_update(updates[index]) != bin) begin
+          fail($sformatf("port %0d packet mixes bins %0d and %0d", port, bin, bin_of_update(updates[index])));
+          return;
+        end
+      end
+    endfunction
+
+    // Permit loss of updates injected in a range of cycles
+    function void allow_loss(int source_mask, int port_mask, longint from_cycle, longint to_cycle, int limit,
+                             string reason);
+      allowance_t allowance;
+      allowance.source_mask = source_mask;
+      allowance.port_mask = port_mask;
+      allowance.from_cycle = from_cycle;
+      allowance.to_cycle = to_cycle;
+      allowance.limit = limit;
+      allowance.used = 0;
+      allowance.reason = reason;
+      allowances.push_back(allowance);
+    endfunction
+
+    // Updates held at a core reset may be lost, and may no longer leave once the reset has acted
+    function void core_reset(longint at);
+      foreach (records[tag]) begin
+        if (!records[tag].delivered && records[tag].deliver_by < 0) records[tag].deliver_by = at + 40;
+      end
+      for (int source = 0; source < NUM_SOURCES; source++) begin
+        injected_since_reset[source] = 0;
+        dropped_since_reset[source] = 0;
+        delivered_since_reset[source] = 0;
+      end
+    endfunction
+
+    // Updates from a source, injected since a cycle, not yet delivered
+    function int held_from(int source, longint since);
+      int count;
+      count = 0;
+      foreach (records[tag]) begin
+        if (records[tag].source == source && records[tag].injected >= since && !records[tag].delivered
+            && !records[tag].must_drop) count++;
+      end
+      return count;
+    endfunction
+
+    // Account for every update at the end of a run
+    function void final_check();
+      int lost;
+      int excused;
+      int unexplained;
+      longint first_lost;
+      longint last_lost;
+      first_lost = 0;
+      last_lost = 0;
+      lost = 0;
+      excused = 0;
+      unexplained = 0;
+      foreach (records[tag]) begin
+        if (!records[tag].delivered && !records[tag].must_drop && records[tag].excused) begin
+          excused++;
+        end else if (!records[tag].delivered && !records[tag].must_drop) begin
+          bit covered;
+          covered = 1'b0;
+          foreach (allowances[index]) begin
+            if (!covered && allowances[index].source_mask[records[tag].source]
+                && allowances[index].port_mask[next_hop[records[tag].bin]]
+                && records[tag].injected >= allowances[index].from_cycle
+                && records[tag].injected <= allowances[index].to_cycle
+                && allowances[index].used < allowances[index].limit) begin
+              allowances[index].used++;
+              covered = 1'b1;
+            end
+          end
+          if (covered) begin
+            lost++;
+          end else begin
+            unexplained++;
+            if (unexplained == 1 || records[tag].injected < first_lost) first_lost = records[tag].injected;
+            if (records[tag].injected > last_lost) last_lost = records[tag].injected;
+            if (unexplained <= 8) begin
+              fail($sformatf("update %0d.%0d of bin %0d, injected at %0d, never left (next hop %0d)",
+                             records[tag].source, tag & 32'h1FFF_FFFF, records[tag].bin, records[tag].injected,
+                             next_hop[records[tag].bin]));
+            end
+          end
+        end
+        if (records[tag].must_drop && !records[tag].delivered) dropped++;
+      end
+      if (unexplained > 8) fail($sformatf("%0d updates never left, injected from cycle %0d to %0d", unexplained,
+                                          first_lost, last_lost));
+      say($sformatf("scoreboard: %0d injected, %0d delivered, %0d dropped with their packets, %0d lost with damaged packets, %0d lost to resets",
+                    total(injected), total(delivered), dropped, excused, lost));
+      foreach (allowances[index]) begin
+        if (allowances[index].used > 0) say($sformatf("  %0d lost: %s", allowances[index].used, allowances[index].reason));
+      end
+    endfunction
+
+    function longint total(longint counts [NUM_SOURCES]);
+      longint sum;
+      sum = 0;
+      for (int index = 0; index < NUM_SOURCES; index++) sum += counts[index];
+      return sum;
+    endfunction
+  endclass
+
+  scoreboard board;
+
+endpackage
