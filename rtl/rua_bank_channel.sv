@@ -29,28 +29,34 @@ module rua_bank_channel
   logic [NUM_BANKS-1:0]               read_q;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0] read_row_q;
 
+  logic [NUM_BANKS-1:0]               read_hit;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0] read_row_selected;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [NUM_BANKS-1:0] port_bank;
+      read_hit[bank] = 1'b0;
+      read_row_selected[bank] = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        port_bank = read_bank[port];
+        if (read_grant[port] && port_bank[bank]) begin
+          read_hit[bank] = 1'b1;
+          read_row_selected[bank] = read_row_selected[bank] | read_row[port];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= '0;
-      read_row_q <= '0;
     end else begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        logic [ROW_BITS-1:0]  row;
-        logic                 hit;
-        logic [NUM_BANKS-1:0] port_bank;
-        hit = 1'b0;
-        row = '0;
-        for (int port = 0; port < NUM_PORTS; port++) begin
-          port_bank = read_bank[port];
-          if (read_grant[port] && port_bank[bank]) begin
-            hit = 1'b1;
-            row = row | read_row[port];
-          end
-        end
-        read_q[bank] <= hit;
-        read_row_q[bank] <= row;
-      end
+      read_q <= read_hit;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_row_q <= read_row_selected;
   end
 
   // Select the write of each bank, 5 to 1
@@ -85,22 +91,22 @@ module rua_bank_channel
     if (!rst_n) begin
       enable_q <= '0;
       write_q <= '0;
-      addr_q <= '0;
     end else begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        enable_q[bank] <= read_q[bank] || write_hit[bank];
-        write_q[bank] <= write_hit[bank];
-        addr_q[bank] <= read_q[bank] ? read_row_q[bank] : write_row_selected[bank];
-      end
+      enable_q <= read_q | write_hit;
+      write_q <= write_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (write_hit[bank]) begin
-        wdata_q[bank] <= write_update_selected[bank];
-      end
+      addr_q[bank] <= read_q[bank] ? read_row_q[bank] : write_row_selected[bank];
     end
+  end
+
+  // Load the write data every cycle. The selected value is 0 without a write, and
+  // an enable would cost a multiplexer per bit.
+  always_ff @(posedge clk) begin
+    wdata_q <= write_update_selected;
   end
 
   assign ram_enable = enable_q;

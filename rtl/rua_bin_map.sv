@@ -3,7 +3,7 @@
 module rua_bin_map
   import rua_pkg::*;
 #(
-  parameter  int NUM_BINS = 64,
+  parameter  int NUM_BINS = 32,
   localparam int BIN_BITS = $clog2(NUM_BINS),
   localparam int HALF_BITS = BIN_BITS - 1
 ) (

@@ -3,7 +3,7 @@
 module rua_bin_state
   import rua_pkg::*;
 #(
-  parameter  int NUM_BINS = 64,
+  parameter  int NUM_BINS = 32,
   localparam int BIN_BITS = $clog2(NUM_BINS),
   localparam int RING_DEPTH = 2048 / NUM_BINS,
   localparam int SLOT_BITS = $clog2(RING_DEPTH),
@@ -28,7 +28,6 @@ module rua_bin_state
   output logic [NUM_BINS-1:0][COUNT_BITS-1:0] count,
   output logic [NUM_BINS-1:0][SIZE_BITS-1:0]  packet_size,
   output logic [NUM_BINS-1:0][SLOT_BITS-1:0]  head,
-  output logic [NUM_BINS-1:0][NUM_BANKS-1:0]  head_bank,
   output logic [NUM_BINS-1:0][SLOT_BITS-4:0]  tail_row,
   output logic [NUM_BINS-1:0][2:0]            next_bank,
   output logic [NUM_BINS-1:0]                 full,
@@ -53,24 +52,17 @@ module rua_bin_state
     end
   end
 
-  // Per-bin registers
-  logic [NUM_BINS-1:0][SLOT_BITS-1:0]  head_q;
-  logic [NUM_BINS-1:0][COUNT_BITS-1:0] count_q;
-  logic [NUM_BINS-1:0][COUNT_BITS-1:0] used_q;
-  logic [NUM_BINS-1:0]                 full_q;
-  logic [NUM_BINS-1:0]                 almost_full_q;
-  logic [NUM_BINS-1:0][NUM_PORTS-1:0]  picked_by;
-  logic [NUM_BINS-1:0][NUM_PORTS-1:0]  written_by;
-  logic [NUM_BINS-1:0][NUM_PORTS-1:0]  read_by;
-  logic [NUM_PORTS-1:0][NUM_BINS-1:0]  write_decoded;
-  logic [NUM_PORTS-1:0][NUM_BINS-1:0]  read_decoded;
-  logic [NUM_PORTS-1:0][NUM_BINS-1:0]  eligible_q;
-
   // Decode each port's write and read once for all bins
+  logic [NUM_PORTS-1:0][NUM_BINS-1:0] write_decoded;
+  logic [NUM_PORTS-1:0][NUM_BINS-1:0] read_decoded;
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_decode
     assign write_decoded[port] = written_valid[port] ? (NUM_BINS'(1) << written_bin[port]) : '0;
     assign read_decoded[port] = read_grant[port] ? (NUM_BINS'(1) << read_bin[port]) : '0;
   end
+
+  logic [NUM_BINS-1:0][COUNT_BITS-1:0] count_q;
+  logic [NUM_BINS-1:0][COUNT_BITS-1:0] used_q;
 
   for (genvar bin = 0; bin < NUM_BINS; bin++) begin : gen_bin
     logic [SLOT_BITS-1:0]  head_r;
@@ -78,60 +70,69 @@ module rua_bin_state
     logic [COUNT_BITS-1:0] count_r;
     logic [COUNT_BITS-1:0] used_r;
     logic [2:0]            age_r;
-    logic                  full_r;
-    logic                  almost_full_r;
-    logic [NUM_PORTS-1:0]  hop_eligible_r;
+    logic                  eligible_r;
     logic                  written;
-    logic                  picked;
+    logic                  fabric_pick;
+    logic                  host_pick;
     logic [2:0]            reads;
     logic [SIZE_BITS-1:0]  size;
+    logic [COUNT_BITS-1:0] count_kept;
     logic [COUNT_BITS-1:0] count_next;
-    logic [COUNT_BITS-1:0] used_next;
+    logic [2:0]            age_kept;
     logic [2:0]            age_next;
-    logic                  eligible_next;
 
     // Collect this cycle's events for the bin
-    for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_port
-      assign picked_by[bin][port] = pick[port][bin];
-      assign written_by[bin][port] = write_decoded[port][bin];
-      assign read_by[bin][port] = read_decoded[port][bin];
-      assign eligible_q[port][bin] = hop_eligible_r[port];
+    logic [NUM_PORTS-1:0] written_by;
+    logic [NUM_PORTS-1:0] read_by;
+    logic [NUM_PORTS-1:0] picked_by;
+
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_event
+      assign written_by[port] = write_decoded[port][bin];
+      assign read_by[port] = read_decoded[port][bin];
+      assign picked_by[port] = pick[port][bin];
     end
 
     // Two streams can read one bin after a change of its next hop
     always_comb begin
       reads = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        reads = reads + 3'(read_by[bin][port]);
+        reads = reads + 3'(read_by[port]);
       end
     end
 
-    assign written = written_by[bin] != '0;
+    assign written = written_by != '0;
+    assign fabric_pick = picked_by[NUM_FABRIC-1:0] != '0;
+    assign host_pick = picked_by[HOST_PORT];
 
-    assign picked = picked_by[bin] != '0;
+    // A fabric pick takes min(count, 8), a host pick one
+    assign size = (count_r >= COUNT_BITS'(PACKET_MAX)) ? SIZE_BITS'(PACKET_MAX) : SIZE_BITS'(count_r);
+    assign count_kept = count_r + COUNT_BITS'(written);
 
-    // The host port takes single updates
-    assign size = picked_by[bin][HOST_PORT] ? SIZE_BITS'(1) : packet_size[bin];
-
-    // Update the counts
-    assign count_next = count_r + COUNT_BITS'(written) - (picked ? COUNT_BITS'(size) : '0);
-    assign used_next = used_r + COUNT_BITS'(written) - COUNT_BITS'(reads);
-
-    // Restart the age when the bin fills from empty or keeps updates after a pick
     always_comb begin
-      if ((count_r == '0 && written) || (picked && count_next != '0)) begin
-        age_next = '0;
-      end else if (count_r != '0 && tick && age_r != 3'(AGE_LIMIT)) begin
-        age_next = age_r + 3'd1;
+      if (fabric_pick) begin
+        count_next = count_kept - COUNT_BITS'(size);
+      end else if (host_pick) begin
+        count_next = count_kept - COUNT_BITS'(1);
       end else begin
-        age_next = age_r;
-      end
-      if (count_next == '0) begin
-        age_next = '0;
+        count_next = count_kept;
       end
     end
 
-    assign eligible_next = count_next >= COUNT_BITS'(PACKET_MAX) || (count_next != '0 && age_next == 3'(AGE_LIMIT));
+    // Restart the age when the bin fills from empty or a fabric pick leaves updates
+    always_comb begin
+      if (count_r == '0 && written) begin
+        age_kept = '0;
+      end else if (count_r != '0 && tick && age_r != 3'(AGE_LIMIT)) begin
+        age_kept = age_r + 3'd1;
+      end else begin
+        age_kept = age_r;
+      end
+      if (fabric_pick || count_next == '0) begin
+        age_next = '0;
+      end else begin
+        age_next = age_kept;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -140,46 +141,39 @@ module rua_bin_state
         count_r <= '0;
         used_r <= '0;
         age_r <= '0;
-        full_r <= 1'b0;
-        almost_full_r <= 1'b0;
-        hop_eligible_r <= '0;
+        eligible_r <= 1'b0;
       end else begin
-        if (picked) begin
-          head_r <= head_r + SLOT_BITS'(size);
+        if (fabric_pick || host_pick) begin
+          head_r <= head_r + (fabric_pick ? SLOT_BITS'(size) : SLOT_BITS'(1));
         end
         if (written) begin
           tail_r <= tail_r + SLOT_BITS'(1);
         end
         count_r <= count_next;
-        used_r <= used_next;
+        used_r <= used_r + COUNT_BITS'(written) - COUNT_BITS'(reads);
         age_r <= age_next;
-        full_r <= used_next == COUNT_BITS'(RING_DEPTH);
-        almost_full_r <= used_next == COUNT_BITS'(RING_DEPTH - 1);
-
-        // Register eligibility for the bin's next hop
-        for (int port = 0; port < NUM_PORTS; port++) begin
-          hop_eligible_r[port] <= eligible_next && next_hop[bin] == 3'(port);
-        end
+        eligible_r <= count_next >= COUNT_BITS'(PACKET_MAX) || (count_next != '0 && age_next == 3'(AGE_LIMIT));
       end
     end
 
-    // Derived views of the registers
-    assign head_q[bin] = head_r;
+    // A ring never holds more than its depth, so its top bit alone means full
+    assign full[bin] = used_r[SLOT_BITS];
+    assign almost_full[bin] = &used_r[SLOT_BITS-1:0];
+
     assign count_q[bin] = count_r;
     assign used_q[bin] = used_r;
-    assign full_q[bin] = full_r;
-    assign almost_full_q[bin] = almost_full_r;
-    assign packet_size[bin] = (count_r >= COUNT_BITS'(PACKET_MAX)) ? SIZE_BITS'(PACKET_MAX) : SIZE_BITS'(count_r);
+    assign packet_size[bin] = size;
+    assign head[bin] = head_r;
     assign next_bank[bin] = 3'(bin) + tail_r[2:0];
     assign tail_row[bin] = tail_r[SLOT_BITS-1:3];
-    assign head_bank[bin] = NUM_BANKS'(1) << (3'(bin) + head_r[2:0]);
+
+    // Offer the bin to its next hop only
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_port
+      assign eligible[port][bin] = eligible_r && next_hop[bin] == 3'(port);
+    end
   end
 
-  assign eligible = eligible_q;
   assign count = count_q;
-  assign head = head_q;
-  assign full = full_q;
-  assign almost_full = almost_full_q;
 
   // Checks
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@
 module rua_read_stream
   import rua_pkg::*;
 #(
-  parameter  int NUM_BINS = 64,
+  parameter  int NUM_BINS = 32,
   parameter  bit FABRIC = 1'b1,
   localparam int BIN_BITS = $clog2(NUM_BINS),
   localparam int SLOT_BITS = $clog2(2048 / NUM_BINS)

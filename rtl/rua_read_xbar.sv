@@ -25,51 +25,69 @@ module rua_read_xbar
   // Grant to SRAM output: grant register, SRAM input register, SRAM read
   localparam int TAG_STAGES = 3;
 
-  logic [TAG_STAGES-1:0][NUM_PORTS-1:0]                tag_valid_q;
-  logic [TAG_STAGES-1:0][NUM_PORTS-1:0]                tag_first_q;
-  logic [TAG_STAGES-1:0][NUM_PORTS-1:0][SIZE_BITS-1:0] tag_size_q;
-  logic [TAG_STAGES-1:0][NUM_PORTS-1:0][NUM_BANKS-1:0] tag_bank_q;
+  // Encode each port's bank, and keep the size on the first grant of a packet only
+  logic [NUM_PORTS-1:0][2:0]           grant_index;
+  logic [NUM_PORTS-1:0][SIZE_BITS-1:0] grant_count;
 
-  // Carry each grant's port, bank and packet fields alongside the SRAM access
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_tag
+    logic [NUM_BANKS-1:0] port_bank;
+    logic [2:0]           index;
+
+    assign port_bank = grant_bank[port];
+
+    always_comb begin
+      index = '0;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (port_bank[bank]) begin
+          index = index | 3'(bank);
+        end
+      end
+    end
+
+    assign grant_index[port] = index;
+    assign grant_count[port] = (grant[port] && grant_first[port]) ? grant_size[port] : '0;
+  end
+
+  // Carry each grant's port, bank and packet size alongside the SRAM access
+  logic [TAG_STAGES-1:0][NUM_PORTS-1:0]                tag_valid_q;
+  logic [TAG_STAGES-1:0][NUM_PORTS-1:0][SIZE_BITS-1:0] tag_count_q;
+  logic [TAG_STAGES-1:0][NUM_PORTS-1:0][2:0]           tag_index_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid_q <= '0;
-      tag_first_q <= '0;
-      tag_size_q <= '0;
-      tag_bank_q <= '0;
     end else begin
-      tag_valid_q[0] <= grant;
-      tag_first_q[0] <= grant & grant_first;
-      tag_size_q[0] <= grant_size;
-      tag_bank_q[0] <= grant_bank;
-      for (int stage = 1; stage < TAG_STAGES; stage++) begin
-        tag_valid_q[stage] <= tag_valid_q[stage-1];
-        tag_first_q[stage] <= tag_first_q[stage-1];
-        tag_size_q[stage] <= tag_size_q[stage-1];
-        tag_bank_q[stage] <= tag_bank_q[stage-1];
-      end
+      tag_valid_q <= {tag_valid_q[TAG_STAGES-2:0], grant};
     end
   end
 
-  // Select each port's bank, 8 to 1, and register it
+  always_ff @(posedge clk) begin
+    tag_count_q <= {tag_count_q[TAG_STAGES-2:0], grant_count};
+    tag_index_q <= {tag_index_q[TAG_STAGES-2:0], grant_index};
+  end
+
+  // Select each port's bank, 8 to 1, into the port register, then the transport
+  // register. Both load every cycle, because an enable would cost a multiplexer per
+  // bit and the data is used only with its valid bit.
   logic [NUM_PORTS-1:0]                  select_valid_q;
-  logic [NUM_PORTS-1:0]                  select_first_q;
-  logic [NUM_PORTS-1:0][SIZE_BITS-1:0]   select_size_q;
+  logic [NUM_PORTS-1:0][SIZE_BITS-1:0]   select_count_q;
   logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] select_update_q;
   logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] selected;
+  logic [NUM_PORTS-1:0]                  transport_valid_q;
+  logic [NUM_PORTS-1:0]                  transport_first_q;
+  logic [NUM_PORTS-1:0][SIZE_BITS-1:0]   transport_size_q;
+  logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] transport_update_q;
 
-  // Only the bank that was read is used, because the others hold no data
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] read_bank;
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_select
+    logic [NUM_BANKS-1:0] read_bank;
 
-  assign read_bank = tag_bank_q[TAG_STAGES-1];
+    // Decode the bank again, since an AND-OR select is smaller than a mux tree
+    assign read_bank = NUM_BANKS'(1) << tag_index_q[TAG_STAGES-1][port];
 
-  always_comb begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      logic [NUM_BANKS-1:0] port_bank;
-      port_bank = read_bank[port];
+    always_comb begin
       selected[port] = '0;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (port_bank[bank]) begin
+        if (read_bank[bank]) begin
           selected[port] = selected[port] | ram_rdata[bank];
         end
       end
@@ -79,45 +97,23 @@ module rua_read_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid_q <= '0;
-      select_first_q <= '0;
-      select_size_q <= '0;
-    end else begin
-      select_valid_q <= tag_valid_q[TAG_STAGES-1];
-      select_first_q <= tag_first_q[TAG_STAGES-1];
-      select_size_q <= tag_size_q[TAG_STAGES-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      if (tag_valid_q[TAG_STAGES-1][port]) begin
-        select_update_q[port] <= selected[port];
-      end
-    end
-  end
-
-  // Transport register
-  logic [NUM_PORTS-1:0]                  transport_valid_q;
-  logic [NUM_PORTS-1:0]                  transport_first_q;
-  logic [NUM_PORTS-1:0][SIZE_BITS-1:0]   transport_size_q;
-  logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] transport_update_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       transport_valid_q <= '0;
       transport_first_q <= '0;
       transport_size_q <= '0;
-      transport_update_q <= '0;
     end else begin
+      select_valid_q <= tag_valid_q[TAG_STAGES-1];
       transport_valid_q <= select_valid_q;
-      transport_first_q <= select_first_q;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        transport_size_q[port] <= select_first_q[port] ? select_size_q[port] : '0;
-        if (select_valid_q[port]) begin
-          transport_update_q[port] <= select_update_q[port];
-        end
+        transport_first_q[port] <= select_count_q[port] != '0;
       end
+      transport_size_q <= select_count_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    select_count_q <= tag_count_q[TAG_STAGES-1];
+    select_update_q <= selected;
+    transport_update_q <= select_update_q;
   end
 
   assign out_valid = transport_valid_q;

@@ -3,7 +3,7 @@
 module rua_reg_file
   import rua_pkg::*;
 #(
-  parameter  int NUM_BINS = 64,
+  parameter  int NUM_BINS = 32,
   localparam int BIN_BITS = $clog2(NUM_BINS),
   localparam int COUNT_BITS = $clog2(2048 / NUM_BINS) + 1
 ) (
@@ -30,6 +30,7 @@ module rua_reg_file
   // Settings
   output logic [13:0]                         tick_period,
   output logic [3:0]                          host_credits,
+  output logic                                host_credits_load,
   output logic [NUM_FABRIC-1:0]               port_enable,
   output logic [NUM_BINS-1:0][2:0]            next_hop,
   output logic [DEST_BITS-1:0]                map_group_shifted,
@@ -69,7 +70,7 @@ module rua_reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_q <= '0;
-      endpoint_bits_q <= 5'd5;
+      endpoint_bits_q <= 5'd4;
       timeout_q <= 16'd1024;
       host_credits_q <= 4'd8;
       port_enable_q <= '1;
@@ -107,6 +108,15 @@ module rua_reg_file
   assign port_enable = port_enable_q;
   assign next_hop = next_hop_q;
 
+  // Load the host's output credit count once the new value is stored
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_credits_load <= 1'b0;
+    end else begin
+      host_credits_load <= access && access_write && access_addr == ADDR_HOST_CREDITS;
+    end
+  end
+
   // Derive the mapper's group pattern and endpoint mask
   logic [51:0]          group_wide;
   logic [DEST_BITS-1:0] mask_wide;
@@ -119,8 +129,8 @@ module rua_reg_file
     if (!rst_n) begin
       map_group_shifted <= '0;
       map_group_fits <= 1'b1;
-      map_endpoint_mask <= 20'h1f;
-      map_endpoint_bits <= 5'd5;
+      map_endpoint_mask <= 20'hf;
+      map_endpoint_bits <= 5'd4;
     end else begin
       map_group_shifted <= group_wide[DEST_BITS-1:0];
       map_group_fits <= group_wide[51:DEST_BITS] == '0;
@@ -149,14 +159,10 @@ module rua_reg_file
     end
   end
 
-  // Read in two register stages, the tables apart from the rest
-  logic [31:0]           value_q;
-  logic                  value_hit_q;
-  logic [2:0]            hop_q;
-  logic                  hop_hit_q;
-  logic [COUNT_BITS-1:0] count_q;
-  logic                  count_hit_q;
-  logic [31:0]           value;
+  // Capture the read value the cycle after the access, so that a write reads back
+  // what it stored, and hold it until the next access
+  logic        capture_q;
+  logic [31:0] value;
 
   always_comb begin
     value = '0;
@@ -190,32 +196,22 @@ module rua_reg_file
         value = tx_updates_q[port];
       end
     end
+    if (access_addr[11:8] == ADDR_NEXT_HOP[11:8] && addr_bin_valid) begin
+      value = 32'(next_hop_q[addr_bin]);
+    end
+    if (access_addr[11:8] == ADDR_BIN_COUNT[11:8] && addr_bin_valid) begin
+      value = 32'(bin_count[addr_bin]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      value_q <= '0;
-      value_hit_q <= 1'b0;
-      hop_q <= '0;
-      hop_hit_q <= 1'b0;
-      count_q <= '0;
-      count_hit_q <= 1'b0;
+      capture_q <= 1'b0;
       read_data <= '0;
     end else begin
-      value_q <= value;
-      value_hit_q <= access_addr[11:6] == '0;
-      hop_q <= next_hop_q[addr_bin];
-      hop_hit_q <= access_addr[11:8] == ADDR_NEXT_HOP[11:8] && addr_bin_valid;
-      count_q <= bin_count[addr_bin];
-      count_hit_q <= access_addr[11:8] == ADDR_BIN_COUNT[11:8] && addr_bin_valid;
-      if (value_hit_q) begin
-        read_data <= value_q;
-      end else if (hop_hit_q) begin
-        read_data <= 32'(hop_q);
-      end else if (count_hit_q) begin
-        read_data <= 32'(count_q);
-      end else begin
-        read_data <= '0;
+      capture_q <= access;
+      if (capture_q) begin
+        read_data <= value;
       end
     end
   end

@@ -21,9 +21,6 @@ module rua_reg_port (
   input  logic [31:0] read_data
 );
 
-  // Cycles from the access to a settled read value in the register file
-  localparam int READ_CYCLES = 3;
-
   // Capture the request on cfg_clk
   logic        request_q;
   logic        write_q;
@@ -55,11 +52,10 @@ module rua_reg_port (
     .sync_out (request_core)
   );
 
-  // Make the access once per request, then acknowledge with the read value
-  logic        busy_q;
-  logic        ack_q;
-  logic [1:0]  wait_q;
-  logic [31:0] hold_q;
+  // Make the access once per request, then acknowledge once the register file holds
+  // the read value
+  logic busy_q;
+  logic ack_q;
 
   assign access = request_core && !busy_q;
   assign access_write = write_q;
@@ -70,17 +66,10 @@ module rua_reg_port (
     if (!core_rst_n) begin
       busy_q <= 1'b0;
       ack_q <= 1'b0;
-      wait_q <= '0;
-      hold_q <= '0;
     end else if (access) begin
       busy_q <= 1'b1;
-      wait_q <= 2'(READ_CYCLES);
-    end else if (wait_q != '0) begin
-      wait_q <= wait_q - 2'd1;
-      if (wait_q == 2'd1) begin
-        ack_q <= 1'b1;
-        hold_q <= read_data;
-      end
+    end else if (busy_q && !ack_q && request_core) begin
+      ack_q <= 1'b1;
     end else if (ack_q && !request_core) begin
       ack_q <= 1'b0;
       busy_q <= 1'b0;
@@ -105,7 +94,7 @@ module rua_reg_port (
     end else begin
       reg_ack <= ack_cfg && (request_q || reg_ack);
       if (ack_cfg && request_q && !reg_ack) begin
-        reg_rdata <= hold_q;
+        reg_rdata <= read_data;
       end
     end
   end

@@ -3,7 +3,7 @@
 module rua_scheduler
   import rua_pkg::*;
 #(
-  parameter  int NUM_BINS = 64,
+  parameter  int NUM_BINS = 32,
   parameter  bit SINGLE = 1'b0,
   localparam int BIN_BITS = $clog2(NUM_BINS),
   localparam int SLOT_BITS = $clog2(2048 / NUM_BINS)
@@ -15,7 +15,6 @@ module rua_scheduler
   input  logic [NUM_BINS-1:0]                 eligible,
   input  logic [NUM_BINS-1:0][SIZE_BITS-1:0]  packet_size,
   input  logic [NUM_BINS-1:0][SLOT_BITS-1:0]  head,
-  input  logic [NUM_BINS-1:0][NUM_BANKS-1:0]  head_bank,
 
   // Registered readiness of the stream and the credits
   input  logic                                stream_ready,
@@ -73,16 +72,17 @@ module rua_scheduler
     pick_bin = '0;
     bin_size = '0;
     pick_head = '0;
-    pick_bank = '0;
     for (int bin = 0; bin < NUM_BINS; bin++) begin
       if (first[bin]) begin
         pick_bin = pick_bin | BIN_BITS'(bin);
         bin_size = bin_size | packet_size[bin];
         pick_head = pick_head | head[bin];
-        pick_bank = pick_bank | head_bank[bin];
       end
     end
   end
+
+  // Slot S of bin B is in bank (B + S) mod 8
+  assign pick_bank = NUM_BANKS'(1) << (pick_bin[2:0] + pick_head[2:0]);
 
   assign pick_size = SINGLE ? SIZE_BITS'(1) : bin_size;
 

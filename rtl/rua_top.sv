@@ -3,7 +3,7 @@
 module rua_top
   import rua_pkg::*;
 #(
-  parameter int NUM_BINS = 64
+  parameter int NUM_BINS = 32
 ) (
   // Clocks and resets
   input  logic         core_clk,
@@ -248,23 +248,18 @@ module rua_top
   // The top's own chains are stitched in the flow
   assign scan_out[37:32] = '0;
 
-  // Register the partitions' status
+  // Register the link state that the credit logic uses. The error counts are read
+  // straight from the partitions' output registers into the register file.
   logic [NUM_FABRIC-1:0]       link_up_q;
   logic [NUM_FABRIC-1:0][15:0] link_peer_freed_q;
-  logic [NUM_FABRIC-1:0][15:0] link_crc_errors_q;
-  logic [NUM_FABRIC-1:0][15:0] link_realigns_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       link_up_q <= '0;
       link_peer_freed_q <= '0;
-      link_crc_errors_q <= '0;
-      link_realigns_q <= '0;
     end else begin
       link_up_q <= link_up;
       link_peer_freed_q <= link_peer_freed;
-      link_crc_errors_q <= link_crc_errors;
-      link_realigns_q <= link_realigns;
     end
   end
 
@@ -276,6 +271,7 @@ module rua_top
   logic [31:0]                         read_data;
   logic [13:0]                         tick_period;
   logic [3:0]                          host_credits;
+  logic                                host_credits_load;
   logic [NUM_BINS-1:0][2:0]            next_hop;
   logic [DEST_BITS-1:0]                map_group_shifted;
   logic                                map_group_fits;
@@ -314,13 +310,14 @@ module rua_top
     .access_wdata      (access_wdata),
     .read_data         (read_data),
     .link_up           (link_up_q),
-    .link_crc_errors   (link_crc_errors_q),
-    .link_realigns     (link_realigns_q),
+    .link_crc_errors   (link_crc_errors),
+    .link_realigns     (link_realigns),
     .rx_update         (rx_update),
     .tx_update         (tx_update),
     .bin_count         (bin_count),
     .tick_period       (tick_period),
     .host_credits      (host_credits),
+    .host_credits_load (host_credits_load),
     .port_enable       (port_enable),
     .next_hop          (next_hop),
     .map_group_shifted (map_group_shifted),
@@ -335,15 +332,16 @@ module rua_top
   logic host_pick;
 
   rua_host_port u_host_port (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .host_credits    (host_credits),
-    .host_in_valid   (host_in_valid),
-    .host_out_credit (host_out_credit),
-    .host_ready      (host_ready),
-    .in_valid        (host_in_ready),
-    .pick_valid      (host_pick),
-    .credit_ok       (host_credit_ok)
+    .clk               (core_clk),
+    .rst_n             (rst_n),
+    .host_credits      (host_credits),
+    .host_credits_load (host_credits_load),
+    .host_in_valid     (host_in_valid),
+    .host_out_credit   (host_out_credit),
+    .host_ready        (host_ready),
+    .in_valid          (host_in_ready),
+    .pick_valid        (host_pick),
+    .credit_ok         (host_credit_ok)
   );
 
   // Write windows, fabric ports first and the host last
@@ -351,7 +349,9 @@ module rua_top
   logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] window_in_update;
   logic [NUM_PORTS-1:0]                  window_credit;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_request;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_grant;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   grant_first;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   accept_first;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   grant_second;
   logic [NUM_PORTS-1:0]                  write_valid;
   logic [NUM_PORTS-1:0][BIN_BITS-1:0]    write_bin;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_bank;
@@ -391,7 +391,9 @@ module rua_top
       .written_bin       (write_bin),
       .read_taken        (read_taken),
       .request           (write_request[port]),
-      .grant             (write_grant[port]),
+      .grant_first       (grant_first[port]),
+      .accept_first      (accept_first[port]),
+      .grant_second      (grant_second[port]),
       .write_valid       (write_valid[port]),
       .write_bin         (write_bin[port]),
       .write_bank        (write_bank[port]),
@@ -401,10 +403,12 @@ module rua_top
   end
 
   rua_write_arbiter u_write_arbiter (
-    .clk     (core_clk),
-    .rst_n   (rst_n),
-    .request (write_request),
-    .grant   (write_grant)
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .request      (write_request),
+    .grant_first  (grant_first),
+    .accept_first (accept_first),
+    .grant_second (grant_second)
   );
 
   // Bin state
@@ -412,7 +416,6 @@ module rua_top
   logic [NUM_PORTS-1:0][NUM_BINS-1:0]  pick;
   logic [NUM_BINS-1:0][SIZE_BITS-1:0]  packet_size;
   logic [NUM_BINS-1:0][SLOT_BITS-1:0]  bin_head;
-  logic [NUM_BINS-1:0][NUM_BANKS-1:0]  bin_head_bank;
   logic [NUM_PORTS-1:0]                read_grant;
   logic [NUM_PORTS-1:0][BIN_BITS-1:0]  read_bin;
 
@@ -432,7 +435,6 @@ module rua_top
     .count         (bin_count),
     .packet_size   (packet_size),
     .head          (bin_head),
-    .head_bank     (bin_head_bank),
     .tail_row      (bin_tail_row),
     .next_bank     (bin_next_bank),
     .full          (bin_full),
@@ -469,7 +471,6 @@ module rua_top
       .eligible     (eligible[port]),
       .packet_size  (packet_size),
       .head         (bin_head),
-      .head_bank    (bin_head_bank),
       .stream_ready (stream_ready[port]),
       .credit_ok    (credit_ok[port]),
       .pick_valid   (pick_valid[port]),

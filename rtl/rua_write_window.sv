@@ -3,7 +3,7 @@
 module rua_write_window
   import rua_pkg::*;
 #(
-  parameter  int NUM_BINS = 64,
+  parameter  int NUM_BINS = 32,
   localparam int BIN_BITS = $clog2(NUM_BINS),
   localparam int SLOT_BITS = $clog2(2048 / NUM_BINS)
 ) (
@@ -33,10 +33,12 @@ module rua_write_window
   input  logic [NUM_PORTS-1:0]                written_valid,
   input  logic [NUM_PORTS-1:0][BIN_BITS-1:0]  written_bin,
 
-  // Bank arbitration
+  // Bank arbitration, two rounds
   input  logic [NUM_BANKS-1:0]                read_taken,
   output logic [NUM_BANKS-1:0]                request,
-  input  logic [NUM_BANKS-1:0]                grant,
+  input  logic [NUM_BANKS-1:0]                grant_first,
+  output logic [NUM_BANKS-1:0]                accept_first,
+  input  logic [NUM_BANKS-1:0]                grant_second,
 
   // Accepted write, one cycle after the accept
   output logic                                write_valid,
@@ -102,17 +104,12 @@ module rua_write_window
   logic [DEPTH-1:0]                   load;
   logic [DEPTH-1:0]                   written_match;
   logic [DEPTH-1:0][NUM_BANKS-1:0]    bank_now;
-  logic [DEPTH-1:0]                   full_now;
-  logic [DEPTH-1:0]                   blocked;
-  logic [DEPTH-1:0]                   bank_read;
   logic [DEPTH-1:0]                   candidate;
-  logic [DEPTH-1:0]                   selected;
-  logic [DEPTH-1:0]                   granted;
+  logic [DEPTH-1:0]                   hit_first;
+  logic [DEPTH-1:0]                   hit_second;
+  logic [DEPTH-1:0]                   accept_one;
+  logic [DEPTH-1:0]                   accept_two;
   logic [DEPTH-1:0]                   accept;
-  logic [DEPTH-1:0]                   arrival_depend;
-  logic                               arrival_match;
-  logic [2:0]                         arrival_bank_index;
-  logic [NUM_BANKS-1:0]               arrival_bank;
 
   // An entry accepted last cycle is gone for arbitration and refill
   assign present = valid_q & ~accept_q;
@@ -126,6 +123,9 @@ module rua_write_window
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       logic [NUM_BANKS-1:0] entry_bank;
+      logic                 full_now;
+      logic                 blocked;
+      logic                 bank_read;
       written_match[entry] = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (written_valid[port] && written_bin[port] == bin_q[entry]) begin
@@ -134,42 +134,55 @@ module rua_write_window
       end
       entry_bank = bank_q[entry];
       bank_now[entry] = written_match[entry] ? {entry_bank[NUM_BANKS-2:0], entry_bank[NUM_BANKS-1]} : entry_bank;
-      full_now[entry] = bin_full[bin_q[entry]] || (bin_almost_full[bin_q[entry]] && written_match[entry]);
-      blocked[entry] = |(depend_q[entry] & present);
-      bank_read[entry] = |(bank_now[entry] & read_taken);
-      candidate[entry] = present[entry] && !blocked[entry] && !full_now[entry] && !bank_read[entry];
+      full_now = bin_full[bin_q[entry]] || (bin_almost_full[bin_q[entry]] && written_match[entry]);
+      blocked = |(depend_q[entry] & present);
+      bank_read = |(bank_now[entry] & read_taken);
+      candidate[entry] = present[entry] && !blocked && !full_now && !bank_read;
     end
   end
 
-  // Request each bank with the oldest candidate for it
+  // Request every bank that holds a candidate
   always_comb begin
     request = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      logic [DEPTH-1:0] entry_older;
-      entry_older = older_q[entry];
-      selected[entry] = candidate[entry];
-      for (int other = 0; other < DEPTH; other++) begin
-        if (entry_older[other] && candidate[other] && (bank_now[entry] & bank_now[other]) != '0) begin
-          selected[entry] = 1'b0;
-        end
-      end
       if (candidate[entry]) begin
         request = request | bank_now[entry];
       end
     end
   end
 
-  // Accept the oldest of the granted candidates
+  // Accept the oldest candidate on a granted bank. Every candidate of a granted bank
+  // counts as granted, since the oldest of them is also the oldest for its bank.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      granted[entry] = selected[entry] && (bank_now[entry] & grant) != '0;
+      hit_first[entry] = candidate[entry] && (bank_now[entry] & grant_first) != '0;
+      hit_second[entry] = candidate[entry] && (bank_now[entry] & grant_second) != '0;
     end
     for (int entry = 0; entry < DEPTH; entry++) begin
-      accept[entry] = granted[entry] && (older_q[entry] & granted) == '0;
+      accept_one[entry] = hit_first[entry] && (older_q[entry] & hit_first) == '0;
+      accept_two[entry] = hit_second[entry] && (older_q[entry] & hit_second) == '0;
     end
   end
 
+  // Report the first round's accept to the arbiter
+  always_comb begin
+    accept_first = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (accept_one[entry]) begin
+        accept_first = accept_first | bank_now[entry];
+      end
+    end
+  end
+
+  // A window granted in the first round gets nothing in the second
+  assign accept = accept_one | accept_two;
+
   // Place the arrival relative to the bin's tail
+  logic                 arrival_match;
+  logic [2:0]           arrival_bank_index;
+  logic [NUM_BANKS-1:0] arrival_bank;
+  logic [DEPTH-1:0]     arrival_depend;
+
   always_comb begin
     arrival_match = 1'b0;
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -189,20 +202,9 @@ module rua_write_window
     if (!rst_n) begin
       valid_q <= '0;
       accept_q <= '0;
-      older_q <= '0;
-      depend_q <= '0;
     end else begin
       valid_q <= present | load;
       accept_q <= accept;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (load[entry]) begin
-          older_q[entry] <= present;
-          depend_q[entry] <= arrival_depend;
-        end else begin
-          older_q[entry] <= older_q[entry] & ~load;
-          depend_q[entry] <= depend_q[entry] & ~load;
-        end
-      end
     end
   end
 
@@ -211,8 +213,12 @@ module rua_write_window
       if (load[entry]) begin
         bin_q[entry] <= arrival_bin;
         bank_q[entry] <= arrival_bank;
+        older_q[entry] <= present;
+        depend_q[entry] <= arrival_depend;
       end else begin
         bank_q[entry] <= bank_now[entry];
+        older_q[entry] <= older_q[entry] & ~load;
+        depend_q[entry] <= depend_q[entry] & ~load;
       end
     end
   end
@@ -242,7 +248,6 @@ module rua_write_window
   logic                 write_valid_q;
   logic [BIN_BITS-1:0]  write_bin_q;
   logic [NUM_BANKS-1:0] write_bank_q;
-  logic                 credit_q;
 
   logic [BIN_BITS-1:0]  accept_bin;
   logic [NUM_BANKS-1:0] accept_bank;
@@ -261,18 +266,17 @@ module rua_write_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid_q <= 1'b0;
-      credit_q <= 1'b0;
-      write_bin_q <= '0;
-      write_bank_q <= '0;
     end else begin
-      write_valid_q <= |grant;
-      credit_q <= |grant;
-      write_bin_q <= accept_bin;
-      write_bank_q <= accept_bank;
+      write_valid_q <= (grant_first | grant_second) != '0;
     end
   end
 
-  assign in_credit = credit_q;
+  always_ff @(posedge clk) begin
+    write_bin_q <= accept_bin;
+    write_bank_q <= accept_bank;
+  end
+
+  assign in_credit = write_valid_q;
 
   // Select the accepted entry's data and the bin's row
   always_comb begin
@@ -294,7 +298,8 @@ module rua_write_window
     if (rst_n) begin
       assert (!arrival_valid_q || present != '1);
       assert ((accept & (accept - DEPTH'(1))) == '0);
-      assert ((|grant) == (|accept));
+      assert (grant_first == '0 || grant_second == '0);
+      assert (((grant_first | grant_second) != '0) == (accept != '0));
     end
   end
 
