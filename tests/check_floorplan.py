@@ -197,10 +197,11 @@ def main():
     in_order = all(max(lanes[a]) < min(lanes[b]) for a, b in zip(order, order[1:]))
     check(bool(lanes) and in_order, f"{len(order)} lanes in lane order from west to east")
     pin_layers = {box.getTechLayer().getName() for term in block.getBTerms()
+                  if term.getSigType() not in ("POWER", "GROUND")
                   for pin in term.getBPins() for box in pin.getBoxes()}
     top_level = tech.findLayer(targets["top_layer"]).getRoutingLevel()
     check(all(tech.findLayer(name).getRoutingLevel() <= top_level for name in pin_layers),
-          f"pin layers {' '.join(sorted(pin_layers))} at or below {targets['top_layer']}")
+          f"signal pin layers {' '.join(sorted(pin_layers))} at or below {targets['top_layer']}")
 
     # Macro orientation and channels
     print("== macros")

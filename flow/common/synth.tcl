@@ -5,16 +5,31 @@ yosys -import
 set design $::env(DESIGN)
 set out $::env(BUILD_DIR)
 set hierarchy [expr {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)}]
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
 
 # Read kit cells and macros as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$::env(SYNTH_LIBS) {*}$::env(MACRO_LIBS)
 
 # Read the RTL
 set slang_args [list -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions --no-implicit-memories]
-foreach module $::env(SYNTH_BLACKBOXES) {
-  lappend slang_args --blackboxed-module $module
+# Leave hardened blocks' RTL out and take them from their Liberty views. Their RTL read as a
+# black box gave each instance a bogus parameter from a generate loop inside the block.
+set rtl_files {}
+foreach file $::env(RTL_FILES) {
+  set skip 0
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    if {[string match "*/${module}*.sv" $file]} {
+      set skip 1
+    }
+  }
+  if {!$skip} {
+    lappend rtl_files $file
+  }
 }
-read_slang {*}$slang_args {*}$::env(RTL_FILES)
+if {[llength $::env(SYNTH_BLACKBOXES)] > 0} {
+  lappend slang_args --ignore-unknown-modules
+}
+read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
@@ -27,7 +42,7 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
 
 # Elaborate and optimize
 set lcu_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-if {$hierarchy} {
+if {$hierarchy || $keep_hierarchy} {
   synth -top $design -noabc -extra-map $lcu_map
 } else {
   synth -top $design -flatten -noabc -extra-map $lcu_map
@@ -73,6 +88,9 @@ foreach lib $::env(MACRO_LIBS) {
 }
 if {$hierarchy} {
   tee -o $out/synth_modules.rpt stat -top $design {*}$liberty_args
+} elseif {$keep_hierarchy} {
+  tee -o $out/synth_stat.rpt stat -top $design {*}$liberty_args
+  write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
 } else {
   tee -o $out/synth_stat.rpt stat {*}$liberty_args
   write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

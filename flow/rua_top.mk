@@ -1,0 +1,49 @@
+# Top level settings
+
+# Partition abstract and SRAM views
+PORT_DIR ?= build/rua_port
+PORT_LEF ?= $(PORT_DIR)/rua_port.lef
+PORT_LIB_SS ?= $(PORT_DIR)/rua_port_SS.lib
+PORT_LIB_TT ?= $(PORT_DIR)/rua_port_TT.lib
+PORT_LIB_FF ?= $(PORT_DIR)/rua_port_FF.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+MACRO_LEFS = $(SRAM_LEF) $(PORT_LEF)
+MACRO_LIBS = $(SRAM_LIB) $(PORT_LIB_SS)
+
+# Synthesis
+# Keep the hierarchy, so that ABC maps each unit on its own: flat mapping of the top took 29 minutes.
+SYNTH_KEEP_HIERARCHY = 1
+SYNTH_BLACKBOXES = rua_port
+SYNTH_KEEP_MODULES = rua_clock_gate
+
+# Floorplan
+CORE_UTILIZATION = 46
+CORE_ASPECT = 0.2
+CORE_MARGIN = 1.08 1.08
+export PORT_LIFT = 4.0
+export PORT_CHANNEL = 8.0
+export EDGE_GAP_MIN = 2.0
+export PAIR_GAP = 0.96
+export MACRO_HALO = 0.54
+export KEEPOUT_SIZE = 10.0 8.0
+KEEPOUT_LAYERS = M1 M2 M3 M4
+KEEPOUT_AREA = 160
+
+# Power grid
+export CLUSTER_STRAP_WIDTH = 2.0
+
+# Placement
+SDC_FILE = flow/rua_top.sdc
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+PLACE_DENSITY = 0.60
+CELL_PAD = 0
+DONT_TOUCH_INSTANCES =
+DONT_TOUCH_NETS =
+FREE_CASE_PORTS = scan_en
+
+# Settings that the floorplan and placement stamps follow
+FLOORPLAN_SETTINGS = "PORT_LIFT=$(PORT_LIFT)" "PORT_CHANNEL=$(PORT_CHANNEL)" "EDGE_GAP_MIN=$(EDGE_GAP_MIN)" \
+  "PAIR_GAP=$(PAIR_GAP)" "MACRO_HALO=$(MACRO_HALO)" "KEEPOUT_SIZE=$(KEEPOUT_SIZE)"
+PLACE_SETTINGS = "CLUSTER_STRAP_WIDTH=$(CLUSTER_STRAP_WIDTH)"
