@@ -168,6 +168,8 @@ A port's link is DOWN, TRAINING or UP. It is DOWN while ``port_enable`` is low, 
 - In TRAINING the transmitter sends a status packet, with count 0, ready 0 and its ack bit, every 32 cycles. Its ack bit is cleared on entry to TRAINING and set by a good packet with ready 0. A good packet with ready 0 and ack 1, or with ready 1 while the ack bit is set, moves the port to UP. The updates of a packet with ready 1 that moves the port to UP are accepted.
 - In UP every packet has ready 1 and ack 1. A good packet with ready 0 and ack 0 means that the peer restarted, and moves the port to TRAINING with its ack bit set. A good packet with ready 0 and ack 1 is ignored.
 - A port whose rx_fclk has not toggled for 64 core_clk cycles goes to TRAINING and stays there until the clock runs again.
+- For 128 cycles after any reset of the port, and after its rx_fclk runs again, the port drops every packet that it receives and uses none of its fields, while it goes on sending status packets. Packets that the peer sent before the restart can still be in the channel and the FIFOs, and a port must not come up on one of them.
+- A good packet with ready 1 that reaches a port in TRAINING whose ack bit is clear is dropped, and none of its fields is used.
 
 ``link_up`` is high in UP. On every entry to UP the port sets its sent count to 0, its count of received updates to 0, its record of the peer's freed count to 0, and its own freed count to the number of free receive buffer entries. It then sends a packet with count 0 at once, to give the peer its credits.
 

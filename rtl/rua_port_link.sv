@@ -49,6 +49,7 @@ module rua_port_link (
   logic [15:0] step;
   logic        step_valid;
   logic        step_entry;
+  logic [7:0]  holdoff;
 
   // Keep the header fields until the trailer
   always_ff @(posedge core_clk) begin
@@ -65,7 +66,7 @@ module rua_port_link (
 
   // Judge the packet at its trailer
   // A packet that overran the receive buffer is dropped without being counted, since only a peer that ignores its credits can send one.
-  assign good = checked_trailer && checked_good && !overflow;
+  assign good = checked_trailer && checked_good && !overflow && holdoff == 8'd0;
   assign bad = checked_abort || (checked_trailer && !checked_good);
   assign sent = trailer_counts[31:16];
   assign trailer_freed = trailer_counts[15:0];
@@ -90,6 +91,17 @@ module rua_port_link (
   assign commit = accept;
   assign rewind = checked_abort || (checked_trailer && !accept);
   assign up_entry = enter_up;
+
+  // Ignore every packet for 128 cycles after a reset or a stopped receive clock. Packets that the
+  // peer sent before the restart are still in the channel and the FIFOs for up to about 41 cycles,
+  // and a port that came up on one of them would take credit for updates that the peer never sees.
+  always_ff @(posedge core_clk) begin
+    if (!link_rst_n || clock_stopped) begin
+      holdoff <= 8'd128;
+    end else if (holdoff != 8'd0) begin
+      holdoff <= holdoff - 8'd1;
+    end
+  end
 
   // Move between DOWN, TRAINING and UP
   always_ff @(posedge core_clk) begin
