@@ -178,12 +178,15 @@ FORCE:
 check-floorplan: $(BUILD_DIR)/placed.odb
 	$(OPENROAD_PYTHON) -exit tests/check_floorplan.py $(DESIGN) $(BUILD_DIR)/placed.odb --settings flow/$(DESIGN).mk
 
-# Protocol models, outside CI
+# Protocol models, outside CI, and the same models with planted faults
 model:
-	sh model/run_models.sh
+	bash model/run_models.sh
+
+model-bad:
+	bash model/run_models.sh --bad
 
 # Checks run on every landing
 ci:
 	bash tests/ci.sh
 
-.PHONY: check-floorplan model ci
+.PHONY: check-floorplan model model-bad ci
