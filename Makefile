@@ -56,7 +56,9 @@ export TIEHI_CELL := TIEHIx1_ASAP7_75t_$(FLOP_VT) H
 export TIELO_CELL := TIELOx1_ASAP7_75t_$(FLOP_VT) L
 export BUFFER_CELL := BUFx2_ASAP7_75t_$(FLOP_VT) A Y
 
-YOSYS := yosys -q
+# Yosys runs without -q: with -q, read_slang stopped the partition with "Design elaboration
+# failed" on RTL that elaborates cleanly in a verbose run. run.py keeps the output in the log.
+YOSYS := yosys
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS)
 RUN := $(PYTHON) flow/common/run.py
