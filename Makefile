@@ -56,9 +56,7 @@ export TIEHI_CELL := TIEHIx1_ASAP7_75t_$(FLOP_VT) H
 export TIELO_CELL := TIELOx1_ASAP7_75t_$(FLOP_VT) L
 export BUFFER_CELL := BUFx2_ASAP7_75t_$(FLOP_VT) A Y
 
-# Yosys runs without -q: with -q, read_slang stopped the partition with "Design elaboration
-# failed" on RTL that elaborates cleanly in a verbose run. run.py keeps the output in the log.
-YOSYS := yosys
+YOSYS := yosys -q
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS)
 RUN := $(PYTHON) flow/common/run.py
@@ -77,8 +75,13 @@ abstract: $(BUILD_DIR)/$(DESIGN).lef
 
 # Partition views for the top, rebuilt by the partition's own stages
 ifeq ($(DESIGN),rua_top)
+# Clear the top's exported settings first, since the partition's defaults would take them.
+PORT_CLEARED := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERARCHY MACRO_LIBS MACRO_LEFS \
+  DIE_SIZE KEEPOUTS KEEPOUT_AREA KEEPOUT_LAYERS DONT_TOUCH_INSTANCES DONT_TOUCH_NETS FREE_CASE_PORTS \
+  TAP_CELL TAP_DISTANCE TAP_HALO SDC_FILE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD
+
 $(PORT_LEF) $(PORT_LIB_SS) $(PORT_LIB_TT) $(PORT_LIB_FF): FORCE
-	$(MAKE) DESIGN=rua_port abstract
+	env $(addprefix -u ,$(PORT_CLEARED)) $(MAKE) DESIGN=rua_port abstract
 endif
 
 # Synthesis

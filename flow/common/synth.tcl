@@ -26,9 +26,6 @@ foreach file $::env(RTL_FILES) {
     lappend rtl_files $file
   }
 }
-if {[llength $::env(SYNTH_BLACKBOXES)] > 0} {
-  lappend slang_args --ignore-unknown-modules
-}
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
