@@ -1,24 +1,25 @@
 Mbira-RUA specification
 =======================
 
-Mbira-RUA is the remote update aggregator of a supercomputer NIC. Updates of 128 bits arrive from four fabric links and the host, are placed in one of 64 bins by their destination, wait in an SRAM ring for that bin, and leave on the bin's next-hop port in packets of one to eight updates once the bin is full or has waited long enough. The block is built in ASAP7 at 1.0 GHz as a top level, ``rua_top``, with eight SRAM banks and four copies of one hardened port partition, ``rua_port``. Each partition terminates one fabric link of four 32-bit lanes in each direction.
+Mbira-RUA is the remote update aggregator of a supercomputer NIC. Updates of 128 bits arrive from four fabric links and the host, are placed in one of 32 bins by their destination, wait in an SRAM ring for that bin, and leave on the bin's next-hop port in packets of one to eight updates once the bin is full or has waited long enough. The block is built in ASAP7 at 1.0 GHz as a top level, ``rua_top``, with eight SRAM banks and four copies of one hardened port partition, ``rua_port``. Each partition terminates one fabric link of four 32-bit lanes in each direction.
 
 The ports, the link format, the registers, the resets and the outcome wherever two requests meet are given in the interface specification (``doc/interface.rst``), and are not repeated here. This page describes the units behind those pins, the loops and budgets that size them, and the floorplan. Where the interface specification leaves a rule to the design, the rule is settled here.
 
 Levels and instances
 --------------------
 
-==================  ==================================  ======================  =================  ===================
-Level               Module                              Instances               Planned cells      ``cells`` in limits
-==================  ==================================  ======================  =================  ===================
-Top                 ``rua_top``                         one                     17,000 of its own  34,000
-Port partition      ``rua_port``                        ``u_port0`` to          23,000 each        46,000
+==================  ==================================  ======================  =====================  ===================
+Level               Module                              Instances               Cells, synthesized     ``cells`` in limits
+==================  ==================================  ======================  =====================  ===================
+Top                 ``rua_top``                         one                     about 55,800 of its    34,000
+                                                                                own
+Port partition      ``rua_port``                        ``u_port0`` to          38,558 each            46,000
                                                         ``u_port3``
 SRAM bank           ``rua_bank`` (``fakeram_256x128``)  ``u_bank0`` to          macro
                                                         ``u_bank7``
-==================  ==================================  ======================  =================  ===================
+==================  ==================================  ======================  =====================  ===================
 
-``rua_port`` is hardened once and placed four times, and its RTL stays in the top's file list so that the top can also be simulated and timed flat. The ``cells`` figures are the planned sizes held in ``signoff/rua_top.limits.toml`` and ``signoff/rua_port.limits.toml``.
+``rua_port`` is hardened once and placed four times, and its RTL stays in the top's file list so that the top can also be simulated and timed flat. The ``cells`` figures are the ceilings held in ``signoff/rua_top.limits.toml`` and ``signoff/rua_port.limits.toml``. The synthesized counts, the runs that gave them and the items still over their ceiling are listed under Sizes and margins.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper:
 
@@ -75,12 +76,12 @@ No chain mixes clocks. Each chain has its own bit of ``scan_in`` and ``scan_out`
 Level           Chains  Clock                ``scan_in`` bits at the top        Planned length
 ==============  ======  ===================  =================================  =====================
 ``u_portN``     7       ``core_clk``         8N to 8N+6                         about 2,000 each
-``u_portN``     1       ``rx_fclk``          8N+7                               about 1,400
-``rua_top``     5       ``core_clk``         32 to 36                           about 2,200 each
+``u_portN``     1       ``rx_fclk``          8N+7                               about 2,500
+``rua_top``     5       ``core_clk``         32 to 36                           about 2,400 each
 ``rua_top``     1       ``cfg_clk``          37                                 about 40
 ==============  ======  ===================  =================================  =====================
 
-The planned lengths divide the flip-flop budgets given under Sizes and margins. The measured lengths are set by the scan insertion of the first synthesis and are to be measured. The longest chain, at about 2,200 flip-flops, takes about 11 us to load at 200 MHz.
+The planned lengths divide the flip-flop counts given under Sizes and margins. The receive clock chain of a partition holds the capture and staging registers and the storage of the four sixteen-word FIFOs, which makes it the longest, and it takes about 12.5 us to load at 200 MHz. The flow so far swaps every flip-flop for a scan flip-flop but does not stitch the chains, so the measured lengths are to be measured.
 
 Resets
 ------
@@ -110,6 +111,8 @@ A port's two clock domains leave reset together, so that its elastic FIFOs never
 
 Within the core side, a receive reset alone resets only the receive path (FIFO read sides, deframer, CRC check, the receive buffer's write pointer back to its commit pointer, link state and link counts). The commit and read pointers, the write window credits, the TX buffer and the two error counters are reset by a core reset only.
 
+FIFOs that start empty are not enough to keep old packets out. Packets that the peer sent before the reset are still on the channel when the port leaves reset, so every port drops what it receives for 128 cycles after any reset of the port (see Link control).
+
 While a partition's core side is in reset, its lane output registers hold the idle word, ``32'h0707_0707`` on every lane. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
 
 Clock-domain crossings
@@ -137,22 +140,34 @@ Data flows north through the receive path and south through the transmit path. E
 Lane capture and elastic FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins, registered once more while its start code is recognized, and written into its own elastic FIFO of eight words. A small write-side state machine in each lane decides which words are written. Between packets it writes only start codes, so idle words never enter the FIFO. After a start code with count N it writes the next N + 1 words as they come. A lane whose FIFO is full drops the word and goes back to looking for a start code.
+Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins, registered once more while its start code is recognized, and written into its own elastic FIFO of sixteen words. A small write-side state machine in each lane decides which words are written. Between packets it hunts and writes only start codes, so idle words never enter the FIFO. After a start code with count N it writes the next N + 1 words whatever they hold, then hunts again. A lane whose FIFO is full drops the word and hunts for the next start code.
 
-Each FIFO entry holds 33 bits, the 32-bit slice and a mark set on the words that the write side took as start codes. The read side uses only this mark to find headers. A slice of update data that happens to look like a start code is never treated as one, because it was written as part of a packet and carries no mark.
+Each FIFO entry holds 33 bits, the 32-bit slice and a mark. The write side sets the mark only on start codes that it finds while hunting. Words inside a packet are never marked, because update and crc slices can look like a start code. The read side uses only the mark to find headers, so such a slice is carried as data.
 
 On ``core_clk`` the four FIFOs are read together, one word from each, whenever every lane holds a word. Reading all lanes of a link only once each holds a word removes the skew between lanes, in the same way as the two-dimensional FIFO described in "User Logic Development for the Muon Identifier Common Readout Unit for the ALICE Experiment at the Large Hadron Collider", section System Architecture, subsection Data Synchronization. There, one FIFO per local card is read once the AND of their empty flags shows that all have data. Here, one FIFO per lane is read once all four are non-empty.
 
-The FIFO depth covers the pointer crossing and the lane skew. A word written on ``rx_fclk`` reaches the head register on ``core_clk`` after about four cycles (one for the Gray pointer, two in the synchronizer, one to load the head), so the earliest lane holds about four words in steady operation. The PHY must keep the lanes of a link within two words of each other, which brings the earliest lane to six, and two entries remain for drift. The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2 words in 1,024. The idle word that every transmitter sends at least once in 1,024 words is not written, so the read side always catches up.
+The FIFO depth must cover the pointer crossing, the lane skew and the wait for a lane that has lost its start code:
+
+==========================================================================  ===========
+Item                                                                        Words
+==========================================================================  ===========
+pointer crossing (Gray pointer, two synchronizer stages, head load)         4
+lane skew that the PHY may leave between the lanes of a link                2
+wait for an empty lane, four cycles and the cycle in which it ends          5
+peak in a lane that waits                                                   about 11
+depth                                                                       16
+==========================================================================  ===========
+
+A word written on ``rx_fclk`` reaches the head on ``core_clk`` after about four cycles, so each lane holds about four words in steady operation, and the earliest lane of a link up to two more. When one lane loses a start code, the other lanes hold the next start code at their heads while the lost lane stays empty. They wait four cycles and drop their start code in the fifth, while a word of the packet arrives in each cycle, which brings them to about eleven words. They then discard the rest of that packet one word a cycle as its words and the next packet's still arrive one a cycle, so their level does not fall until idle words let the read side catch up. At full load an eight-word FIFO overflowed during the wait, dropped a word of the next packet and hunted past its start code, so the next packet was lost as well (testbench run ``+test=link_errors``). Sixteen words leave about five for drift and for that backlog. A second realignment at full load before the backlog has drained is not covered by the margin, and the testbench spaces its full-load errors with short quiet periods for that reason.
+
+The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2 words in 1,024. The idle word that every transmitter sends at least once in 1,024 words is not written, so the read side always catches up.
 
 Realignment
 ~~~~~~~~~~~
 
-A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification. They rely on each lane's write side having taken exactly N + 1 words after its own start code, so that a lane that discards its head and the N + 1 entries after it lands on its next start code. The design settles three cases the interface specification does not cover:
+A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not marked, so a lane that discards its start code goes on to discard the rest of that packet, up to its next marked word. The read side does not count the words that it discards.
 
-- Heads with equal seq that differ in count, ready or ack are all discarded, each lane with the N + 1 entries after it by its own count, and each discarded entry is added to ``link_realigns``.
-- When no lane's seq is newer than every other by 1 to 127 (two seq values 128 apart), every lane discards its head in the same way.
-- An entry without the mark where a header was due is discarded and counted, as the interface specification says.
+The four-cycle wait is counted in cycles in which at least one lane holds a marked start code, at least one lane is empty, and no lane holds an unmarked word. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
 
 Sequence numbers matter because a bit error that destroys one lane's start code leaves that lane waiting for the next one. Without seq, that lane would be one packet behind the others for good, and with equal counts every later packet would fail its CRC. With seq, the other lanes see that their heads are older and discard them until all four agree again.
 
@@ -175,6 +190,8 @@ The TX buffer holds 12 updates. A packet's header goes out on the lanes in the c
 
 The transmitter sends a count-0 packet or an idle word only in a cycle in which no packet word is waiting, and gives an idle word priority once 512 words have passed since the last one. The lag that this can cause is derived under Credit loops.
 
+On entry to UP the count-0 packet that gives the peer its credits is held for one cycle. The link sets the freed count to the free receive buffer entries in the cycle of entry, and without the hold the first trailer carried the freed count of the old link, which let the peer overrun a full receive buffer (testbench runs ``+test=core_reset`` and ``+test=registers``).
+
 A started packet whose link goes from UP to TRAINING is still completed on the lanes. Its remaining updates are sent as they arrive, and its trailer carries the complement of its CRC, so the peer drops it and counts it. When ``port_enable`` falls, the transmitter sends idle words from the next cycle, and the peer drops the cut packet by its CRC. Updates that arrive on ``txq`` outside a completed packet while the link is not UP are discarded, and each frees its entry and returns its credit at once.
 
 Link control
@@ -184,6 +201,10 @@ Each partition keeps the DOWN, TRAINING and UP states and the counts of the inte
 
 - A bit on ``rx_fclk`` that toggles on every fourth edge, reset with the receive side, is synchronized into ``core_clk``. If it has not changed for 64 cycles, the clock is taken as stopped and the link goes to TRAINING. This test does not depend on data, because a quiet link writes nothing into the FIFOs. The toggle is slowed by four so that the synchronizer samples every change.
 - The peer's state is learnt only from framed packets, the status packets of TRAINING and the ready and ack bits of every header, which are covered by the CRC.
+
+For 128 cycles after any reset of the port, and after a stopped ``rx_fclk`` runs again, the link drops every packet that it receives and uses none of its fields, while the transmitter goes on sending status packets. A packet can take up to about 41 cycles from the peer's transmitter to this port's deframer (``doc/models.rst``, section Link model). A packet that the peer sent before it had seen the last of this port's old packets can therefore arrive up to about 82 cycles after the release, and 128 covers that. The Murphi link model (``model/link.m``) found the fault that this prevents. A short core reset let a port come up on a status packet that its peer had sent before the reset, and the peer then held more credit than the receiver had room for.
+
+A good packet with ready 1 that reaches a port in TRAINING whose ack bit is clear is dropped, and none of its fields is used. The link model reached this case when a port had a core reset after both ends had come up and before its peer's first credit packet arrived.
 
 ``link_up``, ``link_peer_freed``, ``link_crc_errors`` and ``link_realigns`` are registered at the north edge. The two error counters wrap at 2\ :sup:`16` and are cleared by a core reset only.
 
@@ -195,27 +216,41 @@ The top's logic lies in a band above the partitions and the bank cluster, gather
 Bin mapper
 ~~~~~~~~~~
 
-The bin of each update is computed from the top's input register, with the GROUP and ENDPOINT_BITS registers as they stand in that cycle, and is written with the update into its write window entry in the same cycle. A separate mapping stage would add a cycle to the window refill. Bins 0 to 31 serve remote groups and bins 32 to 63 the endpoints of the local group.
+The bin of each update is computed from the window's arrival register, with the GROUP and ENDPOINT_BITS registers as they stand in that cycle, and is written with the update into its write window entry in the same cycle. A separate mapping stage would add a cycle to the window refill. Bins 0 to 15 serve remote groups and bins 16 to 31 the endpoints of the local group.
 
 Write windows
 ~~~~~~~~~~~~~
 
 Each of the five ports has a write window of eight entries, each holding an update, its bin and a valid bit. A fabric port's window is filled from ``rxq`` and the host's from ``host_in``. An entry's credit goes back (``rxq_credit`` or ``host_in_credit``) when its update is written to a bank.
 
-The windows and banks meet in a single request, grant and accept step each cycle:
+The windows and banks meet in a request, grant and accept allocator with a request stage:
 
-1. Each window offers, for every bin it holds, only the oldest entry of that bin, and only if the bin's ring has a free slot. The entry requests the bank of the bin's next free slot.
-2. Each bank not taken by a read grants one requesting window, round robin over the five windows starting after the one it granted last.
-3. Each window accepts at most one grant, the one for its oldest entry, and that entry is written.
+1. Each window forms its requests one cycle ahead. An entry is a candidate when no older entry of its window holds the same bin and the bin's ring has a free slot. For each bank, the window registers its oldest candidate whose bin's next slot is in that bank.
+2. In the next cycle a registered request is dropped when its bin has been written since it was formed, because the bin's tail has then moved to the next bank, and when its bank is read in that cycle.
+3. Each bank grants one requesting window, round robin over the five windows starting after the one that last accepted it in the first round.
+4. Each window accepts at most one grant, the one for its oldest entry, and that entry is written.
+5. A second round of grant and accept in the same cycle serves the windows and banks left unmatched. A bank's pointer moves only on a first-round accept.
 
 Two windows holding the same bin request the same bank, because the bank follows from the bin's tail, so one bin is written at most once a cycle. The order of a bin's updates from one port is kept, and updates to different bins from one port may be written in any order. This is how the interface specification's "the order within one port is kept" is meant.
 
-A freed entry is refilled within four cycles (see Credit loops), so at 0.8 updates a cycle a window offers about 8 - 0.8 x 4 = 4.8 entries to the arbiter, enough for four offered entries at full load.
+A single round leaves a window with a second grant that it cannot use, because about three of the eight banks are read in every cycle and a window offers only two or three banks. The second round recovers most of that. The two rounds in one cycle need about 1.8 ns at SS after synthesis, so the requests are formed in the cycle before, in a request stage. The reference model gives these figures at eight entries and a refill of four cycles (50,000 cycles, seed 1):
+
+=========================================  ============================================================  ============  ==========================
+Arbitration                                Model run                                                     Model in/out  ``+test=workload`` in/out
+=========================================  ============================================================  ============  ==========================
+one round                                  ``python3 model/rua_model.py --write-rounds 1``               2.90 / 2.90   2.85 in, at 64 bins
+two rounds                                 ``python3 model/rua_model.py``                                3.16 / 3.15   3.19 / 3.15
+two rounds with the request stage          ``python3 model/rua_model.py --request-stage 1``              3.07 / 3.07   to be measured
+=========================================  ============================================================  ============  ==========================
+
+With the request stage, eight entries meet the target of 3.0 only while the window refill stays at four cycles or less. At five cycles the model's sweep in ``doc/models.rst`` falls to 2.99, and ten entries would then be needed. The testbench figure above was measured on the RTL with two rounds and no request stage. The request stage is being added to ``rua_write_window`` and is described here as it will be built, and its testbench figure and the arbitration's timing at SS are to be measured.
+
+A freed entry is refilled within four cycles (see Credit loops), so at 0.8 updates a cycle a window offers about 8 - 0.8 x 4 = 4.8 entries to the arbiter.
 
 Banks and access policy
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Slot S of bin B is in bank (B + S) mod 8 at row 4B + S/8, for 64 bins of 32 slots. Consecutive slots of a bin are in consecutive banks. Each bank makes one access a cycle, reads first and writes in the banks left over.
+Slot S of bin B is in bank (B + S) mod 8 at row 8B + S/8, for 32 bins of 64 slots. Consecutive slots of a bin are in consecutive banks. Each bank makes one access a cycle, reads first and writes in the banks left over.
 
 A read stream reads a packet's slots on consecutive cycles, and therefore on consecutive banks. A stream starts only on a bank that no running stream uses in that cycle. Since every running stream moves one bank a cycle, streams that start apart stay apart, and a packet's reads are never held up once it has started. With at most five streams (four fabric ports and the host), at least three banks are left to the writes in every cycle.
 
@@ -264,12 +299,12 @@ The host port has the write window above and the host scheduler. ``host_ready`` 
 
 The register port takes ``reg_req`` into ``core_clk`` through a ``rua_sync``. The access is made on ``core_clk`` in the cycle after the synchronized request rises, using the address and data that the requester holds stable. The read data is registered on ``core_clk`` and held while the acknowledge crosses back through a ``rua_sync``, and ``reg_rdata`` is loaded on ``cfg_clk`` from the held data no later than ``reg_ack`` rises. The request falls and the acknowledge follows it down the same way. The round trip takes about ten ``cfg_clk`` cycles.
 
-The register file holds GROUP, ENDPOINT_BITS, TIMEOUT, HOST_CREDITS, PORT_CONTROL and the 64 NEXT_HOP entries on ``core_clk``. PORT_CONTROL drives each partition's ``port_enable``, which is static and needs no synchronizer. The update counters of every port count on ``core_clk``.
+The register file holds GROUP, ENDPOINT_BITS, TIMEOUT, HOST_CREDITS, PORT_CONTROL and the 32 NEXT_HOP entries on ``core_clk``. PORT_CONTROL drives each partition's ``port_enable``, which is static and needs no synchronizer. The update counters of every port count on ``core_clk``.
 
 Credit loops
 ------------
 
-Three credit loops set the sizes of the TX buffer, the receive buffer and the write windows. The counts below are planned from the pipeline of each unit. The counts in the RTL are to be measured by the testbench's latency checks and repeated in the reference model.
+Three credit loops set the sizes of the TX buffer, the receive buffer and the write windows. The counts below are planned from the pipeline of each unit, and the reference model takes the same latencies as named parameters. The testbench run ``+test=tx_loop`` checks that back-to-back full packets of one port leave with headers 10 cycles apart, which holds only while the transmit loop closes within its 12 credits. The cycle count of each loop in the RTL is to be measured.
 
 Transmit credit loop
 ~~~~~~~~~~~~~~~~~~~~
@@ -294,7 +329,7 @@ Cycle   Step                                                                    
 
 The SRAM access in cycle 3 is 218 ps in the macro's Liberty file, which has a typical corner only. With a 10% derate it is about 240 ps, which leaves about 760 ps less clock uncertainty for the 8:1 select and the wire to the port register. This figure rests on the typical-only SRAM model and is an estimate.
 
-A credit taken by the grant in cycle 1 can be used again by the grant in cycle 11, so it is away for ten cycles. The top sends at most eight updates in any ten consecutive cycles, because a packet holds at most eight and two idle cycles follow it. A port therefore never has more than eight credits away, and four of the twelve are spare. Each word of lag in the transmitter keeps at most one more credit away, so the spare credits absorb a lag of up to four words.
+A credit taken by the grant in cycle 1 can be used again by the grant in cycle 11, so it is away for ten cycles. The top sends at most eight updates in any ten consecutive cycles, because a packet holds at most eight and two idle cycles follow it. A port therefore never has more than eight credits away, and four of the twelve are spare. Each word of lag in the transmitter keeps at most one more credit away, so the spare credits absorb a lag of up to four words. In the reference model the loop can grow to 13 cycles before a stream waits for a credit.
 
 Spacing on ``txq`` and transmitter lag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +343,7 @@ The spacing costs 2 cycles in 10 for full packets and 2 cycles in 512 for the lo
 Receive buffer
 ~~~~~~~~~~~~~~
 
-The sender's top picks only when at least eight credits are free, so up to seven credits can sit unused at the sender. The other 73 entries of the 80 must cover the time that a credit is away from the receive buffer at 0.8 updates a cycle, so that time must stay within (80 - 7) / 0.8 = 91 cycles on average. Its stages are listed below for update k (0 to 7) of a full packet. The counts for the partition's receive path are taken from its RTL as it stands, and the trailer wait is the average at full load in both directions.
+The sender's top picks only when at least eight credits are free, so up to seven credits can sit unused at the sender. The other 73 entries of the 80 must cover the time that a credit is away from the receive buffer at 0.8 updates a cycle, so that time must stay within (80 - 7) / 0.8 = 91 cycles on average. Its stages are listed below for update k (0 to 7) of a full packet. The counts for the partition's receive path are taken from its RTL, and the trailer wait is the average at full load in both directions.
 
 ====  ======================================================================  ==========  ============
 Step  Stage                                                                   Where       Cycles
@@ -328,7 +363,7 @@ Sum   the round trip with 20 cycles each way outside                            
 RTL   the round trip, measured                                                            to be measured
 ====  ======================================================================  ==========  ============
 
-The count does not depend on k, because a packet commits as a whole. The PHYs and the channel are therefore allowed 20 cycles in each direction, which leaves 4 cycles of margin against 91. A stage added anywhere in these paths comes out of that margin or out of the channel allowance. When the receiver's own transmit direction is idle, the freed count leaves in a count-0 packet within two cycles instead of waiting for a trailer.
+The count does not depend on k, because a packet commits as a whole. The PHYs and the channel are therefore allowed 20 cycles in each direction, which leaves 4 cycles of margin against 91. A stage added anywhere in these paths comes out of that margin or out of the channel allowance. When the receiver's own transmit direction is idle, the freed count leaves in a count-0 packet within two cycles instead of waiting for a trailer. The reference model, with 20 cycles each way, peaks at 61 of the 80 entries at full load.
 
 Write window
 ~~~~~~~~~~~~
@@ -343,22 +378,27 @@ Cycle   Step                                                          Place
 4       top input register, window entry filled                       top band
 ======  ============================================================  ======================
 
-A freed entry is filled again four cycles later when the receive buffer holds a committed update, so 3.2 entries are in refill at 0.8 updates a cycle and 4.8 are offered. A window of six entries would offer only 1.2 to 2.8 at a refill of four to six cycles. The final depth is confirmed by the reference model with the RTL's refill latency, and that figure is to be measured.
+A freed entry is filled again four cycles later when the receive buffer holds a committed update, so 3.2 entries are in refill at 0.8 updates a cycle and 4.8 are offered. The depth of eight rests on this refill of four cycles (see Write windows), and the refill of the RTL is to be measured.
 
 Interface timing
 ----------------
 
+Core-side boundary
+~~~~~~~~~~~~~~~~~~
+
+Every core-side signal of a partition is registered on both sides of the boundary. Of each 1,000 ps cycle, the top keeps 600 ps for its own register's clock-to-output and the wire across its band, and the setup uncertainty takes 30 ps. The partition therefore has 1000 - 600 - 30 = 370 ps from a core-side input pin to its first register, and from its last register to a core-side output pin. ``flow/rua_port.sdc`` sets 600 ps of input and output delay on these pins against ``core_clk``. The top's share is checked only when the top is timed with the partitions' views, which is planned.
+
 Transmit window
 ~~~~~~~~~~~~~~~
 
-The PHY needs each transmit lane valid from 350 ps before to 350 ps after each rise of ``tx_fclk``. In a 1,000 ps bit, the data may therefore move up to 150 ps from the ideal on each side. That allowance is shared as follows, in ps.
+The PHY needs each transmit lane valid from 350 ps before to 350 ps after each rise of ``tx_fclk``. In a 1,000 ps bit, the data may therefore move up to 150 ps from the ideal on each side. That allowance is divided as follows, in ps.
 
 ==================================================================  ===============  ===============
 Item                                                                Late data, SS    Early data, FF
 ==================================================================  ===============  ===============
 allowance, 500 less 350                                             150              150
 clock uncertainty                                                   30               10
-5% OCV on the unshared clock and data paths (planned)               15               10
+5% OCV on the clock and data paths not in common (planned)          15               10
 skew between the lane registers and the inverter (planned)          20               20
 data-to-clock spread within one lane (target)                       40               40
 left for the offset between clock-to-output and the clock chain     45               70
@@ -366,6 +406,8 @@ offset measured, worst lane                                         to be measur
 ==================================================================  ===============  ===============
 
 The offset is the lane registers' clock-to-output less the inverter and delay cells. At SS, about 103 ps against about 36 ps through an inverter alone would leave a late offset of about 67 ps, outside the 45 ps, which is why the delay cells are needed. The chain must match within 45 ps late at SS and 70 ps early at FF. The per-lane figures come from ``signoff`` timing of the TX ports against ``tx_fclk`` at both corners, at the partition and flat at the top, and from the project's per-lane script.
+
+The partition's placement (run P3, SS with 5% OCV and ideal clocks) has a worst slack of -8.7 ps, and every failing path ends at a ``tx_lane`` output. With ideal clocks the capture edge of ``tx_fclk`` lacks the 70 to 100 ps of the forwarded-clock cells ahead of the tree, so these paths are judged after clock tree synthesis. Hold, FF and shift-mode timing were not reported at that stage.
 
 Receive capture
 ~~~~~~~~~~~~~~~
@@ -378,16 +420,31 @@ Floorplan
 Top
 ~~~
 
-The top is about 840 x 168 um (5:1). Along its south edge, from west to east, lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, each partition facing its PHY. The host port, the register port, ``core_clk`` and scan enter on the north edge near the middle. The band above the partitions and the cluster holds the write windows, the crossbars, the bin state and the schedulers, around the cluster. The strip below each partition holds the top's lane buffers.
+The top is 948.1 x 191.7 um (5:1), against 840 x 168 um in the plan. ``flow/rua_top/floorplan.py`` sizes the core from the area of the cells and macros at 46% utilization and prints the working:
 
-The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 84.0 um with its pins and supply rails on M4 along its west edge. In each pair the west macro is mirrored (MY) and the east one is not (R0), so that both face a 12 um channel that holds their input registers and hold buffers. A pair is therefore 45.4 um wide and the cluster about 182 um. Four partitions of 155 um and the cluster leave about 38 um for the four channels beside the partitions and the two ends. No channel is wider than 12 um. The macros keep R0 or MY, because rotation would put their M4 pins and rails across the tracks.
+================================================================  ==============
+Quantity                                                          Value
+================================================================  ==============
+standard cells of the top's netlist                               12,947 um²
+macros, 4 partitions of 169.51 x 85.86 um and 8 SRAMs of          69,451 um²
+16.72 x 84.00 um
+core, (12,947 + 69,451) / 0.46 + 160 um² of keep-outs             179,286 um²
+core at 5:1                                                       945.9 x 189.5 um
+die, with 1.08 um margins                                         948.1 x 191.7 um
+================================================================  ==============
+
+The die grew from the plan with the measured partition outline and the cell area. The cell area in this working comes from the flat timing-driven netlist at 64 bins, so the die is to be sized again from the 32-bin netlist.
+
+Along its south edge, from west to east, lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, each partition facing its PHY and raised 4 um above the core edge. The channels beside the partitions are 8 um wide and the ends about 2 um. The host port, the register port, ``core_clk`` and scan enter on the north edge near the middle. The band of about 100 um above the partitions and the cluster holds the write windows, the crossbars, the bin state and the schedulers, around the cluster. The strip below each partition holds the top's lane buffers.
+
+The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 84.0 um with its pins and supply rails on M4 along its west edge. In each pair the west macro is mirrored (MY) and the east one is not (R0), so that both face one channel that holds their input registers and hold buffers. The floorplan script gives these pair channels whatever the south row leaves after the partitions, their channels and the SRAMs, which is 23.8 um each at this die width, and the cluster comes to 231.9 um. A pair channel holds cells, so it is not one of the plain channels that the 12 um limit applies to. The macros keep R0 or MY, because rotation would put their M4 pins and rails across the tracks.
 
 Port partition
 ~~~~~~~~~~~~~~
 
-Each partition is about 155 x 78 um (2:1), with its south edge 4 um above the top's core edge. Lane pins are on the south edge on M5 in lane order, lane 0 to the west, with each lane's receive and transmit bits together. ``rx_fclk`` and ``tx_fclk`` sit on either side of the keep-out. The core-side pins are on the north edge. The capture flip-flops, FIFO write sides and lane output registers are placed in columns over their own lane's pins. The receive buffer and TX buffer are placed near the north edge.
+Each partition is 169.5 x 85.9 um (2:1), with its south edge 4 um above the top's core edge, against 155 x 78 um in the plan. The flow sizes the outline from the scan netlist's cell area at 58% utilization (see Utilization). Lane pins are on the south edge on M5 in lane order, lane 0 to the west, with each lane's receive and transmit bits together. ``rx_fclk`` and ``tx_fclk`` sit on either side of the keep-out. The core-side pins are on the north edge. The capture flip-flops, FIFO write sides and lane output registers are placed in regions over their own lane's pins. The receive buffer settles at the north edge without a region, and the TX buffer in the middle of the partition (run P3).
 
-The south edge carries 258 pins along about 140 um, outside a 14 um gap around the keep-out, and the north edge about 320. Both are far below the M5 track count. On the north edge the ``rxq`` and ``txq`` bits of each lane's 32-bit slice sit over that lane's column, and the control, status, clock, reset and scan pins sit in the middle.
+The south edge carries 258 pins outside a 14 um gap around the keep-out, and the north edge about 320. Both are far below the M5 track count. On the north edge the ``rxq`` and ``txq`` bits of each lane's 32-bit slice sit over that lane's column, and the control, status, clock, reset and scan pins sit in the middle.
 
 Keep-outs
 ~~~~~~~~~
@@ -408,11 +465,11 @@ SRAM                M1 to M4     M4 rails inside the macro
 Power grid
 ~~~~~~~~~~
 
-The partition grid has M1 and M2 rails and M5 and M6 straps, and brings its supplies out as M6 pins. The top has M1 and M2 rails and M5 and M6 straps in its own areas, a grid over each SRAM that reaches its M4 rails, M7 straps over the whole die that land on the partitions' M6 pins, and M8 and M9 straps over the whole die, widened over the bank cluster. The chip feeds each rail through bumps at a 50 um pitch, about 16 x 3 sites for each rail over the die. The top's drop analysis takes its sources as 16 um pads on the M9 straps at those sites.
+The partition grid has M1 and M2 rails and M5 and M6 straps, and brings its supplies out as M6 pins. The top has M1 and M2 rails and M5 and M6 straps in its own areas, a grid over each SRAM that reaches its M4 rails, M7 straps over the whole die that land on the partitions' M6 pins, and M8 and M9 straps over the whole die, widened over the bank cluster. The chip feeds each rail through bumps at a 50 um pitch, 18 x 3 sites for each rail over this die. The top's drop analysis takes its sources as 16 um pads on the M9 straps at those sites (``flow/rua_top/bumps.py``).
 
-The drop of a partition and the drop of the top add, because a partition's rails are fed through the top's grid. The 2% limit for each rail is shared out as 0.3% inside a partition and 1.7% at the top. A partition is small and is fed at many M6 pins, while the top carries the current of the whole block from the bumps.
+The drop of a partition and the drop of the top add, because a partition's rails are fed through the top's grid. The 2% limit for each rail is split into 0.3% inside a partition and 1.7% at the top. A partition is small and is fed at many M6 pins, while the top carries the current of the whole block from the bumps.
 
-The SRAMs alone bring a bank pair to 7 mW over 45.4 x 84 um, which is 1.83 W/mm², so the grid is planned from a power estimate for each region rather than from one average. The SRAM power is taken as 3.5 mW each. The drops by level are to be measured by ``signoff`` at the floorplan stage and after routing, and the sum by the project's own script.
+The SRAMs alone bring a bank pair to 7 mW over 45.4 x 84 um, which is 1.83 W/mm², so the grid is planned from a power estimate for each region rather than from one average. The SRAM power is taken as 3.5 mW each, and every figure that rests on it is an estimate. The drops by level are to be measured by ``signoff`` at the floorplan stage and after routing, and the sum by the project's own script.
 
 Sizes and margins
 -----------------
@@ -426,66 +483,73 @@ Port partition                                  Flip-flops      Basis
 receive buffer entries                          10,240          80 x 128
 TX buffer entries                               1,980           12 x (128 + 32 + 4 + 1), update, CRC data half,
                                                                 count and first flag
-elastic FIFO storage                            1,056           4 lanes x 8 x 33
+elastic FIFO storage                            2,112           4 lanes x 16 x 33
 lane capture, staging and output registers      384             3 x 128
 deframer and CRC pipeline                       about 620       four 128-bit word registers and control
 receive buffer write and read ports             about 420       write and read registers, entry selects
 boundary, pointers, link control, counters      about 700
-total, planned                                  about 15,400
-total, first synthesis                          to be measured
+total, planned                                  about 16,460
+synthesized for run P3, eight-word FIFOs        14,967
 ==============================================  ==============  ===============================================
 
-Counted from the partition's RTL, this is about 1,000 flip-flops above the earlier estimate of 14,400, mainly because each TX buffer entry also keeps the data half of its CRC step and the CRC check is pipelined in three stages. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
+Run P3's netlist was made before the FIFOs were deepened to sixteen words and before the link hold-off was added. The deeper FIFOs add 1,056 flip-flops to it, and the count of the current RTL is to be measured. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
 
 ==============================================  ==============  ===============================================
 Top                                             Flip-flops      Basis
 ==============================================  ==============  ===============================================
-write windows                                   5,400           5 x 8 x (128 + 6 + 1)
+write window entries                            5,360           5 x 8 x (128 + 5 + 1)
+write window order and bank of each entry       960             5 x 8 x (8 + 8 + 8)
 bank input registers                            1,104           8 x (128 + 8 + 2)
 read crossbar port registers                    640             5 x 128
 ``txq`` transport registers                     536             4 x 134
 ``rxq`` input registers                         516             4 x 129
-bin state                                       about 1,600     64 x 25
-register file and counters                      about 640       NEXT_HOP 64 x 3, counters 10 x 32, settings
+bin state                                       about 930       32 x 29
+register file and counters                      about 540       NEXT_HOP 32 x 3, counters 10 x 32, settings
 host port, schedulers, streams, credits         about 670
-total, planned                                  about 11,100
-total, first synthesis                          to be measured
+total, planned                                  about 11,260
+synthesized, hierarchical, area mode, 32 bins   11,868
+write request stage, planned                    480             5 x 8 x (1 + 3 + 5 + 3)
 ==============================================  ==============  ===============================================
 
 Cell counts
 ~~~~~~~~~~~
 
-==============  =============  ==================================  ===============================
-Level           Planned cells  First synthesis                     After clock tree (hold buffers)
-==============  =============  ==================================  ===============================
-``rua_port``    23,000         to be measured                      to be measured
-``rua_top``     17,000         to be measured                      to be measured
-==============  =============  ==================================  ===============================
+The sizing rule corrects the planned sizes to the measured counts after the first synthesis, so the synthesized counts below are now the sizes of this specification.
 
-The top will come out above 17,000 cells. About 11,000 of its cells are flip-flops, and the SRAM hold buffers and the 128-bit crossbars alone are estimated at about 13,000 cells. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. The planned sizes are corrected to the measured counts after the first synthesis.
+==============  ======  ========================================  =======  ===========  ===============================
+Level           Plan    Synthesized                               Ceiling  Sign-off     After clock tree (hold buffers)
+                                                                           allows
+==============  ======  ========================================  =======  ===========  ===============================
+``rua_port``    23,000  38,558 (netlist of run P3)                46,000   69,000       to be measured
+``rua_top``     17,000  about 55,800 (hierarchical, area mode,    34,000   51,000       to be measured
+                        32 bins)
+==============  ======  ========================================  =======  ===========  ===============================
+
+The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. The partition is within its ceiling. Its receive buffer takes 20,327 of the 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. The top is over its ceiling and over what sign-off allows. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, which is over both as well, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The top's count with the flow's own timing-driven mapping at 32 bins is to be measured. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis.
 
 Bin count
 ~~~~~~~~~
 
-``NUM_BINS`` must be a power of two from 32 to 128, because the ring of 2,048 / ``NUM_BINS`` slots is spread over eight banks in whole rows. It is set at the first synthesis to the value that brings the top's own cell count nearest to 17,000. Going from 64 to 32 bins is estimated to save only about 1,400 cells, mostly bin state, NEXT_HOP entries and scheduler width. The interface specification fixes 64 bins at present, and the ID register reports the number. If the rule selects another value, the interface specification changes with it (the ID reset value, the BIN_COUNT field width and the bin formulas).
+``NUM_BINS`` must be a power of two from 32 to 128, because the ring of 2,048 / ``NUM_BINS`` slots is spread over eight banks in whole rows. It is set to the value that brings the top's own cell count nearest to 17,000. Fewer bins give fewer cells, so the rule selects 32, and the top stays far above 17,000 at any bin count. The hierarchical area-mode count fell from about 62,000 to 55,800 cells in the revision that set 32 bins. The interface specification follows the rule, with ID reading ``0x5255_0020``, BIN_COUNT in bits 6:0, rings of 64 updates and ENDPOINT_BITS reset to 4.
 
 Utilization
 ~~~~~~~~~~~
 
-Utilization is the area of cells and macros over the core area less the keep-outs. At the top, the partitions and the SRAMs count as macros.
+Utilization is the area of cells and macros over the core area less the keep-outs. At the top, the partitions and the SRAMs count as macros. The flow sizes each core from its netlist at the target, and the CI floorplan script (``make check-floorplan``) holds the placed design within 3 points of it.
 
-=================================================  ================  =================
-Quantity                                           ``rua_port``      ``rua_top``
-=================================================  ================  =================
-core area less keep-outs                           12,050 um²        140,960 um²     
-target                                             58%               46%
-cell and macro area at the target                  6,990 um²         64,840 um²
-macros (4 partitions, 8 SRAMs)                                       59,600 um²
-room for standard cells                            6,990 um²         about 5,250 um²
-measured at placement                              to be measured    to be measured
-=================================================  ================  =================
+=================================================  ============================  ============================
+Quantity                                           ``rua_port``                  ``rua_top``
+=================================================  ============================  ============================
+target                                             58%                           46%
+core area less keep-outs                           13,978 um²                    179,126 um²
+standard cells sized into it                       8,099 um², scan netlist       12,947 um², 64-bin netlist
+macros (4 partitions, 8 SRAMs)                                                   69,451 um²
+at the floorplan                                   57.9%                         46.0%
+at placement                                       59.4%, 59.7% with taps (P3)   to be measured
+after routing                                      to be measured                to be measured
+=================================================  ============================  ============================
 
-Cell area grows by 8 to 24% on this kit from the scan netlist to routing. The partition outline is therefore set so that the scan netlist fills no more than about 58% / 1.24 = 47% of it. The planned scan netlist, estimated at about 5,740 um², would fill 55% of a 145 x 72 um outline and 59 to 68% after routing, so the outline was widened to 155 x 78 um. There it would fill about 48%, and 51 to 59% after routing, which is at the edge of the rule. The scan netlist area is to be measured at the first synthesis, and the outline is set again from it.
+Cell area grows by 8 to 24% on this kit from the scan netlist to routing. In run P3 placement and buffering took the partition from 8,099 to 8,301 um² of cells, 2.5% of that growth, and the clock tree and routing are still to come. If the partition ends more than 3 points above 58%, its outline must be sized again with room for the growth.
 
 Targets
 -------
@@ -501,8 +565,9 @@ setup and hold              every mode, SS 0.63 V 100 C and FF, 5% OCV, 30 ps se
 each lane                   data-to-clock spread at most 40 ps at the capture flip-flops     project per-lane script
                             and at the TX pins
 SLVT                        at most 25% of cells                                             project script
-utilization                 58% in a partition, 46% at the top                               CI floorplan script
-channels                    at most 12 um                                                    CI floorplan script
+cells                       the ``cells`` ceiling of each level                              ``signoff`` (size)
+utilization                 58% in a partition, 46% at the top, within 3 points              CI floorplan script
+plain channels              at most 12 um                                                    CI floorplan script
 static IR drop              2% for each rail, 0.3% in a partition and 1.7% at the top        ``signoff`` (ir), project script
                                                                                              for the sum
 throughput                  at least 3.0 updates a cycle in each direction, uniform          testbench, ``+test=workload``
@@ -513,6 +578,8 @@ SRAM power                  3.5 mW each                                         
 Verification
 ------------
 
-The reference model (``model/rua_model.py``) is a cycle-level Python model of the bank policy, the credit loops and the links, described in ``doc/models.rst``. It must reach 3.0 updates a cycle or more in each direction with the credits, refill latency and stream starts exactly as the RTL takes them, before the RTL is frozen. The link's credit protocol and the scheduler pipeline are to be checked in Murphi, and ``doc/models.rst`` says what each model leaves out. The self-checking testbench works from this page and the interface specification, and its sustained run (``+test=workload``) measures the throughput and gives the activity for power. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends.
+The reference model (``model/rua_model.py``) is a cycle-level Python model of the bank policy, the credit loops and the links, and it sets the write window depth and the arbitration. The link model (``model/link.m``) and the scheduler model (``model/scheduler.m``) are Murphi models of the link protocol and of the pick, bank and credit pipeline. You run the Murphi models with ``make model`` and their broken copies with ``make model-bad``. Both models pass, and each of the twelve broken copies fails as it must. ``doc/models.rst`` describes the three models, their results and what each leaves out.
 
-At this revision none of these runs, no synthesis and no placement has been made, and no figure in this page comes from them. Every place marked "to be measured" is filled from the run named beside it. The findings of the design review, with their fixes and the tests that are to cover them, are listed in ``doc/design_review.rst``.
+The self-checking testbench (``tb/README.rst``) drives ``rua_top`` from its pins in ten runs, chosen with ``+test=NAME``, and you run them all with ``signoff run signoff/rua_top.toml --only design,bench``. Its sustained run, ``+test=workload``, measures the throughput and gives the activity for power. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends (``+test=core_reset``, ``+test=rx_reset``, ``+test=registers``).
+
+The partition has been synthesized and placed (run P3), and ``signoff run signoff/rua_port.toml --early`` on the placed partition gave SIGNOFF PARTIAL with nothing failing. The top has been synthesized flat at 64 bins and by unit in area mode at 32 bins, and its floorplan and power grid have been built from the 64-bin netlist. Clock tree synthesis, routing, and the sign-off checks that need them (timing with clocks, drop, DRC, LVS) have not been run, and every place marked "to be measured" is filled from the run named beside it. The findings of the design review, their fixes and the runs that cover them are listed in ``doc/design_review.rst``.

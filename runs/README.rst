@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree. Overflow is the global router's estimate after placement. No run has reached detailed routing, so no DRC count exists yet.
+
+=====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
+Run    Level     Stage reached          WNS (ps)     TNS (ns)  Hold (ps)   Overfl  DRC         Cells  Area (um2)       Record
+=====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
+P1     rua_port  placement              -18.5        -0.126    not run     n/a     n/a         38.3k  8,300 (cells)    P1-port-regions.rst
+P2     rua_port  detailed placement     failed       n/a       n/a         n/a     n/a         38.3k  n/a              P1-port-regions.rst
+P3     rua_port  placement              -8.7         -0.037    +9.8 ideal  n/a     n/a         38.6k  14,007 (core)    P1-port-regions.rst
+=====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
+
+Pictures and report excerpts of each level are in the folder of that level.
