@@ -38,6 +38,8 @@ SDC_FILE = flow/rua_top.sdc
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.60
+# Bound setup repair, since the write arbitration misses by far more than placement can mend.
+REPAIR_TIMING_ARGS = -max_passes 20
 CELL_PAD = 0
 DONT_TOUCH_INSTANCES =
 DONT_TOUCH_NETS =

@@ -9,43 +9,57 @@ passed=0
 failed=0
 failures=()
 
-# Run one named step and keep its log
-step() {
+# Run one named step and keep its log and status
+run_step() {
   local name=$1
   shift
-  echo "== $name"
   local start=$SECONDS
   if "$@" >"$out/$name.log" 2>&1; then
+    echo "0 $((SECONDS - start))" >"$out/$name.status"
+  else
+    echo "1 $((SECONDS - start))" >"$out/$name.status"
+  fi
+}
+
+# Report a finished step
+report() {
+  local name=$1
+  local status seconds
+  read -r status seconds <"$out/$name.status"
+  if [ "$status" = 0 ]; then
     passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "== $name: pass ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    echo "== $name: FAIL ($seconds s), last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log" | sed 's/^/   | /'
   fi
 }
 
-# Judge a signoff report: the verdict line must be PASS, OPEN or PARTIAL
-signoff_step() {
-  local name=$1
-  shift
-  step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+# Run a step in the foreground
+step() {
+  echo "-- $1"
+  run_step "$@"
+  report "$1"
 }
 
-# Function of both levels on the RTL
-signoff_step port-function signoff/rua_port.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_port
-signoff_step top-function signoff/rua_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_top
+# Accept a signoff verdict of PASS, OPEN or PARTIAL only
+signoff_ok() {
+  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
 
-# Partition through global placement
-step port-place make place DESIGN=rua_port
+# Start the function checks of both levels on the RTL, beside the flow
+echo "-- port-function and top-function, in the background"
+run_step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_port &
+port_function=$!
+run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_top &
+top_function=$!
 
-# Constraints of every level before routing
-signoff_step port-early signoff/rua_port.toml --early build/rua_port/placed.odb -j 4 --out build/ci/so_port_early
-step top-synth make synth DESIGN=rua_top
-signoff_step top-early signoff/rua_top.toml --early build/rua_top/synth.v -j 4 --out build/ci/so_top_early
+# Take the partition through global placement and its views
+step port-place make place abstract DESIGN=rua_port THREADS=4
 
-# Floorplan and scan targets, and the same check on a planted fault
+# Hold the placed partition to the floorplan and scan targets, and see the check fail on a planted fault
 step port-floorplan-targets make check-floorplan DESIGN=rua_port
 step port-floorplan-planted bash -c '
   out=$(openroad -python -no_init -no_splash -exit tests/check_floorplan.py rua_port build/rua_port/placed.odb \
@@ -53,6 +67,16 @@ step port-floorplan-planted bash -c '
   status=$?
   echo "$out"
   [ $status -ne 0 ] && grep -q "FAIL  keep-out.*no cell inside (1 found" <<<"$out"'
+
+# Judge the constraints of every level before routing
+step port-early signoff_ok signoff/rua_port.toml --early build/rua_port/placed.odb -j 4 --out build/ci/so_port_early
+step top-synth make synth DESIGN=rua_top THREADS=4
+step top-early signoff_ok signoff/rua_top.toml --early build/rua_top/synth.v -j 4 --out build/ci/so_top_early
+
+# Collect the function checks
+wait "$port_function" "$top_function"
+report port-function
+report top-function
 
 echo
 if [ "$failed" -gt 0 ]; then

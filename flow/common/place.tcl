@@ -41,9 +41,15 @@ set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 check_placement -verbose
 
-# Repair setup on the legal placement
+# Report the legal placement before repair
 estimate_parasitics -placement
-repair_timing -setup
+report_tns > $out/legal_timing.rpt
+report_wns >> $out/legal_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $out/legal_timing.rpt
+report_checks -path_delay max -fields {fanout} -digits 1 >> $out/legal_timing.rpt
+
+# Repair setup on the legal placement
+repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement -verbose
 write_db $out/placed.odb
