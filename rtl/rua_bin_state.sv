@@ -30,8 +30,8 @@ module rua_bin_state
   output logic [NUM_BINS-1:0][SLOT_BITS-1:0]  head,
   output logic [NUM_BINS-1:0][SLOT_BITS-4:0]  tail_row,
   output logic [NUM_BINS-1:0][2:0]            next_bank,
-  output logic [NUM_BINS-1:0]                 full,
-  output logic [NUM_BINS-1:0]                 almost_full
+  output logic [NUM_BINS-1:0]                 writing,
+  output logic [NUM_BINS-1:0]                 full
 );
 
   localparam int AGE_LIMIT = 4;
@@ -156,9 +156,11 @@ module rua_bin_state
       end
     end
 
-    // A ring never holds more than its depth, so its top bit alone means full
-    assign full[bin] = used_r[SLOT_BITS];
-    assign almost_full[bin] = &used_r[SLOT_BITS-1:0];
+    // Count this cycle's write in the full flag, because the write windows request
+    // slots for the next cycle. A ring never holds more than its depth, so its top
+    // bit alone means full.
+    assign writing[bin] = written;
+    assign full[bin] = used_r[SLOT_BITS] || (&used_r[SLOT_BITS-1:0] && written);
 
     assign count_q[bin] = count_r;
     assign used_q[bin] = used_r;

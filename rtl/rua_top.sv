@@ -360,13 +360,29 @@ module rua_top
   logic [NUM_BANKS-1:0]                  read_taken;
   logic [NUM_BINS-1:0][2:0]              bin_next_bank;
   logic [NUM_BINS-1:0][SLOT_BITS-4:0]    bin_tail_row;
+  logic [NUM_BINS-1:0]                   bin_written;
   logic [NUM_BINS-1:0]                   bin_full;
-  logic [NUM_BINS-1:0]                   bin_almost_full;
+  logic [NUM_BANKS-1:0]                  bank_written;
+  logic [NUM_BANKS-1:0][BIN_BITS-1:0]    bank_written_bin;
 
   assign window_in_valid = {host_in_ready, rxq_valid};
   assign window_in_update = {host_in_update, rxq_update};
   assign rxq_credit = window_credit[NUM_FABRIC-1:0];
   assign host_in_credit = window_credit[HOST_PORT];
+
+  // Collect the bin written on each bank in this cycle
+  always_comb begin
+    bank_written = '0;
+    bank_written_bin = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (write_valid[port] && write_bank[port][bank]) begin
+          bank_written[bank] = 1'b1;
+          bank_written_bin[bank] = bank_written_bin[bank] | write_bin[port];
+        end
+      end
+    end
+  end
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_window
     rua_write_window #(
@@ -385,10 +401,10 @@ module rua_top
       .map_endpoint_bits (map_endpoint_bits),
       .bin_next_bank     (bin_next_bank),
       .bin_tail_row      (bin_tail_row),
+      .bin_written       (bin_written),
       .bin_full          (bin_full),
-      .bin_almost_full   (bin_almost_full),
-      .written_valid     (write_valid),
-      .written_bin       (write_bin),
+      .bank_written      (bank_written),
+      .bank_written_bin  (bank_written_bin),
       .read_taken        (read_taken),
       .request           (write_request[port]),
       .grant_first       (grant_first[port]),
@@ -437,8 +453,8 @@ module rua_top
     .head          (bin_head),
     .tail_row      (bin_tail_row),
     .next_bank     (bin_next_bank),
-    .full          (bin_full),
-    .almost_full   (bin_almost_full)
+    .writing       (bin_written),
+    .full          (bin_full)
   );
 
   // Schedulers and read streams

@@ -23,15 +23,15 @@ module rua_write_window
   input  logic [DEST_BITS-1:0]                map_endpoint_mask,
   input  logic [4:0]                          map_endpoint_bits,
 
-  // Bin state
+  // Bin state, counting the writes of this cycle
   input  logic [NUM_BINS-1:0][2:0]            bin_next_bank,
   input  logic [NUM_BINS-1:0][SLOT_BITS-4:0]  bin_tail_row,
+  input  logic [NUM_BINS-1:0]                 bin_written,
   input  logic [NUM_BINS-1:0]                 bin_full,
-  input  logic [NUM_BINS-1:0]                 bin_almost_full,
 
-  // Writes accepted in the previous cycle, by every window
-  input  logic [NUM_PORTS-1:0]                written_valid,
-  input  logic [NUM_PORTS-1:0][BIN_BITS-1:0]  written_bin,
+  // Bin written on each bank in this cycle, by any window
+  input  logic [NUM_BANKS-1:0]                bank_written,
+  input  logic [NUM_BANKS-1:0][BIN_BITS-1:0]  bank_written_bin,
 
   // Bank arbitration, two rounds
   input  logic [NUM_BANKS-1:0]                read_taken,
@@ -102,16 +102,12 @@ module rua_write_window
   logic [DEPTH-1:0]                   present;
   logic [DEPTH-1:0]                   fill;
   logic [DEPTH-1:0]                   load;
-  logic [DEPTH-1:0]                   written_match;
+  logic [DEPTH-1:0]                   written_now;
   logic [DEPTH-1:0][NUM_BANKS-1:0]    bank_now;
   logic [DEPTH-1:0]                   candidate;
-  logic [DEPTH-1:0]                   hit_first;
-  logic [DEPTH-1:0]                   hit_second;
-  logic [DEPTH-1:0]                   accept_one;
-  logic [DEPTH-1:0]                   accept_two;
-  logic [DEPTH-1:0]                   accept;
+  logic [DEPTH-1:0][2:0]              rank;
 
-  // An entry accepted last cycle is gone for arbitration and refill
+  // An entry accepted last cycle is gone for requests and refill
   assign present = valid_q & ~accept_q;
 
   // Fill the lowest free entry
@@ -119,81 +115,168 @@ module rua_write_window
   assign load = arrival_valid_q ? fill : '0;
 
   // The bin state counts an accepted write one cycle late, so each entry keeps the
-  // bank of its bin's tail and moves it on when last cycle's write went to its bin.
+  // bank of its bin's tail and moves it on when its bin is written in this cycle.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       logic [NUM_BANKS-1:0] entry_bank;
-      logic                 full_now;
       logic                 blocked;
-      logic                 bank_read;
-      written_match[entry] = 1'b0;
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        if (written_valid[port] && written_bin[port] == bin_q[entry]) begin
-          written_match[entry] = 1'b1;
-        end
-      end
+      written_now[entry] = bin_written[bin_q[entry]];
       entry_bank = bank_q[entry];
-      bank_now[entry] = written_match[entry] ? {entry_bank[NUM_BANKS-2:0], entry_bank[NUM_BANKS-1]} : entry_bank;
-      full_now = bin_full[bin_q[entry]] || (bin_almost_full[bin_q[entry]] && written_match[entry]);
+      bank_now[entry] = written_now[entry] ? {entry_bank[NUM_BANKS-2:0], entry_bank[NUM_BANKS-1]} : entry_bank;
       blocked = |(depend_q[entry] & present);
-      bank_read = |(bank_now[entry] & read_taken);
-      candidate[entry] = present[entry] && !blocked && !full_now && !bank_read;
+      candidate[entry] = present[entry] && !blocked && !bin_full[bin_q[entry]];
     end
   end
 
-  // Request every bank that holds a candidate
+  // Rank each entry by the present entries older than it
   always_comb begin
-    request = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (candidate[entry]) begin
-        request = request | bank_now[entry];
+      rank[entry] = '0;
+      for (int other = 0; other < DEPTH; other++) begin
+        rank[entry] = rank[entry] + 3'(older_q[entry][other] & present[other]);
       end
     end
   end
-
-  // Accept the oldest candidate on a granted bank. Every candidate of a granted bank
-  // counts as granted, since the oldest of them is also the oldest for its bank.
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      hit_first[entry] = candidate[entry] && (bank_now[entry] & grant_first) != '0;
-      hit_second[entry] = candidate[entry] && (bank_now[entry] & grant_second) != '0;
-    end
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      accept_one[entry] = hit_first[entry] && (older_q[entry] & hit_first) == '0;
-      accept_two[entry] = hit_second[entry] && (older_q[entry] & hit_second) == '0;
-    end
-  end
-
-  // Report the first round's accept to the arbiter
-  always_comb begin
-    accept_first = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (accept_one[entry]) begin
-        accept_first = accept_first | bank_now[entry];
-      end
-    end
-  end
-
-  // A window granted in the first round gets nothing in the second
-  assign accept = accept_one | accept_two;
 
   // Place the arrival relative to the bin's tail
-  logic                 arrival_match;
   logic [2:0]           arrival_bank_index;
   logic [NUM_BANKS-1:0] arrival_bank;
   logic [DEPTH-1:0]     arrival_depend;
 
   always_comb begin
-    arrival_match = 1'b0;
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      if (written_valid[port] && written_bin[port] == arrival_bin) begin
-        arrival_match = 1'b1;
-      end
-    end
-    arrival_bank_index = bin_next_bank[arrival_bin] + 3'(arrival_match);
+    arrival_bank_index = bin_next_bank[arrival_bin] + 3'(bin_written[arrival_bin]);
     arrival_bank = NUM_BANKS'(1) << arrival_bank_index;
     for (int other = 0; other < DEPTH; other++) begin
       arrival_depend[other] = present[other] && bin_q[other] == arrival_bin;
+    end
+  end
+
+  // Let the arrival request in the cycle it is loaded. Waiting for its entry would
+  // add the request stage to the window refill.
+  logic                 arrival_candidate;
+  logic [2:0]           arrival_entry;
+  logic [2:0]           arrival_rank;
+
+  always_comb begin
+    arrival_candidate = arrival_valid_q && arrival_depend == '0 && !bin_full[arrival_bin];
+    arrival_entry = '0;
+    arrival_rank = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (fill[entry]) begin
+        arrival_entry = arrival_entry | 3'(entry);
+      end
+      arrival_rank = arrival_rank + 3'(present[entry]);
+    end
+  end
+
+  // Request stage: keep the oldest candidate of each bank. The arrival is younger
+  // than every entry, so it requests only a bank that no entry requests.
+  logic [NUM_BANKS-1:0]                 request_d;
+  logic [NUM_BANKS-1:0][2:0]            request_entry_d;
+  logic [NUM_BANKS-1:0][BIN_BITS-1:0]   request_bin_d;
+  logic [NUM_BANKS-1:0][2:0]            request_rank_d;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [DEPTH-1:0] on_bank;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        on_bank[entry] = candidate[entry] && bank_now[entry][bank];
+      end
+      request_d[bank] = on_bank != '0 || (arrival_candidate && arrival_bank[bank]);
+      request_entry_d[bank] = '0;
+      request_bin_d[bank] = '0;
+      request_rank_d[bank] = '0;
+      if (on_bank == '0) begin
+        request_entry_d[bank] = arrival_entry;
+        request_bin_d[bank] = arrival_bin;
+        request_rank_d[bank] = arrival_rank;
+      end
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (on_bank[entry] && (older_q[entry] & on_bank) == '0) begin
+          request_entry_d[bank] = request_entry_d[bank] | 3'(entry);
+          request_bin_d[bank] = request_bin_d[bank] | bin_q[entry];
+          request_rank_d[bank] = request_rank_d[bank] | rank[entry];
+        end
+      end
+    end
+  end
+
+  logic [NUM_BANKS-1:0]                 request_q;
+  logic [NUM_BANKS-1:0][2:0]            request_entry_q;
+  logic [NUM_BANKS-1:0][BIN_BITS-1:0]   request_bin_q;
+  logic [NUM_BANKS-1:0][2:0]            request_rank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+    end else begin
+      request_q <= request_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_entry_q <= request_entry_d;
+    request_bin_q <= request_bin_d;
+    request_rank_q <= request_rank_d;
+  end
+
+  // Drop a staged request whose bin was written in this cycle. Such a write went to
+  // the same bank, so one compare per bank finds it. The entry that a window accepted
+  // last cycle is among these, because its staged request names its own bin.
+  logic [NUM_BANKS-1:0] stale;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      stale[bank] = bank_written[bank] && bank_written_bin[bank] == request_bin_q[bank];
+    end
+  end
+
+  assign request = request_q & ~stale & ~read_taken;
+
+  // Order the staged requests by age. The ranks of one window's requests differ, so
+  // one compare serves both banks of a pair.
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] ahead;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      ahead[bank][bank] = 1'b0;
+      for (int other = 0; other < bank; other++) begin
+        ahead[bank][other] = request_rank_q[other] < request_rank_q[bank];
+        ahead[other][bank] = !ahead[bank][other];
+      end
+    end
+  end
+
+  // Accept the oldest granted request in each round
+  logic [NUM_BANKS-1:0] accept_second;
+  logic [NUM_BANKS-1:0] accept_bank;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      accept_first[bank] = grant_first[bank] && (ahead[bank] & grant_first) == '0;
+      accept_second[bank] = grant_second[bank] && (ahead[bank] & grant_second) == '0;
+    end
+  end
+
+  // A window granted in the first round gets nothing in the second
+  assign accept_bank = accept_first | accept_second;
+
+  // Find the accepted entry and its bin
+  logic [DEPTH-1:0]     accept;
+  logic [BIN_BITS-1:0]  accept_bin;
+
+  always_comb begin
+    accept = '0;
+    accept_bin = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (accept_bank[bank] && request_entry_q[bank] == 3'(entry)) begin
+          accept[entry] = 1'b1;
+        end
+      end
+      if (accept_bank[bank]) begin
+        accept_bin = accept_bin | request_bin_q[bank];
+      end
     end
   end
 
@@ -249,20 +332,6 @@ module rua_write_window
   logic [BIN_BITS-1:0]  write_bin_q;
   logic [NUM_BANKS-1:0] write_bank_q;
 
-  logic [BIN_BITS-1:0]  accept_bin;
-  logic [NUM_BANKS-1:0] accept_bank;
-
-  always_comb begin
-    accept_bin = '0;
-    accept_bank = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (accept[entry]) begin
-        accept_bin = accept_bin | bin_q[entry];
-        accept_bank = accept_bank | bank_now[entry];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid_q <= 1'b0;
@@ -300,6 +369,13 @@ module rua_write_window
       assert ((accept & (accept - DEPTH'(1))) == '0);
       assert (grant_first == '0 || grant_second == '0);
       assert (((grant_first | grant_second) != '0) == (accept != '0));
+      assert (!write_valid_q || write_bank_q == NUM_BANKS'(1) << bin_next_bank[write_bin_q]);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (request[bank]) begin
+          assert (present[request_entry_q[bank]] && bin_q[request_entry_q[bank]] == request_bin_q[bank]);
+          assert (bank_q[request_entry_q[bank]][bank]);
+        end
+      end
     end
   end
 
