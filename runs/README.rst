@@ -9,6 +9,7 @@ Run    Level     Stage reached          WNS (ps)     TNS (ns)  Hold (ps)   Overf
 P1     rua_port  placement              -18.5        -0.126    not run     n/a     n/a         38.3k  8,300 (cells)    P1-port-regions.rst
 P2     rua_port  detailed placement     failed       n/a       n/a         n/a     n/a         38.3k  n/a              P1-port-regions.rst
 P3     rua_port  placement              -8.7         -0.037    +9.8 ideal  n/a     n/a         38.6k  14,007 (core)    P1-port-regions.rst
+P4     rua_port  placement              -18.4        -0.246    +9.7 ideal  n/a     n/a         44.4k  15,462 (core)    P4-port-fifo16.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
 Pictures and report excerpts of each level are in the folder of that level.

@@ -4,7 +4,7 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Placed port partition](runs/rua_port/placed.png)
 
-The port partition after placement (run P3): the 80-entry receive buffer along the north edge, the TX buffer in the middle, the lane registers in columns over their pins on the south edge, and the keep-out between lanes 1 and 2.
+The port partition after placement (run P4): the 80-entry receive buffer along the north edge, the TX buffer in the middle, the lane registers in columns over their pins on the south edge, and the keep-out between lanes 1 and 2.
 
 ## Status
 
@@ -12,19 +12,19 @@ The design is not signed off. Both levels are synthesized and floorplanned at fu
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, in | at least 3.0 updates per cycle | 3.19 | `+test=workload`, 319bbf9 |
-| Sustained throughput, out | at least 3.0 updates per cycle | 3.15 | `+test=workload`, 319bbf9 |
-| Partition setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -8.7 ps | P3, 819244a |
-| Partition utilization | 58% | 59.7% placed | P3, 819244a |
-| Partition cells | planned 23,000, ceiling 46,000 | 38,626 placed | P3, 819244a |
-| Partition outline | about 155 x 78 um | 169.5 x 85.9 um | P3, 819244a |
-| Top cells, own | planned 17,000, ceiling 34,000 | about 55,800 (area-mode estimate) | hierarchical synthesis, 319bbf9 |
+| Sustained throughput, in | at least 3.0 updates per cycle | 3.06 | `+test=workload`, 40858e4 |
+| Sustained throughput, out | at least 3.0 updates per cycle | 3.06 | `+test=workload`, 40858e4 |
+| Partition setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -18.4 ps | P4, 499454f |
+| Partition utilization | 58% | 59.5% placed | P4, 499454f |
+| Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed | P4, 499454f |
+| Partition outline | about 155 x 78 um | 177.8 x 90.2 um | P4, 499454f |
+| Top cells, own | planned 17,000, ceiling 34,000 | about 60,400 (area-mode estimate) | run A3, 40858e4 |
 | Top utilization | 46% | 46.0% at the floorplan | `flow/rua_top/floorplan.py`, 5dece56 |
-| Top write arbitration at SS | 1.0 ns | about 1.8 ns, ideal clock, no wires | flat synthesis and STA, 319bbf9 |
-| SLVT share | at most 25% of cells | 0.7% in the partition | P3, 819244a |
+| Top's longest path at SS | 1.0 ns | 1.69 ns (scheduler pick), ideal clock, no wires | run A3, 40858e4 |
+| SLVT share | at most 25% of cells | 0.6% in the partition | P4, 499454f |
 | Clock insertion, skew, per-lane spread, IR drop | see the specification | not measured, no clock tree yet | |
 
-The figures of the partition come from the RTL before the lane FIFOs were deepened to sixteen words. Open items stand in `signoff/pending` and `tb/pending` with their reasons, and the run records are in `runs/`.
+Open items stand in `signoff/pending` and `tb/pending` with their reasons, and the run records are in `runs/`.
 
 ## Using the repository
 
