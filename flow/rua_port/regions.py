@@ -9,7 +9,7 @@ from openroad import Design, Tech
 out = os.environ["BUILD_DIR"]
 edge_margin = 1.0
 center_gap = 14.0
-lane_height = 8.0
+lane_height = 14.0
 
 tech = Tech()
 design = Design(tech)
