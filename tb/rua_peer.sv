@@ -31,6 +31,7 @@ module rua_peer #(
   logic [15:0] freed_in_trailer;
   int occupancy;
   bit credit_due;
+  bit expect_ack;
 
   // Transmit side
   logic [127:0] send_history [64];
@@ -88,6 +89,7 @@ module rua_peer #(
     freed_in_trailer = '0;
     occupancy = 0;
     credit_due = 1'b0;
+    expect_ack = 1'b0;
     for (int index = 0; index < 64; index++) begin
       send_history[index] = IDLE_WORD;
       kind_history[index] = HIT_IDLE;
@@ -150,8 +152,23 @@ module rua_peer #(
 
     // A packet that starts among the payload words of a false start code may be lost
     if (loss_words > 0) foreach (updates[index]) board.excuse(updates[index]);
+
+    // A lane more than four words behind the others loses the packet
+    if (skew_spread() > 4) foreach (updates[index]) board.mark_dropped(updates[index]);
     since_packet = 0;
     status.sent_total += count;
+  endfunction
+
+  function automatic int skew_spread();
+    int low;
+    int high;
+    low = settings.skew[0];
+    high = settings.skew[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (settings.skew[lane] < low) low = settings.skew[lane];
+      if (settings.skew[lane] > high) high = settings.skew[lane];
+    end
+    return high - low;
   endfunction
 
   // Fill in the trailer with the freed count of this cycle
@@ -259,6 +276,7 @@ module rua_peer #(
     received_count = '0;
     peer_freed = '0;
     freed_count = '0;
+    expect_ack = status.dut_state == LINK_UP;
     say($sformatf("peer %0d: restarts its link", PORT));
   endfunction
 
@@ -285,6 +303,7 @@ module rua_peer #(
     if (loss_words > 0) loss_words--;
     since_packet++;
     since_status++;
+    status.since_packet = since_packet;
 
     // Delay each lane by the channel and its own skew
     send_head = (send_head + 1) & 63;
@@ -300,6 +319,7 @@ module rua_peer #(
   // Link start
   function automatic void enter_up();
     link_state = LINK_UP;
+    expect_ack = 1'b0;
     sent_count = '0;
     received_count = '0;
     peer_freed = '0;
@@ -340,6 +360,9 @@ module rua_peer #(
     if (link_state == LINK_TRAINING) begin
       status.dut_state = packet_ready ? LINK_UP : LINK_TRAINING;
       if (!packet_ready) begin
+        // A DUT that was up answers the restart with its ack bit set
+        if (expect_ack && !packet_ack) fail($sformatf("peer %0d: DUT answered the restart without ack", PORT));
+        expect_ack = 1'b0;
         ack_bit = 1'b1;
         if (packet_ack) enter_up();
         return;

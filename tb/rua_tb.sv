@@ -150,6 +150,10 @@ module rua_tb;
   // A host update is taken to be in its bin at most this many cycles after its transfer, on an idle block
   localparam int HOST_TO_BIN = 8;
 
+  // Updates that a link restart may cost at the port: the twelve TX buffer credits and two packets picked
+  // around the fall of link_up
+  localparam int LINK_LOSS = 12 + 2 * 8;
+
   string test_name;
   longint core_release_cycle = 0;
   longint watchdog_ns = 0;
@@ -422,6 +426,9 @@ module rua_tb;
     longint cycle_start;
     real rx_rate;
     real tx_rate;
+    int waited;
+    int held;
+    logic [31:0] data;
     startup();
     peer_traffic(4'hF, 1'b1, 100);
     say("workload: four peers at full rate, uniform destinations");
@@ -446,6 +453,33 @@ module rua_tb;
     say($sformatf("workload: measured over %0d cycles", cycle - cycle_start));
     $display("FIGURE rx_updates_per_cycle %0.3f", rx_rate);
     $display("FIGURE tx_updates_per_cycle %0.3f", tx_rate);
+
+    // Run on until the link counts of port 3 pass 2^14
+    say("workload: full load until peer 3 has taken 16,500 updates");
+    waited = 0;
+    while (peer_state[3].received_total < 16500 && waited < 30000) begin
+      cycles(100);
+      waited += 100;
+    end
+    if (peer_state[3].received_total < 16500) fail($sformatf("peer 3 took only %0d updates", peer_state[3].received_total));
+
+    // Stall peer 3 and check that its bins keep whatever it has no credit for
+    say("workload: peer 3 stops freeing its buffer");
+    peer_config[3].drain_stop = 1'b1;
+    cycles(200);
+    traffic_off();
+    cycles(300);
+    held = 0;
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      if (next_hop[bin] == 3) begin
+        read_register(REG_BIN_COUNT + bin, data);
+        held += int'(data);
+      end
+    end
+    say($sformatf("workload: bins of port 3 hold %0d updates, peer 3 holds %0d", held, peer_state[3].occupancy));
+    if (held != board.held_for_port(3)) begin
+      fail($sformatf("bins of port 3 hold %0d updates, but %0d have not left", held, board.held_for_port(3)));
+    end
 
     drain();
     check_counters();
@@ -504,6 +538,9 @@ module rua_tb;
   task automatic run_registers();
     logic [31:0] data;
     int unused_addresses [$];
+    longint disabled;
+    longint disable_done;
+    near_group_percent = 25;
     startup();
 
     say("registers: update counters before traffic");
@@ -600,9 +637,9 @@ module rua_tb;
 
     say("registers: port 3 disabled and enabled");
     peer_config[3].check_tx = 1'b0;
-    board.allow_loss(5'h1F, 5'h08, cycle - 100, cycle + 600, 40, "sent to port 3 while it was disabled");
-    board.allow_loss(5'h08, 5'h1F, cycle - 100, cycle + 1200, 1 << 30, "sent by peer 3 while its port was disabled");
+    disabled = cycle;
     write_register(REG_PORT_CONTROL + 3, 0);
+    disable_done = cycle;
     cycles(100);
     expect_register(REG_PORT_STATUS + 3, 0);
     begin
@@ -615,6 +652,8 @@ module rua_tb;
     cycles(40);
     peer_config[3].check_tx = 1'b1;
     wait_links(2000);
+    board.allow_link_loss(3, disable_done, peer_state[3].up_cycle, LINK_LOSS, "sent to port 3 while it was disabled");
+    allow_restart_loss(3, disabled - 100, "sent by peer 3 while its port was disabled");
     expect_register(REG_PORT_STATUS + 3, 1);
 
     say("registers: register port reset in traffic");
@@ -662,6 +701,7 @@ module rua_tb;
     logic [31:0] data;
     int stuck_bins [$];
     longint fill_start;
+    longint restarted;
 
     host_config.traffic = 1'b1;
     startup();
@@ -725,12 +765,13 @@ module rua_tb;
     if (ring_total != RING_DEPTH * stuck_bins.size()) fail($sformatf("stuck bins hold %0d updates", ring_total));
 
     peer_config[0].check_tx = 1'b0;
-    board.allow_loss(5'h1F, 5'h01, 0, cycle, 20, "sent to peer 0 as it restarted");
     board.allow_loss(5'h01, 5'h1F, cycle - 100, cycle + 100, 8, "cut from a packet by the peer restart");
+    restarted = cycle;
     peer_config[0].restart = 1'b1;
     cycles(40);
     peer_config[0].check_tx = 1'b1;
     wait_links(2000);
+    board.allow_link_loss(0, restarted, peer_state[0].up_cycle, 20, "sent to peer 0 as it restarted");
     cycles(50);
     begin
       int room;
@@ -762,7 +803,6 @@ module rua_tb;
     peer_config[2].check_tx = 1'b0;
     rx_rst_n[2] = 1'b0;
     asserted = cycle;
-    board.allow_loss(5'h1F, 5'h04, 0, asserted + 100, 40, "sent to port 2 while its link restarted");
     repeat (10) @(posedge rx_fclk[2]);
     #(0.3 * period_ns);
     rx_rst_n[2] = 1'b1;
@@ -770,6 +810,7 @@ module rua_tb;
     peer_config[2].check_tx = 1'b1;
     wait_links(2000);
     if (peer_state[2].restarts == restarts) fail("peer 2 did not see its link restart");
+    board.allow_link_loss(2, asserted + 20, peer_state[2].up_cycle, LINK_LOSS, "sent to port 2 while its link restarted");
     allow_restart_loss(2, asserted - CHANNEL_WORDS - 40, "sent by peer 2 but not committed before its receive reset");
     cycles(2000);
     drain();
@@ -813,9 +854,23 @@ module rua_tb;
     end
   endtask
 
+  // Wait until a peer has sent nothing for a while and is not about to, so that its lane skew can change
+  task automatic wait_link_idle(int port);
+    int waited;
+    waited = 0;
+    while ((peer_state[port].since_packet < 80 || peer_state[port].since_packet > 180) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 1000) fail($sformatf("peer %0d never idle", port));
+  endtask
+
   task automatic run_link_errors();
     logic [31:0] data;
+    logic [31:0] realigns_before;
+    logic [31:0] crc_before;
     int realigns;
+    int bin_set [$];
     startup();
 
     // Send updates with slices like start codes, which the lanes must carry as data. They are left out of the
@@ -872,6 +927,32 @@ module rua_tb;
     end
     cycles(300);
 
+    say("link errors: lane 2 of port 2 ten words late, so every packet is lost");
+    traffic_off();
+    cycles(300);
+    read_register(REG_REALIGNS + 2, realigns_before);
+    read_register(REG_CRC_ERRORS + 2, crc_before);
+    bins_of_hop(0, bin_set);
+    peer_config[2].bin_set = bin_set;
+    wait_link_idle(2);
+    peer_config[2].skew = '{0, 0, 10, 0};
+    for (int index = 0; index < 3; index++) begin
+      peer_config[2].budget = 4;
+      peer_traffic(4'h4, 1'b1, 100);
+      while (peer_config[2].budget > 0) @(posedge core_clk);
+      peer_traffic(4'h4, 1'b0, 0);
+      cycles(80);
+    end
+    wait_link_idle(2);
+    peer_config[2].skew = '{0, 0, 0, 0};
+    peer_config[2].bin_set.delete();
+    peer_config[2].budget = -1;
+    cycles(200);
+    read_register(REG_REALIGNS + 2, data);
+    say($sformatf("link errors: REALIGNS[2] rose by %0d", data - realigns_before));
+    if (data - realigns_before < 3 * 4 * 6) fail($sformatf("REALIGNS[2] rose by %0d for three late packets", data - realigns_before));
+    expect_register(REG_CRC_ERRORS + 2, crc_before);
+
     say("link errors: full load");
     peer_traffic(4'hF, 1'b1, 100);
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -922,6 +1003,7 @@ module rua_tb;
   // Receive clocks off frequency, quiet links, and a stopped clock
   task automatic run_clocks();
     int restarts [NUM_PORTS];
+    longint stopped;
     set_rx_ppm(0, 100.0);
     set_rx_ppm(1, -100.0);
     set_rx_ppm(2, 100.0);
@@ -945,6 +1027,25 @@ module rua_tb;
       end
       expect_register(REG_PORT_STATUS + port, 1);
     end
+
+    say("clocks: rx_fclk1 stopped for 600 cycles in traffic");
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(300);
+    restarts[1] = peer_state[1].restarts;
+    peer_config[1].check_tx = 1'b0;
+    stopped = cycle;
+    clock_running[RX_CLOCK + 1] = 1'b0;
+    cycles(150);
+    expect_register(REG_PORT_STATUS + 1, 0);
+    while (cycle < stopped + 600) cycles(1);
+    clock_running[RX_CLOCK + 1] = 1'b1;
+    cycles(40);
+    peer_config[1].check_tx = 1'b1;
+    wait_links(3000);
+    if (peer_state[1].restarts == restarts[1]) fail("peer 1 did not see its link restart while rx_fclk1 was stopped");
+    board.allow_link_loss(1, stopped + 100, peer_state[1].up_cycle, LINK_LOSS, "sent to port 1 while rx_fclk1 was stopped");
+    allow_restart_loss(1, stopped - CHANNEL_WORDS - 40, "sent by peer 1 before rx_fclk1 stopped");
+    cycles(500);
 
     say("clocks: rx_fclk3 stopped, core reset, clock restarted");
     peer_traffic(4'hF, 1'b1, 100);
@@ -1084,6 +1185,9 @@ module rua_tb;
     int long_gaps;
     longint last_long;
     int entries;
+    int pair_order [26];
+    bit stream_stuck;
+    pair_order = '{0, 0, 1, 0, 2, 0, 3, 0, 4, 1, 1, 2, 1, 3, 1, 4, 2, 2, 3, 2, 4, 3, 3, 4, 4, 0};
     startup();
 
     for (int round = 0; round < 2; round++) begin
@@ -1152,6 +1256,35 @@ module rua_tb;
       cycles(30);
     end
     drain();
+
+    // Each round sends eight single updates through one port's bin, so every bank starts one stream of
+    // that port. The order of rounds holds every ordered pair of ports once.
+    say("transmit loop: every bank starts streams of every ordered pair of ports");
+    write_register(REG_NEXT_HOP + HOST_PORT, HOST_PORT);
+    write_register(REG_TIMEOUT, 4);
+    stream_stuck = 1'b0;
+    foreach (pair_order[round]) begin
+      for (int step = 0; step < NUM_BANKS && !stream_stuck; step++) begin
+        longint pending;
+        int waited;
+        pending = board.outstanding;
+        host_config.bin_set = '{pair_order[round]};
+        host_config.budget = 1;
+        host_config.traffic = 1'b1;
+        while (host_config.budget > 0) @(posedge core_clk);
+        host_config.traffic = 1'b0;
+        waited = 0;
+        while (board.outstanding > pending && waited < 300) begin
+          cycles(1);
+          waited++;
+        end
+        if (board.outstanding > pending) begin
+          fail($sformatf("single update of bin %0d did not leave port %0d", pair_order[round], next_hop[pair_order[round]]));
+          stream_stuck = 1'b1;
+        end
+      end
+    end
+    drain();
   endtask
 
   // Main
@@ -1165,7 +1298,7 @@ module rua_tb;
     $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
 
     // Watchdog
-    watchdog_ns = 200000;
+    watchdog_ns = 80000;
     fork
       begin
         #(real'(watchdog_ns) * period_ns);

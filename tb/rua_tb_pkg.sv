@@ -7,6 +7,7 @@ package rua_tb_pkg;
   localparam int NUM_SOURCES = 5;
   localparam int NUM_BINS = 32;
   localparam int RING_DEPTH = 2048 / NUM_BINS;
+  localparam int NUM_BANKS = 8;
   localparam int RX_ENTRIES = 80;
   localparam int HOST_WINDOW = 8;
   localparam int CHANNEL_WORDS = 20;
@@ -57,6 +58,7 @@ package rua_tb_pkg;
   // Run state
   longint cycle = 0;
   int start_code_percent = 0;
+  int near_group_percent = 0;
   real period_ns = 1.0;
   int errors = 0;
   int shown_errors = 0;
@@ -176,9 +178,18 @@ package rua_tb_pkg;
       endpoint = ((($urandom % 32768) * (NUM_BINS / 2)) + bin - NUM_BINS / 2) & ((1 << endpoint_bits) - 1);
       dest = 20'((group_number << endpoint_bits) | endpoint);
     end else begin
+      int flips [$];
       do begin
         group = ((($urandom % 32768) * (NUM_BINS / 2)) + bin) & ((1 << group_width) - 1);
       end while (group == group_number);
+
+      // Use a group one bit away from GROUP in some updates, since only these test every bit of the compare
+      for (int index = 0; index < group_width; index++) begin
+        if ((group_number ^ (1 << index)) % (NUM_BINS / 2) == bin) flips.push_back(index);
+      end
+      if (flips.size() > 0 && int'($urandom % 100) < near_group_percent) begin
+        group = group_number ^ (1 << flips[$urandom % flips.size()]);
+      end
       dest = 20'((group << endpoint_bits) | ($urandom & ((1 << endpoint_bits) - 1)));
     end
     if (bin_of(dest) != bin) fail($sformatf("destination 0x%0h does not map to bin %0d", dest, bin));
@@ -247,6 +258,7 @@ package rua_tb_pkg;
     int crc_errors = 0;
     int realigns = 0;
     int first_credit = -1;
+    int since_packet = 0;
     hit_kind_t pin_kind = HIT_IDLE;
     longint packet_cycles [$];
     int packet_counts [$];

@@ -13,6 +13,8 @@ package rua_tb_scoreboard;
     bit delivered;
     bit must_drop;
     bit excused;
+    int left_port;
+    longint left_cycle;
   } record_t;
 
   typedef struct {
@@ -23,6 +25,8 @@ package rua_tb_scoreboard;
     int limit;
     int used;
     string reason;
+    int link_port;
+    longint link_up_cycle;
   } allowance_t;
 
   class scoreboard;
@@ -65,6 +69,9 @@ package rua_tb_scoreboard;
       record.deliver_by = -1;
       record.delivered = 1'b0;
       record.must_drop = 1'b0;
+      record.excused = 1'b0;
+      record.left_port = -1;
+      record.left_cycle = 0;
       records[int'(tag_of(update))] = record;
       injected[source]++;
       injected_since_reset[source]++;
@@ -143,6 +150,8 @@ package rua_tb_scoreboard;
         last_serial[records[tag].bin][source][port] = serial;
       end
       records[tag].delivered = 1'b1;
+      records[tag].left_port = port;
+      records[tag].left_cycle = cycle;
       delivered[port]++;
       delivered_since_reset[port]++;
       outstanding--;
@@ -173,7 +182,49 @@ package rua_tb_scoreboard;
       allowance.limit = limit;
       allowance.used = 0;
       allowance.reason = reason;
+      allowance.link_port = -1;
+      allowance.link_up_cycle = 0;
       allowances.push_back(allowance);
+    endfunction
+
+    // Permit loss of updates that reach a port while its link is not UP, however long they waited in their bin.
+    // The lost updates of each bin and source must fall between those that left the port before the link came
+    // back up and those that left after, since a bin leaves in ring order.
+    function void allow_link_loss(int port, longint to_cycle, longint up_cycle, int limit, string reason);
+      allowance_t allowance;
+      allowance.source_mask = 5'h1F;
+      allowance.port_mask = 1 << port;
+      allowance.from_cycle = 0;
+      allowance.to_cycle = to_cycle;
+      allowance.limit = limit;
+      allowance.used = 0;
+      allowance.reason = reason;
+      allowance.link_port = port;
+      allowance.link_up_cycle = up_cycle;
+      allowances.push_back(allowance);
+    endfunction
+
+    // Highest serial of each bin and source that left a port up to a cycle, and lowest that left after it
+    function void order_bounds(int port, longint up_cycle, ref int earlier [$], ref int later [$]);
+      int base;
+      base = earlier.size();
+      for (int index = 0; index < NUM_BINS * NUM_SOURCES; index++) begin
+        earlier.push_back(0);
+        later.push_back(32'h7FFF_FFFF);
+      end
+      if (port < 0) return;
+      foreach (records[tag]) begin
+        int serial;
+        int slot;
+        if (!records[tag].delivered || records[tag].left_port != port) continue;
+        serial = tag & 32'h1FFF_FFFF;
+        slot = base + records[tag].bin * NUM_SOURCES + records[tag].source;
+        if (records[tag].left_cycle <= up_cycle) begin
+          if (serial > earlier[slot]) earlier[slot] = serial;
+        end else if (serial < later[slot]) begin
+          later[slot] = serial;
+        end
+      end
     endfunction
 
     // Updates held at a core reset may be lost, and may no longer leave once the reset has acted
@@ -199,6 +250,16 @@ package rua_tb_scoreboard;
       return count;
     endfunction
 
+    // Updates bound for a port that have not left
+    function int held_for_port(int port);
+      int count;
+      count = 0;
+      foreach (records[tag]) begin
+        if (!records[tag].delivered && !records[tag].must_drop && next_hop[records[tag].bin] == port) count++;
+      end
+      return count;
+    endfunction
+
     // Account for every update at the end of a run
     function void final_check();
       int lost;
@@ -206,6 +267,14 @@ package rua_tb_scoreboard;
       int unexplained;
       longint first_lost;
       longint last_lost;
+      int earlier [$];
+      int later [$];
+
+      // Find the order bounds of each link restart
+      foreach (allowances[index]) begin
+        order_bounds(allowances[index].link_port, allowances[index].link_up_cycle, earlier, later);
+      end
+
       first_lost = 0;
       last_lost = 0;
       lost = 0;
@@ -216,13 +285,25 @@ package rua_tb_scoreboard;
           excused++;
         end else if (!records[tag].delivered && !records[tag].must_drop) begin
           bit covered;
+          int serial;
+          int slot;
+          string misordered;
           covered = 1'b0;
+          misordered = "";
+          serial = tag & 32'h1FFF_FFFF;
           foreach (allowances[index]) begin
             if (!covered && allowances[index].source_mask[records[tag].source]
                 && allowances[index].port_mask[next_hop[records[tag].bin]]
                 && records[tag].injected >= allowances[index].from_cycle
                 && records[tag].injected <= allowances[index].to_cycle
                 && allowances[index].used < allowances[index].limit) begin
+              slot = (index * NUM_BINS + records[tag].bin) * NUM_SOURCES + records[tag].source;
+              if (allowances[index].link_port >= 0 && (serial < earlier[slot] || serial > later[slot])) begin
+                misordered = $sformatf("update %0d.%0d of bin %0d lost at port %0d out of ring order: %0d.%0d left before the link came up, %0d.%0d after",
+                                       records[tag].source, serial, records[tag].bin, allowances[index].link_port,
+                                       records[tag].source, earlier[slot], records[tag].source, later[slot]);
+                continue;
+              end
               allowances[index].used++;
               covered = 1'b1;
             end
@@ -233,7 +314,9 @@ package rua_tb_scoreboard;
             unexplained++;
             if (unexplained == 1 || records[tag].injected < first_lost) first_lost = records[tag].injected;
             if (records[tag].injected > last_lost) last_lost = records[tag].injected;
-            if (unexplained <= 8) begin
+            if (unexplained <= 8 && misordered != "") begin
+              fail(misordered);
+            end else if (unexplained <= 8) begin
               fail($sformatf("update %0d.%0d of bin %0d, injected at %0d, never left (next hop %0d)",
                              records[tag].source, tag & 32'h1FFF_FFFF, records[tag].bin, records[tag].injected,
                              next_hop[records[tag].bin]));

@@ -49,10 +49,9 @@ signoff_ok() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# Start the function checks of both levels on the RTL, beside the flow
-echo "-- port-function and top-function, in the background"
-run_step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_port &
-port_function=$!
+# Start the top's function checks beside the partition's flow. The top's mutant proofs take up to
+# 32 GB, so they never run beside the top's synthesis.
+echo "-- top-function, in the background"
 run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_top &
 top_function=$!
 
@@ -68,15 +67,15 @@ step port-floorplan-planted bash -c '
   echo "$out"
   [ $status -ne 0 ] && grep -q "FAIL  keep-out.*no cell inside (1 found" <<<"$out"'
 
-# Judge the constraints of every level before routing
+# Judge the partition's constraints before routing
 step port-early signoff_ok signoff/rua_port.toml --early build/rua_port/placed.odb -j 4 --out build/ci/so_port_early
+
+# Check the partition's function once the top's mutants are done, then synthesize the top
+wait "$top_function"
+report top-function
+step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_port
 step top-synth make synth DESIGN=rua_top THREADS=4
 step top-early signoff_ok signoff/rua_top.toml --early build/rua_top/synth.v -j 4 --out build/ci/so_top_early
-
-# Collect the function checks
-wait "$port_function" "$top_function"
-report port-function
-report top-function
 
 echo
 if [ "$failed" -gt 0 ]; then
