@@ -104,7 +104,7 @@ Two faults were found in the contract as written.
 
 **A port that restarts acts on packets sent before its peer could know of the restart.** In the shortest trace, end A sends two status packets with ack 1, and end B comes up on the first and sends its count-0 packet. B then has a short core reset and comes up again on A's second status packet, which was sent before the reset. A comes up on B's count-0 packet from before the reset and sends updates on its credit. A then sees B's status packet with ack 0, restarts, and comes up again on B's new count-0 packet. A now holds the full credit of three while its earlier updates are still in flight to B, which counts them in its own session. The sum of credits, entries and updates in flight exceeds the buffer size. At full size this happens when a core reset shorter than about 30 cycles hits a port within one status interval after its link came up. The freed counts then differ by the updates in flight, and a negative difference taken modulo 2\ :sup:`16` gives the sender thousands of credits.
 
-The fix in the model is a blanking time. After a core reset, a receive reset or a stopped receive clock, a port drops every packet that it receives until all packets that the peer sent before it had seen the last of this port's old packets are gone. In time this is twice the longest flight from one port's transmitter to the other's deframer, about 2 × (6 + 20 + 5 + 10) = 82 cycles, so 128 cycles after the release is proposed. The port sends its status packets during that time and discards what it receives. With blanking the model passes. The RTL has no blanking yet.
+The fix in the model is a blanking time. After a core reset, a receive reset or a stopped receive clock, a port drops every packet that it receives until all packets that the peer sent before it had seen the last of this port's old packets are gone. In time this is twice the longest flight from one port's transmitter to the other's deframer, about 2 × (6 + 20 + 5 + 10) = 82 cycles, so 128 cycles after the release is proposed. The port sends its status packets during that time and discards what it receives. With blanking the model passes. The interface specification now requires it (section Link start), and the partition's link control holds received packets off for 128 cycles after a restart.
 
 The model also settles these points, which the RTL must follow.
 
@@ -179,12 +179,11 @@ These cases come from the models' traces and from the hazards that the models le
 #. **TX credit loop.** Send back-to-back full packets on one port, with headers 10 cycles apart. An assertion must hold TX credits at zero or more and TX buffer occupancy at 12 or less, and another must see the pick-to-``txq`` latency of the RTL.
 #. **NEXT_HOP write after a pick.** With 16 updates in bin B, let port 0 pick B and write NEXT_HOP of B to port 1 in the same cycle. Port 1 must send the next eight updates, so that every update of B is sent exactly once and in order.
 #. **Read and write on one bank.** Make a window entry's bank the bank that a running stream reads in the same cycle. The read must be granted and the write must wait.
-#. **Full ring.** Fill a bin's ring of 32 while its port has no peer credit. Further updates for the bin must stay in their window and return no credit, and must be written in order once picks make room.
+#. **Full ring.** Fill a bin's ring of 64 while its port has no peer credit. Further updates for the bin must stay in their window and return no credit, and must be written in order once picks make room.
 #. **Stream start on a busy bank.** Let port 0 pick a bin of two updates whose start bank port 1's stream reads for the next three cycles, then give port 0 a full bin. Every cycle must have at most one read grant for each port, and the reads of each packet must be granted in consecutive cycles.
 
 Open points on the contract
 ---------------------------
 
-- The blanking time after a restart is not in the interface specification (section Link start). Without it the link can give a sender more credit than the receiver has.
-- The interface specification does not say what a port in TRAINING does with a ready packet while its ack bit is clear. The models drop it, as the RTL does.
+- The blanking time after a restart and the dropping of a ready packet at a port in TRAINING whose ack bit is clear are now in the interface specification (section Link start).
 - If the write arbitration is pipelined with a request stage, eight window entries meet the throughput target only with a refill of four cycles or less. Ten entries meet it at every refill up to six cycles.
