@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree. Overflow is the global router's estimate after placement. No run has reached detailed routing, so no DRC count exists yet.
+Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree. Overflow is the placer's estimate of overflowed routing tiles. No run has reached detailed routing, so no DRC count exists yet.
 
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 Run    Level     Stage reached          WNS (ps)     TNS (ns)  Hold (ps)   Overfl  DRC         Cells  Area (um2)       Record
@@ -10,6 +10,7 @@ P1     rua_port  placement              -18.5        -0.126    not run     n/a  
 P2     rua_port  detailed placement     failed       n/a       n/a         n/a     n/a         38.3k  n/a              P1-port-regions.rst
 P3     rua_port  placement              -8.7         -0.037    +9.8 ideal  n/a     n/a         38.6k  14,007 (core)    P1-port-regions.rst
 P4     rua_port  placement              -18.4        -0.246    +9.7 ideal  n/a     n/a         44.4k  15,462 (core)    P4-port-fifo16.rst
+T1     rua_top   legal placement        -557         -389      not run     29.9%   n/a         75.1k  187,393 (core)   T1-top-legal-placement.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
-Pictures and report excerpts of each level are in the folder of that level.
+Pictures and report excerpts of each level are in the folder of that level. Runs A1 to A3 (A1-top-arbitration.rst) compared arbitration schemes by simulation and synthesis and reached no layout stage.

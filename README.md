@@ -8,20 +8,22 @@ The port partition after placement (run P4): the 80-entry receive buffer along t
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and floorplanned at full size. The partition is placed. The top is placed on an earlier netlist only, and its write arbitration does not yet meet 1.0 GHz. Nothing is routed yet.
+The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition meets its placement target. The top misses the period by 557 ps at its write arbitration before repair (run T1), and its own logic is 75,000 cells against a plan of 17,000. Nothing is routed yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained throughput, in | at least 3.0 updates per cycle | 3.06 | `+test=workload`, 40858e4 |
 | Sustained throughput, out | at least 3.0 updates per cycle | 3.06 | `+test=workload`, 40858e4 |
-| Partition setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -18.4 ps | P4, 499454f |
-| Partition utilization | 58% | 59.5% placed | P4, 499454f |
-| Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed | P4, 499454f |
-| Partition outline | about 155 x 78 um | 177.8 x 90.2 um | P4, 499454f |
-| Top cells, own | planned 17,000, ceiling 34,000 | about 60,400 (area-mode estimate) | run A3, 40858e4 |
-| Top utilization | 46% | 46.0% at the floorplan | `flow/rua_top/floorplan.py`, 5dece56 |
+| Partition setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -18.4 ps | P4, c4fa442 |
+| Partition utilization | 58% | 59.5% placed | P4, c4fa442 |
+| Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed | P4, c4fa442 |
+| Partition outline | about 155 x 78 um | 177.8 x 90.2 um | P4, c4fa442 |
+| Top cells, own | planned 17,000, ceiling 34,000 | 75,093 synthesized | T1, 6d4d761 |
+| Top utilization | 46% | 47% placed | T1, 6d4d761 |
+| Top setup slack at SS, legal placement, ideal clocks | no worse than -50 ps at this stage | -557 ps before repair | T1, 6d4d761 |
+| Top outline | about 840 x 168 um | 968.8 x 196.0 um | T1, 6d4d761 |
 | Top's longest path at SS | 1.0 ns | 1.69 ns (scheduler pick), ideal clock, no wires | run A3, 40858e4 |
-| SLVT share | at most 25% of cells | 0.6% in the partition | P4, 499454f |
+| SLVT share | at most 25% of cells | 0.6% in the partition | P4, c4fa442 |
 | Clock insertion, skew, per-lane spread, IR drop | see the specification | not measured, no clock tree yet | |
 
 Open items stand in `signoff/pending` and `tb/pending` with their reasons, and the run records are in `runs/`.
