@@ -8,7 +8,7 @@ The port partition after placement (run P4): the 80-entry receive buffer along t
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition meets its placement target. The top misses the period by 557 ps at its write arbitration before repair (run T1), and its own logic is 75,000 cells against a plan of 17,000. Nothing is routed yet.
+The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition meets its placement target. The top misses the period by 177 ps at its write arbitration after setup repair (run T1), and its own logic is 75,000 cells against a plan of 17,000. Nothing is routed yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -19,11 +19,11 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 | Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed | P4, c4fa442 |
 | Partition outline | about 155 x 78 um | 177.8 x 90.2 um | P4, c4fa442 |
 | Top cells, own | planned 17,000, ceiling 34,000 | 75,093 synthesized | T1, 6d4d761 |
-| Top utilization | 46% | 47% placed | T1, 6d4d761 |
-| Top setup slack at SS, legal placement, ideal clocks | no worse than -50 ps at this stage | -557 ps before repair | T1, 6d4d761 |
+| Top utilization | 46% | 46.8% placed | T1, 6d4d761 |
+| Top setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -177 ps (-557 ps before repair) | T1, 6d4d761 |
 | Top outline | about 840 x 168 um | 968.8 x 196.0 um | T1, 6d4d761 |
 | Top's longest path at SS | 1.0 ns | 1.69 ns (scheduler pick), ideal clock, no wires | run A3, 40858e4 |
-| SLVT share | at most 25% of cells | 0.6% in the partition | P4, c4fa442 |
+| SLVT share | at most 25% of cells | 0.6% in the partition, 4.5% at the top | P4, T1 |
 | Clock insertion, skew, per-lane spread, IR drop | see the specification | not measured, no clock tree yet | |
 
 Open items stand in `signoff/pending` and `tb/pending` with their reasons, and the run records are in `runs/`.
