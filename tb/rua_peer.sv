@@ -32,6 +32,8 @@ module rua_peer #(
   int occupancy;
   bit credit_due;
   bit expect_ack;
+  bit expect_credit;
+  bit dut_acked;
 
   // Transmit side
   logic [127:0] send_history [64];
@@ -49,7 +51,13 @@ module rua_peer #(
   int since_packet;
   int since_status;
   int loss_words;
+  int loss_idles;
+  int follow_left;
   localparam int FAKE_HEADER_WORDS = 10;
+  localparam int DUT_FIFO_WORDS = 16;
+
+  // Two channel delays, a packet and the DUT's receive path, with margin
+  localparam int CREDIT_WAIT = 150;
 
   // Receive side, with lane FIFOs deeper than the DUT's so that the bench loses nothing that the contract keeps
   localparam int LANE_FIFO_WORDS = 32;
@@ -90,6 +98,8 @@ module rua_peer #(
     occupancy = 0;
     credit_due = 1'b0;
     expect_ack = 1'b0;
+    expect_credit = 1'b0;
+    dut_acked = 1'b0;
     for (int index = 0; index < 64; index++) begin
       send_history[index] = IDLE_WORD;
       kind_history[index] = HIT_IDLE;
@@ -106,6 +116,8 @@ module rua_peer #(
     since_packet = 0;
     since_status = 0;
     loss_words = 0;
+    loss_idles = 0;
+    follow_left = 0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_payload[lane] = 0;
     end
@@ -150,8 +162,10 @@ module rua_peer #(
     send_updates = updates;
     send_data = count > 0;
 
-    // A packet that starts among the payload words of a false start code may be lost
-    if (loss_words > 0) foreach (updates[index]) board.excuse(updates[index]);
+    // A packet that starts among the payload words of a false start code may be lost. The other lanes then
+    // hold a backlog that only idle words drain, so later packets may be lost until the FIFOs have emptied.
+    if (loss_words > 0 || loss_idles > 0) foreach (updates[index]) board.excuse(updates[index]);
+    if (loss_words > 0) loss_idles = DUT_FIFO_WORDS;
 
     // A lane more than four words behind the others loses the packet
     if (skew_spread() > 4) foreach (updates[index]) board.mark_dropped(updates[index]);
@@ -187,6 +201,15 @@ module rua_peer #(
     int count;
     room = settings.idle_limit - since_idle;
     if (room < 2) return;
+
+    // Keep the lanes idle after a false start code, then send the packet that must get past it
+    if (follow_left > 0) begin
+      follow_left--;
+      credit = int'($signed(peer_freed - sent_count));
+      count = credit < 4 ? credit : 4;
+      if (follow_left == 0 && link_state == LINK_UP && count > 0) start_packet(count, 1'b1, 1'b1);
+      return;
+    end
 
     if (link_state == LINK_TRAINING) begin
       if (since_status >= 32) begin
@@ -254,7 +277,10 @@ module rua_peer #(
     if (wanted == HIT_HEADER) begin
       foreach (send_updates[index]) board.excuse(send_updates[index]);
     end else if (wanted == HIT_IDLE) begin
-      if (bit_index < 0) loss_words = FAKE_HEADER_WORDS;
+      if (bit_index < 0) begin
+        loss_words = FAKE_HEADER_WORDS;
+        follow_left = settings.follow_words;
+      end
     end else begin
       foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
     end
@@ -298,6 +324,7 @@ module rua_peer #(
       word = IDLE_WORD;
       kind = HIT_IDLE;
       since_idle = 0;
+      if (loss_idles > 0) loss_idles--;
     end
     word = apply_hit(word, kind);
     if (loss_words > 0) loss_words--;
@@ -320,6 +347,7 @@ module rua_peer #(
   function automatic void enter_up();
     link_state = LINK_UP;
     expect_ack = 1'b0;
+    expect_credit = 1'b1;
     sent_count = '0;
     received_count = '0;
     peer_freed = '0;
@@ -334,6 +362,7 @@ module rua_peer #(
   function automatic void accept_packet(logic [15:0] sent_field, logic [15:0] freed_field);
     logic [15:0] missing;
     int credit;
+    expect_credit = 1'b0;
     occupancy += packet_count;
     if (occupancy > RX_ENTRIES) fail($sformatf("peer %0d: DUT overran the receive buffer (%0d entries)", PORT, occupancy));
     foreach (packet_updates[index]) board.deliver(PORT, packet_updates[index]);
@@ -357,6 +386,13 @@ module rua_peer #(
 
   function automatic void good_packet(logic [127:0] trailer);
     status.packets_received++;
+
+    // Once a status packet shows the DUT's ack bit, the bit must stay set until the DUT comes up
+    if (dut_acked && !packet_ready && !packet_ack && settings.check_tx) begin
+      fail($sformatf("peer %0d: DUT cleared its ack bit while training", PORT));
+    end
+    dut_acked = !packet_ready && packet_ack;
+
     if (link_state == LINK_TRAINING) begin
       status.dut_state = packet_ready ? LINK_UP : LINK_TRAINING;
       if (!packet_ready) begin
@@ -598,6 +634,12 @@ module rua_peer #(
 
     if (settings.check_tx) check_stream(word);
     else stream_reset();
+    if (!settings.check_tx) dut_acked = 1'b0;
+
+    // The DUT sends its credits at once when its link comes up
+    if (expect_credit && link_state == LINK_UP && cycle - status.up_cycle == CREDIT_WAIT) begin
+      fail($sformatf("peer %0d: no packet from the DUT %0d cycles after link start", PORT, CREDIT_WAIT));
+    end
     for (int lane = 0; lane < 4; lane++) lane_write(lane, word[32*lane +: 32]);
     read_lanes();
 

@@ -784,6 +784,24 @@ module rua_tb;
     peer_config[1].drain_stop = 1'b0;
     peer_config[0].bin_set.delete();
     cycles(1500);
+
+    // Restart twice, so that the second link start finds the freed count of the last trailer unchanged
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      say("core reset: peers 1 to 3 restart their links on quiet links");
+      for (int port = 1; port < NUM_PORTS; port++) begin
+        restarts[port] = peer_state[port].ups;
+        peer_config[port].check_tx = 1'b0;
+        peer_config[port].restart = 1'b1;
+      end
+      cycles(40);
+      checks_on(1'b1);
+      wait_links(2000);
+      cycles(200);
+      for (int port = 1; port < NUM_PORTS; port++) begin
+        if (peer_state[port].ups == restarts[port]) fail($sformatf("peer %0d did not come up again", port));
+      end
+    end
     drain();
   endtask
 
@@ -865,12 +883,28 @@ module rua_tb;
     if (waited >= 1000) fail($sformatf("peer %0d never idle", port));
   endtask
 
+  // Send three packets with one lane of a port six words late, two beyond the four-cycle wait
+  task automatic late_lane(int port);
+    wait_link_idle(port);
+    peer_config[port].skew[3 - port] = 6;
+    for (int index = 0; index < 3; index++) begin
+      peer_config[port].budget = 4;
+      peer_traffic(1 << port, 1'b1, 100);
+      while (peer_config[port].budget > 0) @(posedge core_clk);
+      peer_traffic(1 << port, 1'b0, 0);
+      cycles(80);
+    end
+    wait_link_idle(port);
+    peer_config[port].skew = '{0, 0, 0, 0};
+    peer_config[port].budget = -1;
+  endtask
+
   task automatic run_link_errors();
     logic [31:0] data;
-    logic [31:0] realigns_before;
-    logic [31:0] crc_before;
+    logic [31:0] realigns_before [NUM_PORTS];
+    logic [31:0] crc_before [NUM_PORTS];
+    logic [31:0] quiet_realigns;
     int realigns;
-    int bin_set [$];
     startup();
 
     // Send updates with slices like start codes, which the lanes must carry as data. They are left out of the
@@ -927,31 +961,39 @@ module rua_tb;
     end
     cycles(300);
 
-    say("link errors: lane 2 of port 2 ten words late, so every packet is lost");
-    traffic_off();
-    cycles(300);
-    read_register(REG_REALIGNS + 2, realigns_before);
-    read_register(REG_CRC_ERRORS + 2, crc_before);
-    bins_of_hop(0, bin_set);
-    peer_config[2].bin_set = bin_set;
-    wait_link_idle(2);
-    peer_config[2].skew = '{0, 0, 10, 0};
-    for (int index = 0; index < 3; index++) begin
-      peer_config[2].budget = 4;
-      peer_traffic(4'h4, 1'b1, 100);
-      while (peer_config[2].budget > 0) @(posedge core_clk);
-      peer_traffic(4'h4, 1'b0, 0);
-      cycles(80);
+    // A lane still discarding the payload of a false start code must not stop a packet behind it
+    say("link errors: false start code on each lane of port 0, a packet 12 words later");
+    peer_config[0].follow_words = 12;
+    for (int lane = 0; lane < 4; lane++) begin
+      hit(0, HIT_IDLE, lane, -1);
+      wait_hits(4000);
+      cycles(100);
     end
-    wait_link_idle(2);
-    peer_config[2].skew = '{0, 0, 0, 0};
-    peer_config[2].bin_set.delete();
-    peer_config[2].budget = -1;
+    peer_config[0].follow_words = 0;
+
+    // Start from empty bins and buffers, since a credit packet close behind a late packet lets it through
+    drain();
+    say("link errors: one lane of each port six words late, so every packet is lost");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_REALIGNS + port, realigns_before[port]);
+      read_register(REG_CRC_ERRORS + port, crc_before[port]);
+    end
+    fork
+      late_lane(0);
+      late_lane(1);
+      late_lane(2);
+      late_lane(3);
+    join
     cycles(200);
-    read_register(REG_REALIGNS + 2, data);
-    say($sformatf("link errors: REALIGNS[2] rose by %0d", data - realigns_before));
-    if (data - realigns_before < 3 * 4 * 6) fail($sformatf("REALIGNS[2] rose by %0d for three late packets", data - realigns_before));
-    expect_register(REG_CRC_ERRORS + 2, crc_before);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_REALIGNS + port, data);
+      say($sformatf("link errors: REALIGNS[%0d] rose by %0d", port, data - realigns_before[port]));
+      if (data - realigns_before[port] < 3 * 4 * 6) begin
+        fail($sformatf("REALIGNS[%0d] rose by %0d for three late packets", port, data - realigns_before[port]));
+      end
+      expect_register(REG_CRC_ERRORS + port, crc_before[port]);
+    end
+    read_register(REG_REALIGNS + 3, quiet_realigns);
 
     say("link errors: full load");
     peer_traffic(4'hF, 1'b1, 100);
@@ -996,7 +1038,7 @@ module rua_tb;
     read_register(REG_REALIGNS + 2, data);
     if (data == 0) fail("REALIGNS[2] did not count the dropped headers");
     expect_register(REG_CRC_ERRORS + 3, 0);
-    expect_register(REG_REALIGNS + 3, 0);
+    expect_register(REG_REALIGNS + 3, quiet_realigns);
     say($sformatf("link errors: REALIGNS[1] %0d, REALIGNS[2] %0d", realigns, data));
   endtask
 
@@ -1010,10 +1052,11 @@ module rua_tb;
     set_rx_ppm(3, -100.0);
     peer_config[0].skew = '{0, 0, 0, 2};
     peer_config[1].skew = '{2, 0, 1, 0};
+    peer_config[2].skew = '{3, 0, 0, 0};
     peer_config[3].skew = '{0, 2, 2, 0};
     startup();
 
-    say("clocks: full load with receive clocks 100 ppm fast and slow, lane skew of two words");
+    say("clocks: full load with receive clocks 100 ppm fast and slow, lane skew of two and three words");
     peer_traffic(4'hF, 1'b1, 100);
     cycles(5000);
 
@@ -1028,23 +1071,27 @@ module rua_tb;
       expect_register(REG_PORT_STATUS + port, 1);
     end
 
-    say("clocks: rx_fclk1 stopped for 600 cycles in traffic");
+    say("clocks: every receive clock stopped for 700 cycles in traffic");
     peer_traffic(4'hF, 1'b1, 100);
     cycles(300);
-    restarts[1] = peer_state[1].restarts;
-    peer_config[1].check_tx = 1'b0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      restarts[port] = peer_state[port].restarts;
+      peer_config[port].check_tx = 1'b0;
+      clock_running[RX_CLOCK + port] = 1'b0;
+    end
     stopped = cycle;
-    clock_running[RX_CLOCK + 1] = 1'b0;
-    cycles(150);
-    expect_register(REG_PORT_STATUS + 1, 0);
-    while (cycle < stopped + 600) cycles(1);
-    clock_running[RX_CLOCK + 1] = 1'b1;
+    cycles(100);
+    for (int port = 0; port < NUM_PORTS; port++) expect_register(REG_PORT_STATUS + port, 0);
+    while (cycle < stopped + 700) cycles(1);
+    for (int port = 0; port < NUM_PORTS; port++) clock_running[RX_CLOCK + port] = 1'b1;
     cycles(40);
-    peer_config[1].check_tx = 1'b1;
+    checks_on(1'b1);
     wait_links(3000);
-    if (peer_state[1].restarts == restarts[1]) fail("peer 1 did not see its link restart while rx_fclk1 was stopped");
-    board.allow_link_loss(1, stopped + 100, peer_state[1].up_cycle, LINK_LOSS, "sent to port 1 while rx_fclk1 was stopped");
-    allow_restart_loss(1, stopped - CHANNEL_WORDS - 40, "sent by peer 1 before rx_fclk1 stopped");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (peer_state[port].restarts == restarts[port]) fail($sformatf("peer %0d did not see its link restart", port));
+      board.allow_link_loss(port, stopped + 100, peer_state[port].up_cycle, LINK_LOSS, "sent to a port whose receive clock stopped");
+      allow_restart_loss(port, stopped - CHANNEL_WORDS - 40, "sent by a peer before its clock stopped");
+    end
     cycles(500);
 
     say("clocks: rx_fclk3 stopped, core reset, clock restarted");

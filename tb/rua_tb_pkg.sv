@@ -236,6 +236,7 @@ package rua_tb_pkg;
     bit drain_stop = 1'b0;
     int skew [4] = '{0, 0, 0, 0};
     int idle_limit = 1023;
+    int follow_words = 0;
     bit restart = 1'b0;
     bit check_tx = 1'b0;
     hit_kind_t hit_kind [$];

@@ -26,7 +26,7 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 | SLVT share | at most 25% of cells | 0.6% in the partition, 4.5% at the top | P4, T1 |
 | Clock insertion, skew, per-lane spread, IR drop | see the specification | not measured, no clock tree yet | |
 
-Open items stand in `signoff/pending` and `tb/pending` with their reasons, and the run records are in `runs/`.
+Open items stand in `signoff/pending` with their reasons, and the run records are in `runs/`.
 
 ## Using the repository
 
