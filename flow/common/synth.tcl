@@ -26,6 +26,10 @@ foreach file $::env(RTL_FILES) {
     lappend rtl_files $file
   }
 }
+puts "synth: [llength $rtl_files] RTL files of [llength $::env(RTL_FILES)] read for $design"
+if {[llength $rtl_files] == 0} {
+  error "synth: no RTL files to read for $design"
+}
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
