@@ -56,8 +56,8 @@ export TIEHI_CELL := TIEHIx1_ASAP7_75t_$(FLOP_VT) H
 export TIELO_CELL := TIELOx1_ASAP7_75t_$(FLOP_VT) L
 export BUFFER_CELL := BUFx2_ASAP7_75t_$(FLOP_VT) A Y
 
-# Yosys runs verbose into the stage's log. Runs with -q stopped now and then in read_slang with
-# "Design elaboration failed", on input that verbose runs and later -q runs read cleanly.
+# Yosys runs verbose into the stage's log, so that a stop in read_slang leaves its message there.
+# Runs stopped now and then with an elaboration error that the same input did not give again.
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS)
