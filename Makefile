@@ -43,7 +43,11 @@ DONT_TOUCH_INSTANCES ?=
 DONT_TOUCH_NETS ?=
 FREE_CASE_PORTS ?=
 include flow/$(DESIGN).mk
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
+# The file list follows DESIGN alone: a list exported by a make run for the other level must not
+# stand in for it (the CI run's top synthesis once read the partition's 15 files this way).
+ifneq ($(origin RTL_FILES),command line)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
+endif
 
 export DESIGN BUILD_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
 export SS_LIBS TT_LIBS FF_LIBS THREADS RTL_FILES CLOCK_PERIOD_PS
@@ -57,7 +61,6 @@ export TIELO_CELL := TIELOx1_ASAP7_75t_$(FLOP_VT) L
 export BUFFER_CELL := BUFx2_ASAP7_75t_$(FLOP_VT) A Y
 
 # Yosys runs verbose into the stage's log, so that a stop in read_slang leaves its message there.
-# Runs stopped now and then with an elaboration error that the same input did not give again.
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS)
@@ -75,16 +78,18 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.png
 abstract: $(BUILD_DIR)/$(DESIGN).lef
 
-# Partition views for the top, rebuilt by the partition's own stages
-ifeq ($(DESIGN),rua_top)
-# Clear the top's exported settings first, since the partition's defaults would take them.
-PORT_CLEARED := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERARCHY MACRO_LIBS MACRO_LEFS \
+# Per-level settings that make exports. A run for one level clears them before it starts a run for
+# the other, since the other level's defaults would take them.
+FLOW_SETTINGS := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERARCHY MACRO_LIBS MACRO_LEFS \
   DIE_SIZE KEEPOUTS KEEPOUT_AREA KEEPOUT_LAYERS DONT_TOUCH_INSTANCES DONT_TOUCH_NETS FREE_CASE_PORTS \
   TAP_CELL TAP_DISTANCE TAP_HALO SDC_FILE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD \
   REPAIR_TIMING_ARGS
+CLEAR_SETTINGS := env $(addprefix -u ,$(FLOW_SETTINGS))
 
+# Partition views for the top, rebuilt by the partition's own stages
+ifeq ($(DESIGN),rua_top)
 $(PORT_LEF) $(PORT_LIB_SS) $(PORT_LIB_TT) $(PORT_LIB_FF): FORCE
-	env $(addprefix -u ,$(PORT_CLEARED)) $(MAKE) DESIGN=rua_port abstract
+	$(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_port abstract
 endif
 
 # Synthesis
@@ -196,6 +201,6 @@ model-bad:
 
 # Checks run on every landing
 ci:
-	bash tests/ci.sh
+	$(CLEAR_SETTINGS) bash tests/ci.sh
 
 .PHONY: check-floorplan model model-bad ci

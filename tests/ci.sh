@@ -74,9 +74,7 @@ step port-early signoff_ok signoff/rua_port.toml --early build/rua_port/placed.o
 wait "$top_function"
 report top-function
 step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_port
-# Two CI dry runs saw the top's synthesis stop within seconds in read_slang, with an elaboration
-# error that the same inputs did not give when run again; retry it once and keep both logs.
-step top-synth bash -c 'make synth DESIGN=rua_top THREADS=4 || { echo "top-synth: first attempt failed, retrying once"; cp build/rua_top/synth.log build/rua_top/synth_first_attempt.log; make synth DESIGN=rua_top THREADS=4; }'
+step top-synth make synth DESIGN=rua_top THREADS=4
 step top-early signoff_ok signoff/rua_top.toml --early build/rua_top/synth.v -j 4 --out build/ci/so_top_early
 
 echo

@@ -26,7 +26,7 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 | SLVT share | at most 25% of cells | 0.6% in the partition, 4.5% at the top | P4, T1 |
 | Clock insertion, skew, per-lane spread, IR drop | see the specification | not measured, no clock tree yet | |
 
-Open items stand in `signoff/pending` with their reasons, and the run records are in `runs/`. The testbench's ten runs pass on both levels, and both levels pass the mutant bars. The top's synthesis stopped twice in CI dry runs within seconds in read_slang, with an error that the same inputs did not give again, so CI retries that step once; the cause is open. CI takes about 85 minutes.
+Open items stand in `signoff/pending` with their reasons, and the run records are in `runs/`. The testbench's ten runs pass on both levels, and both levels pass the mutant bars. The top's synthesis once stopped in CI because the CI run exported the partition's RTL file list to it; the flow now takes each level's file list from its own design file and CI clears the per-level settings before it starts. CI takes about 85 minutes.
 
 ## Using the repository
 
