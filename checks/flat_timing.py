@@ -1,0 +1,132 @@
+# Flat timing across the hierarchy
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import Check, CheckError
+from clock_latency import clock_limits, judge
+
+SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+
+
+def tcl_list(items):
+    return "[list " + " ".join("{" + item + "}" for item in items) + "]"
+
+
+def main(check):
+    parser = argparse.ArgumentParser(description="Worst slack and clock skew of the flat hierarchy, one corner")
+    parser.add_argument("--corner", required=True, help="name of the corner, for the reports")
+    parser.add_argument("--top", default="rua_top")
+    parser.add_argument("--netlist", required=True, help="the top's netlist")
+    parser.add_argument("--block", default="rua_port", help="module of the hardened block")
+    parser.add_argument("--block-netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the corner, kit cells and SRAMs")
+    parser.add_argument("--sdc", nargs="+", required=True, help="the top's constraints, then the blocks' crossings")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--block-spef", nargs="+", default=[], metavar="[INSTANCE=]SPEF",
+                        help="one file for every copy, or one for each copy")
+    parser.add_argument("--no-parasitics", action="store_true", help="time without wires, to try the check")
+    parser.add_argument("--clock", action="append", default=[], type=clock_limits,
+                        metavar="NAME:INSERTION_PS:SKEW_PS")
+    parser.add_argument("--macro-cells", nargs="*", default=["fakeram_256x128"])
+    parser.add_argument("--max-leaf-fanout", type=int, default=40,
+                        help="more register clock pins on one net means that no tree was built")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    for path in [args.netlist, args.block_netlist, *args.liberty, *args.sdc]:
+        if not os.path.isfile(path):
+            raise CheckError(f"no file {path}")
+
+    # Find the copies of the block and their parasitics
+    instances = re.findall(rf"^\s*{re.escape(args.block)}\s+(\S+)\s*\(", open(args.netlist).read(), flags=re.M)
+    if not instances:
+        raise CheckError(f"{args.netlist} holds no instance of {args.block}")
+    check.say(f"{args.top} with {len(instances)} copies of {args.block}: {' '.join(instances)}")
+    block_spefs = []
+    if args.no_parasitics:
+        if args.top_spef or args.block_spef:
+            raise CheckError("parasitics given with --no-parasitics")
+        check.say("no parasitics: wires are not timed, so the figures are estimates for trying the check")
+    else:
+        if not args.top_spef or not args.block_spef:
+            raise CheckError("give --top-spef and --block-spef, or --no-parasitics")
+        named = dict(entry.split("=", 1) for entry in args.block_spef if "=" in entry)
+        shared = [entry for entry in args.block_spef if "=" not in entry]
+        for instance in instances:
+            spef = named.get(instance, shared[0] if shared else None)
+            if spef is None:
+                raise CheckError(f"no parasitics for {instance}")
+            block_spefs += [instance, spef]
+        for path in [args.top_spef, *block_spefs[1::2]]:
+            if not os.path.isfile(path):
+                raise CheckError(f"no file {path}")
+
+    # Run one corner in one session
+    os.makedirs(args.work, exist_ok=True)
+    sinks = os.path.join(args.work, f"sinks_{args.corner}.tsv")
+    session = os.path.join(args.work, f"session_{args.corner}.tcl")
+    clocks = [name for name, _, _ in args.clock]
+    with open(session, "w") as out:
+        out.write(f"set flat(liberty) {tcl_list(args.liberty)}\n")
+        out.write(f"set flat(netlists) {tcl_list([args.block_netlist, args.netlist])}\n")
+        out.write(f"set flat(top) {args.top}\n")
+        out.write(f"set flat(top_spef) {{{args.top_spef or ''}}}\n")
+        out.write(f"set flat(block_spefs) {tcl_list(block_spefs)}\n")
+        out.write(f"set flat(mode) {args.mode}\n")
+        out.write("set flat(tree_built) 1\n")
+        out.write(f"set flat(sdc) {tcl_list(args.sdc)}\n")
+        out.write(f"set flat(clocks) {tcl_list(clocks)}\n")
+        out.write(f"set flat(sinks) {sinks}\n")
+        out.write(f"source {SESSION}\n")
+    log_path = os.path.join(args.work, f"sta_{args.corner}.log")
+    check.say(f"timing {args.corner} in sta, log {log_path}")
+    with open(log_path, "w") as log:
+        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", session], stdout=log,
+                                stderr=subprocess.STDOUT).returncode
+    lines = open(log_path).read().splitlines()
+    errors = [line for line in lines if line.startswith(("Error", "[ERROR"))]
+    if status != 0 or errors or "FLAT done" not in lines:
+        raise CheckError(f"sta failed ({errors[0] if errors else f'exit {status}'}), see {log_path}")
+    for line in lines:
+        if "unannotated" in line.lower() or line.startswith("Found"):
+            check.say(f"sta: {line.strip()}")
+
+    # Judge the worst slack
+    slacks = {}
+    for line in lines:
+        match = re.fullmatch(r"FLAT (setup|hold) (\S+)", line.strip())
+        if match:
+            slacks[match.group(1)] = float(match.group(2))
+    if set(slacks) != {"setup", "hold"}:
+        raise CheckError(f"no worst slack in {log_path}")
+    check.figure(f"{args.corner}.setup_slack", slacks["setup"], "ps", least=0.0)
+    check.figure(f"{args.corner}.hold_slack", slacks["hold"], "ps", least=0.0)
+
+    # Judge each clock over every register of every level
+    edges = {}
+    rows = {name: [] for name in clocks}
+    for line in open(sinks):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "edges" and len(fields) == 4:
+            edges[fields[1]] = [float(value) * 1e12 for value in fields[2:]]
+        elif fields[0] == "sink" and len(fields) == 9:
+            times = dict(zip(("min_rise", "min_fall", "max_rise", "max_fall"), map(float, fields[5:])))
+            if any(abs(value) > 1e9 for value in times.values()):
+                raise CheckError(f"no clock arrival at {fields[2]}, so it is not timed")
+            rows[fields[1]].append({"pin": fields[2], "cell": fields[3], "net": fields[4], **times})
+        else:
+            raise CheckError(f"unparsed line in {sinks}: {line.strip()}")
+    for name, insertion_limit, skew_limit in args.clock:
+        if name not in edges:
+            raise CheckError(f"no clock {name}")
+        judge(check, f"{args.corner}.{name}", rows[name], edges[name], insertion_limit, skew_limit,
+              args.max_leaf_fanout, set(args.macro_cells))
+
+
+if __name__ == "__main__":
+    Check("flat_timing").run(main)

@@ -1,0 +1,54 @@
+# Flat timing of the hierarchy
+
+# Read one corner and the netlists, the blocks' first
+foreach library $flat(liberty) {
+  read_liberty $library
+}
+foreach netlist $flat(netlists) {
+  read_verilog $netlist
+}
+link_design $flat(top)
+
+# Annotate each level's parasitics, every copy of a block with its own file
+if {$flat(top_spef) ne ""} {
+  read_spef $flat(top_spef)
+}
+foreach {instance spef} $flat(block_spefs) {
+  read_spef -path $instance $spef
+}
+report_parasitic_annotation
+
+# Read the top's constraints and the blocks' crossings in one mode
+set MODE $flat(mode)
+if {$flat(tree_built)} {
+  set ::clock_tree_built 1
+}
+foreach sdc $flat(sdc) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Report the worst slack and its paths
+puts "FLAT setup [sta::format_time [sta::worst_slack_cmd max] 2]"
+puts "FLAT hold [sta::format_time [sta::worst_slack_cmd min] 2]"
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+report_checks -path_delay min -group_path_count 20 -format end -digits 1
+
+# Write each clock's edges and the arrival at every register clock pin
+set sinks [open $flat(sinks) w]
+foreach clock $flat(clocks) {
+  puts $sinks [join [list edges $clock {*}[[sta::find_clock $clock] waveform]] \t]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set values {}
+    foreach key {min_rise min_fall max_rise max_fall} {
+      lappend values [get_property $pin arrival_$key]
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    puts $sinks [join [list sink $clock [get_full_name $pin] $cell $net {*}$values] \t]
+  }
+}
+close $sinks
+puts "FLAT done"
