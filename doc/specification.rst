@@ -235,15 +235,16 @@ Two windows holding the same bin request the same bank, because the bank follows
 
 A single round leaves a window with a second grant that it cannot use, because about three of the eight banks are read in every cycle and a window offers only two or three banks. The second round recovers most of that. The two rounds in one cycle need about 1.8 ns at SS after synthesis, so the requests are formed in the cycle before, in a request stage. The reference model gives these figures at eight entries and a refill of four cycles (50,000 cycles, seed 1):
 
-=========================================  ============================================================  ============  ==========================
-Arbitration                                Model run                                                     Model in/out  ``+test=workload`` in/out
-=========================================  ============================================================  ============  ==========================
-one round                                  ``python3 model/rua_model.py --write-rounds 1``               2.90 / 2.90   2.85 in, at 64 bins
-two rounds                                 ``python3 model/rua_model.py``                                3.16 / 3.15   3.19 / 3.15
-two rounds with the request stage          ``python3 model/rua_model.py --request-stage 1``              3.07 / 3.07   to be measured
-=========================================  ============================================================  ============  ==========================
+=========================================  ================================================================  ============  ==========================
+Arbitration                                Model run                                                         Model in/out  ``+test=workload`` in/out
+=========================================  ================================================================  ============  ==========================
+one round                                  ``python3 model/rua_model.py --write-rounds 1``                   2.90 / 2.90   2.85 in, at 64 bins
+two rounds                                 ``python3 model/rua_model.py``                                    3.16 / 3.15   3.19 / 3.15
+two rounds with the request stage          ``python3 model/rua_model.py --request-stage 1``                  3.07 / 3.07   3.06 / 3.06
+request stage and two-cycle pick           ``python3 model/rua_model.py --request-stage 1 --pick-stage 1``   3.07 / 3.07   3.06 / 3.05
+=========================================  ================================================================  ============  ==========================
 
-With the request stage, eight entries meet the target of 3.0 only while the window refill stays at four cycles or less. At five cycles the model's sweep in ``doc/models.rst`` falls to 2.99, and ten entries would then be needed. The testbench figure above was measured on the RTL with two rounds and no request stage. The request stage is being added to ``rua_write_window`` and is described here as it will be built, and its testbench figure and the arbitration's timing at SS are to be measured.
+The last row is the RTL as it stands. With the request stage, eight entries meet the target of 3.0 only while the window refill stays at four cycles or less. At five cycles the model's sweep in ``doc/models.rst`` falls to 2.99, and ten entries would then be needed. The two-cycle pick and the registered stream start leave the figures unchanged, because a fabric port chooses its next bin during its stream's last read.
 
 A freed entry is refilled within four cycles (see Credit loops), so at 0.8 updates a cycle a window offers about 8 - 0.8 x 4 = 4.8 entries to the arbiter.
 
@@ -254,11 +255,13 @@ Slot S of bin B is in bank (B + S) mod 8 at row 8B + S/8, for 32 bins of 64 slot
 
 A read stream reads a packet's slots on consecutive cycles, and therefore on consecutive banks. A stream starts only on a bank that no running stream uses in that cycle. Since every running stream moves one bank a cycle, streams that start apart stay apart, and a packet's reads are never held up once it has started. With at most five streams (four fabric ports and the host), at least three banks are left to the writes in every cycle.
 
-When several streams wait for the same first bank, the port that comes first after the port that last started a stream, in the order 0, 1, 2, 3, 4 (host), starts. One rotating pointer serves all banks.
+When several streams wait for the same first bank, the port that comes first after the port that last started a stream on that bank, in the order 0, 1, 2, 3, 4 (host), starts. Each bank keeps its own pointer.
+
+The start is decided one cycle ahead (``rua_stream_arbiter``). In each cycle the arbiter finds the banks that the streams granted in that cycle read in the next one, starts at most one waiting stream on each bank left free, and registers the starts together with the set of banks read in the next cycle. A stream loaded by a pick takes part in this decision from the cycle after it is loaded. The registered set of read banks is exactly the set of banks granted to reads, and the write windows leave exactly these banks to the reads.
 
 A slot becomes free for writing when its read is granted, not at the pick. The ring-full test therefore counts picked slots that have not been read yet. Without this, a write into a full ring just after a pick could overwrite a slot that its stream has not read.
 
-The SRAM address, data and control are registered in the bank channel in the cycle of the grant, and the macro samples them one cycle later. Driving the macro straight from the arbiter would save a cycle if the placed timing allows it, and the credit loop below is planned without that saving.
+The bank channel registers each read grant in its cycle, and registers the SRAM address and control in the next cycle together with the write accepted in the grant cycle. The macro samples them at the end of that cycle.
 
 Bin state and eligibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,26 +272,33 @@ Each bin keeps, in flip-flops:
 - its count, the updates held and not yet picked, which BIN_COUNT reads,
 - an age of zero to four ticks.
 
-A single tick counter for the whole top fires every T/4 cycles, with T from the TIMEOUT register rounded down to a multiple of four (values below four act as four). A write to TIMEOUT that brings T/4 to or below the counter's current value makes the next cycle a tick. A bin's age is cleared when the bin goes from empty to non-empty and when a pick leaves updates in it, and rises by one on each tick up to four. A bin is eligible when its count is at least eight, or when its count is at least one and its age is four. The eligible flags are registered.
+A single tick counter for the whole top fires every T/4 cycles, with T from the TIMEOUT register rounded down to a multiple of four (values below four act as four). A write to TIMEOUT that brings T/4 to or below the counter's current value makes the next cycle a tick. A bin's age is cleared when the bin goes from empty to non-empty and when a pick leaves updates in it, and rises by one on each tick up to four. A bin is eligible when its count is at least eight, or when its count is at least one and its age is four.
 
-A bin under eight updates therefore becomes eligible between 0.75 T and T after its oldest update arrived. The interface specification's bound of T + 20 cycles to the send holds when the next-hop port holds credit and no other bin of that port is eligible: the pick follows within 11 cycles (a running stream of up to eight reads, the two-cycle gap and the registered flag), and the first update is on the lanes seven cycles after the pick. Under load, each other eligible bin of the same port can add one packet to the wait.
+Eligibility is registered for each port. A bin's flag in port P's set is set when the bin is eligible after this cycle's writes and pick and its NEXT_HOP is P, so a scheduler never reads the NEXT_HOP table. A write to any NEXT_HOP entry clears every set for one cycle (``next_hop_changed`` from the register file). Without that cycle a bin chosen by its old port could be offered to its new port before the old port's pick has reached the bin's count.
+
+A bin under eight updates therefore becomes eligible between 0.75 T and T after its oldest update arrived. The interface specification's bound of T + 20 cycles to the send holds when the next-hop port holds credit and no other bin of that port is eligible. The choice follows within nine cycles of the registered flag (a running stream of up to eight reads, with the choice in the cycle of its last read), and the first update is on the lanes eleven cycles after the choice. Under load, each other eligible bin of the same port can add one packet to the wait.
 
 Schedulers and read streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has one scheduler, round robin over the eligible bins whose NEXT_HOP is that port. It picks in a single cycle from the registered eligible flags and its own credit flag, and in the same cycle lowers the bin's count and clears or keeps its eligibility. A pipelined pick would see the old flags and send the bin twice, so the pick, the count update and the eligibility update must close in one cycle.
+Each port has one scheduler, round robin over its own registered eligible set. A pick takes two cycles:
 
-- A fabric scheduler picks only while ``link_up`` is high and the peer's freed count (``link_peer_freed``) less the updates it has picked since ``link_up`` rose is at least eight, computed modulo 2\ :sup:`16` and registered as a flag. A pick takes min(count, 8) updates.
-- The host scheduler picks one update at a time while it holds an output credit.
-- Each port has one read stream at a time. The next pick waits until the last read of the current stream is granted, and on a fabric port for two more cycles. On a fabric port this leaves at least two idle cycles on ``txq`` between packets.
-- Once in every 512 cycles, a fabric scheduler makes one of those gaps four cycles long.
+1. Choice. The scheduler finds the first eligible bin after its last choice and registers it as a one-hot vector. It chooses only while its stream is idle or makes its last read in that cycle, its credit flag is set and no choice of its own is in the pick stage.
+2. Pick. The registered choice selects the bin's size, head and first bank, loads the read stream, and reaches the bin state, which lowers the count, moves the head and updates the eligibility at the end of the cycle. The peer and host credit counts take the pick in the same cycle.
+
+A bin chosen in one cycle is still in the registered sets of the next cycle, because its count changes a cycle after the choice. It cannot be chosen twice. Its own port does not choose in the pick stage, and it is in no other port's set, since a bin is offered to its NEXT_HOP only and a NEXT_HOP write blanks every set for that cycle. The pick's size is min(count, 8) on the count of the pick cycle, which the bin state uses for the same pick, so the stream and the count always agree.
+
+- A fabric scheduler chooses only while ``link_up`` is high and the peer's freed count (``link_peer_freed``) less the updates it has picked since ``link_up`` rose is at least eight, computed modulo 2\ :sup:`16` and registered as a flag. A pick takes min(count, 8) updates. A port chooses again three cycles after a choice at the earliest, and the flag has counted the earlier pick by then.
+- The host scheduler picks one update at a time while it holds an output credit, one update every three cycles at most.
+- Each port has one read stream at a time. The stream starts three cycles after the choice: choice, pick, and the start decision. A fabric port chooses in the cycle of its stream's last read, which leaves two idle cycles on ``txq`` between packets.
+- Once in every 512 cycles, a fabric port waits two more cycles before it chooses, so that one gap is four cycles long.
 
 TX buffer credits are taken one for each update, at its read grant, not at the pick. The pick needs none, because the credit loop guarantees that a started packet finds a credit for every read (see Credit loops).
 
 Read and write crossbars
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read crossbar is an 8:1 select of 128 bits for each of the five ports, steered by the stream's bank in that cycle, into a port register. A transport register in the band above each partition then drives ``txq``. The host's port register drives ``host_out_update`` directly.
+The read crossbar is an AND-OR select of 128 bits from the eight banks for each of the five ports, into a port register. Its select lines are one-hot and registered: the grant's bank travels with the SRAM access as a tag and is decoded into the last tag register, so no decoder sits between a register and the 640 select gates of a port. A transport register then drives ``txq`` in the band above each partition, and ``host_out_update`` for the host.
 
 The write crossbar is a 5:1 select of 128 bits for each bank, from the windows that won that bank, into the bank's input registers in the bank channel.
 
@@ -304,32 +314,35 @@ The register file holds GROUP, ENDPOINT_BITS, TIMEOUT, HOST_CREDITS, PORT_CONTRO
 Credit loops
 ------------
 
-Three credit loops set the sizes of the TX buffer, the receive buffer and the write windows. The counts below are planned from the pipeline of each unit, and the reference model takes the same latencies as named parameters. The testbench run ``+test=tx_loop`` checks that back-to-back full packets of one port leave with headers 10 cycles apart, which holds only while the transmit loop closes within its 12 credits. The cycle count of each loop in the RTL is to be measured.
+Three credit loops set the sizes of the TX buffer, the receive buffer and the write windows. The counts below follow the pipeline of each unit, and the reference model takes the same latencies as named parameters. The testbench run ``+test=tx_loop`` checks that back-to-back full packets of one port leave with headers 10 cycles apart, which holds only while the transmit loop closes within its 12 credits. The transmit loop is measured in the RTL, and the other two are still to be measured.
 
 Transmit credit loop
 ~~~~~~~~~~~~~~~~~~~~
 
-The loop runs from the pick through the SRAM read, the read crossbar and the partition's TX buffer, and back through ``txq_credit``. It must close in 12 cycles or fewer so that 12 entries are enough. It is planned at 11.
+A TX buffer credit is taken at the read grant and comes back through ``txq_credit`` once the update has left on the lanes. The loop must close in 12 cycles or fewer so that 12 entries are enough. The cycles below are counted from the choice, with the credit taken at the grant in cycle 3.
 
 ======  ========================================================================  ======================
 Cycle   Step                                                                      Place
 ======  ========================================================================  ======================
-0       pick, bin count and head updated                                          scheduler
-1       bank grant, TX buffer credit taken, SRAM inputs registered                bank channel
-2       SRAM samples its inputs                                                   bank cluster
-3       SRAM data, read crossbar, port register                                   bank cluster
-4       transport register                                                        top band
-5       ``txq`` input register                                                    partition, north edge
-6       TX buffer written, header on the lanes                                    partition
-7       update on the lanes, entry freed                                          partition, south edge
-8       ``txq_credit`` output register                                            partition, north edge
-9       transport register                                                        top band
-10      credit counter updated, usable by the grant in cycle 11                   scheduler
+0       choice                                                                    scheduler
+1       pick, bin count and head updated, stream loaded                           scheduler, bin state
+2       start decided and registered                                              stream arbiter
+3       read grant, TX buffer credit taken, read registered                       bank channel
+4       SRAM address and control registered                                       bank channel
+5       SRAM samples its inputs                                                   bank cluster
+6       SRAM data, read crossbar, port register                                   bank cluster
+7       transport register                                                        top band
+8       ``txq`` input register                                                    partition, north edge
+9       TX buffer written, header word registered                                 partition
+10      header on the lanes, update word registered, entry freed, ``txq_credit``  partition
+        output register
+11      update on the lanes, credit register                                      partition, top band
+12      credit counter updated, usable by the grant in cycle 13                   ``rua_tx_credit``
 ======  ========================================================================  ======================
 
-The SRAM access in cycle 3 is 218 ps in the macro's Liberty file, which has a typical corner only. With a 10% derate it is about 240 ps, which leaves about 760 ps less clock uncertainty for the 8:1 select and the wire to the port register. This figure rests on the typical-only SRAM model and is an estimate.
+A credit taken by the grant in cycle 3 can be used again by the grant in cycle 13, so it is away for ten cycles. The choice and pick stages come before the grant and hold no credit. A probe on ``rua_tx_credit`` in the ``tx_loop`` and ``workload`` runs (seed 1) saw every credit back after 10 to 12 cycles, the longer ones where the transmitter lagged, and never fewer than three credits left. The top sends at most eight updates in any ten consecutive cycles, because a packet holds at most eight and two idle cycles follow it. A port therefore never has more than eight credits away at ten cycles, and four of the twelve are spare. Each word of lag in the transmitter keeps at most one more credit away, so the spare credits absorb a lag of up to four words. In the reference model the loop can grow to 13 cycles before a stream waits for a credit.
 
-A credit taken by the grant in cycle 1 can be used again by the grant in cycle 11, so it is away for ten cycles. The top sends at most eight updates in any ten consecutive cycles, because a packet holds at most eight and two idle cycles follow it. A port therefore never has more than eight credits away, and four of the twelve are spare. Each word of lag in the transmitter keeps at most one more credit away, so the spare credits absorb a lag of up to four words. In the reference model the loop can grow to 13 cycles before a stream waits for a credit.
+The SRAM access in cycle 5 is 218 ps in the macro's Liberty file, which has a typical corner only. With a 10% derate it is about 240 ps, which leaves about 730 ps less clock uncertainty for the 8:1 select and the wire to the port register. This figure rests on the typical-only SRAM model and is an estimate.
 
 Spacing on ``txq`` and transmitter lag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,17 +366,17 @@ Step  Stage                                                                   Wh
 3     lane capture and staging, FIFO crossing, head register, deframer        sender      7
 4     CRC stages, freed count taken                                           sender      4
 5     ``link_peer_freed`` to the scheduler's credit flag                      sender      2
-6     pick to the update on the lanes (transmit loop, cycle 7 + k)            sender      7 + k
+6     choice to the update on the lanes (transmit loop, cycle 11 + k)         sender      11 + k
 7     PHYs and channel                                                        outside     20
 8     lane capture to the receive buffer write                                receiver    11
 9     written until the packet commits                                        receiver    8 - k
 10    commit to ``rxq``, entry freed                                          receiver    2
-Sum   the block's own stages (1, 3 to 6, 8 to 10)                                         47
-Sum   the round trip with 20 cycles each way outside                                      87
+Sum   the block's own stages (1, 3 to 6, 8 to 10)                                         51
+Sum   the round trip with 20 cycles each way outside                                      91
 RTL   the round trip, measured                                                            to be measured
 ====  ======================================================================  ==========  ============
 
-The count does not depend on k, because a packet commits as a whole. The PHYs and the channel are therefore allowed 20 cycles in each direction, which leaves 4 cycles of margin against 91. A stage added anywhere in these paths comes out of that margin or out of the channel allowance. When the receiver's own transmit direction is idle, the freed count leaves in a count-0 packet within two cycles instead of waiting for a trailer. The reference model, with 20 cycles each way, peaks at 61 of the 80 entries at full load.
+The count does not depend on k, because a packet commits as a whole. The PHYs and the channel are therefore allowed 20 cycles in each direction, which leaves no margin against 91. Step 6 is counted from the RTL. The two-cycle pick and the registered stream start put the grant three cycles after the choice, where the single-cycle pick had it one cycle after the pick, and the update reaches the lanes eight cycles after its grant, two more than planned (one in the bank channel and one in the partition). A stage added anywhere else in these paths must come out of the channel allowance. When the receiver's own transmit direction is idle, the freed count leaves in a count-0 packet within two cycles instead of waiting for a trailer. The reference model, with 20 cycles each way, peaks at 61 of the 80 entries at full load.
 
 Write window
 ~~~~~~~~~~~~
@@ -503,11 +516,12 @@ bank input registers                            1,104           8 x (128 + 8 + 2
 read crossbar port registers                    640             5 x 128
 ``txq`` transport registers                     536             4 x 134
 ``rxq`` input registers                         516             4 x 129
-bin state                                       about 930       32 x 29
+bin state                                       about 1,090     32 x 29, and 5 x 32 eligible flags
 register file and counters                      about 540       NEXT_HOP 32 x 3, counters 10 x 32, settings
-host port, schedulers, streams, credits         about 670
+host port, schedulers, streams, credits         about 660
 total, planned                                  about 11,260
 synthesized, hierarchical, area mode, 32 bins   11,868
+synthesized by the flow, 32 bins, run A4        12,731
 write request stage, planned                    480             5 x 8 x (1 + 3 + 5 + 3)
 ==============================================  ==============  ===============================================
 
@@ -521,11 +535,11 @@ Level           Plan    Synthesized                               Ceiling  Sign-
                                                                            allows
 ==============  ======  ========================================  =======  ===========  ===============================
 ``rua_port``    23,000  38,558 (netlist of run P3)                46,000   69,000       to be measured
-``rua_top``     17,000  about 55,800 (hierarchical, area mode,    34,000   51,000       to be measured
-                        32 bins)
+``rua_top``     17,000  68,232 (flow synthesis, 32 bins,          34,000   51,000       to be measured
+                        run A4)
 ==============  ======  ========================================  =======  ===========  ===============================
 
-The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. The partition is within its ceiling. Its receive buffer takes 20,327 of the 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. The top is over its ceiling and over what sign-off allows. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, which is over both as well, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The top's count with the flow's own timing-driven mapping at 32 bins is to be measured. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis.
+The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. The partition is within its ceiling. Its receive buffer takes 20,327 of the 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. The top is over its ceiling and over what sign-off allows. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, which is over both as well, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1 and 68,232 after run A4, of which the five write windows take 33,175 and the bin state 10,750. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis.
 
 Bin count
 ~~~~~~~~~

@@ -25,6 +25,7 @@ class Parameters:
     window_depth: int = 8
     write_rounds: int = 2
     request_stage: int = 0
+    pick_stage: int = 0
     tx_credits: int = 12
     receive_buffer: int = 80
 
@@ -316,6 +317,7 @@ class Top:
 
         # schedulers and read streams
         self.streams = [None] * ports
+        self.choices = [None] * ports
         self.next_pick = [0] * ports
         self.gaps = [GapRule(parameters) for _ in range(ports)]
         self.round_robin = [0] * ports
@@ -387,7 +389,7 @@ class Top:
         # start waiting streams on banks left free, lowest port after the last one started
         waiting = {}
         for port, stream in enumerate(self.streams):
-            if stream is None or stream.started or stream.picked >= cycle:
+            if stream is None or stream.started or stream.picked + parameters.pick_stage >= cycle:
                 continue
             bank = (stream.bin + stream.slot) % banks
             if bank not in read_banks:
@@ -431,12 +433,33 @@ class Top:
                 self.reads += 1
             if stream.left == 0:
                 self.streams[port] = None
-                self.next_pick[port] = self.gaps[port].last_read(cycle)
+                self.next_pick[port] = self.gaps[port].last_read(cycle) - self.run_ahead()
         return read_banks, freed_slots
+
+    def run_ahead(self):
+        """Cycles by which a choice runs ahead of the one-cycle pick."""
+        return 2 * self.parameters.pick_stage
+
+    def take(self, port, b, cycle):
+        """Take a packet from bin b, with its peer credits and the bin's count."""
+        updates = self.parameters.packet_updates
+        size = min(self.count[b], updates)
+        self.streams[port] = Stream(b, self.head[b], size, cycle)
+        self.head[b] += size
+        self.count[b] -= size
+        self.ticks[b] = 0
+        self.picked[port] += size
 
     def pick(self, cycle, measure):
         parameters = self.parameters
         updates = parameters.packet_updates
+
+        # with a pick stage, take the bins chosen in the last cycle on the counts of this one
+        for port, choice in enumerate(self.choices):
+            if choice is not None:
+                self.take(port, choice, cycle)
+                self.choices[port] = None
+
         for port in range(parameters.fabric_ports):
             reason = None
             if self.streams[port] is not None or cycle < self.next_pick[port]:
@@ -459,16 +482,12 @@ class Top:
                     self.blocked[reason] += 1
                 continue
 
-            # take the packet, its peer credits and the bin's count at once
             self.round_robin[port] = (chosen + 1) % len(bins)
-            b = bins[chosen]
-            size = min(self.count[b], updates)
-            self.streams[port] = Stream(b, self.head[b], size, cycle)
-            self.head[b] += size
-            self.count[b] -= size
-            self.ticks[b] = 0
-            self.picked[port] += size
-            self.gaps[port].picked(cycle)
+            self.gaps[port].picked(cycle + self.run_ahead())
+            if parameters.pick_stage:
+                self.choices[port] = bins[chosen]
+            else:
+                self.take(port, bins[chosen], cycle)
 
     def grant_writes(self, cycle, read_banks, measure):
         parameters = self.parameters

@@ -41,6 +41,7 @@ type
   Stream: record
     active: boolean;
     started: boolean;
+    fresh: boolean;
     bin: BinId;
     slot: Slot;
     left: 0..PACKET;
@@ -48,6 +49,7 @@ type
 
   Scheduler: record
     stream: Stream;
+    chosen: Choice;
     hold: 0..GAP - 1;
     round_robin: BinId;
     tx_credits: 0..TX_CREDITS;
@@ -79,9 +81,19 @@ begin
   return total;
 end;
 
+-- A port can choose in this cycle only with no choice of its own in flight and with
+-- its stream idle or on its last read
+function may_choose(p: PortId): boolean;
+begin
+  return schedulers[p].chosen = BINS & (!schedulers[p].stream.active | schedulers[p].stream.left = 1);
+end;
+
 -- One core_clk cycle: every decision is taken from the state at the start of the
--- cycle, and the state is changed only after all of them.
-procedure cycle(expired: Expiry; peer_ready: array [PortId] of boolean);
+-- cycle, and the state is changed only after all of them. A port chooses a bin in
+-- one cycle and takes its count in the next, and a stream's start is decided a
+-- cycle ahead, so a stream can start two cycles after it is loaded. next_hop is the
+-- port that the registered eligible flags offer the bin to.
+procedure cycle(expired: Expiry; peer_ready: array [PortId] of boolean; blank: boolean);
 var
   read_bank: array [BankId] of boolean;
   granted: array [PortId] of boolean;
@@ -99,14 +111,15 @@ var
   idle: boolean;
   progress: boolean;
 begin
-  -- note whether the pipeline starts the cycle empty or waiting on a gap
+  -- note whether the pipeline starts the cycle empty or waiting on a gap, and count
+  -- a cycle blanked by a NEXT_HOP write as a move
   idle := true;
-  progress := false;
+  progress := blank;
   for p: PortId do
-    if windows[p].length > 0 | schedulers[p].stream.active then
+    if windows[p].length > 0 | schedulers[p].stream.active | schedulers[p].chosen < BINS then
       idle := false;
     endif;
-    if schedulers[p].hold > 0 then
+    if schedulers[p].hold > 0 | schedulers[p].chosen < BINS | schedulers[p].stream.fresh then
       progress := true;
     endif;
   endfor;
@@ -138,7 +151,7 @@ begin
     for step := 1 to PORTS do
       if best = PORTS & !read_bank[i] then
         alias q: (start_pointer + step) % PORTS do
-          if schedulers[q].stream.active & !schedulers[q].stream.started
+          if schedulers[q].stream.active & !schedulers[q].stream.started & !schedulers[q].stream.fresh
              & bank_of(schedulers[q].stream.bin, schedulers[q].stream.slot) = i then
             best := q;
           endif;
@@ -152,22 +165,6 @@ begin
       read_bank[i] := true;
       granted[best] := true;
       starts[best] := true;
-    endif;
-  endfor;
-
-  -- pick one eligible bin per idle port, round robin
-  for p: PortId do
-    picked[p] := BINS;
-    if !schedulers[p].stream.active & schedulers[p].hold = 0 & peer_ready[p] then
-      for step := 1 to BINS do
-        if picked[p] = BINS then
-          b := (schedulers[p].round_robin + step) % BINS;
-          if bins[b].next_hop = p
-             & (bins[b].count >= PACKET | (bins[b].count > 0 & (expired = b | expired = ALL_BINS))) then
-            picked[p] := b;
-          endif;
-        endif;
-      endfor;
     endif;
   endfor;
 
@@ -233,7 +230,7 @@ begin
           stream.started := false;
           undefine stream.bin;
           undefine stream.slot;
-          schedulers[p].hold := GAP - 1;
+          schedulers[p].hold := GAP - 2;
         endif;
       endalias;
     elsif schedulers[p].hold > 0 & !schedulers[p].stream.active then
@@ -241,10 +238,29 @@ begin
     endif;
   endfor;
 
-  -- take the picked packets and their bin counts at once
+  -- choose one eligible bin per idle port, round robin, also in the cycle of the
+  -- stream's last read
   for p: PortId do
-    if picked[p] < BINS then
-      b := picked[p];
+    picked[p] := BINS;
+    if !schedulers[p].stream.active & schedulers[p].hold = 0 & schedulers[p].chosen = BINS & peer_ready[p] & !blank then
+      for step := 1 to BINS do
+        if picked[p] = BINS then
+          b := (schedulers[p].round_robin + step) % BINS;
+          if bins[b].next_hop = p
+             & (bins[b].count >= PACKET | (bins[b].count > 0 & (expired = b | expired = ALL_BINS))) then
+            picked[p] := b;
+          endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
+
+  -- take the packets chosen in the last cycle, with their bin counts
+  for p: PortId do
+    if schedulers[p].chosen < BINS then
+      b := schedulers[p].chosen;
+      assert !schedulers[p].stream.active "a pick meets a stream that still reads";
+      assert bins[b].count > 0 "a chosen bin is empty at its pick";
       n := PACKET;
       if bins[b].count < PACKET then
         n := bins[b].count;
@@ -252,6 +268,7 @@ begin
       alias stream: schedulers[p].stream do
         stream.active := true;
         stream.started := false;
+        stream.fresh := true;
         stream.bin := b;
         stream.slot := (bins[b].tail + RING - bins[b].count) % RING;
         stream.left := n;
@@ -259,7 +276,10 @@ begin
       schedulers[p].round_robin := b;
       bins[b].count := bins[b].count - n;
       bins[b].outstanding := bins[b].outstanding + n;
+    elsif schedulers[p].stream.active then
+      schedulers[p].stream.fresh := false;
     endif;
+    schedulers[p].chosen := picked[p];
   endfor;
 
   -- write the accepted window entries
@@ -331,9 +351,11 @@ begin
     undefine windows[p].entries;
     schedulers[p].stream.active := false;
     schedulers[p].stream.started := false;
+    schedulers[p].stream.fresh := false;
     undefine schedulers[p].stream.bin;
     undefine schedulers[p].stream.slot;
     schedulers[p].stream.left := 0;
+    schedulers[p].chosen := BINS;
     schedulers[p].hold := 0;
     schedulers[p].round_robin := BINS - 1;
     schedulers[p].tx_credits := TX_CREDITS;
@@ -350,16 +372,20 @@ end;
 -- Clock edges and inputs
 
 -- The peer credit test and the expiry of a bin's timeout are free inputs of each cycle.
+-- They matter only to a port that can choose, so a port that cannot takes one value of
+-- each, the one under which the deadlock check runs.
 ruleset expired: Expiry; ready0: boolean; ready1: boolean do
   rule "cycle"
-    expired >= BINS | (bins[expired].count > 0 & bins[expired].count < PACKET)
+    (expired >= BINS | (bins[expired].count > 0 & bins[expired].count < PACKET))
+    & (may_choose(0) | ready0) & (may_choose(1) | ready1)
+    & (may_choose(0) | may_choose(1) | expired = ALL_BINS)
   ==>
   var
     peer_ready: array [PortId] of boolean;
   begin
     peer_ready[0] := ready0;
     peer_ready[1] := ready1;
-    cycle(expired, peer_ready);
+    cycle(expired, peer_ready, false);
   end;
 endruleset;
 
@@ -374,14 +400,23 @@ ruleset p: PortId; b: BinId do
   end;
 endruleset;
 
-ruleset b: BinId do
-  rule "NEXT_HOP write"
-    true
-  ==>
-  begin
-    bins[b].next_hop := (bins[b].next_hop + 1) % PORTS;
-  end;
-endruleset;
+-- A NEXT_HOP write is seen by the eligible flags in the next cycle, and that cycle
+-- offers no bin to any port. The write and that cycle are one step here, since the
+-- register port cannot write in two consecutive cycles. The cycle's peer and timeout
+-- inputs matter only to choices, so they are fixed at the values that allow every
+-- choice. Writes to bin 0 alone give both pairings of the two bins' next hops, one
+-- port or two, so bin 1 keeps port 1.
+rule "NEXT_HOP write"
+  true
+==>
+var
+  peer_ready: array [PortId] of boolean;
+begin
+  bins[0].next_hop := (bins[0].next_hop + 1) % PORTS;
+  peer_ready[0] := true;
+  peer_ready[1] := true;
+  cycle(ALL_BINS, peer_ready, true);
+end;
 
 -- Properties
 

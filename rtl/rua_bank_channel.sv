@@ -84,8 +84,8 @@ module rua_bank_channel
   // SRAM address, data and control
   logic [NUM_BANKS-1:0]                  enable_q;
   logic [NUM_BANKS-1:0]                  write_q;
-  logic [NUM_BANKS-1:0][ROW_BITS-1:0]    addr_q;
-  logic [NUM_BANKS-1:0][UPDATE_BITS-1:0] wdata_q;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]    addr_n_q;
+  logic [NUM_BANKS-1:0][UPDATE_BITS-1:0] wdata_n_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,22 +97,24 @@ module rua_bank_channel
     end
   end
 
+  // Hold the address and data inverted. The kit's flip-flops have an inverting output
+  // only, so the SRAM pins then take that output with no inverter per bit.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      addr_q[bank] <= read_q[bank] ? read_row_q[bank] : write_row_selected[bank];
+      addr_n_q[bank] <= ~(read_q[bank] ? read_row_q[bank] : write_row_selected[bank]);
     end
   end
 
   // Load the write data every cycle. The selected value is 0 without a write, and
   // an enable would cost a multiplexer per bit.
   always_ff @(posedge clk) begin
-    wdata_q <= write_update_selected;
+    wdata_n_q <= ~write_update_selected;
   end
 
   assign ram_enable = enable_q;
   assign ram_write = write_q;
-  assign ram_addr = addr_q;
-  assign ram_wdata = wdata_q;
+  assign ram_addr = ~addr_n_q;
+  assign ram_wdata = ~wdata_n_q;
 
   // Checks
   always_ff @(posedge clk) begin

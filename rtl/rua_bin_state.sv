@@ -13,12 +13,13 @@ module rua_bin_state
   input  logic                                rst_n,
   input  logic [13:0]                         tick_period,
   input  logic [NUM_BINS-1:0][2:0]            next_hop,
+  input  logic                                next_hop_changed,
 
   // Writes accepted in the previous cycle
   input  logic [NUM_PORTS-1:0]                written_valid,
   input  logic [NUM_PORTS-1:0][BIN_BITS-1:0]  written_bin,
 
-  // Picks and read grants of this cycle
+  // Picks and read grants of this cycle, each pick chosen in the previous cycle
   input  logic [NUM_PORTS-1:0][NUM_BINS-1:0]  pick,
   input  logic [NUM_PORTS-1:0]                read_grant,
   input  logic [NUM_PORTS-1:0][BIN_BITS-1:0]  read_bin,
@@ -63,6 +64,7 @@ module rua_bin_state
 
   logic [NUM_BINS-1:0][COUNT_BITS-1:0] count_q;
   logic [NUM_BINS-1:0][COUNT_BITS-1:0] used_q;
+  logic [NUM_PORTS-1:0][NUM_BINS-1:0]  eligible_q;
 
   for (genvar bin = 0; bin < NUM_BINS; bin++) begin : gen_bin
     logic [SLOT_BITS-1:0]  head_r;
@@ -70,13 +72,13 @@ module rua_bin_state
     logic [COUNT_BITS-1:0] count_r;
     logic [COUNT_BITS-1:0] used_r;
     logic [2:0]            age_r;
-    logic                  eligible_r;
+    logic                  eligible_next;
     logic                  written;
     logic                  fabric_pick;
     logic                  host_pick;
     logic [2:0]            reads;
     logic [SIZE_BITS-1:0]  size;
-    logic [COUNT_BITS-1:0] count_kept;
+    logic [COUNT_BITS-1:0] count_left;
     logic [COUNT_BITS-1:0] count_next;
     logic [2:0]            age_kept;
     logic [2:0]            age_next;
@@ -104,19 +106,24 @@ module rua_bin_state
     assign fabric_pick = picked_by[NUM_FABRIC-1:0] != '0;
     assign host_pick = picked_by[HOST_PORT];
 
-    // A fabric pick takes min(count, 8), a host pick one
+    // A fabric pick takes min(count, 8), which leaves count - 8 or nothing, and a
+    // host pick takes one. The write of this cycle is added after the pick.
     assign size = (count_r >= COUNT_BITS'(PACKET_MAX)) ? SIZE_BITS'(PACKET_MAX) : SIZE_BITS'(count_r);
-    assign count_kept = count_r + COUNT_BITS'(written);
 
     always_comb begin
       if (fabric_pick) begin
-        count_next = count_kept - COUNT_BITS'(size);
+        count_left = '0;
+        if (count_r[COUNT_BITS-1:3] != '0) begin
+          count_left = {count_r[COUNT_BITS-1:3] - 1'b1, count_r[2:0]};
+        end
       end else if (host_pick) begin
-        count_next = count_kept - COUNT_BITS'(1);
+        count_left = count_r - COUNT_BITS'(1);
       end else begin
-        count_next = count_kept;
+        count_left = count_r;
       end
     end
+
+    assign count_next = count_left + COUNT_BITS'(written);
 
     // Restart the age when the bin fills from empty or a fabric pick leaves updates
     always_comb begin
@@ -141,7 +148,6 @@ module rua_bin_state
         count_r <= '0;
         used_r <= '0;
         age_r <= '0;
-        eligible_r <= 1'b0;
       end else begin
         if (fabric_pick || host_pick) begin
           head_r <= head_r + (fabric_pick ? SLOT_BITS'(size) : SLOT_BITS'(1));
@@ -152,15 +158,34 @@ module rua_bin_state
         count_r <= count_next;
         used_r <= used_r + COUNT_BITS'(written) - COUNT_BITS'(reads);
         age_r <= age_next;
-        eligible_r <= count_next >= COUNT_BITS'(PACKET_MAX) || (count_next != '0 && age_next == 3'(AGE_LIMIT));
       end
     end
+
+    // Find the eligibility from the count before this cycle's write, since the write
+    // arrives late and the sum would put an adder in front of the flags
+    logic left_full;
+    logic left_one_short;
+    logic left_empty;
+    logic age_full;
+
+    assign left_full = count_left >= COUNT_BITS'(PACKET_MAX);
+    assign left_one_short = count_left == COUNT_BITS'(PACKET_MAX - 1);
+    assign left_empty = count_left == '0;
+    assign age_full = !fabric_pick && age_kept == 3'(AGE_LIMIT);
+    assign eligible_next = left_full || (left_one_short && written) || ((!left_empty || written) && age_full);
 
     // Count this cycle's write in the full flag, because the write windows request
     // slots for the next cycle. A ring never holds more than its depth, so its top
     // bit alone means full.
     assign writing[bin] = written;
     assign full[bin] = used_r[SLOT_BITS] || (&used_r[SLOT_BITS-1:0] && written);
+
+    // Check that a bin is picked by one port at a time
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ((picked_by & (picked_by - NUM_PORTS'(1))) == '0);
+      end
+    end
 
     assign count_q[bin] = count_r;
     assign used_q[bin] = used_r;
@@ -169,11 +194,21 @@ module rua_bin_state
     assign next_bank[bin] = 3'(bin) + tail_r[2:0];
     assign tail_row[bin] = tail_r[SLOT_BITS-1:3];
 
-    // Offer the bin to its next hop only
+    // Register the bin's eligibility for its next hop only. A NEXT_HOP write blanks
+    // every bin for one cycle, because the old port's last choice reaches the count a
+    // cycle after the new port could see the bin.
     for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_port
-      assign eligible[port][bin] = eligible_r && next_hop[bin] == 3'(port);
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          eligible_q[port][bin] <= 1'b0;
+        end else begin
+          eligible_q[port][bin] <= eligible_next && next_hop[bin] == 3'(port) && !next_hop_changed;
+        end
+      end
     end
   end
+
+  assign eligible = eligible_q;
 
   assign count = count_q;
 

@@ -16,26 +16,6 @@ package rua_pkg;
   localparam int SIZE_BITS = 4;
   localparam int TX_CREDITS = 12;
 
-  // Pick the first requester after the last one served, in port order
-  function automatic logic [NUM_PORTS-1:0] round_robin(
-    input logic [NUM_PORTS-1:0] request,
-    input logic [PORT_BITS-1:0] last
-  );
-    logic [NUM_PORTS-1:0] winner;
-    logic found;
-    winner = '0;
-    found = 1'b0;
-    for (int offset = 1; offset <= NUM_PORTS; offset++) begin
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        if (port == (int'(last) + offset) % NUM_PORTS && request[port] && !found) begin
-          winner[port] = 1'b1;
-          found = 1'b1;
-        end
-      end
-    end
-    return winner;
-  endfunction
-
   // Encode a one-hot port vector
   function automatic logic [PORT_BITS-1:0] port_index(input logic [NUM_PORTS-1:0] onehot);
     logic [PORT_BITS-1:0] index;

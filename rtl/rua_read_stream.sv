@@ -18,9 +18,10 @@ module rua_read_stream
   input  logic [SLOT_BITS-1:0]  pick_head,
   input  logic [NUM_BANKS-1:0]  pick_bank,
 
-  // Start arbitration
+  // Start arbitration, with the start decided a cycle ahead
   output logic                  waiting,
   output logic                  running,
+  output logic                  last,
   output logic [NUM_BANKS-1:0]  bank,
   input  logic                  start,
 
@@ -42,6 +43,7 @@ module rua_read_stream
   logic [SIZE_BITS-1:0] left_q;
   logic [NUM_BANKS-1:0] bank_q;
   logic                 idle;
+  logic                 finishing;
 
   // Grant a running stream every cycle, a waiting one when it starts
   assign grant = running_q || (waiting_q && start);
@@ -76,16 +78,19 @@ module rua_read_stream
 
   assign waiting = waiting_q;
   assign running = running_q;
+  assign last = left_q == SIZE_BITS'(1);
   assign bank = bank_q;
   assign idle = !waiting_q && !running_q;
+  assign finishing = grant && left_q == SIZE_BITS'(1);
   assign grant_first = first_q;
   assign grant_size = size_q;
   assign grant_bin = bin_q;
   assign grant_row = ROW_BITS'({bin_q, slot_q[SLOT_BITS-1:3]});
 
-  // Pick again once the last read is granted, two idle cycles later on a fabric port.
-  // A fabric port also leaves four idle cycles at least once in every 512, for the
-  // transmitter's idle words.
+  // Let the scheduler choose in the cycle of the last read. The choice, the pick
+  // and the start decision take a cycle each, so the next packet's first read
+  // follows two idle cycles later. A fabric port also leaves four idle cycles at
+  // least once in every 512, for the transmitter's idle words.
   if (FABRIC) begin : gen_gap
     localparam int LONG_GAP_LIMIT = 448;
 
@@ -115,9 +120,9 @@ module rua_read_stream
       end
     end
 
-    assign ready = idle && idle_run_q >= (force_gap ? 3'd3 : 3'd1);
+    assign ready = force_gap ? (idle && idle_run_q >= 3'd1) : (idle || finishing);
   end else begin : gen_single
-    assign ready = idle;
+    assign ready = idle || finishing;
   end
 
   // Grants of a packet come on consecutive cycles, one bank at a time
@@ -135,6 +140,7 @@ module rua_read_stream
     if (rst_n) begin
       assert (!more_q || grant);
       assert (!grant || (bank_q != '0 && (bank_q & (bank_q - NUM_BANKS'(1))) == '0));
+      assert (!(start && !waiting_q));
       assert (!(pick_valid && !idle));
       assert (!(pick_valid && grant));
     end

@@ -48,10 +48,13 @@ module rua_read_xbar
     assign grant_count[port] = (grant[port] && grant_first[port]) ? grant_size[port] : '0;
   end
 
-  // Carry each grant's port, bank and packet size alongside the SRAM access
+  // Carry each grant's port, bank and packet size alongside the SRAM access. The
+  // bank leaves its last tag stage decoded, so that the select is an AND-OR of
+  // registered one-hot lines.
   logic [TAG_STAGES-1:0][NUM_PORTS-1:0]                tag_valid_q;
   logic [TAG_STAGES-1:0][NUM_PORTS-1:0][SIZE_BITS-1:0] tag_count_q;
-  logic [TAG_STAGES-1:0][NUM_PORTS-1:0][2:0]           tag_index_q;
+  logic [TAG_STAGES-2:0][NUM_PORTS-1:0][2:0]           tag_index_q;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]                 tag_bank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +66,10 @@ module rua_read_xbar
 
   always_ff @(posedge clk) begin
     tag_count_q <= {tag_count_q[TAG_STAGES-2:0], grant_count};
-    tag_index_q <= {tag_index_q[TAG_STAGES-2:0], grant_index};
+    tag_index_q <= {tag_index_q[TAG_STAGES-3:0], grant_index};
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      tag_bank_q[port] <= NUM_BANKS'(1) << tag_index_q[TAG_STAGES-2][port];
+    end
   end
 
   // Select each port's bank, 8 to 1, into the port register, then the transport
@@ -76,20 +82,13 @@ module rua_read_xbar
   logic [NUM_PORTS-1:0]                  transport_valid_q;
   logic [NUM_PORTS-1:0]                  transport_first_q;
   logic [NUM_PORTS-1:0][SIZE_BITS-1:0]   transport_size_q;
-  logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] transport_update_q;
+  logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] transport_update_n_q;
 
-  for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_select
-    logic [NUM_BANKS-1:0] read_bank;
-
-    // Decode the bank again, since an AND-OR select is smaller than a mux tree
-    assign read_bank = NUM_BANKS'(1) << tag_index_q[TAG_STAGES-1][port];
-
-    always_comb begin
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
       selected[port] = '0;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (read_bank[bank]) begin
-          selected[port] = selected[port] | ram_rdata[bank];
-        end
+        selected[port] = selected[port] | (ram_rdata[bank] & {UPDATE_BITS{tag_bank_q[port][bank]}});
       end
     end
   end
@@ -113,13 +112,16 @@ module rua_read_xbar
   always_ff @(posedge clk) begin
     select_count_q <= tag_count_q[TAG_STAGES-1];
     select_update_q <= selected;
-    transport_update_q <= select_update_q;
+    transport_update_n_q <= ~select_update_q;
   end
 
   assign out_valid = transport_valid_q;
   assign out_first = transport_first_q;
   assign out_size = transport_size_q;
-  assign out_update = transport_update_q;
+  // The transport register holds the data inverted. The kit's flip-flops have an
+  // inverting output only, so neither the path from the port register nor the
+  // output then needs an inverter per bit.
+  assign out_update = ~transport_update_n_q;
 
   // Check that the grant to port latency is constant
   localparam int GRANT_TO_PORT = TAG_STAGES + 2;

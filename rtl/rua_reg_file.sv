@@ -33,6 +33,7 @@ module rua_reg_file
   output logic                                host_credits_load,
   output logic [NUM_FABRIC-1:0]               port_enable,
   output logic [NUM_BINS-1:0][2:0]            next_hop,
+  output logic                                next_hop_changed,
   output logic [DEST_BITS-1:0]                map_group_shifted,
   output logic                                map_group_fits,
   output logic [DEST_BITS-1:0]                map_endpoint_mask,
@@ -63,9 +64,11 @@ module rua_reg_file
 
   logic [BIN_BITS-1:0]         addr_bin;
   logic                        addr_bin_valid;
+  logic                        next_hop_write;
 
   assign addr_bin = access_addr[BIN_BITS-1:0];
   assign addr_bin_valid = access_addr[7:0] < 8'(NUM_BINS);
+  assign next_hop_write = access && access_write && access_addr[11:8] == ADDR_NEXT_HOP[11:8] && addr_bin_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,9 +99,18 @@ module rua_reg_file
         end
       end
       // Store 4 for any next hop above the host port
-      if (access_addr[11:8] == ADDR_NEXT_HOP[11:8] && addr_bin_valid) begin
+      if (next_hop_write) begin
         next_hop_q[addr_bin] <= (access_wdata[2:0] > 3'(HOST_PORT)) ? 3'(HOST_PORT) : access_wdata[2:0];
       end
+    end
+  end
+
+  // Flag the cycle in which a new NEXT_HOP value is first seen
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_hop_changed <= 1'b0;
+    end else begin
+      next_hop_changed <= next_hop_write;
     end
   end
 
@@ -117,13 +129,25 @@ module rua_reg_file
     end
   end
 
-  // Derive the mapper's group pattern and endpoint mask
-  logic [51:0]          group_wide;
-  logic [DEST_BITS-1:0] mask_wide;
+  // Derive the mapper's group pattern and endpoint mask. GROUP fits above the
+  // endpoint bits when its highest set bit stays below bit 20 after the shift.
+  logic [5:0]           group_length;
+  logic                 group_fits;
+  logic [DEST_BITS-1:0] endpoint_mask;
 
-  // A shift of 20 or more leaves 0, so the mask is then all ones
-  assign group_wide = 52'(group_q) << endpoint_bits_q;
-  assign mask_wide = (DEST_BITS'(1) << endpoint_bits_q) - DEST_BITS'(1);
+  always_comb begin
+    group_length = '0;
+    for (int bit_index = 0; bit_index < DEST_BITS; bit_index++) begin
+      if (group_q[bit_index]) begin
+        group_length = 6'(bit_index + 1);
+      end
+    end
+    for (int bit_index = 0; bit_index < DEST_BITS; bit_index++) begin
+      endpoint_mask[bit_index] = 5'(bit_index) < endpoint_bits_q;
+    end
+  end
+
+  assign group_fits = group_length == '0 || group_length + 6'(endpoint_bits_q) <= 6'(DEST_BITS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,16 +156,34 @@ module rua_reg_file
       map_endpoint_mask <= 20'hf;
       map_endpoint_bits <= 5'd4;
     end else begin
-      map_group_shifted <= group_wide[DEST_BITS-1:0];
-      map_group_fits <= group_wide[51:DEST_BITS] == '0;
-      map_endpoint_mask <= mask_wide;
+      map_group_shifted <= group_q << endpoint_bits_q;
+      map_group_fits <= group_fits;
+      map_endpoint_mask <= endpoint_mask;
       map_endpoint_bits <= endpoint_bits_q;
     end
   end
 
-  // Update counters
+  // Update counters. The increment is written out with a carry per nibble, since
+  // synthesis maps a plain + 1 to a prefix adder ten times over for counters that
+  // have a whole cycle.
   logic [NUM_PORTS-1:0][31:0] rx_updates_q;
   logic [NUM_PORTS-1:0][31:0] tx_updates_q;
+
+  function automatic logic [31:0] count_up(input logic [31:0] count);
+    logic [31:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      logic lower;
+      lower = carry;
+      for (int index = 4 * nibble; index < 4 * nibble + 4; index++) begin
+        result[index] = count[index] ^ lower;
+        lower = lower & count[index];
+      end
+      carry = carry & (&count[4 * nibble +: 4]);
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,10 +192,10 @@ module rua_reg_file
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (rx_update[port]) begin
-          rx_updates_q[port] <= rx_updates_q[port] + 32'd1;
+          rx_updates_q[port] <= count_up(rx_updates_q[port]);
         end
         if (tx_update[port]) begin
-          tx_updates_q[port] <= tx_updates_q[port] + 32'd1;
+          tx_updates_q[port] <= count_up(tx_updates_q[port]);
         end
       end
     end

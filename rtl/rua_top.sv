@@ -273,6 +273,7 @@ module rua_top
   logic [3:0]                          host_credits;
   logic                                host_credits_load;
   logic [NUM_BINS-1:0][2:0]            next_hop;
+  logic                                next_hop_changed;
   logic [DEST_BITS-1:0]                map_group_shifted;
   logic                                map_group_fits;
   logic [DEST_BITS-1:0]                map_endpoint_mask;
@@ -320,6 +321,7 @@ module rua_top
     .host_credits_load (host_credits_load),
     .port_enable       (port_enable),
     .next_hop          (next_hop),
+    .next_hop_changed  (next_hop_changed),
     .map_group_shifted (map_group_shifted),
     .map_group_fits    (map_group_fits),
     .map_endpoint_mask (map_endpoint_mask),
@@ -438,23 +440,24 @@ module rua_top
   rua_bin_state #(
     .NUM_BINS (NUM_BINS)
   ) u_bin_state (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .tick_period   (tick_period),
-    .next_hop      (next_hop),
-    .written_valid (write_valid),
-    .written_bin   (write_bin),
-    .pick          (pick),
-    .read_grant    (read_grant),
-    .read_bin      (read_bin),
-    .eligible      (eligible),
-    .count         (bin_count),
-    .packet_size   (packet_size),
-    .head          (bin_head),
-    .tail_row      (bin_tail_row),
-    .next_bank     (bin_next_bank),
-    .writing       (bin_written),
-    .full          (bin_full)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .tick_period      (tick_period),
+    .next_hop         (next_hop),
+    .next_hop_changed (next_hop_changed),
+    .written_valid    (write_valid),
+    .written_bin      (write_bin),
+    .pick             (pick),
+    .read_grant       (read_grant),
+    .read_bin         (read_bin),
+    .eligible         (eligible),
+    .count            (bin_count),
+    .packet_size      (packet_size),
+    .head             (bin_head),
+    .tail_row         (bin_tail_row),
+    .next_bank        (bin_next_bank),
+    .writing          (bin_written),
+    .full             (bin_full)
   );
 
   // Schedulers and read streams
@@ -464,6 +467,7 @@ module rua_top
   logic [NUM_PORTS-1:0]                 stream_ready;
   logic [NUM_PORTS-1:0]                 stream_waiting;
   logic [NUM_PORTS-1:0]                 stream_running;
+  logic [NUM_PORTS-1:0]                 stream_last;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]  stream_bank;
   logic [NUM_PORTS-1:0]                 stream_start;
   logic [NUM_PORTS-1:0]                 read_first;
@@ -510,6 +514,7 @@ module rua_top
       .pick_bank   (pick_bank),
       .waiting     (stream_waiting[port]),
       .running     (stream_running[port]),
+      .last        (stream_last[port]),
       .bank        (stream_bank[port]),
       .start       (stream_start[port]),
       .ready       (stream_ready[port]),
@@ -541,6 +546,7 @@ module rua_top
     .rst_n      (rst_n),
     .waiting    (stream_waiting),
     .running    (stream_running),
+    .last       (stream_last),
     .bank       (stream_bank),
     .start      (stream_start),
     .read_taken (read_taken)

@@ -18,25 +18,17 @@ module rua_tx_credit
   input  logic                 txq_credit
 );
 
-  // Count the updates picked since the link came up, a cycle after the pick.
-  // The stream holds the next pick for at least three cycles, so the late count is safe.
-  logic [15:0]          picked_q;
-  logic                 picked_valid_q;
-  logic [SIZE_BITS-1:0] picked_size_q;
+  // Count the updates picked since the link came up. The port chooses again three
+  // cycles after a pick at the earliest, and the flag below follows the count then.
+  logic [15:0] picked_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      picked_valid_q <= 1'b0;
-      picked_size_q <= '0;
       picked_q <= '0;
-    end else begin
-      picked_valid_q <= pick_valid;
-      picked_size_q <= pick_size;
-      if (!link_up) begin
-        picked_q <= '0;
-      end else if (picked_valid_q) begin
-        picked_q <= picked_q + 16'(picked_size_q);
-      end
+    end else if (!link_up) begin
+      picked_q <= '0;
+    end else if (pick_valid) begin
+      picked_q <= picked_q + 16'(pick_size);
     end
   end
 

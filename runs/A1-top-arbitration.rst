@@ -29,3 +29,58 @@ write request stage, bank look-up and oldest pick                 1,237
 ================================================================  ===========
 
 The next RTL work is to register the void of each bank request at the end of the previous cycle, to precompute each scheduler's eligible set for its own port so that the pick does not pass through the NEXT_HOP table, and to retime the read stream's bank start. The top also stays over its cell ceiling (pending row ``rua_top:size``). A3's throughput margin is small, and the reference model shows that ten window entries restore it to 3.14 if the refill grows.
+
+A4: pipelined pick and registered stream start
+----------------------------------------------
+
+Run A4 took the NEXT_HOP table and the stream start out of the pick loop and made the units that carried no function for their size smaller. The bin state now registers an eligible set for each port, with NEXT_HOP applied before the register. The scheduler chooses in one cycle and picks in the next, so the bin's count, head and eligibility change a cycle after the choice. A chosen bin cannot be chosen again in that cycle: its port does not choose while its own pick is in flight, and every other port's set is blanked for one cycle after a NEXT_HOP write. The Murphi scheduler model shows the blank is needed, because without it a chosen bin is found empty at its pick. The stream arbiter decides each start one cycle ahead and registers the set of banks read in the next cycle, which the write windows now use as the exact read set. A fabric port chooses in the cycle of its stream's last read, so the two idle cycles between packets are unchanged.
+
+The read crossbar selects with registered one-hot bank lines. The bank channel's SRAM data and address registers and the crossbar's transport registers hold their data inverted, because the kit's flip-flops have only an inverting output and every such register fed a module port through an inverter. The bin state finds eligibility from the count before the cycle's write, and the register file's counters use a nibble carry in place of a prefix adder.
+
+The sustained run gave FIGURE rx 3.061 and tx 3.052 (model 3.069 and 3.068 with ``--request-stage 1 --pick-stage 1``). A probe on ``rua_tx_credit`` saw each TX credit back 10 to 12 cycles after its grant, against 12 credits. All ten testbench runs pass.
+
+Both netlists below were mapped flat at SS by the same Yosys script, with the flow's prefix adders and a 1,000 ps target for ABC, and timed in OpenSTA with an ideal 1 ns clock, 30 ps uncertainty and fanout repair. Each row gives the latest arrival at a group of registers, in ps.
+
+=============================================================  ===============  ===============
+Registers at the end of the path                               Before (A3)      After (A4)
+=============================================================  ===============  ===============
+bin state, through NEXT_HOP and the pick                       1,674            1,054
+scheduler choice and its pointer                               1,243            1,017
+read stream registers                                          1,618            under 640
+stream start arbiter                                           1,065            673
+bank channel read row                                          1,227            under 640
+TX credit pick count                                           1,373            945
+write grant stage, accept registers                            1,405            1,271
+write request stage, request registers                         1,192            1,145
+register file update counters                                  1,204            1,080
+endpoints over 650 ps, of about 13,000                         2,734            2,208
+endpoints over 1,000 ps                                        1,753            737
+=============================================================  ===============  ===============
+
+The ten latest endpoints after A4 are all in the write windows: the accept registers of windows 0, 1 and 4 (1,224 to 1,271 ps) and ``write_bin_q`` of windows 1 and 3 (1,245 and 1,251 ps). Every one of them starts at a window's ``write_valid_q`` and runs through the void compare and both rounds of the grant stage. ABC stops at its 1,000 ps target, so the choice stage, the bin state's eligibility and the counters may close nearer 650 ps with a tighter target. That has not been run.
+
+Cell counts are from the flow's own synthesis (``flow/common/synth.tcl``, hierarchy kept, timing-driven ABC at 1 ns), before on run T1's netlist and after on the A4 RTL with the same settings.
+
+========================  ======  ==============  ==============
+Unit                      Copies  Before, each    After, each
+========================  ======  ==============  ==============
+``rua_write_window``      5       6,605           6,635
+``rua_bin_state``         1       10,349          10,750
+``rua_bank_channel``      1       7,322           5,909
+``rua_read_xbar``         1       10,737          5,540
+``rua_reg_file``          1       3,953           4,039
+``rua_scheduler``         5       804             695
+``rua_stream_arbiter``    1       979             654
+``rua_write_arbiter``     1       812             794
+``rua_read_stream``       5       256             259
+``rua_tx_credit``         4       276             253
+``rua_bin_map``           5       164             164
+other units and glue              919             919
+top, own cells                    75,093          68,232
+========================  ======  ==============  ==============
+
+The last row is the hierarchy's own count, which takes the host's smaller scheduler and stream as they are.
+
+The crossbar and the bank channel lost their per-bit inverters, and the crossbar its bank decoder. The bin state grew by its five registered eligible sets. Flip-flops rose by 311 to 12,731.
+
+The write arbitration is left as the longest logic, at 1,145 ps in the request stage and 1,271 ps in the grant stage against the 650 ps target, and the top stays about 17,200 cells over the 51,000 that sign-off allows, most of them in the five write windows. Modified copies of the reference model rule out the cheap fixes for the arbitration at eight entries. Voiding every request on a bank written in the last cycle, instead of comparing bins, gives 2.58. Leaving the void to the end of the grant stage, where it cancels the write, gives 2.94. Limiting each window to its oldest request in the first round and its second oldest in the second, which drops both accept steps, gives 3.03, so that change needs the window refill at four cycles to keep any margin. A window that compared its entries with the five registered writes, in place of looking them up in the bin state, cut the request stage by about 200 ps but cost about 1,100 cells in each window, and it was taken out again.
