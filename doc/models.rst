@@ -3,7 +3,7 @@ Protocol and reference models
 
 Three models stand behind the RTL. The bank policy model (``model/rua_model.py``) is a cycle-level Python model of the top at full size, and it sets the write window depth. The link model (``model/link.m``) is a Murphi model of the messages on one fabric link in both directions. The scheduler model (``model/scheduler.m``) is a Murphi model of the top's pick, bank and credit pipeline, cycle by cycle, at the smallest size at which requests collide.
 
-You run the Murphi models with ``make model``, which calls ``model/run_models.sh``. The script needs the Debian package ``rumur`` and a C compiler. It compiles each model with ``rumur --threads 4`` and ``cc -O2 -mcx16``, runs each verifier with a limit of 300 s, and fails on any error, time-out or crash. Its build products go to ``build/model``. With ``--bad`` it runs twelve broken copies of the models instead, with a limit of 600 s, and each of them must fail (see `Broken models`_). The bank policy model needs only Python 3.
+You run the Murphi models with ``make model``, which calls ``model/run_models.sh``. The script needs the Debian package ``rumur`` and a C compiler. It compiles each model with ``rumur --threads 4`` and ``cc -O2 -mcx16``, runs each verifier with a limit of 300 s, and fails on any error, time-out or crash. Its build products go to ``build/model``. With ``--bad`` it runs thirteen broken copies of the models instead, with a limit of 600 s, and each of them must fail (see `Broken models`_). The bank policy model needs only Python 3.
 
 Bank policy model
 -----------------
@@ -121,7 +121,7 @@ The link model has no lanes, elastic FIFOs, CRC or time. A damaged header, a des
 Scheduler model
 ---------------
 
-The model has two fabric ports, two bins, two banks, rings of two slots, write windows of two entries and packets of up to two updates. The two-cycle gap after a stream's last read, one read stream per port, reads before writes, the stream start rule, the write arbitration of the bank policy model and the one-cycle pick that takes the bin count in the same cycle are all modelled. TX credits are scaled to two with a loop of three cycles from grant to reuse, which leaves the same one-cycle margin as the real loop of 11 against 12 credits. Window refills, NEXT_HOP writes, peer credit and a bin's timeout are free inputs in every cycle.
+The model has two fabric ports, two bins, two banks, rings of two slots, write windows of two entries and packets of up to two updates. The two-cycle gap after a stream's last read, one read stream per port, reads before writes, the stream start rule, the write arbitration of the bank policy model and the two-cycle pick are all modelled. A port chooses a bin in one cycle and takes the bin's count in the next, a stream's start is decided a cycle ahead, and no port chooses in the cycle after a NEXT_HOP write. TX credits are scaled to two with a loop of three cycles from grant to reuse, which leaves the same one-cycle margin as the real loop of 11 against 12 credits. Window refills, NEXT_HOP writes, peer credit and a bin's timeout are free inputs in every cycle.
 
 The model checks the following.
 
@@ -131,10 +131,11 @@ The model checks the following.
 - No bin holds more than its ring, so no bin is picked twice.
 - In every cycle in which all peers are ready and every timeout has expired, something moves (a read, a write, a pick or a gap counting down) unless the pipeline is empty. Since the work left is finite, the pipeline then always drains, so there is no deadlock.
 
-The model explores 3,776,320 states in about 160 to 180 s on four threads. It found no fault in the policy as written. It showed that the rule on an older entry of the same bin is implied by taking each window's oldest candidate for a bank, because every entry of one bin asks for the bank at that bin's tail. The model also settles these points.
+The model explores 2,995,908 states in about 160 s on four threads. It found no fault in the policy as written. It showed that the rule on an older entry of the same bin is implied by taking each window's oldest candidate for a bank, because every entry of one bin asks for the bank at that bin's tail. The model also settles these points.
 
 - A stream start does not wait for a TX credit. The loop bound alone keeps the count above zero.
 - Among streams waiting to start, the lowest port number after the last port that started a stream goes first, with one pointer for all banks.
+- The ports must not choose in the cycle after a NEXT_HOP write. Without that blank the old port's choice and the new port's choice can take the same bin, and the second pick finds the bin empty.
 
 Left out
 ~~~~~~~~
@@ -160,7 +161,8 @@ Copy                         Change                                             
 ``scheduler_no_ring_check``  writes ignore a full ring                               slot overwritten before it was read
 ``scheduler_writes_first``   writes ignore the banks being read                      a write meets a read on one bank
 ``scheduler_busy_start``     a stream starts on a bank that a stream is reading      two reads of one bank in a cycle
-``scheduler_second_stream``  a port picks while its stream reads (D3)                stream starts without a TX credit
+``scheduler_second_stream``  a port picks while its stream reads (D3)                a pick meets a stream that still reads
+``scheduler_no_blank``       the ports choose in the cycle after a NEXT_HOP write    a chosen bin is empty at its pick
 ===========================  ======================================================  ===========================================================
 
 Test cases

@@ -231,6 +231,8 @@ The windows and banks meet in a request, grant and accept allocator with a reque
 4. Each window accepts at most one grant, the one for its oldest entry, and that entry is written.
 5. A second round of grant and accept in the same cycle serves the windows and banks left unmatched. A bank's pointer moves only on a first-round accept.
 
+The drop in step 2 needs the bin written on each bank in the cycle, and a bin is written only on the bank of its tail, so one compare per bank finds a stale request. The write arbiter registers that bin at the accept, together with a flag for each bank that a window accepted, and every window compares its staged bin with the register of the same bank. The bin is taken from the bank's first-round accept or its second-round grant, which never both occur, so the second-round accept is not on the register's input. A bank granted in the second round but not accepted carries a bin that the flag masks.
+
 Two windows holding the same bin request the same bank, because the bank follows from the bin's tail, so one bin is written at most once a cycle. The order of a bin's updates from one port is kept, and updates to different bins from one port may be written in any order. This is how the interface specification's "the order within one port is kept" is meant.
 
 A single round leaves a window with a second grant that it cannot use, because about three of the eight banks are read in every cycle and a window offers only two or three banks. The second round recovers most of that. The two rounds in one cycle need about 1.8 ns at SS after synthesis, so the requests are formed in the cycle before, in a request stage. The reference model gives these figures at eight entries and a refill of four cycles (50,000 cycles, seed 1):
@@ -592,7 +594,7 @@ SRAM power                  3.5 mW each                                         
 Verification
 ------------
 
-The reference model (``model/rua_model.py``) is a cycle-level Python model of the bank policy, the credit loops and the links, and it sets the write window depth and the arbitration. The link model (``model/link.m``) and the scheduler model (``model/scheduler.m``) are Murphi models of the link protocol and of the pick, bank and credit pipeline. You run the Murphi models with ``make model`` and their broken copies with ``make model-bad``. Both models pass, and each of the twelve broken copies fails as it must. ``doc/models.rst`` describes the three models, their results and what each leaves out.
+The reference model (``model/rua_model.py``) is a cycle-level Python model of the bank policy, the credit loops and the links, and it sets the write window depth and the arbitration. The link model (``model/link.m``) and the scheduler model (``model/scheduler.m``) are Murphi models of the link protocol and of the pick, bank and credit pipeline. You run the Murphi models with ``make model`` and their broken copies with ``make model-bad``. Both models pass, and each of the thirteen broken copies fails as it must. The models page describes the three models, their results and what each leaves out.
 
 The self-checking testbench (``tb/README.rst``) drives ``rua_top`` from its pins in ten runs, chosen with ``+test=NAME``, and you run them all with ``signoff run signoff/rua_top.toml --only design,bench``. Its sustained run, ``+test=workload``, measures the throughput and gives the activity for power. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends (``+test=core_reset``, ``+test=rx_reset``, ``+test=registers``).
 

@@ -153,6 +153,9 @@ else
     expect_error scheduler_second_stream "$scheduler" \
         's/^    if !schedulers\[p\]\.stream\.active & schedulers\[p\]\.hold = 0/    if schedulers[p].hold = 0/' \
         "a port picks while its stream is still reading"
+    expect_error scheduler_no_blank "$scheduler" \
+        's/ & peer_ready\[p\] & !blank then$/ \& peer_ready[p] then/' \
+        "the other ports choose in the cycle of a NEXT_HOP write"
 fi
 
 echo "$passed passed, $failed failed"

@@ -364,6 +364,8 @@ module rua_top
   logic [NUM_BINS-1:0][SLOT_BITS-4:0]    bin_tail_row;
   logic [NUM_BINS-1:0]                   bin_written;
   logic [NUM_BINS-1:0]                   bin_full;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_accepted;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0][BIN_BITS-1:0] write_request_bin;
   logic [NUM_BANKS-1:0]                  bank_written;
   logic [NUM_BANKS-1:0][BIN_BITS-1:0]    bank_written_bin;
 
@@ -371,20 +373,6 @@ module rua_top
   assign window_in_update = {host_in_update, rxq_update};
   assign rxq_credit = window_credit[NUM_FABRIC-1:0];
   assign host_in_credit = window_credit[HOST_PORT];
-
-  // Collect the bin written on each bank in this cycle
-  always_comb begin
-    bank_written = '0;
-    bank_written_bin = '0;
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (write_valid[port] && write_bank[port][bank]) begin
-          bank_written[bank] = 1'b1;
-          bank_written_bin[bank] = bank_written_bin[bank] | write_bin[port];
-        end
-      end
-    end
-  end
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_window
     rua_write_window #(
@@ -412,6 +400,8 @@ module rua_top
       .grant_first       (grant_first[port]),
       .accept_first      (accept_first[port]),
       .grant_second      (grant_second[port]),
+      .accepted          (write_accepted[port]),
+      .request_bin       (write_request_bin[port]),
       .write_valid       (write_valid[port]),
       .write_bin         (write_bin[port]),
       .write_bank        (write_bank[port]),
@@ -420,13 +410,19 @@ module rua_top
     );
   end
 
-  rua_write_arbiter u_write_arbiter (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .request      (write_request),
-    .grant_first  (grant_first),
-    .accept_first (accept_first),
-    .grant_second (grant_second)
+  rua_write_arbiter #(
+    .NUM_BINS (NUM_BINS)
+  ) u_write_arbiter (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .request          (write_request),
+    .grant_first      (grant_first),
+    .accept_first     (accept_first),
+    .grant_second     (grant_second),
+    .window_accept    (write_accepted),
+    .request_bin      (write_request_bin),
+    .bank_written     (bank_written),
+    .bank_written_bin (bank_written_bin)
   );
 
   // Bin state

@@ -2,13 +2,22 @@
 
 module rua_write_arbiter
   import rua_pkg::*;
-(
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] request,
-  output logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_first,
-  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0] accept_first,
-  output logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant_second
+#(
+  parameter  int NUM_BINS = 32,
+  localparam int BIN_BITS = $clog2(NUM_BINS)
+) (
+  input  logic                                               clk,
+  input  logic                                               rst_n,
+  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]                request,
+  output logic [NUM_PORTS-1:0][NUM_BANKS-1:0]                grant_first,
+  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]                accept_first,
+  output logic [NUM_PORTS-1:0][NUM_BANKS-1:0]                grant_second,
+
+  // Accepted bank and staged bins of each window, and the bin written on each bank
+  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]                window_accept,
+  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0][BIN_BITS-1:0]  request_bin,
+  output logic [NUM_BANKS-1:0]                               bank_written,
+  output logic [NUM_BANKS-1:0][BIN_BITS-1:0]                 bank_written_bin
 );
 
   logic [NUM_PORTS-1:0]                granted;
@@ -25,6 +34,43 @@ module rua_write_arbiter
       taken = taken | accept_first[port];
     end
   end
+
+  // Register each bank's written flag and bin for the windows' void in the next
+  // cycle. Take the bin from the first-round accept or the second-round grant, which
+  // never meet on one bank, to keep the second-round accept off its input. The flag
+  // masks the bin of a second-round grant that was not accepted.
+  logic [NUM_BANKS-1:0]                written_d;
+  logic [NUM_BANKS-1:0][BIN_BITS-1:0]  written_bin_d;
+  logic [NUM_BANKS-1:0]                written_q;
+  logic [NUM_BANKS-1:0][BIN_BITS-1:0]  written_bin_q;
+
+  always_comb begin
+    written_d = '0;
+    written_bin_d = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      written_d = written_d | window_accept[port];
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (accept_first[port][bank] || grant_second[port][bank]) begin
+          written_bin_d[bank] = written_bin_d[bank] | request_bin[port][bank];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_q <= '0;
+    end else begin
+      written_q <= written_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_bin_q <= written_bin_d;
+  end
+
+  assign bank_written = written_q;
+  assign bank_written_bin = written_bin_q;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
     logic [NUM_PORTS-1:0] column;
@@ -81,6 +127,10 @@ module rua_write_arbiter
         assert ((first & (first - NUM_PORTS'(1))) == '0);
         assert ((second & (second - NUM_PORTS'(1))) == '0);
         assert (!(taken[bank] && second != '0));
+        assert ((first | second) != '0 || !written_d[bank]);
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          assert (!window_accept[port][bank] || written_bin_d[bank] == request_bin[port][bank]);
+        end
       end
     end
   end

@@ -29,7 +29,7 @@ module rua_write_window
   input  logic [NUM_BINS-1:0]                 bin_written,
   input  logic [NUM_BINS-1:0]                 bin_full,
 
-  // Bin written on each bank in this cycle, by any window
+  // Bin written on each bank in this cycle, by any window, registered
   input  logic [NUM_BANKS-1:0]                bank_written,
   input  logic [NUM_BANKS-1:0][BIN_BITS-1:0]  bank_written_bin,
 
@@ -39,6 +39,8 @@ module rua_write_window
   input  logic [NUM_BANKS-1:0]                grant_first,
   output logic [NUM_BANKS-1:0]                accept_first,
   input  logic [NUM_BANKS-1:0]                grant_second,
+  output logic [NUM_BANKS-1:0]                accepted,
+  output logic [NUM_BANKS-1:0][BIN_BITS-1:0]  request_bin,
 
   // Accepted write, one cycle after the accept
   output logic                                write_valid,
@@ -260,6 +262,8 @@ module rua_write_window
 
   // A window granted in the first round gets nothing in the second
   assign accept_bank = accept_first | accept_second;
+  assign accepted = accept_bank;
+  assign request_bin = request_bin_q;
 
   // Find the accepted entry and its bin
   logic [DEPTH-1:0]     accept;

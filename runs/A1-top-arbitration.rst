@@ -84,3 +84,51 @@ The last row is the hierarchy's own count, which takes the host's smaller schedu
 The crossbar and the bank channel lost their per-bit inverters, and the crossbar its bank decoder. The bin state grew by its five registered eligible sets. Flip-flops rose by 311 to 12,731.
 
 The write arbitration is left as the longest logic, at 1,145 ps in the request stage and 1,271 ps in the grant stage against the 650 ps target, and the top stays about 17,200 cells over the 51,000 that sign-off allows, most of them in the five write windows. Modified copies of the reference model rule out the cheap fixes for the arbitration at eight entries. Voiding every request on a bank written in the last cycle, instead of comparing bins, gives 2.58. Leaving the void to the end of the grant stage, where it cancels the write, gives 2.94. Limiting each window to its oldest request in the first round and its second oldest in the second, which drops both accept steps, gives 3.03, so that change needs the window refill at four cycles to keep any margin. A window that compared its entries with the five registered writes, in place of looking them up in the bin state, cut the request stage by about 200 ps but cost about 1,100 cells in each window, and it was taken out again.
+
+A5: registered write bins
+-------------------------
+
+After A4 the ten latest endpoints all started at a window's ``write_valid_q``. In the grant stage the top gathered the bin written on each bank from the five windows' write registers, each window compared that bin with its staged request, and only then could the first round start. Run A5 moves the gathering to the end of the previous cycle. The write arbiter registers a written flag and the written bin of each bank, and the void becomes one compare of two registers per bank. The bin comes from the bank's first-round accept or its second-round grant, which never both occur, so the second-round accept is not on the register's input. A bank granted in the second round but not accepted carries a bin that the flag masks. The top's own collection of the written bins is gone, and the windows gain two outputs, the accepted bank and the staged bins, which ``rua_top`` wires to the arbiter.
+
+The allocation is unchanged cycle for cycle, so the reference model is unchanged (``python3 model/rua_model.py --request-stage 1 --pick-stage 1``, 3.069 in and 3.067 out). The sustained run gave FIGURE rx 3.061 and tx 3.052 as before, and all ten testbench runs pass. A build of the same testbench with Verilator's ``--assert`` ran the ten cases (seed 1) with the windows' and the arbiter's assertions on, among them one that the registered bin equals the bin of the window that accepted the bank, and none fired.
+
+A second variant, A5b, also took the request stage off the bin state's written flags. Each entry compared its bin with the registered bin of the one bank its bin's tail is on, the arrival compared its bin with all eight, and the bin state gave the ring's fill before the cycle's write so that each window could add the write from its own compare. It passed the testbench with the same figures and cut the request stage from 1,145 to 1,002 ps, but the flow's synthesis of its first form, before the arrival's compares were added, put each window at 7,497 cells, 862 more than before, in a top that is already over its ceiling. It is not kept. The request stage therefore still reads the bin state's written flags through a look-up by bin.
+
+The runs were mapped flat by the A4 script (SS, ABC target 1,000 ps, ideal 1 ns clock, 30 ps uncertainty, fanout repair), and each row gives the latest arrival at a group of registers, in ps.
+
+=============================================================  ===========  ===========  ===========
+Registers at the end of the path                               A4           A5b          A5
+=============================================================  ===========  ===========  ===========
+write grant stage, accept registers                            1,271        1,091        1,104
+write grant stage, ``write_bin_q``                             1,251        1,067        1,031
+arbiter's written flags and bins                               none         1,024        under 1,000
+write request stage, request registers                         1,145        1,002        1,099
+register file update counters                                  1,080        1,108        1,093
+bin state eligibility                                          1,054        970          1,030
+cells of the flat netlist                                      57,682       59,695       57,978
+=============================================================  ===========  ===========  ===========
+
+By arrival, the ten latest endpoints of A5 are three accept registers of windows 3 and 4 (1,083 to 1,104 ps), three bits of ``request_rank_q`` in windows 4 and 1 (1,087 to 1,099 ps) and four bits of the register file's ``rx_updates_q`` (1,084 to 1,093 ps):
+
+.. code-block:: text
+
+   gen_window[3].u_window.accept_q[1]$_SDFF_PN0_/D (DFFHQNx1_ASAP7_75t_R)  960.83 1103.63 -142.80 (VIOLATED)
+   gen_window[4].u_window.request_rank_q[6]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R)  959.83 1098.72 -138.88 (VIOLATED)
+   u_reg_file.rx_updates_q[127]$_SDFFE_PN0P_/D (DFFHQNx1_ASAP7_75t_R)  940.16 1093.17 -153.01 (VIOLATED)
+
+The write allocation is still far from the 650 ps target. In the worst path of A5b's first form the stale compare ends at 310 ps, the second-round accept at 910 ps and the arbiter's registered bin, then still taken after that accept, at 1,212 ps, so the two rounds alone take about 600 ps from registered requests. Two rounds in one cycle cannot meet 650 ps with wires added, and the next step must change the rounds themselves, for example by giving round two its own stage or by ranking each window's requests in the request stage. Neither was modelled in this run. The register file's update counters now sit among the latest endpoints and are outside the allocator.
+
+Cell counts are from the flow's own synthesis with the settings of A4.
+
+
+========================  ======  ==============  ==============
+Unit                      Copies  A4, each        A5, each
+========================  ======  ==============  ==============
+``rua_write_window``      5       6,635           6,821
+``rua_write_arbiter``     1       794             1,267
+``rua_bin_state``         1       10,750          10,195
+``rua_top`` own cells     1       423             222
+sum of the units                  68,382          68,963
+========================  ======  ==============  ==============
+
+The bin state is unchanged, and its count moves only with the timing-driven mapping. Each window grew by 186 cells for the wider paths into its accept registers, and the arbiter by 48 flip-flops and their selects. Not run in A5: the all-endpoint timing report (so the counts of endpoints over 650 and 1,000 ps are not known), any placement, and ``make model``, whose models did not change.
