@@ -11,6 +11,7 @@ P2     rua_port  detailed placement     failed       n/a       n/a         n/a  
 P3     rua_port  placement              -8.7         -0.037    +9.8 ideal  n/a     n/a         38.6k  14,007 (core)    P1-port-regions.rst
 P4     rua_port  placement              -18.4        -0.246    +9.7 ideal  n/a     n/a         44.4k  15,462 (core)    P4-port-fifo16.rst
 T1     rua_top   placement              -177         -158      +9.7 ideal  29.9%   n/a         85.6k  187,396 (core)   T1-top-legal-placement.rst
+T2     rua_top   placement              -152         -94.5     +9.8 ideal  30.4%   n/a         76.0k  186,665 (core)   T2-top-pipelined-pick.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
 Pictures and report excerpts of each level are in the folder of that level. Runs A1 to A3 (A1-top-arbitration.rst) compared arbitration schemes by simulation and synthesis and reached no layout stage.

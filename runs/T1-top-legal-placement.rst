@@ -19,4 +19,4 @@ cells placed, SLVT share    85,624, 4.5%
 worst endpoint              write window accept_q and write_bin
 ==========================  ===========================
 
-The congestion and the slack have one cause in the RTL: the top's logic, 75,000 cells in place of 17,000, is crowded into the band above the partitions, and the write arbitration and the scheduler pick are each about half a period too long. Neither is a placement setting. The next run needs the RTL changes listed in A1-top-arbitration.rst before placement is worth tuning.
+The congestion and the slack have one cause in the RTL: the top's logic, 75,000 cells in place of 17,000, is crowded into the band above the partitions, and the write arbitration and the scheduler pick are each about half a period too long. Neither is a placement setting. The next run needs the RTL changes listed in the top arbitration record (run A3) before placement is worth tuning.
