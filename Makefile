@@ -66,9 +66,10 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_init -no_splash -threads $(THREADS)
 RUN := $(PYTHON) flow/common/run.py
 
-.PHONY: all synth modules scan floorplan pdn place abstract early clean FORCE
+.PHONY: all synth modules scan floorplan pdn place stitch cts groute route final gds abstract abstract-placed \
+  views early clean FORCE
 .DELETE_ON_ERROR:
-all: place abstract
+all: views
 
 synth: $(BUILD_DIR)/synth.v
 modules: $(BUILD_DIR)/synth_modules.rpt
@@ -76,36 +77,49 @@ scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.png
+stitch: $(BUILD_DIR)/stitch.odb
+cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.png
+gds: $(BUILD_DIR)/final.gds
 abstract: $(BUILD_DIR)/$(DESIGN).lef
+abstract-placed: $(BUILD_DIR)/placed/$(DESIGN).lef
 
 # Per-level settings that make exports. A run for one level clears them before it starts a run for
 # the other, since the other level's defaults would take them.
-FLOW_SETTINGS := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERARCHY MACRO_LIBS MACRO_LEFS \
+FLOW_SETTINGS := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERARCHY MACRO_LIBS MACRO_LEFS SYNTH_MACRO_LIBS \
   DIE_SIZE KEEPOUTS KEEPOUT_AREA KEEPOUT_LAYERS DONT_TOUCH_INSTANCES DONT_TOUCH_NETS FREE_CASE_PORTS \
   TAP_CELL TAP_DISTANCE TAP_HALO SDC_FILE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD \
   REPAIR_TIMING_ARGS
 CLEAR_SETTINGS := env $(addprefix -u ,$(FLOW_SETTINGS))
 
-# Partition views for the top, rebuilt by the partition's own stages
+# Partition views for the top, rebuilt by the partition's own stages. The top's synthesis reads the
+# placed partition's view, so that CI can synthesize the top without routing the partition, and the
+# top's later stages read the routed partition's views.
 ifeq ($(DESIGN),rua_top)
 $(PORT_LEF) $(PORT_LIB_SS) $(PORT_LIB_TT) $(PORT_LIB_FF): FORCE
 	$(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_port abstract
+
+$(PORT_PLACED_LIB): FORCE
+	$(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_port abstract-placed
 endif
 
 # Synthesis
-SYNTH_INPUTS := flow/common/synth.tcl $(RTL_FILES) $(MACRO_LIBS) "SYNTH_KEEP_HIERARCHY=$(SYNTH_KEEP_HIERARCHY)" \
+SYNTH_MACRO_LIBS ?= $(MACRO_LIBS)
+SYNTH_INPUTS := flow/common/synth.tcl $(RTL_FILES) $(SYNTH_MACRO_LIBS) "SYNTH_KEEP_HIERARCHY=$(SYNTH_KEEP_HIERARCHY)" \
   "SYNTH_VT_TAGS=$(SYNTH_VT_TAGS)" "FLOP_VT=$(FLOP_VT)" "CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)" \
   "DONT_USE_CELLS=$(DONT_USE_CELLS)" "SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES)" \
-  "SYNTH_KEEP_MODULES=$(SYNTH_KEEP_MODULES)" "MACRO_LIBS=$(MACRO_LIBS)"
+  "SYNTH_KEEP_MODULES=$(SYNTH_KEEP_MODULES)" "MACRO_LIBS=$(SYNTH_MACRO_LIBS)"
 
-$(BUILD_DIR)/synth.stamp: $(MACRO_LIBS) FORCE
+$(BUILD_DIR)/synth.stamp: $(SYNTH_MACRO_LIBS) FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
-	$(RUN) $(BUILD_DIR)/synth.log $(YOSYS) -c flow/common/synth.tcl
+	MACRO_LIBS="$(SYNTH_MACRO_LIBS)" $(RUN) $(BUILD_DIR)/synth.log $(YOSYS) -c flow/common/synth.tcl
 
 $(BUILD_DIR)/synth_modules.rpt: $(BUILD_DIR)/synth.stamp
-	SYNTH_HIERARCHY=1 $(RUN) $(BUILD_DIR)/synth_modules.log $(YOSYS) -c flow/common/synth.tcl
+	SYNTH_HIERARCHY=1 MACRO_LIBS="$(SYNTH_MACRO_LIBS)" $(RUN) $(BUILD_DIR)/synth_modules.log $(YOSYS) -c flow/common/synth.tcl
 
 # Scan flop swap
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/synth.v FORCE
@@ -168,15 +182,134 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/common/report.py flow/comm
 	$(RUN) $(BUILD_DIR)/placed_image.log $(PYTHON_EXE) flow/common/image.py \
 	  $(BUILD_DIR)/placed_boxes.txt $(BUILD_DIR)/placed.png
 
-# Abstract views, one corner a session
+# Scan chains, stitched by location
+export SCAN_CHAINS SCAN_STRIP_WIDTH
+$(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/placed.odb FORCE
+	@$(STAMP) $@ flow/common/stitch.py $(BUILD_DIR)/placed.odb "SCAN_CHAINS=$(SCAN_CHAINS)" \
+	  "SCAN_STRIP_WIDTH=$(SCAN_STRIP_WIDTH)"
+
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.stamp
+	$(RUN) $(BUILD_DIR)/stitch.log $(OPENROAD_PYTHON) flow/common/stitch.py
+
+# Clock tree, setup repair at SS, then hold repair at SS and at FF, each corner alone
+export CLOCK_WIRE_LAYER CTS_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_DETACH_PINS CTS_HOOK CTS_REPAIR_TIMING_ARGS
+export HOLD_REPAIR_ARGS LANE_INPUTS LANE_OUTPUTS LANE_OUTPUTS_PATTERN
+CTS_HOOK ?=
+CTS_DETACH_PINS ?=
+TIMING_CORNERS := SS FF
+CTS_INPUTS := flow/common/cts.tcl flow/common/cts_repair.tcl flow/common/hold.tcl flow/common/clocks.tcl flow/common/timing.tcl \
+  $(CTS_HOOK) $(SDC_FILE) $(BUILD_DIR)/stitch.odb "SS_LIBS=$(SS_LIBS)" "FF_LIBS=$(FF_LIBS)" \
+  "CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER)" "CTS_ARGS=$(CTS_ARGS)" "CTS_BUFFERS=$(CTS_BUFFERS)" \
+  "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" "CTS_DETACH_PINS=$(CTS_DETACH_PINS)" \
+  "CTS_REPAIR_TIMING_ARGS=$(CTS_REPAIR_TIMING_ARGS)" "HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)"
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/stitch.odb FORCE
+	@$(STAMP) $@ $(CTS_INPUTS)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(RUN) $(BUILD_DIR)/cts.log $(OPENROAD) flow/common/cts.tcl
+	$(RUN) $(BUILD_DIR)/cts_repair.log $(OPENROAD) flow/common/cts_repair.tcl
+	CORNER=SS HOLD_INPUT=cts_setup HOLD_OUTPUT=cts_hold_SS $(RUN) $(BUILD_DIR)/hold_SS.log $(OPENROAD) flow/common/hold.tcl
+	CORNER=FF HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) flow/common/hold.tcl
+	for corner in $(TIMING_CORNERS); do \
+	  STAGE=cts CORNER=$$corner PARASITICS=placement \
+	    $(RUN) $(BUILD_DIR)/cts_timing_$$corner.log $(OPENROAD) flow/common/timing.tcl || exit 1; \
+	done
+
+# Global route with setup repair at SS and hold repair at SS and at FF, judged before detailed routing
+export GROUTE_ADJUSTMENTS GROUTE_ARGS GROUTE_REPAIR_TIMING_ARGS
+GRT_INPUTS := flow/common/global_route.tcl flow/common/hold.tcl flow/common/timing.tcl $(CTS_HOOK) $(SDC_FILE) $(BUILD_DIR)/cts.odb "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" \
+  "CLOCK_LAYERS=$(CLOCK_LAYERS)" "GROUTE_ADJUSTMENTS=$(GROUTE_ADJUSTMENTS)" "GROUTE_ARGS=$(GROUTE_ARGS)" \
+  "GROUTE_REPAIR_TIMING_ARGS=$(GROUTE_REPAIR_TIMING_ARGS)" flow/common/clocks.tcl
+
+$(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(GRT_INPUTS)
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
+	$(RUN) $(BUILD_DIR)/grt.log $(OPENROAD) flow/common/global_route.tcl
+	CORNER=SS HOLD_INPUT=grt_setup HOLD_OUTPUT=grt_hold_SS HOLD_PARASITICS=global_routing \
+	  $(RUN) $(BUILD_DIR)/grt_hold_SS.log $(OPENROAD) flow/common/hold.tcl
+	CORNER=FF HOLD_INPUT=grt_hold_SS HOLD_OUTPUT=grt HOLD_PARASITICS=global_routing \
+	  $(RUN) $(BUILD_DIR)/grt_hold_FF.log $(OPENROAD) flow/common/hold.tcl
+	for corner in $(TIMING_CORNERS); do \
+	  STAGE=grt CORNER=$$corner PARASITICS=global_routing \
+	    $(RUN) $(BUILD_DIR)/grt_timing_$$corner.log $(OPENROAD) flow/common/timing.tcl || exit 1; \
+	done
+
+# Detailed route and antenna check
+export DETAILED_ROUTE_ARGS
+ROUTE_INPUTS := flow/common/route.tcl $(BUILD_DIR)/grt.odb "DETAILED_ROUTE_ARGS=$(DETAILED_ROUTE_ARGS)" \
+  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" "CLOCK_LAYERS=$(CLOCK_LAYERS)"
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
+	$(RUN) $(BUILD_DIR)/route.log $(OPENROAD) flow/common/route.tcl
+
+# Fill, supply connections, hand-off netlist, DEF and parasitics per corner
+export FILL_CELLS RCX_RULES
+FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FINAL_INPUTS := flow/common/final.tcl flow/common/timing.tcl flow/common/clocks.tcl $(BUILD_DIR)/route.odb \
+  "FILL_CELLS=$(FILL_CELLS)" $(RCX_RULES)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(FINAL_INPUTS)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(RUN) $(BUILD_DIR)/final.log $(OPENROAD) flow/common/final.tcl
+	for corner in $(TIMING_CORNERS) TT; do \
+	  STAGE=final CORNER=$$corner PARASITICS=$(BUILD_DIR)/final_CORNER.spef \
+	    $(RUN) $(BUILD_DIR)/final_timing_$$corner.log $(OPENROAD) flow/common/timing.tcl || exit 1; \
+	done
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/common/report.py flow/common/image.py
+	$(RUN) $(BUILD_DIR)/final_report.log $(OPENROAD_PYTHON) flow/common/report.py final
+	$(RUN) $(BUILD_DIR)/final_image.log $(PYTHON_EXE) flow/common/image.py \
+	  $(BUILD_DIR)/final_boxes.txt $(BUILD_DIR)/final.png
+
+# GDS from the DEF and the kit's cell layouts
+GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(MACRO_GDS)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES KLAYOUT_TECH
+
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb FORCE
+	@$(STAMP) $@ flow/common/gds.py $(BUILD_DIR)/final.def $(GDS_FILES) $(KLAYOUT_TECH)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
+	$(RUN) $(BUILD_DIR)/gds.log klayout -b -r flow/common/gds.py
+
+# Abstract views of the routed block with extracted parasitics, one corner a session
 ABSTRACT_CORNERS := SS TT FF
 
-$(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/placed.odb FORCE
-	@$(STAMP) $@ flow/common/abstract.tcl $(SDC_FILE) $(BUILD_DIR)/placed.odb
+$(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/final.odb FORCE
+	@$(STAMP) $@ flow/common/abstract.tcl $(SDC_FILE) $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/abstract.stamp
 	for corner in $(ABSTRACT_CORNERS); do \
-	  CORNER=$$corner $(RUN) $(BUILD_DIR)/abstract_$$corner.log $(OPENROAD) flow/common/abstract.tcl || exit 1; \
+	  CORNER=$$corner STAGE=final VIEW_DIR=$(BUILD_DIR) \
+	    $(RUN) $(BUILD_DIR)/abstract_$$corner.log $(OPENROAD) flow/common/abstract.tcl || exit 1; \
+	done
+
+# Placed views, for a top that is synthesized and placed before the block is routed
+$(BUILD_DIR)/abstract_placed.stamp: $(BUILD_DIR)/placed.odb FORCE
+	@$(STAMP) $@ flow/common/abstract.tcl $(SDC_FILE) $(BUILD_DIR)/placed.odb
+
+$(BUILD_DIR)/placed/$(DESIGN).lef: $(BUILD_DIR)/abstract_placed.stamp
+	mkdir -p $(BUILD_DIR)/placed
+	for corner in $(ABSTRACT_CORNERS); do \
+	  CORNER=$$corner STAGE=placed VIEW_DIR=$(BUILD_DIR)/placed \
+	    $(RUN) $(BUILD_DIR)/abstract_placed_$$corner.log $(OPENROAD) flow/common/abstract.tcl || exit 1; \
+	done
+
+# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
+views: $(BUILD_DIR)/final.gds $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.odb
+	@for file in final.gds $(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(DESIGN)_$(corner).lib final_$(corner).spef) \
+	  final.v final.sdc; do \
+	  test -s $(BUILD_DIR)/$$file || { echo "views: missing $(BUILD_DIR)/$$file"; exit 1; }; \
+	  echo "views: $(BUILD_DIR)/$$file"; \
 	done
 
 # Early sign-off of the placed design
@@ -188,9 +321,9 @@ clean:
 
 FORCE:
 
-# Floorplan and scan targets of the placed design
-check-floorplan: $(BUILD_DIR)/placed.odb
-	$(OPENROAD_PYTHON) -exit tests/check_floorplan.py $(DESIGN) $(BUILD_DIR)/placed.odb --settings flow/$(DESIGN).mk
+# Floorplan and scan targets of the placed design with its chains
+check-floorplan: $(BUILD_DIR)/stitch.odb
+	$(OPENROAD_PYTHON) -exit tests/check_floorplan.py $(DESIGN) $(BUILD_DIR)/stitch.odb --settings flow/$(DESIGN).mk
 
 # Protocol models, outside CI, and the same models with planted faults
 model:
@@ -204,3 +337,62 @@ ci:
 	$(CLEAR_SETTINGS) bash tests/ci.sh
 
 .PHONY: check-floorplan model model-bad ci
+
+# Project checks of what sign-off does not measure, on the routed design
+CHECK_DB ?= $(BUILD_DIR)/final.odb
+CHECK_SPEF ?= $(BUILD_DIR)/final_SS.spef
+PORT_FINAL := build/rua_port
+SRAM_MODEL := $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+
+check-clocks:
+	$(OPENROAD_PYTHON) -exit checks/clock_tree.py $(CHECK_DB) --liberty $(SS_LIBS) $(MACRO_LIBS) \
+	  --sdc $(SDC_FILE) --spef $(CHECK_SPEF) $(CLOCK_CHECK_ARGS)
+
+check-lanes:
+	$(OPENROAD_PYTHON) -exit checks/lane_skew.py $(CHECK_DB) --liberty $(SS_LIBS) --sdc $(SDC_FILE) \
+	  --spef $(CHECK_SPEF)
+
+check-cells:
+	$(OPENROAD_PYTHON) -exit checks/cell_figures.py $(CHECK_DB) --utilization $(CORE_UTILIZATION)
+
+check-ir:
+	$(PYTHON) checks/ir_sum.py --partition build/signoff/rua_port/report.json --top build/signoff/rua_top/report.json
+
+check-four-state:
+	$(PYTHON) checks/four_state.py --rtl designs/rua_top.json --work build/checks/four_state_rtl
+	$(PYTHON) checks/four_state.py --netlist build/rua_top/final.v $(PORT_FINAL)/final.v --sram $(SRAM_MODEL) \
+	  --work build/checks/four_state_final
+
+check-scan:
+	$(PYTHON) checks/scan_flush.py --netlist $(BUILD_DIR)/final.v $(SCAN_CHECK_BLOCKS) --top $(DESIGN) \
+	  --chains $(SCAN_CHECK_CHAINS) --sram $(SRAM_MODEL) --work build/checks/scan_$(DESIGN)
+
+FLAT_ARGS = --netlist build/rua_top/final.v --block-netlist $(PORT_FINAL)/final.v \
+  --sdc flow/rua_top.sdc checks/flat_crossings.sdc
+
+check-flat:
+	$(PYTHON) checks/flat_timing.py --corner SS $(FLAT_ARGS) --liberty $(SS_LIBS) $(SRAM_LIB) \
+	  --top-spef build/rua_top/final_SS.spef --block-spef $(PORT_FINAL)/final_SS.spef --clock core_clk:600:100 \
+	  --work build/checks/flat_SS
+	$(PYTHON) checks/flat_timing.py --corner FF $(FLAT_ARGS) --liberty $(FF_LIBS) $(SRAM_LIB) \
+	  --top-spef build/rua_top/final_FF.spef --block-spef $(PORT_FINAL)/final_FF.spef --work build/checks/flat_FF
+
+# Every level from a clean checkout to GDS, then sign-off and the project checks. Each step runs
+# even when an earlier one failed, and the target fails if any did.
+signoff:
+	@status=0; \
+	for step in "DESIGN=rua_port views" "DESIGN=rua_top views"; do \
+	  $(CLEAR_SETTINGS) $(MAKE) THREADS=$(THREADS) $$step || status=1; \
+	done; \
+	for level in rua_port rua_top; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	for check in check-clocks check-lanes check-cells check-scan; do \
+	  $(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_port $$check || status=1; \
+	done; \
+	for check in check-clocks check-cells check-scan check-ir check-four-state check-flat; do \
+	  $(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_top $$check || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: check-clocks check-lanes check-cells check-ir check-four-state check-scan check-flat signoff

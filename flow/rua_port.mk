@@ -22,3 +22,35 @@ CELL_PAD = 0
 DONT_TOUCH_INSTANCES = u_fwd_clock.*
 DONT_TOUCH_NETS = tx_fclk u_fwd_clock.*
 FREE_CASE_PORTS = scan_en
+
+# Scan chains
+# Seven chains on core_clk and one on rx_fclk, as scan_in and scan_out bits of each clock
+SCAN_CHAINS = core_clk:0-6 rx_fclk:7
+SCAN_STRIP_WIDTH = 3.0
+
+# Clock tree
+# The inverter of the forwarded clock comes off core_clk for the tree and is hung on the lane
+# registers' branch afterwards (flow/rua_port/cts_hook.tcl).
+CLOCK_WIRE_LAYER = M5
+CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+CTS_DETACH_PINS = u_fwd_clock.u_fclk_inv/A
+CTS_HOOK = flow/rua_port/cts_hook.tcl
+CTS_REPAIR_TIMING_ARGS =
+HOLD_REPAIR_ARGS = -hold_margin 3 -max_buffer_percent 40
+LANE_INPUTS = rx_lane0 rx_lane1 rx_lane2 rx_lane3
+LANE_OUTPUTS = tx_lane0 tx_lane1 tx_lane2 tx_lane3
+LANE_OUTPUTS_PATTERN = tx_lane*
+
+# Routing
+# The keep-out's M1 to M4 obstructions, made at the floorplan, keep its wires on M5 and M6.
+GROUTE_ADJUSTMENTS = M2-M6 0.25
+GROUTE_ARGS = -congestion_iterations 50 -verbose
+GROUTE_REPAIR_TIMING_ARGS =
+DETAILED_ROUTE_ARGS = -droute_end_iter 64
+
+# Project checks
+CLOCK_CHECK_ARGS = --clock core_clk:600:80 --clock rx_fclk:350:80
+SCAN_CHECK_CHAINS = 8
+SCAN_CHECK_BLOCKS =

@@ -6,10 +6,12 @@ PORT_LEF ?= $(PORT_DIR)/rua_port.lef
 PORT_LIB_SS ?= $(PORT_DIR)/rua_port_SS.lib
 PORT_LIB_TT ?= $(PORT_DIR)/rua_port_TT.lib
 PORT_LIB_FF ?= $(PORT_DIR)/rua_port_FF.lib
+PORT_PLACED_LIB ?= $(PORT_DIR)/placed/rua_port_SS.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 MACRO_LEFS = $(SRAM_LEF) $(PORT_LEF)
 MACRO_LIBS = $(SRAM_LIB) $(PORT_LIB_SS)
+SYNTH_MACRO_LIBS = $(SRAM_LIB) $(PORT_PLACED_LIB)
 
 # Synthesis
 # Keep the hierarchy, so that ABC maps each unit on its own: flat mapping of the top took 29 minutes.
@@ -49,3 +51,9 @@ FREE_CASE_PORTS = scan_en
 FLOORPLAN_SETTINGS = "PORT_LIFT=$(PORT_LIFT)" "PORT_CHANNEL=$(PORT_CHANNEL)" "EDGE_GAP_MIN=$(EDGE_GAP_MIN)" \
   "PAIR_GAP=$(PAIR_GAP)" "MACRO_HALO=$(MACRO_HALO)" "KEEPOUT_SIZE=$(KEEPOUT_SIZE)"
 PLACE_SETTINGS = "CLUSTER_STRAP_WIDTH=$(CLUSTER_STRAP_WIDTH)"
+
+# Project checks
+# The partitions' clock pins start their own trees, so they are shown but not counted as sinks.
+CLOCK_CHECK_ARGS = --clock core_clk:600:100 --partition-cells rua_port
+SCAN_CHECK_CHAINS = 38
+SCAN_CHECK_BLOCKS = build/rua_port/final.v

@@ -1,6 +1,7 @@
 # Floorplan and scan targets
 
 import argparse
+import collections
 import re
 import sys
 
@@ -72,12 +73,104 @@ def keepouts(block, level):
     return boxes
 
 
+def net_driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    return None
+
+
+def single_input(inst):
+    pins = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    return pins[0] if len(pins) == 1 else None
+
+
+def clock_source(net, cache):
+    """The clock port behind a clock pin's net, through buffers, inverters and clock gates, and
+    whether the edge arrives inverted."""
+    if net in cache:
+        return cache[net]
+    cache[net] = (None, False)
+    source = net_driver(net)
+    result = (None, False)
+    if isinstance(source, odb.dbBTerm):
+        result = (source.getName(), False)
+    elif source is not None:
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        upstream = inst.findITerm("CLK") if master.startswith("ICG") else single_input(inst)
+        if upstream is not None and upstream.getNet() is not None:
+            port, inverted = clock_source(upstream.getNet(), cache)
+            result = (port, inverted != master.startswith(("INV", "CKINV")))
+    cache[net] = result
+    return result
+
+
+def flop_clock(inst, cache):
+    net = inst.findITerm("CLK").getNet()
+    return clock_source(net, cache) if net is not None else (None, False)
+
+
+def synchronizer_first_stage(inst, cache):
+    """A flop whose data comes straight from a flop of another clock."""
+    net = inst.findITerm("D").getNet()
+    for _ in range(8):
+        if net is None:
+            return False
+        source = net_driver(net)
+        if not isinstance(source, odb.dbITerm):
+            return False
+        upstream = source.getInst()
+        if upstream.getMaster().isSequential():
+            clock_pin = upstream.findITerm("CLK")
+            if clock_pin is None or clock_pin.getNet() is None:
+                return False
+            return clock_source(clock_pin.getNet(), cache)[0] != flop_clock(inst, cache)[0]
+        pin = single_input(upstream)
+        if pin is None:
+            return False
+        net = pin.getNet()
+    return False
+
+
+def trace_chain(block, bit):
+    """Walk a chain back from scan_out[bit] to the port that feeds it, through buffers."""
+    term = block.findBTerm(f"scan_out[{bit}]")
+    if term is None or term.getNet() is None:
+        return None, [], "no scan_out port"
+    net = term.getNet()
+    flops = []
+    seen = set()
+    for _ in range(100000):
+        source = net_driver(net)
+        if source is None:
+            return None, flops, "undriven net " + net.getName()
+        if isinstance(source, odb.dbBTerm):
+            return source.getName(), list(reversed(flops)), ""
+        inst = source.getInst()
+        if inst.getMaster().getName().startswith(("SDFH", "SDFL")):
+            if inst.getName() in seen:
+                return None, flops, "loop at " + inst.getName()
+            seen.add(inst.getName())
+            flops.append(inst)
+            pin = inst.findITerm("SI")
+        else:
+            pin = single_input(inst)
+        if pin is None or pin.getNet() is None:
+            return None, flops, "chain breaks at " + inst.getName()
+        net = pin.getNet()
+    return None, flops, "chain too long"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("odb")
     parser.add_argument("--settings", help="the level's flow settings (make include file)")
-    parser.add_argument("--plant", choices=["cell_in_keepout", "pin_side", "macro_orient"],
+    parser.add_argument("--plant", choices=["cell_in_keepout", "pin_side", "macro_orient", "chain_mix"],
                         help="damage the database in memory first, to see the check fail")
     args = parser.parse_args()
     targets = TARGETS[args.level]
@@ -110,6 +203,20 @@ def main():
         victim = next(inst for inst in block.getInsts() if inst.getMaster().getName() in MACRO_ORIENTS)
         victim.setOrient("MX")
         print(f"check_floorplan: planted {victim.getName()} in MX")
+
+    elif args.plant == "chain_mix":
+        cache = {}
+        first = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
+                     and flop_clock(inst, cache)[0] == "core_clk")
+        second = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
+                      and flop_clock(inst, cache)[0] == "rx_fclk")
+        first_net = first.findITerm("SI").getNet()
+        second_net = second.findITerm("SI").getNet()
+        first.findITerm("SI").disconnect()
+        second.findITerm("SI").disconnect()
+        first.findITerm("SI").connect(second_net)
+        second.findITerm("SI").connect(first_net)
+        print(f"check_floorplan: planted swapped scan inputs of {first.getName()} and {second.getName()}")
 
     # Utilization over the core less the keep-outs
     print("== utilization")
@@ -233,12 +340,48 @@ def main():
           + (f" ({len(plain)} plain, e.g. {plain[0]})" if plain else ""))
     scan_outs = [term for term in block.getBTerms() if term.getName().startswith("scan_out")]
     stitched = [term for term in scan_outs if term.getNet() is not None
-                and any(iterm.isOutputSignal() and iterm.getInst().getMaster().isSequential()
-                        for iterm in term.getNet().getITerms())]
-    if stitched:
-        check(len(stitched) == targets["scan_chains"], f"{len(stitched)} chains of {targets['scan_chains']} stitched")
+                and any(iterm.isOutputSignal() for iterm in term.getNet().getITerms())
+                and not all(iterm.getInst().getMaster().getName().startswith("TIE")
+                            for iterm in term.getNet().getITerms() if iterm.isOutputSignal())]
+    expected = {}
+    if args.settings:
+        for item in read_settings(args.settings).get("SCAN_CHAINS", "").split():
+            clock, bits = item.split(":")
+            first, _, last = bits.partition("-")
+            for bit in range(int(first), int(last or first) + 1):
+                expected[bit] = clock
+    if not expected:
+        print("   note  no SCAN_CHAINS in the settings, so chains are not traced")
     else:
-        print(f"   note  chains not stitched yet: {len(scan_outs)} scan outputs are tied, so only the flop swap is checked")
+        print("== scan chains")
+        cache = {}
+        scan_flops = {inst.getName() for inst in flops if inst.getMaster().getName().startswith(("SDFH", "SDFL"))}
+        on_chains = collections.Counter()
+        traced = 0
+        for bit, clock in sorted(expected.items()):
+            source, chain, problem = trace_chain(block, bit)
+            where = f"chain {bit}"
+            if problem or not chain:
+                check(False, f"{where}: traced from scan_out[{bit}] ({problem or 'no flop on it'})")
+                continue
+            traced += 1
+            check(source == f"scan_in[{bit}]", f"{where}: {len(chain)} flops from {source} to scan_out[{bit}]")
+            clocks = collections.Counter(flop_clock(inst, cache) for inst in chain)
+            text = ", ".join(f"{count} on {port}{' inverted' if inverted else ''}"
+                             for (port, inverted), count in sorted(clocks.items(), key=str))
+            check(set(clocks) == {(clock, False)}, f"{where}: every flop on the rising edge of {clock} ({text})")
+            check(not synchronizer_first_stage(chain[-1], cache),
+                  f"{where}: ends on {chain[-1].getName()}, no synchronizer's first stage")
+            for inst in chain:
+                on_chains[inst.getName()] += 1
+        check(traced == targets["scan_chains"], f"{traced} chains of {targets['scan_chains']} traced")
+        missing = sorted(scan_flops - set(on_chains))
+        repeated = sorted(name for name, count in on_chains.items() if count > 1)
+        check(not missing and not repeated,
+              f"{len(scan_flops)} scan flops, each on exactly one chain ({len(missing)} on none"
+              + (f", e.g. {missing[0]}" if missing else "") + f", {len(repeated)} on more than one)")
+    if not stitched:
+        print(f"   note  chains not stitched yet: {len(scan_outs)} scan outputs are tied")
 
     # Flow settings: routing layers and keep-out layers
     print("== flow settings")

@@ -52,11 +52,11 @@ signoff_ok() {
 # Start the top's function checks beside the partition's flow. The top's mutant proofs take up to
 # 32 GB, so they never run beside the top's synthesis.
 echo "-- top-function, in the background"
-run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_top &
+run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top &
 top_function=$!
 
-# Take the partition through global placement and its views
-step port-place make place abstract DESIGN=rua_port THREADS=4
+# Take the partition through placement and scan stitching, and write its placed views
+step port-place make place stitch abstract-placed DESIGN=rua_port THREADS=4
 
 # Hold the placed partition to the floorplan and scan targets, and see the check fail on a planted fault
 step port-floorplan-targets make check-floorplan DESIGN=rua_port
@@ -73,7 +73,7 @@ step port-early signoff_ok signoff/rua_port.toml --early build/rua_port/placed.o
 # Check the partition's function once the top's mutants are done, then synthesize the top
 wait "$top_function"
 report top-function
-step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_port
+step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_port
 step top-synth make synth DESIGN=rua_top THREADS=4
 step top-early signoff_ok signoff/rua_top.toml --early build/rua_top/synth.v -j 4 --out build/ci/so_top_early
 

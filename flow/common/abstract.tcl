@@ -3,23 +3,35 @@
 set out $::env(BUILD_DIR)
 set design $::env(DESIGN)
 set corner $::env(CORNER)
+set stage $::env(STAGE)
+set views $::env(VIEW_DIR)
 set_thread_count $::env(THREADS)
-read_db $out/placed.odb
+read_db $out/$stage.odb
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
 # Read the main mode's constraints without port drivers
+# A placed block has ideal clocks and estimated wires, a routed one its tree and extracted wires.
 set MODE func
 set abstract_views 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$stage eq "placed"} {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  # Read the parasitics again after the SDC, whose loads would otherwise be timed wrongly
+  set ::clock_tree_built 1
+  read_spef $out/${stage}_$corner.spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $out/${stage}_$corner.spef
+}
 
 # Write the timing model of this corner, and the LEF once
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

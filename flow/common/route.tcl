@@ -1,0 +1,22 @@
+# Detailed route
+
+set out $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+read_db $out/grt.odb
+if {![grt::have_routes]} {
+  read_guides $out/grt.guide
+}
+
+# Route to a clean result on the design's layers
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1 \
+  {*}$::env(DETAILED_ROUTE_ARGS)
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# Check antennas by the technology's rules
+check_antennas -report_file $out/route_antennas.rpt
+write_db $out/route.odb
+if {$violations > 0} {
+  error "route: $violations violations left, see $out/route_drc.rpt"
+}

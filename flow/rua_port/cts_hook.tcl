@@ -1,0 +1,117 @@
+# Forwarded clock after the tree
+
+set fwd_inverter u_fwd_clock.u_fclk_inv
+set fwd_delays {u_fwd_clock.u_fclk_delay0 u_fwd_clock.u_fclk_delay1}
+# Delay cells in rising order of delay. The HB cells are the kit's delay cells, which the tools may
+# not pick (DONT_USE_CELLS), so they are only placed here by hand.
+set fwd_delay_masters {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_R}
+
+proc instance_center {cell} {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+}
+
+proc lane_register_clock_pins {} {
+  set pins {}
+  foreach cell [get_cells -quiet [get_fanin -to [get_ports $::env(LANE_OUTPUTS_PATTERN)] -startpoints_only -only_cells -flat]] {
+    # Skip the top instance, which stands for the input ports
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Hang the inverter on the lane registers' leaf net nearest to it, so that it shares their branch
+proc after_tree {} {
+  lassign [instance_center [get_cells $::fwd_inverter]] x y
+  set best ""
+  set best_distance 1e12
+  foreach pin [lane_register_clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [instance_center [get_cells -of_objects $driver]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best [get_full_name $net]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net of the lane registers found"
+  }
+  set inverter [get_cells $::fwd_inverter]
+  unset_dont_touch $inverter
+  connect_pin $best $::fwd_inverter/A
+  set_dont_touch $inverter
+  puts "cts: hung $::fwd_inverter/A on $best, [format %.1f [expr {$best_distance / 2000.0}]] um from its driver"
+}
+
+# Worst margin of the lane pins on either side of the window
+proc lane_margin {} {
+  set setup 1e9
+  set hold 1e9
+  set fastest -1e9
+  foreach port [get_ports $::env(LANE_OUTPUTS_PATTERN)] {
+    set setup [expr {min($setup, [get_property $port slack_max])}]
+    set fastest [expr {max($fastest, [get_property $port slack_max])}]
+    set hold [expr {min($hold, [get_property $port slack_min])}]
+  }
+  return [list $setup $hold $fastest]
+}
+
+# Hold every lane pin's late arrival within 20 ps of the fastest during setup repair, so that each
+# lane's data-to-clock spread stays inside its 40 ps. The tighter margin is a flow-only constraint on
+# tx_fclk, whose only endpoints are the lane pins, and the SDC is read again after repair.
+proc before_repair {} {
+  lassign [lane_margin] setup hold fastest
+  set extra [expr {$fastest - 20.0}]
+  if {$extra > 0} {
+    # 30 ps is the SDC's setup uncertainty
+    set_clock_uncertainty -setup [expr {30.0 + $extra}] [get_clocks tx_fclk]
+    puts [format "cts: lane pins held to %.1f ps of extra setup margin during repair" $extra]
+  }
+}
+
+# Pick the delay cells that center the lane outputs in their window at the slow corner
+proc after_repair {} {
+  read_sdc $::env(SDC_FILE)
+  foreach port $::env(FREE_CASE_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+  set_propagated_clock [all_clocks]
+  set cells [get_cells $::fwd_delays]
+  unset_dont_touch $cells
+  set best ""
+  set best_margin -1e9
+  foreach first $::fwd_delay_masters {
+    foreach second $::fwd_delay_masters {
+      if {[lsearch $::fwd_delay_masters $second] < [lsearch $::fwd_delay_masters $first]} {
+        continue
+      }
+      replace_cell [lindex $::fwd_delays 0] $first
+      replace_cell [lindex $::fwd_delays 1] $second
+      estimate_parasitics -placement
+      lassign [lane_margin] setup hold fastest
+      puts [format "cts: forwarded clock delay %s + %s, lane setup %.1f ps, hold %.1f ps" \
+        $first $second $setup $hold]
+      if {min($setup, $hold) > $best_margin} {
+        set best_margin [expr {min($setup, $hold)}]
+        set best [list $first $second]
+      }
+    }
+  }
+  replace_cell [lindex $::fwd_delays 0] [lindex $best 0]
+  replace_cell [lindex $::fwd_delays 1] [lindex $best 1]
+  set_dont_touch $cells
+  estimate_parasitics -placement
+  puts "cts: forwarded clock delay [join $best { + }], worst lane margin [format %.1f $best_margin] ps"
+  detailed_placement
+}

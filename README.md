@@ -8,35 +8,42 @@ The port partition after placement (run P4): the 80-entry receive buffer along t
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition meets its placement target. The top misses the period by 177 ps at its write arbitration after setup repair (run T1), and its own logic is 75,000 cells against a plan of 17,000. Nothing is routed yet.
+The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition has scan chains, clock trees and a global route (run P5), and its detailed route, GDS and first whole sign-off run are in progress. The top misses the period by 152 ps at its write allocation after setup repair (run T2), and its own logic is 68,560 cells against a plan of 17,000 and the 51,000 that sign-off allows. The top has no clock tree or route yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, in | at least 3.0 updates per cycle | 3.06 | `+test=workload`, 40858e4 |
-| Sustained throughput, out | at least 3.0 updates per cycle | 3.06 | `+test=workload`, 40858e4 |
-| Partition setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -18.4 ps | P4, c4fa442 |
-| Partition utilization | 58% | 59.5% placed | P4, c4fa442 |
-| Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed | P4, c4fa442 |
+| Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | `+test=workload`, 7b817e0 |
+| Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | `+test=workload`, 7b817e0 |
+| Partition setup slack at SS | no worse than -50 ps placed, 0 at sign-off | +16.8 ps after global route, propagated clocks | P5 |
+| Partition hold slack at SS and FF | 0 at sign-off | +7.0 ps and -1.7 ps after global route | P5 |
+| Partition utilization | 58% | 59.2% placed, 71.9% after the tree and hold repair | P4, P5 |
+| Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed, 65,052 after global route | P4, P5 |
 | Partition outline | about 155 x 78 um | 177.8 x 90.2 um | P4, c4fa442 |
-| Top cells, own | planned 17,000, ceiling 34,000 | 75,093 synthesized | T1, 6d4d761 |
-| Top utilization | 46% | 46.8% placed | T1, 6d4d761 |
-| Top setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -177 ps (-557 ps before repair) | T1, 6d4d761 |
-| Top outline | about 840 x 168 um | 968.8 x 196.0 um | T1, 6d4d761 |
-| Top's longest path at SS | 1.0 ns | 1.69 ns (scheduler pick), ideal clock, no wires | run A3, 40858e4 |
-| SLVT share | at most 25% of cells | 0.6% in the partition, 4.5% at the top | P4, T1 |
-| Clock insertion, skew, per-lane spread, IR drop | see the specification | not measured, no clock tree yet | |
+| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341 ps, 92 ps after global route | P5 |
+| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 166 ps, 16 ps after global route | P5 |
+| Per-lane spread at SS | at most 40 ps | RX 12 ps, TX 69 ps after global route | P5 |
+| Top cells, own | planned 17,000, ceiling 34,000 | 68,560 synthesized | T3 synthesis, 7b817e0 |
+| Top utilization | 46% | 46.5% placed | T2, 89a3164 |
+| Top setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -152 ps (-517 ps before repair) | T2, 89a3164 |
+| Top outline | about 840 x 168 um | 967.7 x 195.5 um | T2, 89a3164 |
+| Top's longest path at SS, ideal clock, no wires | 1.0 ns | 1.10 ns (write allocation) | run A5, 7b817e0 |
+| SLVT share | at most 25% of cells | 0.6% in the partition placed, 5.1% at the top | P4, T2 |
+| Coverage of the top's benches | 90% of lines and branches | 99.6% of lines, 99.3% of branches | sign-off coverage check, 89a3164 |
+| IR drop, scan shift, four-state reset, flat timing | see the specification | not measured, no routed level yet | |
 
-Open items stand in `signoff/pending` with their reasons, and the run records are in `runs/`. The testbench's ten runs pass on both levels, and both levels pass the mutant bars. The top's synthesis once stopped in CI because the CI run exported the partition's RTL file list to it; the flow now takes each level's file list from its own design file and CI clears the per-level settings before it starts. CI takes about 85 minutes.
+Open items stand in `signoff/pending` with their reasons, and the run records are in `runs/`. The testbench's ten runs pass on both levels. The partition passes the mutant bars. The top catches 25 of its 30 mutants over all modules, one short of the bar, which stands as a pending row. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). CI takes about 85 minutes.
 
 ## Using the repository
 
-The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator 5, KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
+The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks of both levels, the partition through placement, the floorplan target check, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition through placement and scan stitching, the floorplan and scan target check, and the early sign-off of both levels |
 | `make place DESIGN=rua_port` | synthesis, scan swap, floorplan, power grid and placement of the partition |
-| `make synth DESIGN=rua_top` | the partition's views, then the top's synthesis |
+| `make views DESIGN=rua_port` | then scan stitching, clock trees, hold repair, global and detailed routing, fill, GDS, and the LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own checks (`check-clocks`, `check-lanes`, `check-cells`, `check-scan`, `check-ir`, `check-four-state`, `check-flat`) |
+| `make synth DESIGN=rua_top` | the placed partition's views, then the top's synthesis |
 | `make model` | the Murphi models of the link and the scheduler pipeline (outside CI) |
 | `signoff run signoff/rua_top.toml --only design,bench --out build/so_top` | the testbench on the RTL |
 | `python3 model/rua_model.py` | the reference model's sustained run |
