@@ -14,14 +14,14 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 |---|---|---|---|
 | Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | `+test=workload`, 7b817e0 |
 | Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | `+test=workload`, 7b817e0 |
-| Partition setup slack at SS | no worse than -50 ps placed, 0 at sign-off | +16.8 ps after global route, propagated clocks | P5 |
-| Partition hold slack at SS and FF | 0 at sign-off | +7.0 ps and -1.7 ps after global route | P5 |
-| Partition utilization | 58% | 59.2% placed, 71.9% after the tree and hold repair | P4, P5 |
-| Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed, 65,052 after global route | P4, P5 |
+| Partition setup slack at SS | no worse than -50 ps placed, 0 at sign-off | +16.8 ps after global route, propagated clocks | P5, 4e95c0f |
+| Partition hold slack at SS and FF | 0 at sign-off | +7.0 ps and -1.7 ps after global route | P5, 4e95c0f |
+| Partition utilization | 58% | 59.2% placed, 71.9% after the tree and hold repair | P4, P5 (4e95c0f) |
+| Partition cells | planned 23,000, ceiling 46,000 | 44,409 placed, 65,052 after global route | P4, P5 (4e95c0f) |
 | Partition outline | about 155 x 78 um | 177.8 x 90.2 um | P4, c4fa442 |
-| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341 ps, 92 ps after global route | P5 |
-| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 166 ps, 16 ps after global route | P5 |
-| Per-lane spread at SS | at most 40 ps | RX 12 ps, TX 69 ps after global route | P5 |
+| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341 ps, 92 ps after global route | P5, 4e95c0f |
+| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 166 ps, 16 ps after global route | P5, 4e95c0f |
+| Per-lane spread at SS | at most 40 ps | RX 12 ps, TX 69 ps after global route | P5, 4e95c0f |
 | Top cells, own | planned 17,000, ceiling 34,000 | 68,560 synthesized | T3 synthesis, 7b817e0 |
 | Top utilization | 46% | 46.5% placed | T2, 89a3164 |
 | Top setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -152 ps (-517 ps before repair) | T2, 89a3164 |
