@@ -1,7 +1,7 @@
 Partition scan chains, clock tree and routing
 =============================================
 
-Run P5 took the partition from the legal placement of run P4 through scan stitching, the clock trees, hold repair and global routing. Detailed routing, fill, GDS and the first whole sign-off run had not finished when this record was written, so the record ends at global route. Every stage ran with ``make DESIGN=rua_port THREADS=8 STAGE`` in ``build/rua_port``, and every figure below comes from the report of the stage that is named beside it.
+Run P5 took the partition from the legal placement of run P4 through scan stitching, the clock trees, hold repair and global routing. Detailed routing was stopped in its fifth iteration with 5,317 violations, so fill, GDS and the first whole sign-off run were not reached. Every stage ran with ``make DESIGN=rua_port THREADS=8 STAGE`` in ``build/rua_port``, and every figure below comes from the report of the stage that is named beside it.
 
 Scan chains
 -----------
@@ -66,3 +66,32 @@ global route overflow                      n/a                 n/a              
 =========================================  ==================  ==================  ==================
 
 Insertion is the latest register clock pin, skew the spread of the register clock pins' latencies (midway between early and late), both from ``build/rua_port/*_clocks.rpt``.
+
+Global and detailed routing
+---------------------------
+
+Global routing on M2 to M6, with the keep-out's M1 to M4 obstructions from the floorplan, had no overflow and used 43.5% of the resources (M2 57.1%, M3 49.0%, M4 51.3%). Setup closed at global route (+16.8 ps at SS), but the routed estimate raised the ``core_clk`` skew from 67 to 92 ps, because the gated branches of the receive buffer lengthened, and FF hold repair at global route added another 3,953 buffers. The partition reached 65,052 cells and 71.9% utilization, 14 points above the specification's 58%.
+
+Detailed routing ran for 112 minutes and was stopped in its fifth iteration with 5,317 violations, mostly shorts and end-of-line spacing on M2 to M4 where the hold buffers are densest::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 43550 violations.
+   [INFO DRT-0195] Start 4th optimization iteration.
+       Completing 100% with 5317 violations.
+
+At about 11 minutes an iteration it would have needed hours more, on a layout that has to be rebuilt from the clock tree anyway. No routed database, fill, GDS, extracted views or full sign-off run exist from run P5. ``signoff run signoff/rua_port.toml --early build/rua_port/grt.odb`` on the global-routed database, with the chains stitched, gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing.
+
+Causes and the next run
+-----------------------
+
+The density comes from hold repair on the shift paths, 17,082 buffers in all, and that comes from the skew between the 92 gated branches and the free registers. The next run should:
+
+- balance the gated branches against the free ones before hold repair, by upsizing the clock gates or by inserting delay on the free branch after the tree, and judge the skew at global route;
+- keep shift neighbors on one gated branch where the wire allows, by grouping each strip's flip-flops by clock gate before ordering them by position;
+- keep the lane output registers' chain neighbors inside their lane region, since a scan stub out of the region put up to 13.5 fF on a lane register's QN and took the worst TX spread at global route to 69 ps (lane 0) against the 40 ps target;
+- size the outline again if the partition still ends more than 3 points above 58%.
+
+What was not run
+----------------
+
+The ``route``, ``final``, ``gds`` and ``abstract`` stages and the routed-view targets have not completed, so the antenna check, filler placement, extraction, GDS stream and the routed Liberty and LEF are untested on this design. The full sign-off run was not started. The placed views (``make abstract-placed``) were not rebuilt in this run.

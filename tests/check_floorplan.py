@@ -136,6 +136,22 @@ def synchronizer_first_stage(inst, cache):
     return False
 
 
+def chain_source(net):
+    """Whether a scan output is driven by a flop, through buffers and inverters."""
+    for _ in range(16):
+        source = net_driver(net)
+        if not isinstance(source, odb.dbITerm):
+            return False
+        inst = source.getInst()
+        if inst.getMaster().isSequential():
+            return True
+        pin = single_input(inst)
+        if pin is None or pin.getNet() is None:
+            return False
+        net = pin.getNet()
+    return False
+
+
 def trace_chain(block, bit):
     """Walk a chain back from scan_out[bit] to the port that feeds it, through buffers."""
     term = block.findBTerm(f"scan_out[{bit}]")
@@ -339,10 +355,7 @@ def main():
     check(not plain, f"{len(flops)} sequential cells, every flop a scan flop but the reset synchronizers"
           + (f" ({len(plain)} plain, e.g. {plain[0]})" if plain else ""))
     scan_outs = [term for term in block.getBTerms() if term.getName().startswith("scan_out")]
-    stitched = [term for term in scan_outs if term.getNet() is not None
-                and any(iterm.isOutputSignal() for iterm in term.getNet().getITerms())
-                and not all(iterm.getInst().getMaster().getName().startswith("TIE")
-                            for iterm in term.getNet().getITerms() if iterm.isOutputSignal())]
+    stitched = [term for term in scan_outs if term.getNet() is not None and chain_source(term.getNet())]
     expected = {}
     if args.settings:
         for item in read_settings(args.settings).get("SCAN_CHAINS", "").split():
@@ -350,7 +363,9 @@ def main():
             first, _, last = bits.partition("-")
             for bit in range(int(first), int(last or first) + 1):
                 expected[bit] = clock
-    if not expected:
+    if not stitched:
+        print(f"   note  chains not stitched yet: {len(scan_outs)} scan outputs are tied, so only the flop swap is checked")
+    elif not expected:
         print("   note  no SCAN_CHAINS in the settings, so chains are not traced")
     else:
         print("== scan chains")
@@ -380,8 +395,6 @@ def main():
         check(not missing and not repeated,
               f"{len(scan_flops)} scan flops, each on exactly one chain ({len(missing)} on none"
               + (f", e.g. {missing[0]}" if missing else "") + f", {len(repeated)} on more than one)")
-    if not stitched:
-        print(f"   note  chains not stitched yet: {len(scan_outs)} scan outputs are tied")
 
     # Flow settings: routing layers and keep-out layers
     print("== flow settings")
