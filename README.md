@@ -8,7 +8,7 @@ The port partition after placement (run P4): the 80-entry receive buffer along t
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition has scan chains, clock trees and a global route (run P5), and its detailed route, GDS and first whole sign-off run are in progress. The top misses the period by 152 ps at its write allocation after setup repair (run T2), and its own logic is 68,560 cells against a plan of 17,000 and the 51,000 that sign-off allows. The top has no clock tree or route yet.
+The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition has scan chains, clock trees and a global route with setup met (run P5), but its detailed route was stopped with 5,317 violations: hold repair on the scan shift paths added 17,082 buffers and took it to 72% utilization. So neither level has a GDS or a whole sign-off run yet. The top misses the period by 152 ps at its write allocation after setup repair (run T2), and its own logic is 68,560 cells against a plan of 17,000 and the 51,000 that sign-off allows. The top has no clock tree or route yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
