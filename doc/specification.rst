@@ -51,7 +51,7 @@ The four ``rx_fclk`` clocks are asynchronous to ``core_clk``, to ``cfg_clk`` and
 Forwarded transmit clock
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tx_fclk`` is ``core_clk`` inverted by one clock inverter, followed by a chain of delay cells, and leaves the partition on its south edge beside the keep-out. The lane output registers launch on the rise of ``core_clk``, so the inversion alone puts the rise of ``tx_fclk`` half a period after each launch. The delay cells then add what the lane registers' clock-to-output adds to the data, so that the rise sits in the middle of each bit at every corner. The SS library gives a lane register (``DFFHQNx2_ASAP7_75t_R``, 10 ps clock slew, 5.8 fF) about 103 ps of clock-to-output and the FF library about 51 ps. The inverter and the 128 lane output registers of a partition hang on one balanced branch of the ``core_clk`` tree, so that the skew between them stays small. The window budget that the match must meet is derived under Interface timing.
+``tx_fclk`` is ``core_clk`` inverted by one clock inverter, followed by a chain of delay cells, and leaves the partition on its south edge beside the keep-out. The lane output registers launch on the rise of ``core_clk``, so the inversion alone puts the rise of ``tx_fclk`` half a period after each launch. The delay cells then add what the lane registers' clock-to-output adds to the data, so that the rise sits in the middle of each bit at every corner. The RTL instantiates two ``BUFx2`` cells, and the clock tree stage replaces them with the pair of delay cells that leaves the widest margin on both sides of the window at SS, which was two ``HB1xp67`` cells in run P5. The SS library gives a lane register (``DFFHQNx2_ASAP7_75t_R``, 10 ps clock slew, 5.8 fF) about 103 ps of clock-to-output and the FF library about 51 ps. The inverter and the 128 lane output registers of a partition hang on one balanced branch of the ``core_clk`` tree, so that the skew between them stays small. The window budget that the match must meet is derived under Interface timing.
 
 Static timing sees ``tx_fclk`` as a clock generated from ``core_clk`` with inversion at the partition's ``tx_fclk`` pin, and the lane outputs are constrained against it. The setup check from a ``core_clk`` rise then falls on the next rise of ``tx_fclk``, half a period later, which is the intended relation, so no multicycle exception is needed.
 
@@ -81,7 +81,7 @@ Level           Chains  Clock                ``scan_in`` bits at the top        
 ``rua_top``     1       ``cfg_clk``          37                                 about 40
 ==============  ======  ===================  =================================  =====================
 
-The planned lengths divide the flip-flop counts given under Sizes and margins. The receive clock chain of a partition holds the capture and staging registers and the storage of the four sixteen-word FIFOs, which makes it the longest, and it takes about 12.5 us to load at 200 MHz. The flow so far swaps every flip-flop for a scan flip-flop but does not stitch the chains, so the measured lengths are to be measured.
+The planned lengths divide the flip-flop counts given under Sizes and margins. The receive clock chain of a partition holds the capture and staging registers and the storage of the four sixteen-word FIFOs, which makes it the longest, and it takes about 12.5 us to load at 200 MHz. The flow stitches the partition's chains by location after placement (run P5): seven chains of 1,940 flip-flops on ``core_clk`` and one of 2,471 on ``rx_fclk``, with the four reset synchronizer flip-flops left off. The scan flip-flop (``SDFHx1``) has only an inverted output, so a chain returns its pattern true when its length is even and inverted when it is odd. Every partition chain has even length. The top's chains are not stitched yet.
 
 Resets
 ------
