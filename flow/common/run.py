@@ -22,6 +22,7 @@ def main():
                                    stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             out.write(line)
+            out.flush()
             if sys.stdout.isatty():
                 print(line, end="", flush=True)
         status = process.wait()
