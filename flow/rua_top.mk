@@ -47,6 +47,11 @@ DONT_TOUCH_INSTANCES =
 DONT_TOUCH_NETS =
 FREE_CASE_PORTS = scan_en
 
+# Scan chains
+# Five chains on core_clk and one on cfg_clk, on the top's own scan_in and scan_out bits
+SCAN_CHAINS = core_clk:32-36 cfg_clk:37
+SCAN_STRIP_WIDTH = 3.0
+
 # Settings that the floorplan and placement stamps follow
 FLOORPLAN_SETTINGS = "PORT_LIFT=$(PORT_LIFT)" "PORT_CHANNEL=$(PORT_CHANNEL)" "EDGE_GAP_MIN=$(EDGE_GAP_MIN)" \
   "PAIR_GAP=$(PAIR_GAP)" "MACRO_HALO=$(MACRO_HALO)" "KEEPOUT_SIZE=$(KEEPOUT_SIZE)"
