@@ -31,7 +31,17 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 | Coverage of the top's benches | 90% of lines and branches | 99.6% of lines, 99.3% of branches | sign-off coverage check, 89a3164 |
 | IR drop, scan shift, four-state reset, flat timing | see the specification | not measured, no routed level yet | |
 
-Open items stand in `signoff/pending` with their reasons, and the run records are in `runs/`. The testbench's ten runs pass on both levels. The partition passes the mutant bars. The top catches 25 of its 30 mutants over all modules, one short of the bar, which stands as a pending row. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). CI takes about 85 minutes.
+Open work, in the order it blocks sign-off:
+
+- The partition's hold repair on the scan shift paths. The 92 gated branches of the receive and TX buffers reach their flip-flops later than the free branches, and shift neighbors sit on different branches, so 17,082 hold buffers were added (run P5). The tree must balance the gated branches before hold repair, and the chains should keep neighbors on one branch.
+- The partition's `core_clk` skew (92 ps against 80 ps) and the TX lane spread (69 ps against 40 ps) at global route (run P5).
+- The top's write allocation, whose two rounds of request-grant-accept take about 600 ps on their own (runs A5 and T2). Round two needs a stage of its own, checked first in the reference model.
+- The top's size, 68,560 cells against the 51,000 that sign-off allows, most of it in the five write windows and the bin state.
+- The top's clock tree, with the SRAM clock pins hung on the register tree, its route and its GDS. The top's chains are stitched on run T2's placement, but no later stage has been run for the top.
+- The four-state check fails on stitched netlists, because each chain's last flip-flop, which drives `scan_out`, has no reset and is unknown after reset in functional operation.
+- The top's mutant score, 25 of 30 over all modules against 26 (see the testbench guide).
+
+Open items that sign-off judges stand in `signoff/pending` with their reasons, and the run records are in `runs/`. The testbench's ten runs pass on both levels. The partition passes the mutant bars. The top catches 25 of its 30 mutants over all modules, one short of the bar, which stands as a pending row. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). CI takes about 85 minutes.
 
 ## Using the repository
 
