@@ -81,6 +81,8 @@ Detailed routing ran for 112 minutes and was stopped in its fifth iteration with
 
 At about 11 minutes an iteration it would have needed hours more, on a layout that has to be rebuilt from the clock tree anyway. No routed database, fill, GDS, extracted views or full sign-off run exist from run P5. ``signoff run signoff/rua_port.toml --early build/rua_port/grt.odb`` on the global-routed database, with the chains stitched, gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing.
 
+A rerun from placement in a separate folder, with ``-balance_levels`` added to the tree builder's options, was stopped after SS hold repair. This OpenROAD reports the option as obsolete (CTS-0132) and ignores it, and the rerun gave the same 4,529 SS hold buffers and -2.4 ps of setup as run P5, which also shows that the flow repeats exactly at eight threads.
+
 Causes and the next run
 -----------------------
 
