@@ -13,6 +13,7 @@ P4     rua_port  placement              -18.4        -0.246    +9.7 ideal  n/a  
 P5     rua_port  detailed route         +16.8        0         -1.7 FF     0       5,317       65.1k  15,462 (core)    P5-port-route.rst
 T1     rua_top   placement              -177         -158      +9.7 ideal  29.9%   n/a         85.6k  187,396 (core)   T1-top-legal-placement.rst
 T2     rua_top   placement              -152         -94.5     +9.8 ideal  30.4%   n/a         76.0k  186,665 (core)   T2-top-pipelined-pick.rst
+T3     rua_top   placement              -6.9         -0.145    +9.9 ideal  30.4%   n/a         76.3k  186,759 (core)   T2-top-pipelined-pick.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
 Pictures and report excerpts of each level are in the folder of that level. Runs A1 to A3 (A1-top-arbitration.rst) compared arbitration schemes by simulation and synthesis and reached no layout stage.

@@ -22,3 +22,21 @@ Every endpoint below -100 ps after repair is in the write windows, in both the r
 The write allocation is the next RTL work. Run A5 took the void compare off the grant stage (1,271 to 1,104 ps with an ideal clock), and it showed that the two rounds of request-grant-accept take about 600 ps on their own, so they cannot share one cycle at 1.0 GHz. Round two needs a stage of its own, or the request stage must rank the requests, and either must be checked in the reference model before it is written.
 
 Excerpts of the logs are in ``rua_top/T2_placement.txt``.
+
+Run T3: the registered written bin
+----------------------------------
+
+Run T3 repeated T2 on commit 7b817e0, which adds run A5's registered written bin in the write arbiter and changes nothing else. Synthesis gave 68,560 cells. On the legal placement the worst slack was -335 ps, against -517 ps in T2, and the same 20 passes of setup repair brought it to -6.9 ps (TNS -0.145 ns), within the -50 ps allowed at this stage. The ten worst endpoints are the windows' request and bank registers (``request_bin``, ``request_q``, ``bank_q``), all within 7 ps of the period.
+
+=============================  ==================  ==================
+Figure                         T2 (89a3164)        T3 (7b817e0)
+=============================  ==================  ==================
+top cells at synthesis         68,244              68,560
+die                            967.7 x 195.5 um    968.2 x 195.5 um
+utilization                    46.5%               46.5%
+WNS, TNS before repair         -517 ps, -286 ns    -335 ps, -164 ns
+WNS, TNS after 20 passes       -152 ps, -94 ns     -6.9 ps, -0.145 ns
+cells placed, SLVT share       76,020, 5.1%        76,280, 6.3%
+=============================  ==================  ==================
+
+The timing is with ideal clocks and estimated wires, and the placement ran against the partition's views from run P4, so the figures are estimates until the top has a tree and a route. The write allocation has no margin left: repair took 335 ps out of it, mostly by moving cells to LVT and SLVT. Excerpts of the logs are in ``rua_top/T3_placement.txt``, and ``rua_top/placed.png`` now shows T3.

@@ -8,7 +8,7 @@ The port partition after placement (run P4): the 80-entry receive buffer along t
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition has scan chains, clock trees and a global route with setup met (run P5), but its detailed route was stopped with 5,317 violations: hold repair on the scan shift paths added 17,082 buffers and took it to 72% utilization. So neither level has a GDS or a whole sign-off run yet. The top misses the period by 152 ps at its write allocation after setup repair (run T2), and its own logic is 68,560 cells against a plan of 17,000 and the 51,000 that sign-off allows. The top has no clock tree or route yet.
+The design is not signed off. Both levels are synthesized, floorplanned and placed at full size. The partition has scan chains, clock trees and a global route with setup met (run P5), but its detailed route was stopped with 5,317 violations: hold repair on the scan shift paths added 17,082 buffers and took it to 72% utilization. So neither level has a GDS or a whole sign-off run yet. The top's placement is within 7 ps of the period after setup repair (run T3, ideal clocks), with no margin left in its write allocation, and its own logic is 68,560 cells against a plan of 17,000 and the 51,000 that sign-off allows. The top has no clock tree or route yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -23,11 +23,11 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 | rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 166 ps, 16 ps after global route | P5, 4e95c0f |
 | Per-lane spread at SS | at most 40 ps | RX 12 ps, TX 69 ps after global route | P5, 4e95c0f |
 | Top cells, own | planned 17,000, ceiling 34,000 | 68,560 synthesized | T3 synthesis, 7b817e0 |
-| Top utilization | 46% | 46.5% placed | T2, 89a3164 |
-| Top setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -152 ps (-517 ps before repair) | T2, 89a3164 |
-| Top outline | about 840 x 168 um | 967.7 x 195.5 um | T2, 89a3164 |
+| Top utilization | 46% | 46.5% placed | T3, 7b817e0 |
+| Top setup slack at SS, placed, ideal clocks | no worse than -50 ps at this stage | -6.9 ps (-335 ps before repair), an estimate on the partition's placed views | T3, 7b817e0 |
+| Top outline | about 840 x 168 um | 968.2 x 195.5 um | T3, 7b817e0 |
 | Top's longest path at SS, ideal clock, no wires | 1.0 ns | 1.10 ns (write allocation) | run A5, 7b817e0 |
-| SLVT share | at most 25% of cells | 0.6% in the partition placed, 5.1% at the top | P4, T2 |
+| SLVT share | at most 25% of cells | 0.6% in the partition placed, 6.3% at the top | P4, T3 |
 | Coverage of the top's benches | 90% of lines and branches | 99.6% of lines, 99.3% of branches | sign-off coverage check, 89a3164 |
 | IR drop, scan shift, four-state reset, flat timing | see the specification | not measured, no routed level yet | |
 
@@ -35,7 +35,7 @@ Open work, in the order it blocks sign-off:
 
 - The partition's hold repair on the scan shift paths. The 92 gated branches of the receive and TX buffers reach their flip-flops later than the free branches, and shift neighbors sit on different branches, so 17,082 hold buffers were added (run P5). The tree must balance the gated branches before hold repair, and the chains should keep neighbors on one branch.
 - The partition's `core_clk` skew (92 ps against 80 ps) and the TX lane spread (69 ps against 40 ps) at global route (run P5).
-- The top's write allocation, whose two rounds of request-grant-accept take about 600 ps on their own (runs A5 and T2). Round two needs a stage of its own, checked first in the reference model.
+- The top's write allocation, whose two rounds of request-grant-accept take about 600 ps on their own (run A5) and leave no margin after placement (run T3). Round two needs a stage of its own, checked first in the reference model.
 - The top's size, 68,560 cells against the 51,000 that sign-off allows, most of it in the five write windows and the bin state.
 - The top's clock tree, with the SRAM clock pins hung on the register tree, its route and its GDS. The top's chains are stitched on run T2's placement, but no later stage has been run for the top.
 - The four-state check fails on stitched netlists, because each chain's last flip-flop, which drives `scan_out`, has no reset and is unknown after reset in functional operation.
