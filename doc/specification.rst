@@ -435,20 +435,20 @@ Floorplan
 Top
 ~~~
 
-The top is 948.1 x 191.7 um (5:1), against 840 x 168 um in the plan. ``flow/rua_top/floorplan.py`` sizes the core from the area of the cells and macros at 46% utilization and prints the working:
+The top is 968.2 x 195.5 um (5:1), against 840 x 168 um in the plan. ``flow/rua_top/floorplan.py`` sizes the core from the area of the cells and macros at 46% utilization and prints the working:
 
 ================================================================  ==============
 Quantity                                                          Value
 ================================================================  ==============
-standard cells of the top's netlist                               12,947 um²
-macros, 4 partitions of 169.51 x 85.86 um and 8 SRAMs of          69,451 um²
+standard cells of the top's netlist (run T3)                      10,452 um²
+macros, 4 partitions of 177.82 x 90.18 um and 8 SRAMs of          75,380 um²
 16.72 x 84.00 um
-core, (12,947 + 69,451) / 0.46 + 160 um² of keep-outs             179,286 um²
-core at 5:1                                                       945.9 x 189.5 um
-die, with 1.08 um margins                                         948.1 x 191.7 um
+core, (10,452 + 75,380) / 0.46 + 160 um² of keep-outs             186,751 um²
+core at 5:1                                                       966.1 x 193.3 um
+die, with 1.08 um margins                                         968.2 x 195.5 um
 ================================================================  ==============
 
-The die grew from the plan with the measured partition outline and the cell area. The cell area in this working comes from the flat timing-driven netlist at 64 bins, so the die is to be sized again from the 32-bin netlist.
+The die grew from the plan with the measured partition outline, since the partitions and the SRAMs are 88% of the area that the floorplan sizes.
 
 Along its south edge, from west to east, lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, each partition facing its PHY and raised 4 um above the core edge. The channels beside the partitions are 8 um wide and the ends about 2 um. The host port, the register port, ``core_clk`` and scan enter on the north edge near the middle. The band of about 100 um above the partitions and the cluster holds the write windows, the crossbars, the bin state and the schedulers, around the cluster. The strip below each partition holds the top's lane buffers.
 
@@ -457,7 +457,7 @@ The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 
 Port partition
 ~~~~~~~~~~~~~~
 
-Each partition is 169.5 x 85.9 um (2:1), with its south edge 4 um above the top's core edge, against 155 x 78 um in the plan. The flow sizes the outline from the scan netlist's cell area at 58% utilization (see Utilization). Lane pins are on the south edge on M5 in lane order, lane 0 to the west, with each lane's receive and transmit bits together. ``rx_fclk`` and ``tx_fclk`` sit on either side of the keep-out. The core-side pins are on the north edge. The capture flip-flops, FIFO write sides and lane output registers are placed in regions over their own lane's pins. The receive buffer settles at the north edge without a region, and the TX buffer in the middle of the partition (run P3).
+Each partition is 177.8 x 90.2 um (2:1), with its south edge 4 um above the top's core edge, against 155 x 78 um in the plan. The flow sizes the outline from the scan netlist's cell area at 58% utilization (see Utilization). Lane pins are on the south edge on M5 in lane order, lane 0 to the west, with each lane's receive and transmit bits together. ``rx_fclk`` and ``tx_fclk`` sit on either side of the keep-out. The core-side pins are on the north edge. The capture flip-flops, FIFO write sides and lane output registers are placed in regions over their own lane's pins. The receive buffer settles at the north edge without a region, and the TX buffer in the middle of the partition (runs P3 and P4).
 
 The south edge carries 258 pins outside a 14 um gap around the keep-out, and the north edge about 320. Both are far below the M5 track count. On the north edge the ``rxq`` and ``txq`` bits of each lane's 32-bit slice sit over that lane's column, and the control, status, clock, reset and scan pins sit in the middle.
 
@@ -536,12 +536,12 @@ The sizing rule corrects the planned sizes to the measured counts after the firs
 Level           Plan    Synthesized                               Ceiling  Sign-off     After clock tree (hold buffers)
                                                                            allows
 ==============  ======  ========================================  =======  ===========  ===============================
-``rua_port``    23,000  38,558 (netlist of run P3)                46,000   69,000       to be measured
-``rua_top``     17,000  68,232 (flow synthesis, 32 bins,          34,000   51,000       to be measured
-                        run A4)
+``rua_port``    23,000  44,375 (netlist of run P4)                46,000   69,000       60,803 (12,933), run P5
+``rua_top``     17,000  68,560 (flow synthesis, 32 bins,          34,000   51,000       to be measured
+                        run T3)
 ==============  ======  ========================================  =======  ===========  ===============================
 
-The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. The partition is within its ceiling. Its receive buffer takes 20,327 of the 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. The top is over its ceiling and over what sign-off allows. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, which is over both as well, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1 and 68,232 after run A4, of which the five write windows take 33,175 and the bin state 10,750. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis.
+The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. The partition is within its ceiling. Its receive buffer takes 20,327 of the 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. The top is over its ceiling and over what sign-off allows. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, which is over both as well, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4 and 68,560 after run A5, of which the five write windows take 33,175 and the bin state 10,750. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis.
 
 Bin count
 ~~~~~~~~~
@@ -561,11 +561,11 @@ core area less keep-outs                           13,978 um²                  
 standard cells sized into it                       8,099 um², scan netlist       12,947 um², 64-bin netlist
 macros (4 partitions, 8 SRAMs)                                                   69,451 um²
 at the floorplan                                   57.9%                         46.0%
-at placement                                       59.4%, 59.7% with taps (P3)   to be measured
-after routing                                      to be measured                to be measured
+at placement                                       59.2% (P4)                    46.5% (T3)
+after the tree and global route                    71.9% (P5)                    to be measured
 =================================================  ============================  ============================
 
-Cell area grows by 8 to 24% on this kit from the scan netlist to routing. In run P3 placement and buffering took the partition from 8,099 to 8,301 um² of cells, 2.5% of that growth, and the clock tree and routing are still to come. If the partition ends more than 3 points above 58%, its outline must be sized again with room for the growth.
+Cell area grows by 8 to 24% on this kit from the scan netlist to routing. In run P3 placement and buffering took the partition from 8,099 to 8,301 um² of cells, 2.5% of that growth, In run P5 the clock tree and hold repair on the scan shift paths took it to 71.9% at global route, which is more than 3 points above 58%, so the outline must be sized again once the hold buffers are cut.
 
 Targets
 -------
