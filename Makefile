@@ -107,19 +107,20 @@ endif
 
 # Synthesis
 SYNTH_MACRO_LIBS ?= $(MACRO_LIBS)
+export SYNTH_MACRO_LIBS
 SYNTH_INPUTS := flow/common/synth.tcl $(RTL_FILES) $(SYNTH_MACRO_LIBS) "SYNTH_KEEP_HIERARCHY=$(SYNTH_KEEP_HIERARCHY)" \
   "SYNTH_VT_TAGS=$(SYNTH_VT_TAGS)" "FLOP_VT=$(FLOP_VT)" "CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)" \
   "DONT_USE_CELLS=$(DONT_USE_CELLS)" "SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES)" \
-  "SYNTH_KEEP_MODULES=$(SYNTH_KEEP_MODULES)" "MACRO_LIBS=$(SYNTH_MACRO_LIBS)"
+  "SYNTH_KEEP_MODULES=$(SYNTH_KEEP_MODULES)" "SYNTH_MACRO_LIBS=$(SYNTH_MACRO_LIBS)"
 
 $(BUILD_DIR)/synth.stamp: $(SYNTH_MACRO_LIBS) FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
-	MACRO_LIBS="$(SYNTH_MACRO_LIBS)" $(RUN) $(BUILD_DIR)/synth.log $(YOSYS) -c flow/common/synth.tcl
+	$(RUN) $(BUILD_DIR)/synth.log $(YOSYS) -c flow/common/synth.tcl
 
 $(BUILD_DIR)/synth_modules.rpt: $(BUILD_DIR)/synth.stamp
-	SYNTH_HIERARCHY=1 MACRO_LIBS="$(SYNTH_MACRO_LIBS)" $(RUN) $(BUILD_DIR)/synth_modules.log $(YOSYS) -c flow/common/synth.tcl
+	SYNTH_HIERARCHY=1 $(RUN) $(BUILD_DIR)/synth_modules.log $(YOSYS) -c flow/common/synth.tcl
 
 # Scan flop swap
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/synth.v FORCE

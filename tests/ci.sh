@@ -49,8 +49,8 @@ signoff_ok() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# Start the top's function checks beside the partition's flow. The top's mutant proofs take up to
-# 32 GB, so they never run beside the top's synthesis.
+# Start the top's function checks beside the partition's flow. The top's mutant proofs can take all
+# the memory there is, so they never run beside the top's synthesis.
 echo "-- top-function, in the background"
 run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top &
 top_function=$!

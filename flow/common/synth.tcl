@@ -8,7 +8,7 @@ set hierarchy [expr {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERAR
 set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
 
 # Read kit cells and macros as black boxes
-read_liberty -overwrite -setattr liberty_cell -lib {*}$::env(SYNTH_LIBS) {*}$::env(MACRO_LIBS)
+read_liberty -overwrite -setattr liberty_cell -lib {*}$::env(SYNTH_LIBS) {*}$::env(SYNTH_MACRO_LIBS)
 
 # Read the RTL
 set slang_args [list -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions --no-implicit-memories]
@@ -84,7 +84,7 @@ insbuf -buf {*}$::env(BUFFER_CELL)
 # Check and report
 tee -o $out/synth_check.rpt check
 check -assert -mapped
-foreach lib $::env(MACRO_LIBS) {
+foreach lib $::env(SYNTH_MACRO_LIBS) {
   lappend liberty_args -liberty $lib
 }
 if {$hierarchy} {
