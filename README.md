@@ -28,8 +28,13 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 | Top outline | about 840 x 168 um | 968.2 x 195.5 um | T3, 7b817e0 |
 | Top's longest path at SS, ideal clock, no wires | 1.0 ns | 1.10 ns (write allocation) | run A5, 7b817e0 |
 | SLVT share | at most 25% of cells | 0.6% in the partition placed, 6.3% at the top | P4, T3 |
-| Coverage of the top's benches | 90% of lines and branches | 99.6% of lines, 99.3% of branches | sign-off coverage check, 89a3164 |
-| IR drop, scan shift, four-state reset, flat timing | see the specification | not measured, no routed level yet | |
+| Coverage of the benches | 90% of lines and branches | top 99.6% and 99.3%, partition 99.2% and 98.5% | CI dry run, dd98750 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 25 and 17, partition 28 and 19 | CI dry run, dd98750 |
+| Scan flush | every chain shifts its pattern | the partition's 8 chains pass on its stitched netlist | `checks/scan_flush.py`, P5 stitch stage |
+| Four-state reset | no control output unknown after reset | RTL passes (21 outputs); the stitched netlist fails on `scan_out` | `checks/four_state.py`, 89a3164 and P5 |
+| IR drop, flat timing | see the specification | not measured, no routed level yet | |
+
+Closed: the specification, models, RTL and testbench at full size; both levels placed within the 50 ps allowed at placement (runs P4 and T3); the partition's scan stitching, clock trees and global route as flow stages; the project's own checks, each seen to fail on a bad input; coverage in CI.
 
 Open work, in the order it blocks sign-off:
 
@@ -41,7 +46,7 @@ Open work, in the order it blocks sign-off:
 - The four-state check fails on stitched netlists, because each chain's last flip-flop, which drives `scan_out`, has no reset and is unknown after reset in functional operation.
 - The top's mutant score, 25 of 30 over all modules against 26 (see the testbench guide).
 
-Open items that sign-off judges stand in `signoff/pending` with their reasons, and the run records are in `runs/`. The testbench's ten runs pass on both levels. The partition passes the mutant bars. The top catches 25 of its 30 mutants over all modules, one short of the bar, which stands as a pending row. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). CI took 70 minutes in a dry run from a clean clone with an empty HOME (commit dd98750, all eight steps passed), most of it in the top's synthesis.
+Every open item that sign-off or a project check judges stands in `signoff/pending` with its figure and reason, and the run records are in `runs/`. The testbench's ten runs pass on both levels. The partition passes the mutant bars. The top catches 25 of its 30 mutants over all modules, one short of the bar, which stands as a pending row. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). CI took 70 minutes in a dry run from a clean clone with an empty HOME (commit dd98750, all eight steps passed), most of it in the top's synthesis.
 
 ## Using the repository
 
