@@ -31,7 +31,7 @@ The design is not signed off. Both levels are synthesized, floorplanned and plac
 | Coverage of the benches | 90% of lines and branches | top 99.6% and 99.3%, partition 99.2% and 98.5% | CI dry run, dd98750 |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 25 and 17, partition 28 and 19 | CI dry run, dd98750 |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains pass on its stitched netlist | `checks/scan_flush.py`, P5 stitch stage |
-| Four-state reset | no control output unknown after reset | RTL passes (21 outputs); the stitched netlist fails on `scan_out` | `checks/four_state.py`, 89a3164 and P5 |
+| Four-state reset | no control output unknown after reset | RTL passes (21 outputs); the stitched netlist fails on `scan_out` | `checks/four_state.py`, RTL at 9463fb2, netlist of P5 |
 | IR drop, flat timing | see the specification | not measured, no routed level yet | |
 
 Closed: the specification, models, RTL and testbench at full size; both levels placed within the 50 ps allowed at placement (runs P4 and T3); the partition's scan stitching, clock trees and global route as flow stages; the project's own checks, each seen to fail on a bad input; coverage in CI.
