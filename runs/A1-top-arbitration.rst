@@ -9,13 +9,13 @@ Run A2 ran two rounds in one cycle, as the model's ``--write-rounds 2`` does, an
 
 Run A3 split the arbitration into a request stage, which registers each window's oldest request per bank from registered state, and a grant stage, which voids requests made stale by the last cycle's writes or this cycle's reads and then runs both rounds. The model's ``--request-stage 1`` predicted 3.07, and the sustained run gave 3.06 in and out. The write path fell to 1,405 ps, but each window grew by about 860 cells for the request registers and their ranks.
 
-=====  ===============================  ==============  ==============  =====================
-Run    Arbitration                      Workload in/out Write path (ps) Top cells (area mode)
-=====  ===============================  ==============  ==============  =====================
-A1     one round, 64 bins               2.85 / 2.85     1,858           62,030 at 32 bins
-A2     two rounds, 32 bins              3.19 / 3.15     1,805           55,788
-A3     request stage, two rounds        3.06 / 3.06     1,405           60,351
-=====  ===============================  ==============  ==============  =====================
+=====  ===============================  ================  ================  =====================
+Run    Arbitration                      Workload in/out   Write path (ps)   Top cells (area mode)
+=====  ===============================  ================  ================  =====================
+A1     one round, 64 bins               2.85 / 2.85       1,858             62,030 at 32 bins
+A2     two rounds, 32 bins              3.19 / 3.15       1,805             55,788
+A3     request stage, two rounds        3.06 / 3.06       1,405             60,351
+=====  ===============================  ================  ================  =====================
 
 A3 is kept, because timing closure is the harder problem, but the top is not near 1.0 GHz. After A3 the longest paths at SS, with an ideal clock and no wires, are:
 
