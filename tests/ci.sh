@@ -50,9 +50,13 @@ signoff_ok() {
 }
 
 # Start the top's function checks beside the partition's flow. The top's mutant proofs can take all
-# the memory there is, so they never run beside the top's synthesis.
+# the memory there is, so they never run beside the top's synthesis. Bound them to 24 GB, so that a
+# proof that outgrows it stops on its own, since the kernel's OOM killer could pick the placement.
 echo "-- top-function, in the background"
-run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top &
+(
+  ulimit -v 25165824
+  run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top
+) &
 top_function=$!
 
 # Take the partition through placement and scan stitching, and write its placed views
