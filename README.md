@@ -46,7 +46,7 @@ Open work, in the order it blocks sign-off:
 - The four-state check fails on stitched netlists, because each chain's last flip-flop, which drives `scan_out`, has no reset and is unknown after reset in functional operation.
 - The top's mutant score, 25 of 30 over all modules against 26 (see the testbench guide).
 
-Every open item that sign-off or a project check judges stands in `signoff/pending` with its figure and reason, and the run records are in `runs/`. The testbench's ten runs pass on both levels. The partition passes the mutant bars. The top catches 25 of its 30 mutants over all modules, one short of the bar, which stands as a pending row. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). CI took 70 minutes in a dry run from a clean clone with an empty HOME (commit dd98750, all eight steps passed), most of it in the top's synthesis.
+Every open item that sign-off or a project check judges stands in `signoff/pending` with its figure and reason, and the run records are in `runs/`. The testbench's ten runs pass on both levels. The partition passes the mutant bars. The top catches 25 of its 30 mutants over all modules, one short of the bar, which stands as a pending row. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). `.ci/run` passed all eight steps in 65 minutes from a clean clone with an empty HOME (commit ceece3e), most of it in the top's synthesis. Commit fd0f073 then bounded the top's function checks to 24 GB, and that step alone passed in 22 minutes.
 
 ## Using the repository
 
