@@ -130,8 +130,9 @@ $(BUILD_DIR)/synth_modules.rpt: $(BUILD_DIR)/synth.stamp
 	SYNTH_HIERARCHY=1 $(RUN) $(BUILD_DIR)/synth_modules.log $(YOSYS) -c flow/common/synth.tcl
 
 # Scan flop swap
+# The macros' masters enter the database here and stay, so their LEFs count by content.
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/synth.v FORCE
-	@$(STAMP) $@ flow/common/scan.py $(BUILD_DIR)/synth.v "CELL_LEFS=$(CELL_LEFS)" "MACRO_LEFS=$(MACRO_LEFS)"
+	@$(STAMP) $@ flow/common/scan.py $(BUILD_DIR)/synth.v "CELL_LEFS=$(CELL_LEFS)" "MACRO_LEFS=$(MACRO_LEFS)" $(MACRO_LEFS)
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.stamp
 	$(RUN) $(BUILD_DIR)/scan.log $(OPENROAD_PYTHON) flow/common/scan.py
