@@ -52,6 +52,7 @@ FREE_CASE_PORTS = scan_en
 # Five chains on core_clk and one on cfg_clk, on the top's own scan_in and scan_out bits
 SCAN_CHAINS = core_clk:32-36 cfg_clk:37
 SCAN_STRIP_WIDTH = 3.0
+SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 
 # Clock tree
 # The SRAMs' and partitions' clock pins come off core_clk for the tree and are hung afterwards

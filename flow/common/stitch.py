@@ -298,6 +298,38 @@ for bit, clock, order in chains:
     report.append(f"{bit:5d}  {clock:10s} {len(order):6d}  {stages:12d}  {length_um(order):9.0f}  "
                   f"{order[0].getName()} / {order[-1].getName()}")
 
+# Gate every scan output with the enable
+# A chain's last flip-flop has no reset, so scan_out would be unknown after reset in functional
+# operation. The AND gate holds it low there and passes the chain in shift.
+gate_master_name = os.environ.get("SCAN_OUTPUT_GATE", "")
+if gate_master_name:
+    gate_master = db.findMaster(gate_master_name)
+    if gate_master is None:
+        sys.exit(f"stitch: no master {gate_master_name}")
+    enable_term = block.findBTerm("scan_en")
+    if enable_term is None or enable_term.getNet() is None:
+        sys.exit("stitch: no scan_en net to gate the scan outputs with")
+    enable_net = enable_term.getNet()
+    gated = 0
+    for term in block.getBTerms():
+        match = re.fullmatch(r"scan_out\[(\d+)\]", term.getName())
+        if not match:
+            continue
+        net = term.getNet()
+        if net is None or driver(net) is None:
+            sys.exit(f"stitch: {term.getName()} has no driver to gate")
+        bit = match.group(1)
+        term.disconnect()
+        gate = odb.dbInst_create(block, gate_master, f"scan_out_gate{bit}")
+        gate.findITerm("A").connect(net)
+        gate.findITerm("B").connect(enable_net)
+        gated_net = odb.dbNet_create(block, f"scan_out_gated{bit}")
+        gate.findITerm("Y").connect(gated_net)
+        term.connect(gated_net)
+        place_near(gate, term)
+        gated += 1
+    print(f"stitch: {gated} scan outputs gated by scan_en through {gate_master_name}")
+
 # Remove tie cells that the scan outputs leave without a load
 for inst in list(block.getInsts()):
     if not inst.getMaster().getName().startswith(("TIELO", "TIEHI")):
