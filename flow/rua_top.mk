@@ -81,10 +81,11 @@ LANE_OUTPUTS_PATTERN =
 
 # Routing
 # M8 and M9 carry the supply grid only.
-GROUTE_ADJUSTMENTS = M2-M7 0.25
+# M2 keeps more room for pin access: it held two thirds of the detailed router's first violations (run T6).
+GROUTE_ADJUSTMENTS = M2 0.45 M3-M7 0.25
 GROUTE_ARGS = -congestion_iterations 50 -verbose
 GROUTE_REPAIR_TIMING_ARGS = -max_passes 5 -repair_tns 0 -skip_last_gasp
-DETAILED_ROUTE_ARGS = -droute_end_iter 64
+DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 4
 
 # GDS: the partition's own layout, and the kit's SRAM, which ships only a LEF
 MACRO_GDS = $(PORT_DIR)/final.gds
