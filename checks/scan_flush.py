@@ -16,6 +16,7 @@ from check_report import Check, CheckError
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 PASS_THROUGH = re.compile(r"(BUF|INV|HB)\w*_ASAP7_75t_(L|R|SL)$")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(L|R|SL)$")
+ENABLE_GATE = re.compile(r"AND2x\d+_ASAP7_75t_(L|R|SL)$")
 RESET_PORT = re.compile(r"\w*rst_n\d*$")
 PERIOD_NS = 5.0
 WINDOW = 64
@@ -25,8 +26,9 @@ MARGIN = 96
 class Graph:
     """Drivers and loads of every net of a flat design."""
 
-    def __init__(self, design, directions):
+    def __init__(self, design, directions, enable=None):
         self.design = design
+        self.enable = enable
         self.loads = collections.defaultdict(list)
         self.drivers = {}
         unknown = collections.Counter()
@@ -47,7 +49,8 @@ class Graph:
         return self.design.cells[index]
 
     def reach(self, net, stops):
-        """Scan inputs and ports that net reaches through buffers and inverters, with inversions on the way."""
+        """Scan inputs and ports that net reaches through buffers, inverters and AND gates with the scan
+        enable, with inversions on the way."""
         found = []
         frontier = [(net, 0)]
         seen = set()
@@ -64,7 +67,23 @@ class Graph:
                     found.append(("flop", index, inversions))
                 elif PASS_THROUGH.match(cell) and pin == "A" and "Y" in pins:
                     frontier.append((pins["Y"][0], inversions + cell.startswith("INV")))
+                elif ENABLE_GATE.match(cell) and pin in ("A", "B") and "Y" in pins:
+                    other = pins["B" if pin == "A" else "A"][0]
+                    if self.buffered_from(other, self.enable):
+                        frontier.append((pins["Y"][0], inversions))
         return found
+
+    def buffered_from(self, net, root):
+        """Whether net is root, or comes from it through buffers alone."""
+        while root is not None and net != root:
+            driver = self.drivers.get(net)
+            if driver is None:
+                return False
+            name, cell, pins = self.cell(driver[0])
+            if not PASS_THROUGH.match(cell) or cell.startswith("INV") or "A" not in pins:
+                return False
+            net = pins["A"][0]
+        return root is not None
 
     def clock_root(self, net, ports, cache):
         """The input port that a clock net comes from, through buffers, inverters and clock gates."""
@@ -211,7 +230,7 @@ def main(check):
 
     # Trace each chain from its scan input
     directions = kit_models.directions()
-    graph = Graph(design, directions)
+    graph = Graph(design, directions, design.port_net(args.scan_enable))
     for cell, count in sorted(graph.unknown.items()):
         check.say(f"{count} instances of {cell}, which is no kit cell, are left out of the trace")
     chains = trace(graph, design, args.scan_in, args.scan_out)
