@@ -42,6 +42,12 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 CTS_DETACH_PINS = u_fwd_clock.u_fclk_inv/A
 CTS_HOOK = flow/rua_port/cts_hook.tcl
 CTS_REPAIR_TIMING_ARGS =
+# Ten sites either side of each tree buffer, since pairs of them side by side made the worst static
+# drop (run P8: 3.0 mV at two rx_fclk buffers in one row)
+CTS_BUFFER_PAD = 10
+# 35% of the slew limit in hand at the tree and at global route (run P8: one pin at 332 ps against 320
+# after routing with 25%)
+SLEW_MARGIN = 35
 # 15 ps of hold margin, since routing and flat timing take up to 13 ps from the global-route estimate
 # at FF (run P6: txq_update inputs missed hold by 12.7 ps at sign-off)
 HOLD_REPAIR_ARGS = -hold_margin 15 -max_buffer_percent 40

@@ -27,6 +27,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Legalize the tree and report it before repair
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+# Pad the tree's buffers, so that no two of them share a stretch of rail, where their current made
+# the worst static drop (run P8)
+if {$::env(CTS_BUFFER_PAD) > 0} {
+  set_placement_padding -masters [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)] \
+    -left $::env(CTS_BUFFER_PAD) -right $::env(CTS_BUFFER_PAD)
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $out/cts_tree.rpt
@@ -37,9 +43,9 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/cts_tr
 clock_report $out/cts_tree_clocks.rpt
 
 # Repair slew, capacitance and setup
-# Keep 25% of Liberty's slew limit in hand, since routed wires came out up to 21% slower than the
-# estimate (run P6: 143 pins over the limit after routing, up to 388 ps against 320)
-repair_design -slew_margin 25
+# Keep SLEW_MARGIN percent of Liberty's slew limit in hand, since routed wires come out slower than
+# the estimate (runs P6 and P8)
+repair_design -slew_margin $::env(SLEW_MARGIN)
 if {[info procs before_repair] ne ""} {
   before_repair
 }
