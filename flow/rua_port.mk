@@ -38,7 +38,9 @@ SCAN_STRIP_WIDTH = 3.0
 CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Leaf clusters of at most 30 um, since a lane FIFO's leaf net 42 um wide missed the clock slew
+# limit at TT (run P8: 61.9 ps against 60)
+CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
 CTS_DETACH_PINS = u_fwd_clock.u_fclk_inv/A
 CTS_HOOK = flow/rua_port/cts_hook.tcl
 CTS_REPAIR_TIMING_ARGS =
