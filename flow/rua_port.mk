@@ -44,9 +44,9 @@ CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_cloc
 CTS_DETACH_PINS = u_fwd_clock.u_fclk_inv/A
 CTS_HOOK = flow/rua_port/cts_hook.tcl
 CTS_REPAIR_TIMING_ARGS =
-# Ten sites either side of each tree buffer, since pairs of them side by side made the worst static
-# drop (run P8: 3.0 mV at two rx_fclk buffers in one row)
-CTS_BUFFER_PAD = 10
+# Tree buffers 3 um apart in a row, since pairs of them side by side made the worst static drop
+# (run P8: 3.0 mV at two rx_fclk buffers in one row, where the M5 straps are 2.7 um apart)
+CTS_BUFFER_SPACING = 3.0
 # 35% of the slew limit in hand at the tree and at global route (run P8: one pin at 332 ps against 320
 # after routing with 25%)
 SLEW_MARGIN = 35
