@@ -38,18 +38,10 @@ SCAN_STRIP_WIDTH = 3.0
 CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-# Leaf clusters of at most 30 um, since a lane FIFO's leaf net 42 um wide missed the clock slew
-# limit at TT (run P8: 61.9 ps against 60)
-CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 CTS_DETACH_PINS = u_fwd_clock.u_fclk_inv/A
 CTS_HOOK = flow/rua_port/cts_hook.tcl
 CTS_REPAIR_TIMING_ARGS =
-# Tree buffers 3 um apart in a row, since pairs of them side by side made the worst static drop
-# (run P8: 3.0 mV at two rx_fclk buffers in one row, where the M5 straps are 2.7 um apart)
-CTS_BUFFER_SPACING = 3.0
-# 35% of the slew limit in hand at the tree and at global route (run P8: one pin at 332 ps against 320
-# after routing with 25%)
-SLEW_MARGIN = 35
 # 15 ps of hold margin, since routing and flat timing take up to 13 ps from the global-route estimate
 # at FF (run P6: txq_update inputs missed hold by 12.7 ps at sign-off)
 HOLD_REPAIR_ARGS = -hold_margin 15 -max_buffer_percent 40

@@ -14,6 +14,7 @@ P5     rua_port  detailed route         +16.8        0         -1.7 FF     0    
 P6     rua_port  GDS, ECO               +11.1        0         +1.5 FF     0       0           48.7k  not recorded     P6-port-gate-chains.rst
 P7     rua_port  GDS, sign-off          +12.2        0         -25.6 FF s  0       0           52.2k  17,233 (core)    P7-port-grid-budgets.rst
 P8     rua_port  GDS, sign-off          +10.1        0         +10.7 FF    0       0           52.4k  17,233 (core)    P8-port-shift-hold.rst
+P9     rua_port  global route           -79.6        -0.226    +4.0 FF     0       n/a         49.7k  17,233 (core)    P9-port-tree-spacing.rst
 T1     rua_top   placement              -177         -158      +9.7 ideal  29.9%   n/a         85.6k  187,396 (core)   T1-top-legal-placement.rst
 T2     rua_top   placement              -152         -94.5     +9.8 ideal  30.4%   n/a         76.0k  186,665 (core)   T2-top-pipelined-pick.rst
 T3     rua_top   placement              -6.9         -0.145    +9.9 ideal  30.4%   n/a         76.3k  186,759 (core)   T2-top-pipelined-pick.rst
