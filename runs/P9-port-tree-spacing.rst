@@ -24,3 +24,8 @@ buffers inserted for them                   196          734
 Both trees came out with more skew, and global route with far more slew repair and a setup miss, so the run was stopped in detailed routing and none of its views was used. The three changes were made together, so the run does not show which of them caused the skew. Only 42 of 2,223 tree buffers moved, which makes the smaller clusters and the wider slew margin the likely causes. The partition's settings are back at run P8's, and its open items stand as run P8 left them.
 
 A first try padded the tree buffers' masters by ten sites with ``set_placement_padding -masters``. The legalizer then stopped with signal 11 in ``dpl::PlacementDRC::checkPadding``, so the buffers are moved by script instead (``CTS_BUFFER_SPACING``, off by default).
+
+Where run P8's drop comes from
+------------------------------
+
+Run P8's voltage report (sign-off's ``ir/VDD.voltage.csv``) was read row by row in bins of 4 um. Every rail has the same 69 via stacks to the M5 straps in the power grid database, yet the row at y = 14.31 um has a mean drop of 1.46 mV against 0.2 to 0.35 mV in the rows beside it, and it holds the 25 worst points. The lane regions end at y = 14.0 um, and the tree's buffers for ``rx_fclk``, which join no region group, were legalized into the first row above them, side by side with the lanes' input buffers. Putting each tree buffer that drives a lane region's registers into that region's group, before each legalization, is the fix that this points to. It was not run.
