@@ -213,6 +213,7 @@ HOLD_CELLS ?=
 HOLD_SHIFT ?=
 TIMING_CORNERS := SS FF
 CTS_INPUTS := flow/common/cts.tcl flow/common/cts_repair.tcl flow/common/hold.tcl flow/common/clocks.tcl flow/common/timing.tcl \
+  flow/common/groups.tcl \
   $(CTS_HOOK) $(SDC_FILE) $(BUILD_DIR)/stitch.odb "SS_LIBS=$(SS_LIBS)" "FF_LIBS=$(FF_LIBS)" \
   "CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER)" "CTS_ARGS=$(CTS_ARGS)" "CTS_BUFFERS=$(CTS_BUFFERS)" \
   "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" "CTS_DETACH_PINS=$(CTS_DETACH_PINS)" \
@@ -240,7 +241,7 @@ endif
 
 # Global route with setup repair at SS and hold repair at SS and at FF, judged before detailed routing
 export GROUTE_ADJUSTMENTS GROUTE_ARGS GROUTE_REPAIR_TIMING_ARGS
-GRT_INPUTS := flow/common/global_route.tcl flow/common/hold.tcl flow/common/timing.tcl $(CTS_HOOK) $(SDC_FILE) $(BUILD_DIR)/cts.odb "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" \
+GRT_INPUTS := flow/common/global_route.tcl flow/common/hold.tcl flow/common/timing.tcl flow/common/groups.tcl $(CTS_HOOK) $(SDC_FILE) $(BUILD_DIR)/cts.odb "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" \
   "CLOCK_LAYERS=$(CLOCK_LAYERS)" "GROUTE_ADJUSTMENTS=$(GROUTE_ADJUSTMENTS)" "GROUTE_ARGS=$(GROUTE_ARGS)" \
   "GROUTE_REPAIR_TIMING_ARGS=$(GROUTE_REPAIR_TIMING_ARGS)" "HOLD_CELLS=$(HOLD_CELLS)" flow/common/clocks.tcl \
   "HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)" "HOLD_SHIFT=$(HOLD_SHIFT)" "SLEW_MARGIN=$(SLEW_MARGIN)" $(CTS_HOOK_INPUTS)

@@ -4,6 +4,7 @@ set out $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 read_db $out/cts_tree.odb
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/common/groups.tcl
 foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -56,6 +57,7 @@ if {$::env(CTS_BUFFER_SPACING) > 0} {
   }
   puts "cts: moved $moved of [llength $buffers] tree buffers to stand $::env(CTS_BUFFER_SPACING) um apart in their rows"
 }
+join_region_groups
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $out/cts_tree.rpt
@@ -73,6 +75,7 @@ if {[info procs before_repair] ne ""} {
   before_repair
 }
 repair_timing -setup {*}$::env(CTS_REPAIR_TIMING_ARGS)
+join_region_groups
 detailed_placement
 estimate_parasitics -placement
 if {[info procs after_repair] ne ""} {

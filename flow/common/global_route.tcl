@@ -4,6 +4,7 @@ set out $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 read_db $out/cts.odb
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/common/groups.tcl
 foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -40,6 +41,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/grt_be
 # the estimate (runs P6 and P8)
 repair_design -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
+join_region_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -48,6 +50,7 @@ if {[info procs before_repair] ne ""} {
 }
 global_route -start_incremental
 repair_timing -setup {*}$::env(GROUTE_REPAIR_TIMING_ARGS)
+join_region_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -5,6 +5,7 @@ set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 read_db $out/$::env(HOLD_INPUT).odb
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/common/groups.tcl
 foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -54,6 +55,7 @@ if {$routed} {
   global_route -start_incremental
 }
 repair_timing -hold {*}$::env(HOLD_REPAIR_ARGS)
+join_region_groups
 detailed_placement
 if {$routed} {
   global_route -end_incremental -congestion_report_file $out/$::env(HOLD_OUTPUT)_congestion.rpt
