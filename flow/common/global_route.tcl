@@ -39,7 +39,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/grt_be
 # Repair slew, capacitance and setup on the routed estimate
 # Keep SLEW_MARGIN percent of Liberty's slew limit in hand, since routed wires come out slower than
 # the estimate (runs P6 and P8)
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) {*}$::env(GROUTE_REPAIR_DESIGN_ARGS)
 global_route -start_incremental
 join_region_groups
 detailed_placement
