@@ -1,8 +1,9 @@
 # Region groups for new cells
 
-# Put each ungrouped cell whose loads all lie in one region group into that group, until none is
-# left. The tree and repair add buffers that join no group, and the legalizer would put them outside
-# the region, in the first row past its edge (run P9's record).
+# Put each ungrouped buffer or inverter whose loads all lie in one region group into that group,
+# until none is left. The tree and repair add buffers that join no group, and the legalizer would put
+# them outside the region, in the first row past its edge (run P9's record). Logic stays where the
+# placer left it: taking it in too overflowed the lane regions (run P10).
 proc join_region_groups {} {
   set block [ord::get_db_block]
   if {[llength [$block getGroups]] == 0} {
@@ -12,7 +13,9 @@ proc join_region_groups {} {
   for {set pass 0} {$pass < 20} {incr pass} {
     set added 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE"
+          || ![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
         continue
       }
       set target ""
@@ -46,5 +49,5 @@ proc join_region_groups {} {
       break
     }
   }
-  puts "groups: $joined new cells joined the region groups of their loads"
+  puts "groups: $joined buffers and inverters joined the region groups of their loads"
 }
