@@ -439,6 +439,11 @@ module rua_tb;
     real tx_rate;
     int waited;
     int held;
+    int waiting;
+    int beyond_rings;
+    int outstanding [NUM_BINS];
+    int wanted;
+    bit exact;
     logic [31:0] data;
     startup();
     peer_traffic(4'hF, 1'b1, 100);
@@ -480,17 +485,35 @@ module rua_tb;
     cycles(200);
     traffic_off();
     cycles(300);
+
+    // Count what cannot fit in the rings
+    board.held_by_bin(outstanding);
+    beyond_rings = 0;
+    foreach (outstanding[bin]) begin
+      if (outstanding[bin] > RING_DEPTH) beyond_rings += outstanding[bin] - RING_DEPTH;
+    end
+
+    // Hold a short bin to its exact count only while no write window can be full of updates for full rings,
+    // since such a window holds back every later update of its port
+    exact = beyond_rings < WINDOW_ENTRIES;
+    if (!exact) say("workload: a write window may be full of updates for full rings");
+
+    // Compare each bin of port 3 with its updates that have not left
     held = 0;
+    waiting = 0;
     for (int bin = 0; bin < NUM_BINS; bin++) begin
       if (next_hop[bin] == 3) begin
         read_register(REG_BIN_COUNT + bin, data);
         held += int'(data);
+        wanted = outstanding[bin] < RING_DEPTH ? outstanding[bin] : RING_DEPTH;
+        waiting += outstanding[bin] - wanted;
+        if (int'(data) > wanted || (exact && int'(data) < wanted)) begin
+          fail($sformatf("bin %0d holds %0d updates, where %0d have not left", bin, data, outstanding[bin]));
+        end
       end
     end
-    say($sformatf("workload: bins of port 3 hold %0d updates, peer 3 holds %0d", held, peer_state[3].occupancy));
-    if (held != board.held_for_port(3)) begin
-      fail($sformatf("bins of port 3 hold %0d updates, but %0d have not left", held, board.held_for_port(3)));
-    end
+    say($sformatf("workload: bins of port 3 hold %0d updates, %0d wait behind full rings, peer 3 holds %0d",
+                  held, waiting, peer_state[3].occupancy));
 
     drain();
     check_counters();

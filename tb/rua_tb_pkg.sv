@@ -10,6 +10,7 @@ package rua_tb_pkg;
   localparam int NUM_BANKS = 8;
   localparam int RX_ENTRIES = 80;
   localparam int HOST_WINDOW = 8;
+  localparam int WINDOW_ENTRIES = 8;
   localparam int CHANNEL_WORDS = 20;
 
   localparam logic [31:0] IDLE_SLICE = 32'h0707_0707;

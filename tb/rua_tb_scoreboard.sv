@@ -250,14 +250,12 @@ package rua_tb_scoreboard;
       return count;
     endfunction
 
-    // Updates bound for a port that have not left
-    function int held_for_port(int port);
-      int count;
-      count = 0;
+    // Updates of a bin that have not left
+    function void held_by_bin(output int counts [NUM_BINS]);
+      foreach (counts[bin]) counts[bin] = 0;
       foreach (records[tag]) begin
-        if (!records[tag].delivered && !records[tag].must_drop && next_hop[records[tag].bin] == port) count++;
+        if (!records[tag].delivered && !records[tag].must_drop) counts[records[tag].bin]++;
       end
-      return count;
     endfunction
 
     // Account for every update at the end of a run
