@@ -89,6 +89,7 @@ module rua_host (
       if (status.occupancy > out_limit) fail("host: host_out_valid without an output credit");
       board.deliver(HOST_PORT, out_update);
       status.received_total++;
+      status.received_bins.push_back(bin_of_update(out_update));
     end
 
     // Free buffer entries

@@ -563,9 +563,94 @@ module rua_tb;
       host_config.drain_stop = 1'b0;
       cycles(500);
     end
+    drain();
 
+    host_pick_order('{5, 21, 22, 23, 30}, '{4, 10, 10, 4, 6});
     drain();
     check_counters();
+  endtask
+
+  // The first bin with updates after a given one, in round robin
+  function automatic int next_in_turn(int counts [NUM_BINS], int after);
+    for (int step = 1; step <= NUM_BINS; step++) begin
+      if (counts[(after + step) % NUM_BINS] > 0) return (after + step) % NUM_BINS;
+    end
+    return -1;
+  endfunction
+
+  // Fill a set of host bins while the host holds its buffer, let every bin age past the timeout, and
+  // follow the single-update picks once the host frees its buffer again
+  task automatic host_pick_order(int chosen [$], int sizes [$]);
+    int outstanding [NUM_BINS];
+    int wanted_hop [NUM_BINS];
+    int total;
+    int start;
+    int previous;
+    int expected;
+    int in_turn;
+    int waited;
+    string names;
+
+    names = "";
+    foreach (chosen[index]) names = {names, $sformatf(" %0d", chosen[index])};
+    say({"host: pick order over bins", names});
+
+    // Send only the chosen bins to the host
+    for (int bin = 0; bin < NUM_BINS; bin++) wanted_hop[bin] = bin % 4;
+    foreach (chosen[index]) wanted_hop[chosen[index]] = HOST_PORT;
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      if (next_hop[bin] != wanted_hop[bin]) write_register(REG_NEXT_HOP + bin, wanted_hop[bin]);
+    end
+
+    // Fill the bins one after another while the host frees nothing
+    host_config.drain_stop = 1'b1;
+    foreach (chosen[index]) begin
+      host_config.bin_set = '{chosen[index]};
+      host_config.budget = sizes[index];
+      host_config.traffic = 1'b1;
+      while (host_config.budget > 0) @(posedge core_clk);
+    end
+    host_config.traffic = 1'b0;
+    host_config.bin_set.delete();
+    host_config.budget = -1;
+
+    // Age every bin past the timeout, so that each bin with an update is eligible
+    cycles(2 * timeout_cycles + 100);
+    if (host_state.occupancy != host_credits) begin
+      fail($sformatf("host: %0d entries held with %0d credits before the picks", host_state.occupancy, host_credits));
+    end
+
+    // Free the host's buffer and follow the picks from the last one before
+    board.held_by_bin(outstanding);
+    total = 0;
+    foreach (outstanding[bin]) total += outstanding[bin];
+    start = host_state.received_bins.size();
+    previous = start > 0 ? host_state.received_bins[start - 1] : -1;
+    host_config.drain_stop = 1'b0;
+    waited = 0;
+    while (host_state.received_bins.size() < start + total && waited < 100 * total) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (host_state.received_bins.size() < start + total) begin
+      fail($sformatf("host: %0d of %0d updates left after the buffer was freed", host_state.received_bins.size() - start,
+                     total));
+    end
+
+    // Check each pick against the first bin with updates after the previous pick
+    in_turn = 0;
+    for (int index = start; index < host_state.received_bins.size(); index++) begin
+      expected = next_in_turn(outstanding, previous);
+      if (host_state.received_bins[index] != expected) begin
+        fail($sformatf("host: pick %0d after the buffer was freed took bin %0d, where bin %0d was next in turn",
+                       index - start, host_state.received_bins[index], expected));
+        break;
+      end
+      outstanding[expected]--;
+      previous = expected;
+      in_turn++;
+    end
+    say($sformatf("host: %0d of %0d picks in round robin", in_turn, host_state.received_bins.size() - start));
   endtask
 
   // Every register, and resets of the register port

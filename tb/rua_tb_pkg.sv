@@ -288,6 +288,7 @@ package rua_tb_pkg;
     longint first_transfer_cycle = -1;
     longint last_transfer_cycle = 0;
     int rises = 0;
+    int received_bins [$];
   endclass
 
   peer_settings peer_config [NUM_PORTS];
