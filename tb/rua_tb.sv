@@ -565,7 +565,7 @@ module rua_tb;
     end
     drain();
 
-    host_pick_order('{5, 21, 22, 23, 30}, '{4, 10, 10, 4, 6});
+    host_pick_order('{21, 24, 28, 30}, '{8, 8, 8, 8});
     drain();
     check_counters();
   endtask
