@@ -119,7 +119,7 @@ package rua_tb_scoreboard;
       int source;
       int serial;
       tag = int'(tag_of(update));
-      source = tag >>> 29;
+      source = int'(tag_of(update) >> 29);
       serial = tag & 32'h1FFF_FFFF;
       if (!records.exists(tag)) begin
         fail($sformatf("port %0d delivered an unknown update %h", port, update));
