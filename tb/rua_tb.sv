@@ -439,6 +439,11 @@ module rua_tb;
     real tx_rate;
     int waited;
     int held;
+    int waiting;
+    int beyond_rings;
+    int outstanding [NUM_BINS];
+    int wanted;
+    bit exact;
     logic [31:0] data;
     startup();
     peer_traffic(4'hF, 1'b1, 100);
@@ -480,17 +485,35 @@ module rua_tb;
     cycles(200);
     traffic_off();
     cycles(300);
+
+    // Count what cannot fit in the rings
+    board.held_by_bin(outstanding);
+    beyond_rings = 0;
+    foreach (outstanding[bin]) begin
+      if (outstanding[bin] > RING_DEPTH) beyond_rings += outstanding[bin] - RING_DEPTH;
+    end
+
+    // Hold a short bin to its exact count only while no write window can be full of updates for full rings,
+    // since such a window holds back every later update of its port
+    exact = beyond_rings < WINDOW_ENTRIES;
+    if (!exact) say("workload: a write window may be full of updates for full rings");
+
+    // Compare each bin of port 3 with its updates that have not left
     held = 0;
+    waiting = 0;
     for (int bin = 0; bin < NUM_BINS; bin++) begin
       if (next_hop[bin] == 3) begin
         read_register(REG_BIN_COUNT + bin, data);
         held += int'(data);
+        wanted = outstanding[bin] < RING_DEPTH ? outstanding[bin] : RING_DEPTH;
+        waiting += outstanding[bin] - wanted;
+        if (int'(data) > wanted || (exact && int'(data) < wanted)) begin
+          fail($sformatf("bin %0d holds %0d updates, where %0d have not left", bin, data, outstanding[bin]));
+        end
       end
     end
-    say($sformatf("workload: bins of port 3 hold %0d updates, peer 3 holds %0d", held, peer_state[3].occupancy));
-    if (held != board.held_for_port(3)) begin
-      fail($sformatf("bins of port 3 hold %0d updates, but %0d have not left", held, board.held_for_port(3)));
-    end
+    say($sformatf("workload: bins of port 3 hold %0d updates, %0d wait behind full rings, peer 3 holds %0d",
+                  held, waiting, peer_state[3].occupancy));
 
     drain();
     check_counters();
@@ -540,9 +563,94 @@ module rua_tb;
       host_config.drain_stop = 1'b0;
       cycles(500);
     end
+    drain();
 
+    host_pick_order('{21, 24, 28, 30}, '{8, 8, 8, 8});
     drain();
     check_counters();
+  endtask
+
+  // The first bin with updates after a given one, in round robin
+  function automatic int next_in_turn(int counts [NUM_BINS], int after);
+    for (int step = 1; step <= NUM_BINS; step++) begin
+      if (counts[(after + step) % NUM_BINS] > 0) return (after + step) % NUM_BINS;
+    end
+    return -1;
+  endfunction
+
+  // Fill a set of host bins while the host holds its buffer, let every bin age past the timeout, and
+  // follow the single-update picks once the host frees its buffer again
+  task automatic host_pick_order(int chosen [$], int sizes [$]);
+    int outstanding [NUM_BINS];
+    int wanted_hop [NUM_BINS];
+    int total;
+    int start;
+    int previous;
+    int expected;
+    int in_turn;
+    int waited;
+    string names;
+
+    names = "";
+    foreach (chosen[index]) names = {names, $sformatf(" %0d", chosen[index])};
+    say({"host: pick order over bins", names});
+
+    // Send only the chosen bins to the host
+    for (int bin = 0; bin < NUM_BINS; bin++) wanted_hop[bin] = bin % 4;
+    foreach (chosen[index]) wanted_hop[chosen[index]] = HOST_PORT;
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      if (next_hop[bin] != wanted_hop[bin]) write_register(REG_NEXT_HOP + bin, wanted_hop[bin]);
+    end
+
+    // Fill the bins one after another while the host frees nothing
+    host_config.drain_stop = 1'b1;
+    foreach (chosen[index]) begin
+      host_config.bin_set = '{chosen[index]};
+      host_config.budget = sizes[index];
+      host_config.traffic = 1'b1;
+      while (host_config.budget > 0) @(posedge core_clk);
+    end
+    host_config.traffic = 1'b0;
+    host_config.bin_set.delete();
+    host_config.budget = -1;
+
+    // Age every bin past the timeout, so that each bin with an update is eligible
+    cycles(2 * timeout_cycles + 100);
+    if (host_state.occupancy != host_credits) begin
+      fail($sformatf("host: %0d entries held with %0d credits before the picks", host_state.occupancy, host_credits));
+    end
+
+    // Free the host's buffer and follow the picks from the last one before
+    board.held_by_bin(outstanding);
+    total = 0;
+    foreach (outstanding[bin]) total += outstanding[bin];
+    start = host_state.received_bins.size();
+    previous = start > 0 ? host_state.received_bins[start - 1] : -1;
+    host_config.drain_stop = 1'b0;
+    waited = 0;
+    while (host_state.received_bins.size() < start + total && waited < 100 * total) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (host_state.received_bins.size() < start + total) begin
+      fail($sformatf("host: %0d of %0d updates left after the buffer was freed", host_state.received_bins.size() - start,
+                     total));
+    end
+
+    // Check each pick against the first bin with updates after the previous pick
+    in_turn = 0;
+    for (int index = start; index < host_state.received_bins.size(); index++) begin
+      expected = next_in_turn(outstanding, previous);
+      if (host_state.received_bins[index] != expected) begin
+        fail($sformatf("host: pick %0d after the buffer was freed took bin %0d, where bin %0d was next in turn",
+                       index - start, host_state.received_bins[index], expected));
+        break;
+      end
+      outstanding[expected]--;
+      previous = expected;
+      in_turn++;
+    end
+    say($sformatf("host: %0d of %0d picks in round robin", in_turn, host_state.received_bins.size() - start));
   endtask
 
   // Every register, and resets of the register port
