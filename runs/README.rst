@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Overflow is the placer's estimate of overflowed routing tiles before global route, and the global router's after it. The DRC count of run P5 is the router's own, at the iteration where the run was stopped, and its timing is that of global route. Run P6's timing is the flow's report after its ECO on the router's extraction, and its DRC count is the router's; sign-off's figures for it are in its record. Run P7's and P8's timing is sign-off's, where "FF s" is hold in scan shift; P7's functional hold was met.
+Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Overflow is the placer's estimate of overflowed routing tiles before global route, and the global router's after it. The DRC count of run P5 is the router's own, at the iteration where the run was stopped, and its timing is that of global route. Run P6's timing is the flow's report after its ECO on the router's extraction, and its DRC count is the router's; sign-off's figures for it are in its record. Run P7's, P8's and P11's timing is sign-off's, where "FF s" is hold in scan shift; P7's functional hold was met.
 
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 Run    Level     Stage reached          WNS (ps)     TNS (ns)  Hold (ps)   Overfl  DRC         Cells  Area (um2)       Record
@@ -14,7 +14,9 @@ P5     rua_port  detailed route         +16.8        0         -1.7 FF     0    
 P6     rua_port  GDS, ECO               +11.1        0         +1.5 FF     0       0           48.7k  not recorded     P6-port-gate-chains.rst
 P7     rua_port  GDS, sign-off          +12.2        0         -25.6 FF s  0       0           52.2k  17,233 (core)    P7-port-grid-budgets.rst
 P8     rua_port  GDS, sign-off          +10.1        0         +10.7 FF    0       0           52.4k  17,233 (core)    P8-port-shift-hold.rst
-P9     rua_port  global route           -79.6        -0.226    +4.0 FF     0       n/a         49.7k  17,233 (core)    P9-port-tree-spacing.rst
+P9     rua_port  global route           -79.6        -0.226    +4.0 FF     0       n/a         49.7k  17,233 (core)    P9-port-tree-buffers.rst
+P10    rua_port  global route           failed       n/a       n/a         506     n/a         n/a    17,233 (core)    P9-port-tree-buffers.rst
+P11    rua_port  GDS, sign-off          +13.1        0         +7.7 FF     0       0           52.3k  17,233 (core)    P9-port-tree-buffers.rst
 T1     rua_top   placement              -177         -158      +9.7 ideal  29.9%   n/a         85.6k  187,396 (core)   T1-top-legal-placement.rst
 T2     rua_top   placement              -152         -94.5     +9.8 ideal  30.4%   n/a         76.0k  186,665 (core)   T2-top-pipelined-pick.rst
 T3     rua_top   placement              -6.9         -0.145    +9.9 ideal  30.4%   n/a         76.3k  186,759 (core)   T2-top-pipelined-pick.rst

@@ -1,0 +1,54 @@
+Partition tree buffers in the lane regions
+==========================================
+
+Run P9 took run P8's placement and scan chains (commit 290222a, four threads) through a new clock tree and global route with three changes, each aimed at one of run P8's open sign-off items:
+
+- leaf clusters of at most 30 um (``-sink_clustering_max_diameter 30``), against the clock-pin slew of 61.9 ps at TT on a lane FIFO's leaf net 42 um wide,
+- tree buffers moved 3 um apart in their rows before legalization, against the static drop of 3.0 mV where two ``rx_fclk`` buffers stood side by side,
+- 35% of the slew limit kept in hand by ``repair_design`` at the tree and at global route, in place of 25%, against the one pin at 332 ps.
+
+The excerpts are in ``runs/rua_port/P9_clocks.txt``.
+
+==========================================  ===========  ===========
+Figure (flow's estimate, SS)                Run P8       Run P9
+==========================================  ===========  ===========
+core_clk skew after the tree (ps)           43.7         67.0
+rx_fclk skew after the tree (ps)            12.8         24.7
+core_clk skew at global route (ps)          69.7         122.9
+rx_fclk skew at global route (ps)           20.6         112.9
+setup slack at global route (ps)            +0.4         -79.6
+slew misses repaired at global route        106          384
+buffers inserted for them                   196          734
+==========================================  ===========  ===========
+
+Both trees came out with more skew, and global route with far more slew repair and a setup miss, so the run was stopped in detailed routing and none of its views was used. The three changes were made together, so the run does not show which of them caused the skew. Only 42 of 2,223 tree buffers moved, which makes the smaller clusters and the wider slew margin the likely causes. The partition's settings are back at run P8's, and its open items stand as run P8 left them.
+
+A first try padded the tree buffers' masters by ten sites with ``set_placement_padding -masters``. The legalizer then stopped with signal 11 in ``dpl::PlacementDRC::checkPadding``, so the buffers are moved by script instead (``CTS_BUFFER_SPACING``, off by default).
+
+Where run P8's drop comes from
+------------------------------
+
+Run P8's voltage report (sign-off's ``ir/VDD.voltage.csv``) was read row by row in bins of 4 um. Every rail has the same 69 via stacks to the M5 straps in the power grid database, yet the row at y = 14.31 um has a mean drop of 1.46 mV against 0.2 to 0.35 mV in the rows beside it, and it holds the 25 worst points. The lane regions end at y = 14.0 um, and the tree's buffers for ``rx_fclk``, which join no region group, were legalized into the first row above them, side by side with the lanes' input buffers. Putting each tree buffer that drives a lane region's registers into that region's group, before each legalization, is the fix that this points to. Runs P10 and P11 tried it.
+
+Runs P10 and P11
+----------------
+
+Run P10 (commit 279b30d) put every new cell whose loads all lie in one region group into that group before each legalization (``flow/common/groups.tcl``), with run P8's settings otherwise. That took 5,651 cells into the four lane regions, most of them logic that placement had left outside, and global route overflowed 506 edges, so the run stopped there. Run P11 (commit bca5e6e) takes only buffers and inverters: 354 joined at the tree and 29 at global route, among them the ``rx_fclk`` tree buffers. Run P11 went to a GDS and a whole sign-off run. The excerpts are in ``runs/rua_port/P9_clocks.txt`` and ``runs/rua_port/P11_signoff.txt``.
+
+=====================================================  ====================  ====================
+Figure                                                 Run P8                Run P11
+=====================================================  ====================  ====================
+setup / hold slack at sign-off (ps)                    +10.1 / +10.7         +13.1 / +7.7
+static drop, VDD / VSS (limit 0.3%)                    0.43% / 0.35%         0.39% / within
+clock-pin slew at TT (limit 60 ps)                     61.9 ps on 3 pins     within
+pins over the 320 ps slew limit, SS / TT / FF          1 / 0 / 7             9 / 5 / 10
+core_clk insertion and skew (check-clocks)             355.0 / 84.8 ps       341.5 / 73.9 ps
+rx_fclk insertion and skew (check-clocks)              155.0 / 18.8 ps       157.7 / 17.2 ps
+receive lane spread (check-lanes, limit 40 ps)         46.2 to 99.1 ps       39.1 to 57.9 ps
+transmit lane spread                                   41.1 to 103.5 ps      18.9 to 63.3 ps
+wire length (um)                                       556,262               543,117
+=====================================================  ====================  ====================
+
+Sign-off's verdict on run P11 was SIGNOFF FAIL, with 23 checks passed, ir and electrical open, and two failures of bookkeeping: the clock check asked for the clock-slew row in ``signoff/pending`` to be removed, since nothing failed under it, and the record check found the wire length 2.4% below run P8's recorded figure. The row is removed and ``runs/signoff.csv`` now holds run P11's figures. The gate-level runs passed on both netlists with the corrected testbench (see the testbench guide). The sign-off run read the scripts and records of commit a7781b2, which differ from the build's commit only in the testbench and in a global-route setting that the partition leaves empty.
+
+The worst drop is still in the row above the lane regions (clkbuf_3_5__f_rx_fclk at y = 14.31 um), so some tree buffers stay outside, because they drive more than one region or a register outside them. The slew misses grew from one pin to nine at SS, on nets that run out of the lane regions. Run P11 is the partition's result from here on, and its views stand in the top (run T7).
