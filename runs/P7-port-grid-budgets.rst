@@ -47,7 +47,7 @@ TX spread in a lane, SS (ps)               77.9, 40.1, 85.7,   ``check-lanes`` (
 SLVT share                                 1.7%                ``check-cells``
 =========================================  ==================  =========================================
 
-The placement is ``runs/rua_port/placed.png``; run P8, which keeps this placement, gives the routed picture ``runs/rua_port/final.png``.
+The placement is ``runs/rua_port/placed.png``; run P8, which keeps this placement, gives the routed picture ``runs/rua_port/P8_final.png``.
 
 Sign-off
 --------
