@@ -1,7 +1,7 @@
 Top with the pair channels kept free
 ====================================
 
-Run T6 repeats run T5's placement at commit 5a710b2 (four threads), with one change: ``flow/rua_top/regions.py`` lays a soft placement blockage over each of the four channels between the SRAMs of a pair, where their pins face each other (20.4 x 84.0 um each). Synthesis, floorplan and power grid are run T5's. The excerpts are in ``runs/rua_top/T6_channels_congestion.txt``, the picture in ``runs/rua_top/placed.png`` (run T5's is ``runs/rua_top/T5_placed.png``).
+Run T6 repeats run T5's placement at commit 5a710b2 (four threads), with one change: ``flow/rua_top/regions.py`` lays a soft placement blockage over each of the four channels between the SRAMs of a pair, where their pins face each other (20.4 x 84.0 um each). Synthesis, floorplan and power grid are run T5's. The excerpts are in ``runs/rua_top/T6_channels_congestion.txt``, the picture in ``runs/rua_top/T6_placed.png`` (run T5's is ``runs/rua_top/T5_placed.png``).
 
 ==================================================  ==================  ==================
 Figure                                              Run T5              Run T6
