@@ -320,10 +320,14 @@ if gate_master_name:
             sys.exit(f"stitch: {term.getName()} has no driver to gate")
         bit = match.group(1)
         term.disconnect()
+        # Give the port's name to the gate's output net, since the netlist would merge a net of
+        # that name with the port
+        if net.getName().replace("\\", "") == term.getName().replace("\\", ""):
+            net.rename(f"scan_out_chain{bit}")
         gate = odb.dbInst_create(block, gate_master, f"scan_out_gate{bit}")
         gate.findITerm("A").connect(net)
         gate.findITerm("B").connect(enable_net)
-        gated_net = odb.dbNet_create(block, f"scan_out_gated{bit}")
+        gated_net = odb.dbNet_create(block, term.getName())
         gate.findITerm("Y").connect(gated_net)
         term.connect(gated_net)
         place_near(gate, term)
