@@ -31,6 +31,7 @@ class Graph:
         self.enable = enable
         self.loads = collections.defaultdict(list)
         self.drivers = {}
+        self.fights = collections.defaultdict(list)
         unknown = collections.Counter()
         for index, (name, cell, pins) in enumerate(design.cells):
             cell_pins = directions.get(cell)
@@ -42,6 +43,8 @@ class Graph:
                     if cell_pins.get(pin) == "input":
                         self.loads[net].append((index, pin))
                     elif cell_pins.get(pin) == "output":
+                        if net in self.drivers:
+                            self.fights[net].append((index, pin))
                         self.drivers[net] = (index, pin)
         self.unknown = unknown
 
@@ -233,6 +236,9 @@ def main(check):
     graph = Graph(design, directions, design.port_net(args.scan_enable))
     for cell, count in sorted(graph.unknown.items()):
         check.say(f"{count} instances of {cell}, which is no kit cell, are left out of the trace")
+    if graph.fights:
+        net = sorted(graph.fights)[0]
+        raise CheckError(f"{len(graph.fights)} nets have more than one driver, among them {net}")
     chains = trace(graph, design, args.scan_in, args.scan_out)
     ports = {design.port_net(bit): port for port in design.top.ports if design.top.directions[port] == "input"
              for bit in design.top.bits(port)}
