@@ -441,12 +441,16 @@ check-scan:
 FLAT_ARGS = --netlist build/rua_top/final.v --block-netlist $(PORT_FINAL)/final.v \
   --sdc flow/rua_top.sdc checks/flat_crossings.sdc
 
+# Both corners run even when the first fails
 check-flat:
+	@status=0; \
 	$(PYTHON) checks/flat_timing.py --corner SS $(FLAT_ARGS) --liberty $(SS_LIBS) $(SRAM_LIB) \
 	  --top-spef build/rua_top/final_SS.spef --block-spef $(PORT_FINAL)/final_SS.spef --clock core_clk:600:100 \
-	  --work build/checks/flat_SS
+	  --work build/checks/flat_SS || status=1; \
 	$(PYTHON) checks/flat_timing.py --corner FF $(FLAT_ARGS) --liberty $(FF_LIBS) $(SRAM_LIB) \
-	  --top-spef build/rua_top/final_FF.spef --block-spef $(PORT_FINAL)/final_FF.spef --work build/checks/flat_FF
+	  --top-spef build/rua_top/final_FF.spef --block-spef $(PORT_FINAL)/final_FF.spef --work build/checks/flat_FF \
+	  || status=1; \
+	exit $$status
 
 # Every level from a clean checkout to GDS, then sign-off and the project checks. Each step runs
 # even when an earlier one failed, and the target fails if any did.
