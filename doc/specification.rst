@@ -83,7 +83,7 @@ Level           Chains  Clock                ``scan_in`` bits at the top        
 
 The planned lengths divide the flip-flop counts given under Sizes and margins. The receive clock chain of a partition holds the capture and staging registers and the storage of the four sixteen-word FIFOs, which makes it the longest, and it takes about 12.5 us to load at 200 MHz. The flow stitches the partition's chains after placement (run P6): seven chains of 1,940 flip-flops on ``core_clk`` and one of 2,471 on ``rx_fclk``, with the four reset synchronizer flip-flops left off. Shift neighbors follow their clock gate, then their lane region, and only the rest follow location alone, so that a shift path shares most of its clock branch: ordered by location alone (run P5), the chains took 12,933 hold buffers after the tree, and ordered by gate 291. The scan flip-flop (``SDFHx1``) has only an inverted output, so a chain returns its pattern true when its length is even and inverted when it is odd. The seven ``core_clk`` chains of a partition have even length; its ``rx_fclk`` chain of 2,471 returns the pattern inverted. Stitched on run T2's placement, the top's five ``core_clk`` chains hold about 2,516 flip-flops each and its ``cfg_clk`` chain 81.
 
-Every ``scan_out`` bit at the top leaves through an AND gate with ``scan_en``. The last flip-flop of a chain has no reset, so without the gate ``scan_out`` would be unknown after reset in functional operation. In ``shift`` the gate passes the chain unchanged.
+Every ``scan_out`` bit at the top leaves through an AND gate with ``scan_en`` and a buffer at the port. The last flip-flop of a chain has no reset, so without the gate ``scan_out`` would be unknown after reset in functional operation. In ``shift`` the gate passes the chain unchanged.
 
 Resets
 ------

@@ -320,19 +320,26 @@ if gate_master_name:
             sys.exit(f"stitch: {term.getName()} has no driver to gate")
         bit = match.group(1)
         term.disconnect()
-        # Give the port's name to the gate's output net, since the netlist would merge a net of
+        # Give the port's name to the buffer's output net, since the netlist would merge a net of
         # that name with the port
         if net.getName().replace("\\", "") == term.getName().replace("\\", ""):
             net.rename(f"scan_out_chain{bit}")
         gate = odb.dbInst_create(block, gate_master, f"scan_out_gate{bit}")
         gate.findITerm("A").connect(net)
         gate.findITerm("B").connect(enable_net)
-        gated_net = odb.dbNet_create(block, term.getName())
+        gated_net = odb.dbNet_create(block, f"scan_out_gated{bit}")
         gate.findITerm("Y").connect(gated_net)
-        term.connect(gated_net)
         place_near(gate, term)
+
+        # Buffer the gate at the port, since no logic may drive a port directly
+        port_buffer = odb.dbInst_create(block, buffer, f"scan_out_port_buffer{bit}")
+        port_buffer.findITerm("A").connect(gated_net)
+        port_net = odb.dbNet_create(block, term.getName())
+        port_buffer.findITerm("Y").connect(port_net)
+        term.connect(port_net)
+        place_near(port_buffer, term)
         gated += 1
-    print(f"stitch: {gated} scan outputs gated by scan_en through {gate_master_name}")
+    print(f"stitch: {gated} scan outputs gated by scan_en through {gate_master_name} and a buffer")
 
 # Remove tie cells that the scan outputs leave without a load
 for inst in list(block.getInsts()):
