@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Overflow is the placer's estimate of overflowed routing tiles before global route, and the global router's after it. The DRC count of run P5 is the router's own, at the iteration where the run was stopped, and its timing is that of global route. Run P6's timing is the flow's report after its ECO on the router's extraction, and its DRC count is the router's; sign-off's figures for it are in its record. Run P7's, P8's and P11's timing is sign-off's, where "FF s" is hold in scan shift; P7's functional hold was met.
+Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Overflow is the placer's estimate of overflowed routing tiles before global route, and the global router's after it. The DRC count of run P5 is the router's own, at the iteration where the run was stopped, and its timing is that of global route. Run P6's timing is the flow's report after its ECO on the router's extraction, and its DRC count is the router's; sign-off's figures for it are in its record. Run P7's, P8's, P11's and T7's timing is sign-off's, where "FF s" is hold in scan shift; P7's functional hold was met.
 
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 Run    Level     Stage reached          WNS (ps)     TNS (ns)  Hold (ps)   Overfl  DRC         Cells  Area (um2)       Record
@@ -23,8 +23,9 @@ T3     rua_top   placement              -6.9         -0.145    +9.9 ideal  30.4%
 T4     rua_top   clock tree             -338         -58.8     repaired    n/a     n/a         n/a    186,759 (core)   T4-top-clock-tree.rst
 T5     rua_top   clock tree             -236         -57.5     +3.0 FF     28.8%   n/a         76.5k  202,437 (core)   T5-top-bank-channels.rst
 T6     rua_top   global route           -556         -101.8    -3.4 FF     0       n/a         83.6k  202,437 (core)   T6-top-channel-blockages.rst
+T7     rua_top   GDS, sign-off          -244         -144.7    -98.5 FF    0       0           87.5k  202,437 (core)   T7-top-first-route.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
 Pictures and report excerpts of each level are in the folder of that level. Runs A1 to A3 (A1-top-arbitration.rst) compared arbitration schemes by simulation and synthesis and reached no layout stage.
 
-Die areas that the utilization targets give, as last run: the partition is 187.7 x 95.0 um (17,839 um²), with its core sized at 52% of the scan netlist's cell area so that the routed partition comes to 60.2% against the 58% target (run P8); the top is 1007.2 x 203.6 um (205,047 um²) at 46%, with the four partitions and eight SRAMs counted as macros (runs T5 and T6).
+Die areas that the utilization targets give, as last run: the partition is 187.7 x 95.0 um (17,839 um²), with its core sized at 52% of the scan netlist's cell area so that the routed partition comes to 60.2% against the 58% target (runs P8 and P11); the top is 1007.2 x 203.6 um (205,047 um²) at 46%, with the four partitions and eight SRAMs counted as macros, and comes to 47.6% routed (runs T5 to T7).
