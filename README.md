@@ -4,56 +4,60 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P8): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers over their pins on the south edge, and the keep-out between lanes 1 and 2.
+The port partition after routing and fill (run P11): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's pictures are `runs/rua_top/placed.png` and `runs/rua_top/final.png` (run T7).
 
 ## Status
 
-The design is not signed off. The partition has a GDS and a whole `signoff` run (run P8, commit 5587173): 21 checks pass, among them routing, drc, lvs, equiv, crossings, sdc, slack and the mutants, and four stay open in `signoff/pending`: ir, clocks (clock-pin slew), electrical (slew) and gatesim (one workload seed), so the verdict is SIGNOFF OPEN. The top is placed, has its clock tree on the partition's routed views and a global route without overflow (run T6, commit 5a710b2), but misses setup by 556 ps there on the banks' read path, and has no detailed route, GDS or sign-off run at this commit. The RTL is not frozen: the top's size and timing are still open, and the bar for freeze (both levels with a GDS and a whole sign-off run) is not met.
+The design is not signed off. Both levels have a routed, filled GDS and a whole `signoff` run, and every miss stands in `signoff/pending` with its figure and reason.
+
+The partition's result is run P11 (commit bca5e6e). It keeps run P8's placement and puts the tree and repair buffers of the lanes into the lane regions. Its whole sign-off run passed 23 checks, among them slack, routing, drc, lvs, equiv, crossings, gatesim, coverage and the mutants, and left ir (0.39% on VDD against 0.3%) and electrical (9 pins over the slew limit at SS) open. The run ended SIGNOFF FAIL on two items of bookkeeping, a pending row with nothing under it and the recorded wire length, which are mended in `signoff/pending` and `runs/signoff.csv`. A run of the clocks, ir and electrical checks alone then passed clocks and left ir and electrical open. The record check needs a whole run's figures, so it was not run again; the recorded figures are those of run P11's whole run.
+
+The top (run T7) is routed without violations and filled, on run P11's partition views and GDS. When this was written its whole sign-off run had passed 20 checks, among them structure, equiv, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants, failed slack, clocks, electrical and crossings, left size open, and stopped the RTL comparison for memory, with routing, levels and the record still running. The crossing entries are since renamed, and a run of that check alone passes. It misses setup by 244 ps at SS and hold by 99 ps at FF, and the clock tree is the main fault: `core_clk` reaches the registers at up to 892 ps, with 340 ps of skew through the hierarchy, against 600 and 100 ps.
+
+The RTL is not frozen. The top's timing calls for RTL work (the write windows' credit select of about 250 loads, and the banks' read path), and the top's own logic is 62,338 cells against the 51,000 that sign-off allows, so the bar for freeze is not met.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | sign-off bench, P8 (5587173) |
-| Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | sign-off bench, P8 (5587173) |
-| Partition setup slack | 0 at sign-off | +10.1 ps (SS, functional) | sign-off, P8 (5587173) |
-| Partition hold slack | 0 at sign-off | +10.7 ps (FF), scan shift included | sign-off, P8 (5587173) |
-| Partition IR drop | 0.3% of the supply (the top's 2% less 1.7%) | 0.43% VDD, 0.35% VSS | sign-off, P8 (5587173) |
-| Partition slew | Liberty's 320 ps | 1 pin over at SS (332 ps), 7 at FF (up to 324 ps) | sign-off, P8 (5587173) |
-| Partition clock-pin slew at TT | at most 60 ps | 61.9 ps on 3 pins | sign-off, P8 (5587173) |
-| Partition utilization | 58%, within 3 points | 60.2% routed | `check-cells`, P8 (5587173) |
-| Partition cells | planned 23,000, ceiling 46,000 | 44,375 synthesized, 52,357 routed | sign-off, P8 (5587173) |
-| Partition outline | about 155 x 78 um | 187.7 x 95.0 um (core sized at 52% so that routing ends near 58%) | P7 (d8af39b), P8 (5587173) |
-| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 355.0 ps, 84.8 ps | `check-clocks`, P8 (5587173) |
-| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 155.0 ps, 18.8 ps | `check-clocks`, P8 (5587173) |
-| Per-lane spread at SS | at most 40 ps | RX 46.2 to 99.1 ps, TX 41.1 to 103.5 ps (P7, before the shift hold repair: RX 17.7 to 51.8 ps) | `check-lanes`, P8 (5587173) |
-| SLVT share | at most 25% of cells | 1.7% in the partition routed, 4.9% at the top placed | `check-cells` on P8 (5587173), T5's placement report (138fc39) |
-| Scan flush | every chain shifts its pattern | the partition's 8 chains pass on its final netlist | `check-scan`, P8 (5587173) |
-| Top cells, own | planned 17,000, ceiling 34,000 | 68,560 synthesized | T3 synthesis, 7b817e0 |
-| Top utilization | 46% | 46.5% placed (over the core less the keep-outs) | T6, 5a710b2 |
-| Top outline | about 840 x 168 um | 1007.2 x 203.6 um | T5 (138fc39), T6 (5a710b2) |
-| Top setup slack at SS | 0 at sign-off | -49.5 ps placed (ideal clocks), -214 ps after the tree, -556 ps at global route, estimates | T6, 5a710b2 |
-| core_clk through the hierarchy | insertion at most 600 ps, skew at most 100 ps | partitions' registers at 626 to 656 ps, the top's at 633 ps after the tree, estimates | T6, 5a710b2 |
-| Top global route | no overflow | none, after 26 extra iterations | T6, 5a710b2 |
-| Coverage of the benches | 90% of lines and branches | top 99.6% and 99.3%, partition 99.2% and 98.5% | CI dry run, dd98750 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 25 and 17, partition 28 and 19 | CI dry run, dd98750 |
-| Four-state reset | no control output unknown after reset | RTL passes (21 outputs); the stitched netlist fails on `scan_out` | `checks/four_state.py`, RTL at 9463fb2, netlist of P5 |
-| Flat timing, summed IR drop | see the specification | not measured: the top has no route | |
+| Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | sign-off bench, P11 and T7 (a7781b2) |
+| Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | sign-off bench, P11 and T7 (a7781b2) |
+| Partition setup slack | 0 at sign-off | +13.1 ps (SS) | sign-off, P11 (bca5e6e) |
+| Partition hold slack | 0 at sign-off | +7.7 ps (FF), scan shift included | sign-off, P11 (bca5e6e) |
+| Partition IR drop | 0.3% of the supply (the top's 2% less 1.7%) | 0.39% VDD, VSS within | sign-off, P11 (bca5e6e) |
+| Partition slew | Liberty's 320 ps | 9 pins over at SS (up to 343 ps), 5 at TT, 10 at FF | sign-off, P11 (bca5e6e) |
+| Partition clock-pin slew at TT | at most 60 ps | within | sign-off, P11 (bca5e6e) |
+| Partition utilization | 58%, within 3 points | 60.1% routed | `check-cells`, P11 (bca5e6e) |
+| Partition cells | planned 23,000, ceiling 46,000 | 44,375 synthesized, 52,272 routed | sign-off, P11 (bca5e6e) |
+| Partition outline | about 155 x 78 um | 187.7 x 95.0 um (core sized at 52% so that routing ends near 58%) | P7 (d8af39b) to P11 (bca5e6e) |
+| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341.5 ps, 73.9 ps | `check-clocks`, P11 (bca5e6e) |
+| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 157.7 ps, 17.2 ps | `check-clocks`, P11 (bca5e6e) |
+| Per-lane spread at SS | at most 40 ps | RX 39.1 to 57.9 ps, TX 18.9 to 63.3 ps | `check-lanes`, P11 (bca5e6e) |
+| SLVT share | at most 25% of cells | 1.7% in the partition, 11.7% at the top | `check-cells`, P11 (bca5e6e) and T7 (87dda82) |
+| Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
+| Top cells, own | planned 17,000, ceiling 34,000 (51,000 with sign-off's margin) | 62,338 in the routed netlist, buffers and ties aside | sign-off, T7 (87dda82) |
+| Top utilization | 46%, within 3 points | 47.6% routed | `check-cells`, T7 (87dda82) |
+| Top outline | about 840 x 168 um | 1007.2 x 203.6 um | T5 (138fc39) to T7 (87dda82) |
+| Top setup slack | 0 at sign-off | -244 ps (SS), 1,958 endpoints | sign-off, T7 (87dda82) |
+| Top hold slack | 0 at sign-off | -99 ps (FF), 228 endpoints | sign-off, T7 (87dda82) |
+| Top detailed route | no violations | none, after 9 iterations in 50 minutes | T7 (87dda82) |
+| core_clk through the hierarchy | insertion at most 600 ps, skew at most 100 ps | 891.7 ps, 340.4 ps in flat timing (258.5 ps over the top's own registers) | `check-flat` and `check-clocks`, T7 (87dda82) |
+| Flat timing | met at SS and FF | setup -244.2 ps SS, +25.2 ps FF; hold -125.0 ps SS, -113.8 ps FF | `check-flat`, T7 (87dda82) with P11 |
+| Summed IR drop | at most 2% | not run: the top's whole run had not written its report. Sign-off's voltage file for the top reads 0.97% on VDD, which with the partition's 0.39% gives 1.36%, an estimate | sign-off ir, P11 and T7 |
+| Coverage of the benches | 90% of lines and branches | top passes, partition 99.2% and 98.5% | sign-off, T7 and P11 (a7781b2) |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 26 and 17, partition 28 and 19 | sign-off, T7 and P11 (a7781b2) |
+| Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size; the partition from RTL to a clean-routed, filled GDS with its LEF and a Liberty view per corner; the partition's sign-off items routing, drc, lvs, equiv, crossings, sdc, slack, structure, exceptions and mutants (run P8); the partition's utilization, SLVT share, rx_fclk tree and scan flush by the project's checks; the top's global route without overflow (run T6); coverage in CI.
+Closed: the specification, models, RTL and testbench at full size; both levels from RTL to a routed, filled GDS; the partition's LEF and a Liberty view per corner; the partition's sign-off items routing, drc, lvs, equiv, crossings, sdc, slack, clocks, gatesim, structure, exceptions, coverage and mutants (run P11); the top's sign-off items structure, equiv, lvs, drc, ir, grid, macros, placement, power, gatesim, sdc, constrained, exceptions, coverage, mutants and crossings (run T7, crossings in a run of their own at commit 42bfb6a); the partition's utilization, clock trees, SLVT share and scan flush, and the top's utilization, channels, SLVT share, scan flush and four-state reset, by the project's checks; coverage in CI.
 
 Open work, in the order it blocks sign-off:
 
-- The top's read path: with the bank pair channels kept free of cells, which removed the global-route overflow (6,871 edges in run T5, none in run T6), the read crossbar's first registers sit north of the bank cluster and miss setup by 556 ps at global route (run T6). Only those registers should go into the channels.
-- The top's detailed route (started on run T6: 11,087 violations after three of its iterations, not finished at this commit), GDS and sign-off, and flat timing and the summed drop through the hierarchy.
-- The top's clock insertion through the hierarchy, about 630 to 656 ps against 600, mostly the 356 to 385 ps of top-level wire and repeaters to the partitions (runs T4 to T6).
-- The top's write allocation, which leaves no margin after placement (run A5), and its size, 68,560 cells against the 51,000 that sign-off allows.
-- The partition's IR drop, 0.43% against 0.3%, worst at clock buffers (run P8). Straps every 1.35 um cut the flow's estimate of the worst drop from 9.8 to 3.6 mV, but overflowed global route (run P8's first try).
-- The partition's per-lane spreads, up to 99.1 ps on the receive lanes since the shift hold repair delays only some inputs of a lane, and up to 103.5 ps on the TX lanes, against 40 ps; its `core_clk` skew, 84.8 ps against 80 ps (run P8).
-- The partition's slew (1 pin at SS, 7 at FF) and clock-pin slew at TT (61.9 ps on 3 pins in lane 3's FIFO), run P8.
-- Sign-off's gate-level workload run with seed 3 counts 288 updates in port 3's bins where 292 have not left; all updates are delivered and the RTL passes the same test. The cause is not found; the bench's snapshot does not count updates held in the partition's transmit buffer.
-- The four-state check fails on stitched netlists, because each chain's last flip-flop, which drives `scan_out`, has no reset and is unknown after reset in functional operation.
-- The top's mutant score, 25 of 30 over all modules against 26 (see the testbench guide).
+- The top's clock tree. The top's registers are delayed at the root to end with the partitions' own, whose branches are long, and the tree then spreads them by 258 ps. Hold repair at FF puts delay cells on paths that setup at SS cannot spare, and flat timing misses hold by up to 125 ps where the partitions' outputs meet the top's registers (run T7).
+- The top's setup, -244 ps at SS, on the write windows' credit select of about 250 loads and the banks' read path, which call for RTL changes, and its size, 62,338 cells against 51,000 (run T7).
+- The top's slew (64 pins at SS) and its 38 scan outputs driven by their AND gates with no port buffer, which the stitching now adds (run T7).
+- The top's RTL comparison, which ran out of memory beside other jobs, and its clock-pin slew and port skew (run T7).
+- The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions, and its slew, 9 pins at SS (run P11).
+- The partition's per-lane spreads, up to 57.9 ps on the receive lanes and 63.3 ps on the TX lanes, against 40 ps (run P11).
 
-Every open item that sign-off or a project check judges stands in `signoff/pending` with its figure and reason, and the run records are in `runs/` (`runs/signoff.csv` holds the partition's recorded sign-off figures, from run P8). The testbench's ten runs pass on both levels in RTL. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). `.ci/run` passed all eight steps in 65 minutes from a clean clone with an empty HOME (commit ceece3e), most of it in the top's synthesis. Commit fd0f073 then bounded the top's function checks to 24 GB, and that step alone passed in 22 minutes. At commit 1b2fa15, `.ci/run` passed all eight steps in 47 minutes from a clean clone with an empty HOME; later commits change only records and this README.
+The run records are in `runs/`, and `runs/signoff.csv` holds the partition's recorded sign-off figures, from run P11. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 1b2fa15, `.ci/run` passed all eight steps in 47 minutes from a clean clone with an empty HOME. Since then the testbench, the Makefile's stamps and settings, the scan stitching and the scan flush check have changed, and `.ci/run` has not been run again: its partition placement and stitching steps were run from a clean clone at commit cc30223 (7 minutes, with the floorplan and scan target check), and the testbench's runs, coverage and mutants passed in both levels' whole sign-off runs.
 
 ## Using the repository
 
