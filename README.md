@@ -8,7 +8,7 @@ The port partition after routing and fill (run P11): the 80-entry receive buffer
 
 ## Status
 
-The design is not signed off. Both levels have a routed, filled GDS and a whole `signoff` run, and every miss stands in `signoff/pending` with its figure and reason.
+The design is not signed off. Both levels have a routed, filled GDS. The partition has a whole `signoff` run, and the top's whole run was still going when this was written. Every miss found so far stands in `signoff/pending` with its figure and reason.
 
 The partition's result is run P11 (commit bca5e6e). It keeps run P8's placement and puts the tree and repair buffers of the lanes into the lane regions. Its whole sign-off run passed 23 checks, among them slack, routing, drc, lvs, equiv, crossings, gatesim, coverage and the mutants, and left ir (0.39% on VDD against 0.3%) and electrical (9 pins over the slew limit at SS) open. The run ended SIGNOFF FAIL on two items of bookkeeping, a pending row with nothing under it and the recorded wire length, which are mended in `signoff/pending` and `runs/signoff.csv`. A run of the clocks, ir and electrical checks alone then passed clocks and left ir and electrical open. The record check needs a whole run's figures, so it was not run again; the recorded figures are those of run P11's whole run.
 
