@@ -23,7 +23,7 @@ buffers inserted for them                   196          734
 
 Both trees came out with more skew, and global route with far more slew repair and a setup miss, so the run was stopped in detailed routing and none of its views was used. The three changes were made together, so the run does not show which of them caused the skew. Only 42 of 2,223 tree buffers moved, which makes the smaller clusters and the wider slew margin the likely causes. The partition's settings are back at run P8's, and its open items stand as run P8 left them.
 
-A first try padded the tree buffers' masters by ten sites with ``set_placement_padding -masters``. The legalizer then stopped with signal 11 in ``dpl::PlacementDRC::checkPadding``, so the buffers are moved by script instead (``CTS_BUFFER_SPACING``, off by default).
+A first try padded the tree buffers' masters by ten sites with ``set_placement_padding -masters``. The legalizer then stopped with signal 11 in ``dpl::PlacementDRC::checkPadding``, so run P9 moved the buffers by a script in the tree stage instead. That script and the 35% slew margin were taken out of the flow again after run P9.
 
 Where run P8's drop comes from
 ------------------------------

@@ -28,35 +28,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Legalize the tree and report it before repair
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-# Move the tree's buffers apart along their rows, so that no two share a stretch of rail, where their
-# current made the worst static drop (run P8). Padding by master would do it, but crashes the
-# legalizer (signal 11 in checkPadding).
-if {$::env(CTS_BUFFER_SPACING) > 0} {
-  set block [ord::get_db_block]
-  set spacing [expr {round($::env(CTS_BUFFER_SPACING) * [$block getDbUnitsPerMicron])}]
-  set masters [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
-  set buffers {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
-      lassign [$inst getLocation] x y
-      lappend buffers [list $y $x $inst]
-    }
-  }
-  set moved 0
-  set row -1
-  set last 0
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $buffers]] {
-    lassign $entry y x inst
-    if {$y == $row && $x < $last + $spacing} {
-      set x [expr {$last + $spacing}]
-      $inst setLocation $x $y
-      incr moved
-    }
-    set row $y
-    set last $x
-  }
-  puts "cts: moved $moved of [llength $buffers] tree buffers to stand $::env(CTS_BUFFER_SPACING) um apart in their rows"
-}
 join_region_groups
 detailed_placement
 estimate_parasitics -placement
@@ -68,9 +39,9 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/cts_tr
 clock_report $out/cts_tree_clocks.rpt
 
 # Repair slew, capacitance and setup
-# Keep SLEW_MARGIN percent of Liberty's slew limit in hand, since routed wires come out slower than
-# the estimate (runs P6 and P8)
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# Keep 25% of Liberty's slew limit in hand, since routed wires came out up to 21% slower than the
+# estimate (run P6: 143 pins over the limit after routing, up to 388 ps against 320)
+repair_design -slew_margin 25
 if {[info procs before_repair] ne ""} {
   before_repair
 }

@@ -9,19 +9,6 @@ foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
-# Rename each net that carries a port's name without reaching that port
-# The netlist would merge it with the port. Run T7's stitching left one such net behind each gated
-# scan output.
-set block [ord::get_db_block]
-foreach term [$block getBTerms] {
-  set net [$block findNet [$term getName]]
-  if {$net ne "NULL" && ([$term getNet] eq "NULL" || [$net getId] != [[$term getNet] getId])} {
-    set name "[string map {[ _ ] {}} [$term getName]]_inside"
-    puts "final: net [$net getName] renamed $name, since it does not reach the port of that name"
-    $net rename $name
-  }
-}
-
 # Fill the empty sites and connect every supply pin
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -37,9 +37,9 @@ report_worst_slack -min >> $out/grt_before_repair.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/grt_before_repair.rpt
 
 # Repair slew, capacitance and setup on the routed estimate
-# Keep SLEW_MARGIN percent of Liberty's slew limit in hand, since routed wires come out slower than
-# the estimate (runs P6 and P8)
-repair_design -slew_margin $::env(SLEW_MARGIN) {*}$::env(GROUTE_REPAIR_DESIGN_ARGS)
+# Keep 25% of Liberty's slew limit in hand, since routed wires came out up to 21% slower than the
+# estimate (run P6: 143 pins over the limit after routing, up to 388 ps against 320)
+repair_design -slew_margin 25 {*}$::env(GROUTE_REPAIR_DESIGN_ARGS)
 global_route -start_incremental
 join_region_groups
 detailed_placement
