@@ -36,7 +36,7 @@ The routed design misses setup by 244 ps at SS. The worst path runs from a write
 Scan output nets
 ----------------
 
-The first final stage left each gated ``scan_out`` bit with two nets of the port's name, the port's own and the chain's, since the stitching had kept the chain's net under the port's name. The netlist then merged them, and sign-off's structure check found 38 combinational loops and 38 ports with fighting drivers. The stitching now gives the port's name to the gate's output, and the final stage renames any net that carries a port's name without reaching it. The final stage was run again on the same routed database. The project's scan flush had traced those chains through the merged nets without a complaint, so it now fails on any net with more than one driver.
+The first final stage left each gated ``scan_out`` bit with two nets of the port's name, the port's own and the chain's, since the stitching had kept the chain's net under the port's name. The netlist then merged them, and sign-off's structure check found 38 combinational loops and 38 ports with fighting drivers. The final stage was run again on the same routed database with a step that renamed every net carrying a port's name without reaching it (commit d03d753). The stitching itself now gives the port's name only to the net at the port, so that step was taken out of the final stage again at commit 451788c. The project's scan flush had traced those chains through the merged nets without a complaint, so it now fails on any net with more than one driver.
 
 Sign-off
 --------
