@@ -15,3 +15,19 @@ rua_port,setup_slack_ns,0.013126
 rua_port,synth_cells,44375
 rua_port,timed_endpoints,65030
 rua_port,wire_length_um,543117
+rua_top,bench_cycles,24582
+rua_top,bench_rx_updates_per_cycle,3.061
+rua_top,bench_tx_updates_per_cycle,3.052
+rua_top,cell_area_um2,13364
+rua_top,core_area_um2,2.0244e+05
+rua_top,die_area_um2,2.0505e+05
+rua_top,excepted_endpoints,900
+rua_top,exceptions,8
+rua_top,hold_slack_ns,-0.098524
+rua_top,max_delays_ns,1
+rua_top,period_ns,1
+rua_top,power_mw,97.176
+rua_top,setup_slack_ns,-0.24418
+rua_top,synth_cells,68548
+rua_top,timed_endpoints,56720
+rua_top,wire_length_um,1.4255e+06
