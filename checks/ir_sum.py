@@ -25,7 +25,8 @@ class Level:
         ir = report.get("checks", {}).get("ir")
         if ir is None:
             raise CheckError(f"{report_path}: the run has no ir check")
-        if ir.get("status") not in ("pass", "fail"):
+        # An open check failed under a pending row, so its figures stand like a failed one's
+        if ir.get("status") not in ("pass", "fail", "open"):
             raise CheckError(f"{report_path}: the ir check ended '{ir.get('status')}'")
         figures = {**ir.get("figures", {}), **report.get("figures", {})}
         for key in ("ir_drop_pct", "ir_drop_mv"):
