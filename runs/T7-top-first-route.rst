@@ -41,7 +41,7 @@ The first final stage left each gated ``scan_out`` bit with two nets of the port
 Sign-off
 --------
 
-``signoff run signoff/rua_top.toml -j 8`` ran on the second final stage's database with the scripts and records of commit 167866a. The lines of each check are in ``runs/rua_top/T7_signoff.txt``. When this record was written the run had passed 20 checks, among them structure, equiv, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants (26 of 30). It failed slack (setup -244 ps at SS over 1,958 endpoints, hold -99 ps at FF), clocks (clock-pin slew of 178.8 ps at TT on 10 pins, and the core reset synchronizer 58 ps off the port registers' mean), electrical (64 pins over the slew limit at SS, and 38 scan outputs driven by their AND gates with no port buffer) and crossings, and left size open (62,338 cells against 51,000). The RTL comparison stopped with an error: its Yosys session was killed by the kernel for memory at about 31 GB while the project checks and the partition's runs shared the machine. Routing, levels and the record had not reported yet.
+``signoff run signoff/rua_top.toml -j 8`` ran on the second final stage's database with the scripts and records of commit 167866a, in 2 hours 24 minutes, and ended SIGNOFF FAIL. The lines of each check are in ``runs/rua_top/T7_signoff.txt``. It passed 22 checks, among them structure, equiv, routing, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants (26 of 30). It failed slack (setup -244 ps at SS over 1,958 endpoints, hold -99 ps at FF), clocks (clock-pin slew of 178.8 ps at TT on 10 pins, and the core reset synchronizer 58 ps off the port registers' mean), electrical (64 pins over the slew limit at SS, and 38 scan outputs driven by their AND gates with no port buffer) and crossings, and left size open (62,338 cells against 51,000). The RTL comparison stopped with an error: its Yosys session was killed by the kernel for memory at about 31 GB while the project checks and the partition's runs shared the machine. Levels failed because run P11's sign-off lies in another build folder, and the record because ``runs/signoff.csv`` had no rows for the top. The figures line of this run is now recorded there.
 
 The crossing entries named the register port's held fields by their RTL names (``write_q``, ``addr_q``, ``wdata_q``), which the netlist keeps as ``access_write``, ``access_addr`` and ``access_wdata``, and did not allow for the resets that reach only the partitions' pins. With the entries renamed and those resets listed as synchronized inside the partitions (commit 42bfb6a), a run of that check alone passed its six items.
 

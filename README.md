@@ -8,11 +8,11 @@ The port partition after routing and fill (run P11): the 80-entry receive buffer
 
 ## Status
 
-The design is not signed off. Both levels have a routed, filled GDS. The partition has a whole `signoff` run, and the top's whole run was still going when this was written. Every miss found so far stands in `signoff/pending` with its figure and reason.
+The design is not signed off. Both levels have a routed, filled GDS and a whole `signoff` run, and every miss stands in `signoff/pending` with its figure and reason.
 
 The partition's result is run P11 (commit bca5e6e). It keeps run P8's placement and puts the tree and repair buffers of the lanes into the lane regions. Its whole sign-off run passed 23 checks, among them slack, routing, drc, lvs, equiv, crossings, gatesim, coverage and the mutants, and left ir (0.39% on VDD against 0.3%) and electrical (9 pins over the slew limit at SS) open. The run ended SIGNOFF FAIL on two items of bookkeeping, a pending row with nothing under it and the recorded wire length, which are mended in `signoff/pending` and `runs/signoff.csv`. A run of the clocks, ir and electrical checks alone then passed clocks and left ir and electrical open. The record check needs a whole run's figures, so it was not run again; the recorded figures are those of run P11's whole run.
 
-The top (run T7) is routed without violations and filled, on run P11's partition views and GDS. When this was written its whole sign-off run had passed 20 checks, among them structure, equiv, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants, failed slack, clocks, electrical and crossings, left size open, and stopped the RTL comparison for memory, with routing, levels and the record still running. The crossing entries are since renamed, and a run of that check alone passes. It misses setup by 244 ps at SS and hold by 99 ps at FF, and the clock tree is the main fault: `core_clk` reaches the registers at up to 892 ps, with 340 ps of skew through the hierarchy, against 600 and 100 ps.
+The top (run T7) is routed without violations and filled, on run P11's partition views and GDS. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, among them structure, equiv, routing, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants. It failed slack, clocks, electrical and crossings, left size open, stopped the RTL comparison for memory, failed levels because run P11's sign-off lies in another build folder, and failed the record because `runs/signoff.csv` had no rows for the top, which now hold that run's figures. The crossing entries are since renamed, and a run of that check alone passes. It misses setup by 244 ps at SS and hold by 99 ps at FF, and the clock tree is the main fault: `core_clk` reaches the registers at up to 892 ps, with 340 ps of skew through the hierarchy, against 600 and 100 ps.
 
 The RTL is not frozen. The top's timing calls for RTL work (the write windows' credit select of about 250 loads, and the banks' read path), and the top's own logic is 62,338 cells against the 51,000 that sign-off allows, so the bar for freeze is not met.
 
@@ -41,12 +41,12 @@ The RTL is not frozen. The top's timing calls for RTL work (the write windows' c
 | Top detailed route | no violations | none, after 9 iterations in 50 minutes | T7 (87dda82) |
 | core_clk through the hierarchy | insertion at most 600 ps, skew at most 100 ps | 891.7 ps, 340.4 ps in flat timing (258.5 ps over the top's own registers) | `check-flat` and `check-clocks`, T7 (87dda82) |
 | Flat timing | met at SS and FF | setup -244.2 ps SS, +25.2 ps FF; hold -125.0 ps SS, -113.8 ps FF | `check-flat`, T7 (87dda82) with P11 |
-| Summed IR drop | at most 2% | not run: the top's whole run had not written its report. Sign-off's voltage file for the top reads 0.97% on VDD, which with the partition's 0.39% gives 1.36%, an estimate | sign-off ir, P11 and T7 |
-| Coverage of the benches | 90% of lines and branches | top passes, partition 99.2% and 98.5% | sign-off, T7 and P11 (a7781b2) |
+| Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS (the partition's 0.39% and 0.28% inside, up to 0.02% at the top at its pins) | `checks/ir_sum.py` on the sign-off reports of P11 (bca5e6e) and T7 (87dda82) |
+| Coverage of the benches | 90% of lines and branches | top 99.6% and 99.3%, partition 99.2% and 98.5% | sign-off, T7 and P11 (a7781b2) |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 26 and 17, partition 28 and 19 | sign-off, T7 and P11 (a7781b2) |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size; both levels from RTL to a routed, filled GDS; the partition's LEF and a Liberty view per corner; the partition's sign-off items routing, drc, lvs, equiv, crossings, sdc, slack, clocks, gatesim, structure, exceptions, coverage and mutants (run P11); the top's sign-off items structure, equiv, lvs, drc, ir, grid, macros, placement, power, gatesim, sdc, constrained, exceptions, coverage, mutants and crossings (run T7, crossings in a run of their own at commit 42bfb6a); the partition's utilization, clock trees, SLVT share and scan flush, and the top's utilization, channels, SLVT share, scan flush and four-state reset, by the project's checks; coverage in CI.
+Closed: the specification, models, RTL and testbench at full size; both levels from RTL to a routed, filled GDS; the partition's LEF and a Liberty view per corner; the partition's sign-off items routing, drc, lvs, equiv, crossings, sdc, slack, clocks, gatesim, structure, exceptions, coverage and mutants (run P11); the top's sign-off items structure, equiv, routing, lvs, drc, ir, grid, macros, placement, power, gatesim, sdc, constrained, exceptions, coverage, mutants and crossings (run T7, crossings in a run of their own at commit 42bfb6a); the partition's utilization, clock trees, SLVT share and scan flush, and the top's utilization, channels, SLVT share, scan flush and four-state reset, by the project's checks; coverage in CI.
 
 Open work, in the order it blocks sign-off:
 
@@ -57,7 +57,7 @@ Open work, in the order it blocks sign-off:
 - The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions, and its slew, 9 pins at SS (run P11).
 - The partition's per-lane spreads, up to 57.9 ps on the receive lanes and 63.3 ps on the TX lanes, against 40 ps (run P11).
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the partition's recorded sign-off figures, from run P11. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 1b2fa15, `.ci/run` passed all eight steps in 47 minutes from a clean clone with an empty HOME. Since then the testbench, the Makefile's stamps and settings, the scan stitching and the scan flush check have changed, and `.ci/run` has not been run again: its partition placement and stitching steps were run from a clean clone at commit cc30223 (7 minutes, with the floorplan and scan target check), and the testbench's runs, coverage and mutants passed in both levels' whole sign-off runs.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P11 and T7, taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 1b2fa15, `.ci/run` passed all eight steps in 47 minutes from a clean clone with an empty HOME. Since then the testbench, the Makefile's stamps and settings, the scan stitching and the scan flush check have changed, and `.ci/run` has not been run again: its partition placement and stitching steps were run from a clean clone at commit cc30223 (7 minutes, with the floorplan and scan target check), and the testbench's runs, coverage and mutants passed in both levels' whole sign-off runs.
 
 ## Using the repository
 
