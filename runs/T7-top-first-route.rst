@@ -45,4 +45,4 @@ Sign-off
 
 The crossing entries named the register port's held fields by their RTL names (``write_q``, ``addr_q``, ``wdata_q``), which the netlist keeps as ``access_write``, ``access_addr`` and ``access_wdata``, and did not allow for the resets that reach only the partitions' pins. With the entries renamed and those resets listed as synchronized inside the partitions (commit 42bfb6a), a run of that check alone passed its six items.
 
-The project checks on run T7 are in ``runs/rua_top/T7_checks.txt``. Utilization (47.6%), SLVT share (11.7%), plain channels, the scan flush of all 38 chains and the four-state reset pass. The clock tree (891.7 ps of insertion, 258.5 ps of skew) and flat timing fail. Flat timing found 5,729 drivers without parasitics, which was not looked into.
+The project checks on run T7 are in ``runs/rua_top/T7_checks.txt``. Utilization (47.6%), SLVT share (11.7%), plain channels, the scan flush of all 38 chains and the four-state reset pass. The summed drop through both levels passes at 0.41% on VDD against 2%. The clock tree (891.7 ps of insertion, 258.5 ps of skew) and flat timing fail. Flat timing found 5,729 drivers without parasitics, which was not looked into.
