@@ -57,7 +57,7 @@ Open work, in the order it blocks sign-off:
 - The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions, and its slew, 9 pins at SS (run P11).
 - The partition's per-lane spreads, up to 57.9 ps on the receive lanes and 63.3 ps on the TX lanes, against 40 ps (run P11).
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P11 and T7, taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 1b2fa15, `.ci/run` passed all eight steps in 47 minutes from a clean clone with an empty HOME. Since then the testbench, the Makefile's stamps and settings, the scan stitching and the scan flush check have changed, and `.ci/run` has not been run again: its partition placement and stitching steps were run from a clean clone at commit cc30223 (7 minutes, with the floorplan and scan target check), and the testbench's runs, coverage and mutants passed in both levels' whole sign-off runs.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P11 and T7, taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit f83b400, `.ci/run` passed all eight steps in 42 minutes (2,533 s) from a clean clone with an empty HOME. Later commits change the summed drop check, which CI does not run, the records and this README.
 
 ## Using the repository
 
