@@ -59,7 +59,9 @@ module rua_bank_channel
     read_row_q <= read_row_selected;
   end
 
-  // Select the write of each bank, 5 to 1
+  // Select the write of each bank, 5 to 1. A window's bank is zero when it has no
+  // write, so the bank bit alone selects. Qualifying it with write_valid put that one
+  // register ahead of every data bit of every bank.
   logic [NUM_BANKS-1:0]                  write_hit;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0]    write_row_selected;
   logic [NUM_BANKS-1:0][UPDATE_BITS-1:0] write_update_selected;
@@ -72,7 +74,7 @@ module rua_bank_channel
       write_update_selected[bank] = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         port_bank = write_bank[port];
-        if (write_valid[port] && port_bank[bank]) begin
+        if (port_bank[bank]) begin
           write_hit[bank] = 1'b1;
           write_row_selected[bank] = write_row_selected[bank] | write_row[port];
           write_update_selected[bank] = write_update_selected[bank] | write_update[port];
@@ -123,6 +125,7 @@ module rua_bank_channel
         assert (!(read_q[bank] && write_hit[bank]));
       end
       for (int port = 0; port < NUM_PORTS; port++) begin
+        assert (write_valid[port] == (write_bank[port] != '0));
         for (int other = port + 1; other < NUM_PORTS; other++) begin
           assert (!(read_grant[port] && read_grant[other] && (read_bank[port] & read_bank[other]) != '0));
           assert (!(write_valid[port] && write_valid[other] && (write_bank[port] & write_bank[other]) != '0));
