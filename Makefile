@@ -431,6 +431,11 @@ check-four-state:
 	$(PYTHON) checks/four_state.py --netlist build/rua_top/final.v $(PORT_FINAL)/final.v --sram $(SRAM_MODEL) \
 	  --work build/checks/four_state_final
 
+# Credit loops of the testbench's workload run on the RTL
+check-loops:
+	$(PYTHON) checks/credit_loops.py --design designs/rua_top.json --work build/checks/credit_loops \
+	  --refill-limit 4 --threads $(THREADS)
+
 check-scan:
 	$(PYTHON) checks/scan_flush.py --netlist $(BUILD_DIR)/final.v $(SCAN_CHECK_BLOCKS) --top $(DESIGN) \
 	  --chains $(SCAN_CHECK_CHAINS) --sram $(SRAM_MODEL) --work build/checks/scan_$(DESIGN)
@@ -467,4 +472,4 @@ signoff:
 	done; \
 	exit $$status
 
-.PHONY: check-clocks check-lanes check-cells check-ir check-four-state check-scan check-flat signoff
+.PHONY: check-clocks check-lanes check-cells check-ir check-four-state check-loops check-scan check-flat signoff

@@ -69,6 +69,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make place DESIGN=rua_port` | synthesis, scan swap, floorplan, power grid and placement of the partition |
 | `make views DESIGN=rua_port` | then scan stitching, clock trees, hold repair, global and detailed routing, fill, GDS, and the LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own checks (`check-clocks`, `check-lanes`, `check-cells`, `check-scan`, `check-ir`, `check-four-state`, `check-flat`) |
+| `make check-loops` | the receive buffer loop and the write window refill of the testbench's workload run, with probes bound inside the RTL |
 | `make synth DESIGN=rua_top` | the placed partition's views, then the top's synthesis |
 | `make model` | the Murphi models of the link and the scheduler pipeline (outside CI) |
 | `signoff run signoff/rua_top.toml --only design,bench --out build/so_top` | the testbench on the RTL |
