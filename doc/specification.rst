@@ -395,7 +395,21 @@ Cycle   Step                                                          Place
 4       top input register, window entry filled                       top band
 ======  ============================================================  ======================
 
-A freed entry is filled again four cycles later when the receive buffer holds a committed update, so 3.2 entries are in refill at 0.8 updates a cycle and 4.8 are offered. The depth of eight rests on this refill of four cycles (see Write windows), and the refill of the RTL is to be measured.
+A freed entry is filled again four cycles later when the receive buffer holds a committed update, so 3.2 entries are in refill at 0.8 updates a cycle and 4.8 are offered. The depth of eight rests on this refill of four cycles (see Write windows).
+
+The refill of the RTL was measured by ``make check-loops`` (see Project checks, section Credit loops) in the testbench's ``+test=workload`` run with seed 1, over the 6,000 cycles that give its throughput figures, at commit bea73f5. A refill is counted from the credit pulse of an entry written to its bank (cycle 0 above) to the first cycle in which its place in the window holds an update again. The entries offered are those present in the window, valid and not yet written, in each cycle.
+
+========  ========  ================================  ===================
+Window    Refills   Refill, min / mean / max cycles   Entries offered
+========  ========  ================================  ===================
+port 0    4,556     4 / 4.00 / 4                      4.96
+port 1    4,606     4 / 4.00 / 4                      4.93
+port 2    4,594     4 / 4.00 / 4                      4.94
+port 3    4,610     4 / 4.00 / 4                      4.93
+host      none      not measured                      not measured
+========  ========  ================================  ===================
+
+Every refill took four cycles, because the receive buffers held committed updates throughout the span. Each port carried 0.77 updates a cycle, so about 3.1 entries were in refill and 4.9 were offered, as 8 - 0.77 x 4 gives. The run sends no host traffic, so the host window's refill was not measured. A copy of the RTL whose ``rxq_credit`` passes one more register refills in five cycles, and its ``workload`` run falls to 2.988 updates a cycle in, close to the 2.99 that the reference model gives for five cycles (see Write windows).
 
 Interface timing
 ----------------
