@@ -318,7 +318,7 @@ The register file holds GROUP, ENDPOINT_BITS, TIMEOUT, HOST_CREDITS, PORT_CONTRO
 Credit loops
 ------------
 
-Three credit loops set the sizes of the TX buffer, the receive buffer and the write windows. The counts below follow the pipeline of each unit, and the reference model takes the same latencies as named parameters. The testbench run ``+test=tx_loop`` checks that back-to-back full packets of one port leave with headers 10 cycles apart, which holds only while the transmit loop closes within its 12 credits. The transmit loop is measured in the RTL, and the other two are still to be measured.
+Three credit loops set the sizes of the TX buffer, the receive buffer and the write windows. The counts below follow the pipeline of each unit, and the reference model takes the same latencies as named parameters. The testbench run ``+test=tx_loop`` checks that back-to-back full packets of one port leave with headers 10 cycles apart, which holds only while the transmit loop closes within its 12 credits. The transmit loop and the write window refill are measured in the RTL. The receive buffer loop is measured in the testbench with its peer models as the far end, so only the receiving stages of that measurement are the block's own.
 
 Transmit credit loop
 ~~~~~~~~~~~~~~~~~~~~
@@ -362,9 +362,9 @@ Receive buffer
 
 The sender's top picks only when at least eight credits are free, so up to seven credits can sit unused at the sender. The other 73 entries of the 80 must cover the time that a credit is away from the receive buffer at 0.8 updates a cycle, so that time must stay within (80 - 7) / 0.8 = 91 cycles on average. Its stages are listed below for update k (0 to 7) of a full packet. The counts for the partition's receive path are taken from its RTL, and the trailer wait is the average at full load in both directions.
 
-====  ======================================================================  ==========  ============
+====  ======================================================================  ==========  ================
 Step  Stage                                                                   Where       Cycles
-====  ======================================================================  ==========  ============
+====  ======================================================================  ==========  ================
 1     entry freed and counted, wait for the next trailer (0 to 10), lanes     receiver    6
 2     PHYs and channel                                                        outside     20
 3     lane capture and staging, FIFO crossing, head register, deframer        sender      7
@@ -377,10 +377,28 @@ Step  Stage                                                                   Wh
 10    commit to ``rxq``, entry freed                                          receiver    2
 Sum   the block's own stages (1, 3 to 6, 8 to 10)                                         51
 Sum   the round trip with 20 cycles each way outside                                      91
-RTL   the round trip, measured                                                            to be measured
-====  ======================================================================  ==========  ============
+RTL   freed to written again, with the peer model as the far end              testbench   68, at most 78
+====  ======================================================================  ==========  ================
 
 The count does not depend on k, because a packet commits as a whole. The PHYs and the channel are therefore allowed 20 cycles in each direction, which leaves no margin against 91. Step 6 is counted from the RTL. The two-cycle pick and the registered stream start put the grant three cycles after the choice, where the single-cycle pick had it one cycle after the pick, and the update reaches the lanes eight cycles after its grant, two more than planned (one in the bank channel and one in the partition). A stage added anywhere else in these paths must come out of the channel allowance. When the receiver's own transmit direction is idle, the freed count leaves in a count-0 packet within two cycles instead of waiting for a trailer. The reference model, with 20 cycles each way, peaks at 61 of the 80 entries at full load.
+
+The RTL row was measured by ``make check-loops`` (see Project checks, section Credit loops) in the testbench's ``+test=workload`` run with seed 1, over the 6,000 cycles that give its throughput figures, at commit bea73f5. The probes follow each credit from the entry that freed it to the entry written with it again. They count only the credits that the peer spent in the first packet it started after taking them, since a credit left for a later packet waited at the sender. The peer models stand in for the far end. Their channels delay each direction by 20 words, as steps 2 and 7 allow, but a peer takes the freed count as soon as the trailer arrives and starts its next packet as soon as it holds eight credits and its lanes are free, in place of the far end's steps 3 to 6. The measured span therefore holds the block's receiving stages 1 and 8 and the bench's far end, and none of the block's sending stages. Each figure below gives the mean and the worst in cycles, and for the round trip also the least:
+
+======  ========  ==================  ================  ================  ================  ================
+Port    Credits   Freed to written    Step 1, freed to  Step 8, lanes to  Far end in the    Written to
+        counted   again               trailer on lanes  written           testbench         freed
+======  ========  ==================  ================  ================  ================  ================
+0       2,055     67.8, 61 to 77      7.3, 13           9.0, 10           49.9, 60          35.9, 53
+1       2,366     67.9, 61 to 77      7.4, 13           9.0, 10           50.1, 58          34.9, 53
+2       2,071     68.1, 61 to 76      7.3, 13           9.0, 10           50.3, 59          34.9, 64
+3       2,215     67.8, 61 to 78      7.3, 13           9.0, 9            50.0, 60          34.5, 55
+======  ========  ==================  ================  ================  ================  ================
+
+The credits that waited at the peer for a later packet, 2,241 to 2,522 for each port, took 70.9 to 71.5 cycles on average from their free to their write.
+
+The block's own receiving stages agree with the counts above. Steps 1 and 8 took 7.3 and 9.0 cycles on average, 16.3 together against the 17 counted. The far end in the testbench took 50 cycles on average, 40 of them in the two channels. With the far end's steps 3 to 6 as counted (24 + k) and steps 9 and 10 as counted (10 - k), the round trip of the RTL with 20 cycles each way comes to about 90 cycles on average, against the 91 that 73 entries cover. That figure is partly counted and partly measured. The block's steps 3 to 6 were not measured, because their span shows only where the block waits for credit, and the peers of this run free an entry of their buffer in every cycle, faster than the block sends.
+
+At full load an entry was held 35 cycles on average from its write to its free, against 10 - k without a wait, because committed updates wait in the receive buffer for write window credits. An entry thus came round in about 104 cycles, which at 0.77 updates a cycle fills all 80 entries, so in this run the peers were held back by the rate at which the top takes updates and not by the loop.
 
 Write window
 ~~~~~~~~~~~~
