@@ -451,10 +451,23 @@ clock uncertainty                                                   30          
 skew between the lane registers and the inverter (planned)          20               20
 data-to-clock spread within one lane (target)                       40               40
 left for the offset between clock-to-output and the clock chain     45               70
-offset measured, worst lane                                         to be measured   to be measured
+offset measured, worst lane (run P11)                               -9.8 (tx_lane3)  not measured
 ==================================================================  ===============  ===============
 
 The offset is the lane registers' clock-to-output less the inverter and delay cells. At SS, about 103 ps against about 36 ps through an inverter alone would leave a late offset of about 67 ps, outside the 45 ps, which is why the delay cells are needed. The chain must match within 45 ps late at SS and 70 ps early at FF. The per-lane figures come from ``signoff`` timing of the TX ports against ``tx_fclk`` at both corners, at the partition and flat at the top, and from the project's per-lane script.
+
+The per-lane script on run P11 (commit bca5e6e, ``make check-lanes`` on the routed partition at SS with the parasitics of that corner, kept in the run's record) gives the mean offset of each transmit lane as its arrival at the pin less the rise of ``tx_fclk``, in ps:
+
+=============  ===========  ========================
+Lane           Mean offset  Spread (limit 40 ps)
+=============  ===========  ========================
+``tx_lane0``   -514.6       18.9
+``tx_lane1``   -512.6       32.8
+``tx_lane2``   -524.7       35.4
+``tx_lane3``   -509.8       63.3
+=============  ===========  ========================
+
+The middle of the bit lies 500 ps ahead of the rise, so at SS the data of every lane comes 9.8 to 24.7 ps ahead of the middle, and the table's row gives the latest lane, ``tx_lane3``, as a late offset of -9.8 ps. That lane uses none of the 45 ps left for late data, but its spread is over its 40 ps. The mean offsets also hold the skew between the lane registers and the inverter, which the table budgets apart. No per-lane figure at FF was written for run P11, so the early offset at FF is not measured. Sign-off's timing of run P11 met setup and hold in every mode and corner, with a worst setup slack of +13.1 ps and a worst hold slack of +7.7 ps over all paths, and its record holds no figure for the transmit ports alone.
 
 The partition's placement (run P3, SS with 5% OCV and ideal clocks) has a worst slack of -8.7 ps, and every failing path ends at a ``tx_lane`` output. With ideal clocks the capture edge of ``tx_fclk`` lacks the 70 to 100 ps of the forwarded-clock cells ahead of the tree, so these paths are judged after clock tree synthesis. Hold, FF and shift-mode timing were not reported at that stage.
 
