@@ -435,7 +435,21 @@ Interface timing
 Core-side boundary
 ~~~~~~~~~~~~~~~~~~
 
-Every core-side signal of a partition is registered on both sides of the boundary. Of each 1,000 ps cycle, the top keeps 600 ps for its own register's clock-to-output and the wire across its band, and the setup uncertainty takes 30 ps. The partition therefore has 1000 - 600 - 30 = 370 ps from a core-side input pin to its first register, and from its last register to a core-side output pin. ``flow/rua_port.sdc`` sets 600 ps of input and output delay on these pins against ``core_clk``. The top's share is checked only when the top is timed with the partitions' views, which is planned.
+Every core-side signal of a partition is registered on both sides of the boundary. Of each 1,000 ps cycle, the top keeps 600 ps for its own register's clock-to-output and the wire across its band, and the setup uncertainty takes 30 ps. The partition therefore has 1000 - 600 - 30 = 370 ps from a core-side input pin to its first register, and from its last register to a core-side output pin. ``flow/rua_port.sdc`` sets 600 ps of input and output delay on these pins against ``core_clk``.
+
+The top's share is checked when the top is timed with the partitions' views. Run T7 did so in its whole ``signoff`` run, on run P11's views, and paths across the boundary missed in both directions. Only the top's hold into the partitions' inputs was met. The worst slack of each kind in that run's timing in mode ``func`` is given below.
+
+=========================  ==========================  ================================================================
+Path                       Worst slack (ps)            Worst path
+=========================  ==========================  ================================================================
+top to partition, setup    -96.4 at SS                 ``gen_window[3]``'s credit register to ``u_port3/rxq_credit``
+partition to top, setup    -35.7 at SS                 ``u_port0/link_crc_errors`` to the register file's read data
+partition to top, hold     -20.9 at SS, -68.7 at TT,   ``u_port3/link_peer_freed`` to the top's ``link_peer_freed_q``,
+                           -98.5 at FF                 at TT and FF
+top to partition, hold     met, +78.4 at FF            none missed
+=========================  ==========================  ================================================================
+
+Flat timing of run T7 (``make check-flat``, with four copies of run P11's netlist) misses setup by 244.2 ps at SS and meets it with +25.2 ps at FF. It misses hold by 125.0 ps at SS and by 113.8 ps at FF. Its worst hold path at FF is the boundary path of the table, launched in ``u_port3`` at a clock arrival of 368.9 ps and captured in the top at 657.9 ps. Its worst hold path at SS starts at a scan input of the top, and its worst setup path lies inside the top, so neither crosses the boundary. It puts the setup path into ``u_port3``'s credit input register at -143.5 ps at SS. In that session ``core_clk`` reaches the registers of both levels with 340.4 ps of skew against 100 ps, so the hold misses at the boundary come from the clock tree, which on the worst path clocks the top's register 289 ps after the partition's. The session also found 5,729 drivers without parasitics, which was not looked into. These misses are listed in ``signoff/pending``.
 
 Transmit window
 ~~~~~~~~~~~~~~~
@@ -474,7 +488,22 @@ The partition's placement (run P3, SS with 5% OCV and ideal clocks) has a worst 
 Receive capture
 ~~~~~~~~~~~~~~~
 
-Receive lanes are valid from 450 ps before to 350 ps after each rise of ``rx_fclk``. At a capture flip-flop, let the clock insertion less the data path delay from the pin be D. Setup needs D to be at least t\ :sub:`setup` + 30 ps - 450 ps, and hold needs D to be at most 350 ps - 10 ps - t\ :sub:`hold`, with OCV taken from both margins. The hold side is the tight one. With ``rx_fclk`` insertion near its limit of 350 ps and a data path of a few tens of ps from a pin to the flip-flop above it, D comes close to the hold bound, so the ``rx_fclk`` tree must stay well below its limit or the data paths must carry the difference. The measured D and its spread within each lane (at most 40 ps) are to be measured by the per-lane script.
+Receive lanes are valid from 450 ps before to 350 ps after each rise of ``rx_fclk``. At a capture flip-flop, let the clock insertion less the data path delay from the pin be D. Setup needs D to be at least t\ :sub:`setup` + 30 ps - 450 ps, and hold needs D to be at most 350 ps - 10 ps - t\ :sub:`hold`, with OCV taken from both margins. The hold side is the tight one. With ``rx_fclk`` insertion near its limit of 350 ps and a data path of a few tens of ps from a pin to the flip-flop above it, D comes close to the hold bound, so the ``rx_fclk`` tree must stay well below its limit or the data paths must carry the difference.
+
+The per-lane script on run P11 (commit bca5e6e, ``make check-lanes`` on the routed partition at SS with the parasitics of that corner) measures, at each capture flip-flop, the data's arrival at its data pin less the clock's arrival at its clock pin, each taken as the mean of early and late. The data's arrival counts from 450 ps after the rise, the middle of the 350 to 550 ps in which ``flow/rua_port.sdc`` lets a lane change, so D is 450 ps less that offset. The table gives D over the rise and fall of the lane's 32 bits and its spread from that script, and the worst slack of the lane's capture flip-flops from sign-off's timing of the same run in mode ``func``, all in ps.
+
+=============  ==============  ==================  ===============  ========================
+Lane           D               Spread (limit 40)   Setup slack, SS  Hold slack, worst corner
+=============  ==============  ==================  ===============  ========================
+``rx_lane0``   -19.4 to 34.8   54.2                +361.5           +288.2 (FF)
+``rx_lane1``   -7.1 to 33.2    40.3                +374.5           +291.9 (FF)
+``rx_lane2``   -7.0 to 50.9    57.9                +376.1           +277.0 (SS)
+``rx_lane3``   -3.5 to 35.6    39.1                +377.9           +286.9 (FF)
+=============  ==============  ==================  ===============  ========================
+
+In run P11 ``rx_fclk`` reaches its registers 140.5 to 157.7 ps after its pin, and each bit passes two buffers on its way from the pin to its capture flip-flop. The data path thus takes about as long as the clock, and D lies within about 50 ps of zero. Both bounds are far off, and every lane keeps more than 270 ps of slack for setup at SS and for hold at every corner. In mode ``shift``, where the lanes' input delay starts at the clock's mean arrival with no hold allowance, the least hold slack is 20.4 ps (``rx_lane2``, FF).
+
+The spread is the open item. ``rx_lane0``, ``rx_lane1`` and ``rx_lane2`` are over the 40 ps target, by up to 17.9 ps, and only ``rx_lane3`` meets it. Taken edge by edge, no lane spreads more than 31.7 ps, so the rest of each spread is the difference between rising and falling data. The miss is listed in ``signoff/pending``.
 
 Floorplan
 ---------
