@@ -560,7 +560,19 @@ The partition grid has M1 and M2 rails, M5 straps every 2.7 um and M6 straps eve
 
 The drop of a partition and the drop of the top add, because a partition's rails are fed through the top's grid. The 2% limit for each rail is split into 0.3% inside a partition and 1.7% at the top. A partition is small and is fed at many M6 pins, while the top carries the current of the whole block from the bumps.
 
-The SRAMs alone bring a bank pair to 7 mW over 45.4 x 84 um, which is 1.83 W/mm², so the grid is planned from a power estimate for each region rather than from one average. The SRAM power is taken as 3.5 mW each, and every figure that rests on it is an estimate. The drops by level are to be measured by ``signoff`` at the floorplan stage and after routing, and the sum by the project's own script.
+The SRAMs alone bring a bank pair to 7 mW over 45.4 x 84 um, which is 1.83 W/mm², so the grid is planned from a power estimate for each region rather than from one average. The SRAM power is taken as 3.5 mW each, and every figure that rests on it is an estimate.
+
+The drop of each level was measured by ``signoff`` on the routed design, and the sum by ``checks/ir_sum.py`` from the reports of those two runs. No sign-off drop was recorded at the floorplan stage.
+
+=============  ======  ================  ================  ====================================
+Level          Limit   VDD               VSS               Run
+=============  ======  ================  ================  ====================================
+``rua_port``   0.3%    0.39% (2.74 mV)   0.28% (1.94 mV)   ``signoff``, P11 (bca5e6e)
+``rua_top``    1.7%    0.97% (6.78 mV)   0.92% (6.42 mV)   ``signoff``, T7 (87dda82)
+sum            2%      0.41%             0.30%             ``checks/ir_sum.py``, P11 and T7
+=============  ======  ================  ================  ====================================
+
+The partition misses its 0.3% on VDD. Its worst point is the ``rx_fclk`` tree buffer ``clkbuf_3_5__f_rx_fclk`` in the row above the lane regions, and the miss is listed in ``signoff/pending``. The top's worst points are tree buffers of its own ``core_clk`` registers. The sum adds the partition's worst drop to the top's drop at each partition's supply pins, which is at most 0.02%, so it stays close to the partition's own drop and well within 2%. The top's figures and the sum rest on the SRAM power and are estimates.
 
 Sizes and margins
 -----------------
@@ -581,9 +593,10 @@ receive buffer write and read ports             about 420       write and read r
 boundary, pointers, link control, counters      about 700
 total, planned                                  about 16,460
 synthesized for run P3, eight-word FIFOs        14,967
+netlist of run P11, sixteen-word FIFOs          16,055          run P7's synthesis (commit d8af39b)
 ==============================================  ==============  ===============================================
 
-Run P3's netlist was made before the FIFOs were deepened to sixteen words and before the link hold-off was added. The deeper FIFOs add 1,056 flip-flops to it, and the count of the current RTL is to be measured. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
+Run P3's netlist was made before the FIFOs were deepened to sixteen words and before the link hold-off was added. The deeper FIFOs add 1,056 flip-flops to it. Run P11 is built on run P7's synthesis (commit d8af39b), and the partition's RTL has not changed since that commit, so its netlist gives the count of the current RTL. It holds 16,055 flip-flops, about 400 fewer than planned. The scan swap turns 16,051 of them into scan flip-flops, all of which are on the eight chains, and leaves the four with asynchronous reset in the reset synchronizers. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
 
 ==============================================  ==============  ===============================================
 Top                                             Flip-flops      Basis
@@ -613,11 +626,11 @@ Level           Plan    Synthesized                               Ceiling  Sign-
                                                                            allows
 ==============  ======  ========================================  =======  ===========  ===============================
 ``rua_port``    23,000  44,375 (netlist of run P4)                46,000   69,000       60,803 (12,933), run P5
-``rua_top``     17,000  68,560 (flow synthesis, 32 bins,          34,000   51,000       to be measured
+``rua_top``     17,000  68,560 (flow synthesis, 32 bins,          34,000   51,000       87,524 routed (2,234), run T7
                         run T3)
 ==============  ======  ========================================  =======  ===========  ===============================
 
-The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. The partition is within its ceiling. Its receive buffer takes 20,327 of the 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. The top is over its ceiling and over what sign-off allows. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, which is over both as well, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4 and 68,560 after run A5, of which the five write windows take 33,175 and the bin state 10,750. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis.
+The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. The partition is within its ceiling. Its receive buffer takes 20,327 of the 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. The top is over its ceiling and over what sign-off allows. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, which is over both as well, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4 and 68,560 after run A5, of which the five write windows take 33,175 and the bin state 10,750. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. Run T7 recorded no cell count of the top after the tree, so its column gives the routed count. The flow put in 2,234 hold buffers after the tree (424 at SS and 1,810 at FF) and 1,712 more at global route. Of the 87,524 routed cells, sign-off's size check counts 62,338 as the top's own logic, buffers and ties aside, against the 51,000 that it allows.
 
 Bin count
 ~~~~~~~~~
@@ -638,11 +651,11 @@ standard cells sized into it                       8,099 um², scan netlist     
 macros (4 partitions, 8 SRAMs)                                                   69,451 um²
 at the floorplan                                   57.9%                         46.0%
 at placement                                       59.2% (P4)                    46.5% (T3)
-after the tree and global route                    71.9% (P5)                    to be measured
-routed, with fill counted out                      60.1% (P7, 52% sizing)        no route yet
+after the tree and global route                    71.9% (P5)                    not measured
+routed, with fill counted out                      60.1% (P7, 52% sizing)        47.6% (T7)
 =================================================  ============================  ============================
 
-Cell area grows by 8 to 24% on this kit from the scan netlist to routing. In run P3 placement and buffering took the partition from 8,099 to 8,301 um² of cells, 2.5% of that growth, In run P5 the clock tree and hold repair on the scan shift paths took it to 71.9% at global route, which is more than 3 points above 58%, so the outline must be sized again once the hold buffers are cut. Run P7 sized the partition's core at 52% of the scan netlist's area and ended at 60.1% after routing.
+Cell area grows by 8 to 24% on this kit from the scan netlist to routing. In run P3 placement and buffering took the partition from 8,099 to 8,301 um² of cells, 2.5% of that growth, In run P5 the clock tree and hold repair on the scan shift paths took it to 71.9% at global route, which is more than 3 points above 58%, so the outline must be sized again once the hold buffers are cut. Run P7 sized the partition's core at 52% of the scan netlist's area and ended at 60.1% after routing. No utilization of the top was taken at global route. Routed in run T7, the top came to 47.6% (``make check-cells``), within 3 points of its 46% target.
 
 Targets
 -------
@@ -675,4 +688,4 @@ The reference model (``model/rua_model.py``) is a cycle-level Python model of th
 
 The self-checking testbench (``tb/README.rst``) drives ``rua_top`` from its pins in ten runs, chosen with ``+test=NAME``, and you run them all with ``signoff run signoff/rua_top.toml --only design,bench``. Its sustained run, ``+test=workload``, measures the throughput and gives the activity for power. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends (``+test=core_reset``, ``+test=rx_reset``, ``+test=registers``).
 
-The partition has been synthesized and placed (run P3), and ``signoff run signoff/rua_port.toml --early`` on the placed partition gave SIGNOFF PARTIAL with nothing failing. The top has been synthesized flat at 64 bins and by unit in area mode at 32 bins, and its floorplan and power grid have been built from the 64-bin netlist. Clock tree synthesis, routing, and the sign-off checks that need them (timing with clocks, drop, DRC, LVS) have not been run, and every place marked "to be measured" is filled from the run named beside it. The findings of the design review, their fixes and the runs that cover them are listed in ``doc/design_review.rst``.
+Both levels have been routed to a filled GDS, and each has had a whole ``signoff`` run, the partition in run P11 and the top in run T7 on run P11's partition views. Both runs ended SIGNOFF FAIL, the partition's with 23 checks passed and the top's with 22. Every miss is listed in ``signoff/pending`` with its figure and reason, and the records of the runs are kept in ``runs/``. The findings of the design review, their fixes and the runs that cover them are listed in the Mbira-RUA design review.
