@@ -61,13 +61,21 @@ SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -distance_between_buffers 100 -sink_clustering_max_diameter 40 -balance_levels
 CTS_DETACH_PINS = $(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank)/u_ram/clk) $(foreach port,0 1 2 3,u_port$(port)/core_clk)
 CTS_HOOK = flow/rua_top/cts_hook.tcl
 export PORT_CLOCK_REPORT ?= $(PORT_DIR)/rua_port_SS_clocks.rpt
 export HANG_DELAY_CELL = HB1xp67_ASAP7_75t_R
 export REPEATER_DISTANCE = 100
-CTS_HOOK_INPUTS = $(PORT_CLOCK_REPORT) "HANG_DELAY_CELL=$(HANG_DELAY_CELL)" "REPEATER_DISTANCE=$(REPEATER_DISTANCE)"
+# A register leaf that ends this much after the mean moves onto the nearest partition branch within reach (um)
+export LATE_LEAF_MARGIN = 35
+export LATE_LEAF_REACH = 120
+# A moved leaf still this far short (ps) gets the longer delay cell
+export LONG_DELAY_NEED = 100
+export LONG_DELAY_CELL = HB4xp67_ASAP7_75t_R
+CTS_HOOK_INPUTS = $(PORT_CLOCK_REPORT) "HANG_DELAY_CELL=$(HANG_DELAY_CELL)" "REPEATER_DISTANCE=$(REPEATER_DISTANCE)" \
+  "LATE_LEAF_MARGIN=$(LATE_LEAF_MARGIN)" "LATE_LEAF_REACH=$(LATE_LEAF_REACH)" \
+  "LONG_DELAY_NEED=$(LONG_DELAY_NEED)" "LONG_DELAY_CELL=$(LONG_DELAY_CELL)"
 # Bounded to five passes on the worst endpoint and no last-gasp phase (which spent an hour undoing
 # its own moves in a first try), so that the first pass reaches the route in one
 # session; the misses left stand in the run record

@@ -82,6 +82,34 @@ proc free_tree_nets {} {
   return $nets
 }
 
+# Remove clock buffers left without loads, from a net's driver back towards the root
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+      return
+    }
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    puts "cts: removed [$driver getName], which drove nothing"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 # Connect a detached clock pin. The detaching marked its cell dont_touch again, which the top's cells
 # are not otherwise (DONT_TOUCH_INSTANCES is empty), and which would keep hold repair off their pins.
 proc hang {net pin} {
@@ -154,6 +182,130 @@ proc drive_from_port {name} {
     }
   }
   puts [format "cts: %s driven from the clock port through %d buffers over %.0f um" $name $count $length]
+}
+
+# Move the register leaves that end late onto the partitions' branches
+#
+# The tree builder reaches the top's registers beside the outer partitions over long leaf wires, and
+# those registers ended 50 to 150 ps after the rest (run T7). They are the ones that exchange data with
+# the partitions, so each such leaf buffer is driven instead from the nearest net of a partition's
+# branch, delayed to end with the other registers.
+proc rehang_late_leaves {} {
+  time_tree
+  set target [mean_register_latency]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+  # Leaf nets of the registers and the mean latency of each
+  set leaf_total [dict create]
+  set leaf_count [dict create]
+  foreach pin [register_clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict incr leaf_count $net
+    if {![dict exists $leaf_total $net]} {
+      dict set leaf_total $net 0.0
+    }
+    dict set leaf_total $net [expr {[dict get $leaf_total $net] + [latency $pin]}]
+  }
+
+  # Branch nets of the partitions, with their pin locations and arrival
+  set branches {}
+  foreach cell [get_cells -quiet {*_clock_branch* *_clock_delay*}] {
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set net [get_nets -of_objects $output]
+    set points {}
+    foreach pin [get_pins -of_objects $net] {
+      lappend points [pin_location $pin]
+    }
+    lappend branches [list [get_full_name $net] [latency $output] $points]
+  }
+
+  set moved {}
+  dict for {net total} $leaf_total {
+    set mean [expr {$total / [dict get $leaf_count $net]}]
+    if {$mean < $target + $::env(LATE_LEAF_MARGIN)} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set buffer [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $buffer ref_name]]} {
+      continue
+    }
+    set input [get_pins -of_objects $buffer -filter "direction==input"]
+    set stage [expr {$mean - [latency $input]}]
+    lassign [instance_location $buffer] x y
+
+    # Latest branch net within reach that leaves room for the leaf stage, so that the fewest
+    # delay cells make up the rest
+    set best ""
+    set best_arrival -1e15
+    set best_distance 1e15
+    set reach [expr {$::env(LATE_LEAF_REACH) * $dbu}]
+    foreach branch $branches {
+      lassign $branch name arrival points
+      if {$arrival + $stage > $target - 10.0 || $arrival < $best_arrival} {
+        continue
+      }
+      foreach point $points {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance <= $reach && ($arrival > $best_arrival || $distance < $best_distance)} {
+          set best $name
+          set best_arrival $arrival
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: %s ends at %.1f ps, with no branch within reach" $net $mean]
+      continue
+    }
+    set old_net [sta::sta_to_db_net [get_nets -of_objects $input]]
+    disconnect_pin [get_nets -of_objects $input] $input
+    connect_pin $best $input
+    remove_dead_buffers $old_net
+    lappend moved [list $net [get_full_name $input] $mean]
+    puts [format "cts: leaf %s moved from %.1f ps onto %s, %.1f um away" $net $mean $best [expr {$best_distance / double($dbu)}]]
+  }
+
+  # Delay the moved leaves to end with the other registers, one cell a round on each
+  set short [dict create]
+  foreach item $moved {
+    lassign $item net input before
+    dict set short $net $input
+  }
+  for {set round 0} {$round < 12 && [dict size $short]} {incr round} {
+    time_tree
+    dict for {net input} $short {
+      set total 0.0
+      set count 0
+      foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+        set total [expr {$total + [latency $pin]}]
+        incr count
+      }
+      set mean [expr {$total / $count}]
+      if {$mean >= $target - 15.0} {
+        puts [format "cts: leaf %s at %.1f ps after %d delay cells" $net $mean $round]
+        dict unset short $net
+        continue
+      }
+      set head [get_pins $input]
+      lassign [pin_location $head] px py
+      set name [string map {/ _ [ _ ] _} [get_full_name [get_cells -of_objects $head]]]
+      set cell $::hang_delay_cell
+      if {$mean < $target - $::env(LONG_DELAY_NEED)} {
+        set cell $::env(LONG_DELAY_CELL)
+      }
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $head] -load_pins [list $head] \
+        -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+        -buffer_name ${name}_leaf_delay$round -net_name ${name}_leaf_delay${round}_net
+    }
+  }
+  dict for {net input} $short {
+    puts "cts: leaf $net still short after 12 delay cells"
+  }
 }
 
 proc after_tree {} {
@@ -247,6 +399,21 @@ proc after_tree {} {
       lassign [delay_to [list $pin] [expr {$before + $shift}] core_clk_tree$index] added now
       incr index
       puts [format "cts: %d delay cells ahead of %s, %.1f to %.1f ps" $added [get_full_name $pin] $before $now]
+    }
+  }
+  rehang_late_leaves
+
+  # Delay again each partition that the moved leaves' load has put behind the top's registers
+  time_tree
+  set registers [mean_register_latency]
+  foreach name $::port_clock_pins {
+    set arrival [latency [get_pins $name]]
+    if {$arrival + $insertion < $registers - 10.0} {
+      set instance [lindex [split $name /] 0]
+      set head $::branch_head($name)
+      set before [latency $head]
+      lassign [delay_to [list $head] [expr {$before + $registers - $insertion - $arrival}] ${instance}_clock_late] added now
+      puts [format "cts: %d more delay cells ahead of %s, %.1f to %.1f ps" $added [get_full_name $head] $before $now]
     }
   }
   time_tree
