@@ -68,8 +68,8 @@ export PORT_CLOCK_REPORT ?= $(PORT_DIR)/rua_port_SS_clocks.rpt
 export HANG_DELAY_CELL = HB1xp67_ASAP7_75t_R
 export REPEATER_DISTANCE = 100
 # A register leaf that ends this much after the mean moves onto the nearest partition branch within reach (um)
-export LATE_LEAF_MARGIN = 35
-export LATE_LEAF_REACH = 120
+export LATE_LEAF_MARGIN = 60
+export LATE_LEAF_REACH = 60
 # A moved leaf still this far short (ps) gets the longer delay cell
 export LONG_DELAY_NEED = 100
 export LONG_DELAY_CELL = HB4xp67_ASAP7_75t_R

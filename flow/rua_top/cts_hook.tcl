@@ -209,7 +209,8 @@ proc rehang_late_leaves {} {
 
   # Branch nets of the partitions, with their pin locations and arrival
   set branches {}
-  foreach cell [get_cells -quiet {*_clock_branch* *_clock_delay*}] {
+  # Delay cells drive their chains only, since a leaf's load and wire slowed a partition by 90 ps
+  foreach cell [get_cells -quiet {*_clock_branch*}] {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     set net [get_nets -of_objects $output]
     set points {}
@@ -237,23 +238,19 @@ proc rehang_late_leaves {} {
     set stage [expr {$mean - [latency $input]}]
     lassign [instance_location $buffer] x y
 
-    # Latest branch net within reach that leaves room for the leaf stage, so that the fewest
-    # delay cells make up the rest
+    # Nearest branch net within reach that leaves room for the leaf stage
     set best ""
-    set best_arrival -1e15
-    set best_distance 1e15
-    set reach [expr {$::env(LATE_LEAF_REACH) * $dbu}]
+    set best_distance [expr {$::env(LATE_LEAF_REACH) * $dbu}]
     foreach branch $branches {
       lassign $branch name arrival points
-      if {$arrival + $stage > $target - 10.0 || $arrival < $best_arrival} {
+      if {$arrival + $stage > $target - 10.0} {
         continue
       }
       foreach point $points {
         lassign $point px py
         set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance <= $reach && ($arrival > $best_arrival || $distance < $best_distance)} {
+        if {$distance <= $best_distance} {
           set best $name
-          set best_arrival $arrival
           set best_distance $distance
         }
       }
@@ -390,16 +387,16 @@ proc after_tree {} {
         $before $now $name]
     }
   }
-  # The top's tree is delayed at its root, behind the partitions' branches, to end with them
+  # The top's tree is delayed at its root, behind the partitions' branches, to end with them. One
+  # chain serves the register tree and the clock gates' tree, so that paths between them keep it in
+  # common and OCV does not count it twice.
   set shift [expr {$target + $insertion - $registers}]
   if {$shift > 10.0} {
-    set index 0
-    foreach pin $tree_loads {
-      set before [latency $pin]
-      lassign [delay_to [list $pin] [expr {$before + $shift}] core_clk_tree$index] added now
-      incr index
-      puts [format "cts: %d delay cells ahead of %s, %.1f to %.1f ps" $added [get_full_name $pin] $before $now]
-    }
+    set first [lindex $tree_loads 0]
+    set before [latency $first]
+    lassign [delay_to $tree_loads [expr {$before + $shift}] core_clk_tree] added now
+    puts [format "cts: %d delay cells ahead of the top's tree, %.1f to %.1f ps at %s" $added $before $now \
+      [get_full_name $first]]
   }
   rehang_late_leaves
 
