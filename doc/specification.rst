@@ -689,3 +689,21 @@ The reference model (``model/rua_model.py``) is a cycle-level Python model of th
 The self-checking testbench (``tb/README.rst``) drives ``rua_top`` from its pins in ten runs, chosen with ``+test=NAME``, and you run them all with ``signoff run signoff/rua_top.toml --only design,bench``. Its sustained run, ``+test=workload``, measures the throughput and gives the activity for power. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends (``+test=core_reset``, ``+test=rx_reset``, ``+test=registers``).
 
 Both levels have been routed to a filled GDS, and each has had a whole ``signoff`` run, the partition in run P11 and the top in run T7 on run P11's partition views. Both runs ended SIGNOFF FAIL, the partition's with 23 checks passed and the top's with 22. Every miss is listed in ``signoff/pending`` with its figure and reason, and the records of the runs are kept in ``runs/``. The findings of the design review, their fixes and the runs that cover them are listed in the Mbira-RUA design review.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a5d6fdc, its last change, which lets the bank bit alone select each bank's write data so that one register no longer drives every data bit of every bank (run T7's worst path). The continuous integration run of commit cb6f317, which holds that RTL, passed with the figures below, since both levels' configurations run the same top-level testbench, and the testbench had already passed on both levels' final netlists in runs P11 and T7.
+
+===========================  ==========================  ==========================  =============
+Figure                       ``rua_top``                 ``rua_port``                Bar
+===========================  ==========================  ==========================  =============
+bench runs                   18 of 18 items              14 of 14 items              all
+line coverage                99.7%                       99.2%                       90%
+branch coverage              99.3%                       98.5%                       90%
+mutants caught, all modules  26 of 30                    28 of 30                    85%
+mutants caught, control      17 of 20                    19 of 20                    70%
+sustained throughput         3.061 in, 3.052 out         3.061 in, 3.052 out         3.0
+===========================  ==========================  ==========================  =============
+
+After the freeze, you change the RTL only for a reason that a report, a review finding or a failing test gives, and the run record that follows names it. The top's setup misses in the write windows' request stage and its size (62,338 cells of its own against the 51,000 that sign-off allows) are open at the freeze and are listed in ``signoff/pending``.
