@@ -436,6 +436,12 @@ check-loops:
 	$(PYTHON) checks/credit_loops.py --design designs/rua_top.json --work build/checks/credit_loops \
 	  --refill-limit 4 --threads $(THREADS)
 
+# The top's RTL against its synthesized netlist, one module at a time
+check-rtl-equiv:
+	$(PYTHON) checks/rtl_equiv.py --design designs/rua_top.json --partition designs/rua_port.json \
+	  --netlist build/rua_top/synth.v --liberty $(SYNTH_LIBS) --macro-liberty $(LIB_DIR)/$(SRAM_MODEL).lib \
+	  --work build/checks/rtl_equiv --jobs $(THREADS)
+
 check-scan:
 	$(PYTHON) checks/scan_flush.py --netlist $(BUILD_DIR)/final.v $(SCAN_CHECK_BLOCKS) --top $(DESIGN) \
 	  --chains $(SCAN_CHECK_CHAINS) --sram $(SRAM_MODEL) --work build/checks/scan_$(DESIGN)
@@ -472,4 +478,5 @@ signoff:
 	done; \
 	exit $$status
 
-.PHONY: check-clocks check-lanes check-cells check-ir check-four-state check-loops check-scan check-flat signoff
+.PHONY: check-clocks check-lanes check-cells check-ir check-four-state check-loops check-rtl-equiv check-scan check-flat \
+  signoff
