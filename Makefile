@@ -473,7 +473,7 @@ signoff:
 	for check in check-clocks check-lanes check-cells check-scan; do \
 	  $(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_port $$check || status=1; \
 	done; \
-	for check in check-clocks check-cells check-scan check-ir check-four-state check-flat; do \
+	for check in check-clocks check-cells check-scan check-ir check-four-state check-flat check-rtl-equiv; do \
 	  $(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_top $$check || status=1; \
 	done; \
 	exit $$status
