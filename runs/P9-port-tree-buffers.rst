@@ -52,3 +52,8 @@ wire length (um)                                       556,262               543
 Sign-off's verdict on run P11 was SIGNOFF FAIL, with 23 checks passed, ir and electrical open, and two failures of bookkeeping: the clock check asked for the clock-slew row in ``signoff/pending`` to be removed, since nothing failed under it, and the record check found the wire length 2.4% below run P8's recorded figure. The row is removed and ``runs/signoff.csv`` now holds run P11's figures. The gate-level runs passed on both netlists with the corrected testbench (see the testbench guide). The sign-off run read the scripts and records of commit a7781b2, which differ from the build's commit only in the testbench and in a global-route setting that the partition leaves empty.
 
 The worst drop is still in the row above the lane regions (clkbuf_3_5__f_rx_fclk at y = 14.31 um), so some tree buffers stay outside, because they drive more than one region or a register outside them. The slew misses grew from one pin to nine at SS, on nets that run out of the lane regions. Run P11 is the partition's result from here on, and its views stand in the top (run T7).
+
+Run P12
+-------
+
+Run P12 rebuilt the partition from a clean build folder at commit 5437d3b with eight threads, since the machine that held run P11's build was replaced. The partition's inputs differ from run P11's only in flow settings that the partition leaves empty and in the top's scan output buffers. Synthesis to the views took about 105 minutes, 55 of them in detailed routing, which ended with 0 violations. Its whole sign-off run (``signoff run signoff/rua_port.toml -j 6``) ended SIGNOFF OPEN with 25 checks passed, among them rtl, slack, clocks, drc, lvs, equiv, gatesim, coverage, mutants and record, and ir and electrical open on the rows that run P11 left. Every figure of its figures line equals run P11's (setup +13.1 ps at SS, hold +7.7 ps, 52,272 cells placed, the same 9 slew misses and 0.39% drop), so the flow repeats at a fixed thread count. Its views stand in run T9. The lines of each check are in ``runs/rua_port/P12_signoff.txt``.

@@ -1,0 +1,62 @@
+Top with balanced clock leaves and the bank select by bank bit
+==============================================================
+
+Run T8 takes the top from synthesis to a routed GDS with two changes called for by run T7. The RTL change of commit a5d6fdc lets each bank's write data be selected by the window's bank bit alone, which is zero without a write, so the write valid register no longer drives every data bit of every bank (440 ps of buffer tree on run T7's worst path). The clock tree stage moves the register leaves that end late onto the partitions' clock branches, and the tree builder gets 100 um buffer spacing, 40 um leaf clusters and balanced levels. The flow ran at commit 12d813f (branch ``top-t8``, merged into main at cb6f317) with eight threads, on run P11's partition views from synthesis on. The excerpts are in ``runs/rua_top/T8_placement_grt.txt``.
+
+The clock leaves
+----------------
+
+In run T7 the top's registers ended between 633 and 892 ps at SS, but the spread came from a few hundred registers at the die's ends, beside the outer partitions. The tree builder reached them from a level near the middle over leaf wires up to 380 um long, and the global route's wire repair then put repeaters on those wires.
+
+``flow/rua_top/cts_hook.tcl`` now finds each leaf net whose registers end more than 60 ps after the mean of the top's registers, drives its leaf buffer from the nearest net of a partition's clock branch within 60 um, removes the tree buffers left without loads, and delays the leaf until it ends with the mean. These registers exchange data with the partitions, so their paths to the partitions also share the branch. Trials of the tree stage alone on run T7's database (placement estimate, SS) gave the tree builder's settings: with 100 um buffer spacing, 40 um leaf clusters and balanced levels, the latest register came down from 782 to 714 ps and the tree's own latency at the root from 467 to 403 ps. Grouped by 100 um of x, the top's registers read as follows at the tree stage (placement estimate, SS, mean and range in ps):
+
+==============  ==========  =======================  =======================
+x (um)          Registers   Run T7's tree stage      Run T8's tree stage
+==============  ==========  =======================  =======================
+0 to 200        38          682 (681 to 683)         665 (657 to 668)
+200 to 700      12,419      628 (600 to 782)         664 (608 to 739)
+700 to 800      133         713 (694 to 740)         694 (658 to 727)
+800 to 1000     38          777 (776 to 777)         665 (650 to 668)
+all             12,628      629 (600 to 782)         664 (608 to 739)
+==============  ==========  =======================  =======================
+
+The ends now come with the bulk. The bulk itself spreads as much as before, and its mean moved up by 36 ps, because the partitions' branches were delayed again after the moved leaves loaded them (``u_port0`` to ``u_port3`` at 394 to 414 ps, against 356 to 385 ps in run T7).
+
+The first tree of this run moved every leaf 35 ps late within 120 um and took the latest branch net in reach. It moved 25 leaves, central ones among them, over up to 117 um with up to 460 ps of delay cells, and one onto a partition's delay chain, which slowed that partition's pin by 90 ps. A central window register then lost its common clock path with its neighbours (5 ps of reconvergence credit), and setup after the tree was -136 ps. The run was stopped at global route and the tree stage run again with the limits above (commit c49c13f). The second tree moved 7 leaves. Two leaves near ``u_port2`` (730 and 736 ps) had no branch within 60 um and kept their place.
+
+Results to global route
+-----------------------
+
+=====================================================  ====================  ====================
+Figure, SS unless named                                Run T7                Run T8
+=====================================================  ====================  ====================
+cells synthesized                                      68,560                68,013
+setup, placed, ideal clocks (ps)                       -88.9                 -50.7
+top's registers at the tree, mean / max (ps)           629 / 782             664 / 739
+setup after the tree and five passes, core_clk (ps)    -121.2                -102.3
+hold buffers after the tree, SS / FF                   424 / 1,810           503 / 2,060
+global route overflow                                  0                     0
+setup at global route, before hold repair (ps)         -238.5 (a scan pin)   -267.4
+hold buffers at global route, SS / FF                  140 / 1,572           90 / 1,229
+setup at global route, after hold repair (ps)          -3,206.5 (scan pin)   -535.0
+=====================================================  ====================  ====================
+
+The worst path at global route runs from a window's accepted entry through the host window's select into the bank channel's write data, and carries six ``HB4xp67`` delay cells (about 800 ps at SS) that hold repair at FF had put there. Before hold repair the same endpoint missed hold at FF by 53.9 ps: the window's clock-gated entry register is clocked at 361.5 ps there and the bank channel's register at 553.2 ps. The clock gates' tree and the register tree are balanced at SS, and the root's delay chain, one ``HB1xp67`` whose last cell drives both trees' roots 70 um apart (126 to 320 ps on that one stage at SS), does not scale between the corners as the buffers below it do. Hold repair runs in a session with the fast corner alone, so it cannot see what its delay cells cost at SS. The gap between the two trees also grows from the tree's placement estimate to the global route's, as the register tree's long branches slow down more than the clock gates' short ones (mean latency of the top's registers, ps):
+
+============================================  ====================  ====================
+Stage and corner                              Clock-gated (5,760)   Free (6,868)
+============================================  ====================  ====================
+tree, placement estimate, SS                  657 (630 to 679)      670 (608 to 739)
+tree, placement estimate, FF                  363 (341 to 386)      394 (334 to 449)
+global route, after setup repair, SS          725 (680 to 770)      768 (691 to 863)
+global route, after setup repair, FF          415 (378 to 449)      474 (403 to 552)
+============================================  ====================  ====================
+
+A trial of the tree stage alone on this run's database, with a ``BUFx24`` placed midway between the two trees' roots ahead of the delay chain, closed the gap at the tree to 2 ps at SS and 19 ps at FF (from 13 and 31), with the top's registers at 600 to 731 ps. It was not taken further in this run. The next work on the tree is that buffer, a tree balanced on the wires that the router gives clock nets rather than on the M5 estimate, and hold repair that keeps setup at SS in view.
+
+The worst setup path before hold repair runs from ``u_bank0``'s read data across the bank cluster into the read crossbar's port register, where the SRAM is clocked 250 ps after that register.
+
+Detailed routing
+----------------
+
+Detailed routing started from the database with 0 overflow and setup at -535 ps, so that the route's time and violations on this tree could be seen. It was in its sixth iteration with 373 violations when the machine that ran it was shut down, and its databases were lost with it. Run T8 has no routed figures and no sign-off run; run T7 stays the top's routed result.
