@@ -95,7 +95,7 @@ FLOW_SETTINGS := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERAR
   TAP_CELL TAP_DISTANCE TAP_HALO SDC_FILE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD \
   REPAIR_TIMING_ARGS CLOCK_WIRE_LAYER CTS_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_DETACH_PINS CTS_HOOK \
   CTS_REPAIR_TIMING_ARGS HOLD_REPAIR_ARGS HOLD_SHIFT HOLD_CELLS LANE_INPUTS LANE_OUTPUTS LANE_OUTPUTS_PATTERN \
-  GROUTE_ADJUSTMENTS GROUTE_ARGS GROUTE_REPAIR_TIMING_ARGS GROUTE_REPAIR_DESIGN_ARGS DETAILED_ROUTE_ARGS PORT_CLOCK_REPORT HANG_DELAY_CELL REPEATER_DISTANCE LATE_LEAF_MARGIN LATE_LEAF_REACH LONG_DELAY_NEED LONG_DELAY_CELL INVERTED_CLOCK_OUTPUTS SCAN_OUTPUT_GATE
+  GROUTE_ADJUSTMENTS GROUTE_ARGS GROUTE_REPAIR_TIMING_ARGS GROUTE_REPAIR_DESIGN_ARGS DETAILED_ROUTE_ARGS PORT_CLOCK_REPORT HANG_DELAY_CELL REPEATER_DISTANCE LATE_LEAF_MARGIN LATE_LEAF_REACH LONG_DELAY_NEED LONG_DELAY_CELL HOLD_SCRIPT HOLD_SETUP_FACTOR INVERTED_CLOCK_OUTPUTS SCAN_OUTPUT_GATE
 CLEAR_SETTINGS := env $(addprefix -u ,$(FLOW_SETTINGS))
 
 # Partition views for the top, rebuilt by the partition's own stages. The top's synthesis reads the
@@ -208,6 +208,10 @@ CTS_HOOK_INPUTS ?=
 CTS_DETACH_PINS ?=
 HOLD_CELLS ?=
 HOLD_SHIFT ?=
+# The hold session's script; a level whose own script wraps flow/common/hold.tcl names it in CTS_HOOK_INPUTS
+HOLD_SCRIPT ?= flow/common/hold.tcl
+HOLD_SETUP_FACTOR ?=
+export HOLD_SETUP_FACTOR
 TIMING_CORNERS := SS FF
 CTS_INPUTS := flow/common/cts.tcl flow/common/cts_repair.tcl flow/common/hold.tcl flow/common/clocks.tcl flow/common/timing.tcl \
   flow/common/groups.tcl \
@@ -223,13 +227,13 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/stitch.odb FORCE
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(RUN) $(BUILD_DIR)/cts.log $(OPENROAD) flow/common/cts.tcl
 	$(RUN) $(BUILD_DIR)/cts_repair.log $(OPENROAD) flow/common/cts_repair.tcl
-	CORNER=SS HOLD_INPUT=cts_setup HOLD_OUTPUT=cts_hold_SS $(RUN) $(BUILD_DIR)/hold_SS.log $(OPENROAD) flow/common/hold.tcl
+	CORNER=SS HOLD_INPUT=cts_setup HOLD_OUTPUT=cts_hold_SS $(RUN) $(BUILD_DIR)/hold_SS.log $(OPENROAD) $(HOLD_SCRIPT)
 ifeq ($(HOLD_SHIFT),1)
-	CORNER=FF HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts_hold_FF $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) flow/common/hold.tcl
+	CORNER=FF HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts_hold_FF $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 	CORNER=FF HOLD_MODE=shift HOLD_INPUT=cts_hold_FF HOLD_OUTPUT=cts \
-	  $(RUN) $(BUILD_DIR)/hold_shift_FF.log $(OPENROAD) flow/common/hold.tcl
+	  $(RUN) $(BUILD_DIR)/hold_shift_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 else
-	CORNER=FF HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) flow/common/hold.tcl
+	CORNER=FF HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 endif
 	for corner in $(TIMING_CORNERS); do \
 	  STAGE=cts CORNER=$$corner PARASITICS=placement \
@@ -250,15 +254,15 @@ $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
 	$(RUN) $(BUILD_DIR)/grt.log $(OPENROAD) flow/common/global_route.tcl
 	CORNER=SS HOLD_INPUT=grt_setup HOLD_OUTPUT=grt_hold_SS HOLD_PARASITICS=global_routing \
-	  $(RUN) $(BUILD_DIR)/grt_hold_SS.log $(OPENROAD) flow/common/hold.tcl
+	  $(RUN) $(BUILD_DIR)/grt_hold_SS.log $(OPENROAD) $(HOLD_SCRIPT)
 ifeq ($(HOLD_SHIFT),1)
 	CORNER=FF HOLD_INPUT=grt_hold_SS HOLD_OUTPUT=grt_hold_FF HOLD_PARASITICS=global_routing \
-	  $(RUN) $(BUILD_DIR)/grt_hold_FF.log $(OPENROAD) flow/common/hold.tcl
+	  $(RUN) $(BUILD_DIR)/grt_hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 	CORNER=FF HOLD_MODE=shift HOLD_INPUT=grt_hold_FF HOLD_OUTPUT=grt HOLD_PARASITICS=global_routing \
-	  $(RUN) $(BUILD_DIR)/grt_hold_shift_FF.log $(OPENROAD) flow/common/hold.tcl
+	  $(RUN) $(BUILD_DIR)/grt_hold_shift_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 else
 	CORNER=FF HOLD_INPUT=grt_hold_SS HOLD_OUTPUT=grt HOLD_PARASITICS=global_routing \
-	  $(RUN) $(BUILD_DIR)/grt_hold_FF.log $(OPENROAD) flow/common/hold.tcl
+	  $(RUN) $(BUILD_DIR)/grt_hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 endif
 	for corner in $(TIMING_CORNERS); do \
 	  STAGE=grt CORNER=$$corner PARASITICS=global_routing \

@@ -73,7 +73,12 @@ export LATE_LEAF_REACH = 60
 # A moved leaf still this far short (ps) gets the longer delay cell
 export LONG_DELAY_NEED = 100
 export LONG_DELAY_CELL = HB4xp67_ASAP7_75t_R
-CTS_HOOK_INPUTS = $(PORT_CLOCK_REPORT) "HANG_DELAY_CELL=$(HANG_DELAY_CELL)" "REPEATER_DISTANCE=$(REPEATER_DISTANCE)" \
+# Hold repair at FF leaves out each endpoint whose setup slack at SS is under this many times the
+# delay that its repair would add at FF (flow/rua_top/hold.tcl): the delay cells are about 2.0 times
+# slower at SS than at FF (HB4xp67_ASAP7_75t_R, 67.1 against 33.8 ps in the first table entry)
+HOLD_SCRIPT = flow/rua_top/hold.tcl
+export HOLD_SETUP_FACTOR = 2.0
+CTS_HOOK_INPUTS = $(HOLD_SCRIPT) "HOLD_SETUP_FACTOR=$(HOLD_SETUP_FACTOR)" $(PORT_CLOCK_REPORT) "HANG_DELAY_CELL=$(HANG_DELAY_CELL)" "REPEATER_DISTANCE=$(REPEATER_DISTANCE)" \
   "LATE_LEAF_MARGIN=$(LATE_LEAF_MARGIN)" "LATE_LEAF_REACH=$(LATE_LEAF_REACH)" \
   "LONG_DELAY_NEED=$(LONG_DELAY_NEED)" "LONG_DELAY_CELL=$(LONG_DELAY_CELL)"
 # Bounded to five passes on the worst endpoint and no last-gasp phase (which spent an hour undoing

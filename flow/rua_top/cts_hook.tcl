@@ -305,6 +305,26 @@ proc rehang_late_leaves {} {
   }
 }
 
+# Drive the top's tree roots from one root buffer at their midpoint, and return its input pin
+proc tree_head {loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $loads {
+    lassign [pin_location $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  set x [expr {$sum_x / $count / $dbu}]
+  set y [expr {$sum_y / $count / $dbu}]
+  estimate_parasitics -placement
+  set inst [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets -of_objects [lindex $loads 0]] \
+    -load_pins $loads -location [list $x $y] -buffer_name core_clk_tree_head -net_name core_clk_tree_head_net]
+  puts [format "cts: root buffer core_clk_tree_head at (%.1f, %.1f) um drives %d tree roots" $x $y $count]
+  return [list [get_pins -of_objects $inst -filter "direction==input"]]
+}
+
 proc after_tree {} {
   # Drive the whole tree from one root buffer at the clock port, since the port's own driver
   # would otherwise carry the wire to the tree's root and to every partition's branch
@@ -392,9 +412,14 @@ proc after_tree {} {
   # common and OCV does not count it twice.
   set shift [expr {$target + $insertion - $registers}]
   if {$shift > 10.0} {
-    set first [lindex $tree_loads 0]
+    # A root buffer midway between the trees' roots drives both, and the chain drives it alone. In
+    # run T8 the chain's last delay cell drove both roots 70 um apart, and that stage's delay did
+    # not scale between the corners as the buffers below it did: the clock gates' tree ended 31 ps
+    # before the register tree at FF against 13 ps at SS.
+    set head [tree_head $tree_loads]
+    set first [lindex $head 0]
     set before [latency $first]
-    lassign [delay_to $tree_loads [expr {$before + $shift}] core_clk_tree] added now
+    lassign [delay_to $head [expr {$before + $shift}] core_clk_tree] added now
     puts [format "cts: %d delay cells ahead of the top's tree, %.1f to %.1f ps at %s" $added $before $now \
       [get_full_name $first]]
   }
