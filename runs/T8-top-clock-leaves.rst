@@ -60,3 +60,22 @@ Detailed routing
 ----------------
 
 Detailed routing started from the database with 0 overflow and setup at -535 ps, so that the route's time and violations on this tree could be seen. It was in its sixth iteration with 373 violations when the machine that ran it was shut down, and its databases were lost with it. Run T8 has no routed figures and no sign-off run; run T7 stays the top's routed result.
+
+Run T9
+------
+
+Run T9 (commit c10d300, merged at eed9105) takes run T8's flow with two changes that run T8's paths call for, on run P12's partition views, with eight threads. A root buffer (``BUFx24``) at the midpoint of the two tree roots now drives both, and the root's delay chain drives it alone, so that no delay cell carries the 70 um between the roots (``flow/rua_top/cts_hook.tcl``). Hold repair at FF leaves out each endpoint whose setup slack at SS, written by the session at SS, is under twice the delay its repair would add at FF, the delay cells being about 2.0 times slower at SS (``flow/rua_top/hold.tcl``). The excerpts are in ``runs/rua_top/T9_placement_grt.txt``.
+
+=====================================================  ====================  ====================
+Figure, SS unless named                                Run T8                Run T9
+=====================================================  ====================  ====================
+cells synthesized                                      68,013                68,013
+setup, placed, ideal clocks (ps)                       -50.7                 -111.5
+top's registers at the tree, mean / max (ps)           667 / 741             686 / 765
+setup after the tree and five passes, core_clk (ps)    -264.9                -267.9
+hold buffers after the tree, SS / FF                   503 / 2,060           703 / 1,816
+global route overflow                                  0                     0
+setup at global route, before repair (ps)              -523.7                -849.9
+=====================================================  ====================  ====================
+
+The session at FF found 2,065 endpoints failing hold and left none of them out: a diagnostic session on the database before that repair read the least setup room at SS, after twice the hold repair's delay, as +33.9 ps (``gen_credit[2].u_tx_credit/picked_q[4]``). After hold repair at the tree stage, setup was -169.9 ps at SS and hold +2.7 ps at FF. Placement gave -111.5 ps on the same synthesized netlist where run T8's gave -50.7 ps; the cause was not looked into. Setup repair at global route had reached -237.4 ps on the read crossbar's ``select_update_q`` when the run was stopped at the end of the session's time, before hold repair at global route. Whether the two changes keep the write-data path out of hold repair's way at global route is not yet known.
