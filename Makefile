@@ -340,8 +340,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # Abstract views of the routed block with extracted parasitics, one corner a session
 ABSTRACT_CORNERS := SS TT FF
 INVERTED_CLOCK_OUTPUTS ?=
-ABSTRACT_INPUTS := flow/common/abstract.tcl flow/common/clocks.tcl flow/common/liberty_edges.py $(SDC_FILE) \
-  "INVERTED_CLOCK_OUTPUTS=$(INVERTED_CLOCK_OUTPUTS)"
+ABSTRACT_INPUTS := flow/common/abstract.tcl flow/common/clocks.tcl flow/common/liberty_edges.py flow/common/liberty_order.py \
+  $(SDC_FILE) "INVERTED_CLOCK_OUTPUTS=$(INVERTED_CLOCK_OUTPUTS)"
 export INVERTED_CLOCK_OUTPUTS PYTHON
 
 $(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/final.odb FORCE
@@ -355,7 +355,7 @@ $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/abstract.stamp
 
 # Placed views, for a top that is synthesized and placed before the block is routed
 $(BUILD_DIR)/abstract_placed.stamp: $(BUILD_DIR)/placed.odb FORCE
-	@$(STAMP) $@ flow/common/abstract.tcl $(SDC_FILE) $(BUILD_DIR)/placed.odb
+	@$(STAMP) $@ $(ABSTRACT_INPUTS) $(BUILD_DIR)/placed.odb
 
 $(BUILD_DIR)/placed/$(DESIGN).lef: $(BUILD_DIR)/abstract_placed.stamp
 	mkdir -p $(BUILD_DIR)/placed

@@ -54,6 +54,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 if {$stage ne "placed" && $::env(INVERTED_CLOCK_OUTPUTS) ne ""} {
   puts [exec $::env(PYTHON) flow/common/liberty_edges.py $views/${design}_$corner.lib {*}$::env(INVERTED_CLOCK_OUTPUTS)]
 }
+# Sort each pin's timing groups, whose order can change from one writing to the next
+puts [exec $::env(PYTHON) flow/common/liberty_order.py $views/${design}_$corner.lib]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
