@@ -8,7 +8,9 @@
 # corners in a session that holds several. Timing is read on the router's own extraction, and
 # since extraction drops the router's patches from the database, no session that extracts writes
 # it: each writes its swaps to a list, and a last session applies the lists to the routed database.
-# Paths to the forwarded clock's lanes are left alone: the clock-tree stage centered them.
+# Paths to the forwarded clock's lanes are left alone: the clock-tree stage centered them. Each
+# session also gives the driver of every pin over its slew limit a faster flavor, since the stronger
+# flavor drives the same routed load with a sharper edge.
 
 set out $::env(BUILD_DIR)
 set corner $::env(ECO_CORNER)
@@ -141,6 +143,62 @@ proc report_state {label} {
     $::corner [worst [expr {$::corner eq "SS" ? "max" : "min"}]]]
 }
 
+# Pins over their slew limit at this corner, from the timer's own check
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {![regexp {^(|max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+      error "eco: unread line in the slew report: $line"
+    }
+  }
+  return $pins
+}
+
+# Faster flavors for the drivers of those pins, round by round; returns the cells changed
+proc repair_slew {} {
+  set changed_cells {}
+  for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+    set pins [slew_violators]
+    puts "eco: slew round $round, [llength $pins] pins over their limit at $::corner"
+    set drivers [dict create]
+    foreach name $pins {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: no pin $name"
+      }
+      foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $candidate direction] eq "output"} {
+          dict set drivers [get_full_name [get_cells -of_objects $candidate]] $name
+        }
+      }
+    }
+    set changed 0
+    dict for {cell_name pin_name} $drivers {
+      set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+      set faster [neighbor_master [[$inst getMaster] getName] 1]
+      if {$faster eq ""} {
+        puts "eco: slew at $pin_name left, its driver $cell_name has no faster flavor"
+        continue
+      }
+      set before [swap $inst $faster]
+      lappend changed_cells [$inst getName]
+      incr changed
+      incr ::swaps
+      puts "eco: slew $cell_name $before -> $faster"
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts "eco: [llength [slew_violators]] pins over their slew limit at $::corner after repair"
+  return $changed_cells
+}
+
 report_state "before"
 set swaps 0
 
@@ -171,6 +229,13 @@ if {$corner eq "SS"} {
       break
     }
   }
+  # Drivers sped up for slew stay out of the hold session's reach
+  set stream [open $out/eco_slew_cells.txt w]
+  foreach name [repair_slew] {
+    puts $stream $name
+  }
+  close $stream
+
   # Worst setup slack of each cell that has one, for the hold session
   set stream [open $out/eco_setup_slack.txt w]
   foreach cell [get_cells *] {
@@ -193,6 +258,11 @@ if {$corner eq "FF"} {
     # Names keep their backslashes: split, not list parsing
     set fields [split $line " "]
     dict set setup_slack [lindex $fields 0] [lindex $fields 1]
+  }
+  close $stream
+  set stream [open $out/eco_slew_cells.txt]
+  while {[gets $stream name] >= 0} {
+    dict set setup_slack $name 0
   }
   close $stream
   set hold_room $::env(ECO_HOLD_ROOM)
@@ -230,6 +300,10 @@ if {$corner eq "FF"} {
       break
     }
   }
+}
+
+if {$corner eq "FF"} {
+  repair_slew
 }
 
 report_state "after $swaps swaps"
