@@ -61,6 +61,9 @@ INVERTED_CLOCK_OUTPUTS = tx_fclk
 GROUTE_ADJUSTMENTS = M2-M6 0.25
 GROUTE_ARGS = -congestion_iterations 50 -verbose
 GROUTE_REPAIR_TIMING_ARGS =
+# Buffer wires over 120 um: the routed slew missed the limit on two wires of 143 and 192 um (21 and 60
+# loads) whose drivers were already of the fastest flavor
+GROUTE_REPAIR_DESIGN_ARGS = -max_wire_length 120
 DETAILED_ROUTE_ARGS = -droute_end_iter 64
 
 # Project checks
