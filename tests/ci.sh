@@ -49,18 +49,27 @@ signoff_ok() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# Start the top's function checks beside the partition's flow. The top's mutant proofs can take all
-# the memory there is, so they never run beside the top's synthesis. Bound them to 24 GB, so that a
-# proof that outgrows it stops on its own, since the kernel's OOM killer could pick the placement.
+# Start both levels' function checks beside the partition's flow. Bound the top's to 24 GB, so that
+# a mutant proof that outgrows it stops on its own, since the kernel's OOM killer could pick the
+# placement or the top's synthesis.
 echo "-- top-function, in the background"
 (
   ulimit -v 25165824
   run_step top-function signoff_ok signoff/rua_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top
 ) &
 top_function=$!
+echo "-- port-function, in the background"
+run_step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/ci/so_port &
+port_function=$!
 
 # Take the partition through placement and scan stitching, and write its placed views
 step port-place make place stitch abstract-placed DESIGN=rua_port THREADS=4
+
+# Synthesize the top on the placed partition's views while the partition's checks run
+echo "-- top-synth, in the background"
+run_step top-synth make synth DESIGN=rua_top THREADS=4 &
+top_synth=$!
 
 # Hold the placed partition to the floorplan and scan targets, and see the check fail on a planted fault
 step port-floorplan-targets make check-floorplan DESIGN=rua_port
@@ -74,11 +83,13 @@ step port-floorplan-planted bash -c '
 # Judge the partition's constraints before routing
 step port-early signoff_ok signoff/rua_port.toml --early build/rua_port/placed.odb -j 4 --out build/ci/so_port_early
 
-# Check the partition's function once the top's mutants are done, then synthesize the top
+# Collect the background steps, then judge the top's synthesized netlist
+wait "$port_function"
+report port-function
 wait "$top_function"
 report top-function
-step port-function signoff_ok signoff/rua_port.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_port
-step top-synth make synth DESIGN=rua_top THREADS=4
+wait "$top_synth"
+report top-synth
 step top-early signoff_ok signoff/rua_top.toml --early build/rua_top/synth.v -j 4 --out build/ci/so_top_early
 
 echo
