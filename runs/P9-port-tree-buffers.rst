@@ -57,3 +57,10 @@ Run P12
 -------
 
 Run P12 rebuilt the partition from a clean build folder at commit 5437d3b with eight threads, since the machine that held run P11's build was replaced. The partition's inputs differ from run P11's only in flow settings that the partition leaves empty and in the top's scan output buffers. Synthesis to the views took about 105 minutes, 55 of them in detailed routing, which ended with 0 violations. Its whole sign-off run (``signoff run signoff/rua_port.toml -j 6``) ended SIGNOFF OPEN with 25 checks passed, among them rtl, slack, clocks, drc, lvs, equiv, gatesim, coverage, mutants and record, and ir and electrical open on the rows that run P11 left. Every figure of its figures line equals run P11's (setup +13.1 ps at SS, hold +7.7 ps, 52,272 cells placed, the same 9 slew misses and 0.39% drop), so the flow repeats at a fixed thread count. Its views stand in run T9. The lines of each check are in ``runs/rua_port/P12_signoff.txt``.
+
+Run P13
+-------
+
+Run P13 rebuilt the partition at commit 891b3f6 from an empty build folder on a new machine, with eight threads, and repeats run P12: setup +13.13 ps at SS and hold +7.66 ps at FF in the final stage's reports, 15 swaps in the ECO's session at SS and none at FF, and 0 violations after detailed routing. No sign-off run was made on it, since its inputs and results are run P12's. Its views stand in run T10.
+
+The placed view's Liberty file (``build/rua_port/placed/rua_port_SS.lib``) came out with the same tables in another order: for a pin timed against both ``core_clk`` and ``rx_fclk``, ``write_timing_model`` wrote the two clocks' groups the other way round from an earlier writing of the same placed database. Its content therefore changed, and the top's synthesis, whose stamp includes that file, ran again (29 minutes) on a netlist that it had already synthesized. A view written in a stable order would avoid that.
