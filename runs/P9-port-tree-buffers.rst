@@ -63,4 +63,4 @@ Run P13
 
 Run P13 rebuilt the partition at commit 891b3f6 from an empty build folder on a new machine, with eight threads, and repeats run P12: setup +13.13 ps at SS and hold +7.66 ps at FF in the final stage's reports, 15 swaps in the ECO's session at SS and none at FF, and 0 violations after detailed routing. No sign-off run was made on it, since its inputs and results are run P12's. Its views stand in run T10.
 
-The placed view's Liberty file (``build/rua_port/placed/rua_port_SS.lib``) came out with the same tables in another order: for a pin timed against both ``core_clk`` and ``rx_fclk``, ``write_timing_model`` wrote the two clocks' groups the other way round from an earlier writing of the same placed database. Its content therefore changed, and the top's synthesis, whose stamp includes that file, ran again (29 minutes) on a netlist that it had already synthesized. A view written in a stable order would avoid that.
+The placed view's Liberty file (``build/rua_port/placed/rua_port_SS.lib``) came out with the same tables in another order: for a pin timed against both ``core_clk`` and ``rx_fclk``, ``write_timing_model`` wrote the two clocks' groups the other way round from an earlier writing, and a third writing from the same placed database matched the first. Its content therefore changed, and the top's synthesis, whose stamp includes that file, ran again (29 minutes) on a netlist that it had already synthesized. A view written in a stable order would avoid that.
