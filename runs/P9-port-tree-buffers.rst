@@ -64,3 +64,31 @@ Run P13
 Run P13 rebuilt the partition at commit 891b3f6 from an empty build folder on a new machine, with eight threads, and repeats run P12: setup +13.13 ps at SS and hold +7.66 ps at FF in the final stage's reports, 15 swaps in the ECO's session at SS and none at FF, and 0 violations after detailed routing. No sign-off run was made on it, since its inputs and results are run P12's. Its views stand in run T10.
 
 The placed view's Liberty file (``build/rua_port/placed/rua_port_SS.lib``) came out with the same tables in another order: for a pin timed against both ``core_clk`` and ``rx_fclk``, ``write_timing_model`` wrote the two clocks' groups the other way round from an earlier writing, and a third writing from the same placed database matched the first. Its content therefore changed, and the top's synthesis, whose stamp includes that file, ran again (29 minutes) on a netlist that it had already synthesized. A view written in a stable order would avoid that.
+
+Run P14: slew at the routed partition
+-------------------------------------
+
+Run P13's routed database missed Liberty's slew limit on the same 9 pins at SS as runs P11 and P12. A first change to the ECO stage gives the driver of each pin over its limit a faster flavor, which keeps the footprint and every wire. On run P13's routed database it took the misses at SS from 9 to 6 and left the 10 at FF, since the drivers of the remaining pins were already of the fastest flavor:
+
+.. code-block:: text
+
+   eco: slew round 1, 6 pins over their limit at SS
+   eco: slew at _63930_/A1 left, its driver place4278 has no faster flavor
+   eco: slew at _45195_/A1 left, its driver place3761 has no faster flavor
+
+Those two drivers, a ``BUFx5`` and a ``BUFx10``, drive routed wires of 143 and 192 um to 21 and 60 loads, where global route's estimate had kept them within the 25% margin of ``repair_design``. Run P14 therefore also buffers every wire over 120 um at global route (``GROUTE_REPAIR_DESIGN_ARGS = -max_wire_length 120`` in ``flow/rua_port.mk``). Global route found 10 such wires and inserted 138 buffers on 90 nets, against 128 on 80 in run P13. The run took run P13's database from the tree stage, with eight threads, at commit 5aceab7 (branch ``port-eco``). Detailed routing ended with 0 violations. The ECO then found 2 pins over the limit at SS, both on one ``INVx1`` that a faster flavor cleared, and none at FF.
+
+Its whole sign-off run (``signoff run signoff/rua_port.toml -j 6``, 30 minutes) passed every slew, capacitance and fanout item of electrical at all three corners, and failed electrical only because the pending row for it had nothing left to cover. With that row removed, ir is the partition's only open item (0.39% on VDD at the same ``rx_fclk`` tree buffer). Its other 25 checks passed, among them slack, clocks, routing, drc, lvs, equiv, rtl, gatesim, mutants and record.
+
+=====================================  ===============  ===============
+Figure (sign-off)                      Run P12          Run P14
+=====================================  ===============  ===============
+pins over the slew limit, SS/TT/FF     9 / 5 / 10       0 / 0 / 0
+setup slack at SS (ps)                 +13.1            +10.5
+hold slack (ps)                        +7.7             +7.5
+placed cells                           52,272           52,285
+wire length (um)                       543,117          542,910
+static drop on VDD                     0.39%            0.39%
+=====================================  ===============  ===============
+
+The views of run P14 stand in run T10 from its hold repair at global route on. ``runs/signoff.csv`` holds run P14's figures for the partition.
