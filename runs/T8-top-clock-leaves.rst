@@ -79,3 +79,20 @@ setup at global route, before repair (ps)              -523.7                -84
 =====================================================  ====================  ====================
 
 The session at FF found 2,065 endpoints failing hold and left none of them out: a diagnostic session on the database before that repair read the least setup room at SS, after twice the hold repair's delay, as +33.9 ps (``gen_credit[2].u_tx_credit/picked_q[4]``). After hold repair at the tree stage, setup was -169.9 ps at SS and hold +2.7 ps at FF. Placement gave -111.5 ps on the same synthesized netlist where run T8's gave -50.7 ps; the cause was not looked into. Setup repair at global route had reached -237.4 ps on the read crossbar's ``select_update_q`` when the run was stopped at the end of the session's time, before hold repair at global route. Whether the two changes keep the write-data path out of hold repair's way at global route is not yet known.
+
+Run T10
+-------
+
+Run T10 repeats run T9's flow (commit 891b3f6) with eight threads on a new machine, on run P13's partition views, which equal run P12's. The top's synthesis ran again because the placed partition's Liberty view had been written with its timing groups in another order (run P13's record), and gave the same 68,013 cells. Placement (-111.48 ps), the tree stage's log and setup after hold repair at the tree stage (-169.93 ps at SS) repeat run T9's figures exactly. Run P14's partition views were put in place of run P13's while its global route ran, so its later stages read them.
+
+Before any repair at global route, the worst setup path runs from ``u_bank0``'s read data into the read crossbar's port register (``build/rua_top/grt_before_repair.rpt``):
+
+.. code-block:: text
+
+   965.3  965.3   clock network delay (propagated)
+     2  101.5   51.5  239.8 1205.1 v u_bank0/u_ram/rd_out[60] (fakeram_256x128)
+     1    0.8   17.1  861.0 2066.1 v u_read_xbar/_6968_/Y (AO22x1_ASAP7_75t_L)
+   644.4 1644.4   clock network delay (propagated)
+   -849.9   slack (VIOLATED)
+
+The SRAM's clock arrives 321 ps after the register's, and the SRAM's output net carries 101.5 fF, about 860 ps of wire delay from an output that the SRAM's model drives weakly. At the tree stage, with estimated wires, the same SRAMs were hung on leaf nets within 10 um of their drivers. The fix that this points to is a clock for the SRAMs that is not later than the registers that take their read data, and a repeater close to each SRAM output, so that global route's detours do not land on the SRAM's weak driver.

@@ -8,13 +8,13 @@ The port partition after routing and fill (run P11): the 80-entry receive buffer
 
 ## Status
 
-The design is not signed off. Both levels have a routed, filled GDS and a whole `signoff` run, and every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names; this README was last brought up to date at the commit that records run T9 (after eed9105).
+The design is not signed off. Both levels have a routed, filled GDS and a whole `signoff` run, and every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names; this README was last brought up to date at the commit that records run P14 and run T10 at global route (after 79e9b26).
 
-The partition's result is run P11 (commit bca5e6e), which run P12 rebuilt from a clean build folder at commit 5437d3b with every figure of its whole sign-off run unchanged. It keeps run P8's placement and puts the tree and repair buffers of the lanes into the lane regions. Run P12's whole sign-off run ended SIGNOFF OPEN: it passed 25 checks, among them slack, clocks, routing, drc, lvs, equiv, rtl, crossings, gatesim, coverage, the mutants and the record, and left ir (0.39% on VDD against 0.3%) and electrical (9 pins over the slew limit at SS) open.
+The partition's result is run P14 (commit 5aceab7), which takes run P13, a rebuild of runs P11 and P12 with the same figures, from the tree stage with every wire over 120 um buffered at global route and the ECO's faster flavors for the drivers of slew misses. It keeps run P8's placement and puts the tree and repair buffers of the lanes into the lane regions. Run P14's whole sign-off run passed 25 checks, among them slack, clocks, electrical's every slew, capacitance and fanout item at all three corners, routing, drc, lvs, equiv, rtl, crossings, gatesim, coverage, the mutants and the record. It failed electrical only on the pending row that it asked to remove, which is removed, and left ir open (0.39% on VDD against 0.3%). Run P12's sign-off left electrical open with 9 pins over the slew limit at SS.
 
 The top's routed result is run T7 (commit 87dda82), routed without violations and filled, on run P11's partition views and GDS. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, among them structure, equiv, routing, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants. It failed slack, clocks, electrical and crossings, left size open, stopped the RTL comparison for memory, failed levels because run P11's sign-off lies in another build folder, and failed the record because `runs/signoff.csv` had no rows for the top, which now hold that run's figures. The crossing entries are since renamed, and a run of that check alone passes. It misses setup by 244 ps at SS and hold by 99 ps at FF, and the clock tree is the main fault: `core_clk` reaches the registers at up to 892 ps, with 340 ps of skew through the hierarchy, against 600 and 100 ps.
 
-Runs T8 and T9 took the frozen RTL through the top's flow with a rebuilt clock tree. Run T8 (commit 12d813f) moved the late register leaves onto the partitions' branches and reached global route with 0 overflow, but setup there was -535 ps after hold repair at FF had put six delay cells on a write-data path; its detailed route was lost with its machine. Run T9 (commit c10d300) drives both tree roots from one root buffer behind the delay chain and keeps hold repair at FF off endpoints without setup room at SS. After hold repair at the tree stage it missed setup by 169.9 ps at SS and met hold at FF (+2.7 ps), and global route had 0 overflow; it was stopped in setup repair at global route (-237.4 ps), so it has no routed figures. The flow at this commit is run T9's.
+Runs T8 and T9 took the frozen RTL through the top's flow with a rebuilt clock tree. Run T8 (commit 12d813f) moved the late register leaves onto the partitions' branches and reached global route with 0 overflow, but setup there was -535 ps after hold repair at FF had put six delay cells on a write-data path; its detailed route was lost with its machine. Run T9 (commit c10d300) drives both tree roots from one root buffer behind the delay chain and keeps hold repair at FF off endpoints without setup room at SS. After hold repair at the tree stage it missed setup by 169.9 ps at SS and met hold at FF (+2.7 ps), and global route had 0 overflow; it was stopped in setup repair at global route (-237.4 ps), so it has no routed figures. Run T10 repeats run T9's flow on run P13's partition views, and on run P14's from hold repair at global route on, and was running at global route when this README was written. Its placement, tree and hold repair figures equal run T9's. Before any repair at global route it misses setup by 849.9 ps on a bank's read data into the read crossbar's port register, where the SRAM's clock arrives 321 ps after that register's and the SRAM output's routed net carries 101.5 fF.
 
 The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -24,13 +24,13 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 |---|---|---|---|
 | Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | sign-off bench, P11 and T7 (a7781b2) |
 | Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | sign-off bench, P11 and T7 (a7781b2) |
-| Partition setup slack | 0 at sign-off | +13.1 ps (SS) | sign-off, P11 (bca5e6e) and P12 (5437d3b) |
-| Partition hold slack | 0 at sign-off | +7.7 ps (FF), scan shift included | sign-off, P11 (bca5e6e) and P12 (5437d3b) |
-| Partition IR drop | 0.3% of the supply (the top's 2% less 1.7%) | 0.39% VDD, VSS within | sign-off, P11 (bca5e6e) and P12 (5437d3b) |
-| Partition slew | Liberty's 320 ps | 9 pins over at SS (up to 343 ps), 5 at TT, 10 at FF | sign-off, P11 (bca5e6e) and P12 (5437d3b) |
+| Partition setup slack | 0 at sign-off | +10.5 ps (SS) | sign-off, P14 (5aceab7) |
+| Partition hold slack | 0 at sign-off | +7.5 ps (FF), scan shift included | sign-off, P14 (5aceab7) |
+| Partition IR drop | 0.3% of the supply (the top's 2% less 1.7%) | 0.39% VDD, VSS within | sign-off, P11 (bca5e6e), P12 (5437d3b) and P14 (5aceab7) |
+| Partition slew | Liberty's 320 ps | within at SS, TT and FF (9, 5 and 10 pins over in run P12) | sign-off, P14 (5aceab7) |
 | Partition clock-pin slew at TT | at most 60 ps | within | sign-off, P11 (bca5e6e) |
 | Partition utilization | 58%, within 3 points | 60.1% routed | `check-cells`, P11 (bca5e6e) |
-| Partition cells | planned 23,000, ceiling 46,000 | 44,375 synthesized, 52,272 routed | sign-off, P11 (bca5e6e) |
+| Partition cells | planned 23,000, ceiling 46,000 | 44,375 synthesized, 52,285 routed | sign-off, P14 (5aceab7) |
 | Partition outline | about 155 x 78 um | 187.7 x 95.0 um (core sized at 52% so that routing ends near 58%) | P7 (d8af39b) to P11 (bca5e6e) |
 | core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341.5 ps, 73.9 ps | `check-clocks`, P11 (bca5e6e) |
 | rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 157.7 ps, 17.2 ps | `check-clocks`, P11 (bca5e6e) |
@@ -50,15 +50,15 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 17, partition 28 and 19 | CI, cb6f317 |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size; both levels from RTL to a routed, filled GDS; the partition's LEF and a Liberty view per corner; the partition's sign-off items routing, drc, lvs, equiv, crossings, sdc, slack, clocks, gatesim, structure, exceptions, coverage and mutants (run P11); the top's sign-off items structure, equiv, routing, lvs, drc, ir, grid, macros, placement, power, gatesim, sdc, constrained, exceptions, coverage, mutants and crossings (run T7, crossings in a run of their own at commit 42bfb6a); the partition's utilization, clock trees, SLVT share and scan flush, and the top's utilization, channels, SLVT share, scan flush and four-state reset, by the project's checks; coverage in CI; the RTL freeze at commit a5d6fdc; the partition's `rtl` check (run P12).
+Closed: the specification, models, RTL and testbench at full size; both levels from RTL to a routed, filled GDS; the partition's LEF and a Liberty view per corner; the partition's sign-off items routing, drc, lvs, equiv, crossings, sdc, slack, clocks, gatesim, structure, exceptions, coverage and mutants (runs P11 and P14) and electrical (run P14); the top's sign-off items structure, equiv, routing, lvs, drc, ir, grid, macros, placement, power, gatesim, sdc, constrained, exceptions, coverage, mutants and crossings (run T7, crossings in a run of their own at commit 42bfb6a); the partition's utilization, clock trees, SLVT share and scan flush, and the top's utilization, channels, SLVT share, scan flush and four-state reset, by the project's checks; coverage in CI; the RTL freeze at commit a5d6fdc; the partition's `rtl` check (run P12).
 
 Open work, in the order it blocks sign-off:
 
-- The top's clock tree, to be judged again at global route and after routing with run T9's root buffer and hold repair, whose run was stopped in setup repair at global route. The top's registers are delayed at the root to end with the partitions' own, whose branches are long, and the tree then spreads them by 258 ps. Hold repair at FF puts delay cells on paths that setup at SS cannot spare, and flat timing misses hold by up to 125 ps where the partitions' outputs meet the top's registers (run T7).
+- The top's clock tree, to be judged after routing with run T9's root buffer and hold repair (run T10). The SRAMs' clock pins, hung on register leaf nets, end about 320 ps after the read crossbar's registers at global route. The top's registers are delayed at the root to end with the partitions' own, whose branches are long, and the tree then spreads them by 258 ps. Hold repair at FF puts delay cells on paths that setup at SS cannot spare, and flat timing misses hold by up to 125 ps where the partitions' outputs meet the top's registers (run T7).
 - The top's setup, -244 ps at SS, on the write windows' credit select of about 250 loads and the banks' read path, which call for RTL changes, and its size, 62,338 cells against 51,000 (run T7).
 - The top's slew (64 pins at SS) and its 38 scan outputs driven by their AND gates with no port buffer, which the stitching now adds (run T7).
 - The top's clock-pin slew and port skew (run T7), and its RTL comparison, which sign-off's `rtl` check cannot run on this machine (a 'tool:' row; `check-rtl-equiv` stands in).
-- The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions, and its slew, 9 pins at SS (run P11).
+- The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions (run P14).
 - The partition's per-lane spreads, up to 57.9 ps on the receive lanes and 63.3 ps on the TX lanes, against 40 ps (run P11).
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P11 and T7, taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 05c4b2f, which runs both levels' function checks beside the partition's placement and the top's synthesis beside the partition's checks, `.ci/run` passed all eight steps in 49 minutes 56 seconds from a clean clone with an empty HOME, on a machine that was also building the partition with eight threads. The step-by-step order before it took 60 minutes 22 seconds on the same machine under the same load, and 42 minutes 13 seconds alone at commit cb6f317. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv`.
