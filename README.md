@@ -34,7 +34,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Partition outline | about 155 x 78 um | 187.7 x 95.0 um (core sized at 52% so that routing ends near 58%) | P7 (d8af39b) to P11 (bca5e6e) |
 | core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341.5 ps, 73.9 ps | `check-clocks`, P11 (bca5e6e) |
 | rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 157.7 ps, 17.2 ps | `check-clocks`, P11 (bca5e6e) |
-| Per-lane spread at SS | at most 40 ps | RX 39.1 to 57.9 ps, TX 18.9 to 63.3 ps | `check-lanes`, P11 (bca5e6e) |
+| Per-lane spread at SS | at most 40 ps | RX 37.4 to 58.2 ps (lanes 0 and 2 over), TX 18.1 to 39.2 ps | `check-lanes`, P14 (5aceab7) |
 | SLVT share | at most 25% of cells | 1.7% in the partition, 11.7% at the top | `check-cells`, P11 (bca5e6e) and T7 (87dda82) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
 | Top cells, own | planned 17,000, ceiling 34,000 (51,000 with sign-off's margin) | 62,338 in the routed netlist, buffers and ties aside | sign-off, T7 (87dda82) |
@@ -59,7 +59,7 @@ Open work, in the order it blocks sign-off:
 - The top's slew (64 pins at SS) and its 38 scan outputs driven by their AND gates with no port buffer, which the stitching now adds (run T7).
 - The top's clock-pin slew and port skew (run T7), and its RTL comparison, which sign-off's `rtl` check cannot run on this machine (a 'tool:' row; `check-rtl-equiv` stands in).
 - The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions (run P14).
-- The partition's per-lane spreads, up to 57.9 ps on the receive lanes and 63.3 ps on the TX lanes, against 40 ps (run P11).
+- The partition's per-lane spreads on receive lanes 0 and 2, 52.1 and 58.2 ps against 40 ps (run P14).
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P11 and T7, taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 05c4b2f, which runs both levels' function checks beside the partition's placement and the top's synthesis beside the partition's checks, `.ci/run` passed all eight steps in 49 minutes 56 seconds from a clean clone with an empty HOME, on a machine that was also building the partition with eight threads. The step-by-step order before it took 60 minutes 22 seconds on the same machine under the same load, and 42 minutes 13 seconds alone at commit cb6f317. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv`.
 
