@@ -29,13 +29,13 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Partition IR drop | 0.3% of the supply (the top's 2% less 1.7%) | 0.39% VDD, VSS within | sign-off, P11 (bca5e6e), P12 (5437d3b) and P14 (5aceab7) |
 | Partition slew | Liberty's 320 ps | within at SS, TT and FF (9, 5 and 10 pins over in run P12) | sign-off, P14 (5aceab7) |
 | Partition clock-pin slew at TT | at most 60 ps | within | sign-off, P11 (bca5e6e) |
-| Partition utilization | 58%, within 3 points | 60.1% routed | `check-cells`, P11 (bca5e6e) |
+| Partition utilization | 58%, within 3 points | 60.2% routed | `check-cells`, P14 (5aceab7) |
 | Partition cells | planned 23,000, ceiling 46,000 | 44,375 synthesized, 52,285 routed | sign-off, P14 (5aceab7) |
 | Partition outline | about 155 x 78 um | 187.7 x 95.0 um (core sized at 52% so that routing ends near 58%) | P7 (d8af39b) to P11 (bca5e6e) |
-| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341.5 ps, 73.9 ps | `check-clocks`, P11 (bca5e6e) |
-| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 157.7 ps, 17.2 ps | `check-clocks`, P11 (bca5e6e) |
+| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 341.5 ps, 73.4 ps | `check-clocks`, P14 (5aceab7) |
+| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 157.6 ps, 16.9 ps | `check-clocks`, P14 (5aceab7) |
 | Per-lane spread at SS | at most 40 ps | RX 37.4 to 58.2 ps (lanes 0 and 2 over), TX 18.1 to 39.2 ps | `check-lanes`, P14 (5aceab7) |
-| SLVT share | at most 25% of cells | 1.7% in the partition, 11.7% at the top | `check-cells`, P11 (bca5e6e) and T7 (87dda82) |
+| SLVT share | at most 25% of cells | 1.7% in the partition, 11.7% at the top | `check-cells`, P11 (bca5e6e), P14 (5aceab7) and T7 (87dda82) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
 | Top cells, own | planned 17,000, ceiling 34,000 (51,000 with sign-off's margin) | 62,338 in the routed netlist, buffers and ties aside | sign-off, T7 (87dda82) |
 | Top utilization | 46%, within 3 points | 47.6% routed | `check-cells`, T7 (87dda82) |
