@@ -95,4 +95,4 @@ Before any repair at global route, the worst setup path runs from ``u_bank0``'s 
    644.4 1644.4   clock network delay (propagated)
    -849.9   slack (VIOLATED)
 
-The SRAM's clock arrives 321 ps after the register's, and the SRAM's output net carries 101.5 fF, about 840 ps of wire delay to the select gate from an output that the SRAM's model drives weakly. At the tree stage, with estimated wires, the same SRAMs were hung on leaf nets within 10 um of their drivers. The fix that this points to is a clock for the SRAMs that is not later than the registers that take their read data, and a repeater close to each SRAM output, so that global route's detours do not land on the SRAM's weak driver.
+The SRAM's clock arrives 321 ps after the register's, and the SRAM's output net carries 101.5 fF, about 840 ps of wire delay to the select gate from an output that the SRAM's model drives weakly. At the tree stage, with estimated wires, the same SRAMs were hung on leaf nets within 10 um of their drivers. Run T10 was stopped during global route's repair_design, which ran for 20 minutes after the 20 minutes of global routing, so it has no figures after repair and no routed result. The fix that this points to is a clock for the SRAMs that is not later than the registers that take their read data, and a repeater close to each SRAM output, so that global route's detours do not land on the SRAM's weak driver.

@@ -14,7 +14,7 @@ The partition's result is run P14 (commit 5aceab7), which takes run P13, a rebui
 
 The top's routed result is run T7 (commit 87dda82), routed without violations and filled, on run P11's partition views and GDS. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, among them structure, equiv, routing, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants. It failed slack, clocks, electrical and crossings, left size open, stopped the RTL comparison for memory, failed levels because run P11's sign-off lies in another build folder, and failed the record because `runs/signoff.csv` had no rows for the top, which now hold that run's figures. The crossing entries are since renamed, and a run of that check alone passes. It misses setup by 244 ps at SS and hold by 99 ps at FF, and the clock tree is the main fault: `core_clk` reaches the registers at up to 892 ps, with 340 ps of skew through the hierarchy, against 600 and 100 ps.
 
-Runs T8 and T9 took the frozen RTL through the top's flow with a rebuilt clock tree. Run T8 (commit 12d813f) moved the late register leaves onto the partitions' branches and reached global route with 0 overflow, but setup there was -535 ps after hold repair at FF had put six delay cells on a write-data path; its detailed route was lost with its machine. Run T9 (commit c10d300) drives both tree roots from one root buffer behind the delay chain and keeps hold repair at FF off endpoints without setup room at SS. After hold repair at the tree stage it missed setup by 169.9 ps at SS and met hold at FF (+2.7 ps), and global route had 0 overflow; it was stopped in setup repair at global route (-237.4 ps), so it has no routed figures. Run T10 repeats run T9's flow on run P13's partition views, and on run P14's from hold repair at global route on, and was running at global route when this README was written. Its placement, tree and hold repair figures equal run T9's. Before any repair at global route it misses setup by 849.9 ps on a bank's read data into the read crossbar's port register, where the SRAM's clock arrives 321 ps after that register's and the SRAM output's routed net carries 101.5 fF.
+Runs T8 and T9 took the frozen RTL through the top's flow with a rebuilt clock tree. Run T8 (commit 12d813f) moved the late register leaves onto the partitions' branches and reached global route with 0 overflow, but setup there was -535 ps after hold repair at FF had put six delay cells on a write-data path; its detailed route was lost with its machine. Run T9 (commit c10d300) drives both tree roots from one root buffer behind the delay chain and keeps hold repair at FF off endpoints without setup room at SS. After hold repair at the tree stage it missed setup by 169.9 ps at SS and met hold at FF (+2.7 ps), and global route had 0 overflow; it was stopped in setup repair at global route (-237.4 ps), so it has no routed figures. Run T10 repeats run T9's flow on run P13's partition views, and on run P14's from hold repair at global route on, and was stopped in global route's repair, so that its machine could serve the next tree trial and CI. Its placement, tree and hold repair figures equal run T9's. Before any repair at global route it misses setup by 849.9 ps on a bank's read data into the read crossbar's port register, where the SRAM's clock arrives 321 ps after that register's and the SRAM output's routed net carries 101.5 fF.
 
 The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Later RTL changes need a reason from a report, a review finding or a failing test.
 
