@@ -4,7 +4,7 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P11): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's pictures are `runs/rua_top/placed.png` and `runs/rua_top/final.png` (run T7).
+The port partition after routing and fill (run P14; run P11's is `runs/rua_port/P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's pictures are `runs/rua_top/placed.png` and `runs/rua_top/final.png` (run T7).
 
 ## Status
 
@@ -18,17 +18,17 @@ Runs T8 and T9 took the frozen RTL through the top's flow with a rebuilt clock t
 
 The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Later RTL changes need a reason from a report, a review finding or a failing test.
 
-Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB and was stopped by the kernel for memory on this 48 GB machine, run alone on run T7's netlist. It stands as a pending row whose reason starts with 'tool:', and `make check-rtl-equiv` stands in for it: it proves the top's synthesized netlist against the RTL one module at a time (all 90 modules of the netlist of commit a5d6fdc, in 7.6 minutes and at most 3.6 GB), beside sign-off's `equiv` from the synthesized to the final netlist. The check was not tried again at commit 5437d3b, since it reads the top's final netlist and no run of the present flow has reached one. On the partition, the same check passed in run P12.
+Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB and was stopped by the kernel for memory on this 48 GB machine, run alone on run T7's netlist. It stands as a pending row whose reason starts with 'tool:', and `make check-rtl-equiv` stands in for it: it proves the top's synthesized netlist against the RTL one module at a time (all 90 modules of the netlist of commit a5d6fdc, in 7.6 minutes and at most 3.6 GB), beside sign-off's `equiv` from the synthesized to the final netlist. The check was not tried again at commit 5437d3b, since it reads the top's final netlist and no run of the present flow has reached one. On the partition, the same check passed in runs P12 and P14.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | sign-off bench, P11 and T7 (a7781b2) |
-| Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | sign-off bench, P11 and T7 (a7781b2) |
+| Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | sign-off bench, P11, P14 and T7 (a7781b2, 5aceab7) |
+| Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | sign-off bench, P11, P14 and T7 (a7781b2, 5aceab7) |
 | Partition setup slack | 0 at sign-off | +10.5 ps (SS) | sign-off, P14 (5aceab7) |
 | Partition hold slack | 0 at sign-off | +7.5 ps (FF), scan shift included | sign-off, P14 (5aceab7) |
 | Partition IR drop | 0.3% of the supply (the top's 2% less 1.7%) | 0.39% VDD, VSS within | sign-off, P11 (bca5e6e), P12 (5437d3b) and P14 (5aceab7) |
 | Partition slew | Liberty's 320 ps | within at SS, TT and FF (9, 5 and 10 pins over in run P12) | sign-off, P14 (5aceab7) |
-| Partition clock-pin slew at TT | at most 60 ps | within | sign-off, P11 (bca5e6e) |
+| Partition clock-pin slew at TT | at most 60 ps | within | sign-off, P11 (bca5e6e) and P14 (5aceab7) |
 | Partition utilization | 58%, within 3 points | 60.2% routed | `check-cells`, P14 (5aceab7) |
 | Partition cells | planned 23,000, ceiling 46,000 | 44,375 synthesized, 52,285 routed | sign-off, P14 (5aceab7) |
 | Partition outline | about 155 x 78 um | 187.7 x 95.0 um (core sized at 52% so that routing ends near 58%) | P7 (d8af39b) to P11 (bca5e6e) |
@@ -61,7 +61,7 @@ Open work, in the order it blocks sign-off:
 - The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions (run P14).
 - The partition's per-lane spreads on receive lanes 0 and 2, 52.1 and 58.2 ps against 40 ps (run P14).
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P11 and T7, taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 05c4b2f, which runs both levels' function checks beside the partition's placement and the top's synthesis beside the partition's checks, `.ci/run` passed all eight steps in 49 minutes 56 seconds from a clean clone with an empty HOME, on a machine that was also building the partition with eight threads. The step-by-step order before it took 60 minutes 22 seconds on the same machine under the same load, and 42 minutes 13 seconds alone at commit cb6f317. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top), taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 05c4b2f, which runs both levels' function checks beside the partition's placement and the top's synthesis beside the partition's checks, `.ci/run` passed all eight steps in 49 minutes 56 seconds from a clean clone with an empty HOME, on a machine that was also building the partition with eight threads. The step-by-step order before it took 60 minutes 22 seconds on the same machine under the same load, and 42 minutes 13 seconds alone at commit cb6f317. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv`.
 
 ## Using the repository
 
