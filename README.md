@@ -61,7 +61,7 @@ Open work, in the order it blocks sign-off:
 - The partition's IR drop, 0.39% against 0.3%, at tree buffers still standing in the row above the lane regions (run P14).
 - The partition's per-lane spreads on receive lanes 0 and 2, 52.1 and 58.2 ps against 40 ps (run P14).
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top), taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 05c4b2f, which runs both levels' function checks beside the partition's placement and the top's synthesis beside the partition's checks, `.ci/run` passed all eight steps in 49 minutes 56 seconds from a clean clone with an empty HOME, on a machine that was also building the partition with eight threads. The step-by-step order before it took 60 minutes 22 seconds on the same machine under the same load, and 42 minutes 13 seconds alone at commit cb6f317. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top), taken from the figures line of each whole run. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 84f9132, `.ci/run` passed all eight steps in 41 minutes 5 seconds from a clean clone with an empty HOME, on a machine that was also running the top's tree stage with eight threads. From commit 05c4b2f on, CI runs both levels' function checks beside the partition's placement and the top's synthesis beside the partition's checks, and at that commit it passed in 49 minutes 56 seconds beside a partition build with eight threads. The step-by-step order before it took 60 minutes 22 seconds on the same machine under the same load, and 42 minutes 13 seconds alone at commit cb6f317. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv`.
 
 ## Using the repository
 
