@@ -2,7 +2,7 @@
 #
 # The tree builder would put the SRAMs and the partitions on one macro tree, away from the
 # registers. Their clock pins are taken off core_clk before the tree (CTS_DETACH_PINS) and hung here:
-# each SRAM on the register leaf net nearest to it, and each partition at the point of the tree that
+# each SRAM on the earliest register leaf net within reach, and each partition at the point of the tree that
 # lets its own insertion (from its timing view's clock report) end with the top's registers.
 
 set sram_clock_pins [lsearch -all -inline $::env(CTS_DETACH_PINS) *u_ram/clk]
@@ -343,37 +343,54 @@ proc after_tree {} {
   puts [format "cts: the top's registers at %.1f ps before the macros are hung" [mean_register_latency]]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-  # SRAMs: on the nearest leaf net of the registers that no clock gate drives
+  # SRAMs: on the earliest leaf net within reach of the registers that no clock gate drives, or the
+  # nearest one where none is in reach. The read data path from a bank into the read crossbar's
+  # port registers was the worst at global route in run T10, with the SRAM on a late leaf 321 ps
+  # after those registers.
   set free_nets [free_tree_nets]
   set leaves {}
   foreach pin [register_clock_pins] {
     set net [get_nets -of_objects $pin]
     set name [get_full_name $net]
-    if {![dict exists $free_nets $name]} {
+    if {![dict exists $free_nets $name] || [dict exists $leaves $name]} {
       continue
     }
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
     if {$driver ne ""} {
-      dict set leaves $name [instance_location [get_cells -of_objects $driver]]
+      dict set leaves $name [concat [instance_location [get_cells -of_objects $driver]] [latency $pin]]
     }
   }
   if {![dict size $leaves]} {
     error "cts: no ungated leaf net of core_clk found"
   }
+  set reach [expr {$::env(LATE_LEAF_REACH) * $dbu}]
   foreach name $::sram_clock_pins {
     lassign [pin_location [get_pins $name]] x y
+    set nearest ""
+    set nearest_distance 1e15
     set best ""
-    set best_distance 1e15
-    dict for {net location} $leaves {
-      lassign $location dx dy
+    set best_latency 1e15
+    dict for {net entry} $leaves {
+      lassign $entry dx dy leaf_latency
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance < $best_distance} {
+      if {$distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+      if {$distance <= $reach && $leaf_latency < $best_latency} {
         set best $net
+        set best_latency $leaf_latency
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      set best $nearest
+      set best_distance $nearest_distance
+    }
     hang $best $name
-    puts [format "cts: hung %s on %s, %.1f um from its driver" $name $best [expr {double($best_distance) / $dbu}]]
+    puts [format "cts: hung %s on %s, %.1f um from its driver, registers at %.1f ps (nearest leaf %s at %.1f ps)" \
+      $name $best [expr {double($best_distance) / $dbu}] [lindex [dict get $leaves $best] 2] $nearest \
+      [lindex [dict get $leaves $nearest] 2]]
   }
 
   # Partitions: on the clock port's own net, buffered by repair_clock_nets, and the registers'
