@@ -96,3 +96,25 @@ Before any repair at global route, the worst setup path runs from ``u_bank0``'s 
    -849.9   slack (VIOLATED)
 
 The SRAM's clock arrives 321 ps after the register's, and the SRAM's output net carries 101.5 fF, about 840 ps of wire delay to the select gate from an output that the SRAM's model drives weakly. At the tree stage, with estimated wires, the same SRAMs were hung on leaf nets within 10 um of their drivers. Run T10 was stopped during global route's repair_design, which ran for 20 minutes after the 20 minutes of global routing, so it has no figures after repair and no routed result. The fix that this points to is a clock for the SRAMs that is not later than the registers that take their read data, and a repeater close to each SRAM output, so that global route's detours do not land on the SRAM's weak driver.
+
+Run T11
+-------
+
+Run T11 takes run T10's placement (run P13's partition views) from the tree stage with one change to ``flow/rua_top/cts_hook.tcl`` (commit cf68951 on branch ``top-t11``, eight threads). Each SRAM's clock pin now hangs on the earliest register leaf net within 60 um that holds no other SRAM, in place of the nearest leaf. A first version without the one-SRAM rule put four SRAMs on one leaf, up to 54 um from its driver, and was stopped at the tree stage. Before the root's delay chain, the chosen leaves end at 355 to 402 ps against 360 to 450 ps for the nearest ones:
+
+.. code-block:: text
+
+   cts: hung u_bank0/u_ram/clk on clknet_leaf_225_core_clk_regs, 27.8 um from its driver, registers at 355.0 ps (nearest leaf clknet_leaf_222_core_clk_regs at 450.0 ps)
+   cts: hung u_bank4/u_ram/clk on clknet_leaf_183_core_clk_regs, 14.6 um from its driver, registers at 378.2 ps (nearest leaf clknet_leaf_187_core_clk_regs at 424.8 ps)
+
+=====================================================  ====================  ====================
+Figure, SS unless named                                Run T10               Run T11
+=====================================================  ====================  ====================
+setup after the tree and five passes (ps)              -267.9                -267.9
+hold buffers after the tree, SS / FF                   703 / 1,816           784 / 1,675
+setup after hold repair at the tree stage (ps, ns)     -169.9, -107.4        -169.9, -107.1
+setup at global route, before repair (ps, ns)          -849.9, -237.3        -541.1, -214.4
+hold at SS at global route, before repair (ps)         -95.6                 -78.4
+=====================================================  ====================  ====================
+
+The worst path at global route is still a bank's read data into the read crossbar's port register, now from ``u_bank4``: the SRAM's clock arrives at 869.0 ps against the register's 651.6 ps, and its output net carries 100.3 fF with 515 ps of wire delay to the select gate. The SRAMs' clocks therefore still end about 200 ps later at global route than the tree stage's estimate gives, and the long SRAM output nets remain. Both point to the routes into and out of the SRAMs' pins, whose global routes were not read in this run. The worst path at the tree stage (-169.9 ps) is elsewhere and did not change.

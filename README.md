@@ -8,13 +8,13 @@ The port partition after routing and fill (run P14; run P11's is `runs/rua_port/
 
 ## Status
 
-The design is not signed off. Both levels have a routed, filled GDS and a whole `signoff` run, and every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names; this README was last brought up to date at the commit that records run P14 and run T10 at global route (after 79e9b26).
+The design is not signed off. Both levels have a routed, filled GDS and a whole `signoff` run, and every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names; this README was last brought up to date at the commit that records runs P14, T10 and T11 (after 4f5a96a).
 
 The partition's result is run P14 (commit 5aceab7), which takes run P13, a rebuild of runs P11 and P12 with the same figures, from the tree stage with every wire over 120 um buffered at global route and the ECO's faster flavors for the drivers of slew misses. It keeps run P8's placement and puts the tree and repair buffers of the lanes into the lane regions. Run P14's whole sign-off run passed 25 checks, among them slack, clocks, electrical's every slew, capacitance and fanout item at all three corners, routing, drc, lvs, equiv, rtl, crossings, gatesim, coverage, the mutants and the record. It failed electrical only on the pending row that it asked to remove, which is removed, and left ir open (0.39% on VDD against 0.3%). Run P12's sign-off left electrical open with 9 pins over the slew limit at SS.
 
 The top's routed result is run T7 (commit 87dda82), routed without violations and filled, on run P11's partition views and GDS. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, among them structure, equiv, routing, lvs, drc, ir, grid, macros, gatesim, sdc, coverage and the mutants. It failed slack, clocks, electrical and crossings, left size open, stopped the RTL comparison for memory, failed levels because run P11's sign-off lies in another build folder, and failed the record because `runs/signoff.csv` had no rows for the top, which now hold that run's figures. The crossing entries are since renamed, and a run of that check alone passes. It misses setup by 244 ps at SS and hold by 99 ps at FF, and the clock tree is the main fault: `core_clk` reaches the registers at up to 892 ps, with 340 ps of skew through the hierarchy, against 600 and 100 ps.
 
-Runs T8 and T9 took the frozen RTL through the top's flow with a rebuilt clock tree. Run T8 (commit 12d813f) moved the late register leaves onto the partitions' branches and reached global route with 0 overflow, but setup there was -535 ps after hold repair at FF had put six delay cells on a write-data path; its detailed route was lost with its machine. Run T9 (commit c10d300) drives both tree roots from one root buffer behind the delay chain and keeps hold repair at FF off endpoints without setup room at SS. After hold repair at the tree stage it missed setup by 169.9 ps at SS and met hold at FF (+2.7 ps), and global route had 0 overflow; it was stopped in setup repair at global route (-237.4 ps), so it has no routed figures. Run T10 repeats run T9's flow on run P13's partition views, and on run P14's from hold repair at global route on, and was stopped in global route's repair, so that its machine could serve the next tree trial and CI. Its placement, tree and hold repair figures equal run T9's. Before any repair at global route it misses setup by 849.9 ps on a bank's read data into the read crossbar's port register, where the SRAM's clock arrives 321 ps after that register's and the SRAM output's routed net carries 101.5 fF.
+Runs T8 and T9 took the frozen RTL through the top's flow with a rebuilt clock tree. Run T8 (commit 12d813f) moved the late register leaves onto the partitions' branches and reached global route with 0 overflow, but setup there was -535 ps after hold repair at FF had put six delay cells on a write-data path; its detailed route was lost with its machine. Run T9 (commit c10d300) drives both tree roots from one root buffer behind the delay chain and keeps hold repair at FF off endpoints without setup room at SS. After hold repair at the tree stage it missed setup by 169.9 ps at SS and met hold at FF (+2.7 ps), and global route had 0 overflow; it was stopped in setup repair at global route (-237.4 ps), so it has no routed figures. Run T10 repeats run T9's flow on run P13's partition views, and on run P14's from hold repair at global route on, and was stopped in global route's repair, so that its machine could serve the next tree trial and CI. Its placement, tree and hold repair figures equal run T9's. Before any repair at global route it misses setup by 849.9 ps on a bank's read data into the read crossbar's port register, where the SRAM's clock arrives 321 ps after that register's and the SRAM output's routed net carries 101.5 fF. Run T11 (commit cf68951) hangs each SRAM on the earliest free register leaf within 60 um, in place of the nearest, and took that miss to 541.1 ps (TNS -214.4 ns against -237.3), with the tree stage's figures unchanged. The SRAMs' clocks still end about 200 ps after the crossbar's registers at global route, and their output nets stay long. The flow at this commit is run T11's, which had not finished global route's repair when this README was written.
 
 The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -54,7 +54,7 @@ Closed: the specification, models, RTL and testbench at full size; both levels f
 
 Open work, in the order it blocks sign-off:
 
-- The top's clock tree, to be judged after routing with run T9's root buffer and hold repair (run T10). The SRAMs' clock pins, hung on register leaf nets, end about 320 ps after the read crossbar's registers at global route. The top's registers are delayed at the root to end with the partitions' own, whose branches are long, and the tree then spreads them by 258 ps. Hold repair at FF puts delay cells on paths that setup at SS cannot spare, and flat timing misses hold by up to 125 ps where the partitions' outputs meet the top's registers (run T7).
+- The top's clock tree, to be judged after routing with run T9's root buffer and hold repair and run T11's SRAM leaves. The SRAMs' clock pins end about 200 ps after the read crossbar's registers at global route (run T11), and their read data nets carry about 100 fF. The top's registers are delayed at the root to end with the partitions' own, whose branches are long, and the tree then spreads them by 258 ps. Hold repair at FF puts delay cells on paths that setup at SS cannot spare, and flat timing misses hold by up to 125 ps where the partitions' outputs meet the top's registers (run T7).
 - The top's setup, -244 ps at SS, on the write windows' credit select of about 250 loads and the banks' read path, which call for RTL changes, and its size, 62,338 cells against 51,000 (run T7).
 - The top's slew (64 pins at SS) and its 38 scan outputs driven by their AND gates with no port buffer, which the stitching now adds (run T7).
 - The top's clock-pin slew and port skew (run T7), and its RTL comparison, which sign-off's `rtl` check cannot run on this machine (a 'tool:' row; `check-rtl-equiv` stands in).
