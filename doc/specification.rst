@@ -688,7 +688,7 @@ The reference model (``model/rua_model.py``) is a cycle-level Python model of th
 
 The self-checking testbench (``tb/README.rst``) drives ``rua_top`` from its pins in ten runs, chosen with ``+test=NAME``, and you run them all with ``signoff run signoff/rua_top.toml --only design,bench``. Its sustained run, ``+test=workload``, measures the throughput and gives the activity for power. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends (``+test=core_reset``, ``+test=rx_reset``, ``+test=registers``).
 
-Both levels have been routed to a filled GDS, and each has had a whole ``signoff`` run, the partition in run P11 and the top in run T7 on run P11's partition views. Both runs ended SIGNOFF FAIL, the partition's with 23 checks passed and the top's with 22. The partition's later whole run P14 passed every check but ir, whose drop of 0.39% on VDD stays over its 0.3% share. Every miss is listed in ``signoff/pending`` with its figure and reason, and the records of the runs are kept in ``runs/``. The findings of the design review, their fixes and the runs that cover them are listed in the Mbira-RUA design review.
+Both levels have been routed to a filled GDS, and each has had a whole ``signoff`` run, the partition in run P11 and the top in run T7 on run P11's partition views. Both runs ended SIGNOFF FAIL, the partition's with 23 checks passed and the top's with 22. The partition's later whole run P14 passed every check but two: electrical, whose slew, capacitance and fanout items all passed but whose pending row had nothing left to cover and is now removed, and ir, whose drop of 0.39% on VDD stays over its 0.3% share. Every miss is listed in ``signoff/pending`` with its figure and reason, and the records of the runs are kept in ``runs/``. The findings of the design review, their fixes and the runs that cover them are listed in the Mbira-RUA design review.
 
 RTL freeze
 ~~~~~~~~~~
