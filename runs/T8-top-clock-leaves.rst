@@ -117,4 +117,4 @@ setup at global route, before repair (ps, ns)          -849.9, -237.3        -54
 hold at SS at global route, before repair (ps)         -95.6                 -78.4
 =====================================================  ====================  ====================
 
-The worst path at global route is still a bank's read data into the read crossbar's port register, now from ``u_bank4``: the SRAM's clock arrives at 869.0 ps against the register's 651.6 ps, and its output net carries 100.3 fF with 515 ps of wire delay to the select gate. The SRAMs' clocks therefore still end about 200 ps later at global route than the tree stage's estimate gives, and the long SRAM output nets remain. Both point to the routes into and out of the SRAMs' pins, whose global routes were not read in this run. The worst path at the tree stage (-169.9 ps) is elsewhere and did not change.
+The worst path at global route is still a bank's read data into the read crossbar's port register, now from ``u_bank4``: the SRAM's clock arrives at 869.0 ps against the register's 651.6 ps, and its output net carries 100.3 fF with 515 ps of wire delay to the select gate. The SRAMs' clocks therefore still end about 200 ps later at global route than the tree stage's estimate gives, and the long SRAM output nets remain. Both point to the routes into and out of the SRAMs' pins, whose global routes were not read in this run. The worst path at the tree stage (-169.9 ps) is elsewhere and did not change. Global routing took 17.7 minutes, and ``repair_design`` after it (``-slew_margin 25 -max_wire_length 150`` on global route's parasitics) was still in its first iteration 45 minutes later, as in run T10, so run T11 has no figures after repair. That step needs a bound before the top's next run reaches detailed routing.
