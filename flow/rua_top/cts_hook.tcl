@@ -2,8 +2,8 @@
 #
 # The tree builder would put the SRAMs and the partitions on one macro tree, away from the
 # registers. Their clock pins are taken off core_clk before the tree (CTS_DETACH_PINS) and hung here:
-# each SRAM on the earliest register leaf net within reach, and each partition at the point of the tree that
-# lets its own insertion (from its timing view's clock report) end with the top's registers.
+# each SRAM on an early register leaf net within reach, and each partition at the point of the tree
+# that lets its own insertion (from its timing view's clock report) end with the top's registers.
 
 set sram_clock_pins [lsearch -all -inline $::env(CTS_DETACH_PINS) *u_ram/clk]
 set port_clock_pins [lsearch -all -inline $::env(CTS_DETACH_PINS) u_port*/core_clk]
@@ -343,10 +343,10 @@ proc after_tree {} {
   puts [format "cts: the top's registers at %.1f ps before the macros are hung" [mean_register_latency]]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-  # SRAMs: each on the earliest leaf net within reach of the registers that no clock gate drives and
-  # that holds no other SRAM, or on the nearest one where none is in reach. The read data path from a bank into the read crossbar's
-  # port registers was the worst at global route in run T10, with the SRAM on a late leaf 321 ps
-  # after those registers.
+  # SRAMs: each on the earliest ungated register leaf net within reach that holds no other SRAM, or
+  # on the nearest one where none is in reach. The read data path from a bank into the read
+  # crossbar's port registers was the worst at global route in run T10, with the SRAM on a late
+  # leaf 321 ps after those registers.
   set free_nets [free_tree_nets]
   set leaves {}
   foreach pin [register_clock_pins] {
@@ -364,7 +364,7 @@ proc after_tree {} {
     error "cts: no ungated leaf net of core_clk found"
   }
   set reach [expr {$::env(LATE_LEAF_REACH) * $dbu}]
-  set ::sram_leaves [dict create]
+  set sram_leaves [dict create]
   foreach name $::sram_clock_pins {
     lassign [pin_location [get_pins $name]] x y
     set nearest ""
@@ -378,7 +378,7 @@ proc after_tree {} {
         set nearest $net
         set nearest_distance $distance
       }
-      if {$distance <= $reach && $leaf_latency < $best_latency && ![dict exists $::sram_leaves $net]} {
+      if {$distance <= $reach && $leaf_latency < $best_latency && ![dict exists $sram_leaves $net]} {
         set best $net
         set best_latency $leaf_latency
         set best_distance $distance
@@ -389,7 +389,7 @@ proc after_tree {} {
       set best_distance $nearest_distance
     }
     hang $best $name
-    dict set ::sram_leaves $best $name
+    dict set sram_leaves $best $name
     puts [format "cts: hung %s on %s, %.1f um from its driver, registers at %.1f ps (nearest leaf %s at %.1f ps)" \
       $name $best [expr {double($best_distance) / $dbu}] [lindex [dict get $leaves $best] 2] $nearest \
       [lindex [dict get $leaves $nearest] 2]]
