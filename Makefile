@@ -43,6 +43,16 @@ DONT_TOUCH_INSTANCES ?=
 DONT_TOUCH_NETS ?=
 FREE_CASE_PORTS ?=
 include flow/$(DESIGN).mk
+
+# Macro views of each corner. A session at FF or TT reads the macros' views of its own corner; a level
+# whose macros have one view for all corners sets none of these. Their files join the stamps only where
+# they differ from MACRO_LIBS, so a level without them keeps its stamps.
+MACRO_LIBS_SS ?= $(MACRO_LIBS)
+MACRO_LIBS_TT ?= $(MACRO_LIBS)
+MACRO_LIBS_FF ?= $(MACRO_LIBS)
+MACRO_LIBS_AT = MACRO_LIBS="$(MACRO_LIBS_$(1))"
+export MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF
+MACRO_LIBS_EXTRA = $(sort $(filter-out $(MACRO_LIBS),$(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)))
 # The file list follows DESIGN alone: a list exported by a make run for the other level must not
 # stand in for it (the CI run's top synthesis once read the partition's 15 files this way).
 ifneq ($(origin RTL_FILES),command line)
@@ -90,14 +100,14 @@ abstract-grt: $(BUILD_DIR)/grt_views/$(DESIGN).lef
 
 # Per-level settings that make exports. A run for one level clears them before it starts a run for
 # the other, since the other level's defaults would take them.
-FLOW_SETTINGS := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERARCHY MACRO_LIBS MACRO_LEFS SYNTH_MACRO_LIBS \
+FLOW_SETTINGS := RTL_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_KEEP_HIERARCHY MACRO_LIBS MACRO_LIBS_SS MACRO_LIBS_TT MACRO_LIBS_FF MACRO_LEFS SYNTH_MACRO_LIBS \
   DIE_SIZE KEEPOUTS KEEPOUT_AREA KEEPOUT_LAYERS DONT_TOUCH_INSTANCES DONT_TOUCH_NETS FREE_CASE_PORTS \
   TAP_CELL TAP_DISTANCE TAP_HALO SDC_FILE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD \
   REPAIR_TIMING_ARGS CLOCK_WIRE_LAYER CTS_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_DETACH_PINS CTS_HOOK \
   CTS_REPAIR_TIMING_ARGS HOLD_REPAIR_ARGS HOLD_SHIFT HOLD_CELLS LANE_INPUTS LANE_OUTPUTS LANE_OUTPUTS_PATTERN \
-  GROUTE_ADJUSTMENTS GROUTE_ARGS GROUTE_REPAIR_TIMING_ARGS GROUTE_REPAIR_DESIGN_ARGS DETAILED_ROUTE_ARGS PORT_CLOCK_REPORT HANG_DELAY_CELL TRUNK_BUFFER TRUNK_SEGMENT TRUNK_RISE TRUNK_NDR SRAM_CLOCK_LEAD TREE_MAX_WIRE_LENGTH \
+  CLOCK_ROUTE_LAYERS GROUTE_ADJUSTMENTS GROUTE_ARGS GROUTE_REPAIR_TIMING_ARGS GROUTE_REPAIR_DESIGN_ARGS DETAILED_ROUTE_ARGS PORT_CLOCK_REPORT HANG_DELAY_CELL TRUNK_BUFFER TRUNK_SEGMENT TRUNK_RISE TRUNK_NDR SRAM_CLOCK_LEAD TREE_MAX_WIRE_LENGTH \
   READ_SELECT_HEIGHT HOST_OUTPUT_DEPTH GROUTE_TIME_LIMIT LEAF_MARGIN LEAF_REACH \
-  FINE_DELAY_CELL SHORT_DELAY_NEED DELAY_TOLERANCE TRUNK_WIRE_RC END_BRANCH_RISE LEAF_WIRE_DELAY SRAM_WINDOW LONG_DELAY_NEED LONG_DELAY_CELL HOLD_SCRIPT HOLD_SETUP_FACTOR INVERTED_CLOCK_OUTPUTS SCAN_OUTPUT_GATE
+  FINE_DELAY_CELL SHORT_DELAY_NEED DELAY_TOLERANCE TRUNK_WIRE_RC END_BRANCH_RISE LEAF_WIRE_DELAY SRAM_WINDOW LONG_DELAY_NEED LONG_DELAY_CELL HOLD_SCRIPT GRT_HOOK_INPUTS INVERTED_CLOCK_OUTPUTS SCAN_OUTPUT_GATE
 CLEAR_SETTINGS := env $(addprefix -u ,$(FLOW_SETTINGS))
 
 # Partition views for the top, rebuilt by the partition's own stages. The top's synthesis reads the
@@ -207,13 +217,13 @@ export CLOCK_WIRE_LAYER CTS_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_DETACH_PINS CTS
 export HOLD_REPAIR_ARGS HOLD_CELLS LANE_INPUTS LANE_OUTPUTS LANE_OUTPUTS_PATTERN
 CTS_HOOK ?=
 CTS_HOOK_INPUTS ?=
+# Files that a level's hook reads in the global route stage alone
+GRT_HOOK_INPUTS ?=
 CTS_DETACH_PINS ?=
 HOLD_CELLS ?=
 HOLD_SHIFT ?=
 # The hold session's script; a level whose own script wraps flow/common/hold.tcl names it in CTS_HOOK_INPUTS
 HOLD_SCRIPT ?= flow/common/hold.tcl
-HOLD_SETUP_FACTOR ?=
-export HOLD_SETUP_FACTOR
 TIMING_CORNERS := SS FF
 CTS_INPUTS := flow/common/cts.tcl flow/common/cts_repair.tcl flow/common/hold.tcl flow/common/clocks.tcl flow/common/timing.tcl \
   flow/common/groups.tcl \
@@ -221,7 +231,7 @@ CTS_INPUTS := flow/common/cts.tcl flow/common/cts_repair.tcl flow/common/hold.tc
   "CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER)" "CTS_ARGS=$(CTS_ARGS)" "CTS_BUFFERS=$(CTS_BUFFERS)" \
   "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" "CTS_DETACH_PINS=$(CTS_DETACH_PINS)" \
   "CTS_REPAIR_TIMING_ARGS=$(CTS_REPAIR_TIMING_ARGS)" "HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)" "HOLD_CELLS=$(HOLD_CELLS)" \
-  "HOLD_SHIFT=$(HOLD_SHIFT)" $(CTS_HOOK_INPUTS) $(MACRO_LIBS)
+  "HOLD_SHIFT=$(HOLD_SHIFT)" $(CTS_HOOK_INPUTS) $(MACRO_LIBS) $(MACRO_LIBS_EXTRA)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/stitch.odb FORCE
 	@$(STAMP) $@ $(CTS_INPUTS)
@@ -231,57 +241,58 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(RUN) $(BUILD_DIR)/cts_repair.log $(OPENROAD) flow/common/cts_repair.tcl
 	CORNER=SS HOLD_INPUT=cts_setup HOLD_OUTPUT=cts_hold_SS $(RUN) $(BUILD_DIR)/hold_SS.log $(OPENROAD) $(HOLD_SCRIPT)
 ifeq ($(HOLD_SHIFT),1)
-	CORNER=FF HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts_hold_FF $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
-	CORNER=FF HOLD_MODE=shift HOLD_INPUT=cts_hold_FF HOLD_OUTPUT=cts \
+	CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts_hold_FF $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
+	CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_MODE=shift HOLD_INPUT=cts_hold_FF HOLD_OUTPUT=cts \
 	  $(RUN) $(BUILD_DIR)/hold_shift_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 else
-	CORNER=FF HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
+	CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 endif
-	for corner in $(TIMING_CORNERS); do \
-	  STAGE=cts CORNER=$$corner PARASITICS=placement \
-	    $(RUN) $(BUILD_DIR)/cts_timing_$$corner.log $(OPENROAD) flow/common/timing.tcl || exit 1; \
-	done
+	$(foreach corner,$(TIMING_CORNERS),STAGE=cts CORNER=$(corner) $(call MACRO_LIBS_AT,$(corner)) PARASITICS=placement \
+	  $(RUN) $(BUILD_DIR)/cts_timing_$(corner).log $(OPENROAD) flow/common/timing.tcl || exit 1;)
 
 # Global route with setup repair at SS and hold repair at SS and at FF, judged before detailed routing
 GROUTE_REPAIR_DESIGN_ARGS ?=
+# Layers of the clock nets that drive no register, from global route on (CLOCK_LAYERS when unset).
+# Placement and the tree stage keep CLOCK_LAYERS, so a level that sets this keeps their results.
+CLOCK_ROUTE_LAYERS ?=
+ROUTE_CLOCK_ENV := $(if $(CLOCK_ROUTE_LAYERS),CLOCK_LAYERS="$(CLOCK_ROUTE_LAYERS)")
+ROUTE_CLOCK_STAMP := $(if $(CLOCK_ROUTE_LAYERS),"CLOCK_ROUTE_LAYERS=$(CLOCK_ROUTE_LAYERS)")
 export GROUTE_ADJUSTMENTS GROUTE_ARGS GROUTE_REPAIR_TIMING_ARGS GROUTE_REPAIR_DESIGN_ARGS
 GRT_INPUTS := flow/common/global_route.tcl flow/common/hold.tcl flow/common/timing.tcl flow/common/groups.tcl $(CTS_HOOK) $(SDC_FILE) $(BUILD_DIR)/cts.odb "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" \
   "CLOCK_LAYERS=$(CLOCK_LAYERS)" "GROUTE_ADJUSTMENTS=$(GROUTE_ADJUSTMENTS)" "GROUTE_ARGS=$(GROUTE_ARGS)" \
   "GROUTE_REPAIR_TIMING_ARGS=$(GROUTE_REPAIR_TIMING_ARGS)" "GROUTE_REPAIR_DESIGN_ARGS=$(GROUTE_REPAIR_DESIGN_ARGS)" "HOLD_CELLS=$(HOLD_CELLS)" flow/common/clocks.tcl \
-  "HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)" "HOLD_SHIFT=$(HOLD_SHIFT)" $(CTS_HOOK_INPUTS) $(MACRO_LIBS)
+  "HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)" "HOLD_SHIFT=$(HOLD_SHIFT)" $(CTS_HOOK_INPUTS) $(GRT_HOOK_INPUTS) $(MACRO_LIBS) $(MACRO_LIBS_EXTRA) $(ROUTE_CLOCK_STAMP)
 
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $(GRT_INPUTS)
 
 GROUTE_TIME_LIMIT ?= 0
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
-	TIME_LIMIT=$(GROUTE_TIME_LIMIT) $(RUN) $(BUILD_DIR)/grt.log $(OPENROAD) flow/common/global_route.tcl
-	CORNER=SS HOLD_INPUT=grt_setup HOLD_OUTPUT=grt_hold_SS HOLD_PARASITICS=global_routing \
+	$(ROUTE_CLOCK_ENV) TIME_LIMIT=$(GROUTE_TIME_LIMIT) $(RUN) $(BUILD_DIR)/grt.log $(OPENROAD) flow/common/global_route.tcl
+	$(ROUTE_CLOCK_ENV) CORNER=SS HOLD_INPUT=grt_setup HOLD_OUTPUT=grt_hold_SS HOLD_PARASITICS=global_routing \
 	  $(RUN) $(BUILD_DIR)/grt_hold_SS.log $(OPENROAD) $(HOLD_SCRIPT)
 ifeq ($(HOLD_SHIFT),1)
-	CORNER=FF HOLD_INPUT=grt_hold_SS HOLD_OUTPUT=grt_hold_FF HOLD_PARASITICS=global_routing \
+	$(ROUTE_CLOCK_ENV) CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_INPUT=grt_hold_SS HOLD_OUTPUT=grt_hold_FF HOLD_PARASITICS=global_routing \
 	  $(RUN) $(BUILD_DIR)/grt_hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
-	CORNER=FF HOLD_MODE=shift HOLD_INPUT=grt_hold_FF HOLD_OUTPUT=grt HOLD_PARASITICS=global_routing \
+	$(ROUTE_CLOCK_ENV) CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_MODE=shift HOLD_INPUT=grt_hold_FF HOLD_OUTPUT=grt HOLD_PARASITICS=global_routing \
 	  $(RUN) $(BUILD_DIR)/grt_hold_shift_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 else
-	CORNER=FF HOLD_INPUT=grt_hold_SS HOLD_OUTPUT=grt HOLD_PARASITICS=global_routing \
+	$(ROUTE_CLOCK_ENV) CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_INPUT=grt_hold_SS HOLD_OUTPUT=grt HOLD_PARASITICS=global_routing \
 	  $(RUN) $(BUILD_DIR)/grt_hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 endif
-	for corner in $(TIMING_CORNERS); do \
-	  STAGE=grt CORNER=$$corner PARASITICS=global_routing \
-	    $(RUN) $(BUILD_DIR)/grt_timing_$$corner.log $(OPENROAD) flow/common/timing.tcl || exit 1; \
-	done
+	$(foreach corner,$(TIMING_CORNERS),$(ROUTE_CLOCK_ENV) STAGE=grt CORNER=$(corner) $(call MACRO_LIBS_AT,$(corner)) \
+	  PARASITICS=global_routing $(RUN) $(BUILD_DIR)/grt_timing_$(corner).log $(OPENROAD) flow/common/timing.tcl || exit 1;)
 
 # Detailed route and antenna check
 export DETAILED_ROUTE_ARGS
 ROUTE_INPUTS := flow/common/route.tcl $(BUILD_DIR)/grt.odb "DETAILED_ROUTE_ARGS=$(DETAILED_ROUTE_ARGS)" \
-  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" "CLOCK_LAYERS=$(CLOCK_LAYERS)"
+  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" "CLOCK_LAYERS=$(CLOCK_LAYERS)" $(ROUTE_CLOCK_STAMP)
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_INPUTS)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
-	$(RUN) $(BUILD_DIR)/route.log $(OPENROAD) flow/common/route.tcl
+	$(ROUTE_CLOCK_ENV) $(RUN) $(BUILD_DIR)/route.log $(OPENROAD) flow/common/route.tcl
 
 # ECO on the routed database: threshold-voltage swaps for the last setup and hold misses
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -295,14 +306,14 @@ ECO_SOURCE := route
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS ECO_HOLD_ROOM ECO_SOURCE
 ECO_INPUTS := flow/common/eco.tcl $(SDC_FILE) $(BUILD_DIR)/$(ECO_SOURCE).odb "SS_LIBS=$(SS_LIBS)" "FF_LIBS=$(FF_LIBS)" \
   "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" "ECO_ROUNDS=$(ECO_ROUNDS)" \
-  "ECO_HOLD_ROOM=$(ECO_HOLD_ROOM)" $(RCX_RULES)
+  "ECO_HOLD_ROOM=$(ECO_HOLD_ROOM)" $(RCX_RULES) $(MACRO_LIBS_EXTRA)
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/$(ECO_SOURCE).odb FORCE
 	@$(STAMP) $@ $(ECO_INPUTS)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	ECO_CORNER=SS $(RUN) $(BUILD_DIR)/eco_SS.log $(OPENROAD) flow/common/eco.tcl
-	ECO_CORNER=FF $(RUN) $(BUILD_DIR)/eco_FF.log $(OPENROAD) flow/common/eco.tcl
+	ECO_CORNER=FF $(call MACRO_LIBS_AT,FF) $(RUN) $(BUILD_DIR)/eco_FF.log $(OPENROAD) flow/common/eco.tcl
 	ECO_CORNER=apply $(RUN) $(BUILD_DIR)/eco_apply.log $(OPENROAD) flow/common/eco.tcl
 
 # Fill, supply connections, hand-off netlist, DEF and parasitics per corner
@@ -311,17 +322,16 @@ FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 # Exported after the default, since an earlier export leaves the variable defined and empty
 export FILL_CELLS RCX_RULES
 FINAL_INPUTS := flow/common/final.tcl flow/common/timing.tcl flow/common/clocks.tcl $(BUILD_DIR)/eco.odb \
-  "FILL_CELLS=$(FILL_CELLS)" $(RCX_RULES)
+  "FILL_CELLS=$(FILL_CELLS)" $(RCX_RULES) $(MACRO_LIBS_EXTRA)
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $(FINAL_INPUTS)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(RUN) $(BUILD_DIR)/final.log $(OPENROAD) flow/common/final.tcl
-	for corner in $(TIMING_CORNERS) TT; do \
-	  STAGE=final CORNER=$$corner PARASITICS=$(BUILD_DIR)/final_CORNER.spef \
-	    $(RUN) $(BUILD_DIR)/final_timing_$$corner.log $(OPENROAD) flow/common/timing.tcl || exit 1; \
-	done
+	$(foreach corner,$(TIMING_CORNERS) TT,STAGE=final CORNER=$(corner) $(call MACRO_LIBS_AT,$(corner)) \
+	  PARASITICS=$(BUILD_DIR)/final_CORNER.spef $(RUN) $(BUILD_DIR)/final_timing_$(corner).log $(OPENROAD) \
+	  flow/common/timing.tcl || exit 1;)
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/common/report.py flow/common/image.py
 	$(RUN) $(BUILD_DIR)/final_report.log $(OPENROAD_PYTHON) flow/common/report.py final
@@ -334,7 +344,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/common/report.py flow/common
 STAGE ?= grt
 PICTURE_TITLE ?= $(DESIGN), $(STAGE).odb
 picture:
-	STAGE=$(STAGE) $(RUN) $(BUILD_DIR)/$(STAGE)_picture.log $(OPENROAD_PYTHON) -exit flow/common/picture.py
+	$(ROUTE_CLOCK_ENV) STAGE=$(STAGE) $(RUN) $(BUILD_DIR)/$(STAGE)_picture.log $(OPENROAD_PYTHON) -exit flow/common/picture.py
 	$(RUN) $(BUILD_DIR)/$(STAGE)_picture_image.log $(PYTHON_EXE) flow/common/picture_image.py \
 	  $(BUILD_DIR)/$(STAGE)_picture.txt $(BUILD_DIR)/$(STAGE)_clock.png "$(PICTURE_TITLE)"
 
@@ -406,9 +416,6 @@ views: $(BUILD_DIR)/final.gds $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.odb
 # none of its inputs, so that every file it writes names the run that made them (HANDOFF_RUN).
 HANDOFF_RUN ?=
 HANDOFF_BLOCKS ?=
-MACRO_LIBS_SS ?= $(MACRO_LIBS)
-MACRO_LIBS_TT ?= $(MACRO_LIBS)
-MACRO_LIBS_FF ?= $(MACRO_LIBS)
 
 handoff:
 	HANDOFF_DIR=build/handoff/$(DESIGN) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_BLOCKS="$(HANDOFF_BLOCKS)" \

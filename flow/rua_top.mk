@@ -80,9 +80,12 @@ export TRUNK_RISE = 8.0
 # The tree's end branches run this far above the trunk's pair buffers (um)
 export END_BRANCH_RISE = 3.0
 export TRUNK_NDR = M4:M7 *2
-# Trunk wire for its latency at the tree stage (kohm/um, fF/um): the kit's M6 and M7 resistance
-# halved for the double width, and their capacitance
-export TRUNK_WIRE_RC = 0.0061 0.16
+# Trunk wire for its latency at the tree stage (kohm/um, fF/um), set to what global route gives the
+# trunk on M6 and M7: on run T12's tree stage, global route put the partitions' pins at 243.0 to
+# 248.0 ps, and this wire puts them at 241.8 to 243.7 ps on the placement estimate. The kit's M6 and
+# M7 resistance halved for the double width (0.0061, 0.16) gave 205.3 to 206.4 ps, since the routes
+# detour round the logic and climb to M6 by via stacks.
+export TRUNK_WIRE_RC = 0.0110 0.17
 # The SRAMs' clock leads the top's registers by this much (ps), which the bank read path borrows
 export SRAM_CLOCK_LEAD = 45
 # The SRAMs end at most this many ps before the latest of the top's registers, which keeps the window
@@ -104,12 +107,11 @@ export LEAF_REACH = 120
 export LEAF_WIRE_DELAY = 0.4
 # Wires over this length (um) are buffered at the tree stage, on the placement estimate
 export TREE_MAX_WIRE_LENGTH = 150
-# Hold repair at FF leaves out each endpoint whose setup slack at SS is under this many times the
-# delay that its repair would add at FF (flow/rua_top/hold.tcl): the delay cells are about 2.0 times
-# slower at SS than at FF (HB4xp67_ASAP7_75t_R, 67.1 against 33.8 ps in the first table entry)
+# Hold repair at FF times setup at SS in the same session (flow/rua_top/hold.tcl)
+# The clock's balance on the global routes, which only the global route stage reads
+GRT_HOOK_INPUTS = flow/rua_top/route_balance.tcl
 HOLD_SCRIPT = flow/rua_top/hold.tcl
-export HOLD_SETUP_FACTOR = 2.0
-CTS_HOOK_INPUTS = $(HOLD_SCRIPT) "HOLD_SETUP_FACTOR=$(HOLD_SETUP_FACTOR)" $(PORT_CLOCK_REPORT) "HANG_DELAY_CELL=$(HANG_DELAY_CELL)" \
+CTS_HOOK_INPUTS = $(HOLD_SCRIPT) flow/rua_top/hold_corners.tcl $(PORT_CLOCK_REPORT) "HANG_DELAY_CELL=$(HANG_DELAY_CELL)" \
   "TRUNK_BUFFER=$(TRUNK_BUFFER)" "TRUNK_SEGMENT=$(TRUNK_SEGMENT)" "TRUNK_RISE=$(TRUNK_RISE)" "END_BRANCH_RISE=$(END_BRANCH_RISE)" "TRUNK_NDR=$(TRUNK_NDR)" "TRUNK_WIRE_RC=$(TRUNK_WIRE_RC)" \
   "SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)" "LONG_DELAY_NEED=$(LONG_DELAY_NEED)" "LONG_DELAY_CELL=$(LONG_DELAY_CELL)" \
   "FINE_DELAY_CELL=$(FINE_DELAY_CELL)" "SHORT_DELAY_NEED=$(SHORT_DELAY_NEED)" "DELAY_TOLERANCE=$(DELAY_TOLERANCE)" \
@@ -129,6 +131,11 @@ LANE_OUTPUTS_PATTERN =
 
 # Routing
 # M8 and M9 carry the supply grid only.
+# Clock nets that drive no register (the trunk, the tree's upper levels and the SRAMs' branch) route on
+# M6 and M7 from global route on. On M4 to M7 global route put the trunk on M4 and M5 and out of its
+# row, and the partitions' pins came 290.4 to 295.8 ps after the port; on M6 and M7, 243.0 to 248.0 ps
+# (run T12's tree stage both times).
+CLOCK_ROUTE_LAYERS = M6-M7
 # M2 keeps more room for pin access: it held two thirds of the detailed router's first violations (run T6).
 GROUTE_ADJUSTMENTS = M2 0.45 M3-M7 0.25
 GROUTE_ARGS = -congestion_iterations 50 -verbose

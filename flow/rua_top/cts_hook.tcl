@@ -56,9 +56,15 @@ proc sram_clock_pins {} {
   return [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"]
 }
 
+# Time the clock on the placement estimate in the tree stage, and on the global routes once they
+# exist, where an incremental route session routes each changed net again first
 proc time_tree {} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # Least, mean and largest latency of a list of pins
@@ -270,7 +276,7 @@ if {[[ord::get_db_block] findInst core_clk_trunk_root] eq "NULL"} {
 }
 
 # Nets of the top's tree reached from a net through buffers and inverters alone, so that a leaf
-# moved onto one is never gated
+# moved onto one is never gated, the SRAMs' branch left out
 proc free_tree_nets {net} {
   set nets [dict create]
   set stack [list $net]
@@ -285,6 +291,10 @@ proc free_tree_nets {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      # The SRAMs' branch hangs on the tree's tap once the tree is built; a leaf never joins it
+      if {[string match core_clk_sram_head* [$inst getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -609,9 +619,13 @@ proc after_tree {} {
 }
 
 # Buffer long wires on the placement estimate, ahead of the tree stage's setup repair, so that global
-# route's own repair finds few left (runs T10 and T11 spent over 45 minutes in its first pass)
+# route's own repair finds few left (runs T10 and T11 spent over 45 minutes in its first pass); on the
+# global routes, balance the clock again first (flow/rua_top/route_balance.tcl, read by that stage alone)
 proc before_repair {} {
   if {![grt::have_routes]} {
     repair_design -slew_margin 25 -max_wire_length $::env(TREE_MAX_WIRE_LENGTH)
+  } else {
+    source flow/rua_top/route_balance.tcl
+    balance_routed
   }
 }
