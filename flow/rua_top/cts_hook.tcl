@@ -57,11 +57,11 @@ proc sram_clock_pins {} {
 }
 
 # Time the clock on the placement estimate in the tree stage, and on the global routes once they
-# exist, where an incremental route session routes each changed net again first
+# exist (time_routes, flow/rua_top/route_balance.tcl)
 proc time_tree {} {
   set_propagated_clock [all_clocks]
   if {[grt::have_routes]} {
-    estimate_parasitics -global_routing
+    time_routes
   } else {
     estimate_parasitics -placement
   }

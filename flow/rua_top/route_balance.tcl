@@ -1,6 +1,16 @@
 # Balance of the top's clock on the global routes, called by the tree hook (flow/rua_top/cts_hook.tcl)
 # in the global route stage, ahead of setup repair. It uses the hook's procedures.
 
+# Time the clock on the global routes inside the stage's incremental route session: route the nets
+# changed since the last timing, and open a new session before the estimate, since an estimate inside
+# the session leaves the estimator's changed nets pending and the next insert_buffer then stops
+# (EST-0104, seen on run T12's routes)
+proc time_routes {} {
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+
 # Take out the delay cell that drives a pin directly, if there is one, joining its loads to its input's
 # net. Returns 1 if a cell was taken out.
 proc drop_delay {pin} {
@@ -49,6 +59,12 @@ proc tree_head_input {} {
     }
     set net [[$inst findITerm Y] getNet]
   }
+}
+
+# Input pin of the buffer that drives an SRAM's clock pin
+proc sram_input {pin} {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  return [get_pins -of_objects $buffer -filter "direction==input"]
 }
 
 # Balance the clock again on the global routes, ahead of global route's setup repair. The tree stage
@@ -120,16 +136,22 @@ proc balance_routed {} {
   set srams [sram_clock_pins]
   set sram_target [expr {max($mean - $::env(SRAM_CLOCK_LEAD), $most - $::env(SRAM_WINDOW))}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Cells are taken off in one pass and put in another, with the routes brought up to date between
   for {set round 0} {$round < 6} {incr round} {
     set changed 0
     foreach pin $srams {
-      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-      set input [get_pins -of_objects $buffer -filter "direction==input"]
+      if {[latency $pin] > $sram_target + $::env(DELAY_TOLERANCE)} {
+        incr changed [drop_delay [sram_input $pin]]
+      }
+    }
+    if {$changed} {
+      time_tree
+    }
+    foreach pin $srams {
+      set input [sram_input $pin]
       set now [latency $pin]
-      if {$now > $sram_target + $::env(DELAY_TOLERANCE)} {
-        incr changed [drop_delay $input]
-      } elseif {$now < $sram_target - $::env(DELAY_TOLERANCE)} {
-        set name [get_full_name $buffer]_routed_delay$round
+      if {$now < $sram_target - $::env(DELAY_TOLERANCE)} {
+        set name [get_full_name [get_cells -of_objects $input]]_routed_delay$round
         lassign [pin_location $input] x y
         insert_buffer -buffer_cell [delay_cell [expr {$sram_target - $now}]] -net [get_nets -of_objects $input] \
           -load_pins [list $input] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
