@@ -71,15 +71,17 @@ SRAM clock pins                 45 ps ahead of the top registers' mean      a br
 Window                          at most 100 ps, ending by 600 ps            ``check-clocks``, ``check-flat``
 ==============================  ==========================================  ==============================================
 
-The trunk is built in the tree stage before the tree (``flow/rua_top/cts_hook.tcl``). A root buffer stands under the clock pin, and a center buffer on the axis of the partitions' clock pins, 8 um above them. From the center, two mirrored branches of repeaters at most 160 um apart end in a buffer over the middle of each pair of partitions, which drives one leaf buffer over each partition's clock pin. Each partition's clock pin lies 2.16 um east of the middle of its north edge, so the axis lies 2.16 um east of the die's center line, and the trunk is symmetric about it. Its buffers are ``BUFx24_ASAP7_75t_SL`` placed as FIRM, and its nets are routed at double width and spacing on M4 to M7. The tree builder never sees the trunk: the partitions' clock pins and the trunk's root are joined after the tree, so the trunk is not buffered again.
+The trunk is built in the tree stage before the tree (``flow/rua_top/cts_hook.tcl``). A root buffer stands under the clock pin, and a center buffer on the axis of the partitions' clock pins, 8 um above them. From the center, two mirrored branches of repeaters at most 160 um apart end in a buffer over the middle of each pair of partitions, which drives one leaf buffer over each partition's clock pin. Each partition's clock pin lies 2.16 um east of the middle of its north edge, so the axis lies 2.16 um east of the die's center line, and the trunk is symmetric about it. Its buffers are ``BUFx24_ASAP7_75t_SL`` placed as FIRM, and its nets are routed at double width and spacing. From global route on, every clock net that drives no register, the trunk among them, routes on M6 and M7 (``CLOCK_ROUTE_LAYERS``); the short nets from the leaf buffers to the partitions' pins take the signal layers. On M4 to M7, global route had put the trunk on M4 and M5 and up to 37 um out of its row. The tree builder never sees the trunk: the partitions' clock pins and the trunk's root are joined after the tree, so the trunk is not buffered again.
 
 The partitions' insertion in the table comes from the clock report of the partition's SS timing view, which the tree stage reads. The partition's tree is not changed for the top, so its 73.4 ps of skew takes most of the window, and the top's registers are centered on the partitions' mean.
 
 The tree builder's tree hangs on one tap beside the center buffer. Its head buffer is delayed until the mean of the top's registers meets the partitions' mean. Leaves that end more than 30 ps late and are not behind a clock gate are moved onto an earlier net of the tree within 120 um, and every leaf that ends more than 30 ps early gets delay cells at its buffer's input. A second tap drives a branch to each end of the die, over the middle of each pair of partitions, for the registers there that the tree builder reaches late. The SRAMs' clock pins leave the tree builder's tree and get a buffer each, driven by one head buffer, which is delayed to end 45 ps ahead of the registers' mean. The bank read path borrows that lead, about 25 ps of which goes to the derates on the unshared branches, and the rest of the 100 ps window is kept as margin. A register beside each SRAM would add a cycle to the transmit credit loop, which has none to spare, so the read path keeps its one cycle.
 
-The placement estimate gives every clock net M5 resistance at its default width, about three times that of the trunk's double-width M6 and M7, so the tree stage times the trunk with its own wire (6.1 ohm/um and 0.16 fF/um) when it sets the root delay. The stage's later reports, which use the estimate for every net, show the partitions about 95 ps later than that. Global route's estimate counts the rule's width, and the routed extraction counts the wire as drawn.
+The placement estimate gives every clock net M5 resistance at its default width, so the tree stage times the trunk with a wire of its own when it sets the root delay: 11.0 ohm/um and 0.17 fF/um, the wire that reproduces the trunk's latency on its global routes. On run T12's tree stage, global route on M6 and M7 put the four pins at 243.0 to 248.0 ps at SS, and this wire puts them at 241.8 to 243.7 ps. The kit's M6 and M7 resistance halved for the double width (6.1 ohm/um) gave 205.3 to 206.4 ps, because the routes detour round the logic and climb to M6 through via stacks. The stage's later reports, which use the estimate for every net, show the partitions later than that.
 
-Paths between a partition and the top's registers keep about 350 ps of unshared clock path at FF, whose 5% derates take about 35 ps of hold. They get hold delay cells after the tree is balanced, because they have nearly a cycle of setup room.
+Global route balances the clock again on its routes, before its setup repair (``flow/rua_top/route_balance.tcl``), since the tree stage balanced on an estimate that the routes do not follow: on run T12's routes the SRAMs' clock pins spread from 426 to 503 ps against 417 to 439 ps estimated. The target is again the partitions' mean, now by the trunk's routes. The tree's head loses or gains delay cells until the top's registers' mean is within 8 ps of it, late leaves lose the delay cells that the tree stage gave them and then move as in the tree stage, short leaves get delay cells, and each SRAM's buffer loses or gains delay cells until its pin is within 15 ps of its target.
+
+Paths between a partition and the top's registers keep about 350 ps of unshared clock path at FF, whose 5% derates take about 35 ps of hold. They get hold delay cells after the tree is balanced, because they have nearly a cycle of setup room. Hold repair at SS runs alone; hold repair at FF runs with SS loaded in the same session, so that each delay cell it puts in keeps every path's setup at SS (``flow/rua_top/hold_corners.tcl``). That session leaves out hold at the transmit lanes' ports, whose reference clocks ``tx_fclk`` are generated clocks, to which OpenSTA gives the slow corner's latency at the fast corner when both corners are loaded; the timing reports and sign-off judge them one corner at a time. Every session at FF or TT reads the partition's view of its own corner.
 
 Modes
 ~~~~~
