@@ -56,6 +56,15 @@ proc sram_clock_pins {} {
   return [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"]
 }
 
+# On the global routes, insert_buffer needs the estimator on the placement estimate (EST-0104 otherwise,
+# after any leaf move): before a batch of delay cells, latencies already read, switch it there. The
+# next timing of the tree returns to the routes. In the tree stage this does nothing.
+proc before_inserts {} {
+  if {[grt::have_routes]} {
+    estimate_parasitics -placement
+  }
+}
+
 # Time the clock on the placement estimate in the tree stage, and on the global routes once they
 # exist (time_routes, flow/rua_top/route_balance.tcl)
 proc time_tree {} {
@@ -104,6 +113,7 @@ proc delay_to {loads target name} {
     set cell [delay_cell [expr {$target - $now}]]
     lassign [pin_location [lindex $loads 0]] x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    before_inserts
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name ${name}_delay$added -net_name ${name}_delay${added}_net
@@ -432,7 +442,9 @@ proc balance_leaves {target} {
   for {set round 0} {$round < 8} {incr round} {
     time_tree
     set short 0
-    foreach leaf [register_leaves] {
+    set leaves [register_leaves]
+    before_inserts
+    foreach leaf $leaves {
       lassign $leaf net input mean
       if {$mean >= $target - $margin} {
         continue

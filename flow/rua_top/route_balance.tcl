@@ -2,9 +2,9 @@
 # in the global route stage, ahead of setup repair. It uses the hook's procedures.
 
 # Time the clock on the global routes inside the stage's incremental route session: route the nets
-# changed since the last timing, and open a new session before the estimate, since an estimate inside
-# the session leaves the estimator's changed nets pending and the next insert_buffer then stops
-# (EST-0104, seen on run T12's routes)
+# changed since the last timing, open a new session, and estimate from the routes. Delay cells go in
+# with the estimator on the placement estimate (before_inserts in flow/rua_top/cts_hook.tcl): on run
+# T12's routes, insert_buffer stopped with EST-0104 after a leaf move on every other sequence tried.
 proc time_routes {} {
   global_route -end_incremental
   global_route -start_incremental
@@ -147,9 +147,13 @@ proc balance_routed {} {
     if {$changed} {
       time_tree
     }
+    set needs {}
     foreach pin $srams {
+      lappend needs [latency $pin]
+    }
+    before_inserts
+    foreach pin $srams now $needs {
       set input [sram_input $pin]
-      set now [latency $pin]
       if {$now < $sram_target - $::env(DELAY_TOLERANCE)} {
         set name [get_full_name [get_cells -of_objects $input]]_routed_delay$round
         lassign [pin_location $input] x y
