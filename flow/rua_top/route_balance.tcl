@@ -67,14 +67,105 @@ proc sram_input {pin} {
   return [get_pins -of_objects $buffer -filter "direction==input"]
 }
 
+# Clock gate that a leaf buffer's input hangs under, through buffers and inverters, or "" if none
+proc leaf_gate {pin} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match ICG* $ref]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $ref]} {
+      return ""
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return ""
+}
+
+# Late clock gates: a gate whose registers end late on the routes moves its clock input onto an
+# earlier net of the free tree within LEAF_REACH um, as a late leaf does, so that its whole subtree
+# comes earlier. The gate's delay to its registers counts as the leaf's stage does.
+proc move_late_gates {target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set free [dict merge [free_tree_nets [$block findNet core_clk_tree_root]] [free_tree_nets [$block findNet core_clk_end_root]]]
+  time_tree
+  set sum [dict create]
+  set count [dict create]
+  foreach leaf [register_leaves] {
+    lassign $leaf net input mean
+    if {[dict exists $free $net]} {
+      continue
+    }
+    set gate [leaf_gate $input]
+    if {$gate eq ""} {
+      continue
+    }
+    set name [get_full_name $gate]
+    dict incr count $name
+    if {![dict exists $sum $name]} {
+      dict set sum $name 0.0
+    }
+    dict set sum $name [expr {[dict get $sum $name] + $mean}]
+  }
+  set points {}
+  dict for {name value} $free {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [instance_location [get_cells -of_objects $driver]] x y
+    lappend points [list $name [latency $driver] $x $y]
+  }
+  set moved 0
+  set stuck 0
+  dict for {name total} $sum {
+    set mean [expr {$total / [dict get $count $name]}]
+    if {$mean <= $target + $::env(LEAF_MARGIN) / 2.0} {
+      continue
+    }
+    set clock_pin [get_pins $name/CLK]
+    set stage [expr {$mean - [latency $clock_pin]}]
+    lassign [instance_location [get_cells $name]] x y
+    set best ""
+    set best_arrival -1e9
+    foreach point $points {
+      lassign $point net arrival px py
+      set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+      set reach [expr {$arrival + $distance * $::env(LEAF_WIRE_DELAY)}]
+      if {$distance <= $::env(LEAF_REACH) && $reach + $stage <= $target + 10.0 && $reach > $best_arrival} {
+        set best $net
+        set best_arrival $reach
+      }
+    }
+    if {$best eq ""} {
+      incr stuck
+      puts [format "cts: routed, gate %s ends at %.1f ps, with no earlier net within reach" $name $mean]
+      continue
+    }
+    disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
+    connect_pin $best $clock_pin
+    incr moved
+    puts [format "cts: routed, gate %s moved from %.1f ps onto %s, %.1f ps with its wire" $name $mean $best \
+      [expr {$best_arrival + $stage}]]
+  }
+  puts "cts: routed, $moved late clock gates moved, $stuck left late"
+  return $moved
+}
+
 # Balance the clock again on the global routes, ahead of global route's setup repair. The tree stage
 # balanced on the placement estimate, which gives every clock net M5 at its default width, while the
 # routes put the nets that drive no register on CLOCK_ROUTE_LAYERS and detour around the logic (run
 # T12: the SRAMs spread from 426 to 503 ps on the routes against 417 to 439 ps estimated, and one leaf
 # of 30 registers ended at 634 ps). The target is the partitions' mean by the trunk's routes. Late
 # leaves first lose the delay cells that the tree stage gave them, then move as in the tree stage;
-# short leaves get delay cells; each SRAM loses or gains delay cells to end within DELAY_TOLERANCE of
-# its target.
+# late clock gates move their clock input; short leaves get delay cells; each SRAM loses or gains
+# delay cells to end within DELAY_TOLERANCE of its target.
 proc balance_routed {} {
   global_route -start_incremental
   # The legalizer places each cell that insert_buffer makes, and needs a legal placement loaded first
@@ -128,6 +219,10 @@ proc balance_routed {} {
   }
   puts "cts: routed, $dropped delay cells taken off late leaves"
   balance_leaves $target
+  # Gated leaves cannot move: their gates move instead, and the leaves are balanced again after
+  if {[move_late_gates $target]} {
+    balance_leaves $target
+  }
   time_tree
   lassign [spread [register_clock_pins]] least mean most
   puts [format "cts: routed and balanced, the top's registers from %.1f to %.1f ps, mean %.1f ps" $least $most $mean]
@@ -168,10 +263,10 @@ proc balance_routed {} {
     }
     time_tree
   }
-  join_region_groups
-  detailed_placement
-  global_route -end_incremental
+  # insert_buffer has placed each new cell legally; global route's setup repair legalizes again after
+  # it. A detailed_placement here, just before the session's end, crashed the router (run T12's routes).
   time_tree
+  global_route -end_incremental
   foreach pin $srams {
     puts [format "cts: routed, %s at %.1f ps" [get_full_name $pin] [latency $pin]]
   }
