@@ -10,7 +10,7 @@ Hand-off views
 
 You build the views of a level from a finished run with ``make handoff``, which writes them to ``build/handoff/<level>/``. The target reads what ``make views`` and a sign-off run of that level left in the build folder, and it builds none of them, so that every file it writes names the run that made it. For example::
 
-    make handoff DESIGN=rua_port HANDOFF_RUN='P14, commit 5aceab7'
+    make handoff DESIGN=rua_port HANDOFF_RUN='P15, commit 455c903'
 
 The target stops before it writes anything when an input is missing, and names the command that makes it. The top's hand-off also needs the partition's, because its scan chains pass through the partitions. On run P14 it took 5 minutes 44 seconds with ``THREADS=3``, and 6 minutes 34 seconds in a second run on a busier machine.
 

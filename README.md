@@ -77,7 +77,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition through placement and scan stitching, the floorplan and scan target check, and the early sign-off of both levels |
 | `make place DESIGN=rua_port` | synthesis, scan swap, floorplan, power grid and placement of the partition |
 | `make views DESIGN=rua_port` | then scan stitching, clock trees, hold repair, global and detailed routing, fill, GDS, and the LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make handoff DESIGN=rua_port HANDOFF_RUN='P14, commit 5aceab7'` | the hand-off views of a finished run in `build/handoff/rua_port/`: GDS, LEF, Liberty per corner and mode, netlists, SPEF, DEF, SDC per mode, scan chains, pin order and reports, from what `make views` and a sign-off run left |
+| `make handoff DESIGN=rua_port HANDOFF_RUN='P15, commit 455c903'` | the hand-off views of a finished run in `build/handoff/rua_port/`: GDS, LEF, Liberty per corner and mode, netlists, SPEF, DEF, SDC per mode, scan chains, pin order and reports, from what `make views` and a sign-off run left |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own checks (`check-clocks`, `check-lanes`, `check-cells`, `check-scan`, `check-ir`, `check-four-state`, `check-flat`, `check-rtl-equiv`, `check-loops`) |
 | `make check-rtl-equiv` | the top's synthesized netlist (`build/rua_top/synth.v`) proved against the RTL one module at a time, which with sign-off's `equiv` stands in for its `rtl` check, which cannot run on the top |
 | `make check-loops` | the receive buffer loop and the write window refill of the testbench's workload run, and the TX credit loop of its workload and tx_loop runs, with probes bound inside the RTL |
