@@ -113,6 +113,23 @@ proc move_late_gates {target} {
     }
     dict set sum $name [expr {[dict get $sum $name] + $mean}]
   }
+  # Registers whose clock net a gate drives directly, with no leaf buffer
+  set nets [dict create]
+  foreach pin [register_clock_pins] {
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] [latency $pin]
+  }
+  dict for {net values} $nets {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"] 0]
+    if {$driver eq "" || ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    dict incr count $name [llength $values]
+    if {![dict exists $sum $name]} {
+      dict set sum $name 0.0
+    }
+    dict set sum $name [expr {[dict get $sum $name] + [tcl::mathop::+ {*}$values]}]
+  }
   set points {}
   dict for {name value} $free {
     set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] 0]
