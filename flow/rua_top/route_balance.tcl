@@ -246,7 +246,17 @@ proc balance_routed {} {
 
   # SRAMs: each buffer's delay cells, one a round, taken off or added
   set srams [sram_clock_pins]
-  set sram_target [expr {max($mean - $::env(SRAM_CLOCK_LEAD), $most - $::env(SRAM_WINDOW))}]
+  # The latest register counts as the 99th percentile of them, so that a few late registers do not
+  # pull the SRAMs late (on run T12's routes the latest, at 612.9 ps, put the SRAMs at 510 to 530 ps,
+  # after the registers' mean of 516.1 ps)
+  set values {}
+  foreach pin [register_clock_pins] {
+    lappend values [latency $pin]
+  }
+  set values [lsort -real $values]
+  set late [lindex $values [expr {[llength $values] * 99 / 100}]]
+  set sram_target [expr {max($mean - $::env(SRAM_CLOCK_LEAD), $late - $::env(SRAM_WINDOW))}]
+  puts [format "cts: routed, the top's registers' 99th percentile %.1f ps, SRAM target %.1f ps" $late $sram_target]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   # Cells are taken off in one pass and put in another, with the routes brought up to date between
   for {set round 0} {$round < 6} {incr round} {
