@@ -30,7 +30,7 @@ File                               Contents
 ``reports/``                       lane spread, clock latency, cell figures, timing at the pins, power and drop
 =================================  ============================================================================
 
-Only the partition's LEF, Liberty models, pin order and scan description are kept in the repository, in ``handoff/rua_port/``. Sign-off's ``rebuilt`` check compares each of them with the one that ``make handoff`` has just written. A second hand-off of run P14 wrote all ten byte for byte, and ``signoff run signoff/rua_port.toml --only rebuilt`` passed 10 of 10. The GDS, netlists, SPEF and DEF are always rebuilt and never committed.
+Only the partition's LEF, Liberty models, pin order and scan description are kept in the repository, in ``handoff/rua_port/``; they are now those of run P15 (commit 455c903), written by ``make handoff`` in the top's build folder of run T14. Sign-off's ``rebuilt`` check compares each of them with the one that ``make handoff`` has just written. A second hand-off of run P14 wrote all ten byte for byte, and ``signoff run signoff/rua_port.toml --only rebuilt`` passed 10 of 10. The GDS, netlists, SPEF and DEF are always rebuilt and never committed.
 
 The timing models are written by ``write_timing_model``, one corner and one mode in each OpenROAD session, from the hand-off SDC of that mode without its driving cells. They are nominal: the derates and the port drivers and loads of the SDC are not in them, so you apply your own. Each clock pin carries its insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` groups. The forwarded clock is left out of the models' constraints, so each model keeps the arc from ``core_clk`` to ``tx_fclk``, with only the rise of ``core_clk`` to the fall of ``tx_fclk`` and the fall of ``core_clk`` to its rise.
 
