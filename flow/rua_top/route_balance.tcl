@@ -67,6 +67,12 @@ proc sram_input {pin} {
   return [get_pins -of_objects $buffer -filter "direction==input"]
 }
 
+# Input pin of the buffer that drives an SRAM's clock pin
+proc sram_input {pin} {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  return [get_pins -of_objects $buffer -filter "direction==input"]
+}
+
 # Clock gate that a leaf buffer's input hangs under, through buffers and inverters, or "" if none
 proc leaf_gate {pin} {
   for {set depth 0} {$depth < 12} {incr depth} {
@@ -181,8 +187,8 @@ proc move_late_gates {target} {
 # T12: the SRAMs spread from 426 to 503 ps on the routes against 417 to 439 ps estimated, and one leaf
 # of 30 registers ended at 634 ps). The target is the partitions' mean by the trunk's routes. Late
 # leaves first lose the delay cells that the tree stage gave them, then move as in the tree stage;
-# late clock gates move their clock input; short leaves get delay cells; each SRAM loses or gains
-# delay cells to end within DELAY_TOLERANCE of its target.
+# short leaves get delay cells; each SRAM loses or gains delay cells to end within DELAY_TOLERANCE
+# of its target.
 proc balance_routed {} {
   global_route -start_incremental
   # The legalizer places each cell that insert_buffer makes, and needs a legal placement loaded first
@@ -235,11 +241,9 @@ proc balance_routed {} {
     time_tree
   }
   puts "cts: routed, $dropped delay cells taken off late leaves"
+  # Gated leaves are left as they are: moving the late gates' clock inputs onto earlier nets loaded
+  # those nets, and in run T14 took the top's registers from 476.1 to 609.2 ps to 488.8 to 776.6 ps
   balance_leaves $target
-  # Gated leaves cannot move: their gates move instead, and the leaves are balanced again after
-  if {[move_late_gates $target]} {
-    balance_leaves $target
-  }
   time_tree
   lassign [spread [register_clock_pins]] least mean most
   puts [format "cts: routed and balanced, the top's registers from %.1f to %.1f ps, mean %.1f ps" $least $most $mean]
