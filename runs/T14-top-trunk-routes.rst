@@ -1,0 +1,75 @@
+Top with the trunk on M6 and M7
+===============================
+
+Run T14 takes the top from scan insertion through global route on run P15's partition, with the clock changes that run T12's global route called for. It ran on branch ``t14`` with eight threads: the tree stage at commit 98de931, and global route at commit 315443d, whose hook and scripts differ from 98de931 only in the global route stage's files. The partition's routed views were written again from run P15's database first (``make DESIGN=rua_port abstract``, three sessions of two steps each, about 7 minutes). Since run P15's LEF differs from run P14's by 60 nm in its obstruction along the west edge, the stamps reran scan insertion, the floorplan, the grid, placement and stitching.
+
+Changes against run T12
+-----------------------
+
+- Clock nets that drive no register route on M6 and M7 from global route on (``CLOCK_ROUTE_LAYERS``); placement and the tree stage keep M4 to M7. On run T12's tree stage, global route on M4 to M7 had put the trunk on M4 and M5 and up to 37 um out of its row (290.4 to 295.8 ps to the partitions' pins); on M6 and M7 the same tree stage gives 243.0 to 248.0 ps, with the trunk's guides on M6 and M7 and within 29 um of its row.
+- The tree stage times the trunk with the wire that reproduces those routes (``TRUNK_WIRE_RC`` 0.0110 kohm/um and 0.17 fF/um), not with the kit's double-width resistance (0.0061 and 0.16). On run T12's tree stage the two give 241.8 to 243.7 ps and 205.3 to 206.4 ps.
+- Global route balances the clock again on its routes before its setup repair (``flow/rua_top/route_balance.tcl``).
+- Hold repair at FF runs with SS loaded in the same session, so that it keeps setup at SS after each cell it puts in (``flow/rua_top/hold_corners.tcl``), in place of the rule that judged each endpoint's setup room once before the repair.
+- Every session at FF or TT reads the partition's view of its own corner. Before this run the top's FF hold repair, its FF timing reports and its FF ECO session read the partition's SS view.
+
+Trials on run T12's global routes
+---------------------------------
+
+Each change was first tried on a copy of run T12's tree stage, routed globally on M6 and M7 without repair (scratch sessions on the build folder of run T12, four threads).
+
+==============================================================  ==========================================
+Trial                                                           Result
+==============================================================  ==========================================
+global route, clock nets on M6 and M7                           0 overflow in 19 min 41 s; trunk 243.0 to
+                                                                248.0 ps; setup -501.6 ps before repair
+                                                                (run T12 on M4 to M7: -788.2 ps)
+trunk wire on the placement estimate, five values               0.0110 / 0.17 gives 241.8 to 243.7 ps
+hold at FF with SS loaded, on those routes                      1,067 cells; hold -77.8 to +2.6 ps over
+                                                                both corners, setup at SS unchanged at
+                                                                -501.6 ps
+clock balance on the routes (after the fixes below)             top's registers 432.3 to 633.9 ps (mean
+                                                                467.9) before, 481.1 to 614.1 ps (mean
+                                                                511.4, 99th percentile 541.1) after;
+                                                                SRAMs 426.5 to 502.5 ps before, 451.6 to
+                                                                471.7 ps after
+==============================================================  ==========================================
+
+The balance trials failed three times before the last one passed, and each failure changed the code. Leaves first moved onto the SRAMs' branch, which hangs on the tree's tap once the tree is built, so that branch is now left out of the nets that a leaf may join. ``insert_buffer`` then stopped with EST-0104 (inconsistent parasitics state) after any leaf move while the estimator was on the global routes; four short sequences were tried, and only those that put cells in with the estimator on the placement estimate passed, so delay cells now go in that way and every timing of the tree routes the changed nets first. A ``detailed_placement`` just before the balance's last ``global_route -end_incremental`` crashed the router (signal 11 in ``removeOwner``), and is left out. The last trial on run T12's routes also moved the clock inputs of late clock gates, whose leaves cannot move, and set the SRAMs' target from the 99th percentile of the registers, since the latest register (614.1 ps) had pulled them to 510 to 530 ps in the trial before. Run T14's global route used the version before those two changes (commit 315443d). About 1% of the top's registers still end after 541 ps; the latest, at 614.1 ps, were not traced.
+
+The tree stage
+--------------
+
+=========================================================  ===================  ===================
+Figure (SS, placement estimate)                            Run T12              Run T14
+=========================================================  ===================  ===================
+setup after placement (ps)                                 -53.4                -72.7
+trunk to the partitions' pins, trunk wire (ps)             211.0 to 212.1       247.9 to 249.8
+partitions' registers (ps)                                 443.9 to 518.4       482.6 to 550.7
+top's registers (ps)                                       451.4 to 545.4       484.1 to 578.5
+SRAM clock pins (ps)                                       416.6 to 439.2       483.3 to 511.9
+window over every sink (ps)                                128.8                95.2
+setup at SS after hold repair, scan enable held (ps)       -94.3                -151.1
+hold at SS / FF after repair (ps)                          +5.1 / +2.9          +3.5 / +3.0
+hold cells at SS / FF                                      216 / 724            1,067 / 1,184
+=========================================================  ===================  ===================
+
+The head took one delay cell, 48 late leaves moved and 49 short leaves got delay cells; the SRAMs' head took five. The worst setup path at the tree stage runs from ``u_bin_state/count[54]`` through a hold cell of 125 ps, put in at SS, and four buffers across the die into ``gen_credit[0].u_tx_credit/picked_q[9]`` (-151.1 ps), whose clock ends 56 ps before the launching register's.
+
+The tree stage's sessions time the trunk on the placement estimate, which gives it M5 at its default width (the partitions' pins at 302.7 to 305.8 ps, about 55 ps later than on its routes). Its hold repair therefore sees paths into the partitions with less hold, and paths out of them with more, than the routes give; the hold cells that this adds at the partitions' inputs are not counted here.
+
+Global route, stopped
+---------------------
+
+Global route took 27 minutes, and its ``repair_design`` found 748 slew misses and 1,336 long wires and put in 2,100 buffers. Before repair, setup at SS was -454.3 ps (run T12: -788.2 ps) and hold -70.1 ps.
+
+==========================================================  ===================  ===================
+Figure (SS, global route)                                   Run T12              Run T14
+==========================================================  ===================  ===================
+trunk to the partitions' pins (ps)                          290.4 to 295.8       247.7 to 253.9
+top's registers before the balance (ps)                     454 to 666           476.1 to 609.2, mean
+                                                                                 527.7 (target 520.6)
+top's registers after the balance (ps)                      no balance           488.8 to 776.6, mean
+                                                                                 539.6
+==========================================================  ===================  ===================
+
+The balance put no delay cell on the tree's head, took four off late leaves and put 32 on short ones; 79 gated leaves ended late and could not move. It then moved the clock inputs of 27 late clock gates onto earlier nets, timed the tree again and moved 154 more leaves, leaving 204 late: each move loaded the net that it joined, so other leaves and gates on those nets came later, and the registers spread to 776.6 ps. The stage was stopped there, before its setup and hold repair, and run T15 takes run T14's tree stage to global route with the gate moves taken out (commit a3d676a and dbf04f6).
