@@ -73,3 +73,24 @@ top's registers after the balance (ps)                      no balance          
 ==========================================================  ===================  ===================
 
 The balance put no delay cell on the tree's head, took four off late leaves and put 32 on short ones; 79 gated leaves ended late and could not move. It then moved the clock inputs of 27 late clock gates onto earlier nets, timed the tree again and moved 154 more leaves, leaving 204 late: each move loaded the net that it joined, so other leaves and gates on those nets came later, and the registers spread to 776.6 ps. The stage was stopped there, before its setup and hold repair, and run T15 takes run T14's tree stage to global route with the gate moves taken out (commit a3d676a and dbf04f6).
+
+The tree stage's picture is ``runs/rua_top/T14_cts_clock.png`` (``make DESIGN=rua_top picture STAGE=cts`` at commit 98de931 with two threads). Its worst setup path at SS starts in the bin state at the die's center (600 ps) and ends in ``gen_credit[0].u_tx_credit`` above ``u_port0`` at the west end, about 500 um away, which the flow places beside the partition whose transmit credits it counts.
+
+Run T15: global route without the gate moves
+--------------------------------------------
+
+Run T15 (branch ``t15``, commit dbf04f6) takes run T14's tree stage, copied with its build folder, through global route with the balance's gate moves taken out. Global route took 29.5 minutes and its ``repair_design`` put 2,100 buffers in, as in run T14.
+
+==========================================================  ===================
+Group after the balance (SS, global route)                  Run T15
+==========================================================  ===================
+trunk to the partitions' pins (ps)                          247.7 to 253.9
+partitions' registers (ps)                                  482.4 to 554.8
+top's registers (ps)                                        487.0 to 564.5, mean
+                                                            526.6, 99th
+                                                            percentile 559.3
+SRAM clock pins (ps)                                        478.8 to 531.5
+window over every sink (ps)                                 85.7
+==========================================================  ===================
+
+The balance took four delay cells off late leaves and put 32 on short ones; 79 gated leaves stayed late, since they do not move, and no leaf was moved. The SRAMs' target was 481.6 ps: banks 4 to 7 came to 478.8 to 495.1 ps, and banks 0 to 2 stayed at 523.1 to 531.5 ps, since no delay cell was left on their branches to take off. Their branches need a faster path from the SRAMs' head, not fewer delay cells. The stage's setup and hold repair ran on after this record was written.

@@ -4,19 +4,19 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P15; runs P14's and P11's are `runs/rua_port/P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png` and `T13_grt_hold_SS_clock.png`, with the worst path and a congestion map, and its last routed layout in `runs/rua_top/final.png` (run T7).
+The port partition after routing and fill (run P15; runs P14's and P11's are `runs/rua_port/P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png` and `T14_cts_clock.png`, with the worst path and a congestion map, and its last routed layout in `runs/rua_top/final.png` (run T7).
 
 ## Status
 
-The design is not signed off. The partition signs off (run P14's database under the corrected limits), and the top does not. Every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run T12's clock at global route (after dfe9948), with the limits of commit d7fbe15.
+The design is not signed off. The partition signs off, and the top does not. Every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records runs T14 and T15 (after dbf04f6), with the limits of commit d7fbe15.
 
-The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is now within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run passed every check and failed only on the pending row of ir, which had nothing left under it and is removed (setup +7.3 ps, hold +5.9 ps, IR 0.39% and 0.28% against 0.5%). Run P14's database (commit 5aceab7), signed off again under the corrected limits in the top's build folder, gave SIGNOFF PASS with 28 checks. The partition's routed timing views are now written from constraints resolved in a session of their own, which makes their clock-to-output arcs 12 to 16 ps earlier at SS than before and equal to the hand-off models (run P14's views rewritten, in the P9 record).
+The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder.
 
-The top's last routed result is still run T7 (commit 87dda82), on the earlier clock plan. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, and missed setup by 244 ps at SS and hold by 99 ps at FF, with `core_clk` reaching the registers at up to 892 ps and 340 ps of skew through the hierarchy, against 600 and 100 ps. Runs T8 to T11 did not reach a routed result.
+The top's last routed result is still run T7 (commit 87dda82), on the earlier clock plan. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, and missed setup by 244 ps at SS and hold by 99 ps at FF, with `core_clk` reaching the registers at up to 892 ps and 340 ps of skew through the hierarchy, against 600 and 100 ps. Runs T8 to T14 did not reach a routed result.
 
-Run T12 (commit b750040, branch t12) builds the revised plan of the specification's section on the distribution of `core_clk`. A trunk of twelve fixed buffers, symmetric about the partitions' clock pins and routed at double width and spacing, reaches the four partitions at 211.0 to 212.1 ps at SS at the tree stage, where it is timed with its own wire, within 1.1 ps of each other. At global route it reaches them at 290.4 to 295.8 ps, over the 250 ps budget, because its routes leave its row and cross the logic. The top's registers hang on the tree builder's tree from a tap beside the trunk's center, balanced to end with the partitions' registers, and the SRAMs get a branch of their own ahead of them. At the tree stage the partitions' registers lie between 443.9 and 518.4 ps, the top's between 451.4 and 545.4 ps and the SRAMs' clock pins between 416.6 and 439.2 ps, on the placement estimate with the trunk's own wire. Setup after the tree stage's hold repair is -94.3 ps at SS, against -169.9 ps in run T11, with 940 hold buffers against 2,459. Run T13 (commit 7f053dc) moves late leaves in timed passes and holds the SRAMs within 90 ps of the latest register, which brings the window over every sink from 128.8 to 103.5 ps at the tree stage. These figures rest on the placement estimate and the typical-only SRAM model and are estimates.
+Runs T12 and T13 built the trunk of the specification's section on the distribution of `core_clk` (record `runs/T12-top-trunk.rst`). Global route put the trunk on M4 and M5 and out of its row, so it reached the partitions at 290.4 to 295.8 ps, over the 250 ps budget, and the partitions' registers ended about 80 ps after the top's. Run T14 (branch t14, record `runs/T14-top-trunk-routes.rst`) routes every clock net that drives no register on M6 and M7, times the trunk at the tree stage with the wire that reproduces those routes, repairs hold at FF with setup at SS loaded in the same session, and reads the partitions' FF and TT views in every session of those corners, where the flow had read their SS view. At its tree stage the trunk reaches the partitions at 247.9 to 249.8 ps, and every sink lies between 483.3 and 578.5 ps, a window of 95.2 ps (partitions' registers 482.6 to 550.7 ps, top's 484.1 to 578.5 ps, SRAMs 483.3 to 511.9 ps). At global route the trunk reaches them at 247.7 to 253.9 ps, and the top's registers lie between 476.1 and 609.2 ps before the new balance on the routes. That balance moved the clock inputs of late clock gates, which loaded the nets they joined and spread the registers to 776.6 ps, so the stage was stopped. These figures rest on the placement and global-route estimates and the typical-only SRAM model and are estimates.
 
-At global route run T12 had 0 overflow and missed setup by 204.2 ps after setup repair, on the read crossbar's select path. Hold repair at SS and FF then put in 2,807 delay cells, six of them on a write window's path into the bank channel's write data, and left setup at -464.7 ps and hold at FF at -117.3 ps. Global route's `repair_design` is slow at the top because it routes the changed nets again after every repeater that it makes. It finished within the stage's new 90-minute bound, and the tree stage now buffers the long wires that the placement estimate sees. Run T13 ran global route's repairs on the placement estimate instead, which saw none of the routes' detours and left -744.5 ps and 957 slew misses, so that change was reverted. Run T12 was detailed-routing when this README was written; it has no routed figures here.
+Run T15 (commit dbf04f6, branch t15) takes run T14's tree stage through global route with the gate moves taken out. After the balance on the routes, every sink lies between 478.8 and 564.5 ps at SS, a window of 85.7 ps that ends by 600 ps: the partitions' registers 482.4 to 554.8 ps (trunk 247.7 to 253.9 ps), the top's 487.0 to 564.5 ps with a mean of 526.6 ps, and the SRAMs 478.8 to 531.5 ps. The SRAMs of banks 0 to 2 end 27 to 35 ps after their target, since the balance found no delay cell left to take off their branches, so they do not all lead the registers as planned. These are estimates on the global routes. The stage's setup and hold repair was running when this README was written, and no run of the trunk has been routed yet.
 
 The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Since commit a5d6fdc the bank channel selects each bank's write data by the window's registered bank bit alone, one register for each window and bank, so the credit register that run T7's worst path started from no longer drives that select. In run T11's synthesized netlist each of these 40 registers drives 138 loads.
 
@@ -26,7 +26,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 |---|---|---|---|
 | Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | sign-off bench, P11, P14, P15 and T7 |
 | Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | sign-off bench, P11, P14, P15 and T7 |
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks (P14's database under the corrected limits); P15 passed every check but its stale ir row, since removed | sign-off, P14 (5aceab7), P15 (455c903) |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks, sign-off 1.6d (P15's database, configuration of 135308c) | sign-off, P15 (455c903) in T14's build folder |
 | Partition setup slack | 0 at sign-off | +7.3 ps (SS) | sign-off, P15 (455c903) |
 | Partition hold slack | 0 at sign-off | +5.9 ps (FF), scan shift included | sign-off, P15 (455c903) |
 | Partition IR drop | 0.5% of the supply | 0.39% VDD, 0.28% VSS | sign-off, P15 (455c903) |
@@ -40,8 +40,8 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | SLVT share | at most 25% of cells | 1.7% in the partition, 11.7% at the top | `check-cells`, P14 (5aceab7) and T7 (87dda82) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run | `check-loops`, b9400d7 |
-| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 211.0 to 212.1 ps at the tree stage, 290.4 to 295.8 ps at global route (estimates) | T12 (b750040) |
-| core_clk window over every sink | at most 100 ps, ending by 600 ps | 416.6 to 545.4 ps in T12 and 429.1 to 532.6 ps in T13 at the tree stage; 441 to 666 ps in T12 at global route (estimates) | T12 (b750040) and T13 (7f053dc) |
+| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 247.9 to 249.8 ps at the tree stage, 247.7 to 253.9 ps at global route (estimates; run T12: 290.4 to 295.8 ps at global route) | T14 (98de931), T15 (dbf04f6) |
+| core_clk window over every sink | at most 100 ps, ending by 600 ps | 483.3 to 578.5 ps (95.2 ps) at the tree stage of T14; 478.8 to 564.5 ps (85.7 ps) after the balance at T15's global route (estimates) | T14 (98de931), T15 (dbf04f6) |
 | Top cells, own | planned 68,500, ceiling 137,000 (205,500 with sign-off's margin) | 68,013 synthesized; 62,338 in run T7's routed netlist, buffers and ties aside | synthesis, T12; sign-off, T7 (87dda82) |
 | Top utilization | 46%, within 3 points | 47.6% routed | `check-cells`, T7 (87dda82) |
 | Top die area | at most 212,000 um² | 205,047 um², 1007.2 x 203.6 um | sign-off of T7 (87dda82) |
@@ -56,17 +56,17 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 17, partition 28 and 19 | CI, cb6f317 |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size; the partition's sign-off (run P14's database under the corrected limits, and run P15 but for its stale pending row) and every project check of the partition (lanes, clocks, cells, scan); the partition's hand-off views, committed under `handoff/rua_port/` and compared with a fresh build by sign-off's `rebuilt` check; the TX credit loop within 12 cycles; the top's sign-off items of run T7 listed in its record; coverage in CI; the RTL freeze at commit a5d6fdc.
+Closed: the specification, models, RTL and testbench at full size; the partition's sign-off (run P15, SIGNOFF PASS with sign-off 1.6d) and every project check of the partition (lanes, clocks, cells, scan); the partition's hand-off views, committed under `handoff/rua_port/` and compared with a fresh build by sign-off's `rebuilt` check; the TX credit loop within 12 cycles; the top's sign-off items of run T7 listed in its record; coverage in CI; the RTL freeze at commit a5d6fdc.
 
 Open work, in the order it blocks sign-off:
 
-- The top's hold repair at global route, which put six delay cells on a write-data path and left setup at -464.7 ps (run T12). Its rule for setup room judges each endpoint once, before the repair.
-- The read crossbar's first stage, which lies far from the SRAMs. Placing it over the bank cluster by region made global placement diverge (run T12), and the read path missed setup by 204.2 ps at global route.
-- The top's clock window: the trunk misses its 250 ps at global route (290.4 to 295.8 ps, run T12) and lands the partitions' registers about 80 ps after the top's, because the tree stage set the root delay from the trunk's own wire while its routes leave its row. No run of the trunk has been routed yet.
-- The top's slew, clock-pin slew and port skew (run T7), its IR drop with the partitions' current, and its RTL comparison, which sign-off's `rtl` check cannot run on this machine (a 'tool:' row; `check-rtl-equiv` stands in).
-- The top's picture of a routed run, with its clock trunk, tree and worst path beside a congestion map, which the new `make picture` target draws.
+- The top's routed result on the trunk: run T15's global route, then detailed routing, the final stage, `check-clocks`, `check-flat` and a top sign-off beside run P15's. No run of the trunk has been routed yet.
+- The tree stage's sessions time the trunk on the M5 estimate, about 55 ps later than its routes, so the tree stage's hold repair puts delay on paths into the partitions that the routes do not need (runs T14 and T15: 1,067 and 1,184 cells at SS and FF).
+- The clock on the routes: about 1% of the top's registers end after 541 ps (gated leaves, which do not move), the SRAMs of banks 0 to 2 end after their target, and the trunk is up to 3.9 ps over its 250 ps (run T15's global route, estimates).
+- The read crossbar's first stage, which lies far from the SRAMs. Placing it over the bank cluster by region made global placement diverge (run T12).
+- The top's slew, clock-pin slew and port skew (run T7), its IR drop with the partitions' current, and its RTL comparison, which sign-off's `rtl` check could not run on this machine (a 'tool:' row; `check-rtl-equiv` stands in; not tried again, since no final netlist of the top exists from the present flow).
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit bb0f224, `.ci/run` passed all eight steps in 40 minutes 44 seconds from a clean clone with an empty HOME, beside the top's detailed routing with eight threads, and at commit 74252f7 in 44 minutes 12 seconds beside the top's placement. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv` or `check-loops`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 02b4f89, `.ci/run` passed all eight steps in 54 minutes 52 seconds from a clean clone with an empty HOME, beside the top's global route and the partition's sign-off; at bb0f224 it took 40 minutes 44 seconds. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv` or `check-loops`.
 
 ## Using the repository
 
