@@ -93,4 +93,17 @@ SRAM clock pins (ps)                                        478.8 to 531.5
 window over every sink (ps)                                 85.7
 ==========================================================  ===================
 
-The balance took four delay cells off late leaves and put 32 on short ones; 79 gated leaves stayed late, since they do not move, and no leaf was moved. The SRAMs' target was 481.6 ps: banks 4 to 7 came to 478.8 to 495.1 ps, and banks 0 to 2 stayed at 523.1 to 531.5 ps, since no delay cell was left on their branches to take off. Their branches need a faster path from the SRAMs' head, not fewer delay cells. The stage's setup and hold repair ran on after this record was written.
+The balance took four delay cells off late leaves and put 32 on short ones; 79 gated leaves stayed late, since they do not move, and no leaf was moved. The SRAMs' target was 481.6 ps: banks 4 to 7 came to 478.8 to 495.1 ps, and banks 0 to 2 stayed at 523.1 to 531.5 ps, since no delay cell was left on their branches to take off. Their branches need a faster path from the SRAMs' head, not fewer delay cells. After the balance, setup repair left -263.5 ps at SS. Hold repair at SS put 155 cells in, and hold repair at FF with SS loaded 384 more, which took hold over both corners from -19.6 to +3.0 ps and left setup at SS where it was.
+
+==========================================================  ===================  ===================
+Figure at global route, after hold repair                   Run T12              Run T15
+==========================================================  ===================  ===================
+setup at SS (ps)                                            -464.7               -261.4
+TNS at SS (ns)                                              -230.1               -135.4
+hold at SS / FF (ps)                                        not read / -117.3    +3.5 / +3.0
+setup at FF (ps)                                            not read             -31.8
+hold cells at SS / FF                                       1,383 / 1,424        155 / 384
+slew misses after setup repair                              46                   none listed
+==========================================================  ===================  ===================
+
+The figures are the stage's own reports (``grt_SS.rpt``, ``grt_FF.rpt``, with the scan enable held low). The worst path at SS runs from ``u_bank0/u_ram``, whose clock ends at 572.1 ps with derates, through the read crossbar's buffered wires (two stages of 222 and 242 ps on 48 and 70 fF) into ``u_read_xbar/select_update_q[191]``: the read crossbar's first stage still lies far from the SRAMs, as in runs T12 and T13. The next worst, -96.5 ps, runs from the register port's ``access_addr[9]`` on ``cfg_clk`` into the register file's ``read_data[3]`` on ``core_clk``. Detailed routing of run T15 started from this database.
