@@ -182,8 +182,8 @@ proc balance_routed {} {
   }
   # insert_buffer has placed each new cell legally; global route's setup repair legalizes again after
   # it. A detailed_placement here, just before the session's end, crashed the router (run T12's routes).
-  time_tree
   global_route -end_incremental
+  estimate_parasitics -global_routing
   foreach pin $srams {
     puts [format "cts: routed, %s at %.1f ps" [get_full_name $pin] [latency $pin]]
   }
