@@ -12,7 +12,7 @@ The design is not signed off. The partition signs off, and the top does not. Eve
 
 The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder.
 
-The top's last routed result is still run T7 (commit 87dda82), on the earlier clock plan. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, and missed setup by 244 ps at SS and hold by 99 ps at FF, with `core_clk` reaching the registers at up to 892 ps and 340 ps of skew through the hierarchy, against 600 and 100 ps. Runs T8 to T14 did not reach a routed result.
+The top's last routed result is still run T7 (commit 87dda82), on the earlier clock plan. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, and missed setup by 244 ps at SS and hold by 99 ps at FF, with `core_clk` reaching the registers at up to 892 ps and 340 ps of skew through the hierarchy, against 600 and 100 ps. Runs T8 to T15 did not reach a routed result.
 
 Runs T12 and T13 built the trunk of the specification's section on the distribution of `core_clk` (record `runs/T12-top-trunk.rst`). Global route put the trunk on M4 and M5 and out of its row, so it reached the partitions at 290.4 to 295.8 ps, over the 250 ps budget, and the partitions' registers ended about 80 ps after the top's. Run T14 (branch t14, record `runs/T14-top-trunk-routes.rst`) routes every clock net that drives no register on M6 and M7, times the trunk at the tree stage with the wire that reproduces those routes, repairs hold at FF with setup at SS loaded in the same session, and reads the partitions' FF and TT views in every session of those corners, where the flow had read their SS view. At its tree stage the trunk reaches the partitions at 247.9 to 249.8 ps, and every sink lies between 483.3 and 578.5 ps, a window of 95.2 ps (partitions' registers 482.6 to 550.7 ps, top's 484.1 to 578.5 ps, SRAMs 483.3 to 511.9 ps). At global route the trunk reaches them at 247.7 to 253.9 ps, and the top's registers lie between 476.1 and 609.2 ps before the new balance on the routes. That balance moved the clock inputs of late clock gates, which loaded the nets they joined and spread the registers to 776.6 ps, so the stage was stopped. These figures rest on the placement and global-route estimates and the typical-only SRAM model and are estimates.
 
@@ -66,7 +66,7 @@ Open work, in the order it blocks sign-off:
 - The read crossbar's first stage, which lies far from the SRAMs. Placing it over the bank cluster by region made global placement diverge (run T12).
 - The top's slew, clock-pin slew and port skew (run T7), its IR drop with the partitions' current, and its RTL comparison, which sign-off's `rtl` check could not run on this machine (a 'tool:' row; `check-rtl-equiv` stands in; not tried again, since no final netlist of the top exists from the present flow).
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 02b4f89, `.ci/run` passed all eight steps in 54 minutes 52 seconds from a clean clone with an empty HOME, beside the top's global route and the partition's sign-off; at bb0f224 it took 40 minutes 44 seconds. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv` or `check-loops`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 02b4f89, `.ci/run` passed all eight steps in 54 minutes 52 seconds from a clean clone with an empty HOME, beside the top's global route and the partition's sign-off; at bb0f224 it took 40 minutes 44 seconds. Later commits change the global route stage's clock balance, which CI does not run, the partition's `[[retimed]]` entry, which only the `rtl` check reads (CI runs none; `signoff validate` passes), and documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv` or `check-loops`.
 
 ## Using the repository
 
