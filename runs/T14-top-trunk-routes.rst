@@ -109,3 +109,5 @@ slew misses after setup repair                              46                  
 The figures are the stage's own reports (``grt_SS.rpt``, ``grt_FF.rpt``, with the scan enable held low). The worst path at SS runs from ``u_bank0/u_ram``, whose clock ends at 572.1 ps with derates, through the read crossbar's buffered wires (two stages of 222 and 242 ps on 48 and 70 fF) into ``u_read_xbar/select_update_q[191]``: the read crossbar's first stage still lies far from the SRAMs, as in runs T12 and T13. The next worst, -96.5 ps, runs from the register port's ``access_addr[9]`` on ``cfg_clk`` into the register file's ``read_data[3]`` on ``core_clk``. Detailed routing of run T15 started from this database at eight threads. After 26 minutes its first pass stood at 80% of the die with 25,947 violations, slower than run T7's whole route of 50 minutes, and it was still running when this stop ended, so run T15 has no routed figures; its build folder keeps ``grt.odb``.
 
 The picture of run T15's global route is ``runs/rua_top/T15_grt_clock.png`` (``make DESIGN=rua_top picture STAGE=grt`` at commit dbf04f6, two threads). The worst path leaves ``u_bank0`` at the west of the bank cluster, runs east under the SRAMs to the crossbar's cells beside ``u_bank7``, and comes back west to ``select_update_q[191]``, which lies above ``u_port1``, west of the cluster: the crossbar's first stage and its select registers are placed apart, and both away from the SRAMs that feed them. The trunk's guides leave its row above the cluster's center by up to about 29 um, less than on M4 and M5 (37 um), and the busiest bins (up to 66%) lie in the logic over the cluster.
+
+After this record's runs, commit 903ed44 ends the balance's route session once instead of timing the tree in a fresh session and ending that one again. Tried on run T12's routes with the 99th-percentile target, it ran through without a crash and gave the SRAMs 477.4 to 500.7 ps and the top's registers 481.9 to 619.0 ps (mean 517.1 ps, 99th percentile 577.0 ps); run T15 used the version before it.

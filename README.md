@@ -16,7 +16,7 @@ The top's last routed result is still run T7 (commit 87dda82), on the earlier cl
 
 Runs T12 and T13 built the trunk of the specification's section on the distribution of `core_clk` (record `runs/T12-top-trunk.rst`). Global route put the trunk on M4 and M5 and out of its row, so it reached the partitions at 290.4 to 295.8 ps, over the 250 ps budget, and the partitions' registers ended about 80 ps after the top's. Run T14 (branch t14, record `runs/T14-top-trunk-routes.rst`) routes every clock net that drives no register on M6 and M7, times the trunk at the tree stage with the wire that reproduces those routes, repairs hold at FF with setup at SS loaded in the same session, and reads the partitions' FF and TT views in every session of those corners, where the flow had read their SS view. At its tree stage the trunk reaches the partitions at 247.9 to 249.8 ps, and every sink lies between 483.3 and 578.5 ps, a window of 95.2 ps (partitions' registers 482.6 to 550.7 ps, top's 484.1 to 578.5 ps, SRAMs 483.3 to 511.9 ps). At global route the trunk reaches them at 247.7 to 253.9 ps, and the top's registers lie between 476.1 and 609.2 ps before the new balance on the routes. That balance moved the clock inputs of late clock gates, which loaded the nets they joined and spread the registers to 776.6 ps, so the stage was stopped. These figures rest on the placement and global-route estimates and the typical-only SRAM model and are estimates.
 
-Run T15 (commit dbf04f6, branch t15) takes run T14's tree stage through global route with the gate moves taken out. After the balance on the routes, every sink lies between 478.8 and 564.5 ps at SS, a window of 85.7 ps that ends by 600 ps: the partitions' registers 482.4 to 554.8 ps (trunk 247.7 to 253.9 ps), the top's 487.0 to 564.5 ps with a mean of 526.6 ps, and the SRAMs 478.8 to 531.5 ps. The SRAMs of banks 0 to 2 end 27 to 35 ps after their target, since the balance found no delay cell left to take off their branches, so they do not all lead the registers as planned. These are estimates on the global routes. After its repairs run T15's global route misses setup at SS by 261.4 ps, on the read crossbar's path from the SRAMs, and meets hold at SS and FF (+3.5 and +3.0 ps) with 539 hold cells, against -464.7 ps, -117.3 ps and 2,807 cells in run T12. Its detailed routing was still in its first pass (25,947 violations at 80% after 26 minutes) when this README was last written, and no run of the trunk has been routed yet.
+Run T15 (commit dbf04f6, branch t15) takes run T14's tree stage through global route with the gate moves taken out. After the balance on the routes, every sink lies between 478.8 and 564.5 ps at SS, a window of 85.7 ps that ends by 600 ps: the partitions' registers 482.4 to 554.8 ps (trunk 247.7 to 253.9 ps), the top's 487.0 to 564.5 ps with a mean of 526.6 ps, and the SRAMs 478.8 to 531.5 ps. The SRAMs of banks 0 to 2 end 42 to 50 ps after their target of 481.6 ps, since the balance found no delay cell left to take off their branches, so they do not all lead the registers as planned. These are estimates on the global routes. After its repairs run T15's global route misses setup at SS by 261.4 ps, on the read crossbar's path from the SRAMs, and meets hold at SS and FF (+3.5 and +3.0 ps) with 539 hold cells, against -464.7 ps, -117.3 ps and 2,807 cells in run T12. Its detailed routing was still in its first pass (25,947 violations at 80% after 26 minutes) when this README was last written, and no run of the trunk has been routed yet.
 
 The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Since commit a5d6fdc the bank channel selects each bank's write data by the window's registered bank bit alone, one register for each window and bank, so the credit register that run T7's worst path started from no longer drives that select. In run T11's synthesized netlist each of these 40 registers drives 138 loads.
 
