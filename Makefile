@@ -224,6 +224,9 @@ HOLD_CELLS ?=
 HOLD_SHIFT ?=
 # The hold session's script; a level whose own script wraps flow/common/hold.tcl names it in CTS_HOOK_INPUTS
 HOLD_SCRIPT ?= flow/common/hold.tcl
+# 0 leaves hold repair out of the tree stage, for a level whose hold is repaired at global route alone
+CTS_HOLD_REPAIR ?= 1
+CTS_HOLD_STAMP := $(if $(filter 0,$(CTS_HOLD_REPAIR)),"CTS_HOLD_REPAIR=0")
 TIMING_CORNERS := SS FF
 CTS_INPUTS := flow/common/cts.tcl flow/common/cts_repair.tcl flow/common/hold.tcl flow/common/clocks.tcl flow/common/timing.tcl \
   flow/common/groups.tcl \
@@ -231,7 +234,7 @@ CTS_INPUTS := flow/common/cts.tcl flow/common/cts_repair.tcl flow/common/hold.tc
   "CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER)" "CTS_ARGS=$(CTS_ARGS)" "CTS_BUFFERS=$(CTS_BUFFERS)" \
   "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" "CTS_DETACH_PINS=$(CTS_DETACH_PINS)" \
   "CTS_REPAIR_TIMING_ARGS=$(CTS_REPAIR_TIMING_ARGS)" "HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)" "HOLD_CELLS=$(HOLD_CELLS)" \
-  "HOLD_SHIFT=$(HOLD_SHIFT)" $(CTS_HOOK_INPUTS) $(MACRO_LIBS) $(MACRO_LIBS_EXTRA)
+  "HOLD_SHIFT=$(HOLD_SHIFT)" $(CTS_HOOK_INPUTS) $(MACRO_LIBS) $(MACRO_LIBS_EXTRA) $(CTS_HOLD_STAMP)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/stitch.odb FORCE
 	@$(STAMP) $@ $(CTS_INPUTS)
@@ -239,6 +242,9 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/stitch.odb FORCE
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(RUN) $(BUILD_DIR)/cts.log $(OPENROAD) flow/common/cts.tcl
 	$(RUN) $(BUILD_DIR)/cts_repair.log $(OPENROAD) flow/common/cts_repair.tcl
+ifeq ($(CTS_HOLD_REPAIR),0)
+	cp $(BUILD_DIR)/cts_setup.odb $(BUILD_DIR)/cts.odb
+else
 	CORNER=SS HOLD_INPUT=cts_setup HOLD_OUTPUT=cts_hold_SS $(RUN) $(BUILD_DIR)/hold_SS.log $(OPENROAD) $(HOLD_SCRIPT)
 ifeq ($(HOLD_SHIFT),1)
 	CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts_hold_FF $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
@@ -246,6 +252,7 @@ ifeq ($(HOLD_SHIFT),1)
 	  $(RUN) $(BUILD_DIR)/hold_shift_FF.log $(OPENROAD) $(HOLD_SCRIPT)
 else
 	CORNER=FF $(call MACRO_LIBS_AT,FF) HOLD_INPUT=cts_hold_SS HOLD_OUTPUT=cts $(RUN) $(BUILD_DIR)/hold_FF.log $(OPENROAD) $(HOLD_SCRIPT)
+endif
 endif
 	$(foreach corner,$(TIMING_CORNERS),STAGE=cts CORNER=$(corner) $(call MACRO_LIBS_AT,$(corner)) PARASITICS=placement \
 	  $(RUN) $(BUILD_DIR)/cts_timing_$(corner).log $(OPENROAD) flow/common/timing.tcl || exit 1;)

@@ -123,6 +123,12 @@ CTS_HOOK_INPUTS = $(HOLD_SCRIPT) flow/rua_top/hold_corners.tcl $(PORT_CLOCK_REPO
 # session; the misses left stand in the run record
 CTS_REPAIR_TIMING_ARGS = -max_passes 5 -repair_tns 0 -skip_last_gasp
 HOLD_REPAIR_ARGS = -hold_margin 3 -max_buffer_percent 40
+# Hold is repaired at global route alone, after the clock's balance on the routes. At the tree stage the
+# trunk is timed on the placement estimate, about 55 ps later than its routes, and setup on the
+# placement estimate: in run T15, 234 of the 1,478 setup misses at global route carried hold cells
+# that the tree stage's FF session had put in (172 ps a path on average), and 204 of them would meet
+# setup without those cells.
+CTS_HOLD_REPAIR = 0
 # Delay cells for hold repair, which the platform's *xp* pattern bars elsewhere
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 LANE_INPUTS =

@@ -67,6 +67,20 @@ proc sram_input {pin} {
   return [get_pins -of_objects $buffer -filter "direction==input"]
 }
 
+# Input pin of the SRAMs' head buffer, behind its delay cells
+proc sram_head_input {} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^core_clk_sram_head\d+$} [$inst getName]]} {
+      lappend heads $inst
+    }
+  }
+  if {[llength $heads] != 1} {
+    error "cts: [llength $heads] SRAM head buffers, one expected"
+  }
+  return [get_pins [[lindex $heads 0] getName]/A]
+}
+
 # Balance the clock again on the global routes, ahead of global route's setup repair. The tree stage
 # balanced on the placement estimate, which gives every clock net M5 at its default width, while the
 # routes put the nets that drive no register on CLOCK_ROUTE_LAYERS and detour around the logic (run
@@ -148,6 +162,15 @@ proc balance_routed {} {
   set sram_target [expr {max($mean - $::env(SRAM_CLOCK_LEAD), $late - $::env(SRAM_WINDOW))}]
   puts [format "cts: routed, the top's registers' 99th percentile %.1f ps, SRAM target %.1f ps" $late $sram_target]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # The shared head's delay cells first, while the latest SRAM is late: in run T15 banks 0 to 2 ended
+  # 42 to 50 ps after their target with no cell of their own left to take off. The earlier SRAMs then
+  # get cells of their own below.
+  set head_dropped 0
+  while {[lindex [spread $srams] 2] > $sram_target + $::env(DELAY_TOLERANCE) && [drop_delay [sram_head_input]]} {
+    incr head_dropped
+    time_tree
+  }
+  puts "cts: routed, $head_dropped delay cells taken off the SRAMs' head"
   # Cells are taken off in one pass and put in another, with the routes brought up to date between
   for {set round 0} {$round < 6} {incr round} {
     set changed 0
