@@ -355,6 +355,16 @@ picture:
 	$(RUN) $(BUILD_DIR)/$(STAGE)_picture_image.log $(PYTHON_EXE) flow/common/picture_image.py \
 	  $(BUILD_DIR)/$(STAGE)_picture.txt $(BUILD_DIR)/$(STAGE)_clock.png "$(PICTURE_TITLE)"
 
+# Setup misses of one stage at SS by unit, with the tree's clocks and with ideal clocks, and the hold cells
+# on the failing paths (the top's units; STAGE as for the picture)
+setup-classes:
+	$(ROUTE_CLOCK_ENV) STAGE=$(STAGE) $(RUN) $(BUILD_DIR)/$(STAGE)_setup_classes.log $(OPENROAD) flow/rua_top/setup_classes.tcl
+	$(PYTHON) flow/rua_top/setup_classes.py $(BUILD_DIR)/$(STAGE)_setup_classes.txt $(BUILD_DIR)/$(STAGE)_setup_paths.rpt \
+	  > $(BUILD_DIR)/$(STAGE)_setup_classes.rpt
+	cat $(BUILD_DIR)/$(STAGE)_setup_classes.rpt
+
+.PHONY: setup-classes
+
 # GDS from the DEF and the kit's cell layouts
 GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(MACRO_GDS)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
