@@ -372,7 +372,9 @@ proc balance_leaves {target} {
 
   # Move late leaves in passes, timing the tree again after each, since a move loads the net it
   # joins. A leaf joins a branch net only, never another leaf's net, and the wire to it counts at
-  # LEAF_WIRE_DELAY ps a um.
+  # LEAF_WIRE_DELAY ps a um. Each net takes at most one leaf a pass, and none whose driver is a delay
+  # cell: in run T16's global route, 68 leaves moved in one pass, up to 15 of them onto one delay
+  # cell's net, and the registers below that net ended at up to 801.9 ps.
   set moved 0
   set stuck 0
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -391,12 +393,17 @@ proc balance_leaves {target} {
       if {$driver eq ""} {
         continue
       }
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      if {[string match HB* $master] || $master eq $::env(FINE_DELAY_CELL)} {
+        continue
+      }
       lassign [instance_location [get_cells -of_objects $driver]] x y
       lappend points [list $name [latency $driver] $x $y]
     }
 
     set moves 0
     set stuck 0
+    set taken [dict create]
     foreach leaf $leaves {
       lassign $leaf net input mean
       if {$mean <= $target + $margin} {
@@ -415,7 +422,8 @@ proc balance_leaves {target} {
         lassign $point name arrival px py
         set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
         set reach [expr {$arrival + $distance * $::env(LEAF_WIRE_DELAY)}]
-        if {$distance <= $::env(LEAF_REACH) && $reach + $stage + 20.0 <= $target && $reach > $best_arrival} {
+        if {$distance <= $::env(LEAF_REACH) && $reach + $stage + 20.0 <= $target && $reach > $best_arrival
+            && ![dict exists $taken $name]} {
           set best $name
           set best_arrival $reach
         }
@@ -428,6 +436,7 @@ proc balance_leaves {target} {
       set old_net [get_nets -of_objects $input]
       disconnect_pin $old_net $input
       connect_pin $best $input
+      dict set taken $best 1
       incr moves
       puts [format "cts: leaf %s moved from %.1f ps onto %s, %.1f ps with its wire" $net $mean $best $best_arrival]
     }
