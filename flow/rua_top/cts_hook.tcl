@@ -372,9 +372,11 @@ proc balance_leaves {target} {
 
   # Move late leaves in passes, timing the tree again after each, since a move loads the net it
   # joins. A leaf joins a branch net only, never another leaf's net, and the wire to it counts at
-  # LEAF_WIRE_DELAY ps a um. Each net takes at most one leaf a pass, and none whose driver is a delay
-  # cell: in run T16's global route, 68 leaves moved in one pass, up to 15 of them onto one delay
-  # cell's net, and the registers below that net ended at up to 801.9 ps.
+  # LEAF_WIRE_DELAY ps a um. On the global routes each net takes at most one leaf a pass, and none
+  # whose driver is a delay cell: in run T16's global route, 68 leaves moved in one pass, up to 15 of
+  # them onto one net, and the registers below that net ended at up to 801.9 ps. The tree stage keeps
+  # its moves, which the limit cut from 48 to 30 there and left 65 leaves late (run T17's first try).
+  set routed [grt::have_routes]
   set moved 0
   set stuck 0
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -394,7 +396,7 @@ proc balance_leaves {target} {
         continue
       }
       set master [get_property [get_cells -of_objects $driver] ref_name]
-      if {[string match HB* $master] || $master eq $::env(FINE_DELAY_CELL)} {
+      if {$routed && ([string match HB* $master] || $master eq $::env(FINE_DELAY_CELL))} {
         continue
       }
       lassign [instance_location [get_cells -of_objects $driver]] x y
@@ -423,7 +425,7 @@ proc balance_leaves {target} {
         set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
         set reach [expr {$arrival + $distance * $::env(LEAF_WIRE_DELAY)}]
         if {$distance <= $::env(LEAF_REACH) && $reach + $stage + 20.0 <= $target && $reach > $best_arrival
-            && ![dict exists $taken $name]} {
+            && !($routed && [dict exists $taken $name])} {
           set best $name
           set best_arrival $reach
         }
