@@ -79,7 +79,10 @@ export TRUNK_SEGMENT = 160
 export TRUNK_RISE = 8.0
 # The tree's end branches run this far above the trunk's pair buffers (um)
 export END_BRANCH_RISE = 3.0
-export TRUNK_NDR = M4:M7 *2
+# Double width and spacing on the trunk's own layers: with M4 and M5 in the rule too, run T15's
+# detailed route was left with 42 to 82 Rect Only violations on M5 where the trunk's via stacks met
+# double-width stubs, which more iterations did not clear
+export TRUNK_NDR = M6:M7 *2
 # Trunk wire for its latency at the tree stage (kohm/um, fF/um), set to what global route gives the
 # trunk on M6 and M7: on run T12's tree stage, global route put the partitions' pins at 243.0 to
 # 248.0 ps, and this wire puts them at 241.8 to 243.7 ps on the placement estimate. The kit's M6 and
