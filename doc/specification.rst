@@ -79,7 +79,7 @@ The tree builder's tree hangs on one tap beside the center buffer. Its head buff
 
 The placement estimate gives every clock net M5 resistance at its default width, so the tree stage times the trunk with a wire of its own when it sets the root delay: 11.0 ohm/um and 0.17 fF/um, the wire that reproduces the trunk's latency on its global routes. On run T12's tree stage, global route on M6 and M7 put the four pins at 243.0 to 248.0 ps at SS, and this wire puts them at 241.8 to 243.7 ps. The kit's M6 and M7 resistance halved for the double width (6.1 ohm/um) gave 205.3 to 206.4 ps, because the routes detour round the logic and climb to M6 through via stacks. The stage's later reports, which use the estimate for every net, show the partitions later than that.
 
-Global route balances the clock again on its routes, before its setup repair (``flow/rua_top/route_balance.tcl``), since the tree stage balanced on an estimate that the routes do not follow: on run T12's routes the SRAMs' clock pins spread from 426 to 503 ps against 417 to 439 ps estimated. The target is again the partitions' mean, now by the trunk's routes. The tree's head loses or gains delay cells until the top's registers' mean is within 8 ps of it, late leaves lose the delay cells that the tree stage gave them and then move as in the tree stage, short leaves get delay cells, and each SRAM's buffer loses or gains delay cells until its pin is within 15 ps of its target. While the latest SRAM is later than that, the SRAMs' shared head first loses its delay cells one at a time, since in run T15 banks 0 to 2 ended 42 to 50 ps after their target with no delay cell of their own left.
+Global route balances the clock again on its routes, before its setup repair (``flow/rua_top/route_balance.tcl``), since the tree stage balanced on an estimate that the routes do not follow: on run T12's routes the SRAMs' clock pins spread from 426 to 503 ps against 417 to 439 ps estimated. The target is again the partitions' mean, now by the trunk's routes. The tree's head loses or gains delay cells until the top's registers' mean is within 8 ps of it, late leaves lose the delay cells that the tree stage gave them, short leaves get delay cells (no leaf moves on the routes: in runs T16 and T17 the moves loaded the nets they joined and spread the registers to 801.9 ps, or put their mean 63 ps after the target), and each SRAM's buffer loses or gains delay cells until its pin is within 15 ps of its target. While the latest SRAM is later than that, the SRAMs' shared head first loses its delay cells one at a time, since in run T15 banks 0 to 2 ended 42 to 50 ps after their target with no delay cell of their own left.
 
 Paths between a partition and the top's registers keep about 350 ps of unshared clock path at FF, whose 5% derates take about 35 ps of hold. They get hold delay cells after the tree is balanced, because they have nearly a cycle of setup room. At the top, hold is repaired at global route alone, after the clock's balance on the routes (``CTS_HOLD_REPAIR = 0``): the tree stage times the trunk and the data wires on the placement estimate, and in run T15 the hold cells that its FF session had put in sat on 234 of the 1,478 paths that missed setup at global route (172 ps a path on average), 204 of which would have met without them (``make setup-classes``). Hold repair at SS runs alone; hold repair at FF runs with SS loaded in the same session, so that each delay cell it puts in keeps every path's setup at SS (``flow/rua_top/hold_corners.tcl``). That session leaves out hold at the transmit lanes' ports, whose reference clocks ``tx_fclk`` are generated clocks, to which OpenSTA gives the slow corner's latency at the fast corner when both corners are loaded; the timing reports and sign-off judge them one corner at a time. Every session at FF or TT reads the partition's view of its own corner.
 

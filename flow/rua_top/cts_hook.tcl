@@ -372,14 +372,14 @@ proc balance_leaves {target} {
 
   # Move late leaves in passes, timing the tree again after each, since a move loads the net it
   # joins. A leaf joins a branch net only, never another leaf's net, and the wire to it counts at
-  # LEAF_WIRE_DELAY ps a um. On the global routes each net takes at most one leaf a pass, and none
-  # whose driver is a delay cell: in run T16's global route, 68 leaves moved in one pass, up to 15 of
-  # them onto one net, and the registers below that net ended at up to 801.9 ps. The tree stage keeps
-  # its moves, which the limit cut from 48 to 30 there and left 65 leaves late (run T17's first try).
-  set routed [grt::have_routes]
+  # LEAF_WIRE_DELAY ps a um. On the global routes no leaf moves: there the moves loaded the nets they
+  # joined, and the top's registers ended at up to 801.9 ps (run T16, 68 moves in one pass) or with
+  # their mean 63 ps after the target (run T17, 91 moves at most one a net a pass), where run T15,
+  # which moved none, ended them at 487.0 to 564.5 ps.
   set moved 0
   set stuck 0
-  for {set pass 0} {$pass < 3} {incr pass} {
+  set passes [expr {[grt::have_routes] ? 0 : 3}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
     time_tree
     set leaves [register_leaves]
     set leaf_nets [dict create]
@@ -395,17 +395,12 @@ proc balance_leaves {target} {
       if {$driver eq ""} {
         continue
       }
-      set master [get_property [get_cells -of_objects $driver] ref_name]
-      if {$routed && ([string match HB* $master] || $master eq $::env(FINE_DELAY_CELL))} {
-        continue
-      }
       lassign [instance_location [get_cells -of_objects $driver]] x y
       lappend points [list $name [latency $driver] $x $y]
     }
 
     set moves 0
     set stuck 0
-    set taken [dict create]
     foreach leaf $leaves {
       lassign $leaf net input mean
       if {$mean <= $target + $margin} {
@@ -424,8 +419,7 @@ proc balance_leaves {target} {
         lassign $point name arrival px py
         set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
         set reach [expr {$arrival + $distance * $::env(LEAF_WIRE_DELAY)}]
-        if {$distance <= $::env(LEAF_REACH) && $reach + $stage + 20.0 <= $target && $reach > $best_arrival
-            && !($routed && [dict exists $taken $name])} {
+        if {$distance <= $::env(LEAF_REACH) && $reach + $stage + 20.0 <= $target && $reach > $best_arrival} {
           set best $name
           set best_arrival $reach
         }
@@ -438,7 +432,6 @@ proc balance_leaves {target} {
       set old_net [get_nets -of_objects $input]
       disconnect_pin $old_net $input
       connect_pin $best $input
-      dict set taken $best 1
       incr moves
       puts [format "cts: leaf %s moved from %.1f ps onto %s, %.1f ps with its wire" $net $mean $best $best_arrival]
     }
