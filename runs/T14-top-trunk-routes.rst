@@ -111,3 +111,28 @@ The figures are the stage's own reports (``grt_SS.rpt``, ``grt_FF.rpt``, with th
 The picture of run T15's global route is ``runs/rua_top/T15_grt_clock.png`` (``make DESIGN=rua_top picture STAGE=grt`` at commit dbf04f6, two threads). The worst path leaves ``u_bank0`` at the west of the bank cluster, runs east under the SRAMs to the crossbar's cells beside ``u_bank7``, and comes back west to ``select_update_q[191]``, which lies above ``u_port1``, west of the cluster: the crossbar's first stage and its select registers are placed apart, and both away from the SRAMs that feed them. The trunk's guides leave its row above the cluster's center by up to about 29 um, less than on M4 and M5 (37 um), and the busiest bins (up to 66%) lie in the logic over the cluster.
 
 After this record's runs, commit 903ed44 ends the balance's route session once instead of timing the tree in a fresh session and ending that one again. Tried on run T12's routes with the 99th-percentile target, it ran through without a crash and gave the SRAMs 477.4 to 500.7 ps and the top's registers 481.9 to 619.0 ps (mean 517.1 ps, 99th percentile 577.0 ps); run T15 used the version before it.
+
+Run T15: detailed route, final stage and checks
+-----------------------------------------------
+
+Run T15's detailed routing from ``grt.odb`` (eight threads, started again in a later stop) took 179 minutes: 43,725 violations after its first pass, 10,532 after the second, 64 from the fifth on, and 9 at the end of its 64 iterations, all Rect Only on M5 on the trunk's center nets (``core_clk_trunk_center_in`` and ``_out``). From the 16th iteration the violations were Rect Only on M5 at the trunk's via stacks, where the double-width rule (``TRUNK_NDR = M4:M7 *2``) met M5, and the router cleared the pair nets' share by taking them off their M6 guides: ``core_clk_trunk_east_pair_in`` ended with 145.0 um of M2, ``west_pair_out`` with 194.4 um of M2 and ``east_pair_out`` with 102.5 um of M4 (wire lengths read from ``route.odb``). Antennas: none. Commit d2a3980 gives the rule M6 and M7 alone.
+
+==========================================================  ===================  ===================
+Figure (final stage, extracted)                             Run T7               Run T15
+==========================================================  ===================  ===================
+setup at SS before / after the ECO (ps)                     not recorded / -244  -187.0 / -164.1
+TNS at SS (ns)                                              -144.7               -58.2
+hold at SS / FF after the ECO (ps)                          -73.4 / -98.5        -22.9 / -48.0
+setup at FF (ps)                                            +25.2                +53.6
+ECO swaps at SS / FF                                        not recorded         3,059 / 246
+slew misses after the ECO, SS / FF                          64 / 39 (sign-off)   126 / 124
+partitions' clock pins (ps)                                 not built            336.6 to 370.8
+top's sinks (ps, check-clocks)                              up to 891.7          478.6 to 575.9, skew
+                                                                                 97.3
+core_clk through the hierarchy (ps, check-flat)             891.7, skew 340.4    677.5, skew 198.9
+utilization, SLVT share (check-cells)                       47.6%, 11.7%         47.5%, 11.1%
+==========================================================  ===================  ===================
+
+Timing is the final stage's own reports (``final_SS.rpt``, ``final_FF.rpt``) and the ECO's logs (``eco_SS.log``, ``eco_FF.log``). ``make check-clocks`` passes on the top's own sinks (12,636, within 600 ps and 100 ps), and shows the partitions' pins 90 to 120 ps later than global route's estimate (247.7 to 253.9 ps), because of the pair nets' M2 and M4 detours above. ``make check-flat`` with four copies of run P15's partition therefore fails: the partitions' registers end after the top's, core_clk reaches its registers at up to 677.5 ps with 198.9 ps of skew at SS, and hold misses by 22.9 ps at SS and 62.3 ps at FF, while every driver had parasitics (0 unannotated, 0 partly annotated, 5,787 unloaded drivers not judged). Setup at FF passes there (+53.6 ps). ``make check-cells`` passes (47.5% utilization, 11.1% SLVT, channels within 12 um).
+
+Before the top's sign-off, ``make gds`` in run T15's folder also wrote the partition's GDS again, since its stamp from run P15's commit differs from that of commit dbf04f6, and the new file's hash differed from the one run P15's sign-off had judged. The signed-off file was copied back from run T14's folder, where that sign-off ran (sha256 42bed024...), and the top's GDS was streamed again from it by the gds recipe's command.
