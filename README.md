@@ -12,11 +12,11 @@ The design is not signed off. The partition signs off, and the top does not. Eve
 
 The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder.
 
-The top's last routed result is still run T7 (commit 87dda82), on the earlier clock plan. Its whole sign-off run (SIGNOFF FAIL) passed 22 checks, and missed setup by 244 ps at SS and hold by 99 ps at FF, with `core_clk` reaching the registers at up to 892 ps and 340 ps of skew through the hierarchy, against 600 and 100 ps. Runs T8 to T15 did not reach a routed result.
+The top's first routed result on the trunk is run T15 (commit dbf04f6, branch t15, record `runs/T14-top-trunk-routes.rst`), which takes run T14's tree stage through global route, detailed route (179 minutes at eight threads) and the ECO. After the ECO it misses setup by 164.1 ps at SS (TNS -58.2 ns) and hold by 22.9 ps at SS and 48.0 ps at FF in the final stage's own reports; detailed routing left 9 Rect Only violations on M5 on the trunk's center nets. `make check-clocks` passes on the top's own sinks (478.6 to 575.9 ps, 97.3 ps of skew at SS), but the routed trunk reaches the partitions' pins at 336.6 to 370.8 ps, since the router took the trunk's pair nets off their M6 guides onto M2 and M4 while it fought the Rect Only violations, so `make check-flat` fails: core_clk reaches its registers through the hierarchy at up to 677.5 ps with 198.9 ps of skew. Run T7 (commit 87dda82), on the earlier clock plan, missed setup by 244 ps and hold by 99 ps in its sign-off, with 892 ps of insertion and 340 ps of skew through the hierarchy.
 
-Runs T12 and T13 built the trunk of the specification's section on the distribution of `core_clk` (record `runs/T12-top-trunk.rst`). Global route put the trunk on M4 and M5 and out of its row, so it reached the partitions at 290.4 to 295.8 ps, over the 250 ps budget, and the partitions' registers ended about 80 ps after the top's. Run T14 (branch t14, record `runs/T14-top-trunk-routes.rst`) routes every clock net that drives no register on M6 and M7, times the trunk at the tree stage with the wire that reproduces those routes, repairs hold at FF with setup at SS loaded in the same session, and reads the partitions' FF and TT views in every session of those corners, where the flow had read their SS view. At its tree stage the trunk reaches the partitions at 247.9 to 249.8 ps, and every sink lies between 483.3 and 578.5 ps, a window of 95.2 ps (partitions' registers 482.6 to 550.7 ps, top's 484.1 to 578.5 ps, SRAMs 483.3 to 511.9 ps). At global route the trunk reaches them at 247.7 to 253.9 ps, and the top's registers lie between 476.1 and 609.2 ps before the new balance on the routes. That balance moved the clock inputs of late clock gates, which loaded the nets they joined and spread the registers to 776.6 ps, so the stage was stopped. These figures rest on the placement and global-route estimates and the typical-only SRAM model and are estimates.
+Runs T12 to T15 built the trunk of the specification's section on the distribution of `core_clk` (records `runs/T12-top-trunk.rst` and `runs/T14-top-trunk-routes.rst`): the trunk and every clock net that drives no register route on M6 and M7 from global route on, the tree stage times the trunk with the wire that reproduces its routes, and global route balances the clock again on its routes. At run T15's global route every sink lay between 478.8 and 564.5 ps (85.7 ps, estimates), and the trunk reached the partitions at 247.7 to 253.9 ps.
 
-Run T15 (commit dbf04f6, branch t15) takes run T14's tree stage through global route with the gate moves taken out. After the balance on the routes, every sink lies between 478.8 and 564.5 ps at SS, a window of 85.7 ps that ends by 600 ps: the partitions' registers 482.4 to 554.8 ps (trunk 247.7 to 253.9 ps), the top's 487.0 to 564.5 ps with a mean of 526.6 ps, and the SRAMs 478.8 to 531.5 ps. The SRAMs of banks 0 to 2 end 42 to 50 ps after their target of 481.6 ps, since the balance found no delay cell left to take off their branches, so they do not all lead the registers as planned. These are estimates on the global routes. After its repairs run T15's global route misses setup at SS by 261.4 ps, on the read crossbar's path from the SRAMs, and meets hold at SS and FF (+3.5 and +3.0 ps) with 539 hold cells, against -464.7 ps, -117.3 ps and 2,807 cells in run T12. Its detailed routing was still in its first pass (25,947 violations at 80% after 26 minutes) when this README was last written, and no run of the trunk has been routed yet.
+Run T16 (commit 8d3d5eb, record `runs/T16-top-hold-at-route.rst`) repairs the top's hold at global route alone: in run T15, 204 of the 1,478 setup misses at global route would have met without the hold cells that the tree stage had put in (`make setup-classes`). At its global route, setup at SS went from -261.4 to -152.1 ps (TNS -135.4 to -111.1 ns) with 1,579 hold cells in place of 2,790, and the SRAMs ended within 17 ps of their target; hold was left at -16.8 ps at FF, under leaves that the balance's leaf moves had made late (up to 801.9 ps). Run T17, with the moves limited, was worse (-262.9 ps), so commit f31a156 takes the leaf moves off the global routes, and commit d2a3980 gives the trunk's double-width rule M6 and M7 alone. Neither has been run yet. What remains at SS is mostly the write windows' logic: at run T16's global route 879 endpoints fail with ideal clocks, on paths of about 1,000 ps and 32 cells that cross the write arbiter, the bin state and two windows. No clock plan mends those; they need the RTL's arbitration paths or their synthesis across the module boundaries changed. These figures rest on the global-route estimate and the typical-only SRAM model and are estimates.
 
 The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Since commit a5d6fdc the bank channel selects each bank's write data by the window's registered bank bit alone, one register for each window and bank, so the credit register that run T7's worst path started from no longer drives that select. In run T11's synthesized netlist each of these 40 registers drives 138 loads.
 
@@ -37,20 +37,20 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 336.0 ps, 66.2 ps | `check-clocks`, P15 (455c903) |
 | rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 157.7 ps, 16.9 ps | `check-clocks`, P15 (455c903) |
 | Per-lane spread at SS | at most 40 ps | RX 31.8 to 36.1 ps, TX 20.8 to 35.6 ps | `check-lanes`, P15 (455c903) |
-| SLVT share | at most 25% of cells | 1.7% in the partition, 11.7% at the top | `check-cells`, P14 (5aceab7) and T7 (87dda82) |
+| SLVT share | at most 25% of cells | 1.7% in the partition, 11.1% at the top | `check-cells`, P14 (5aceab7) and T15 (dbf04f6) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run | `check-loops`, b9400d7 |
-| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 247.9 to 249.8 ps at the tree stage, 247.7 to 253.9 ps at global route (estimates; run T12: 290.4 to 295.8 ps at global route) | T14 (98de931), T15 (dbf04f6) |
-| core_clk window over every sink | at most 100 ps, ending by 600 ps | 483.3 to 578.5 ps (95.2 ps) at the tree stage of T14; 478.8 to 564.5 ps (85.7 ps) after the balance at T15's global route (estimates) | T14 (98de931), T15 (dbf04f6) |
+| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 336.6 to 370.8 ps routed (pair nets detoured on M2 and M4); 247.7 to 253.9 ps at global route (estimate) | `check-clocks`, T15 (dbf04f6) |
+| core_clk window over every sink | at most 100 ps, ending by 600 ps | top's sinks 478.6 to 575.9 ps routed; through the hierarchy up to 677.5 ps, 198.9 ps of skew; 478.8 to 564.5 ps (85.7 ps) at global route (estimate) | `check-clocks` and `check-flat`, T15 (dbf04f6) |
 | Top cells, own | planned 68,500, ceiling 137,000 (205,500 with sign-off's margin) | 68,013 synthesized; 62,338 in run T7's routed netlist, buffers and ties aside | synthesis, T12; sign-off, T7 (87dda82) |
-| Top utilization | 46%, within 3 points | 47.6% routed | `check-cells`, T7 (87dda82) |
+| Top utilization | 46%, within 3 points | 47.5% routed | `check-cells`, T15 (dbf04f6) |
 | Top die area | at most 212,000 um² | 205,047 um², 1007.2 x 203.6 um | sign-off of T7 (87dda82) |
 | Top IR drop | 1.5% of the supply | 0.97% VDD, 0.92% VSS, with the partitions drawing no current | sign-off, T7 (87dda82) |
-| Top setup slack | 0 at sign-off | -244 ps (SS), 1,958 endpoints; -261.4 ps at T15's global route | sign-off, T7 (87dda82); flow, T15 (dbf04f6) |
-| Top hold slack | 0 at sign-off | -99 ps (FF), 228 endpoints; +3.0 ps (FF) at T15's global route | sign-off, T7 (87dda82); flow, T15 (dbf04f6) |
-| Top detailed route | no violations | none, after 9 iterations in 50 minutes | T7 (87dda82) |
-| core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 891.7 ps, 340.4 ps in flat timing | `check-flat` and `check-clocks`, T7 (87dda82) |
-| Flat timing | met at SS and FF | setup -244.2 ps SS, +25.2 ps FF; hold -125.0 ps SS, -113.8 ps FF | `check-flat`, T7 (87dda82) with P11 |
+| Top setup slack | 0 at sign-off | -164.1 ps (SS) after the ECO; -152.1 ps at T16's global route | final stage, T15 (dbf04f6); flow, T16 (8d3d5eb) |
+| Top hold slack | 0 at sign-off | -22.9 ps (SS), -48.0 ps (FF) after the ECO | final stage, T15 (dbf04f6) |
+| Top detailed route | no violations | 9 Rect Only on M5 on the trunk after 64 iterations in 179 minutes (T7: none, 50 minutes) | T15 (dbf04f6) |
+| core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
+| Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
 | Coverage of the benches | 90% of lines and branches | top 99.7% and 99.3%, partition 99.2% and 98.5% | CI, cb6f317 |
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 17, partition 28 and 19 | CI, cb6f317 |
@@ -60,13 +60,12 @@ Closed: the specification, models, RTL and testbench at full size; the partition
 
 Open work, in the order it blocks sign-off:
 
-- The top's setup at SS on the read crossbar's path from the SRAMs (-261.4 ps at run T15's global route), and the top's routed result on the trunk: run T15's detailed routing, the final stage, `check-clocks`, `check-flat` and a top sign-off beside run P15's. No run of the trunk has been routed yet.
-- The tree stage's sessions time the trunk on the M5 estimate, about 55 ps later than its routes, so the tree stage's hold repair puts delay on paths into the partitions that the routes do not need (runs T14 and T15: 1,067 and 1,184 cells at SS and FF).
-- The clock on the routes: about 1% of the top's registers end after 541 ps (gated leaves, which do not move), the SRAMs of banks 0 to 2 end after their target, and the trunk is up to 3.9 ps over its 250 ps (run T15's global route, estimates).
-- The read crossbar's first stage, which lies far from the SRAMs. Placing it over the bank cluster by region made global placement diverge (run T12).
-- The top's slew, clock-pin slew and port skew (run T7), its IR drop with the partitions' current, and its RTL comparison, which sign-off's `rtl` check could not run on this machine (a 'tool:' row; `check-rtl-equiv` stands in; not tried again, since no final netlist of the top exists from the present flow).
+- The top's setup at SS in the write windows: paths of about 1,000 ps across the write arbiter, the bin state and two windows, which miss with ideal clocks too (879 endpoints at run T16's global route; -72.7 ps already at placement). They need the arbitration paths of the RTL, or their synthesis across the module boundaries, changed.
+- The routed trunk: run T15's router moved the trunk's pair nets onto M2 and M4 while clearing Rect Only violations at the double-width rule's M5 via stacks, so the partitions' pins came 90 to 120 ps late and 9 violations stayed. Commit d2a3980 confines the rule to M6 and M7; not run yet.
+- The clock's balance on the routes without leaf moves (commit f31a156), and hold at global route alone (run T16: -16.8 ps left at FF under its late leaves); not run together yet.
+- Slew after routing (126 pins over at SS after run T15's ECO, mostly buffers of the fastest flavor on long wires in the bank channel and the read crossbar), the top's port skew and clock-pin slew, its IR drop with the partitions' current, and its RTL comparison (a 'tool:' row: tried again on run T15 with 32 GB of swap added, and stopped by the kernel for memory again).
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 02b4f89, `.ci/run` passed all eight steps in 54 minutes 52 seconds from a clean clone with an empty HOME, beside the top's global route and the partition's sign-off; at bb0f224 it took 40 minutes 44 seconds. Later commits change the global route stage's clock balance, which CI does not run, the partition's `[[retimed]]` entry, which only the `rtl` check reads (CI runs none; `signoff validate` passes), and documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv` or `check-loops`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit c353435, `.ci/run` passed all eight steps in 46 minutes 35 seconds from a clean clone with an empty HOME, beside run T15's detailed route and run T16's tree stage; at 02b4f89 it took 54 minutes 52 seconds. Later commits change the top's tree stage and global route settings and hooks (which CI does not run), add `make setup-classes` (not run in CI), and change records and documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv` or `check-loops`.
 
 ## Using the repository
 
