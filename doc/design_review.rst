@@ -131,12 +131,12 @@ The plan was reviewed twice before design work. The first review (D1 to D13) wor
      - Hold across the partition boundary. Registers of the partition and of the top share only the trunk, so about 350 ps of clock path at FF is not in common. Its 5% derates alone take about 35 ps of hold from a path with about 20 ps of wire delay.
      - serious
      - The top's tree taps the trunk as low as the window allows. These paths take hold delay cells after the tree is balanced, since they have almost a cycle of setup room.
-     - Run T12: hold repair after the balanced tree put 216 and 724 delay cells in at the tree stage and 1,383 and 1,424 at global route (SS and FF), where the trunk's own wire brings the partitions' pins about 90 ps earlier. Six of them landed on a write-data path that setup at SS could not pay for, which stays open. Run T14: hold repair at FF now runs with SS loaded, so that each cell keeps setup at SS, and reads the partitions' FF views, where it read their SS views before; at the tree stage it put 1,067 and 1,184 cells in (SS, then FF with SS). Routed hold is not measured yet.
+     - Run T12: hold repair after the balanced tree put 216 and 724 delay cells in at the tree stage and 1,383 and 1,424 at global route (SS and FF), where the trunk's own wire brings the partitions' pins about 90 ps earlier. Six of them landed on a write-data path that setup at SS could not pay for, which stays open. Run T14: hold repair at FF now runs with SS loaded, so that each cell keeps setup at SS, and reads the partitions' FF views, where it read their SS views before; at the tree stage it put 1,067 and 1,184 cells in (SS, then FF with SS). Routed, run T15 missed hold by 48.0 ps at FF after its ECO, and by 62.3 ps in flat timing, with the partitions' pins 90 to 120 ps late on the trunk's detoured routes. Run T16 repairs hold at global route alone (612 and 967 cells), and left -16.8 ps at FF at global route; the item stays open.
    * - C4
      - The partition's insertion is already over the 340 ps that the revised clock plan gives it (341.5 ps in run P14 by ``check-clocks``), and a change to its tree would reopen a partition that is one item from a pass.
      - minor
      - The partition's tree stays as in run P14. The trunk gets 250 ps, with stronger buffers or wider wires if it misses.
-     - ``check-clocks`` on the partition (runs P14 and P15, 341.5 and 336.0 ps). Run T12: the trunk reaches the four partitions' pins at 211.0 to 212.1 ps at SS at the tree stage (estimate with the trunk's own wire) and at 290.4 to 295.8 ps at global route, where it ran on M4 and M5. Run T14, with the trunk's routes on M6 and M7 and its wire at the tree stage set to them: 247.9 to 249.8 ps at the tree stage and 247.7 to 253.9 ps at global route (estimates), within 6.2 ps of each other but up to 3.9 ps over the 250 ps, which stays open until a routed run measures it.
+     - ``check-clocks`` on the partition (runs P14 and P15, 341.5 and 336.0 ps). Run T12: the trunk reaches the four partitions' pins at 211.0 to 212.1 ps at SS at the tree stage (estimate with the trunk's own wire) and at 290.4 to 295.8 ps at global route, where it ran on M4 and M5. Run T14, with the trunk's routes on M6 and M7 and its wire at the tree stage set to them: 247.9 to 249.8 ps at the tree stage and 247.7 to 253.9 ps at global route (estimates), within 6.2 ps of each other but up to 3.9 ps over the 250 ps. Routed in run T15: 336.6 to 370.8 ps (``check-clocks``), since detailed routing moved the pair nets onto M2 and M4 while clearing Rect Only violations at the double-width rule's M5 via stacks; the rule is on M6 and M7 alone from commit d2a3980, not yet routed. Open.
    * - C5
      - The borrow on the read path is smaller after OCV and uses the whole window. The derates on 200 to 300 ps of SRAM and crossbar branches not in common take about 25 ps of a 90 ps offset, and a spread of 100 ps leaves no margin.
      - minor
