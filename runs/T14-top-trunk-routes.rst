@@ -136,3 +136,5 @@ utilization, SLVT share (check-cells)                       47.6%, 11.7%        
 Run T7's figures are its sign-off's (s-o) or check-flat's, as marked. Run T15's timing is the final stage's own reports (``final_SS.rpt``, ``final_FF.rpt``) and the ECO's logs (``eco_SS.log``, ``eco_FF.log``). ``make check-clocks`` passes on the top's own sinks (12,636, within 600 ps and 100 ps), and shows the partitions' pins 90 to 120 ps later than global route's estimate (247.7 to 253.9 ps), because of the pair nets' M2 and M4 detours above. ``make check-flat`` with four copies of run P15's partition therefore fails: the partitions' registers end after the top's, core_clk reaches its registers at up to 677.5 ps with 198.9 ps of skew at SS, and hold misses by 22.9 ps at SS and 62.3 ps at FF, while every driver had parasitics (0 unannotated, 0 partly annotated, 5,787 unloaded drivers not judged). Setup at FF passes there (+53.6 ps). ``make check-cells`` passes (47.5% utilization, 11.1% SLVT, channels within 12 um).
 
 Before the top's sign-off, ``make gds`` in run T15's folder also wrote the partition's GDS again, since its stamp from run P15's commit differs from that of commit dbf04f6, and the new file's hash differed from the one run P15's sign-off had judged. The signed-off file was copied back from run T14's folder, where that sign-off ran (sha256 42bed024...), and the top's GDS was streamed again from it by the gds recipe's command.
+
+The picture of run T15's final database is ``runs/rua_top/T15_final_clock.png`` (``make DESIGN=rua_top picture STAGE=final`` at commit dbf04f6, two threads). It draws the clock nets along their global-route guides, not their detailed routes, so it does not show the pair nets' detours, and it times its worst path on the global-route estimate (-259.2 ps), not on the extraction; the filler cells hide the logic's colors.
