@@ -79,10 +79,13 @@ export TRUNK_SEGMENT = 160
 export TRUNK_RISE = 8.0
 # The tree's end branches run this far above the trunk's pair buffers (um)
 export END_BRANCH_RISE = 3.0
-# Double width and spacing on the trunk's own layers: with M4 and M5 in the rule too, run T15's
+# Triple width and spacing on the trunk's own layers. With M4 and M5 in the rule too, run T15's
 # detailed route was left with 42 to 82 Rect Only violations on M5 where the trunk's via stacks met
-# double-width stubs, which more iterations did not clear
-export TRUNK_NDR = M6:M7 *2
+# wide stubs, which more iterations did not clear. At double width, sign-off's DRC deck found the
+# kit's W.3 rules broken on run T15's trunk (a width may not be an even multiple of the minimum: 18
+# markers on M4, 5 on M5, 8 on M6, 2 on M7) and M5.AUX.3 (M5 may not bend) at its center; an odd
+# multiple keeps W.3. Not yet routed at triple width.
+export TRUNK_NDR = M6:M7 *3
 # Trunk wire for its latency at the tree stage (kohm/um, fF/um), set to what global route gives the
 # trunk on M6 and M7: on run T12's tree stage, global route put the partitions' pins at 243.0 to
 # 248.0 ps, and this wire puts them at 241.8 to 243.7 ps on the placement estimate. The kit's M6 and
