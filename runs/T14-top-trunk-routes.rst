@@ -138,3 +138,11 @@ Run T7's figures are its sign-off's (s-o) or check-flat's, as marked. Run T15's 
 Before the top's sign-off, ``make gds`` in run T15's folder also wrote the partition's GDS again, since its stamp from run P15's commit differs from that of commit dbf04f6, and the new file's hash differed from the one run P15's sign-off had judged. The signed-off file was copied back from run T14's folder, where that sign-off ran (sha256 42bed024...), and the top's GDS was streamed again from it by the gds recipe's command.
 
 The picture of run T15's final database is ``runs/rua_top/T15_final_clock.png`` (``make DESIGN=rua_top picture STAGE=final`` at commit dbf04f6, two threads). It draws the clock nets along their global-route guides, not their detailed routes, so it does not show the pair nets' detours, and it times its worst path on the global-route estimate (-259.2 ps), not on the extraction; the filler cells hide the logic's colors.
+
+Run T15's sign-off
+------------------
+
+``signoff run signoff/rua_top.toml -j 8`` (sign-off 1.6d) ran in run T15's build folder, beside run P15's passing sign-off of the partition, from 20:13 UTC; at 23:26, after 3 h 13 min, routing, macros, levels, goals and record had not reported yet (lines in ``runs/rua_top/T15_signoff.txt``). Passed: lock, structure, design, bench, equiv, coverage, gatesim, mutants, crossings, parasitics, corners, lvs, power, exceptions, constrained, sdc and placement. ``size`` failed only on its pending row, which nothing fails under now, so the row is removed. Open on pending rows: rtl (stopped by the kernel for memory again, with 32 GB of swap added, while the crossings check's Yosys held 31 GB beside it), electrical (slew only: 126, 116 and 124 pins at SS, TT and FF; the 38 scan outputs' port buffers pass), slack (setup -164.1 ps at SS on 1,240 endpoints; hold -22.9 ps at SS, -48.0 ps at FF, and up to -55.6 ps in scan shift at FF on the receive lanes' inputs into the partitions) and clocks (clock-pin slew at TT up to 128.7 ps on 30 pins; port skew passes). Failed without a pending row:
+
+- drc: the trunk's double-width rule breaks the kit's W.3 rules, which bar widths that are even multiples of the minimum (18 markers on M4, 5 on M5, 8 on M6, 2 on M7), and M5.AUX.3 (M5 may not bend) twice at the trunk's center. Commit 5d1a07e makes the rule triple width on M6 and M7.
+- grid and ir: the twelve trunk buffers' 24 supply pins are on no supply net, because the tree stage marks them dont_touch and the final stage's ``global_connect`` skips such cells, so ir could not count their current and the top's drop with the partitions' current is not measured. Commit 7381c9d connects them at the tree stage, before they are marked.

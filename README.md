@@ -12,7 +12,7 @@ The design is not signed off. The partition signs off, and the top does not. Eve
 
 The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder.
 
-The top's first routed result on the trunk is run T15 (commit dbf04f6, branch t15, record `runs/T14-top-trunk-routes.rst`), which takes run T14's tree stage through global route, detailed route (179 minutes at eight threads) and the ECO. After the ECO it misses setup by 164.1 ps at SS (TNS -58.2 ns) and hold by 22.9 ps at SS and 48.0 ps at FF in the final stage's own reports; detailed routing left 9 Rect Only violations on M5 on the trunk's center nets. `make check-clocks` passes on the top's own sinks (478.6 to 575.9 ps, 97.3 ps of skew at SS), but the routed trunk reaches the partitions' pins at 336.6 to 370.8 ps, since the router took the trunk's pair nets off their M6 guides onto M2 and M4 while it fought the Rect Only violations, so `make check-flat` fails: core_clk reaches its registers through the hierarchy at up to 677.5 ps with 198.9 ps of skew. Run T15's whole sign-off (sign-off 1.6d, in its build folder beside run P15's sign-off) was still running when this README was last written; by then setup at SS had failed (-164.1 ps on 1,240 of 27,661 endpoints), hold at SS, TT and FF and in scan shift (worst -55.6 ps at FF in shift, on the receive lanes' inputs into the partitions), and slew (126 pins at SS), while size, structure, design, bench, equiv, coverage, gatesim, mutants, crossings, parasitics, corners and LVS had passed and the 38 scan outputs' port buffers were confirmed. `rtl` was stopped by the kernel for memory again. Run T7 (commit 87dda82), on the earlier clock plan, missed setup by 244 ps and hold by 99 ps in its sign-off, with 892 ps of insertion and 340 ps of skew through the hierarchy.
+The top's first routed result on the trunk is run T15 (commit dbf04f6, branch t15, record `runs/T14-top-trunk-routes.rst`), which takes run T14's tree stage through global route, detailed route (179 minutes at eight threads) and the ECO. After the ECO it misses setup by 164.1 ps at SS (TNS -58.2 ns) and hold by 22.9 ps at SS and 48.0 ps at FF in the final stage's own reports; detailed routing left 9 Rect Only violations on M5 on the trunk's center nets. `make check-clocks` passes on the top's own sinks (478.6 to 575.9 ps, 97.3 ps of skew at SS), but the routed trunk reaches the partitions' pins at 336.6 to 370.8 ps, since the router took the trunk's pair nets off their M6 guides onto M2 and M4 while it fought the Rect Only violations, so `make check-flat` fails: core_clk reaches its registers through the hierarchy at up to 677.5 ps with 198.9 ps of skew. Run T15's whole sign-off (sign-off 1.6d, in its build folder beside run P15's sign-off; lines in `runs/rua_top/T15_signoff.txt`) had not finished after 3 h 13 min, when this README was last written. By then 17 checks had passed (among them crossings, lvs, power, exceptions and mutants), setup, hold, slew and clock-pin slew stood open on their pending rows, `rtl` was stopped by the kernel for memory again, and three checks failed on faults of the trunk: the DRC deck found its double-width wires breaking the kit's rule against widths that are even multiples of the minimum (33 markers), and its twelve buffers' supply pins were on no supply net, so `grid` failed and `ir` could not count their current. Commits 5d1a07e and 7381c9d address both; no run has been built with them. Run T7 (commit 87dda82), on the earlier clock plan, missed setup by 244 ps and hold by 99 ps in its sign-off, with 892 ps of insertion and 340 ps of skew through the hierarchy.
 
 Runs T12 to T15 built the trunk of the specification's section on the distribution of `core_clk` (records `runs/T12-top-trunk.rst` and `runs/T14-top-trunk-routes.rst`): the trunk and every clock net that drives no register route on M6 and M7 from global route on, the tree stage times the trunk with the wire that reproduces its routes, and global route balances the clock again on its routes. At run T15's global route every sink lay between 478.8 and 564.5 ps (85.7 ps, estimates), and the trunk reached the partitions at 247.7 to 253.9 ps.
 
