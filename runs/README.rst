@@ -38,6 +38,7 @@ T14    rua_top   global route, stopped  -454.3       -209.9    -70.1 SS    0    
 T15    rua_top   GDS                    -164.1       -58.2     -48.0 FF    0       9           68.0k  202,437 (core)   T14-top-trunk-routes.rst
 T16    rua_top   global route           -152.1       -111.1    -16.8 FF    0       n/a         68.0k  202,437 (core)   T16-top-hold-at-route.rst
 T17    rua_top   global route, stopped  -262.9       -197.7    n/a         0       n/a         68.0k  202,437 (core)   T16-top-hold-at-route.rst
+T18    rua_top   global route, running  -225.0       -148.2    n/a         0       n/a         68.0k  202,437 (core)   T16-top-hold-at-route.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
 Pictures and report excerpts of each level are in the folder of that level. Runs A1 to A3 (A1-top-arbitration.rst) compared arbitration schemes by simulation and synthesis and reached no layout stage.

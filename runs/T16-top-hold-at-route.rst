@@ -50,3 +50,8 @@ Run T17
 Run T17 (branch ``t17``) is run T16 with the leaf moves limited on the global routes and the trunk's double-width rule on M6 and M7 alone (commit d2a3980): run T15's detailed route (179 minutes at eight threads) ended with 9 Rect Only violations on M5 at the trunk's via stacks, from 42 to 82 over its later iterations, which more iterations did not clear. Its tree stage equals run T14's again (four threads; setup at SS -137.2 ps before hold, as in run T16).
 
 Global route took 71 minutes to the end of setup repair. The routed trunk reached the partitions' pins at 244.9 to 247.0 ps (estimate). With the leaf moves limited to one a net a pass, 91 leaves moved over the three passes, and the balance ended the top's registers at 483.7 to 641.3 ps with their mean at 579.0 ps, 63 ps after the target of 515.8 ps; the SRAMs followed them to 534.1 to 549.9 ps. After setup repair, setup at SS was -262.9 ps (TNS -197.7 ns), against run T16's -152.1 ps. The run was stopped in its hold repair at SS. Commit f31a156 takes the leaf moves off the global routes altogether, as in run T15, which moved none and ended the top's registers at 487.0 to 564.5 ps; the tree stage keeps its moves. No run has tried that commit yet.
+
+Run T18
+-------
+
+Run T18 (branch ``t18``, commit 8604661: run T17's settings with no leaf moves on the global routes, eight threads) repeats run T14's tree stage exactly. At its global route the balance moved no leaf and ended the top's registers at 480.6 to 601.6 ps (mean 520.7 ps), the partitions' at 479.6 to 547.9 ps and the SRAMs at 494.2 to 531.8 ps (estimates); after setup repair, setup at SS was -225.0 ps (TNS -148.2 ns), worst in ``gen_window[1].u_window/bank_q``. It was in hold repair when this stop ended, and it predates commits 7381c9d and 5d1a07e.
