@@ -277,7 +277,7 @@ proc route_trunk {} {
       incr count
     }
   }
-  puts "cts: $count trunk nets routed at double width and spacing"
+  puts "cts: $count trunk nets given the rule $::env(TRUNK_NDR)"
 }
 
 if {[[ord::get_db_block] findInst core_clk_trunk_root] eq "NULL"} {
@@ -367,8 +367,6 @@ proc register_leaves {} {
 proc balance_leaves {target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set margin $::env(LEAF_MARGIN)
-  set free [dict merge [free_tree_nets [[ord::get_db_block] findNet core_clk_tree_root]] \
-    [free_tree_nets [[ord::get_db_block] findNet core_clk_end_root]]]
 
   # Move late leaves in passes, timing the tree again after each, since a move loads the net it
   # joins. A leaf joins a branch net only, never another leaf's net, and the wire to it counts at
@@ -379,6 +377,11 @@ proc balance_leaves {target} {
   set moved 0
   set stuck 0
   set passes [expr {[grt::have_routes] ? 0 : 3}]
+  # The free tree's nets, which only the moves read
+  if {$passes} {
+    set free [dict merge [free_tree_nets [[ord::get_db_block] findNet core_clk_tree_root]] \
+      [free_tree_nets [[ord::get_db_block] findNet core_clk_end_root]]]
+  }
   for {set pass 0} {$pass < $passes} {incr pass} {
     time_tree
     set leaves [register_leaves]
