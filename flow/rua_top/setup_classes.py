@@ -44,9 +44,7 @@ def main(classes_file, paths_file):
         worst = slack if worst is None else min(worst, slack)
         data = path.split("data arrival time")[0]
         delay = sum(float(m.group(1)) for m in
-                    re.finditer(r"^\s+(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+\S*/hold\d+/Y ", data, re.M))
-        delay += sum(float(m.group(1)) for m in
-                     re.finditer(r"^\s+(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+hold\d+/Y ", data, re.M))
+                    re.finditer(r"^\s+(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+(?:\S*/)?hold\d+/Y ", data, re.M))
         if delay > 0:
             held[unit] += 1
             delays.append(delay)
