@@ -351,9 +351,6 @@ module rua_top
   logic [NUM_PORTS-1:0][UPDATE_BITS-1:0] window_in_update;
   logic [NUM_PORTS-1:0]                  window_credit;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_request;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   grant_first;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   accept_first;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   grant_second;
   logic [NUM_PORTS-1:0]                  write_valid;
   logic [NUM_PORTS-1:0][BIN_BITS-1:0]    write_bin;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_bank;
@@ -366,8 +363,7 @@ module rua_top
   logic [NUM_BINS-1:0]                   bin_full;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_accepted;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0][BIN_BITS-1:0] write_request_bin;
-  logic [NUM_BANKS-1:0]                  bank_written;
-  logic [NUM_BANKS-1:0][BIN_BITS-1:0]    bank_written_bin;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0][2:0] write_request_rank;
 
   assign window_in_valid = {host_in_ready, rxq_valid};
   assign window_in_update = {host_in_update, rxq_update};
@@ -393,15 +389,10 @@ module rua_top
       .bin_tail_row      (bin_tail_row),
       .bin_written       (bin_written),
       .bin_full          (bin_full),
-      .bank_written      (bank_written),
-      .bank_written_bin  (bank_written_bin),
-      .read_taken        (read_taken),
       .request           (write_request[port]),
-      .grant_first       (grant_first[port]),
-      .accept_first      (accept_first[port]),
-      .grant_second      (grant_second[port]),
-      .accepted          (write_accepted[port]),
       .request_bin       (write_request_bin[port]),
+      .request_rank      (write_request_rank[port]),
+      .accepted          (write_accepted[port]),
       .write_valid       (write_valid[port]),
       .write_bin         (write_bin[port]),
       .write_bank        (write_bank[port]),
@@ -413,16 +404,13 @@ module rua_top
   rua_write_arbiter #(
     .NUM_BINS (NUM_BINS)
   ) u_write_arbiter (
-    .clk              (core_clk),
-    .rst_n            (rst_n),
-    .request          (write_request),
-    .grant_first      (grant_first),
-    .accept_first     (accept_first),
-    .grant_second     (grant_second),
-    .window_accept    (write_accepted),
-    .request_bin      (write_request_bin),
-    .bank_written     (bank_written),
-    .bank_written_bin (bank_written_bin)
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .request      (write_request),
+    .request_bin  (write_request_bin),
+    .request_rank (write_request_rank),
+    .read_taken   (read_taken),
+    .accepted     (write_accepted)
   );
 
   // Bin state
@@ -436,8 +424,8 @@ module rua_top
   rua_bin_state #(
     .NUM_BINS (NUM_BINS)
   ) u_bin_state (
-    .clk              (core_clk),
-    .rst_n            (rst_n),
+    .clk          (core_clk),
+    .rst_n        (rst_n),
     .tick_period      (tick_period),
     .next_hop         (next_hop),
     .next_hop_changed (next_hop_changed),

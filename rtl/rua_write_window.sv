@@ -29,18 +29,11 @@ module rua_write_window
   input  logic [NUM_BINS-1:0]                 bin_written,
   input  logic [NUM_BINS-1:0]                 bin_full,
 
-  // Bin written on each bank in this cycle, by any window, registered
-  input  logic [NUM_BANKS-1:0]                bank_written,
-  input  logic [NUM_BANKS-1:0][BIN_BITS-1:0]  bank_written_bin,
-
-  // Bank arbitration, two rounds
-  input  logic [NUM_BANKS-1:0]                read_taken,
+  // Staged requests and the bank accepted in this cycle
   output logic [NUM_BANKS-1:0]                request,
-  input  logic [NUM_BANKS-1:0]                grant_first,
-  output logic [NUM_BANKS-1:0]                accept_first,
-  input  logic [NUM_BANKS-1:0]                grant_second,
-  output logic [NUM_BANKS-1:0]                accepted,
   output logic [NUM_BANKS-1:0][BIN_BITS-1:0]  request_bin,
+  output logic [NUM_BANKS-1:0][2:0]           request_rank,
+  input  logic [NUM_BANKS-1:0]                accepted,
 
   // Accepted write, one cycle after the accept
   output logic                                write_valid,
@@ -222,48 +215,10 @@ module rua_write_window
     request_rank_q <= request_rank_d;
   end
 
-  // Drop a staged request whose bin was written in this cycle. Such a write went to
-  // the same bank, so one compare per bank finds it. The entry that a window accepted
-  // last cycle is among these, because its staged request names its own bin.
-  logic [NUM_BANKS-1:0] stale;
-
-  always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      stale[bank] = bank_written[bank] && bank_written_bin[bank] == request_bin_q[bank];
-    end
-  end
-
-  assign request = request_q & ~stale & ~read_taken;
-
-  // Order the staged requests by age. The ranks of one window's requests differ, so
-  // one compare serves both banks of a pair.
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] ahead;
-
-  always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      ahead[bank][bank] = 1'b0;
-      for (int other = 0; other < bank; other++) begin
-        ahead[bank][other] = request_rank_q[other] < request_rank_q[bank];
-        ahead[other][bank] = !ahead[bank][other];
-      end
-    end
-  end
-
-  // Accept the oldest granted request in each round
-  logic [NUM_BANKS-1:0] accept_second;
-  logic [NUM_BANKS-1:0] accept_bank;
-
-  always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      accept_first[bank] = grant_first[bank] && (ahead[bank] & grant_first) == '0;
-      accept_second[bank] = grant_second[bank] && (ahead[bank] & grant_second) == '0;
-    end
-  end
-
-  // A window granted in the first round gets nothing in the second
-  assign accept_bank = accept_first | accept_second;
-  assign accepted = accept_bank;
+  // The write arbiter voids stale requests and runs both rounds
+  assign request = request_q;
   assign request_bin = request_bin_q;
+  assign request_rank = request_rank_q;
 
   // Find the accepted entry and its bin
   logic [DEPTH-1:0]     accept;
@@ -274,11 +229,11 @@ module rua_write_window
     accept_bin = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (accept_bank[bank] && request_entry_q[bank] == 3'(entry)) begin
+        if (accepted[bank] && request_entry_q[bank] == 3'(entry)) begin
           accept[entry] = 1'b1;
         end
       end
-      if (accept_bank[bank]) begin
+      if (accepted[bank]) begin
         accept_bin = accept_bin | request_bin_q[bank];
       end
     end
@@ -340,13 +295,13 @@ module rua_write_window
     if (!rst_n) begin
       write_valid_q <= 1'b0;
     end else begin
-      write_valid_q <= (grant_first | grant_second) != '0;
+      write_valid_q <= accepted != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     write_bin_q <= accept_bin;
-    write_bank_q <= accept_bank;
+    write_bank_q <= accepted;
   end
 
   assign in_credit = write_valid_q;
@@ -371,12 +326,11 @@ module rua_write_window
     if (rst_n) begin
       assert (!arrival_valid_q || present != '1);
       assert ((accept & (accept - DEPTH'(1))) == '0);
-      assert (grant_first == '0 || grant_second == '0);
-      assert (((grant_first | grant_second) != '0) == (accept != '0));
+      assert ((accepted != '0) == (accept != '0));
       assert (!write_valid_q || write_bank_q == NUM_BANKS'(1) << bin_next_bank[write_bin_q]);
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (request[bank]) begin
-          assert (present[request_entry_q[bank]] && bin_q[request_entry_q[bank]] == request_bin_q[bank]);
+        if (accepted[bank]) begin
+          assert (request_q[bank] && present[request_entry_q[bank]] && bin_q[request_entry_q[bank]] == request_bin_q[bank]);
           assert (bank_q[request_entry_q[bank]][bank]);
         end
       end
