@@ -31,8 +31,8 @@ module rua_bin_state
   output logic [NUM_BINS-1:0][SLOT_BITS-1:0]  head,
   output logic [NUM_BINS-1:0][SLOT_BITS-4:0]  tail_row,
   output logic [NUM_BINS-1:0][2:0]            next_bank,
-  output logic [NUM_BINS-1:0]                 writing,
-  output logic [NUM_BINS-1:0]                 full
+  output logic [NUM_BINS-1:0]                 filled,
+  output logic [NUM_BINS-1:0]                 one_short
 );
 
   localparam int AGE_LIMIT = 4;
@@ -174,11 +174,11 @@ module rua_bin_state
     assign age_full = !fabric_pick && age_kept == 3'(AGE_LIMIT);
     assign eligible_next = left_full || (left_one_short && written) || ((!left_empty || written) && age_full);
 
-    // Count this cycle's write in the full flag, because the write windows request
-    // slots for the next cycle. A ring never holds more than its depth, so its top
-    // bit alone means full.
-    assign writing[bin] = written;
-    assign full[bin] = used_r[SLOT_BITS] || (&used_r[SLOT_BITS-1:0] && written);
+    // Give the ring's fill before this cycle's write. The write windows add the
+    // write themselves, because they request slots for the next cycle. A ring never
+    // holds more than its depth, so its top bit alone means full.
+    assign filled[bin] = used_r[SLOT_BITS];
+    assign one_short[bin] = &used_r[SLOT_BITS-1:0];
 
     // Check that a bin is picked by one port at a time
     always_ff @(posedge clk) begin

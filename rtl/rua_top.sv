@@ -359,8 +359,8 @@ module rua_top
   logic [NUM_BANKS-1:0]                  read_taken;
   logic [NUM_BINS-1:0][2:0]              bin_next_bank;
   logic [NUM_BINS-1:0][SLOT_BITS-4:0]    bin_tail_row;
-  logic [NUM_BINS-1:0]                   bin_written;
-  logic [NUM_BINS-1:0]                   bin_full;
+  logic [NUM_BINS-1:0]                   bin_filled;
+  logic [NUM_BINS-1:0]                   bin_one_short;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]   write_accepted;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0][BIN_BITS-1:0] write_request_bin;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0][2:0] write_request_rank;
@@ -387,8 +387,10 @@ module rua_top
       .map_endpoint_bits (map_endpoint_bits),
       .bin_next_bank     (bin_next_bank),
       .bin_tail_row      (bin_tail_row),
-      .bin_written       (bin_written),
-      .bin_full          (bin_full),
+      .bin_filled        (bin_filled),
+      .bin_one_short     (bin_one_short),
+      .written_valid     (write_valid),
+      .written_bin       (write_bin),
       .request           (write_request[port]),
       .request_bin       (write_request_bin[port]),
       .request_rank      (write_request_rank[port]),
@@ -424,8 +426,8 @@ module rua_top
   rua_bin_state #(
     .NUM_BINS (NUM_BINS)
   ) u_bin_state (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
+    .clk              (core_clk),
+    .rst_n            (rst_n),
     .tick_period      (tick_period),
     .next_hop         (next_hop),
     .next_hop_changed (next_hop_changed),
@@ -440,8 +442,8 @@ module rua_top
     .head             (bin_head),
     .tail_row         (bin_tail_row),
     .next_bank        (bin_next_bank),
-    .writing          (bin_written),
-    .full             (bin_full)
+    .filled           (bin_filled),
+    .one_short        (bin_one_short)
   );
 
   // Schedulers and read streams

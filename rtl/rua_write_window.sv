@@ -23,11 +23,13 @@ module rua_write_window
   input  logic [DEST_BITS-1:0]                map_endpoint_mask,
   input  logic [4:0]                          map_endpoint_bits,
 
-  // Bin state, counting the writes of this cycle
+  // Bin state before this cycle's writes, and the windows' writes of this cycle
   input  logic [NUM_BINS-1:0][2:0]            bin_next_bank,
   input  logic [NUM_BINS-1:0][SLOT_BITS-4:0]  bin_tail_row,
-  input  logic [NUM_BINS-1:0]                 bin_written,
-  input  logic [NUM_BINS-1:0]                 bin_full,
+  input  logic [NUM_BINS-1:0]                 bin_filled,
+  input  logic [NUM_BINS-1:0]                 bin_one_short,
+  input  logic [NUM_PORTS-1:0]                written_valid,
+  input  logic [NUM_PORTS-1:0][BIN_BITS-1:0]  written_bin,
 
   // Staged requests and the bank accepted in this cycle
   output logic [NUM_BANKS-1:0]                request,
@@ -109,17 +111,30 @@ module rua_write_window
   assign fill = ~present & (present + DEPTH'(1));
   assign load = arrival_valid_q ? fill : '0;
 
+  // Find the writes of this cycle to each entry's bin. A compare with the windows'
+  // write registers is shorter than a look-up of the bin state's sum.
+  logic [DEPTH-1:0] full_now;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      written_now[entry] = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        written_now[entry] = written_now[entry] | (written_valid[port] && written_bin[port] == bin_q[entry]);
+      end
+      full_now[entry] = bin_filled[bin_q[entry]] || (bin_one_short[bin_q[entry]] && written_now[entry]);
+    end
+  end
+
   // The bin state counts an accepted write one cycle late, so each entry keeps the
   // bank of its bin's tail and moves it on when its bin is written in this cycle.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       logic [NUM_BANKS-1:0] entry_bank;
       logic                 blocked;
-      written_now[entry] = bin_written[bin_q[entry]];
       entry_bank = bank_q[entry];
       bank_now[entry] = written_now[entry] ? {entry_bank[NUM_BANKS-2:0], entry_bank[NUM_BANKS-1]} : entry_bank;
       blocked = |(depend_q[entry] & present);
-      candidate[entry] = present[entry] && !blocked && !bin_full[bin_q[entry]];
+      candidate[entry] = present[entry] && !blocked && !full_now[entry];
     end
   end
 
@@ -134,12 +149,19 @@ module rua_write_window
   end
 
   // Place the arrival relative to the bin's tail
+  logic                 arrival_written;
+  logic                 arrival_full;
   logic [2:0]           arrival_bank_index;
   logic [NUM_BANKS-1:0] arrival_bank;
   logic [DEPTH-1:0]     arrival_depend;
 
   always_comb begin
-    arrival_bank_index = bin_next_bank[arrival_bin] + 3'(bin_written[arrival_bin]);
+    arrival_written = 1'b0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      arrival_written = arrival_written | (written_valid[port] && written_bin[port] == arrival_bin);
+    end
+    arrival_full = bin_filled[arrival_bin] || (bin_one_short[arrival_bin] && arrival_written);
+    arrival_bank_index = bin_next_bank[arrival_bin] + 3'(arrival_written);
     arrival_bank = NUM_BANKS'(1) << arrival_bank_index;
     for (int other = 0; other < DEPTH; other++) begin
       arrival_depend[other] = present[other] && bin_q[other] == arrival_bin;
@@ -153,7 +175,7 @@ module rua_write_window
   logic [2:0]           arrival_rank;
 
   always_comb begin
-    arrival_candidate = arrival_valid_q && arrival_depend == '0 && !bin_full[arrival_bin];
+    arrival_candidate = arrival_valid_q && arrival_depend == '0 && !arrival_full;
     arrival_entry = '0;
     arrival_rank = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
