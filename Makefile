@@ -499,11 +499,14 @@ check-loops:
 	$(PYTHON) checks/credit_loops.py --design designs/rua_top.json --work build/checks/credit_loops \
 	  --refill-limit 4 --tx-loop-limit 12 --threads $(THREADS)
 
-# The top's RTL against its synthesized netlist, one module at a time
+# The top's RTL against its synthesized netlist, one module at a time. A write window takes longer
+# than the script's default of 900 s since it compares its entries with every window's write.
+RTL_EQUIV_TIMEOUT ?= 3600
+
 check-rtl-equiv:
 	$(PYTHON) checks/rtl_equiv.py --design designs/rua_top.json --partition designs/rua_port.json \
 	  --netlist build/rua_top/synth.v --liberty $(SYNTH_LIBS) --macro-liberty $(LIB_DIR)/$(SRAM_MODEL).lib \
-	  --work build/checks/rtl_equiv --jobs $(THREADS)
+	  --work build/checks/rtl_equiv --jobs $(THREADS) --timeout $(RTL_EQUIV_TIMEOUT)
 
 check-scan:
 	$(PYTHON) checks/scan_flush.py --netlist $(BUILD_DIR)/final.v $(SCAN_CHECK_BLOCKS) --top $(DESIGN) \

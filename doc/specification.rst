@@ -261,7 +261,11 @@ The windows and banks meet in a request, grant and accept allocator with a reque
 4. Each window accepts at most one grant, the one for its oldest entry, and that entry is written.
 5. A second round of grant and accept in the same cycle serves the windows and banks left unmatched. A bank's pointer moves only on a first-round accept.
 
-The drop in step 2 needs the bin written on each bank in the cycle, and a bin is written only on the bank of its tail, so one compare per bank finds a stale request. The write arbiter registers that bin at the accept, together with a flag for each bank that a window accepted, and every window compares its staged bin with the register of the same bank. The bin is taken from the bank's first-round accept or its second-round grant, which never both occur, so the second-round accept is not on the register's input. A bank granted in the second round but not accepted carries a bin that the flag masks.
+The write arbiter (``rua_write_arbiter``) carries out steps 2 to 5 for all five windows. Each window hands it the registered requests, their bins and their age ranks, and takes back the bank that it accepted, so the two rounds run inside one unit and cross to the windows only at the end.
+
+The drop in step 2 needs the bin written on each bank in the cycle, and a bin is written only on the bank of its tail, so one compare per bank finds a stale request. The write arbiter registers that bin at the accept, together with a flag for each bank that a window accepted, and compares each staged bin with the register of the same bank. The bin is taken from the bank's first-round accept or its second-round grant, which never both occur, so the second-round accept is not on the register's input. A bank granted in the second round but not accepted carries a bin that the flag masks.
+
+In step 1 an entry's bin may be written in the cycle of the request, which moves its tail on by one bank and can fill its ring. The bin state counts that write a cycle later, so each window compares its entries' bins and the arrival's bin with the five windows' write registers, and the bin state gives each ring's fill before the write.
 
 Two windows holding the same bin request the same bank, because the bank follows from the bin's tail, so one bin is written at most once a cycle. The order of a bin's updates from one port is kept, and updates to different bins from one port may be written in any order. This is how the interface specification's "the order within one port is kept" is meant.
 
