@@ -155,8 +155,9 @@ GROUTE_REPAIR_TIMING_ARGS = -max_passes 5 -repair_tns 0 -skip_last_gasp
 # Buffer every wire over 150 um, since the partitions' pins carry no slew limit: the scan inputs of
 # u_port3 got 1.6 ns of slew over 500 um of bare wire after the tree (run T7)
 GROUTE_REPAIR_DESIGN_ARGS = -max_wire_length 150
-# Stop the stage, and the run, if global route and its repairs take longer than this (s)
-GROUTE_TIME_LIMIT = 5400
+# Stop the stage, and the run, if global route and its repairs take longer than this (s). Runs T16 to
+# T18 took 71 to 77 minutes to the end of setup repair.
+GROUTE_TIME_LIMIT = 7200
 DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 4
 
 # GDS: the partition's own layout, and the kit's SRAM, which ships only a LEF

@@ -267,13 +267,16 @@ proc build_trunk {} {
   puts "cts: trunk of $count buffers ($::env(TRUNK_BUFFER)) to [join $ends {, }]"
 }
 
-# Route the trunk at double width and spacing
+# Route the trunk under its wide rule, but for the center's input net, whose three loads stand side
+# by side on the trunk's row. Under the rule that net kept global route's overflow for 50 passes
+# before the router dropped the rule on it alone (run T19's first try).
 proc route_trunk {} {
   create_ndr -name core_clk_trunk -width $::env(TRUNK_NDR) -spacing $::env(TRUNK_NDR)
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match core_clk_trunk_* [$net getName]]} {
-      assign_ndr -ndr core_clk_trunk -net [$net getName]
+    set name [$net getName]
+    if {[string match core_clk_trunk_* $name] && $name ne "core_clk_trunk_center_in"} {
+      assign_ndr -ndr core_clk_trunk -net $name
       incr count
     }
   }
