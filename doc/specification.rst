@@ -664,13 +664,13 @@ Level           Plan    Synthesized                               Ceiling  Sign-
                                                                            allows
 ==============  ======  ========================================  =======  ===========  ===============================
 ``rua_port``    44,400  44,375 (netlist of run P4)                89,000   133,500      60,803 (12,933), run P5
-``rua_top``     68,500  68,560 (flow synthesis, 32 bins,          137,000  205,500      87,524 routed (2,234), run T7
-                        run T3)
+``rua_top``     68,500  73,941 (flow synthesis, 32 bins,          137,000  205,500      87,524 routed (2,234), run T7
+                        commit 983fdaf)
 ==============  ======  ========================================  =======  ===========  ===============================
 
 The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. Note that the two margins stack. A top of about 205,000 cells of its own, three times its planned size, would still pass sign-off's size check.
 
-Both levels are within their ceilings. The partition's receive buffer takes 20,327 of its 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. A sign-off run of run P14's database (commit 5aceab7) in the top's build folder counted 41,028 of the partition's 89,000 cells. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4 and 68,560 after run A5, of which the five write windows take 33,175 and the bin state 10,750. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. Run T7 recorded no cell count of the top after the tree, so its column gives the routed count. The flow put in 2,234 hold buffers after the tree (424 at SS and 1,810 at FF) and 1,712 more at global route. Of the 87,524 routed cells, sign-off's size check counts 62,338 as the top's own logic, buffers and ties aside, which is within the 137,000 ceiling and the 205,500 that sign-off allows.
+Both levels are within their ceilings. The partition's receive buffer takes 20,327 of its 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. A sign-off run of run P14's database (commit 5aceab7) in the top's build folder counted 41,028 of the partition's 89,000 cells. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4, 68,560 after run A5 and 73,941 after run A6, of which the five write windows take 37,960, the write arbiter 2,908 and the bin state 10,145. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. Run T7 recorded no cell count of the top after the tree, so its column gives the routed count. The flow put in 2,234 hold buffers after the tree (424 at SS and 1,810 at FF) and 1,712 more at global route. Of the 87,524 routed cells, sign-off's size check counts 62,338 as the top's own logic, buffers and ties aside, which is within the 137,000 ceiling and the 205,500 that sign-off allows.
 
 The first plan gave 23,000 cells for the partition and 17,000 for the top, with ceilings of 46,000 and 34,000. Run T7's sign-off judged the top's 62,338 cells against the 51,000 that 1.5 times the old ceiling gave and left size open. Its row stays in ``signoff/pending`` until a sign-off run of the top shows the item passing.
 
@@ -736,7 +736,7 @@ Both levels have been routed to a filled GDS, and each has had a whole ``signoff
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit a5d6fdc, its last change, which lets the bank bit alone select each bank's write data so that one register no longer drives every data bit of every bank (run T7's worst path). The continuous integration run of commit cb6f317, which holds that RTL, passed with the figures below, since both levels' configurations run the same top-level testbench, and the testbench had already passed on both levels' final netlists in runs P11 and T7.
+The RTL was frozen at commit a5d6fdc, which lets the bank bit alone select each bank's write data so that one register no longer drives every data bit of every bank (run T7's worst path). It changed again at commits e4237d2 and 983fdaf, for the write windows' setup misses at global route (runs T15 to T18): the write arbiter now holds the whole grant stage, and each window finds the cycle's writes to its entries' bins from the windows' write registers. The allocation is unchanged cycle for cycle (run A6 in the arbitration record). The continuous integration run of commit 2552532, which holds that RTL, passed with the figures below, the same as at commit cb6f317 before the change.
 
 ===========================  ==========================  ==========================  =============
 Figure                       ``rua_top``                 ``rua_port``                Bar

@@ -132,3 +132,28 @@ sum of the units                  68,382          68,963
 ========================  ======  ==============  ==============
 
 The bin state is unchanged, and its count moves only with the timing-driven mapping. Each window grew by 186 cells for the wider paths into its accept registers, and the arbiter by 48 flip-flops and their selects. Not run in A5: the all-endpoint timing report (so the counts of endpoints over 650 and 1,000 ps are not known), any placement, and ``make model``, whose models did not change.
+
+A6: grant stage in the arbiter
+------------------------------
+
+Runs T15 to T18 left the write windows as the largest class of setup misses at global route: at run T16's, 879 of their endpoints failed with ideal clocks, on paths of about 1,000 ps and 32 cells. The worst ran from ``u_write_arbiter/bank_written_bin[10]`` through window 0, the arbiter, window 1, the arbiter again and window 0 into ``gen_window[0].u_window/accept_q[1]``, so each round crossed between the windows and the arbiter twice. At run T18's global route the worst endpoint was ``gen_window[1].u_window/bank_q``, at the end of the request stage, whose look-up of this cycle's writes passed through the bin state.
+
+Run A6 (commits e4237d2 and 983fdaf) changes where the logic sits and leaves the allocation as it was, cycle for cycle:
+
+- The write arbiter holds the whole grant stage. Each window gives it the registered requests, their bins and their age ranks, and takes back the bank it accepted. The void of stale requests, both rounds and both accepts now lie in one unit, and the result crosses to the windows once.
+- Each window finds the writes of this cycle to its entries' bins, and to the arrival's bin, by comparing with the five windows' write registers, in place of the bin state's decoded sum and a 32-way look-up. The bin state gives each ring's fill before the write (``filled``, ``one_short``), and the window adds the write.
+
+The testbench gave the same figures before and after each commit: all 18 items pass, the sustained run gives 3.061 in and 3.052 out over 24,582 cycles. ``checks/grant_stage_equiv.sh`` proves the five windows, the arbiter and the bin state of commit 569e497 equal to those of the working tree with Yosys (registers matched by name, ``equiv_struct``, ``equiv_simple`` and ``equiv_induct``), with clock gates that pass the clock, because the proof reads registers without their clocks.
+
+The flow's synthesis (the top's hierarchy kept, as in runs T12 to T18):
+
+========================  ======  ==============  ==============
+Unit                      Copies  Before, each    After, each
+========================  ======  ==============  ==============
+``rua_write_window``      5       6,821           7,592
+``rua_write_arbiter``     1       1,267           2,908
+``rua_bin_state``         1       10,195          10,145
+top, own cells                    68,013          73,941
+========================  ======  ==============  ==============
+
+The "before" counts are run A5's and run T12's synthesis. The top stays well inside its ceiling of 137,000 cells.
