@@ -143,7 +143,7 @@ Run A6 (commits e4237d2 and 983fdaf) changes where the logic sits and leaves the
 - The write arbiter holds the whole grant stage. Each window gives it the registered requests, their bins and their age ranks, and takes back the bank it accepted. The void of stale requests, both rounds and both accepts now lie in one unit, and the result crosses to the windows once.
 - Each window finds the writes of this cycle to its entries' bins, and to the arrival's bin, by comparing with the five windows' write registers, in place of the bin state's decoded sum and a 32-way look-up. The bin state gives each ring's fill before the write (``filled``, ``one_short``), and the window adds the write.
 
-The testbench gave the same figures before and after each commit: all 18 items pass, the sustained run gives 3.061 in and 3.052 out over 24,582 cycles. ``checks/grant_stage_equiv.sh`` proves the five windows, the arbiter and the bin state of commit 569e497 equal to those of the working tree with Yosys (registers matched by name, ``equiv_struct``, ``equiv_simple`` and ``equiv_induct``), with clock gates that pass the clock, because the proof reads registers without their clocks.
+The testbench gave the same figures before and after each commit: all 18 items pass, the sustained run gives 3.061 in and 3.052 out over 24,582 cycles. ``checks/grant_stage_equiv.sh main`` proved the five windows, the arbiter and the bin state of commit 569e497 equal to those of commit 983fdaf in Yosys, with registers matched by name and clock gates that pass the clock, because the proof reads registers without their clocks. Of 13,815 ``$equiv`` points, ``equiv_struct`` and ``equiv_simple`` proved all, and ``equiv_induct`` had none left (94 minutes, 7.6 GB). The request wires are left out of the match, because they carry the voided requests before and the staged ones after. The points are the named wires of the two netlists, the outputs and every register of the three units among them.
 
 The flow's synthesis (the top's hierarchy kept, as in runs T12 to T18):
 

@@ -54,4 +54,4 @@ Global route took 71 minutes to the end of setup repair. The routed trunk reache
 Run T18
 -------
 
-Run T18 (branch ``t18``, commit 8604661: run T17's settings with no leaf moves on the global routes, eight threads) repeats run T14's tree stage exactly. At its global route the balance moved no leaf and ended the top's registers at 480.6 to 601.6 ps (mean 520.7 ps), the partitions' at 479.6 to 547.9 ps and the SRAMs at 494.2 to 531.8 ps (estimates); after setup repair, setup at SS was -225.0 ps (TNS -148.2 ns), worst in ``gen_window[1].u_window/bank_q``. It was in hold repair when this stop ended, and it predates commits 7381c9d and 5d1a07e.
+Run T18 (branch ``t18``, commit 8604661: run T17's settings with no leaf moves on the global routes, eight threads) repeats run T14's tree stage exactly. At its global route the balance moved no leaf and ended the top's registers at 480.6 to 601.6 ps (mean 520.7 ps), the partitions' at 479.6 to 547.9 ps and the SRAMs at 494.2 to 531.8 ps (estimates); after setup repair, setup at SS was -225.0 ps (TNS -148.2 ns), worst in ``gen_window[1].u_window/bank_q``. It was in hold repair when the session ended, which stopped it, and it predates commits 7381c9d and 5d1a07e. Its build folder was lost with the machine.

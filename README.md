@@ -8,19 +8,19 @@ The port partition after routing and fill (run P15; runs P14's and P11's are `ru
 
 ## Status
 
-The design is not signed off. The partition signs off, and the top does not. Every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run T15's routed result and runs T16 and T17 (after 8604661), with the limits of commit d7fbe15.
+The design is not signed off. The partition signs off, and the top does not. Every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run T19's global route (after 95238ba), with the limits of commit d7fbe15.
 
-The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder.
+The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder. For run T19 the partition was built again from synthesis by the present flow (57 minutes at eight threads), and its final stage gives the same worst slacks as run P15; its sign-off was not run again.
 
-The top's first routed result on the trunk is run T15 (commit dbf04f6, branch t15, record `runs/T14-top-trunk-routes.rst`), which takes run T14's tree stage through global route, detailed route (179 minutes at eight threads) and the ECO. After the ECO it misses setup by 164.1 ps at SS (TNS -58.2 ns) and hold by 22.9 ps at SS and 48.0 ps at FF in the final stage's own reports; detailed routing left 9 Rect Only violations on M5 on the trunk's center nets. `make check-clocks` passes on the top's own sinks (478.6 to 575.9 ps, 97.3 ps of skew at SS), but the routed trunk reaches the partitions' pins at 336.6 to 370.8 ps, since the router took the trunk's pair nets off their M6 guides onto M2 and M4 while it fought the Rect Only violations, so `make check-flat` fails: core_clk reaches its registers through the hierarchy at up to 677.5 ps with 198.9 ps of skew. Run T15's whole sign-off (sign-off 1.6d, in its build folder beside run P15's sign-off; lines in `runs/rua_top/T15_signoff.txt`) had not finished after 3 h 13 min, when this README was last written. By then 17 checks had passed (among them crossings, lvs, power, exceptions and mutants), setup, hold, slew and clock-pin slew stood open on their pending rows, `rtl` was stopped by the kernel for memory again, and three checks failed on faults of the trunk: the DRC deck found its double-width wires breaking the kit's rule against widths that are even multiples of the minimum (33 markers), and its twelve buffers' supply pins were on no supply net, so `grid` failed and `ir` could not count their current. Commits 5d1a07e and 7381c9d address both; no run has been built with them. Run T7 (commit 87dda82), on the earlier clock plan, missed setup by 244 ps and hold by 99 ps in its sign-off, with 892 ps of insertion and 340 ps of skew through the hierarchy.
+The top's latest result is run T19 (branch arb, record `runs/T19-top-grant-stage.rst`), on the RTL of run A6 (commits e4237d2 and 983fdaf, record `runs/A1-top-arbitration.rst`). The write arbiter now holds the whole grant stage, so the two rounds no longer cross between five windows and the arbiter, and each window finds the cycle's writes to its entries' bins from the windows' write registers in place of the bin state's look-up. The allocation is unchanged cycle for cycle: the testbench gives the same figures, and `checks/grant_stage_equiv.sh` proved the three units equal to those of commit 569e497. At placement the write windows now meet with ideal clocks (run T14: -72.7 ps). At global route, setup at SS is -149.7 ps (TNS -48.9 ns, against run T16's -152.1 ps and -111.1 ns), with -113.9 ps on `core_clk` itself, on the register file's read of the partitions' status counters and the windows' request stage; the worst endpoint is a scan output that only the flow times. Run T19 is the first to carry the trunk's triple-width rule on M6 and M7, its buffers' supply pins tied at the tree stage (all 24 are on VDD and VSS), and the balance without leaf moves on the routes. The trunk reached the partitions' pins at 239.5 to 245.7 ps and the top's registers at 467.8 to 639.2 ps after the balance. These figures rest on the global-route estimate and the typical-only SRAM model and are estimates. Run T19 was not routed in detail in this session.
 
-Runs T12 to T15 built the trunk of the specification's section on the distribution of `core_clk` (records `runs/T12-top-trunk.rst` and `runs/T14-top-trunk-routes.rst`): the trunk and every clock net that drives no register route on M6 and M7 from global route on, the tree stage times the trunk with the wire that reproduces its routes, and global route balances the clock again on its routes. At run T15's global route every sink lay between 478.8 and 564.5 ps (85.7 ps, estimates), and the trunk reached the partitions at 247.7 to 253.9 ps.
+The last routed top is run T15 (commit dbf04f6, record `runs/T14-top-trunk-routes.rst`): after its ECO it missed setup by 164.1 ps at SS (TNS -58.2 ns) and hold by 22.9 ps at SS and 48.0 ps at FF, with 9 Rect Only violations left on M5 on the trunk's center nets. Its routed trunk reached the partitions' pins at 336.6 to 370.8 ps, since the router took the trunk's pair nets off their M6 guides onto M2 and M4, so `make check-flat` failed with core_clk at up to 677.5 ps and 198.9 ps of skew through the hierarchy. Its sign-off (lines in `runs/rua_top/T15_signoff.txt`, not finished after 3 h 13 min) passed 17 checks, left setup, hold, slew and clock-pin slew open on their pending rows, and failed drc (the double-width trunk breaks the kit's rule against widths that are even multiples of the minimum), grid and ir (the trunk buffers' supply pins). Its databases were on the earlier machine and are gone. Run T7 (commit 87dda82), on the earlier clock plan, missed setup by 244 ps and hold by 99 ps in its sign-off.
 
-Run T16 (commit 8d3d5eb, record `runs/T16-top-hold-at-route.rst`) repairs the top's hold at global route alone: in run T15, 204 of the 1,478 setup misses at global route would have met without the hold cells that the tree stage had put in (`make setup-classes`). At its global route, setup at SS went from -261.4 to -152.1 ps (TNS -135.4 to -111.1 ns) with 1,579 hold cells in place of 2,790, and the SRAMs ended within 17 ps of their target; hold was left at -16.8 ps at FF, under leaves that the balance's leaf moves had made late (up to 801.9 ps). Run T17, with the moves limited, was worse (-262.9 ps), so commit f31a156 takes the leaf moves off the global routes, and commit d2a3980 gives the trunk's double-width rule M6 and M7 alone. Neither has been run yet. What remains at SS is mostly the write windows' logic: at run T16's global route 879 endpoints fail with ideal clocks, on paths of about 1,000 ps and 32 cells that cross the write arbiter, the bin state and two windows. No clock plan mends those; they need the RTL's arbitration paths or their synthesis across the module boundaries changed. These figures rest on the global-route estimate and the typical-only SRAM model and are estimates.
+Runs T12 to T18 built the trunk of the specification's section on the distribution of `core_clk` and its balance on the global routes (records `runs/T12-top-trunk.rst`, `runs/T14-top-trunk-routes.rst` and `runs/T16-top-hold-at-route.rst`): the trunk and every clock net that drives no register route on M6 and M7 from global route on, the tree stage repairs no hold, and hold is repaired at global route once the clock is balanced on its routes.
 
-The RTL is frozen at commit a5d6fdc, as the specification's section on RTL freeze declares, with the continuous integration run of commit cb6f317: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition). Since commit a5d6fdc the bank channel selects each bank's write data by the window's registered bank bit alone, one register for each window and bank, so the credit register that run T7's worst path started from no longer drives that select. In run T11's synthesized netlist each of these 40 registers drives 138 loads.
+The RTL was frozen at commit a5d6fdc and changed again at commits e4237d2 and 983fdaf for run A6, as the specification's section on RTL freeze gives. The continuous integration run of commit 2552532 gave the same figures as before the change: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition).
 
-Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB and was stopped by the kernel for memory on this 48 GB machine, run alone on run T7's netlist. It stands as a pending row whose reason starts with 'tool:', and `make check-rtl-equiv` stands in for it: it proves the top's synthesized netlist against the RTL one module at a time (all 90 modules of the netlist of commit a5d6fdc, in 7.6 minutes and at most 3.6 GB), beside sign-off's `equiv` from the synthesized to the final netlist. It was not tried again, since it reads the top's final netlist and no run of the present flow has reached one.
+Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB and was stopped by the kernel for memory on this 48 GB machine, run alone on run T7's netlist, and again on run T15's with 32 GB of swap added. It stands as a pending row whose reason starts with 'tool:', and `make check-rtl-equiv` stands in for it, beside sign-off's `equiv` from the synthesized to the final netlist. On run T19's synthesized netlist the stand-in fails: it proved 85 of the 90 modules, the write arbiter among them, and reached no verdict on the five write windows within 3,600 s each (at commit a5d6fdc it proved all 90 in 7.6 minutes). The `rtl` check was not tried again in this session, since no final netlist of the top exists on this machine.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -39,33 +39,33 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Per-lane spread at SS | at most 40 ps | RX 31.8 to 36.1 ps, TX 20.8 to 35.6 ps | `check-lanes`, P15 (455c903) |
 | SLVT share | at most 25% of cells | 1.7% in the partition, 11.1% at the top | `check-cells`, P14 (5aceab7) and T15 (dbf04f6) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
-| TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run | `check-loops`, b9400d7 |
-| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 336.6 to 370.8 ps routed (pair nets detoured on M2 and M4); 247.7 to 253.9 ps at global route (estimate) | `check-clocks`, T15 (dbf04f6) |
+| TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run | `check-loops`, b9400d7, and again at 983fdaf |
+| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 239.5 to 245.7 ps at T19's global route (estimate); 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | flow, T19 (777d640); `check-clocks`, T15 (dbf04f6) |
 | core_clk window over every sink | at most 100 ps, ending by 600 ps | top's sinks 478.6 to 575.9 ps routed; through the hierarchy up to 677.5 ps, 198.9 ps of skew; 478.8 to 564.5 ps (85.7 ps) at global route (estimate) | `check-clocks` and `check-flat`, T15 (dbf04f6) |
-| Top cells, own | planned 68,500, ceiling 137,000 (205,500 with sign-off's margin) | 68,013 synthesized; 62,338 in run T7's routed netlist, buffers and ties aside | synthesis, T12; sign-off, T7 (87dda82) |
+| Top cells, own | planned 68,500, ceiling 137,000 (205,500 with sign-off's margin) | 73,941 synthesized (T19, 983fdaf); 62,338 in run T7's routed netlist, buffers and ties aside | synthesis, T19; sign-off, T7 (87dda82) |
 | Top utilization | 46%, within 3 points | 47.5% routed | `check-cells`, T15 (dbf04f6) |
 | Top die area | at most 212,000 um² | 205,047 um², 1007.2 x 203.6 um | sign-off of T7 (87dda82) |
 | Top IR drop | 1.5% of the supply | 0.97% VDD, 0.92% VSS, with the partitions drawing no current | sign-off, T7 (87dda82) |
-| Top setup slack | 0 at sign-off | -164.1 ps (SS) after the ECO; -152.1 ps at T16's global route | final stage, T15 (dbf04f6); flow, T16 (8d3d5eb) |
+| Top setup slack | 0 at sign-off | -149.7 ps (SS) at T19's global route, -113.9 ps on core_clk (estimates); -164.1 ps (SS) after T15's ECO | flow, T19 (777d640); final stage, T15 (dbf04f6) |
 | Top hold slack | 0 at sign-off | -22.9 ps (SS), -48.0 ps (FF) after the ECO | final stage, T15 (dbf04f6) |
 | Top detailed route | no violations | 9 Rect Only on M5 on the trunk after 64 iterations in 179 minutes (T7: none, 50 minutes) | T15 (dbf04f6) |
 | core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
-| Coverage of the benches | 90% of lines and branches | top 99.7% and 99.3%, partition 99.2% and 98.5% | CI, cb6f317 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 17, partition 28 and 19 | CI, cb6f317 |
+| Coverage of the benches | 90% of lines and branches | top 99.7% and 99.3%, partition 99.2% and 98.5% | CI, 2552532 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 17, partition 28 and 19 | CI, 2552532 |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size; the partition's sign-off (run P15, SIGNOFF PASS with sign-off 1.6d) and every project check of the partition (lanes, clocks, cells, scan); the partition's hand-off views, committed under `handoff/rua_port/` and compared with a fresh build by sign-off's `rebuilt` check; the TX credit loop within 12 cycles; the top's sign-off items of run T7 listed in its record; coverage in CI; the RTL freeze at commit a5d6fdc.
+Closed: the specification, models, RTL and testbench at full size; the partition's sign-off (run P15, SIGNOFF PASS with sign-off 1.6d) and every project check of the partition (lanes, clocks, cells, scan); the partition's hand-off views, committed under `handoff/rua_port/` and compared with a fresh build by sign-off's `rebuilt` check; the TX credit loop within 12 cycles; the top's sign-off items of run T7 listed in its record; coverage in CI; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
 
 Open work, in the order it blocks sign-off:
 
-- The top's setup at SS in the write windows: paths of about 1,000 ps across the write arbiter, the bin state and two windows, which miss with ideal clocks too (879 endpoints at run T16's global route; -72.7 ps already at placement). They need the arbitration paths of the RTL, or their synthesis across the module boundaries, changed.
-- The routed trunk: run T15's router moved the trunk's pair nets onto M2 and M4 while clearing Rect Only violations at the double-width rule's M5 via stacks, so the partitions' pins came 90 to 120 ps late and 9 violations stayed. Commit d2a3980 confines the rule to M6 and M7; not run yet.
-- The clock's balance on the routes without leaf moves (commit f31a156), and hold at global route alone (run T16: -16.8 ps left at FF under its late leaves); not run together yet.
-- Slew after routing (126 pins over at SS after run T15's ECO, mostly buffers of the fastest flavor on long wires in the bank channel and the read crossbar), the top's port skew and clock-pin slew, its IR drop with the partitions' current, and its RTL comparison (a 'tool:' row: tried again on run T15 with 32 GB of swap added, and stopped by the kernel for memory again).
+- The top's setup at SS: -113.9 ps on `core_clk` at run T19's global route, on 1,416 endpoints in all (TNS -48.9 ns), led by the register file's read of the partitions' status counters (330 ps of buffered wire from the west partition) and the windows' request stage, whose launch and capture clocks there lie up to 112 ps apart. The TX credit counters lead at placement (-17.1 ps). Run T19's setup repair at global route works on the worst path alone (`-repair_tns 0`).
+- The routed trunk under the triple-width rule on M6 and M7, the trunk buffers' supply pins in sign-off's grid and ir checks, and hold at global route on the balanced routes: run T19 has them at global route, and no run has routed them in detail.
+- `check-rtl-equiv` on the write windows of run A6 (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
+- Slew after routing (126 pins over at SS after run T15's ECO, mostly buffers of the fastest flavor on long wires in the bank channel and the read crossbar), the top's clock-pin slew and its IR drop with the partitions' current.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit c353435, `.ci/run` passed all eight steps in 46 minutes 35 seconds from a clean clone with an empty HOME, beside run T15's detailed route and run T16's tree stage; at 02b4f89 it took 54 minutes 52 seconds. Later commits change the top's tree stage and global route settings and hooks (which CI does not run), add `make setup-classes` (not run in CI), and change records and documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps. CI does not run `check-rtl-equiv` or `check-loops`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 2552532, `.ci/run` passed all eight steps in 26 minutes 41 seconds from a clean clone with an empty HOME, beside run T19's global route and `check-rtl-equiv`. Later commits change the top's trunk rule and global-route bound (which CI does not run), the records and the documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
