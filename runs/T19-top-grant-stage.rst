@@ -1,7 +1,7 @@
 Run T19: the top on the grant stage in the arbiter
 ===================================================
 
-Run T19 takes the top from synthesis through global route on the RTL of run A6 (commits e4237d2 and 983fdaf, record ``A1-top-arbitration.rst``), with the tree-stage and global-route changes of commits f31a156 (no leaf moves on the global routes), 7381c9d (the trunk's supply pins tied at the tree stage) and 5d1a07e (the trunk's rule at triple width and spacing on M6 and M7), none of which had run before. It ran on branch ``arb`` with eight threads, on a machine whose build folder started empty, so the partition was built again first: ``make DESIGN=rua_port views`` took 57 minutes, and its final stage reports the same worst slacks as run P15 (+7.31 ps setup at SS, +5.87 ps hold at FF). The partition's sign-off was not run again.
+Run T19 takes the top from synthesis through global route on the RTL of run A6 (commits e4237d2 and 983fdaf, record ``A1-top-arbitration.rst``), with the tree-stage and global-route changes of commits f31a156 (no leaf moves on the global routes), 7381c9d (the trunk's supply pins tied at the tree stage) and 5d1a07e (the trunk's rule at triple width and spacing on M6 and M7), none of which had run before. It ran on branch ``arb`` with eight threads, on a machine whose build folder started empty, so the partition was built again first: ``make DESIGN=rua_port views`` took 57 minutes, and its final stage reports the same worst slacks as run P15 (+7.31 ps setup at SS, +5.87 ps hold at FF). ``make handoff DESIGN=rua_port`` on it wrote LEF, Liberty, pin order and scan files equal byte for byte to run P15's committed views, and its whole sign-off in run T19's build folder gave SIGNOFF PASS with 29 checks (``runs/rua_port/P15_rebuilt_signoff.txt``). A first sign-off, run before the hand-off views were written, failed ``rebuilt`` alone.
 
 Placement and tree stage
 ------------------------
@@ -67,8 +67,13 @@ The worst path after hold repair (``runs/rua_top/T19_grt_clock.png``) runs from 
 
 Run T19 was not routed in detail: setup at SS after hold repair is -177.8 ps and hold at FF -46.6 ps, which is not near enough to spend three hours of detailed routing in this session.
 
+The cell on that path is ``hold38916``, an ``HB4xp67`` of 125 ps at the output of ``arrival_update_q[114]``, which also feeds the entries' data registers. It is in ``grt.odb`` and not in ``grt_hold_SS.odb``, so the FF session put it in, and the same path timed on ``grt_hold_SS.odb`` (SS, func, propagated clocks on the global routes) stands at -54.2 ps. That session times setup at SS beside hold at FF (``flow/rua_top/hold_corners.tcl``) in order to keep every path's setup, yet it took this path 124 ps further below zero. The entries' data registers are clocked behind their clock gates, and on the routes they are the top's latest registers: of the 300 registers at or after 590 ps, 240 hang on the gated entry clocks (``clkbuf_4_*_f_gen_window[*].u_window/gen_entry[*].entry_clk``) and 60 on two leaf nets (``clkbuf_leaf_208`` and ``clkbuf_leaf_213``), read by a short OpenSTA session on ``grt.odb``. A late capture at the entries asks for hold delay on the arrival register's output, in front of the bin map.
+
 What the next run needs
 -----------------------
+
+- The FF hold session must not take a path's setup at SS below zero, or further below it. Run T19 shows that ``repair_timing -hold`` with both corners loaded does not hold to that on its own.
+- The gated entry clocks earlier on the routes, or their hold delay at the entries' own data pins, where it is off the bin map's path.
 
 - The top's registers on the routes within the 100 ps window, so that hold at SS takes no delay cells on paths that are setup-critical (the 328 paths above), and the FF session can repair the bank channel's write data.
 - The arrival's path into ``bank_q`` and the request registers: the bin map, a 32-way look-up of the next bank and the five compares in series. Registering the bin map's result with the arrival would add a cycle to the window refill, which the throughput cannot afford (2.99 updates a cycle at five cycles, in the specification's section on write windows), so the path must be shortened within its cycle.

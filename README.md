@@ -10,7 +10,7 @@ The port partition after routing and fill (run P15; runs P14's and P11's are `ru
 
 The design is not signed off. The partition signs off, and the top does not. Every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run T19's global route (after 95238ba), with the limits of commit d7fbe15.
 
-The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder. For run T19 the partition was built again from synthesis by the present flow (57 minutes at eight threads), and its final stage gives the same worst slacks as run P15; its sign-off was not run again.
+The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder. For run T19 the partition was built again from synthesis by the present flow (57 minutes at eight threads): its hand-off views equal run P15's byte for byte, and its whole sign-off in run T19's build folder gave SIGNOFF PASS with 29 checks again (`runs/rua_port/P15_rebuilt_signoff.txt`).
 
 The top's latest result is run T19 (branch arb, record `runs/T19-top-grant-stage.rst`), on the RTL of run A6 (commits e4237d2 and 983fdaf, record `runs/A1-top-arbitration.rst`). The write arbiter now holds the whole grant stage, so the two rounds no longer cross between five windows and the arbiter, and each window finds the cycle's writes to its entries' bins from the windows' write registers in place of the bin state's look-up. The allocation is unchanged cycle for cycle: the testbench gives the same figures, and `checks/grant_stage_equiv.sh` proved the three units equal to those of commit 569e497. At placement the write windows now meet with ideal clocks (run T14: -72.7 ps). At global route, setup at SS is -149.7 ps (TNS -48.9 ns, against run T16's -152.1 ps and -111.1 ns), with -113.9 ps on `core_clk` itself, on the register file's read of the partitions' status counters and the windows' request stage; the worst endpoint is a scan output that only the flow times. Run T19 is the first to carry the trunk's triple-width rule on M6 and M7, its buffers' supply pins tied at the tree stage (all 24 are on VDD and VSS), and the balance without leaf moves on the routes. The trunk reached the partitions' pins at 239.5 to 245.7 ps and the top's registers at 467.8 to 639.2 ps after the balance. These figures rest on the global-route estimate and the typical-only SRAM model and are estimates. Run T19 was not routed in detail in this session.
 
