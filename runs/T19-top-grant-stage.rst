@@ -61,7 +61,7 @@ of them with hold cells on the path                         234                 
 The worst hold misses at FF are the bank channel's write data registers (``u_bank_channel/wdata_n_q[219]``, -46.6 ps), which the FF session left because a delay cell there would break setup at SS. ``make setup-classes`` (``runs/rua_top/T19_grt_setup_classes.txt``) sorts the setup misses after hold repair:
 
 - With ideal clocks 697 endpoints fail, half as many as in run T16. The write windows hold 354 of them (run T16: 879), the bank channel 186 and the read crossbar 17; the rest are the transmit lanes' outputs, which fail with ideal clocks only.
-- 400 failing paths carry hold cells, 174 ps a path on average and up to 545.9 ps, and 328 of them would meet without them: 135 in the windows and 193 in the bank channel. These cells came from the SS session, whose 1,037 misses follow the spread of the top's registers on the routes (467.8 to 639.2 ps, 171 ps against the 100 ps window).
+- 400 failing paths carry hold cells, 174 ps a path on average and up to 545.9 ps, and 328 of them would meet without them: 135 in the windows and 193 in the bank channel. The report does not tell which session put each cell in. Both sessions' misses follow the spread of the top's registers on the routes (467.8 to 639.2 ps, 171 ps against the 100 ps window), and the cell on the worst path came from the FF session (below).
 
 The worst path after hold repair (``runs/rua_top/T19_grt_clock.png``) runs from ``gen_window[1].u_window/arrival_update_q[114]``, launched at 596 ps, through the bin map, the look-up of the bin's next bank and the compare with the windows' write registers into ``gen_window[1].u_window/bank_q[46]`` (-177.8 ps). Window 1's cells lie spread around the write arbiter in the band above the bank cluster, where the congestion map reaches 66 to 77% of the free capacity.
 
