@@ -2,10 +2,10 @@
 # Grant stage equivalence
 #
 # Proves the write windows, the write arbiter and the bin state of one revision
-# equal, cycle for cycle, to those of the working tree. Registers are matched by
-# name, and every output and register input is proved (Yosys equiv_struct,
-# equiv_simple and equiv_induct). Clock gates pass the clock, since the proof
-# reads registers without their clocks.
+# equal, cycle for cycle, to those of the working tree (Yosys equiv_struct,
+# equiv_simple and equiv_induct). Registers are matched by name, and every other
+# named wire is proved but the request wires, whose meaning changed. Clock gates
+# pass the clock, since the proof reads registers without their clocks.
 #
 # Usage: checks/grant_stage_equiv.sh REVISION [WORK_DIR [PATCH]]
 # A PATCH is applied to the working tree's copy, to see the proof fail on a planted fault.
@@ -20,9 +20,13 @@ units="rua_pkg.sv rua_bin_map.sv rua_bin_state.sv rua_write_window.sv rua_write_
 # Collect both revisions
 rm -rf "$work"
 mkdir -p "$work/before" "$work/after"
+before=
+after=
 for unit in $units; do
   git show "$revision:rtl/$unit" > "$work/before/$unit"
   cp "rtl/$unit" "$work/after/$unit"
+  before="$before $work/before/$unit"
+  after="$after $work/after/$unit"
 done
 if [ -n "$patch_file" ]; then
   patch -s -d "$work/after" -p2 < "$patch_file"
@@ -39,10 +43,10 @@ echo "u_write_arbiter.request" >> "$work/renamed.txt"
 
 # Read, flatten and prove
 cat > "$work/prove.ys" <<YOSYS
-read_slang -D SYNTHESIS --top grant_cluster -I $cases $work/before/rua_pkg.sv $work/before/rua_bin_map.sv $work/before/rua_bin_state.sv $work/before/rua_write_window.sv $work/before/rua_write_arbiter.sv $cases/clock_gate.sv $cases/cluster_before.sv
+read_slang -D SYNTHESIS --top grant_cluster -I $cases $before $cases/clock_gate.sv $cases/cluster_before.sv
 proc; flatten; opt_clean; rename grant_cluster gold
 design -stash gold
-read_slang -D SYNTHESIS --top grant_cluster -I $cases $work/after/rua_pkg.sv $work/after/rua_bin_map.sv $work/after/rua_bin_state.sv $work/after/rua_write_window.sv $work/after/rua_write_arbiter.sv $cases/clock_gate.sv $cases/cluster_after.sv
+read_slang -D SYNTHESIS --top grant_cluster -I $cases $after $cases/clock_gate.sv $cases/cluster_after.sv
 proc; flatten; opt_clean; rename grant_cluster gate
 design -stash gate
 design -copy-from gold -as gold gold

@@ -65,7 +65,7 @@ Open work, in the order it blocks sign-off:
 - `check-rtl-equiv` on the write windows of run A6 (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
 - Slew after routing (126 pins over at SS after run T15's ECO, mostly buffers of the fastest flavor on long wires in the bank channel and the read crossbar), the top's clock-pin slew and its IR drop with the partitions' current.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 2552532, `.ci/run` passed all eight steps in 26 minutes 41 seconds from a clean clone with an empty HOME, beside run T19's global route and `check-rtl-equiv`. Later commits change the top's trunk rule and global-route bound (which CI does not run), the records and the documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 626ea9c, `.ci/run` passed all eight steps in 31 minutes 29 seconds from a clean clone with an empty HOME (at 2552532, 26 minutes 41 seconds, beside run T19's global route). The commit after it changes only how `checks/grant_stage_equiv.sh` lists its files, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
