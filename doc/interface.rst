@@ -164,11 +164,11 @@ Link start
 
 A port's link is DOWN, TRAINING or UP. It is DOWN while ``port_enable`` is low, and TRAINING after any reset of the port.
 
-- In DOWN the transmitter sends idle words only, and received packets are dropped. A packet being sent when ``port_enable`` falls is cut short.
+- In DOWN the transmitter sends idle words only, and received packets are dropped. A packet being sent when ``port_enable`` falls is completed, with a good CRC and valid counts, before the idle words.
 - In TRAINING the transmitter sends a status packet, with count 0, ready 0 and its ack bit, every 32 cycles. Its ack bit is cleared on entry to TRAINING and set by a good packet with ready 0. A good packet with ready 0 and ack 1, or with ready 1 while the ack bit is set, moves the port to UP. The updates of a packet with ready 1 that moves the port to UP are accepted.
 - In UP every packet has ready 1 and ack 1. A good packet with ready 0 and ack 0 means that the peer restarted, and moves the port to TRAINING with its ack bit set. A good packet with ready 0 and ack 1 is ignored.
-- A port whose rx_fclk has not toggled for 64 core_clk cycles goes to TRAINING and stays there until the clock runs again.
-- For 128 cycles after any reset of the port, and after its rx_fclk runs again, the port drops every packet that it receives and uses none of its fields, while it goes on sending status packets. Packets that the peer sent before the restart can still be in the channel and the FIFOs, and a port must not come up on one of them.
+- A stop of rx_fclk of 64 core_clk cycles or more takes the port to TRAINING, and it stays there until the clock runs again. A stop of up to 60 cycles leaves the link UP, but can lose the packet that it interrupts, whose words then count in ``link_realigns``.
+- The port drops every packet that it receives, and uses none of its fields, for 128 cycles after the release of its link logic, which comes a few cycles after ``rx_rst_n`` or ``core_rst_n`` rises. It goes on sending status packets meanwhile. A packet is judged at its trailer, so packets that start at the pins up to about 120 cycles after the release are dropped. The 128 cycles start again when rx_fclk runs after a stop, but only after a stop long enough to take the link to TRAINING. Packets that the peer sent before the restart can still be in the channel and the FIFOs, and a port must not come up on one of them.
 - A good packet with ready 1 that reaches a port in TRAINING whose ack bit is clear is dropped, and none of its fields is used.
 
 ``link_up`` is high in UP. On every entry to UP the port sets its sent count to 0, its count of received updates to 0, its record of the peer's freed count to 0, and its own freed count to the number of free receive buffer entries. It then sends a packet with count 0 at once, to give the peer its credits.
@@ -180,14 +180,14 @@ The receive buffer holds 80 updates. A port's freed count is the number of free 
 
 The sender may send updates while the peer's freed count less its own sent count is positive. The top reads the peer's freed count on ``link_peer_freed`` and picks a packet only when that count less the updates that it has picked since ``link_up`` rose is at least eight.
 
-A port sends a packet with count 0 when it has nothing else to send and either its freed count has changed since its last trailer or 256 cycles have passed since its last packet. When 512 words or more have passed since its last idle word, a free cycle is given to an idle word first.
+A port sends a packet with count 0 when it has nothing else to send and either its freed count has changed since its last trailer or 256 cycles have passed since the header of its last packet. When 512 words or more have passed since its last idle word, a free cycle is given to an idle word first.
 
-Updates arriving on ``txq`` while the link is not UP are discarded, and each frees its TX buffer entry at once.
+The updates of a packet whose first update arrives on ``txq`` while the link is not UP are discarded, and each frees its TX buffer entry at once.
 
 Host port
 ---------
 
-``host_ready`` is low while the core is in reset and rises two cycles after ``core_rst_n`` is released. While it is low the block ignores ``host_in_valid`` and drives ``host_out_valid`` low. On its rise the host sets its input credits to 8, the depth of the host write window, and the block sets its output credits to 8. A host with a larger buffer writes its size to HOST_CREDITS while no update is on its way to it.
+``host_ready`` is low while the core is in reset and rises two cycles after ``core_rst_n`` is released. While it is low the block ignores ``host_in_valid``, and drives ``host_out_valid`` low from the first rise of core_clk. On its rise the host sets its input credits to 8, the depth of the host write window, and the block sets its output credits to 8. A host with a larger buffer writes its size to HOST_CREDITS while no update is on its way to it.
 
 The host may assert ``host_in_valid`` in any cycle in which it holds a credit, the first cycle with ``host_ready`` high included. Each cycle with ``host_in_valid`` high transfers one update and costs the host one credit. ``host_in_credit`` returns one.
 
@@ -206,26 +206,31 @@ Address        Name            Type  Reset            Fields
 ``0x000``      ID              RO    ``0x5255_0020``  31:16 ``0x5255``, 15:0 the number of bins
 ``0x001``      GROUP           RW    0                19:0 local group number
 ``0x002``      ENDPOINT_BITS   RW    4                4:0 endpoint bits E of a destination, 0 to 19
-``0x003``      TIMEOUT         RW    1024             15:0 bin timeout T in cycles, 4 or more
+``0x003``      TIMEOUT         RW    1024             15:0 bin timeout T in cycles, stored as written, values below 4
+                                                      act as 4
 ``0x004``      HOST_CREDITS    RW    8                3:0 host output credits, loaded into the credit count when written
 ``0x010+N``    PORT_CONTROL    RW    1                0 ``port_enable`` of fabric port N
 ``0x018+N``    PORT_STATUS     RO                     0 ``link_up`` of fabric port N
 ``0x020+N``    CRC_ERRORS      RO                     15:0 ``link_crc_errors`` of fabric port N
 ``0x028+N``    REALIGNS        RO                     15:0 ``link_realigns`` of fabric port N
-``0x030+P``    RX_UPDATES      RO                     31:0 updates taken from port P (0 to 3 fabric, 4 host), wrapping
-``0x038+P``    TX_UPDATES      RO                     31:0 updates sent to port P, wrapping
+``0x030+P``    RX_UPDATES      RO                     31:0 updates taken into the write window of port P (0 to 3 fabric,
+                                                      4 host), wrapping
+``0x038+P``    TX_UPDATES      RO                     31:0 updates that the top passes to the transmitter of port P or
+                                                      to ``host_out``, including those that a link break then discards,
+                                                      wrapping
 ``0x100+B``    NEXT_HOP        RW    B mod 4          2:0 next-hop port of bin B: 0 to 3 fabric, 4 host
-``0x200+B``    BIN_COUNT       RO                     6:0 updates held in bin B and not yet picked
+``0x200+B``    BIN_COUNT       RO                     6:0 updates in the ring of bin B not yet picked. Updates that a
+                                                      full ring leaves waiting in a write window are not counted.
 =============  ==============  ====  ===============  ==================================================================
 
-A write to NEXT_HOP of a value above 4 stores 4. A value of ENDPOINT_BITS above 19 makes every destination an endpoint of group 0. ``reg_rdata`` returns the value stored after a write, and the value read after a read.
+A write to NEXT_HOP ignores bits 31:3 of the data, and a value of bits 2:0 above 4 stores 4. A value of ENDPOINT_BITS above 19 makes every destination an endpoint of group 0. ``reg_rdata`` returns the value read after a read, and the value stored after a write. After a write that stores nothing, it returns the register's value for a read-only register and 0 for an unused address.
 
 Bins and rings
 --------------
 
 A destination is split into a group, ``dest >> E``, and an endpoint, the low E bits. With NB bins, a destination whose group equals GROUP goes to bin NB/2 + (endpoint mod NB/2), and any other to bin (group mod NB/2). The design has NB = 32, so each ring holds 64 updates.
 
-Each bin keeps its updates in a ring of 2048/NB slots in the banks, in arrival order. Slot S of bin B is in bank (B + S) mod 8 at row B × (2048/NB)/8 + S/8. A bin is eligible when it holds at least eight updates, or when it holds at least one and its oldest has waited long enough. The wait is counted in ticks of T/4 cycles: a bin becomes eligible on the fourth tick after it became non-empty, or after its last fabric pick if that left updates in it. A host pick takes one update and leaves the age as it is, so the rest of an aged bin follows one update at a time. A tick is T/4 cycles rounded down. A bin under eight updates is therefore picked between 0.75 T and T cycles after its oldest update arrived, when its port holds the credit and no other bin of that port is waiting, and reaches the port's pins within 20 cycles of the pick.
+Each bin keeps its updates in a ring of 2048/NB slots in the banks, in arrival order. Slot S of bin B is in bank (B + S) mod 8 at row B × (2048/NB)/8 + S/8. A bin is eligible when it holds at least eight updates, or when it holds at least one and its oldest has waited long enough. The wait is counted in ticks of T/4 cycles: a bin becomes eligible on the fourth tick after it became non-empty, or after its last fabric pick if that left updates in it. A host pick takes one update and leaves the age as it is, so the rest of an aged bin follows one update at a time. A tick is T/4 cycles rounded down. A bin under eight updates is therefore picked between 0.75 T and T cycles after its oldest update was written to the bin, when its port holds the credit and no other bin of that port is waiting, and reaches the port's pins within 20 cycles of the pick.
 
 The scheduler of the bin's next-hop port sends the bin as a packet of min(count, 8) updates in ring order. A fabric port's scheduler picks only while its peer credit is at least eight, and the host port's only while it holds an output credit, one update at a time. Each port's scheduler serves its eligible bins round robin.
 
@@ -248,11 +253,13 @@ A register request in the first cycle after    Accepted. During a core reset a r
 any reset
 A receive reset of port N                      Clears both sides of port N's elastic FIFOs, its deframer and the updates of a packet not yet committed, and takes its link to TRAINING. Committed updates are kept and passed to the top.
 A core reset                                   Clears every register, bin and window, and every port's link goes to TRAINING. The peers see a status packet with ready 0 and ack 0, and restart their counts.
-A register port reset                          Clears ``reg_ack`` and ``reg_rdata``. An access already made in the core is not undone.
-A core reset while rx_fclkN is stopped         Port N's core side stays in reset until rx_fclkN has run for at least two edges after both resets are released, so no stale FIFO word is read.
+A register port reset                          Clears ``reg_ack`` and ``reg_rdata`` at the first rise of cfg_clk after the reset falls (see Resets). An access already made in the core is not undone.
+A core reset while rx_fclkN is stopped         Port N's receive path and link logic stay in reset until rx_fclkN has run for at least two edges after both resets are released, so no stale FIFO word is read. Its transmitter leaves reset with the core, and sends the status packets of TRAINING (ready 0, ack 0) in the meantime.
 =============================================  ============================================================================
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. A port's receive side and core side leave reset together: the core side is held in reset until the receive side has seen two rx_fclk edges with both ``rx_rst_n`` and ``core_rst_n`` high, and the receive side is held until both are high. ``rx_rst_n`` reaches core_clk logic only as a level through a two-stage synchronizer, for both assertion and release.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Every reset reaches its synchronizer at once. ``reg_ack``, ``reg_rdata`` and the transmit lanes are registers with a synchronous reset, and take their reset values at the first rise of their clock (cfg_clk, or core_clk for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined.
+
+A port's receive side is held in reset until both ``rx_rst_n`` and ``core_rst_n`` are high, and released after two rx_fclk edges. Its receive path and link logic on core_clk are held until that release arrives: the FIFO read sides, the deframer, the CRC check, the uncommitted receive buffer entries, the link state and the credit counts. The transmitter, the TX buffer and the committed receive buffer entries run on the core reset alone. While the receive path is held, the transmitter sends the status packets of TRAINING (ready 0, ack 0). ``rx_rst_n`` reaches core_clk logic only as a level through a two-stage synchronizer, for both assertion and release.
