@@ -123,27 +123,29 @@ Reset              Clears                                                      K
 =================  ==========================================================  ==========================================================
 ``core_rst_n``     the whole top: bin state, write windows, schedulers,        the SRAM contents, which are never read before they are
                    register file, counters, host port. In every partition      written again
-                   the core side, its receive buffer and TX buffer, and
-                   through the receive side reset also both sides of its
-                   elastic FIFOs. Every link goes to TRAINING.
+                   the core side, its receive buffer, TX buffer and lane
+                   output registers, and through the receive side reset
+                   also both sides of its elastic FIFOs. Every link goes
+                   to TRAINING.
 ``rx_rst_nN``      port N's lane capture and FIFO write sides, its FIFO read   the committed entries of port N's receive buffer, which are
-                   sides, its deframer and the uncommitted entries of its      still passed to the top, its TX buffer, its counters, the
-                   receive buffer. Port N's link goes to TRAINING.             top and every other port
+                   sides, its deframer, its CRC check, the uncommitted         still passed to the top, its transmitter and TX buffer,
+                   entries of its receive buffer, and its link state and       its two error counters, the top and every other port
+                   credit counts. Port N's link goes to TRAINING.
 ``cfg_rst_n``      ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the  every register value, and an access already made on
                    register handshake                                          ``core_clk``
 =================  ==========================================================  ==========================================================
 
-A port's two clock domains leave reset together, so that its elastic FIFOs never hold words from before the reset:
+Every reset reaches its synchronizer at once. ``reg_ack``, ``reg_rdata`` and the lane output registers are reset synchronously, and take their reset values at the first rise of their clock (``cfg_clk``, or ``core_clk`` for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined.
+
+A port's receive side and its receive path on ``core_clk`` leave reset together, so that its elastic FIFOs never hold words from before the reset:
 
 - The receive side (``rx_fclk``) is reset by a ``rua_reset_sync`` whose input is the AND of ``rx_rst_n`` and ``core_rst_n``. It is therefore held until both are high and released after two ``rx_fclk`` edges. Because its output is low on those two edges, the synchronously reset FIFO pointers are cleared even when ``rx_fclk`` was stopped for the whole reset.
-- The released receive side reset crosses into ``core_clk`` through a ``rua_sync``. The whole core side of the partition is held in reset until it arrives, after a core reset as well as after a receive reset. A core reset while ``rx_fclk`` is stopped therefore keeps that port's core side in reset until the clock runs again.
+- The released receive side reset crosses into ``core_clk`` through a ``rua_sync``. The receive path and link logic on ``core_clk`` are held in reset until it arrives, after a core reset as well as after a receive reset: the FIFO read sides, the deframer, the CRC check, the receive buffer's write pointer (back to its commit pointer), the link state and the credit counts. The transmitter, the TX buffer, the receive buffer's commit and read pointers, its write window credits and the two error counters run on the core reset alone. A core reset while ``rx_fclk`` is stopped therefore keeps that port's receive path and link logic in reset until the clock runs again, while its transmitter sends the status packets of TRAINING (ready 0, ack 0).
 - ``rx_rst_n`` reaches ``core_clk`` logic only as a level through a ``rua_sync``, for both assertion and release. An asynchronous assertion could catch the commit pointer of the receive buffer in the middle of an update, and that pointer must survive a receive reset.
 
-Within the core side, a receive reset alone resets only the receive path (FIFO read sides, deframer, CRC check, the receive buffer's write pointer back to its commit pointer, link state and link counts). The commit and read pointers, the write window credits, the TX buffer and the two error counters are reset by a core reset only.
+FIFOs that start empty are not enough to keep old packets out. Packets that the peer sent before the reset are still on the channel when the port leaves reset, so every port drops what it receives for 128 cycles after its link logic leaves reset (see Link control).
 
-FIFOs that start empty are not enough to keep old packets out. Packets that the peer sent before the reset are still on the channel when the port leaves reset, so every port drops what it receives for 128 cycles after any reset of the port (see Link control).
-
-While a partition's core side is in reset, its lane output registers hold the idle word, ``32'h0707_0707`` on every lane. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
+From the first rise of ``core_clk`` after ``core_rst_n`` falls, a partition's lane output registers hold the idle word, ``32'h0707_0707`` on every lane, until the release. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +197,7 @@ The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2
 Realignment
 ~~~~~~~~~~~
 
-A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not marked, so a lane that discards its start code goes on to discard the rest of that packet, up to its next marked word. The read side does not count the words that it discards.
+A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not marked, so a lane that discards its start code goes on to discard the rest of that packet, up to its next marked word.
 
 The four-cycle wait is counted in cycles in which at least one lane holds a marked start code, at least one lane is empty, and no lane holds an unmarked word. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
 
@@ -222,7 +224,7 @@ The transmitter sends a count-0 packet or an idle word only in a cycle in which 
 
 On entry to UP the count-0 packet that gives the peer its credits is held for one cycle. The link sets the freed count to the free receive buffer entries in the cycle of entry, and without the hold the first trailer carried the freed count of the old link, which let the peer overrun a full receive buffer (testbench runs ``+test=core_reset`` and ``+test=registers``).
 
-A started packet whose link goes from UP to TRAINING is still completed on the lanes. Its remaining updates are sent as they arrive, and its trailer carries the complement of its CRC, so the peer drops it and counts it. When ``port_enable`` falls, the transmitter sends idle words from the next cycle, and the peer drops the cut packet by its CRC. Updates that arrive on ``txq`` outside a completed packet while the link is not UP are discarded, and each frees its entry and returns its credit at once.
+A started packet is completed on the lanes when its link leaves UP, for TRAINING or because ``port_enable`` falls. Its remaining updates are sent as they arrive, and its trailer carries a good CRC and valid counts. In DOWN the transmitter then sends idle words only. The updates of a packet whose first update arrives on ``txq`` while the link is not UP are discarded, and each frees its entry and returns its credit at once.
 
 Link control
 ~~~~~~~~~~~~
@@ -232,7 +234,7 @@ Each partition keeps the DOWN, TRAINING and UP states and the counts of the inte
 - A bit on ``rx_fclk`` that toggles on every fourth edge, reset with the receive side, is synchronized into ``core_clk``. If it has not changed for 64 cycles, the clock is taken as stopped and the link goes to TRAINING. This test does not depend on data, because a quiet link writes nothing into the FIFOs. The toggle is slowed by four so that the synchronizer samples every change.
 - The peer's state is learnt only from framed packets, the status packets of TRAINING and the ready and ack bits of every header, which are covered by the CRC.
 
-For 128 cycles after any reset of the port, and after a stopped ``rx_fclk`` runs again, the link drops every packet that it receives and uses none of its fields, while the transmitter goes on sending status packets. A packet can take up to about 41 cycles from the peer's transmitter to this port's deframer (``doc/models.rst``, section Link model). A packet that the peer sent before it had seen the last of this port's old packets can therefore arrive up to about 82 cycles after the release, and 128 covers that. The Murphi link model (``model/link.m``) found the fault that this prevents. A short core reset let a port come up on a status packet that its peer had sent before the reset, and the peer then held more credit than the receiver had room for.
+For 128 cycles after the port's link logic leaves reset, and after ``rx_fclk`` runs again following a stop that took the link to TRAINING, the link drops every packet that it receives and uses none of its fields, while the transmitter goes on sending status packets. A packet can take up to about 41 cycles from the peer's transmitter to this port's deframer (``doc/models.rst``, section Link model). A packet that the peer sent before it had seen the last of this port's old packets can therefore arrive up to about 82 cycles after the release, and 128 covers that. The Murphi link model (``model/link.m``) found the fault that this prevents. A short core reset let a port come up on a status packet that its peer had sent before the reset, and the peer then held more credit than the receiver had room for.
 
 A good packet with ready 1 that reaches a port in TRAINING whose ack bit is clear is dropped, and none of its fields is used. The link model reached this case when a port had a core reset after both ends had come up and before its peer's first credit packet arrived.
 
@@ -305,14 +307,14 @@ Bin state and eligibility
 Each bin keeps, in flip-flops:
 
 - its head and tail slots, and the number of slots in use (written and not yet read),
-- its count, the updates held and not yet picked, which BIN_COUNT reads,
+- its count, the updates written to its ring and not yet picked, which BIN_COUNT reads,
 - an age of zero to four ticks.
 
 A single tick counter for the whole top fires every T/4 cycles, with T from the TIMEOUT register rounded down to a multiple of four (values below four act as four). A write to TIMEOUT that brings T/4 to or below the counter's current value makes the next cycle a tick. A bin's age is cleared when the bin goes from empty to non-empty and when a pick leaves updates in it, and rises by one on each tick up to four. A bin is eligible when its count is at least eight, or when its count is at least one and its age is four.
 
 Eligibility is registered for each port. A bin's flag in port P's set is set when the bin is eligible after this cycle's writes and pick and its NEXT_HOP is P, so a scheduler never reads the NEXT_HOP table. A write to any NEXT_HOP entry clears every set for one cycle (``next_hop_changed`` from the register file). Without that cycle a bin chosen by its old port could be offered to its new port before the old port's pick has reached the bin's count.
 
-A bin under eight updates therefore becomes eligible between 0.75 T and T after its oldest update arrived. The interface specification's bound of T + 20 cycles to the send holds when the next-hop port holds credit and no other bin of that port is eligible. The choice follows within nine cycles of the registered flag (a running stream of up to eight reads, with the choice in the cycle of its last read), and the first update is on the lanes eleven cycles after the choice. Under load, each other eligible bin of the same port can add one packet to the wait.
+A bin under eight updates therefore becomes eligible between 0.75 T and T after its oldest update was written to the bin. The interface specification's bound of T + 20 cycles to the send holds when the next-hop port holds credit and no other bin of that port is eligible. The choice follows within nine cycles of the registered flag (a running stream of up to eight reads, with the choice in the cycle of its last read), and the first update is on the lanes eleven cycles after the choice. Under load, each other eligible bin of the same port can add one packet to the wait.
 
 Schedulers and read streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
