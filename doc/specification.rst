@@ -9,17 +9,17 @@ Levels and instances
 --------------------
 
 ==================  ==================================  ======================  =====================  ===================
-Level               Module                              Instances               Cells, planned         ``cells`` in limits
+Level               Module                              Instances               Cells, required        Sign-off ceiling
 ==================  ==================================  ======================  =====================  ===================
-Top                 ``rua_top``                         one                     about 68,500 of its    137,000
+Top                 ``rua_top``                         one                     about 17,000 of its    34,000
                                                                                 own
-Port partition      ``rua_port``                        ``u_port0`` to          about 44,400 each      89,000
+Port partition      ``rua_port``                        ``u_port0`` to          about 23,000 each      46,000
                                                         ``u_port3``
 SRAM bank           ``rua_bank`` (``fakeram_256x128``)  ``u_bank0`` to          macro
                                                         ``u_bank7``
 ==================  ==================================  ======================  =====================  ===================
 
-``rua_port`` is hardened once and placed four times, and its RTL stays in the top's file list so that the top can also be simulated and timed flat. The ``cells`` figures are the ceilings held in ``signoff/rua_top.limits.toml`` and ``signoff/rua_port.limits.toml``. The planned sizes, the synthesized counts and the runs that gave them are listed under Sizes and margins.
+``rua_port`` is hardened once and placed four times, and its RTL stays in the top's file list so that the top can also be simulated and timed flat. The synthesized counts, which miss the required sizes, are listed with their runs under Sizes and margins.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper:
 
@@ -282,7 +282,7 @@ two rounds with the request stage          ``python3 model/rua_model.py --reques
 request stage and two-cycle pick           ``python3 model/rua_model.py --request-stage 1 --pick-stage 1``   3.07 / 3.07   3.06 / 3.05
 =========================================  ================================================================  ============  ==========================
 
-The last row is the RTL as it stands. With the request stage, eight entries meet the target of 3.0 only while the window refill stays at four cycles or less. At five cycles the model's sweep in ``doc/models.rst`` falls to 2.99, and ten entries would then be needed. The two-cycle pick and the registered stream start leave the figures unchanged, because a fabric port chooses its next bin during its stream's last read.
+The last row is the RTL as it stands. The testbench figures were measured with destinations drawn uniformly over the bins, not over the 20-bit space of the throughput target (see Targets). With the request stage, eight entries meet the target of 3.0 only while the window refill stays at four cycles or less. At five cycles the model's sweep in ``doc/models.rst`` falls to 2.99, and ten entries would then be needed. The two-cycle pick and the registered stream start leave the figures unchanged, because a fabric port chooses its next bin during its stream's last read.
 
 A freed entry is refilled within four cycles (see Credit loops), so at 0.8 updates a cycle a window offers about 8 - 0.8 x 4 = 4.8 entries to the arbiter.
 
@@ -659,27 +659,25 @@ write request stage, planned                    480             5 x 8 x (1 + 3 +
 Cell counts
 ~~~~~~~~~~~
 
-The sizing rule corrects the planned sizes to the measured counts after the first synthesis at 32 bins, and sets each level's ceiling at twice its planned size.
+The requirements size the block at about 23,000 cells for each partition and 17,000 for the top's own logic, about 109,000 placed. Sign-off's ceiling for each level is twice its required size, and sign-off accepts a synthesized netlist of up to 1.5 times the ceiling.
 
-==============  ======  ========================================  =======  ===========  ===============================
-Level           Plan    Synthesized                               Ceiling  Sign-off     After clock tree (hold buffers)
-                                                                           allows
-==============  ======  ========================================  =======  ===========  ===============================
-``rua_port``    44,400  44,375 (netlist of run P4)                89,000   133,500      60,803 (12,933), run P5
-``rua_top``     68,500  73,941 (flow synthesis, 32 bins,          137,000  205,500      87,524 routed (2,234), run T7
-                        commit 983fdaf)
-==============  ======  ========================================  =======  ===========  ===============================
+==============  ========  ========================================  =======  ===========  ===============================
+Level           Required  Synthesized                               Ceiling  Sign-off     After clock tree (hold buffers)
+                                                                             allows
+==============  ========  ========================================  =======  ===========  ===============================
+``rua_port``    23,000    44,375 (netlist of run P4)                46,000   69,000       60,803 (12,933), run P5
+``rua_top``     17,000    73,941 (flow synthesis, 32 bins,          34,000   51,000       87,524 routed (2,234), run T7
+                          commit 983fdaf)
+==============  ========  ========================================  =======  ===========  ===============================
 
-The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. Note that the two margins stack. A top of about 205,000 cells of its own, three times its planned size, would still pass sign-off's size check.
+Both levels miss their required sizes. The partition is within what sign-off allows, and the top misses sign-off's bar of 51,000. Most of the partition's cells are the flip-flops of its 80-entry receive buffer, and the top's are the five write windows and the bin state (37,960 and 10,145 cells of run A6's synthesis).
 
-Both levels are within their ceilings. The partition's receive buffer takes 20,327 of its 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. A sign-off run of run P14's database (commit 5aceab7) in the top's build folder counted 41,028 of the partition's 89,000 cells. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4, 68,560 after run A5 and 73,941 after run A6, of which the five write windows take 37,960, the write arbiter 2,908 and the bin state 10,145. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. Run T7 recorded no cell count of the top after the tree, so its column gives the routed count. The flow put in 2,234 hold buffers after the tree (424 at SS and 1,810 at FF) and 1,712 more at global route. Of the 87,524 routed cells, sign-off's size check counts 62,338 as the top's own logic, buffers and ties aside, which is within the 137,000 ceiling and the 205,500 that sign-off allows.
-
-The first plan gave 23,000 cells for the partition and 17,000 for the top, with ceilings of 46,000 and 34,000. Run T7's sign-off judged the top's 62,338 cells against the 51,000 that 1.5 times the old ceiling gave and left size open. Its row stays in ``signoff/pending`` until a sign-off run of the top shows the item passing.
+A sign-off run of run P14's database (commit 5aceab7) in the top's build folder counted 41,028 of the partition's cells. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4, 68,560 after run A5 and 73,941 after run A6. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. Run T7 recorded no cell count of the top after the tree, so its column gives the routed count. The flow put in 2,234 hold buffers after the tree (424 at SS and 1,810 at FF) and 1,712 more at global route. Of the 87,524 routed cells, run T7's sign-off counted 62,338 as the top's own logic, buffers and ties aside, against 51,000.
 
 Bin count
 ~~~~~~~~~
 
-``NUM_BINS`` must be a power of two from 32 to 128, because the ring of 2,048 / ``NUM_BINS`` slots is spread over eight banks in whole rows. It was set to the value that brought the top's own cell count nearest to the first plan's 17,000. Fewer bins give fewer cells, so the rule selected 32, and the top stayed far above 17,000 at any bin count. The hierarchical area-mode count fell from about 62,000 to 55,800 cells in the revision that set 32 bins, and the flow's synthesis at 32 bins then became the top's planned size (see Cell counts). The interface specification follows the rule, with ID reading ``0x5255_0020``, BIN_COUNT in bits 6:0, rings of 64 updates and ENDPOINT_BITS reset to 4.
+``NUM_BINS`` must be a power of two from 32 to 128, because the ring of 2,048 / ``NUM_BINS`` slots is spread over eight banks in whole rows. It is set to the value that brings the top's own cell count nearest to the required 17,000. Fewer bins give fewer cells, so the rule selects 32, and the top stays far above 17,000 at any bin count. The hierarchical area-mode count fell from about 62,000 to 55,800 cells in the revision that set 32 bins, and the top's size at 32 bins is still a miss (see Cell counts). The interface specification follows the rule, with ID reading ``0x5255_0020``, BIN_COUNT in bits 6:0, rings of 64 updates and ENDPOINT_BITS reset to 4.
 
 Utilization
 ~~~~~~~~~~~
@@ -720,8 +718,10 @@ utilization                 58% in a partition, 46% at the top, within 3 points 
 plain channels              at most 12 um                                                    CI floorplan script
 static IR drop              2% for each rail, 0.5% in a partition and 1.5% at the top        ``signoff`` (ir), project script
                                                                                              for the sum
-throughput                  at least 3.0 updates a cycle in each direction, uniform          testbench, ``+test=workload``
-                            destinations
+throughput                  at least 3.0 updates per cycle in each direction, in a           testbench, ``+test=workload``
+                            sustained run that draws destinations uniformly from the
+                            20-bit space, with GROUP and ENDPOINT_BITS at their reset
+                            values
 SRAM power                  3.5 mW each                                                      ``signoff`` power settings
 die area                    at most 18,500 um² for a partition and 212,000 um² for the top   ``signoff`` (goals)
 ==========================  ===============================================================  =================================
@@ -748,7 +748,7 @@ line coverage                99.7%                       99.2%                  
 branch coverage              99.3%                       98.5%                       90%
 mutants caught, all modules  26 of 30                    28 of 30                    85%
 mutants caught, control      17 of 20                    19 of 20                    70%
-sustained throughput         3.061 in, 3.052 out         3.061 in, 3.052 out         3.0
+sustained throughput         see the README              see the README              3.0
 ===========================  ==========================  ==========================  =============
 
-After the freeze, you change the RTL only for a reason that a report, a review finding or a failing test gives, and the run record that follows names it. The top's setup misses in the write windows' request stage were open at the freeze and are listed in ``signoff/pending``. So was its size, 62,338 cells of its own in run T7 against the 51,000 that sign-off then allowed. The corrected ceiling of 137,000 takes that count in, and the row stays pending until a sign-off run of the top shows the item passing.
+After the freeze, you change the RTL only for a reason that a report, a review finding or a failing test gives, and the run record that follows names it. The top's setup misses in the write windows' request stage were open at the freeze and are listed in ``signoff/pending``. The top's size, 62,338 cells of its own in run T7, misses the 51,000 that sign-off allows (see Cell counts).
