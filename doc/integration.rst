@@ -75,16 +75,18 @@ Reset               Domain        Clears
 ==================  ============  ==============================================================================
 ``core_rst_n``      ``core_clk``  the whole top, and in every partition the core side, the receive buffer, the
                                   TX buffer and, through the receive side, both sides of the elastic FIFOs
-``rx_rst_n0`` to    ``rx_fclkN``  port N's lane capture, FIFOs, deframer and the uncommitted updates of its
-``3``                             receive buffer
+``rx_rst_n0`` to    ``rx_fclkN``  port N's lane capture, FIFOs, deframer, CRC check, the uncommitted updates
+``3``                             of its receive buffer, and its link state and credit counts
 ``cfg_rst_n``       ``cfg_clk``   ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the handshake
 ==================  ============  ==============================================================================
 
-A receive reset keeps the updates that port N has committed and still passes them to the top. A port's receive side is released two ``rx_fclkN`` edges after both ``rx_rst_nN`` and ``core_rst_n`` are high, and its core side waits for that release. The receive clock must therefore run after a reset. A port whose ``rx_fclkN`` is stopped stays in reset until the clock has run for two edges. While a partition's core side is in reset, its transmit lanes carry the idle word ``32'h0707_0707``.
+A receive reset keeps the updates that port N has committed and still passes them to the top. A port's receive side is released two ``rx_fclkN`` edges after both ``rx_rst_nN`` and ``core_rst_n`` are high, and the port's receive path and link logic on ``core_clk`` wait for that release. The receive clock must therefore run after a reset. A port whose ``rx_fclkN`` is stopped keeps its receive path and link logic in reset until the clock has run for two edges. Its transmitter, TX buffer and committed receive buffer entries run on the core reset alone, and the transmitter sends the status packets of TRAINING (ready 0, ack 0) in the meantime.
+
+Every reset reaches its synchronizer at once. ``reg_ack``, ``reg_rdata`` and the transmit lanes are registers with a synchronous reset, and take their reset values at the first rise of their clock (``cfg_clk``, or ``core_clk`` for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined. A core reset sets the transmit lanes to the idle word ``32'h0707_0707``.
 
 ``host_ready`` rises two cycles after ``core_rst_n`` is released. The host then holds eight input credits and may send in that first cycle. A register request made during a core reset waits in the handshake and is carried out after the release, with the register file at its reset values.
 
-After any reset of a port, its link is in TRAINING. ``port_enable`` of each port comes from PORT_CONTROL, which resets to 1. In TRAINING the port sends a status packet every 32 cycles and, for 128 cycles after the reset, drops every packet it receives, so that none of the peer's packets from before the reset is taken. The two ends reach UP through the ready and ack bits of their status packets, and ``link_up`` then rises. A port whose ``rx_fclkN`` has not toggled for 64 ``core_clk`` cycles goes back to TRAINING until the clock runs again.
+After any reset of a port, its link is in TRAINING. ``port_enable`` of each port comes from PORT_CONTROL, which resets to 1. In TRAINING the port sends a status packet every 32 cycles. For 128 cycles after its link logic leaves reset, a few cycles after the reset is released, it drops every packet it receives, so that none of the peer's packets from before the reset is taken. The two ends reach UP through the ready and ack bits of their status packets, and ``link_up`` then rises. A stop of ``rx_fclkN`` of 64 ``core_clk`` cycles or more takes the port back to TRAINING until the clock runs again, and the 128 cycles start again when it does. A stop of up to 60 cycles leaves the link UP. The interface specification (section Link start) gives the exact rules.
 
 PHY interface
 -------------
@@ -221,9 +223,9 @@ the top's setup and hold               -244 ps at SS over 1,958 endpoints and -9
                                        partitions' outputs meet the top's registers (T7)
 flat timing through the hierarchy      setup -244.2 ps at SS, hold -125.0 ps at SS and -113.8 ps at FF (T7
                                        with P11)
-the top's size                         62,338 cells of its own, over the 51,000 that sign-off allowed at run
-                                       T7 and within 1.5 times the ceiling of 137,000 in the limits since
-                                       commit d7fbe15
+the top's size                         73,941 cells of its own synthesized (commit 983fdaf) and 62,338 at
+                                       sign-off (T7), against the required 17,000 and the 51,000 that
+                                       sign-off allows
 the top's slew and scan outputs        64 pins over 320 ps at SS, 43 at TT and 39 at FF, and 38 scan outputs
                                        without a port buffer, which the stitching now adds (T7)
 the top's clock pins                   178.8 ps of slew at TT against 60 ps on 10 pins, and the reset
@@ -237,4 +239,4 @@ the partition's static drop            0.391% on VDD (P14), over the specificati
                                        the 0.5% that sign-off's limits give since commit d7fbe15
 =====================================  ==========================================================================
 
-With the 0.5% limit, sign-off's ``ir`` check on run P14's database passes both rails and fails only on its pending row, which no longer covers a failure. The top's size was not judged again at the new ceiling.
+With the 0.5% limit, sign-off's ``ir`` check on run P14's database passes both rails and fails only on its pending row, which no longer covers a failure.
