@@ -145,7 +145,7 @@ A port's receive side and its receive path on ``core_clk`` leave reset together,
 
 FIFOs that start empty are not enough to keep old packets out. Packets that the peer sent before the reset are still on the channel when the port leaves reset, so every port drops what it receives for 128 cycles after its link logic leaves reset (see Link control).
 
-From the first rise of ``core_clk`` after ``core_rst_n`` falls, a partition's lane output registers hold the idle word, ``32'h0707_0707`` on every lane, until the release. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
+From the first rise of ``core_clk`` after ``core_rst_n`` falls, a partition's lane output registers hold the idle word, ``32'h0707_0707`` on every lane, for the rest of the reset. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
