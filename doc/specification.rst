@@ -9,17 +9,17 @@ Levels and instances
 --------------------
 
 ==================  ==================================  ======================  =====================  ===================
-Level               Module                              Instances               Cells, planned         ``cells`` in limits
+Level               Module                              Instances               Cells, required        Sign-off ceiling
 ==================  ==================================  ======================  =====================  ===================
-Top                 ``rua_top``                         one                     about 68,500 of its    137,000
+Top                 ``rua_top``                         one                     about 17,000 of its    34,000
                                                                                 own
-Port partition      ``rua_port``                        ``u_port0`` to          about 44,400 each      89,000
+Port partition      ``rua_port``                        ``u_port0`` to          about 23,000 each      46,000
                                                         ``u_port3``
 SRAM bank           ``rua_bank`` (``fakeram_256x128``)  ``u_bank0`` to          macro
                                                         ``u_bank7``
 ==================  ==================================  ======================  =====================  ===================
 
-``rua_port`` is hardened once and placed four times, and its RTL stays in the top's file list so that the top can also be simulated and timed flat. The ``cells`` figures are the ceilings held in ``signoff/rua_top.limits.toml`` and ``signoff/rua_port.limits.toml``. The planned sizes, the synthesized counts and the runs that gave them are listed under Sizes and margins.
+``rua_port`` is hardened once and placed four times, and its RTL stays in the top's file list so that the top can also be simulated and timed flat. The synthesized counts, which miss the required sizes, are listed with their runs under Sizes and margins.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper:
 
@@ -123,27 +123,29 @@ Reset              Clears                                                      K
 =================  ==========================================================  ==========================================================
 ``core_rst_n``     the whole top: bin state, write windows, schedulers,        the SRAM contents, which are never read before they are
                    register file, counters, host port. In every partition      written again
-                   the core side, its receive buffer and TX buffer, and
-                   through the receive side reset also both sides of its
-                   elastic FIFOs. Every link goes to TRAINING.
+                   the core side, its receive buffer, TX buffer and lane
+                   output registers, and through the receive side reset
+                   also both sides of its elastic FIFOs. Every link goes
+                   to TRAINING.
 ``rx_rst_nN``      port N's lane capture and FIFO write sides, its FIFO read   the committed entries of port N's receive buffer, which are
-                   sides, its deframer and the uncommitted entries of its      still passed to the top, its TX buffer, its counters, the
-                   receive buffer. Port N's link goes to TRAINING.             top and every other port
+                   sides, its deframer, its CRC check, the uncommitted         still passed to the top, its transmitter and TX buffer,
+                   entries of its receive buffer, and its link state and       its two error counters, the top and every other port
+                   credit counts. Port N's link goes to TRAINING.
 ``cfg_rst_n``      ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the  every register value, and an access already made on
                    register handshake                                          ``core_clk``
 =================  ==========================================================  ==========================================================
 
-A port's two clock domains leave reset together, so that its elastic FIFOs never hold words from before the reset:
+Every reset reaches its synchronizer at once. ``reg_ack``, ``reg_rdata`` and the lane output registers are reset synchronously, and take their reset values at the first rise of their clock (``cfg_clk``, or ``core_clk`` for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined.
+
+A port's receive side and its receive path on ``core_clk`` leave reset together, so that its elastic FIFOs never hold words from before the reset:
 
 - The receive side (``rx_fclk``) is reset by a ``rua_reset_sync`` whose input is the AND of ``rx_rst_n`` and ``core_rst_n``. It is therefore held until both are high and released after two ``rx_fclk`` edges. Because its output is low on those two edges, the synchronously reset FIFO pointers are cleared even when ``rx_fclk`` was stopped for the whole reset.
-- The released receive side reset crosses into ``core_clk`` through a ``rua_sync``. The whole core side of the partition is held in reset until it arrives, after a core reset as well as after a receive reset. A core reset while ``rx_fclk`` is stopped therefore keeps that port's core side in reset until the clock runs again.
+- The released receive side reset crosses into ``core_clk`` through a ``rua_sync``. The receive path and link logic on ``core_clk`` are held in reset until it arrives, after a core reset as well as after a receive reset: the FIFO read sides, the deframer, the CRC check, the receive buffer's write pointer (back to its commit pointer), the link state and the credit counts. The transmitter, the TX buffer, the receive buffer's commit and read pointers, its write window credits and the two error counters run on the core reset alone. A core reset while ``rx_fclk`` is stopped therefore keeps that port's receive path and link logic in reset until the clock runs again, while its transmitter sends the status packets of TRAINING (ready 0, ack 0).
 - ``rx_rst_n`` reaches ``core_clk`` logic only as a level through a ``rua_sync``, for both assertion and release. An asynchronous assertion could catch the commit pointer of the receive buffer in the middle of an update, and that pointer must survive a receive reset.
 
-Within the core side, a receive reset alone resets only the receive path (FIFO read sides, deframer, CRC check, the receive buffer's write pointer back to its commit pointer, link state and link counts). The commit and read pointers, the write window credits, the TX buffer and the two error counters are reset by a core reset only.
+FIFOs that start empty are not enough to keep old packets out. Packets that the peer sent before the reset are still on the channel when the port leaves reset, so every port drops what it receives for 128 cycles after its link logic leaves reset (see Link control).
 
-FIFOs that start empty are not enough to keep old packets out. Packets that the peer sent before the reset are still on the channel when the port leaves reset, so every port drops what it receives for 128 cycles after any reset of the port (see Link control).
-
-While a partition's core side is in reset, its lane output registers hold the idle word, ``32'h0707_0707`` on every lane. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
+From the first rise of ``core_clk`` after ``core_rst_n`` falls, a partition's lane output registers hold the idle word, ``32'h0707_0707`` on every lane, for the rest of the reset. ``host_ready`` stays low until two cycles after ``core_rst_n`` is released. A register request that arrives during a core reset waits in the handshake and is made after the release. No port accepts a transfer while the logic behind it is in reset: a fabric port takes no update until its link is UP again, the host port none until ``host_ready`` rises, and the register port none until the core side has left reset.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +197,7 @@ The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2
 Realignment
 ~~~~~~~~~~~
 
-A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not marked, so a lane that discards its start code goes on to discard the rest of that packet, up to its next marked word. The read side does not count the words that it discards.
+A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not marked, so a lane that discards its start code goes on to discard the rest of that packet, up to its next marked word.
 
 The four-cycle wait is counted in cycles in which at least one lane holds a marked start code, at least one lane is empty, and no lane holds an unmarked word. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
 
@@ -222,7 +224,7 @@ The transmitter sends a count-0 packet or an idle word only in a cycle in which 
 
 On entry to UP the count-0 packet that gives the peer its credits is held for one cycle. The link sets the freed count to the free receive buffer entries in the cycle of entry, and without the hold the first trailer carried the freed count of the old link, which let the peer overrun a full receive buffer (testbench runs ``+test=core_reset`` and ``+test=registers``).
 
-A started packet whose link goes from UP to TRAINING is still completed on the lanes. Its remaining updates are sent as they arrive, and its trailer carries the complement of its CRC, so the peer drops it and counts it. When ``port_enable`` falls, the transmitter sends idle words from the next cycle, and the peer drops the cut packet by its CRC. Updates that arrive on ``txq`` outside a completed packet while the link is not UP are discarded, and each frees its entry and returns its credit at once.
+A started packet is completed on the lanes when its link leaves UP, for TRAINING or because ``port_enable`` falls. Its remaining updates are sent as they arrive, and its trailer carries a good CRC and valid counts. In DOWN the transmitter then sends idle words only. The updates of a packet whose first update arrives on ``txq`` while the link is not UP are discarded, and each frees its entry and returns its credit at once.
 
 Link control
 ~~~~~~~~~~~~
@@ -232,7 +234,7 @@ Each partition keeps the DOWN, TRAINING and UP states and the counts of the inte
 - A bit on ``rx_fclk`` that toggles on every fourth edge, reset with the receive side, is synchronized into ``core_clk``. If it has not changed for 64 cycles, the clock is taken as stopped and the link goes to TRAINING. This test does not depend on data, because a quiet link writes nothing into the FIFOs. The toggle is slowed by four so that the synchronizer samples every change.
 - The peer's state is learnt only from framed packets, the status packets of TRAINING and the ready and ack bits of every header, which are covered by the CRC.
 
-For 128 cycles after any reset of the port, and after a stopped ``rx_fclk`` runs again, the link drops every packet that it receives and uses none of its fields, while the transmitter goes on sending status packets. A packet can take up to about 41 cycles from the peer's transmitter to this port's deframer (``doc/models.rst``, section Link model). A packet that the peer sent before it had seen the last of this port's old packets can therefore arrive up to about 82 cycles after the release, and 128 covers that. The Murphi link model (``model/link.m``) found the fault that this prevents. A short core reset let a port come up on a status packet that its peer had sent before the reset, and the peer then held more credit than the receiver had room for.
+For 128 cycles after the port's link logic leaves reset, and after ``rx_fclk`` runs again following a stop that took the link to TRAINING, the link drops every packet that it receives and uses none of its fields, while the transmitter goes on sending status packets. A packet can take up to about 41 cycles from the peer's transmitter to this port's deframer (``doc/models.rst``, section Link model). A packet that the peer sent before it had seen the last of this port's old packets can therefore arrive up to about 82 cycles after the release, and 128 covers that. The Murphi link model (``model/link.m``) found the fault that this prevents. A short core reset let a port come up on a status packet that its peer had sent before the reset, and the peer then held more credit than the receiver had room for.
 
 A good packet with ready 1 that reaches a port in TRAINING whose ack bit is clear is dropped, and none of its fields is used. The link model reached this case when a port had a core reset after both ends had come up and before its peer's first credit packet arrived.
 
@@ -280,7 +282,7 @@ two rounds with the request stage          ``python3 model/rua_model.py --reques
 request stage and two-cycle pick           ``python3 model/rua_model.py --request-stage 1 --pick-stage 1``   3.07 / 3.07   3.06 / 3.05
 =========================================  ================================================================  ============  ==========================
 
-The last row is the RTL as it stands. With the request stage, eight entries meet the target of 3.0 only while the window refill stays at four cycles or less. At five cycles the model's sweep in ``doc/models.rst`` falls to 2.99, and ten entries would then be needed. The two-cycle pick and the registered stream start leave the figures unchanged, because a fabric port chooses its next bin during its stream's last read.
+The last row is the RTL as it stands. The testbench figures were measured with destinations drawn uniformly over the bins, not over the 20-bit space of the throughput target (see Targets). With the request stage, eight entries meet the target of 3.0 only while the window refill stays at four cycles or less. At five cycles the model's sweep in ``doc/models.rst`` falls to 2.99, and ten entries would then be needed. The two-cycle pick and the registered stream start leave the figures unchanged, because a fabric port chooses its next bin during its stream's last read.
 
 A freed entry is refilled within four cycles (see Credit loops), so at 0.8 updates a cycle a window offers about 8 - 0.8 x 4 = 4.8 entries to the arbiter.
 
@@ -305,14 +307,14 @@ Bin state and eligibility
 Each bin keeps, in flip-flops:
 
 - its head and tail slots, and the number of slots in use (written and not yet read),
-- its count, the updates held and not yet picked, which BIN_COUNT reads,
+- its count, the updates written to its ring and not yet picked, which BIN_COUNT reads,
 - an age of zero to four ticks.
 
 A single tick counter for the whole top fires every T/4 cycles, with T from the TIMEOUT register rounded down to a multiple of four (values below four act as four). A write to TIMEOUT that brings T/4 to or below the counter's current value makes the next cycle a tick. A bin's age is cleared when the bin goes from empty to non-empty and when a pick leaves updates in it, and rises by one on each tick up to four. A bin is eligible when its count is at least eight, or when its count is at least one and its age is four.
 
 Eligibility is registered for each port. A bin's flag in port P's set is set when the bin is eligible after this cycle's writes and pick and its NEXT_HOP is P, so a scheduler never reads the NEXT_HOP table. A write to any NEXT_HOP entry clears every set for one cycle (``next_hop_changed`` from the register file). Without that cycle a bin chosen by its old port could be offered to its new port before the old port's pick has reached the bin's count.
 
-A bin under eight updates therefore becomes eligible between 0.75 T and T after its oldest update arrived. The interface specification's bound of T + 20 cycles to the send holds when the next-hop port holds credit and no other bin of that port is eligible. The choice follows within nine cycles of the registered flag (a running stream of up to eight reads, with the choice in the cycle of its last read), and the first update is on the lanes eleven cycles after the choice. Under load, each other eligible bin of the same port can add one packet to the wait.
+A bin under eight updates therefore becomes eligible between 0.75 T and T after its oldest update was written to the bin. The interface specification's bound of T + 20 cycles to the send holds when the next-hop port holds credit and no other bin of that port is eligible. The choice follows within nine cycles of the registered flag (a running stream of up to eight reads, with the choice in the cycle of its last read), and the first update is on the lanes eleven cycles after the choice. Under load, each other eligible bin of the same port can add one packet to the wait.
 
 Schedulers and read streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,27 +659,25 @@ write request stage, planned                    480             5 x 8 x (1 + 3 +
 Cell counts
 ~~~~~~~~~~~
 
-The sizing rule corrects the planned sizes to the measured counts after the first synthesis at 32 bins, and sets each level's ceiling at twice its planned size.
+The requirements size the block at about 23,000 cells for each partition and 17,000 for the top's own logic, about 109,000 placed. Sign-off's ceiling for each level is twice its required size, and sign-off accepts a synthesized netlist of up to 1.5 times the ceiling.
 
-==============  ======  ========================================  =======  ===========  ===============================
-Level           Plan    Synthesized                               Ceiling  Sign-off     After clock tree (hold buffers)
-                                                                           allows
-==============  ======  ========================================  =======  ===========  ===============================
-``rua_port``    44,400  44,375 (netlist of run P4)                89,000   133,500      60,803 (12,933), run P5
-``rua_top``     68,500  73,941 (flow synthesis, 32 bins,          137,000  205,500      87,524 routed (2,234), run T7
-                        commit 983fdaf)
-==============  ======  ========================================  =======  ===========  ===============================
+==============  ========  ========================================  =======  ===========  ===============================
+Level           Required  Synthesized                               Ceiling  Sign-off     After clock tree (hold buffers)
+                                                                             allows
+==============  ========  ========================================  =======  ===========  ===============================
+``rua_port``    23,000    44,375 (netlist of run P4)                46,000   69,000       60,803 (12,933), run P5
+``rua_top``     17,000    73,941 (flow synthesis, 32 bins,          34,000   51,000       87,524 routed (2,234), run T7
+                          commit 983fdaf)
+==============  ========  ========================================  =======  ===========  ===============================
 
-The ceiling is the ``cells`` figure of each level's limits, and sign-off accepts a synthesized netlist of up to 1.5 times it. Note that the two margins stack. A top of about 205,000 cells of its own, three times its planned size, would still pass sign-off's size check.
+Both levels miss their required sizes. The partition is within what sign-off allows, and the top misses sign-off's bar of 51,000. Most of the partition's cells are the flip-flops of its 80-entry receive buffer, and the top's are the five write windows and the bin state (37,960 and 10,145 cells of run A6's synthesis).
 
-Both levels are within their ceilings. The partition's receive buffer takes 20,327 of its 38,558 cells, and the 80:1 read select of that buffer about 10,000 of them. A sign-off run of run P14's database (commit 5aceab7) in the top's build folder counted 41,028 of the partition's 89,000 cells. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4, 68,560 after run A5 and 73,941 after run A6, of which the five write windows take 37,960, the write arbiter 2,908 and the bin state 10,145. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. Run T7 recorded no cell count of the top after the tree, so its column gives the routed count. The flow put in 2,234 hold buffers after the tree (424 at SS and 1,810 at FF) and 1,712 more at global route. Of the 87,524 routed cells, sign-off's size check counts 62,338 as the top's own logic, buffers and ties aside, which is within the 137,000 ceiling and the 205,500 that sign-off allows.
-
-The first plan gave 23,000 cells for the partition and 17,000 for the top, with ceilings of 46,000 and 34,000. Run T7's sign-off judged the top's 62,338 cells against the 51,000 that 1.5 times the old ceiling gave and left size open. Its row stays in ``signoff/pending`` until a sign-off run of the top shows the item passing.
+A sign-off run of run P14's database (commit 5aceab7) in the top's build folder counted 41,028 of the partition's cells. A flat timing-driven synthesis of the top at 64 bins gave 92,258 cells, and flat mapping of the top took 29 minutes, so the flow keeps the top's hierarchy. The flow's own timing-driven mapping at 32 bins gave 75,093 cells for run T1, 68,232 after run A4, 68,560 after run A5 and 73,941 after run A6. To halve the hold buffers, the SRAM clock pins are connected to the register clock tree after clock tree synthesis. Run T7 recorded no cell count of the top after the tree, so its column gives the routed count. The flow put in 2,234 hold buffers after the tree (424 at SS and 1,810 at FF) and 1,712 more at global route. Of the 87,524 routed cells, run T7's sign-off counted 62,338 as the top's own logic, buffers and ties aside, against 51,000.
 
 Bin count
 ~~~~~~~~~
 
-``NUM_BINS`` must be a power of two from 32 to 128, because the ring of 2,048 / ``NUM_BINS`` slots is spread over eight banks in whole rows. It was set to the value that brought the top's own cell count nearest to the first plan's 17,000. Fewer bins give fewer cells, so the rule selected 32, and the top stayed far above 17,000 at any bin count. The hierarchical area-mode count fell from about 62,000 to 55,800 cells in the revision that set 32 bins, and the flow's synthesis at 32 bins then became the top's planned size (see Cell counts). The interface specification follows the rule, with ID reading ``0x5255_0020``, BIN_COUNT in bits 6:0, rings of 64 updates and ENDPOINT_BITS reset to 4.
+``NUM_BINS`` must be a power of two from 32 to 128, because the ring of 2,048 / ``NUM_BINS`` slots is spread over eight banks in whole rows. It is set to the value that brings the top's own cell count nearest to the required 17,000. Fewer bins give fewer cells, so the rule selects 32, and the top stays far above 17,000 at any bin count. The hierarchical area-mode count fell from about 62,000 to 55,800 cells in the revision that set 32 bins, and the top's size at 32 bins is still a miss (see Cell counts). The interface specification follows the rule, with ID reading ``0x5255_0020``, BIN_COUNT in bits 6:0, rings of 64 updates and ENDPOINT_BITS reset to 4.
 
 Utilization
 ~~~~~~~~~~~
@@ -718,8 +718,10 @@ utilization                 58% in a partition, 46% at the top, within 3 points 
 plain channels              at most 12 um                                                    CI floorplan script
 static IR drop              2% for each rail, 0.5% in a partition and 1.5% at the top        ``signoff`` (ir), project script
                                                                                              for the sum
-throughput                  at least 3.0 updates a cycle in each direction, uniform          testbench, ``+test=workload``
-                            destinations
+throughput                  at least 3.0 updates per cycle in each direction, in a           testbench, ``+test=workload``
+                            sustained run that draws destinations uniformly from the
+                            20-bit space, with GROUP and ENDPOINT_BITS at their reset
+                            values
 SRAM power                  3.5 mW each                                                      ``signoff`` power settings
 die area                    at most 18,500 um² for a partition and 212,000 um² for the top   ``signoff`` (goals)
 ==========================  ===============================================================  =================================
@@ -746,7 +748,7 @@ line coverage                99.7%                       99.2%                  
 branch coverage              99.3%                       98.5%                       90%
 mutants caught, all modules  26 of 30                    28 of 30                    85%
 mutants caught, control      17 of 20                    19 of 20                    70%
-sustained throughput         3.061 in, 3.052 out         3.061 in, 3.052 out         3.0
+sustained throughput         see the README              see the README              3.0
 ===========================  ==========================  ==========================  =============
 
-After the freeze, you change the RTL only for a reason that a report, a review finding or a failing test gives, and the run record that follows names it. The top's setup misses in the write windows' request stage were open at the freeze and are listed in ``signoff/pending``. So was its size, 62,338 cells of its own in run T7 against the 51,000 that sign-off then allowed. The corrected ceiling of 137,000 takes that count in, and the row stays pending until a sign-off run of the top shows the item passing.
+After the freeze, you change the RTL only for a reason that a report, a review finding or a failing test gives, and the run record that follows names it. The top's setup misses in the write windows' request stage were open at the freeze and are listed in ``signoff/pending``. The top's size, 62,338 cells of its own in run T7, misses the 51,000 that sign-off allows (see Cell counts).
