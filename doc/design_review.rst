@@ -70,7 +70,7 @@ The plan was reviewed twice before design work. The first review (D1 to D13) wor
    * - D12
      - 17,000 cells less the flip-flops leave about 7,400, while the SRAM hold buffers and the crossbars alone need about 13,000. Halving the bins saves only about 1,400.
      - minor
-     - ``NUM_BINS`` is 32 by the sizing rule, and the planned sizes are now the counts of the first synthesis at 32 bins, about 44,400 cells for the partition and 68,500 for the top's own logic, each with a ceiling of twice that (see C2).
+     - ``NUM_BINS`` is 32 by the sizing rule. The specification's ceilings stay at twice the required sizes (46,000 and 34,000 cells), and the synthesized counts at 32 bins (44,375 and 73,941) are listed as a miss of the required sizes (see C2).
      - ``signoff`` size (runs P14 and T7, and C2). Hold buffers counted after clock tree synthesis (runs P5 and T7).
    * - D13
      - At 145 x 72 um the scan netlist already fills 55%, and the 8 to 24% growth to routing gives 59 to 68%.
@@ -125,8 +125,8 @@ The plan was reviewed twice before design work. The first review (D1 to D13) wor
    * - C2
      - The corrected ceilings, twice the planned sizes, stack on the 1.5 times that sign-off allows, so the top could reach about 205,000 cells of its own and still pass.
      - serious
-     - The rule of a ceiling at twice the planned size is kept. The specification's cell counts give the corrected sizes of 44,400 and 68,500 cells and the ceilings of 89,000 and 137,000, and note that the margins stack.
-     - ``signoff`` size at both levels. The partition's sign-off in the top's build folder (run P14's database, commit 5aceab7) counted 41,028 of its 89,000 cells.
+     - The ceilings stay at twice the required sizes, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000. The specification's cell counts give the required sizes beside the synthesized ones and call the difference a miss.
+     - ``signoff`` size at both levels. The partition's 44,375 synthesized cells pass its bar of 69,000. The top's 73,941 (run T19) miss its bar of 51,000 and stand in ``signoff/pending``.
    * - C3
      - Hold across the partition boundary. Registers of the partition and of the top share only the trunk, so about 350 ps of clock path at FF is not in common. Its 5% derates alone take about 35 ps of hold from a path with about 20 ps of wire delay.
      - serious
