@@ -4,6 +4,7 @@ module rua_reg_port (
   // Register port pins, cfg_clk
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_core_rst_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -21,7 +22,13 @@ module rua_reg_port (
   input  logic [31:0] read_data
 );
 
-  // Capture the request on cfg_clk
+  logic ack_cfg;
+  logic ack_taken;
+  logic ack_held_q;
+
+  // Capture the request on cfg_clk.
+  // The request to the core falls as soon as its acknowledge is taken, and a new one
+  // waits until the acknowledge of the last has fallen.
   logic        request_q;
   logic        write_q;
   logic [11:0] addr_q;
@@ -34,8 +41,8 @@ module rua_reg_port (
       addr_q <= '0;
       wdata_q <= '0;
     end else begin
-      request_q <= reg_req;
-      if (reg_req && !request_q) begin
+      request_q <= reg_req && !ack_held_q && (request_q ? !ack_taken : !ack_cfg);
+      if (!request_q) begin
         write_q <= reg_write;
         addr_q <= reg_addr;
         wdata_q <= reg_wdata;
@@ -52,8 +59,10 @@ module rua_reg_port (
     .sync_out (request_core)
   );
 
-  // Make the access once per request, then acknowledge once the register file holds
-  // the read value
+  // Make the access in the first cycle of the request, and acknowledge in the next,
+  // once the register file holds the read value.
+  // Both flags follow the request alone, so a request still up when a core reset ends
+  // is made again, and no state outlives the request.
   logic busy_q;
   logic ack_q;
 
@@ -66,37 +75,36 @@ module rua_reg_port (
     if (!core_rst_n) begin
       busy_q <= 1'b0;
       ack_q <= 1'b0;
-    end else if (access) begin
-      busy_q <= 1'b1;
-    end else if (busy_q && !ack_q && request_core) begin
-      ack_q <= 1'b1;
-    end else if (ack_q && !request_core) begin
-      ack_q <= 1'b0;
-      busy_q <= 1'b0;
+    end else begin
+      busy_q <= request_core;
+      ack_q <= request_core && busy_q;
     end
   end
 
-  // Bring the acknowledge back and hold the read value on cfg_clk.
-  // The acknowledge falls only once the core has seen the request fall, so a new
-  // request can never meet the acknowledge of the previous one.
-  logic ack_cfg;
-
+  // Bring the acknowledge back and hold the read value on cfg_clk
   rua_sync u_ack_sync (
     .clk      (cfg_clk),
     .async_in (ack_q),
     .sync_out (ack_cfg)
   );
 
+  // Take the acknowledge only while the core is out of reset as seen on cfg_clk.
+  // An acknowledge that crosses during a core reset can come from an access that the
+  // reset undid, so the request stays up and is made again after the release.
+  assign ack_taken = request_q && ack_cfg && cfg_core_rst_n;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      reg_ack <= 1'b0;
+      ack_held_q <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= ack_cfg && (request_q || reg_ack);
-      if (ack_cfg && request_q && !reg_ack) begin
+      ack_held_q <= ack_taken || (ack_held_q && reg_req);
+      if (ack_taken) begin
         reg_rdata <= read_data;
       end
     end
   end
+
+  assign reg_ack = ack_held_q;
 
 endmodule

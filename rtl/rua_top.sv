@@ -89,6 +89,7 @@ module rua_top
   // Reset synchronizers
   logic rst_n;
   logic cfg_sync_rst_n;
+  logic cfg_core_rst_n;
 
   rua_reset_sync u_core_reset (
     .clk         (core_clk),
@@ -100,6 +101,13 @@ module rua_top
     .clk         (cfg_clk),
     .async_rst_n (cfg_rst_n),
     .sync_rst_n  (cfg_sync_rst_n)
+  );
+
+  // Show the core reset to the register port's cfg_clk side
+  rua_reset_sync u_cfg_core_reset (
+    .clk         (cfg_clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (cfg_core_rst_n)
   );
 
   // Port partitions
@@ -283,21 +291,22 @@ module rua_top
   logic [NUM_BINS-1:0][COUNT_BITS-1:0] bin_count;
 
   rua_reg_port u_reg_port (
-    .cfg_clk      (cfg_clk),
-    .cfg_rst_n    (cfg_sync_rst_n),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .core_clk     (core_clk),
-    .core_rst_n   (rst_n),
-    .access       (access),
-    .access_write (access_write),
-    .access_addr  (access_addr),
-    .access_wdata (access_wdata),
-    .read_data    (read_data)
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_sync_rst_n),
+    .cfg_core_rst_n (cfg_core_rst_n),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .core_clk       (core_clk),
+    .core_rst_n     (rst_n),
+    .access         (access),
+    .access_write   (access_write),
+    .access_addr    (access_addr),
+    .access_wdata   (access_wdata),
+    .read_data      (read_data)
   );
 
   rua_reg_file #(
