@@ -105,6 +105,7 @@ module rua_reg_port (
     end
   end
 
-  assign reg_ack = ack_held_q;
+  // Lower reg_ack as soon as a register port reset is asserted
+  assign reg_ack = ack_held_q && cfg_rst_n;
 
 endmodule

@@ -377,7 +377,10 @@ module rua_top
   assign window_in_valid = {host_in_ready, rxq_valid};
   assign window_in_update = {host_in_update, rxq_update};
   assign rxq_credit = window_credit[NUM_FABRIC-1:0];
-  assign host_in_credit = window_credit[HOST_PORT];
+
+  // Gate the host's credit pulse with host_ready, which falls as soon as core_rst_n
+  // is asserted, while the window's credit register clears only at the next rise
+  assign host_in_credit = window_credit[HOST_PORT] && rst_n;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_window
     rua_write_window #(
@@ -668,8 +671,10 @@ module rua_top
   assign txq_first = out_first[NUM_FABRIC-1:0];
   assign txq_count = out_size[NUM_FABRIC-1:0];
   assign txq_update = out_update[NUM_FABRIC-1:0];
-  assign host_out_valid = out_valid[HOST_PORT];
   assign host_out_update = out_update[HOST_PORT];
   assign tx_update = out_valid;
+
+  // Gate host_out_valid with host_ready in the same way
+  assign host_out_valid = out_valid[HOST_PORT] && rst_n;
 
 endmodule
