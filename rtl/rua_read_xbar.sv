@@ -142,7 +142,9 @@ module rua_read_xbar
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (out_valid == check_valid_q[GRANT_TO_PORT-1]);
-      assert (out_first == check_first_q[GRANT_TO_PORT-1]);
+      // Compare out_first only with out_valid, since it is read only then and a reset
+      // shorter than the pipeline can leave a stale packet size in its unreset stages
+      assert ((out_first & out_valid) == check_first_q[GRANT_TO_PORT-1]);
     end
   end
 
