@@ -123,7 +123,8 @@
       "+test=clocks",
       "+test=full_rings",
       "+test=timeout",
-      "+test=tx_loop"
+      "+test=tx_loop",
+      "+test=short_resets"
     ]
   },
   "spec": "doc/specification.rst",

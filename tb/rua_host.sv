@@ -30,6 +30,12 @@ module rua_host (
     out_credit = 1'b0;
   end
 
+  // Check host_out_valid against host_ready as both stand at the clock edge, since a core reset can drop
+  // host_ready in mid-cycle while host_out_valid is still high
+  always @(posedge clock) begin
+    if (reset_seen && !ready && out_valid) fail("host: host_out_valid while host_ready is low");
+  end
+
   // Look at the DUT's outputs of this cycle, then drive this cycle's inputs
   always @(posedge clock) begin
     #(0.1 * period_ns);
@@ -39,7 +45,6 @@ module rua_host (
   function automatic void step();
 
     if (!ready) begin
-      if (out_valid) fail("host: host_out_valid while host_ready is low");
       if (was_ready) say("host: host_ready fell");
       was_ready = 1'b0;
       status.ready = 1'b0;

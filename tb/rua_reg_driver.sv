@@ -15,6 +15,7 @@ module rua_reg_driver (
 
   longint accesses;
   longint last_ack_cycle;
+  int hold_cycles;
 
   initial begin
     request = 1'b0;
@@ -23,6 +24,7 @@ module rua_reg_driver (
     write_data = '0;
     accesses = 0;
     last_ack_cycle = 0;
+    hold_cycles = 0;
   end
 
   // Inputs change 1 ns after the rising edge, inside the port's 4 ns budget
@@ -72,7 +74,8 @@ module rua_reg_driver (
     result = read_data;
     last_ack_cycle = cycle;
 
-    // Lower the request and wait for the acknowledge to fall
+    // Hold the request for hold_cycles more cycles, lower it, and wait for the acknowledge to fall
+    repeat (hold_cycles) step();
     request = 1'b0;
     waited = 0;
     do begin

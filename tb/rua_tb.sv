@@ -1453,6 +1453,161 @@ module rua_tb;
     drain();
   endtask
 
+  // Check in every run that reg_ack rises only while reg_req is high, and once for each request
+  bit request_acknowledged = 1'b0;
+
+  always @(posedge reg_req) request_acknowledged = 1'b0;
+
+  always @(posedge reg_ack) begin
+    if (reset_seen && cfg_rst_n) begin
+      if (reg_req !== 1'b1) fail("register port: reg_ack rose while reg_req was low");
+      else if (request_acknowledged) fail("register port: reg_ack rose twice for one request");
+      request_acknowledged = 1'b1;
+    end
+  end
+
+  // Assert core_rst_n for a time in ns, and tell the scoreboard what the reset may cost
+  task automatic core_reset_for(real length_ns);
+    checks_on(1'b0);
+    core_rst_n = 1'b0;
+    board.core_reset(cycle);
+    #(length_ns * period_ns);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    shadow_reset();
+    board.allow_loss(5'h1F, 5'h1F, 0, cycle, 1 << 30, "held by the DUT at a core reset");
+  endtask
+
+  // Bring every link up again after a core reset, and allow the loss of what the peers sent before it
+  task automatic links_after_reset(int restarts [NUM_PORTS]);
+    int waited;
+    bit restarted;
+    // Wait for every peer to see the restart
+    waited = 0;
+    do begin
+      cycles(10);
+      waited += 10;
+      restarted = 1'b1;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (peer_state[port].restarts == restarts[port]) restarted = 1'b0;
+      end
+    end while (!restarted && waited < 300);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (peer_state[port].restarts == restarts[port]) fail($sformatf("peer %0d did not see the link restart", port));
+    end
+    checks_on(1'b1);
+    wait_links(3000);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      allow_restart_loss(port, core_release_cycle - 40, "sent by a peer before it saw the core reset");
+    end
+  endtask
+
+  // Write GROUP while a core reset meets the access, then check that the next write and read are made.
+  // The access that meets the reset may be kept, lost or made again, so only its handshake is checked.
+  task automatic reset_in_access(real from_ns, real length_ns, logic [31:0] first, logic [31:0] second);
+    logic [31:0] result;
+    bit ok;
+    int errors_before;
+    errors_before = errors;
+    @(posedge cfg_clk);
+    fork
+      begin
+        #(period_ns);
+        u_registers.access(1'b1, REG_GROUP, first, result, ok);
+        if (!ok) fail($sformatf("write of GROUP not completed across a core reset %0.2f ns after the request", from_ns));
+      end
+      begin
+        #(from_ns * period_ns);
+        core_reset_for(length_ns);
+      end
+    join
+
+    // Leave the request low for a while, so that a stray acknowledge shows
+    repeat (3) @(posedge cfg_clk);
+    write_register(REG_GROUP, second);
+    expect_register(REG_GROUP, second);
+    if (errors != errors_before) begin
+      say($sformatf("short resets: core reset of %0.2f ns from %0.2f ns after the request failed", length_ns, from_ns));
+    end
+  endtask
+
+  // Sweep a core reset of one length over the cycles around a register access
+  task automatic sweep_access_resets(real length_ns, real from_ns, real to_ns);
+    int trials;
+    say($sformatf("short resets: core reset of %0.2f ns from %0.2f to %0.2f ns after a GROUP write request",
+                  length_ns, from_ns, to_ns));
+    trials = 0;
+    for (real start = from_ns; start <= to_ns + 0.001; start += 0.25) begin
+      reset_in_access(start, length_ns, 32'h000A_0000 + 32'(trials), 32'h000B_0000 + 32'(trials));
+      trials++;
+    end
+  endtask
+
+  // Core resets of every length and phase, register accesses, host transfers and fabric traffic
+  task automatic run_short_resets();
+    int restarts [NUM_PORTS];
+    int waited;
+    real lengths [4];
+    real phases [4];
+    startup();
+
+    // Sweep core resets over the acknowledge's way back to cfg_clk, then over the fall of the request. Each
+    // request is held for one cycle after reg_ack, as a slower requester may, so that these windows meet the
+    // request's fall in the core.
+    for (int port = 0; port < NUM_PORTS; port++) restarts[port] = peer_state[port].restarts;
+    u_registers.hold_cycles = 1;
+    sweep_access_resets(4.0, 21.5, 24.5);
+    sweep_access_resets(4.0, 53.5, 56.5);
+    sweep_access_resets(8.0, 49.5, 52.5);
+    sweep_access_resets(16.0, 41.5, 44.5);
+    sweep_access_resets(30.0, 27.5, 30.5);
+    u_registers.hold_cycles = 0;
+    write_register(REG_GROUP, 0);
+    links_after_reset(restarts);
+
+    say("short resets: core_rst_n falls in mid-cycle while host_out_valid is high");
+    for (int bin = 3; bin < NUM_BINS; bin += 4) write_register(REG_NEXT_HOP + bin, 4);
+    peer_traffic(4'hF, 1'b1, 50);
+    host_config.traffic = 1'b1;
+    cycles(800);
+
+    // Find a cycle with host_out_valid high and assert the reset in its middle
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(0.1 * period_ns);
+      waited++;
+    end while (!host_out_valid && waited < 2000);
+    if (!host_out_valid) fail("no host transfer to meet the core reset");
+    for (int port = 0; port < NUM_PORTS; port++) restarts[port] = peer_state[port].restarts;
+    #(0.4 * period_ns);
+    core_reset_for(5.0);
+    links_after_reset(restarts);
+    cycles(500);
+
+    // Releases within three cycles of the assertion, at phases across the cycle, with traffic on every port
+    lengths = '{0.6, 1.2, 1.8, 2.4};
+    phases = '{0.15, 0.4, 0.65, 0.9};
+    foreach (lengths[index]) begin
+      for (int step = 0; step < 4; step += 2) begin
+        real phase;
+        phase = phases[(step + index) % 4];
+        say($sformatf("short resets: core reset of %0.2f ns at %0.2f of the cycle in traffic", lengths[index], phase));
+        for (int bin = 3; bin < NUM_BINS; bin += 8) write_register(REG_NEXT_HOP + bin, 4);
+        peer_traffic(4'hF, 1'b1, 100);
+        host_config.traffic = 1'b1;
+        cycles(300);
+        for (int port = 0; port < NUM_PORTS; port++) restarts[port] = peer_state[port].restarts;
+        @(posedge core_clk);
+        #(phase * period_ns);
+        core_reset_for(lengths[index]);
+        links_after_reset(restarts);
+      end
+    end
+    cycles(300);
+    drain();
+  endtask
+
   // Main
 
   initial begin
@@ -1485,6 +1640,7 @@ module rua_tb;
       "full_rings": run_full_rings();
       "timeout": run_timeout();
       "tx_loop": run_tx_loop();
+      "short_resets": run_short_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
