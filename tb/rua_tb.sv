@@ -446,8 +446,9 @@ module rua_tb;
     bit exact;
     logic [31:0] data;
     startup();
+    uniform_destinations = 1'b1;
     peer_traffic(4'hF, 1'b1, 100);
-    say("workload: four peers at full rate, uniform destinations");
+    say("workload: four peers at full rate, destinations uniform over the 20-bit space");
     cycles(2500);
 
     rx_start = 0;

@@ -17,6 +17,9 @@ package rua_tb_pkg;
   localparam logic [127:0] IDLE_WORD = {4{IDLE_SLICE}};
   localparam logic [7:0] START_CODE = 8'hFB;
 
+  // A bin number that asks for a destination drawn from the whole 20-bit space
+  localparam int ANY_BIN = -1;
+
   // Register addresses
   localparam int REG_ID = 12'h000;
   localparam int REG_GROUP = 12'h001;
@@ -60,6 +63,7 @@ package rua_tb_pkg;
   longint cycle = 0;
   int start_code_percent = 0;
   int near_group_percent = 0;
+  bit uniform_destinations = 1'b0;
   real period_ns = 1.0;
   int errors = 0;
   int shown_errors = 0;
@@ -205,7 +209,7 @@ package rua_tb_pkg;
   function automatic logic [127:0] make_update(int source, int serial, int bin);
     logic [127:0] update;
     update[127:124] = 4'($urandom);
-    update[123:104] = dest_for_bin(bin);
+    update[123:104] = bin == ANY_BIN ? 20'($urandom) : dest_for_bin(bin);
     update[103:64] = {8'($urandom), 32'($urandom)};
     update[63:32] = {3'(source), 29'(serial)};
     update[31:0] = $urandom;
@@ -307,8 +311,10 @@ package rua_tb_pkg;
     shadow_reset();
   endfunction
 
-  // Pick a bin from a list, or from all bins when the list is empty
+  // Pick a bin from a list, or from all bins when the list is empty. With uniform destinations an empty
+  // list leaves the bin to the destination.
   function automatic int pick_bin(int bin_set [$]);
+    if (bin_set.size() == 0 && uniform_destinations) return ANY_BIN;
     if (bin_set.size() == 0) return int'($urandom % NUM_BINS);
     return bin_set[$urandom % bin_set.size()];
   endfunction

@@ -64,7 +64,7 @@ package rua_tb_scoreboard;
       next_serial[source]++;
       record.update = update;
       record.source = source;
-      record.bin = bin;
+      record.bin = bin == ANY_BIN ? bin_of_update(update) : bin;
       record.injected = cycle;
       record.deliver_by = -1;
       record.delivered = 1'b0;
