@@ -8,7 +8,7 @@ You run the Murphi models with ``make model``, which calls ``model/run_models.sh
 Bank policy model
 -----------------
 
-The model runs the sustained case of the requirements. Four peers send back-to-back packets of eight updates at 0.8 updates per cycle, limited only by their credits. Destinations are uniform over the 32 bins, and NEXT_HOP is at its reset value, so the bins are spread over the four fabric ports. The host port carries no traffic. The model has the bank mapping and rings of 64 slots of the interface specification (section Bins and rings), one read stream per port, reads before writes, the stream start rule, the pick rule with its two-cycle gap and one four-cycle gap in every 512 cycles, TX credits taken per update at the read grant, peer credits taken at the pick, and both ends of every link with their packetizers, receive buffers and trailers.
+The model runs the sustained case of the requirements. Four peers send back-to-back packets of eight updates at 0.8 updates per cycle, limited only by their credits. Destinations are drawn uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, so nearly every update goes to one of the 16 bins of remote groups. NEXT_HOP is at its reset value, so each fabric port serves four of these bins. The host port carries no traffic. The model has the bank mapping and rings of 64 slots of the interface specification (section Bins and rings), one read stream per port, reads before writes, the stream start rule, the pick rule with its two-cycle gap and one four-cycle gap in every 512 cycles, TX credits taken per update at the read grant, peer credits taken at the pick, and both ends of every link with their packetizers, receive buffers and trailers.
 
 Write arbitration is a request, grant and accept allocator. An entry is a candidate when no older entry in its window has the same bin, its ring is not full and its bank, (bin + tail) mod 8, is not read in that cycle. Each window requests every bank for which it has a candidate, each bank grants one window round robin, and each window accepts the granting bank whose candidate is oldest. A bank's pointer moves only when its grant is accepted in the first round. A second round in the same cycle serves the windows and banks left unmatched. With ``request_stage`` set, the requests are formed a cycle ahead and those of a bin written in that cycle are dropped, as in a pipelined arbiter.
 
@@ -29,6 +29,8 @@ The latencies are named parameters, so you can set them to the RTL's figures.
 Parameter                  Value  Meaning
 =========================  =====  ============================================================================
 ``bins``                   32     bins, each with a ring of ``ring_slots``
+``group``                  0      GROUP, the local group number
+``endpoint_bits``          4      ENDPOINT_BITS, the endpoint bits of a destination
 ``window_depth``           8      write window entries for each port
 ``write_rounds``           2      grant and accept rounds of the write arbiter in one cycle
 ``request_stage``          0      1 to form the write requests a cycle ahead
@@ -49,27 +51,27 @@ Each case has three seeds of 50,000 cycles with 5,000 of warm-up. The table give
 =====  ======  ===========  ===========  ============  ============  ==========  ==========
 Depth  Refill  RX, 1 round  TX, 1 round  RX, 2 rounds  TX, 2 rounds  RX, staged  TX, staged
 =====  ======  ===========  ===========  ============  ============  ==========  ==========
-6      3       2.839        2.838        3.136         3.133         2.927       2.927
-6      4       2.785        2.785        3.106         3.104         2.817       2.818
-6      5       2.720        2.721        2.980         2.980         2.686       2.686
-6      6       2.635        2.635        2.834         2.834         2.545       2.544
-8      3       2.922        2.921        3.136         3.134         3.119       3.118
-8      4       2.892        2.892        3.129         3.127         3.069       3.067
-8      5       2.860        2.860        3.138         3.136         2.987       2.987
-8      6       2.813        2.813        3.128         3.125         2.894       2.894
-10     3       2.976        2.975        3.140         3.137         3.131       3.130
-10     4       2.956        2.957        3.142         3.138         3.138       3.136
-10     5       2.933        2.934        3.144         3.140         3.127       3.125
-10     6       2.908        2.908        3.135         3.133         3.106       3.103
-12     3       3.010        3.011        3.139         3.136         3.141       3.138
-12     4       3.001        3.001        3.142         3.138         3.138       3.135
-12     5       2.983        2.982        3.141         3.137         3.135       3.132
-12     6       2.966        2.966        3.144         3.139         3.135       3.133
+6      3       2.743        2.743        3.114         3.115         2.748       2.748
+6      4       2.701        2.701        3.067         3.067         2.651       2.651
+6      5       2.640        2.640        2.937         2.937         2.543       2.543
+6      6       2.563        2.563        2.794         2.794         2.426       2.426
+8      3       2.818        2.818        3.131         3.131         2.945       2.945
+8      4       2.795        2.795        3.125         3.126         2.884       2.884
+8      5       2.760        2.760        3.121         3.122         2.812       2.812
+8      6       2.728        2.728        3.110         3.108         2.735       2.735
+10     3       2.866        2.866        3.136         3.135         3.077       3.077
+10     4       2.846        2.846        3.133         3.134         3.032       3.032
+10     5       2.829        2.829        3.133         3.132         2.981       2.981
+10     6       2.805        2.805        3.127         3.127         2.927       2.927
+12     3       2.902        2.901        3.143         3.142         3.126       3.125
+12     4       2.890        2.889        3.144         3.142         3.116       3.115
+12     5       2.874        2.874        3.144         3.142         3.098       3.097
+12     6       2.855        2.855        3.134         3.134         3.059       3.059
 =====  ======  ===========  ===========  ============  ============  ==========  ==========
 
-A single round misses the target of 3.0 updates per cycle at eight entries (2.892 at a refill of four cycles) and needs twelve entries and a refill of four or less. The single round loses throughput although its windows are nearly full. A window offers only two or three banks, because about three of the eight banks are read in every cycle, and a window that is granted two banks accepts one and leaves the other idle. Two rounds give 3.13 or more at eight entries for every refill from three to six cycles. The request stage costs little at ten entries or more, but at eight entries it leaves 3.07 at a refill of four cycles and falls below the target at five (2.987). With the arbitration pipelined, the window therefore needs ten entries unless the RTL's refill is four cycles or less. At the first sizing of 64 bins the figures were close to these (2.934 for one round and 3.109 for two, at eight entries and a refill of four). Moving a bank's pointer on every grant instead of on acceptance lowers a single round at eight entries from 2.934 to 2.88 at 64 bins.
+A single round misses the target of 3.0 updates per cycle at every size in the table, with 2.795 at eight entries and a refill of four cycles and 2.902 at best (twelve entries, a refill of three). The single round loses throughput although its windows are nearly full. A window offers only two or three banks, because about three of the eight banks are read in every cycle, and a window that is granted two banks accepts one and leaves the other idle. Two rounds give 3.11 or more at eight entries for every refill from three to six cycles. The request stage lowers every figure. At eight entries it leaves 2.884 at a refill of four cycles and misses the target at every refill. Ten entries meet it with a refill of four cycles or less (3.032 at four, 2.981 at five), and twelve meet it at every refill up to six (3.059). With the arbitration pipelined, the window therefore needs ten entries and a refill of four cycles or less, or twelve entries.
 
-With the defaults (two rounds, eight entries, a refill of four) the window holds four to six entries in 78% of cycles and offers three or four banks in 68%. The peak TX buffer occupancy is 2, and the peak receive buffer occupancy is 61 of 80.
+With the defaults (two rounds, eight entries, a refill of four) the window holds four to six entries in 85% of cycles and offers three or four banks in 67%. The peak TX buffer occupancy is 2, and the peak receive buffer occupancy is 58 of 80.
 
 The checks held in every run: no TX credit below zero, no TX buffer above 12 entries, no receive buffer overrun, and every bin's updates read in the order in which each port brought them. With the transmitter's own delays the TX loop can grow to 13 cycles before a stream finds no credit. At 14 cycles the model reports ``stream waits for a TX credit``.
 
@@ -188,4 +190,4 @@ Open points on the contract
 ---------------------------
 
 - The blanking time after a restart and the dropping of a ready packet at a port in TRAINING whose ack bit is clear are now in the interface specification (section Link start).
-- If the write arbitration is pipelined with a request stage, eight window entries meet the throughput target only with a refill of four cycles or less. Ten entries meet it at every refill up to six cycles.
+- If the write arbitration is pipelined with a request stage, eight window entries miss the throughput target at every refill from three to six cycles. Ten entries meet it with a refill of four cycles or less, and twelve at every refill up to six cycles.

@@ -50,11 +50,25 @@ class Parameters:
     status_period: int = 256
     timeout: int = 1024
 
+    # destinations, with GROUP and ENDPOINT_BITS at their reset values
+    group: int = 0
+    endpoint_bits: int = 4
+
     # run
     cycles: int = 50000
     warmup: int = 5000
     seed: int = 1
     progress: int = 10000
+
+
+def bin_of(parameters, destination):
+    """Return the bin of a 20-bit destination."""
+    group = destination >> parameters.endpoint_bits
+    endpoint = destination & ((1 << parameters.endpoint_bits) - 1)
+    half = parameters.bins // 2
+    if group == parameters.group:
+        return half + endpoint % half
+    return group % half
 
 
 class DelayLine:
@@ -265,11 +279,11 @@ class Link:
             self.peer_gaps.picked(cycle)
             self.peer_picked += updates
             for index in range(updates):
-                destination = self.rng.randrange(parameters.bins)
+                bin_number = bin_of(parameters, self.rng.getrandbits(20))
                 self.peer_seq += 1
                 arrival = cycle + parameters.grant_to_lane + index
                 count = updates if index == 0 else 0
-                self.peer_transmitter.buffer.append((arrival, count, (destination, self.port, self.peer_seq)))
+                self.peer_transmitter.buffer.append((arrival, count, (bin_number, self.port, self.peer_seq)))
             self.peer_next_pick = self.peer_gaps.last_read(cycle + updates)
         return freed_entry
 
