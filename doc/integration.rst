@@ -82,7 +82,7 @@ Reset               Domain        Clears
 
 A receive reset keeps the updates that port N has committed and still passes them to the top. A port's receive side is released two ``rx_fclkN`` edges after both ``rx_rst_nN`` and ``core_rst_n`` are high, and the port's receive path and link logic on ``core_clk`` wait for that release. The receive clock must therefore run after a reset. A port whose ``rx_fclkN`` is stopped keeps its receive path and link logic in reset until the clock has run for two edges. Its transmitter, TX buffer and committed receive buffer entries run on the core reset alone, and the transmitter sends the status packets of TRAINING (ready 0, ack 0) in the meantime.
 
-Every reset reaches its synchronizer at once. ``reg_ack``, ``reg_rdata`` and the transmit lanes are registers with a synchronous reset, and take their reset values at the first rise of their clock (``cfg_clk``, or ``core_clk`` for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined. A core reset sets the transmit lanes to the idle word ``32'h0707_0707``.
+Every reset reaches its synchronizer at once. ``reg_ack`` falls as soon as ``cfg_rst_n`` falls, and ``host_out_valid`` and ``host_in_credit`` as soon as ``core_rst_n`` falls. ``reg_rdata`` and the transmit lanes are registers with a synchronous reset, and take their reset values at the first rise of their clock (``cfg_clk``, or ``core_clk`` for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined. A core reset sets the transmit lanes to the idle word ``32'h0707_0707``.
 
 ``host_ready`` rises two cycles after ``core_rst_n`` is released. The host then holds eight input credits and may send in that first cycle. A register request made during a core reset waits in the handshake and is carried out after the release, with the register file at its reset values.
 

@@ -187,7 +187,7 @@ The updates of a packet whose first update arrives on ``txq`` while the link is 
 Host port
 ---------
 
-``host_ready`` is low while the core is in reset and rises two cycles after ``core_rst_n`` is released. While it is low the block ignores ``host_in_valid``, and drives ``host_out_valid`` low from the first rise of core_clk. On its rise the host sets its input credits to 8, the depth of the host write window, and the block sets its output credits to 8. A host with a larger buffer writes its size to HOST_CREDITS while no update is on its way to it.
+``host_ready`` is low while the core is in reset and rises two cycles after ``core_rst_n`` is released. While it is low the block ignores ``host_in_valid`` and drives ``host_out_valid`` and ``host_in_credit`` low. On its rise the host sets its input credits to 8, the depth of the host write window, and the block sets its output credits to 8. A host with a larger buffer writes its size to HOST_CREDITS while no update is on its way to it.
 
 The host may assert ``host_in_valid`` in any cycle in which it holds a credit, the first cycle with ``host_ready`` high included. Each cycle with ``host_in_valid`` high transfers one update and costs the host one credit. ``host_in_credit`` returns one.
 
@@ -253,13 +253,14 @@ A register request in the first cycle after    Accepted. During a core reset a r
 any reset
 A receive reset of port N                      Clears both sides of port N's elastic FIFOs, its deframer and the updates of a packet not yet committed, and takes its link to TRAINING. Committed updates are kept and passed to the top.
 A core reset                                   Clears every register, bin and window, and every port's link goes to TRAINING. The peers see a status packet with ready 0 and ack 0, and restart their counts.
-A register port reset                          Clears ``reg_ack`` and ``reg_rdata`` at the first rise of cfg_clk after the reset falls (see Resets). An access already made in the core is not undone.
+A register port reset                          Lowers ``reg_ack`` at once and clears ``reg_rdata`` at the first rise of cfg_clk after the reset falls (see Resets). An access already made in the core is not undone.
+A core reset during a register access          An access that has not been acknowledged on ``reg_ack`` when ``core_rst_n`` is asserted is made again after the release, with the register file at its reset values, and ``reg_ack`` rises once for it. An access acknowledged before the reset is cleared with the other registers.
 A core reset while rx_fclkN is stopped         Port N's receive path and link logic stay in reset until rx_fclkN has run for at least two edges after both resets are released, so no stale FIFO word is read. Its transmitter leaves reset with the core, and sends the status packets of TRAINING (ready 0, ack 0) in the meantime.
 =============================================  ============================================================================
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Every reset reaches its synchronizer at once. ``reg_ack``, ``reg_rdata`` and the transmit lanes are registers with a synchronous reset, and take their reset values at the first rise of their clock (cfg_clk, or core_clk for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Every reset reaches its synchronizer at once. ``reg_ack`` falls as soon as ``cfg_rst_n`` falls, and ``host_out_valid`` and ``host_in_credit`` as soon as ``core_rst_n`` falls. ``reg_rdata`` and the transmit lanes are registers with a synchronous reset, and take their reset values at the first rise of their clock (cfg_clk, or core_clk for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined.
 
 A port's receive side is held in reset until both ``rx_rst_n`` and ``core_rst_n`` are high, and released after two rx_fclk edges. Its receive path and link logic on core_clk are held until that release arrives: the FIFO read sides, the deframer, the CRC check, the uncommitted receive buffer entries, the link state and the credit counts. The transmitter, the TX buffer and the committed receive buffer entries run on the core reset alone. While the receive path is held, the transmitter sends the status packets of TRAINING (ready 0, ack 0). ``rx_rst_n`` reaches core_clk logic only as a level through a two-stage synchronizer, for both assertion and release.

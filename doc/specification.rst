@@ -135,7 +135,7 @@ Reset              Clears                                                      K
                    register handshake                                          ``core_clk``
 =================  ==========================================================  ==========================================================
 
-Every reset reaches its synchronizer at once. ``reg_ack``, ``reg_rdata`` and the lane output registers are reset synchronously, and take their reset values at the first rise of their clock (``cfg_clk``, or ``core_clk`` for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined.
+Every reset reaches its synchronizer at once. ``reg_ack`` is gated by the ``cfg_clk`` reset synchronizer's output, and ``host_out_valid`` and ``host_in_credit`` by the core's, so they fall as soon as their reset is asserted. ``reg_rdata`` and the lane output registers are reset synchronously, and take their reset values at the first rise of their clock (``cfg_clk``, or ``core_clk`` for the lanes) after the reset falls. This is no later than the first rise after the release, because the synchronizer holds the reset for two rises. Until then they keep their last value, and at power-up they are undefined.
 
 A port's receive side and its receive path on ``core_clk`` leave reset together, so that its elastic FIFOs never hold words from before the reset:
 
@@ -162,6 +162,7 @@ Crossing                       Signals                     Scheme
                                                            by the requester while the request is high
 ``core_clk`` to ``cfg_clk``    acknowledge                 ``rua_sync``, with the read data held stable while the
                                                            acknowledge is high
+``core_rst_n`` to ``cfg_clk``  core reset level            ``rua_reset_sync``
 =============================  ==========================  ==========================================================
 
 Port partition
@@ -345,7 +346,7 @@ Host port and register port
 
 The host port has the write window above and the host scheduler. ``host_ready`` rises when the top's core reset synchronizer releases, two cycles after ``core_rst_n`` is released. The block's output credits are loaded from HOST_CREDITS on that rise.
 
-The register port takes ``reg_req`` into ``core_clk`` through a ``rua_sync``. The access is made on ``core_clk`` in the cycle after the synchronized request rises, using the address and data that the requester holds stable. The read data is registered on ``core_clk`` and held while the acknowledge crosses back through a ``rua_sync``, and ``reg_rdata`` is loaded on ``cfg_clk`` from the held data no later than ``reg_ack`` rises. The request falls and the acknowledge follows it down the same way. The round trip takes about ten ``cfg_clk`` cycles.
+The register port takes ``reg_req`` into ``core_clk`` through a ``rua_sync``. The access is made on ``core_clk`` in the first cycle of the synchronized request, using the address and data that the requester holds stable, and the core's acknowledge rises in the next cycle. Both follow the synchronized request alone, so a request still up when a core reset ends is made again. The read data is registered on ``core_clk`` and held while the acknowledge crosses back through a ``rua_sync``. On ``cfg_clk`` the acknowledge is taken only while a third ``rua_reset_sync`` shows the core out of reset, because an acknowledge that crosses during a core reset can come from an access that the reset undid. Taking it loads ``reg_rdata``, raises ``reg_ack``, which stays high until ``reg_req`` falls, and lowers the request to the core. A new request waits until the core's acknowledge has fallen. The round trip takes about ten ``cfg_clk`` cycles.
 
 The register file holds GROUP, ENDPOINT_BITS, TIMEOUT, HOST_CREDITS, PORT_CONTROL and the 32 NEXT_HOP entries on ``core_clk``. PORT_CONTROL drives each partition's ``port_enable``, which is static and needs no synchronizer. The update counters of every port count on ``core_clk``.
 
