@@ -45,6 +45,7 @@ module rua_port_packetizer
   logic [31:0] crc;
   logic [31:0] trailer_crc;
   logic [31:0] trailer_part;
+  logic        broken;
   logic [15:0] trailer_sent;
   logic [15:0] trailer_freed;
   logic [15:0] sent_count;
@@ -133,10 +134,14 @@ module rua_port_packetizer
   end
 
   // Prepare the trailer counts and their CRC a cycle ahead
+  // Complement the CRC of a packet whose link went from UP to TRAINING before its counts were taken, so that the
+  // peer drops it. Its ready bit and counts may already be those of the new link.
+  assign broken = training && phase == UPDATES;
+
   always_ff @(posedge core_clk) begin
     trailer_sent <= sent_count;
     trailer_freed <= freed;
-    trailer_part <= data_part({64'd0, sent_count, freed, 32'd0});
+    trailer_part <= data_part({64'd0, sent_count, freed, 32'd0}) ^ {32{broken}};
   end
 
   assign trailer_crc = state_part(crc) ^ trailer_part;
