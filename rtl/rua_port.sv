@@ -46,6 +46,7 @@ module rua_port (
   logic [3:0]         fifo_full;
   logic [3:0]         head_valid;
   logic [3:0][32:0]   head_data;
+  logic [3:0]         head_code;
   logic [3:0]         head_pop;
   logic               word_header;
   logic               word_update;
@@ -156,6 +157,7 @@ module rua_port (
       .link_rst_n    (link_rst_n),
       .head_valid    (head_valid[lane]),
       .head_data     (head_data[lane]),
+      .head_code     (head_code[lane]),
       .head_pop      (head_pop[lane])
     );
   end
@@ -174,6 +176,7 @@ module rua_port (
     .link_rst_n   (link_rst_n),
     .head_valid   (head_valid),
     .head_data    (head_data),
+    .head_code    (head_code),
     .head_pop     (head_pop),
     .word_header  (word_header),
     .word_update  (word_update),

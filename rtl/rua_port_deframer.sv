@@ -5,6 +5,7 @@ module rua_port_deframer (
   input  logic               link_rst_n,
   input  logic [3:0]         head_valid,
   input  logic [3:0][32:0]   head_data,
+  input  logic [3:0]         head_code,
   output logic [3:0]         head_pop,
   output logic               word_header,
   output logic               word_update,
@@ -25,7 +26,11 @@ module rua_port_deframer (
   logic [3:0]        lane_ready;
   logic              all_ready;
   logic              fields_equal;
+  logic              marks_enough;
+  logic [3:0]        unmarked;
+  logic [3:0][3:0][7:0] distance;
   logic [3:0]        older;
+  logic [3:0]        outvoted;
   logic [3:0]        drop;
   logic [3:0]        drop_start;
   logic [3:0]        discarded;
@@ -38,7 +43,7 @@ module rua_port_deframer (
     for (int lane = 0; lane < 4; lane++) begin
       head_start[lane] = head_data[lane][32];
       slice[lane] = head_data[lane][31:0];
-      lane_ready[lane] = head_valid[lane] && head_start[lane];
+      lane_ready[lane] = head_valid[lane] && head_code[lane];
     end
   end
 
@@ -61,16 +66,37 @@ module rua_port_deframer (
     end
   end
 
+  // Take an unmarked start code only beside three marked ones
+  assign unmarked = ~head_start;
+  assign marks_enough = (unmarked & (unmarked - 4'd1)) == 4'd0;
+
   // Find lanes whose seq is 1 to 127 behind another lane
   always_comb begin
-    logic [7:0] distance;
     older = 4'd0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int other = 0; other < 4; other++) begin
-        distance = slice[other][15:8] - slice[lane][15:8];
-        if (other != lane && distance != 8'd0 && !distance[7]) begin
+        distance[lane][other] = slice[other][15:8] - slice[lane][15:8];
+        if (other != lane && distance[lane][other] != 8'd0 && !distance[lane][other][7]) begin
           older[lane] = 1'b1;
         end
+      end
+    end
+  end
+
+  // Find a lane whose seq differs from three that agree and is not the next one
+  // A start code in a hunting lane's payload can carry any seq, and must not make three good lanes drop their packets.
+  always_comb begin
+    int first;
+    int second;
+    int third;
+    outvoted = 4'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      first = (lane + 1) % 4;
+      second = (lane + 2) % 4;
+      third = (lane + 3) % 4;
+      if (distance[first][second] == 8'd0 && distance[first][third] == 8'd0
+          && distance[first][lane] != 8'd0 && distance[first][lane] != 8'd1) begin
+        outvoted[lane] = 1'b1;
       end
     end
   end
@@ -93,12 +119,12 @@ module rua_port_deframer (
     end else if (resolving) begin
       drop_start = resolve_lanes;
     end else if (all_ready) begin
-      start_packet = fields_equal;
+      start_packet = fields_equal && marks_enough;
     end else if (wait_expired) begin
       drop_start = lane_ready;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        drop[lane] = head_valid[lane] && !head_start[lane];
+        drop[lane] = head_valid[lane] && !head_code[lane];
       end
     end
   end
@@ -126,11 +152,19 @@ module rua_port_deframer (
       end
 
       // Resolve mismatched headers one cycle later, to keep the seq compare off the pop path
-      resolving <= all_ready && !fields_equal && !resolving && !in_packet;
-      resolve_lanes <= (older == 4'd0) ? 4'hF : older;
+      resolving <= all_ready && !(fields_equal && marks_enough) && !resolving && !in_packet;
+      if (unmarked != 4'd0) begin
+        resolve_lanes <= unmarked;
+      end else if (outvoted != 4'd0) begin
+        resolve_lanes <= outvoted;
+      end else if (older == 4'd0) begin
+        resolve_lanes <= 4'hF;
+      end else begin
+        resolve_lanes <= older;
+      end
 
       // Count cycles in which some lanes hold a start code and the others are empty
-      if (in_packet || resolving || all_ready || lane_ready == 4'd0 || wait_expired || (head_valid & ~head_start) != 4'd0) begin
+      if (in_packet || resolving || all_ready || lane_ready == 4'd0 || wait_expired || (head_valid & ~head_code) != 4'd0) begin
         wait_count <= 3'd0;
       end else begin
         wait_count <= wait_count + 3'd1;
