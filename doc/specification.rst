@@ -173,9 +173,9 @@ Data flows north through the receive path and south through the transmit path. E
 Lane capture and elastic FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins, registered once more while its start code is recognized, and written into its own elastic FIFO of sixteen words. A small write-side state machine in each lane decides which words are written. Between packets it hunts and writes only start codes, so idle words never enter the FIFO. After a start code with count N it writes the next N + 1 words whatever they hold, then hunts again. A lane whose FIFO is full drops the word and hunts for the next start code.
+Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins, registered once more while its start code is recognized, and written into its own elastic FIFO of sixteen words. A small write-side state machine in each lane decides which words are written. Between packets it hunts and writes only start codes, so idle words never enter the FIFO. After a start code with count N it writes the next N + 1 words whatever they hold, then hunts again. If one of those words is a start code, it first writes the words that follow, up to the next idle word or start code, because that start code can be the next header behind a count that a bit error made too large. A lane whose FIFO is full drops the word and hunts for the next start code.
 
-Each FIFO entry holds 33 bits, the 32-bit slice and a mark. The write side sets the mark only on start codes that it finds while hunting. Words inside a packet are never marked, because update and crc slices can look like a start code. The read side uses only the mark to find headers, so such a slice is carried as data.
+Each FIFO entry holds 33 bits, the 32-bit slice and a mark. The write side sets the mark only on start codes that it finds while hunting. Words inside a packet are never marked, because update and crc slices can look like a start code. Inside a packet the read side uses only the mark, so such a slice is carried as data. Between packets it takes an unmarked start code only beside three marked heads with the same fields. Each FIFO's head register also holds a start-code flag, decoded as the word loads, so that the read side adds no decode to its pop path.
 
 On ``core_clk`` the four FIFOs are read together, one word from each, whenever every lane holds a word. Reading all lanes of a link only once each holds a word removes the skew between lanes, in the same way as the two-dimensional FIFO described in "User Logic Development for the Muon Identifier Common Readout Unit for the ALICE Experiment at the Large Hadron Collider", section System Architecture, subsection Data Synchronization. There, one FIFO per local card is read once the AND of their empty flags shows that all have data. Here, one FIFO per lane is read once all four are non-empty.
 
@@ -198,9 +198,9 @@ The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2
 Realignment
 ~~~~~~~~~~~
 
-A packet starts when all four heads are marked start codes with the same count, seq, ready and ack. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not marked, so a lane that discards its start code goes on to discard the rest of that packet, up to its next marked word.
+A packet starts when all four heads are start codes with the same count, seq, ready and ack, and at least three of them are marked. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not a start code, so a lane that discards its start code goes on to discard the rest of that packet, up to its next start code. When three heads agree on seq and the fourth has another seq that is not one ahead of theirs, only the fourth discards its head, since a start code in a hunting lane's payload can carry any seq.
 
-The four-cycle wait is counted in cycles in which at least one lane holds a marked start code, at least one lane is empty, and no lane holds an unmarked word. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
+The four-cycle wait is counted in cycles in which at least one lane holds a start code, at least one lane is empty, and no lane holds a word that is not a start code. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
 
 Sequence numbers matter because a bit error that destroys one lane's start code leaves that lane waiting for the next one. Without seq, that lane would be one packet behind the others for good, and with equal counts every later packet would fail its CRC. With seq, the other lanes see that their heads are older and discard them until all four agree again.
 
