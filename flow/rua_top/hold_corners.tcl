@@ -63,6 +63,11 @@ proc report_corners {when} {
 }
 estimate
 report_corners "before repair"
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 
 if {$routed} {
   global_route -start_incremental
@@ -75,6 +80,35 @@ if {$routed} {
 }
 estimate
 report_corners "after repair"
+
+# Take out this session's delay cells that sit on a path missing setup at SS.
+# repair_timing -hold can put a cell on such a path even with both corners loaded, so each new
+# cell is judged again on the estimate.
+set costly {}
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} {
+    continue
+  }
+  incr added
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set slack [get_property $output slack_max]
+  if {$slack ne "INF" && $slack < 0} {
+    lappend costly [$inst getName]
+  }
+}
+puts "hold: $added cells added at FF, [llength $costly] of them on paths that miss setup at SS"
+if {[llength $costly] > 0} {
+  if {$routed} {
+    global_route -start_incremental
+  }
+  remove_buffers {*}$costly
+  if {$routed} {
+    global_route -end_incremental -congestion_report_file $out/$::env(HOLD_OUTPUT)_congestion.rpt
+  }
+  estimate
+  report_corners "after taking out [llength $costly] cells"
+}
 check_placement -verbose
 write_db $out/$::env(HOLD_OUTPUT).odb
 if {$routed} {
