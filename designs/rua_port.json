@@ -59,7 +59,8 @@
                          "+test=clocks",
                          "+test=full_rings",
                          "+test=timeout",
-                         "+test=tx_loop"]},
+                         "+test=tx_loop",
+                         "+test=lane_errors"]},
   "spec": "doc/specification.rst",
   "model": "model/rua_model.py",
   "macros": [],

@@ -123,7 +123,8 @@
       "+test=clocks",
       "+test=full_rings",
       "+test=timeout",
-      "+test=tx_loop"
+      "+test=tx_loop",
+      "+test=lane_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,10 +51,9 @@ module rua_peer #(
   int since_packet;
   int since_status;
   int loss_words;
-  int loss_idles;
   int follow_left;
+  bit burst_going;
   localparam int FAKE_HEADER_WORDS = 10;
-  localparam int DUT_FIFO_WORDS = 16;
 
   // Two channel delays, a packet and the DUT's receive path, with margin
   localparam int CREDIT_WAIT = 150;
@@ -116,8 +115,8 @@ module rua_peer #(
     since_packet = 0;
     since_status = 0;
     loss_words = 0;
-    loss_idles = 0;
     follow_left = 0;
+    burst_going = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_payload[lane] = 0;
     end
@@ -135,26 +134,33 @@ module rua_peer #(
     send_lane3 = IDLE_SLICE;
   end
 
-  // Build a packet and queue its words, with the trailer finished when it is sent
-  function automatic void start_packet(int count, bit ready, bit ack);
+  // Build a packet and queue its words, with the trailer finished when it is sent. One update can carry a
+  // slice that reads as a start code with count 0, in one lane, with a seq ahead of the packet's own.
+  function automatic void start_packet(int count, bit ready, bit ack, int code_lane = 0, int code_update = -1,
+                                       int code_ahead = 0);
     logic [127:0] header;
     logic [127:0] updates [$];
+    logic [127:0] words [$];
 
     header = {4{header_slice(count, ready, ack, send_seq)}};
     send_seq = send_seq + 8'd1;
     for (int index = 0; index < count; index++) begin
       updates.push_back(board.inject(PORT, pick_bin(settings.bin_set)));
     end
+    words = updates;
+    if (code_update >= 0 && code_update < count) begin
+      words[code_update][32*code_lane +: 32] = header_slice(0, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
+    end
     if (ready) sent_count = sent_count + 16'(count);
     send_crc = crc_word(32'hFFFF_FFFF, header);
-    foreach (updates[index]) send_crc = crc_word(send_crc, updates[index]);
+    foreach (words[index]) send_crc = crc_word(send_crc, words[index]);
     send_ready = ready;
     send_sent = ready ? sent_count : 16'd0;
 
     send_words.push_back(header);
     send_kinds.push_back(HIT_HEADER);
-    foreach (updates[index]) begin
-      send_words.push_back(updates[index]);
+    foreach (words[index]) begin
+      send_words.push_back(words[index]);
       send_kinds.push_back(HIT_UPDATE);
     end
     send_words.push_back('0);
@@ -162,10 +168,9 @@ module rua_peer #(
     send_updates = updates;
     send_data = count > 0;
 
-    // A packet that starts among the payload words of a false start code may be lost. The other lanes then
-    // hold a backlog that only idle words drain, so later packets may be lost until the FIFOs have emptied.
-    if (loss_words > 0 || loss_idles > 0) foreach (updates[index]) board.excuse(updates[index]);
-    if (loss_words > 0) loss_idles = DUT_FIFO_WORDS;
+    // A packet that starts among the payload words of a false start code may be lost, since that lane takes
+    // its header for payload
+    if (loss_words > 0) foreach (updates[index]) board.excuse(updates[index]);
 
     // A lane more than four words behind the others loses the packet
     if (skew_spread() > 4) foreach (updates[index]) board.mark_dropped(updates[index]);
@@ -227,6 +232,11 @@ module rua_peer #(
     end
 
     credit = int'($signed(peer_freed - sent_count));
+    if (settings.burst.size() > 0 && (burst_going || burst_fits(credit, room))) begin
+      send_burst();
+      return;
+    end
+
     count = credit < settings.max_count ? credit : settings.max_count;
     if (settings.budget >= 0 && settings.budget < count) count = settings.budget;
     if (settings.traffic && count > 0 && count + 2 <= room
@@ -238,6 +248,39 @@ module rua_peer #(
     end
 
     if (freed_count != freed_in_trailer || since_packet >= 256) start_packet(0, 1'b1, 1'b1);
+  endfunction
+
+  // Start a burst only when the credit and the words left before an idle cover all of its packets
+  function automatic bit burst_fits(int credit, int room);
+    int updates;
+    int words;
+    updates = 0;
+    words = 0;
+    foreach (settings.burst[index]) begin
+      updates += settings.burst[index];
+      words += settings.burst[index] + 2;
+    end
+    return credit >= updates && room >= words;
+  endfunction
+
+  // Send the next packet of a burst. The first has one lane slice of its header damaged after its CRC was
+  // taken, so it must be dropped. The updates of the others must all arrive.
+  function automatic void send_burst();
+    int count;
+    count = settings.burst.pop_front();
+    if (burst_going) begin
+      start_packet(count, 1'b1, 1'b1);
+      foreach (send_updates[index]) status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+    end else begin
+      logic [31:0] slice;
+      start_packet(count, 1'b1, 1'b1, settings.burst_lane, settings.burst_code_update, settings.burst_code_ahead);
+      slice = send_words[0][32*settings.burst_lane +: 32];
+      send_words[0][32*settings.burst_lane +: 32] = slice ^ settings.burst_flip;
+      foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
+      say($sformatf("peer %0d: header %h sent as %h in lane %0d", PORT, slice, slice ^ settings.burst_flip,
+                    settings.burst_lane));
+    end
+    burst_going = settings.burst.size() > 0;
   endfunction
 
   // Damage the word if the next planned hit is of its kind
@@ -303,6 +346,7 @@ module rua_peer #(
     peer_freed = '0;
     freed_count = '0;
     expect_ack = status.dut_state == LINK_UP;
+    burst_going = 1'b0;
     say($sformatf("peer %0d: restarts its link", PORT));
   endfunction
 
@@ -324,7 +368,6 @@ module rua_peer #(
       word = IDLE_WORD;
       kind = HIT_IDLE;
       since_idle = 0;
-      if (loss_idles > 0) loss_idles--;
     end
     word = apply_hit(word, kind);
     if (loss_words > 0) loss_words--;

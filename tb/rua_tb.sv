@@ -1453,6 +1453,94 @@ module rua_tb;
     drain();
   endtask
 
+  // One lane slice of a header damaged, and the packets right behind it, which must all arrive
+  task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
+                            string field);
+    int total;
+    int left;
+    int lost_packets;
+    int waited;
+    string code;
+    waited = 0;
+    while (peer_state[port].credit < count + 16 && waited < 2000) begin
+      cycles(10);
+      waited += 10;
+    end
+    code = code_update < 0 ? "" : $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
+    say($sformatf("lane errors: port %0d, lane %0d, %s%s", port, lane, field, code));
+    peer_state[port].burst_tags.delete();
+    peer_config[port].burst_lane = lane;
+    peer_config[port].burst_flip = 32'd1 << flip_bit;
+    peer_config[port].burst_code_update = code_update;
+    peer_config[port].burst_code_ahead = code_ahead;
+    peer_config[port].burst = '{count, 8, 8};
+    waited = 0;
+    while (peer_config[port].burst.size() > 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (peer_config[port].burst.size() > 0) fail($sformatf("peer %0d did not send its packets", port));
+
+    // Count the packets behind the damaged one whose updates all left the DUT
+    waited = 0;
+    do begin
+      cycles(20);
+      waited += 20;
+      left = 0;
+      foreach (peer_state[port].burst_tags[index]) begin
+        if (board.records[peer_state[port].burst_tags[index]].delivered) left++;
+      end
+    end while (left < peer_state[port].burst_tags.size() && waited < 400);
+    total = peer_state[port].burst_tags.size() / 8;
+    lost_packets = 0;
+    for (int packet = 0; packet < total; packet++) begin
+      for (int index = 8 * packet; index < 8 * packet + 8; index++) begin
+        if (!board.records[peer_state[port].burst_tags[index]].delivered) begin
+          lost_packets++;
+          break;
+        end
+      end
+    end
+    if (lost_packets > 0) begin
+      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost",
+                     port, lane, field, code, lost_packets, total));
+    end
+  endtask
+
+  // Single-lane header errors in each field, and a start code in update data behind a damaged start code
+  task automatic run_lane_errors();
+    startup();
+    write_register(REG_TIMEOUT, 64);
+    say("lane errors: one lane slice of a header damaged, two packets of 8 updates right behind it");
+    fork
+      begin
+        lane_error(0, 3, 4, 19, -1, 0, "ready bit");
+        lane_error(0, 1, 2, 10, -1, 0, "seq bit");
+        lane_error(0, 2, 0, 23, -1, 0, "count 0 read as 8");
+        lane_error(0, 0, 8, 28, 3, 100, "start code");
+      end
+      begin
+        lane_error(1, 1, 8, 30, -1, 0, "start code");
+        lane_error(1, 3, 5, 17, -1, 0, "zero bit");
+        lane_error(1, 3, 1, 22, -1, 0, "count 1 read as 5");
+        lane_error(1, 2, 8, 28, 3, 100, "start code");
+      end
+      begin
+        lane_error(2, 0, 3, 18, -1, 0, "ack bit");
+        lane_error(2, 2, 8, 4, -1, 0, "check bit");
+        lane_error(2, 3, 0, 23, -1, 0, "count 0 read as 8");
+        lane_error(2, 1, 8, 28, 5, 1, "start code");
+      end
+      begin
+        lane_error(3, 3, 8, 23, -1, 0, "count 8 read as 0");
+        lane_error(3, 0, 6, 15, -1, 0, "seq bit");
+        lane_error(3, 1, 2, 22, -1, 0, "count 2 read as 6");
+        lane_error(3, 0, 8, 28, 3, 100, "start code");
+      end
+    join
+    cycles(300);
+  endtask
+
   // Main
 
   initial begin
@@ -1485,6 +1573,7 @@ module rua_tb;
       "full_rings": run_full_rings();
       "timeout": run_timeout();
       "tx_loop": run_tx_loop();
+      "lane_errors": run_lane_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -243,6 +243,13 @@ package rua_tb_pkg;
     hit_kind_t hit_kind [$];
     int hit_lane [$];
     int hit_bit [$];
+
+    // Packets sent back to back, of which the first has one lane of its header damaged
+    int burst [$];
+    int burst_lane = 0;
+    logic [31:0] burst_flip = '0;
+    int burst_code_update = -1;
+    int burst_code_ahead = 0;
   endclass
 
   // Peer status, written by the peer models
@@ -264,6 +271,7 @@ package rua_tb_pkg;
     hit_kind_t pin_kind = HIT_IDLE;
     longint packet_cycles [$];
     int packet_counts [$];
+    int burst_tags [$];
   endclass
 
   class host_settings;
