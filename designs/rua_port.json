@@ -60,7 +60,8 @@
                          "+test=full_rings",
                          "+test=timeout",
                          "+test=tx_loop",
-                         "+test=lane_errors"]},
+                         "+test=lane_errors",
+                         "+test=link_breaks"]},
   "spec": "doc/specification.rst",
   "model": "model/rua_model.py",
   "macros": [],

@@ -124,7 +124,8 @@
       "+test=full_rings",
       "+test=timeout",
       "+test=tx_loop",
-      "+test=lane_errors"
+      "+test=lane_errors",
+      "+test=link_breaks"
     ]
   },
   "spec": "doc/specification.rst",

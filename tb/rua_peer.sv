@@ -83,6 +83,15 @@ module rua_peer #(
   bit stream_state_known;
   bit stream_last_ready;
 
+  // DUT packets around link breaks, framed apart from the checks above so that they never stop
+  bit watch_synced;
+  int watch_left;
+  int watch_count;
+  bit watch_ready;
+  bit watch_last_ready;
+  longint watch_start;
+  logic [31:0] watch_crc;
+
   initial begin
     objects_build();
     settings = peer_config[PORT];
@@ -117,6 +126,13 @@ module rua_peer #(
     loss_words = 0;
     follow_left = 0;
     burst_going = 1'b0;
+    watch_synced = 1'b0;
+    watch_left = 0;
+    watch_count = 0;
+    watch_ready = 1'b0;
+    watch_last_ready = 1'b0;
+    watch_start = 0;
+    watch_crc = '0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_payload[lane] = 0;
     end
@@ -333,6 +349,8 @@ module rua_peer #(
 
   // Far-end reset of the peer
   function automatic void restart_link();
+    // The packet being sent is cut, so the DUT must drop it
+    if (send_words.size() > 0) foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
     link_state = LINK_TRAINING;
     ack_bit = 1'b0;
     send_words.delete();
@@ -347,6 +365,7 @@ module rua_peer #(
     freed_count = '0;
     expect_ack = status.dut_state == LINK_UP;
     burst_going = 1'b0;
+    status.restart_cycle = cycle;
     say($sformatf("peer %0d: restarts its link", PORT));
   endfunction
 
@@ -370,6 +389,7 @@ module rua_peer #(
       since_idle = 0;
     end
     word = apply_hit(word, kind);
+    status.sending = send_words.size() > 0;
     if (loss_words > 0) loss_words--;
     since_packet++;
     since_status++;
@@ -417,6 +437,13 @@ module rua_peer #(
     end
     freed_count = freed_count + missing;
     received_count = sent_field;
+
+    // The freed count of one link never goes back, so a trailer that carries a smaller one has the counts of
+    // a new link
+    if (freed_field - peer_freed > 16'h7FFF) begin
+      fail($sformatf("peer %0d: DUT trailer's freed count went back from %0d to %0d within one link", PORT, peer_freed,
+                     freed_field));
+    end
     peer_freed = freed_field;
     credit = int'($signed(peer_freed - sent_count));
     if (credit > RX_ENTRIES) begin
@@ -648,7 +675,6 @@ module rua_peer #(
     if (stream_seq_known && seq != stream_seq + 8'd1) begin
       fail($sformatf("peer %0d: DUT header seq %0d follows %0d", PORT, seq, stream_seq));
     end
-    if (!ready && count != 0) fail($sformatf("peer %0d: DUT status packet carries %0d updates", PORT, count));
     if (ready && !ack) fail($sformatf("peer %0d: DUT header has ready without ack", PORT));
     if (ready && stream_state_known && !stream_last_ready && count != 0) begin
       fail($sformatf("peer %0d: DUT's first packet after link start carries %0d updates", PORT, count));
@@ -668,6 +694,76 @@ module rua_peer #(
     stream_left = count + 1;
   endfunction
 
+  // Follow the DUT's packets whatever the other checks do, and judge each at its trailer
+  function automatic void watch_packets(logic [127:0] word);
+    longint pin_cycle;
+    pin_cycle = cycle - CHANNEL_WORDS;
+    if (watch_left > 0) begin
+      // A packet cut by a reset or a disabled port ends in idle words
+      if (word == IDLE_WORD) begin
+        watch_left = 0;
+        return;
+      end
+      watch_left--;
+      if (watch_left > 0) watch_crc = crc_word(watch_crc, word);
+      else judge_packet(word, pin_cycle);
+      return;
+    end
+
+    if (word == IDLE_WORD) begin
+      watch_synced = 1'b1;
+      return;
+    end
+    if (!watch_synced) return;
+    if (word != {4{word[31:0]}} || !is_start(word[31:0])) begin
+      watch_synced = 1'b0;
+      return;
+    end
+    watch_count = slice_count(word[31:0]);
+    watch_ready = word[19];
+    watch_start = pin_cycle;
+    watch_crc = crc_word(32'hFFFF_FFFF, word);
+    watch_left = watch_count + 1;
+
+    // Note the first status packet after packets with ready 1
+    if (!watch_ready && watch_last_ready) status.down_cycle = pin_cycle;
+    watch_last_ready = watch_ready;
+  endfunction
+
+  function automatic void judge_packet(logic [127:0] trailer, longint end_cycle);
+    logic [31:0] crc;
+    bit good;
+    bit inverted;
+    longint lead;
+    longint lag;
+    string verdict;
+    crc = crc_word(watch_crc, {trailer[127:32], 32'd0});
+    good = trailer[31:0] == crc;
+    inverted = trailer[31:0] == ~crc;
+
+    if (good && !watch_ready && watch_count > 0) begin
+      fail($sformatf("peer %0d: DUT sent a good packet with ready 0 and %0d updates", PORT, watch_count));
+    end
+
+    // A packet that started in UP and ends after its link left UP must carry the complement of its CRC. Within
+    // the jitter of the break either CRC is taken.
+    if (settings.break_cycle < 0 || !watch_ready) return;
+    lead = settings.break_cycle - watch_start;
+    lag = end_cycle - settings.break_cycle;
+    if (lead < -settings.break_jitter || lag < -settings.break_jitter) return;
+    if (good) verdict = "good CRC";
+    else if (inverted) verdict = "CRC complemented";
+    else verdict = "bad CRC";
+    say($sformatf("peer %0d: DUT packet of %0d updates, header %0d words before its link left UP, trailer %0d after, %s",
+                  PORT, watch_count, lead, lag, verdict));
+    if (lag <= settings.break_jitter) return;
+    status.broken_packets++;
+    if (!inverted) begin
+      fail($sformatf("peer %0d: DUT packet started in UP and ended %0d words after its link left UP with a %s",
+                     PORT, lag, verdict));
+    end
+  endfunction
+
   // Receive one word a cycle on the DUT's forwarded clock
   always @(posedge receive_clock) begin
     logic [127:0] word;
@@ -675,6 +771,7 @@ module rua_peer #(
     receive_history[receive_head] = {receive_lane3, receive_lane2, receive_lane1, receive_lane0};
     word = receive_history[(receive_head - CHANNEL_WORDS) & 63];
 
+    watch_packets(word);
     if (settings.check_tx) check_stream(word);
     else stream_reset();
     if (!settings.check_tx) dut_acked = 1'b0;

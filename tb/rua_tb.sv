@@ -161,9 +161,9 @@ module rua_tb;
   // A host update is taken to be in its bin at most this many cycles after its transfer, on an idle block
   localparam int HOST_TO_BIN = 8;
 
-  // Updates that a link restart may cost at the port: the twelve TX buffer credits and two packets picked
-  // around the fall of link_up
-  localparam int LINK_LOSS = 12 + 2 * 8;
+  // Updates that a link restart may cost at the port: the twelve TX buffer credits, the packet on the lanes,
+  // which carries the complement of its CRC, and two packets picked around the fall of link_up
+  localparam int LINK_LOSS = 12 + 3 * 8;
 
   string test_name;
   longint core_release_cycle = 0;
@@ -1541,6 +1541,215 @@ module rua_tb;
     cycles(300);
   endtask
 
+  // Delay from the cause of a link break to the DUT's first status packet, measured on quiet links
+  int reset_delay [NUM_PORTS] = '{0, 0, 0, 0};
+  int restart_delay [NUM_PORTS] = '{0, 0, 0, 0};
+
+  // Wait until a port's transmitter has just ended a packet, so that it stays idle for a while
+  task automatic wait_tx_quiet(int port);
+    int waited;
+    int idle;
+    bit seen;
+    waited = 0;
+    idle = 0;
+    seen = 1'b0;
+    while (!(seen && idle >= 10) && waited < 600) begin
+      @(posedge tx_fclk[port]);
+      waited++;
+      if (tx_lane[port][0] != IDLE_SLICE) begin
+        seen = 1'b1;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    @(posedge core_clk);
+  endtask
+
+  // Wait for the header of a full packet with ready 1 on a port's transmit lanes
+  task automatic wait_full_header(int port);
+    int waited;
+    logic [31:0] slice;
+    waited = 0;
+    do begin
+      @(posedge tx_fclk[port]);
+      waited++;
+      slice = tx_lane[port][0];
+    end while (!(is_start(slice) && slice_count(slice) == 8 && slice[19] && tx_lane[port][1] == slice
+                 && tx_lane[port][2] == slice && tx_lane[port][3] == slice) && waited < 1000);
+    if (waited >= 1000) fail($sformatf("link breaks: no full packet on port %0d", port));
+  endtask
+
+  task automatic wait_link(int port, int limit);
+    int waited;
+    waited = 0;
+    while ((peer_state[port].state != LINK_UP || peer_state[port].dut_state != LINK_UP) && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (waited >= limit) fail($sformatf("link %0d not up after %0d cycles", port, waited));
+  endtask
+
+  // Break a port's link by a receive reset or a peer restart, and return the cycle of the cause
+  task automatic break_link(int port, bit restart, output longint cause);
+    peer_config[port].check_tx = 1'b0;
+    if (restart) begin
+      // Restart between two packets of the peer. A restart packet right behind a header would be taken as
+      // part of that packet, and the DUT would only see the next status packet.
+      do begin
+        @(negedge rx_fclk[port]);
+        #(0.1 * period_ns);
+      end while (peer_state[port].sending);
+      peer_config[port].restart = 1'b1;
+      while (peer_config[port].restart) @(posedge core_clk);
+      cause = peer_state[port].restart_cycle;
+      if (restart_delay[port] > 0) peer_config[port].break_cycle = cause + restart_delay[port];
+      peer_config[port].break_jitter = 2;
+    end else begin
+      #(0.3 * period_ns);
+      rx_rst_n[port] = 1'b0;
+      cause = cycle;
+      if (reset_delay[port] > 0) peer_config[port].break_cycle = cause + reset_delay[port];
+      peer_config[port].break_jitter = 1;
+      cycles(20);
+      #(0.3 * period_ns);
+      rx_rst_n[port] = 1'b1;
+    end
+
+    // Keep the stream checks off until the packet cut by the break has reached the peer and been dropped
+    while (cycle < cause + 100) cycles(1);
+    peer_config[port].check_tx = 1'b1;
+    wait_link(port, 2000);
+    peer_config[port].break_cycle = -1;
+  endtask
+
+  // Measure both delays on a quiet link, from the DUT's first status packet
+  task automatic measure_breaks(int port);
+    longint cause;
+    longint seen;
+    for (int restart = 0; restart < 2; restart++) begin
+      wait_tx_quiet(port);
+      seen = peer_state[port].down_cycle;
+      break_link(port, restart, cause);
+      if (peer_state[port].down_cycle == seen) fail($sformatf("link breaks: port %0d sent no status packet", port));
+      if (restart) restart_delay[port] = int'(peer_state[port].down_cycle - cause);
+      else reset_delay[port] = int'(peer_state[port].down_cycle - cause);
+    end
+    say($sformatf("link breaks: port %0d leaves UP %0d cycles after a receive reset and %0d after a peer restart",
+                  port, reset_delay[port], restart_delay[port]));
+  endtask
+
+  // Break a busy link a number of words after one of its headers. Before a restart the peer stops sending
+  // updates for a while, so that its restart packet reaches the DUT through empty lane FIFOs, as on a quiet link.
+  task automatic busy_break(int port, bit restart, int phase);
+    longint cause;
+    int broken;
+    bit traffic;
+    string kind;
+    broken = peer_state[port].broken_packets;
+    traffic = peer_config[port].traffic;
+    if (restart) begin
+      peer_config[port].traffic = 1'b0;
+      cycles(40);
+    end
+    wait_full_header(port);
+    cycles(phase);
+    break_link(port, restart, cause);
+    if (restart) begin
+      kind = "peer restart";
+
+      // The DUT goes on using the credit that the peer gave before it restarted
+      board.allow_link_loss(port, cause + restart_delay[port], peer_state[port].up_cycle, RX_ENTRIES + LINK_LOSS,
+                            "sent to a peer around its restart");
+    end else begin
+      kind = "receive reset";
+      board.allow_link_loss(port, cause + 20, peer_state[port].up_cycle, LINK_LOSS, "sent to a port at its receive reset");
+      allow_restart_loss(port, cause - CHANNEL_WORDS - 40, "sent by a peer but not committed before a receive reset");
+    end
+    peer_config[port].traffic = traffic;
+    say($sformatf("link breaks: port %0d, %s %0d words after a header, %0d packets ended after the break",
+                  port, kind, phase, peer_state[port].broken_packets - broken));
+
+    // Let every bin of the port send again before the next break, since the scoreboard tells the losses of two
+    // breaks apart only by the updates that left between them
+    cycles(300);
+  endtask
+
+  // Receive resets and peer restarts while the DUT sends back-to-back packets
+  task automatic run_link_breaks();
+    int bin_set [$];
+    int broken;
+    startup();
+
+    say("link breaks: delays on quiet links");
+    fork
+      measure_breaks(0);
+      measure_breaks(1);
+      measure_breaks(2);
+      measure_breaks(3);
+    join
+
+    // Peers 0 and 2 only take updates, so the transmitter of their ports keeps pace with txq
+    say("link breaks: ports 0 and 2 busy, their peers quiet");
+    for (int bin = 0; bin < NUM_BINS; bin++) if (next_hop[bin] == 0 || next_hop[bin] == 2) bin_set.push_back(bin);
+    peer_config[1].bin_set = bin_set;
+    peer_config[3].bin_set = bin_set;
+    peer_traffic(4'hA, 1'b1, 100);
+    cycles(300);
+    fork
+      begin
+        busy_break(0, 1'b0, 2);
+        busy_break(0, 1'b0, 5);
+        busy_break(0, 1'b1, 1);
+        busy_break(0, 1'b0, 7);
+        busy_break(0, 1'b1, 4);
+      end
+      begin
+        busy_break(2, 1'b0, 1);
+        busy_break(2, 1'b1, 3);
+        busy_break(2, 1'b0, 4);
+        busy_break(2, 1'b1, 7);
+        busy_break(2, 1'b0, 6);
+      end
+    join
+    peer_config[1].bin_set.delete();
+    peer_config[3].bin_set.delete();
+
+    // The peers send as well, so the DUT's count-0 packets take the free words and its transmitters can run a
+    // word behind txq
+    say("link breaks: every port busy both ways");
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(300);
+    fork
+      begin
+        busy_break(0, 1'b0, 5);
+        busy_break(0, 1'b1, 2);
+        busy_break(0, 1'b0, 6);
+      end
+      begin
+        busy_break(1, 1'b0, 4);
+        busy_break(1, 1'b0, 6);
+        busy_break(1, 1'b1, 5);
+      end
+      begin
+        busy_break(2, 1'b1, 6);
+        busy_break(2, 1'b0, 5);
+        busy_break(2, 1'b0, 7);
+      end
+      begin
+        busy_break(3, 1'b0, 3);
+        busy_break(3, 1'b1, 8);
+        busy_break(3, 1'b0, 6);
+      end
+    join
+
+    broken = 0;
+    for (int port = 0; port < NUM_PORTS; port++) broken += peer_state[port].broken_packets;
+    say($sformatf("link breaks: %0d packets ended after their link left UP", broken));
+    if (broken < 8) fail($sformatf("link breaks: only %0d packets ended after their link left UP", broken));
+    drain();
+  endtask
+
   // Main
 
   initial begin
@@ -1574,6 +1783,7 @@ module rua_tb;
       "timeout": run_timeout();
       "tx_loop": run_tx_loop();
       "lane_errors": run_lane_errors();
+      "link_breaks": run_link_breaks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -250,6 +250,10 @@ package rua_tb_pkg;
     logic [31:0] burst_flip = '0;
     int burst_code_update = -1;
     int burst_code_ahead = 0;
+
+    // Expected pin cycle of the DUT's first word after its link left UP, and the error of that estimate
+    longint break_cycle = -1;
+    int break_jitter = 1;
   endclass
 
   // Peer status, written by the peer models
@@ -272,6 +276,10 @@ package rua_tb_pkg;
     longint packet_cycles [$];
     int packet_counts [$];
     int burst_tags [$];
+    bit sending = 1'b0;
+    longint restart_cycle = 0;
+    longint down_cycle = 0;
+    int broken_packets = 0;
   endclass
 
   class host_settings;
