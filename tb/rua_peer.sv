@@ -89,6 +89,7 @@ module rua_peer #(
   int watch_count;
   bit watch_ready;
   bit watch_last_ready;
+  bit watch_judged;
   longint watch_start;
   logic [31:0] watch_crc;
 
@@ -131,6 +132,7 @@ module rua_peer #(
     watch_count = 0;
     watch_ready = 1'b0;
     watch_last_ready = 1'b0;
+    watch_judged = 1'b0;
     watch_start = 0;
     watch_crc = '0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -705,6 +707,7 @@ module rua_peer #(
         return;
       end
       watch_left--;
+      if (!watch_judged) return;
       if (watch_left > 0) watch_crc = crc_word(watch_crc, word);
       else judge_packet(word, pin_cycle);
       return;
@@ -722,8 +725,11 @@ module rua_peer #(
     watch_count = slice_count(word[31:0]);
     watch_ready = word[19];
     watch_start = pin_cycle;
-    watch_crc = crc_word(32'hFFFF_FFFF, word);
     watch_left = watch_count + 1;
+
+    // Take the CRC only of the packets to be judged, which keeps the other runs fast
+    watch_judged = (!watch_ready && watch_count > 0) || settings.break_cycle >= 0;
+    if (watch_judged) watch_crc = crc_word(32'hFFFF_FFFF, word);
 
     // Note the first status packet after packets with ready 1
     if (!watch_ready && watch_last_ready) status.down_cycle = pin_cycle;
