@@ -124,7 +124,8 @@
       "+test=full_rings",
       "+test=timeout",
       "+test=tx_loop",
-      "+test=short_resets"
+      "+test=short_resets",
+      "+test=link_breaks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,10 +51,9 @@ module rua_peer #(
   int since_packet;
   int since_status;
   int loss_words;
-  int loss_idles;
   int follow_left;
+  bit burst_going;
   localparam int FAKE_HEADER_WORDS = 10;
-  localparam int DUT_FIFO_WORDS = 16;
 
   // Two channel delays, a packet and the DUT's receive path, with margin
   localparam int CREDIT_WAIT = 150;
@@ -83,6 +82,16 @@ module rua_peer #(
   logic [7:0] stream_seq;
   bit stream_state_known;
   bit stream_last_ready;
+
+  // DUT packets around link breaks, framed apart from the checks above so that they never stop
+  bit watch_synced;
+  int watch_left;
+  int watch_count;
+  bit watch_ready;
+  bit watch_last_ready;
+  bit watch_judged;
+  longint watch_start;
+  logic [31:0] watch_crc;
 
   initial begin
     objects_build();
@@ -116,8 +125,16 @@ module rua_peer #(
     since_packet = 0;
     since_status = 0;
     loss_words = 0;
-    loss_idles = 0;
     follow_left = 0;
+    burst_going = 1'b0;
+    watch_synced = 1'b0;
+    watch_left = 0;
+    watch_count = 0;
+    watch_ready = 1'b0;
+    watch_last_ready = 1'b0;
+    watch_judged = 1'b0;
+    watch_start = 0;
+    watch_crc = '0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_payload[lane] = 0;
     end
@@ -135,26 +152,33 @@ module rua_peer #(
     send_lane3 = IDLE_SLICE;
   end
 
-  // Build a packet and queue its words, with the trailer finished when it is sent
-  function automatic void start_packet(int count, bit ready, bit ack);
+  // Build a packet and queue its words, with the trailer finished when it is sent. One update can carry a
+  // slice that reads as a start code with count 0, in one lane, with a seq ahead of the packet's own.
+  function automatic void start_packet(int count, bit ready, bit ack, int code_lane = 0, int code_update = -1,
+                                       int code_ahead = 0);
     logic [127:0] header;
     logic [127:0] updates [$];
+    logic [127:0] words [$];
 
     header = {4{header_slice(count, ready, ack, send_seq)}};
     send_seq = send_seq + 8'd1;
     for (int index = 0; index < count; index++) begin
       updates.push_back(board.inject(PORT, pick_bin(settings.bin_set)));
     end
+    words = updates;
+    if (code_update >= 0 && code_update < count) begin
+      words[code_update][32*code_lane +: 32] = header_slice(0, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
+    end
     if (ready) sent_count = sent_count + 16'(count);
     send_crc = crc_word(32'hFFFF_FFFF, header);
-    foreach (updates[index]) send_crc = crc_word(send_crc, updates[index]);
+    foreach (words[index]) send_crc = crc_word(send_crc, words[index]);
     send_ready = ready;
     send_sent = ready ? sent_count : 16'd0;
 
     send_words.push_back(header);
     send_kinds.push_back(HIT_HEADER);
-    foreach (updates[index]) begin
-      send_words.push_back(updates[index]);
+    foreach (words[index]) begin
+      send_words.push_back(words[index]);
       send_kinds.push_back(HIT_UPDATE);
     end
     send_words.push_back('0);
@@ -162,10 +186,9 @@ module rua_peer #(
     send_updates = updates;
     send_data = count > 0;
 
-    // A packet that starts among the payload words of a false start code may be lost. The other lanes then
-    // hold a backlog that only idle words drain, so later packets may be lost until the FIFOs have emptied.
-    if (loss_words > 0 || loss_idles > 0) foreach (updates[index]) board.excuse(updates[index]);
-    if (loss_words > 0) loss_idles = DUT_FIFO_WORDS;
+    // A packet that starts among the payload words of a false start code may be lost, since that lane takes
+    // its header for payload
+    if (loss_words > 0) foreach (updates[index]) board.excuse(updates[index]);
 
     // A lane more than four words behind the others loses the packet
     if (skew_spread() > 4) foreach (updates[index]) board.mark_dropped(updates[index]);
@@ -227,6 +250,11 @@ module rua_peer #(
     end
 
     credit = int'($signed(peer_freed - sent_count));
+    if (settings.burst.size() > 0 && (burst_going || burst_fits(credit, room))) begin
+      send_burst();
+      return;
+    end
+
     count = credit < settings.max_count ? credit : settings.max_count;
     if (settings.budget >= 0 && settings.budget < count) count = settings.budget;
     if (settings.traffic && count > 0 && count + 2 <= room
@@ -238,6 +266,39 @@ module rua_peer #(
     end
 
     if (freed_count != freed_in_trailer || since_packet >= 256) start_packet(0, 1'b1, 1'b1);
+  endfunction
+
+  // Start a burst only when the credit and the words left before an idle cover all of its packets
+  function automatic bit burst_fits(int credit, int room);
+    int updates;
+    int words;
+    updates = 0;
+    words = 0;
+    foreach (settings.burst[index]) begin
+      updates += settings.burst[index];
+      words += settings.burst[index] + 2;
+    end
+    return credit >= updates && room >= words;
+  endfunction
+
+  // Send the next packet of a burst. The first has one lane slice of its header damaged after its CRC was
+  // taken, so it must be dropped. The updates of the others must all arrive.
+  function automatic void send_burst();
+    int count;
+    count = settings.burst.pop_front();
+    if (burst_going) begin
+      start_packet(count, 1'b1, 1'b1);
+      foreach (send_updates[index]) status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+    end else begin
+      logic [31:0] slice;
+      start_packet(count, 1'b1, 1'b1, settings.burst_lane, settings.burst_code_update, settings.burst_code_ahead);
+      slice = send_words[0][32*settings.burst_lane +: 32];
+      send_words[0][32*settings.burst_lane +: 32] = slice ^ settings.burst_flip;
+      foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
+      say($sformatf("peer %0d: header %h sent as %h in lane %0d", PORT, slice, slice ^ settings.burst_flip,
+                    settings.burst_lane));
+    end
+    burst_going = settings.burst.size() > 0;
   endfunction
 
   // Damage the word if the next planned hit is of its kind
@@ -290,6 +351,8 @@ module rua_peer #(
 
   // Far-end reset of the peer
   function automatic void restart_link();
+    // The packet being sent is cut, so the DUT must drop it
+    if (send_words.size() > 0) foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
     link_state = LINK_TRAINING;
     ack_bit = 1'b0;
     send_words.delete();
@@ -303,6 +366,8 @@ module rua_peer #(
     peer_freed = '0;
     freed_count = '0;
     expect_ack = status.dut_state == LINK_UP;
+    burst_going = 1'b0;
+    status.restart_cycle = cycle;
     say($sformatf("peer %0d: restarts its link", PORT));
   endfunction
 
@@ -324,9 +389,9 @@ module rua_peer #(
       word = IDLE_WORD;
       kind = HIT_IDLE;
       since_idle = 0;
-      if (loss_idles > 0) loss_idles--;
     end
     word = apply_hit(word, kind);
+    status.sending = send_words.size() > 0;
     if (loss_words > 0) loss_words--;
     since_packet++;
     since_status++;
@@ -374,6 +439,13 @@ module rua_peer #(
     end
     freed_count = freed_count + missing;
     received_count = sent_field;
+
+    // The freed count of one link never goes back, so a trailer that carries a smaller one has the counts of
+    // a new link
+    if (freed_field - peer_freed > 16'h7FFF) begin
+      fail($sformatf("peer %0d: DUT trailer's freed count went back from %0d to %0d within one link", PORT, peer_freed,
+                     freed_field));
+    end
     peer_freed = freed_field;
     credit = int'($signed(peer_freed - sent_count));
     if (credit > RX_ENTRIES) begin
@@ -605,7 +677,6 @@ module rua_peer #(
     if (stream_seq_known && seq != stream_seq + 8'd1) begin
       fail($sformatf("peer %0d: DUT header seq %0d follows %0d", PORT, seq, stream_seq));
     end
-    if (!ready && count != 0) fail($sformatf("peer %0d: DUT status packet carries %0d updates", PORT, count));
     if (ready && !ack) fail($sformatf("peer %0d: DUT header has ready without ack", PORT));
     if (ready && stream_state_known && !stream_last_ready && count != 0) begin
       fail($sformatf("peer %0d: DUT's first packet after link start carries %0d updates", PORT, count));
@@ -625,6 +696,80 @@ module rua_peer #(
     stream_left = count + 1;
   endfunction
 
+  // Follow the DUT's packets whatever the other checks do, and judge each at its trailer
+  function automatic void watch_packets(logic [127:0] word);
+    longint pin_cycle;
+    pin_cycle = cycle - CHANNEL_WORDS;
+    if (watch_left > 0) begin
+      // A packet cut by a reset or a disabled port ends in idle words
+      if (word == IDLE_WORD) begin
+        watch_left = 0;
+        return;
+      end
+      watch_left--;
+      if (!watch_judged) return;
+      if (watch_left > 0) watch_crc = crc_word(watch_crc, word);
+      else judge_packet(word, pin_cycle);
+      return;
+    end
+
+    if (word == IDLE_WORD) begin
+      watch_synced = 1'b1;
+      return;
+    end
+    if (!watch_synced) return;
+    if (word != {4{word[31:0]}} || !is_start(word[31:0])) begin
+      watch_synced = 1'b0;
+      return;
+    end
+    watch_count = slice_count(word[31:0]);
+    watch_ready = word[19];
+    watch_start = pin_cycle;
+    watch_left = watch_count + 1;
+
+    // Take the CRC only of the packets to be judged, which keeps the other runs fast
+    watch_judged = (!watch_ready && watch_count > 0) || settings.break_cycle >= 0;
+    if (watch_judged) watch_crc = crc_word(32'hFFFF_FFFF, word);
+
+    // Note the first status packet after packets with ready 1
+    if (!watch_ready && watch_last_ready) status.down_cycle = pin_cycle;
+    watch_last_ready = watch_ready;
+  endfunction
+
+  function automatic void judge_packet(logic [127:0] trailer, longint end_cycle);
+    logic [31:0] crc;
+    bit good;
+    bit inverted;
+    longint lead;
+    longint lag;
+    string verdict;
+    crc = crc_word(watch_crc, {trailer[127:32], 32'd0});
+    good = trailer[31:0] == crc;
+    inverted = trailer[31:0] == ~crc;
+
+    if (good && !watch_ready && watch_count > 0) begin
+      fail($sformatf("peer %0d: DUT sent a good packet with ready 0 and %0d updates", PORT, watch_count));
+    end
+
+    // A packet that started in UP and ends after its link left UP must carry the complement of its CRC. Within
+    // the jitter of the break either CRC is taken.
+    if (settings.break_cycle < 0 || !watch_ready) return;
+    lead = settings.break_cycle - watch_start;
+    lag = end_cycle - settings.break_cycle;
+    if (lead < -settings.break_jitter || lag < -settings.break_jitter) return;
+    if (good) verdict = "good CRC";
+    else if (inverted) verdict = "CRC complemented";
+    else verdict = "bad CRC";
+    say($sformatf("peer %0d: DUT packet of %0d updates, header %0d words before its link left UP, trailer %0d after, %s",
+                  PORT, watch_count, lead, lag, verdict));
+    if (lag <= settings.break_jitter) return;
+    status.broken_packets++;
+    if (!inverted) begin
+      fail($sformatf("peer %0d: DUT packet started in UP and ended %0d words after its link left UP with a %s",
+                     PORT, lag, verdict));
+    end
+  endfunction
+
   // Receive one word a cycle on the DUT's forwarded clock
   always @(posedge receive_clock) begin
     logic [127:0] word;
@@ -632,6 +777,7 @@ module rua_peer #(
     receive_history[receive_head] = {receive_lane3, receive_lane2, receive_lane1, receive_lane0};
     word = receive_history[(receive_head - CHANNEL_WORDS) & 63];
 
+    watch_packets(word);
     if (settings.check_tx) check_stream(word);
     else stream_reset();
     if (!settings.check_tx) dut_acked = 1'b0;

@@ -247,6 +247,17 @@ package rua_tb_pkg;
     hit_kind_t hit_kind [$];
     int hit_lane [$];
     int hit_bit [$];
+
+    // Packets sent back to back, of which the first has one lane of its header damaged
+    int burst [$];
+    int burst_lane = 0;
+    logic [31:0] burst_flip = '0;
+    int burst_code_update = -1;
+    int burst_code_ahead = 0;
+
+    // Expected pin cycle of the DUT's first word after its link left UP, and the error of that estimate
+    longint break_cycle = -1;
+    int break_jitter = 1;
   endclass
 
   // Peer status, written by the peer models
@@ -268,6 +279,11 @@ package rua_tb_pkg;
     hit_kind_t pin_kind = HIT_IDLE;
     longint packet_cycles [$];
     int packet_counts [$];
+    int burst_tags [$];
+    bit sending = 1'b0;
+    longint restart_cycle = 0;
+    longint down_cycle = 0;
+    int broken_packets = 0;
   endclass
 
   class host_settings;
