@@ -31,6 +31,9 @@ module rua_port_deframer (
   logic [3:0][3:0][7:0] distance;
   logic [3:0]        older;
   logic [3:0]        outvoted;
+  logic [3:0]        lone;
+  logic [3:0]        suspect;
+  logic [3:0]        resolve_suspect;
   logic [3:0]        drop;
   logic [3:0]        drop_start;
   logic [3:0]        discarded;
@@ -101,6 +104,23 @@ module rua_port_deframer (
     end
   end
 
+  // Find a lane whose header differs from three equal ones in another field than seq
+  always_comb begin
+    int first;
+    int second;
+    int third;
+    lone = 4'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      first = (lane + 1) % 4;
+      second = (lane + 2) % 4;
+      third = (lane + 3) % 4;
+      if (slice[first] == slice[second] && slice[first] == slice[third]
+          && distance[first][lane] == 8'd0 && slice[first] != slice[lane]) begin
+        lone[lane] = 1'b1;
+      end
+    end
+  end
+
   // Choose the lanes to read
   always_comb begin
     drop = 4'd0;
@@ -139,6 +159,8 @@ module rua_port_deframer (
       remaining <= 4'd0;
       resolving <= 1'b0;
       resolve_lanes <= 4'd0;
+      resolve_suspect <= 4'd0;
+      suspect <= 4'd0;
       wait_count <= 3'd0;
     end else begin
       if (start_packet) begin
@@ -153,14 +175,31 @@ module rua_port_deframer (
 
       // Resolve mismatched headers one cycle later, to keep the seq compare off the pop path
       resolving <= all_ready && !(fields_equal && marks_enough) && !resolving && !in_packet;
+      resolve_suspect <= 4'd0;
       if (unmarked != 4'd0) begin
         resolve_lanes <= unmarked;
       end else if (outvoted != 4'd0) begin
         resolve_lanes <= outvoted;
+      end else if ((lone & suspect) != 4'd0) begin
+        resolve_lanes <= lone & suspect;
       end else if (older == 4'd0) begin
         resolve_lanes <= 4'hF;
       end else begin
         resolve_lanes <= older;
+        if (older == 4'b1110 || older == 4'b1101 || older == 4'b1011 || older == 4'b0111) begin
+          resolve_suspect <= ~older;
+        end
+      end
+
+      // Distrust a lane that lost its start code, or alone was one packet ahead, until the next
+      // packet starts. Its head can be a start code in the payload of the packet whose own start
+      // code it lost, and when the other lanes reach the real header of that seq, it alone discards.
+      if (start_packet) begin
+        suspect <= 4'd0;
+      end else if (!in_packet && !resolving && !all_ready && wait_expired) begin
+        suspect <= ~lane_ready;
+      end else if (resolving && resolve_suspect != 4'd0) begin
+        suspect <= resolve_suspect;
       end
 
       // Count cycles in which some lanes hold a start code and the others are empty

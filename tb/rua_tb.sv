@@ -1607,6 +1607,9 @@ module rua_tb;
       end
     end
     cycles(300);
+    drain();
+  endtask
+
   // One lane slice of a header damaged, and the packets right behind it, which must all arrive
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
                             string field);
