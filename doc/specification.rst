@@ -198,7 +198,7 @@ The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2
 Realignment
 ~~~~~~~~~~~
 
-A packet starts when all four heads are start codes with the same count, seq, ready and ack, and at least three of them are marked. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not a start code, so a lane that discards its start code goes on to discard the rest of that packet, up to its next start code. When three heads agree on seq and the fourth has another seq that is not one ahead of theirs, only the fourth discards its head, since a start code in a hunting lane's payload can carry any seq.
+A packet starts when all four heads are start codes with the same count, seq, ready and ack, and at least three of them are marked. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not a start code, so a lane that discards its start code goes on to discard the rest of that packet, up to its next start code. When three heads agree on seq and the fourth has another seq that is not one ahead of theirs, only the fourth discards its head, since a start code in a hunting lane's payload can carry any seq. A lane that was empty when the four-cycle wait ran out, or was alone one seq ahead, is held suspect until the next packet starts, and a suspect lane whose head has the seq of three equal heads but differs from them discards alone.
 
 The four-cycle wait is counted in cycles in which at least one lane holds a start code, at least one lane is empty, and no lane holds a word that is not a start code. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
 
