@@ -2,14 +2,12 @@
 
 import argparse
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_report import Check, CheckError
+from lane_spread import PASS_THROUGH_CELLS, judge_lane, mean_arrivals
 from timing_session import Session, liberty_arguments
-
-PASS_THROUGH_CELLS = re.compile(r"(BUF|INV|HB)")
 
 
 def follow_forward(term):
@@ -70,11 +68,6 @@ def lane_terms(block, lane, bits):
     return terms
 
 
-def mean_arrivals(row):
-    """Mean of early and late arrival, for a rise and for a fall."""
-    return {edge: (row[f"min_{edge}"] + row[f"max_{edge}"]) / 2 for edge in ("rise", "fall")}
-
-
 def sta_name(inst):
     """The timer's name of a database instance, which has no escapes."""
     return inst.getName().replace("\\", "")
@@ -86,18 +79,6 @@ def tcl_pins(names):
 
 def tcl_ports(names):
     return "list " + " ".join("[sta::get_port_pin [get_ports {" + name + "}]]" for name in names)
-
-
-def judge_lane(check, lane, offsets, limit):
-    """Spread and mean of the offsets of one lane, over its bits, rises and falls together."""
-    values = [value for offset in offsets for value in offset.values()]
-    spread = max(values) - min(values)
-    rise = [offset["rise"] for offset in offsets]
-    fall = [offset["fall"] for offset in offsets]
-    check.say(f"{lane}: {len(offsets)} bits, offset {min(values):.1f} to {max(values):.1f} ps, "
-              f"rises alone {max(rise) - min(rise):.1f} ps, falls alone {max(fall) - min(fall):.1f} ps")
-    check.figure(f"{lane}.mean_offset", sum(values) / len(values), "ps")
-    check.figure(f"{lane}.spread", spread, "ps", limit=limit)
 
 
 def main(check):
