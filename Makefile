@@ -526,6 +526,17 @@ check-flat:
 	  || status=1; \
 	exit $$status
 
+# Each lane of each port from the top's pins, flat over both levels; both corners run even when the first fails
+check-flat-lanes:
+	@status=0; \
+	$(PYTHON) checks/flat_lanes.py --corner SS $(FLAT_ARGS) --liberty $(SS_LIBS) $(SRAM_LIB) \
+	  --top-spef build/rua_top/final_SS.spef --block-spef $(PORT_FINAL)/final_SS.spef --max-spread 40 \
+	  --work build/checks/flat_lanes_SS || status=1; \
+	$(PYTHON) checks/flat_lanes.py --corner FF $(FLAT_ARGS) --liberty $(FF_LIBS) $(SRAM_LIB) \
+	  --top-spef build/rua_top/final_FF.spef --block-spef $(PORT_FINAL)/final_FF.spef --max-spread 40 \
+	  --work build/checks/flat_lanes_FF || status=1; \
+	exit $$status
+
 # Every level from a clean checkout to GDS, then sign-off and the project checks. Each step runs
 # even when an earlier one failed, and the target fails if any did.
 signoff:
@@ -539,10 +550,11 @@ signoff:
 	for check in check-clocks check-lanes check-cells check-scan; do \
 	  $(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_port $$check || status=1; \
 	done; \
-	for check in check-clocks check-cells check-scan check-ir check-four-state check-flat check-rtl-equiv check-loops; do \
+	for check in check-clocks check-cells check-scan check-ir check-four-state check-flat check-flat-lanes \
+	  check-rtl-equiv check-loops; do \
 	  $(CLEAR_SETTINGS) $(MAKE) DESIGN=rua_top $$check || status=1; \
 	done; \
 	exit $$status
 
 .PHONY: check-clocks check-lanes check-cells check-ir check-four-state check-loops check-rtl-equiv check-scan check-flat \
-  signoff
+  check-flat-lanes signoff
