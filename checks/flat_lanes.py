@@ -182,6 +182,11 @@ def main(check):
     errors = [line for line in lines if line.startswith(("Error", "[ERROR"))]
     if status != 0 or errors or "LANES done" not in lines:
         raise CheckError(f"sta failed ({errors[0] if errors else f'exit {status}'}), see {log_path}")
+    # Stop on SPEF lines that name what the linked netlists lack
+    strangers = [line for line in lines if line.startswith("Warning") and ".spef line" in line and "not found" in line]
+    if strangers:
+        raise CheckError(f"{len(strangers)} SPEF lines name nets or pins that the netlists lack, first "
+                         f"'{strangers[0]}'")
     annotation(check, args.corner, lines, log_path, args.show)
 
     # Read every bit, and stop on any that could not be followed or timed
