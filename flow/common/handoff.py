@@ -131,12 +131,22 @@ for corner in ("SS", "FF"):
     if os.environ.get("LANE_INPUTS", "").strip():
         checks.append((f"lanes_{corner}", openroad_python + ["checks/lane_skew.py", f"{build}/final.odb",
                        "--liberty", *libs(corner), "--sdc", sdc, "--spef", spef]))
+    # Measure the top's lanes flat, each partition copy from its own hand-off. Its Liberty model is left
+    # out, since the timer would link it in place of the netlist.
+    for cell, folder in blocks.items():
+        flat_libs = [lib for lib in libs(corner) if not os.path.basename(lib).startswith(f"{cell}_")]
+        checks.append((f"flat_lanes_{corner}", [python, "checks/flat_lanes.py", "--corner", corner, "--netlist",
+                       f"{build}/final.v", "--top-spef", spef, "--block", cell, "--block-netlist", f"{folder}/{cell}.v",
+                       "--block-spef", f"{folder}/{cell}_{corner}.spef", "--liberty", *flat_libs, "--sdc", sdc,
+                       "checks/flat_crossings.sdc", "--work", f"{views}/work/flat_lanes_{corner}"]))
 checks.append(("cells", openroad_python + ["checks/cell_figures.py", f"{build}/final.odb", "--utilization",
                os.environ["UTILIZATION_TARGET"]]))
 for cell in blocks:
     checks.append((f"ir_sum_{cell}", [python, "checks/ir_sum.py", "--partition", f"build/signoff/{cell}/report.json",
                    "--top", f"{signoff}/report.json"]))
-if not os.environ.get("LANE_INPUTS", "").strip():
+if blocks:
+    say(f"lanes measured flat from the pins of {design} through {', '.join(blocks)}")
+elif not os.environ.get("LANE_INPUTS", "").strip():
     say("no lane inputs at this level, so no per-lane report")
 
 errors = []
