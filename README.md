@@ -79,6 +79,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make handoff DESIGN=rua_port HANDOFF_RUN='P15, commit 455c903'` | the hand-off views of a finished run in `build/handoff/rua_port/`: GDS, LEF, Liberty per corner and mode, netlists, SPEF, DEF, SDC per mode, scan chains, pin order and reports, from what `make views` and a sign-off run left |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own checks (`check-clocks`, `check-lanes`, `check-cells`, `check-scan`, `check-ir`, `check-four-state`, `check-flat`, `check-rtl-equiv`, `check-loops`) |
 | `make check-rtl-equiv` | the top's synthesized netlist (`build/rua_top/synth.v`) proved against the RTL one module at a time, which with sign-off's `equiv` stands in for its `rtl` check, which cannot run on the top |
+| `make check-flat-lanes DESIGN=rua_top` | the data-to-clock spread of every lane of every port, measured flat from the top's pins through the top's and the partitions' netlists and SPEF files at SS and FF, each lane held to 40 ps |
 | `make check-loops` | the receive buffer loop and the write window refill of the testbench's workload run, and the TX credit loop of its workload and tx_loop runs, with probes bound inside the RTL |
 | `make synth DESIGN=rua_top` | the placed partition's views, then the top's synthesis |
 | `make model` | the Murphi models of the link and the scheduler pipeline (outside CI) |
