@@ -196,7 +196,7 @@ The block asserts ``host_out_valid`` for one cycle for each update, and only whi
 Register port
 -------------
 
-The register port is a four-phase handshake on cfg_clk. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holds them until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` falls. The requester must see ``reg_ack`` low before it raises the next request. ``reg_rdata`` is valid while ``reg_ack`` is high, for reads and writes. The access is made on core_clk, and a request takes about ten cfg_clk cycles.
+The register port is a four-phase handshake on cfg_clk. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holds them until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` falls. The requester must see ``reg_ack`` low before it raises the next request. ``reg_rdata`` is valid while ``reg_ack`` is high, for reads and writes. The access is made on core_clk, and unless a core reset meets the request, ``reg_ack`` rises by the fifth rising edge of cfg_clk that finds ``reg_req`` high.
 
 Registers are 32 bits wide at word addresses. A write to a read-only or unused address is ignored. A read of an unused address returns 0. Fields not listed read as 0.
 

@@ -3,6 +3,7 @@
 module rua_reg_driver (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        core_reset_n,
   output logic        request,
   output logic        write,
   output logic [11:0] address,
@@ -13,9 +14,20 @@ module rua_reg_driver (
 
   import rua_tb_pkg::*;
 
+  // Rising edges of cfg_clk that may find reg_req high before reg_ack rises
+  localparam int ACK_CYCLES = 5;
+
+  // Cycles before a request in which a core reset still excuses a late reg_ack
+  localparam int RESET_MARGIN = 4;
+
   longint accesses;
   longint last_ack_cycle;
   int hold_cycles;
+  int core_quiet_cycles = 0;
+
+  // Count cfg_clk cycles since core_rst_n was last seen low
+  always @(negedge core_reset_n) core_quiet_cycles = 0;
+  always @(posedge clock) core_quiet_cycles = core_reset_n ? core_quiet_cycles + 1 : 0;
 
   initial begin
     request = 1'b0;
@@ -73,6 +85,12 @@ module rua_reg_driver (
     end while (!acknowledge);
     result = read_data;
     last_ack_cycle = cycle;
+
+    // Check the time to reg_ack of a request that met no core reset
+    if (waited > ACK_CYCLES && core_quiet_cycles >= waited + RESET_MARGIN) begin
+      fail($sformatf("register port: reg_ack for access to 0x%03h came on cfg_clk edge %0d of the request, limit %0d",
+                     register, waited, ACK_CYCLES));
+    end
 
     // Hold the request for hold_cycles more cycles, lower it, and wait for the acknowledge to fall
     repeat (hold_cycles) step();

@@ -146,14 +146,15 @@ module rua_tb;
   );
 
   rua_reg_driver u_registers (
-    .clock       (cfg_clk),
-    .reset_n     (cfg_rst_n),
-    .request     (reg_req),
-    .write       (reg_write),
-    .address     (reg_addr),
-    .write_data  (reg_wdata),
-    .acknowledge (reg_ack),
-    .read_data   (reg_rdata)
+    .clock        (cfg_clk),
+    .reset_n      (cfg_rst_n),
+    .core_reset_n (core_rst_n),
+    .request      (reg_req),
+    .write        (reg_write),
+    .address      (reg_addr),
+    .write_data   (reg_wdata),
+    .acknowledge  (reg_ack),
+    .read_data    (reg_rdata)
   );
 
   always @(posedge core_clk) cycle = cycle + 1;
