@@ -739,17 +739,17 @@ Both levels have been routed to a filled GDS, and each has had a whole ``signoff
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit a5d6fdc, which lets the bank bit alone select each bank's write data so that one register no longer drives every data bit of every bank (run T7's worst path). It changed again at commits e4237d2 and 983fdaf, for the write windows' setup misses at global route (runs T15 to T18): the write arbiter now holds the whole grant stage, and each window finds the cycle's writes to its entries' bins from the windows' write registers. The allocation is unchanged cycle for cycle (run A6 in the arbitration record). The continuous integration run of commit 2552532, which holds that RTL, passed with the figures below, the same as at commit cb6f317 before the change.
+The RTL was frozen at commit a5d6fdc, which lets the bank bit alone select each bank's write data so that one register no longer drives every data bit of every bank (run T7's worst path). It changed again at commits e4237d2 and 983fdaf, for the write windows' setup misses at global route (runs T15 to T18): the write arbiter now holds the whole grant stage, and each window finds the cycle's writes to its entries' bins from the windows' write registers. The allocation is unchanged cycle for cycle (run A6 in the arbitration record). It changed again at commits b9d4a64 to 1d7d55b for five faults seen at the pins, which the record of runs P16 and T20 names. The continuous integration run of commit 1d7d55b, which holds the present RTL, passed with the figures below.
 
 ===========================  ==========================  ==========================  =============
 Figure                       ``rua_top``                 ``rua_port``                Bar
 ===========================  ==========================  ==========================  =============
-bench runs                   18 of 18 items              14 of 14 items              all
-line coverage                99.7%                       99.2%                       90%
-branch coverage              99.3%                       98.5%                       90%
+bench runs                   20 of 20 items              16 of 16 items              all
+line coverage                99.5%                       98.9%                       90%
+branch coverage              99.1%                       98.2%                       90%
 mutants caught, all modules  26 of 30                    28 of 30                    85%
-mutants caught, control      17 of 20                    19 of 20                    70%
+mutants caught, control      18 of 20                    19 of 20                    70%
 sustained throughput         see the README              see the README              3.0
 ===========================  ==========================  ==========================  =============
 
-After the freeze, you change the RTL only for a reason that a report, a review finding or a failing test gives, and the run record that follows names it. The top's setup misses in the write windows' request stage were open at the freeze and are listed in ``signoff/pending``. The top's size, 62,338 cells of its own in run T7, misses the 51,000 that sign-off allows (see Cell counts).
+After the freeze, you change the RTL only for a reason that a report, a review finding or a failing test gives, and the run record that follows names it. The top's setup misses in the write windows' request stage were open at the freeze and are listed in ``signoff/pending``. The top's size misses the 51,000 cells that sign-off allows (see Cell counts).
