@@ -211,32 +211,19 @@ Shift runs every clock at 5 ns (200 MHz) with ``scan_en`` high, and the clock ga
 Open items
 ----------
 
-These items are open at the hand-off, each with its figure and run. The rows of ``signoff/pending`` hold the same figures.
+These items are open at the hand-off, each with its figure and run. ``signoff/pending`` holds each with its reason.
 
-=====================================  ==========================================================================
-Item                                   Figure
-=====================================  ==========================================================================
-the top's views                        not built: no routed top of the present flow
-the top's clock tree                   ``core_clk`` insertion 891.7 ps and skew 340.4 ps through the hierarchy,
-                                       258.5 ps over the top's own registers, against 600 and 100 ps (T7)
-the top's setup and hold               -244 ps at SS over 1,958 endpoints and -99 ps at FF, where the
-                                       partitions' outputs meet the top's registers (T7)
-flat timing through the hierarchy      setup -244.2 ps at SS, hold -125.0 ps at SS and -113.8 ps at FF (T7
-                                       with P11)
-the top's size                         73,941 cells of its own synthesized (commit 983fdaf) and 62,338 at
-                                       sign-off (T7), against the required 17,000 and the 51,000 that
-                                       sign-off allows
-the top's slew and scan outputs        64 pins over 320 ps at SS, 43 at TT and 39 at FF, and 38 scan outputs
-                                       without a port buffer, which the stitching now adds (T7)
-the top's clock pins                   178.8 ps of slew at TT against 60 ps on 10 pins, and the reset
-                                       synchronizer's register 58.2 ps from the mean against 50 ps (T7)
-the top's RTL comparison               sign-off's ``rtl`` check cannot run on this machine (45.7 GB); a
-                                       per-module proof, ``check-rtl-equiv``, stands in for it
-the top's level check                  run T7's sign-off found no sign-off run of the partition beside it,
-                                       because run P11's ran in another build folder
-the partition's receive lane spread    lanes 0 and 2 at 52.1 and 58.2 ps against 40 ps at SS (P14)
-the partition's static drop            0.391% on VDD (P14), over the specification's share of 0.3% and within
-                                       the 0.5% that sign-off's limits give since commit d7fbe15
-=====================================  ==========================================================================
-
-With the 0.5% limit, sign-off's ``ir`` check on run P14's database passes both rails and fails only on its pending row, which no longer covers a failure.
+=================================  =========================================================================================================
+Item                               Figure
+=================================  =========================================================================================================
+the partition's lane spread        129.9 and 126.7 ps on rx_lane0 and rx_lane1, 54.1 ps on tx_lane0, against 40 ps at SS (P16)
+the partition's clock and area     core_clk skew 84.8 ps against 80 ps, utilization 61.7% against 58% within 3 points (P16)
+the partition's slew               2 pins over 320 ps at SS and 19 at FF (P16)
+the lane spread at the top's pins  not measured: no routed top of the present RTL
+the top's views                    not built: no routed top of the present RTL
+the top's setup and hold           -177.8 ps at SS and -46.6 ps at FF at global route (T19, estimates)
+the top's clock tree               sinks 467.8 to 639.2 ps on the global routes against a 100 ps window ending by 600 ps (T19, estimate)
+the top's size                     74,564 cells of its own synthesized (T20) against the required 17,000 and the 51,000 that sign-off allows
+sustained throughput               2.903 updates per cycle in and 2.900 out with destinations uniform over the 20-bit space, against 3.0
+the top's RTL comparison           sign-off's ``rtl`` check cannot run on this machine (45.7 GB); ``check-rtl-equiv`` stands in for it
+=================================  =========================================================================================================

@@ -8,41 +8,40 @@ The port partition after routing and fill (run P15; runs P14's and P11's are `ru
 
 ## Status
 
-The design is not signed off. The partition signs off, and the top does not. Every miss stands in `signoff/pending` with its figure and reason. The figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run T19's global route (after 95238ba), with the limits of commit d7fbe15.
+The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records runs P16 and T20 (after c68eacc), with the limits of the specification as locked.
 
-The partition's result is run P15 (commit 455c903), which takes run P14's placement from the tree stage with each receive lane's input buffer moved over its pin, so that its hold delay cell lands beside it. Every receive and transmit lane is within 40 ps at SS (receive 31.8 to 36.1 ps, transmit 20.8 to 35.6 ps), and `check-lanes`, `check-clocks` and `check-cells` pass. Its whole sign-off run in run T14's build folder, with sign-off 1.6d and the configuration of commit 135308c, gave SIGNOFF PASS with 29 checks (setup +7.3 ps, hold +5.9 ps; lines in `runs/rua_port/P15_signoff_T14.txt`). Sign-off 1.6d's RTL comparison first failed on it: in each lane FIFO synthesis keeps one register for a pointer's top bit and the equal top bit of its Gray count, and the check found no partner for those bits. They are now listed under `[[retimed]]` in `signoff/rua_port.toml`, so what they feed rests on the check's random runs. The hand-off views in `handoff/rua_port/` are run P15's, written by `make handoff` in the same folder. For run T19 the partition was built again from synthesis by the present flow (57 minutes at eight threads): its hand-off views equal run P15's byte for byte, and its whole sign-off in run T19's build folder gave SIGNOFF PASS with 29 checks again (`runs/rua_port/P15_rebuilt_signoff.txt`).
+The RTL changed after its freeze for five faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`). Each has a test in the testbench that failed before its mend. The continuous integration run of commit 1d7d55b passed all eight steps in 47 minutes from a clean clone with an empty HOME. The sustained run now draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0.
 
-The top's latest result is run T19 (branch arb, record `runs/T19-top-grant-stage.rst`), on the RTL of run A6 (commits e4237d2 and 983fdaf, record `runs/A1-top-arbitration.rst`). The write arbiter now holds the whole grant stage, so the two rounds no longer cross between five windows and the arbiter, and each window finds the cycle's writes to its entries' bins from the windows' write registers in place of the bin state's look-up. The allocation is unchanged cycle for cycle: the testbench gives the same figures, and `checks/grant_stage_equiv.sh` proved the three units equal to those of commit 569e497. At placement the write windows now meet with ideal clocks (run T14: -72.7 ps). At global route, setup at SS is -149.7 ps (TNS -48.9 ns, against run T16's -152.1 ps and -111.1 ns), with -113.9 ps on `core_clk` itself, on the register file's read of the partitions' status counters and the windows' request stage; the worst endpoint is a scan output that only the flow times. Run T19 is the first to carry the trunk's triple-width rule on M6 and M7, its buffers' supply pins tied at the tree stage (all 24 are on VDD and VSS), and the balance without leaf moves on the routes. The trunk reached the partitions' pins at 239.5 to 245.7 ps and the top's registers at 467.8 to 639.2 ps after the balance. These figures rest on the global-route estimate and the typical-only SRAM model and are estimates. Run T19 was not routed in detail in this session.
+Run P16 lays out the partition on that RTL (record above). Its flow's final reports give +11.4 ps of setup at SS and +4.0 ps of hold at FF, with no routing violation, but the project's checks miss the per-lane spread on `rx_lane0` (129.9 ps), `rx_lane1` (126.7 ps) and `tx_lane0` (54.1 ps), the core clock's skew in the partition (84.8 ps against 80) and the utilization window (61.7%). Its sign-off is given in the table. The hand-off views in `handoff/rua_port/` are run P16's. Run P15 (commit 455c903), on the RTL before the repairs, met every target of the partition and passed its sign-off.
 
-The last routed top is run T15 (commit dbf04f6, record `runs/T14-top-trunk-routes.rst`): after its ECO it missed setup by 164.1 ps at SS (TNS -58.2 ns) and hold by 22.9 ps at SS and 48.0 ps at FF, with 9 Rect Only violations left on M5 on the trunk's center nets. Its routed trunk reached the partitions' pins at 336.6 to 370.8 ps, since the router took the trunk's pair nets off their M6 guides onto M2 and M4, so `make check-flat` failed with core_clk at up to 677.5 ps and 198.9 ps of skew through the hierarchy. Its sign-off (lines in `runs/rua_top/T15_signoff.txt`, not finished after 3 h 13 min) passed 17 checks, left setup, hold, slew and clock-pin slew open on their pending rows, and failed drc (the double-width trunk breaks the kit's rule against widths that are even multiples of the minimum), grid and ir (the trunk buffers' supply pins). Its databases were on the earlier machine and are gone. Run T7 (commit 87dda82), on the earlier clock plan, missed setup by 244 ps and hold by 99 ps in its sign-off.
+Run T20 takes the top on the same RTL through synthesis (74,564 cells) and placement; it was not taken further in this session. The top's last global route is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates). Its FF hold session put a delay cell on a setup-critical path of the bin map, so hold repair at FF now takes out every cell of its own that sits on a path missing setup at SS (commit f46a736, not yet run on a top). The last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO. Runs T12 to T19 built the trunk of `core_clk` and its balance on the global routes (records `runs/T12-top-trunk.rst`, `runs/T14-top-trunk-routes.rst`, `runs/T16-top-hold-at-route.rst`).
 
-Runs T12 to T18 built the trunk of the specification's section on the distribution of `core_clk` and its balance on the global routes (records `runs/T12-top-trunk.rst`, `runs/T14-top-trunk-routes.rst` and `runs/T16-top-hold-at-route.rst`): the trunk and every clock net that drives no register route on M6 and M7 from global route on, the tree stage repairs no hold, and hold is repaired at global route once the clock is balanced on its routes.
+The per-lane spread is now measured flat from the top's pins as well (`make check-flat-lanes`, also in `make signoff` and the top's hand-off), since the PHY connects there. No routed top exists of the present RTL, so it has not run on one; on a placed top of commit c0bf8b0 with the placement estimate every lane was within 40 ps. The cell ceilings are the specification's, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000 cells, and the top's count misses it.
 
-The RTL was frozen at commit a5d6fdc and changed again at commits e4237d2 and 983fdaf for run A6, as the specification's section on RTL freeze gives. The continuous integration run of commit 2552532 gave the same figures as before the change: both levels' benches pass, line and branch coverage is 99.7% and 99.3% at the top and 99.2% and 98.5% in the partition, and the mutant draws are caught at 26 of 30 and 17 of 20 (top) and 28 of 30 and 19 of 20 (partition).
-
-Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB and was stopped by the kernel for memory on this 48 GB machine, run alone on run T7's netlist, and again on run T15's with 32 GB of swap added. It stands as a pending row whose reason starts with 'tool:', and `make check-rtl-equiv` stands in for it, beside sign-off's `equiv` from the synthesized to the final netlist. On run T19's synthesized netlist the stand-in fails: it proved 85 of the 90 modules, the write arbiter among them, and reached no verdict on the five write windows within 3,600 s each (at commit a5d6fdc it proved all 90 in 7.6 minutes). The `rtl` check was not tried again in this session, since no final netlist of the top exists on this machine.
+Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB and was stopped by the kernel for memory on this 48 GB machine (runs T7 and T15). It stands as a pending row whose reason starts with 'tool:', and `make check-rtl-equiv` stands in for it, beside sign-off's `equiv`. On run T19's synthesized netlist the stand-in proved 85 of the 90 modules and reached no verdict on the five write windows within 3,600 s each; it has not run on run T20's netlist.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, in | at least 3.0 updates per cycle | 3.061 | sign-off bench, P11, P14, P15 and T7 |
-| Sustained throughput, out | at least 3.0 updates per cycle | 3.052 | sign-off bench, P11, P14, P15 and T7 |
+| Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, CI of 1d7d55b |
+| Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, CI of 1d7d55b |
 | Partition sign-off | SIGNOFF PASS | PASS, 29 checks, sign-off 1.6d (P15's database, configuration of 135308c) | sign-off, P15 (455c903) in T14's build folder |
 | Partition setup slack | 0 at sign-off | +7.3 ps (SS) | sign-off, P15 (455c903) |
 | Partition hold slack | 0 at sign-off | +5.9 ps (FF), scan shift included | sign-off, P15 (455c903) |
 | Partition IR drop | 0.5% of the supply | 0.39% VDD, 0.28% VSS | sign-off, P15 (455c903) |
 | Partition slew | Liberty's 320 ps | within at SS, TT and FF | sign-off, P14 (5aceab7) and P15 (455c903) |
-| Partition utilization | 58%, within 3 points | 60.1% routed | `check-cells`, P15 (455c903) |
-| Partition cells | planned 44,400, ceiling 89,000 | 44,375 synthesized, 41,028 logic cells at sign-off | sign-off, P14 (5aceab7) |
+| Partition utilization | 58%, within 3 points | 61.7% routed, a miss | `check-cells`, P16 (1d7d55b) |
+| Partition cells | about 23,000; ceiling 46,000 (69,000 with sign-off's margin) | 44,905 synthesized, a miss of the required size within the ceiling | synthesis, P16 (1d7d55b) |
 | Partition die area | at most 18,500 um² | 17,839 um², 187.7 x 95.0 um | sign-off, P14 (5aceab7) |
-| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 336.0 ps, 66.2 ps | `check-clocks`, P15 (455c903) |
-| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 157.7 ps, 16.9 ps | `check-clocks`, P15 (455c903) |
-| Per-lane spread at SS | at most 40 ps | RX 31.8 to 36.1 ps, TX 20.8 to 35.6 ps | `check-lanes`, P15 (455c903) |
-| SLVT share | at most 25% of cells | 1.7% in the partition, 11.1% at the top | `check-cells`, P14 (5aceab7) and T15 (dbf04f6) |
+| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 362.9 ps, 84.8 ps, a miss | `check-clocks`, P16 (1d7d55b) |
+| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 164.5 ps, 18.6 ps | `check-clocks`, P16 (1d7d55b) |
+| Per-lane spread at the partition's pins, SS | at most 40 ps | RX 32.0 to 33.1 ps on lanes 2 and 3, 129.9 and 126.7 ps on lanes 0 and 1; TX 28.8 to 38.9 ps on lanes 1 to 3, 54.1 ps on lane 0; three misses | `check-lanes`, P16 (1d7d55b) |
+| Per-lane spread at the top's pins, SS and FF | at most 40 ps | not measured on a routed top; RX 33.4 to 37.8 ps, TX 19.8 to 36.5 ps at SS on a placed top with run P15's partition (estimate) | `check-flat-lanes`, placed top of c0bf8b0 |
+| SLVT share | at most 25% of cells | 1.9% in the partition, 11.1% at the top | `check-cells`, P16 (1d7d55b) and T15 (dbf04f6) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
-| TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run | `check-loops`, b9400d7, and again at 983fdaf |
+| TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run; window refill 4 cycles | `check-loops`, 5cad388 |
 | core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 239.5 to 245.7 ps at T19's global route (estimate); 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | flow, T19 (777d640); `check-clocks`, T15 (dbf04f6) |
 | core_clk window over every sink | at most 100 ps, ending by 600 ps | top's sinks 478.6 to 575.9 ps routed; through the hierarchy up to 677.5 ps, 198.9 ps of skew; 478.8 to 564.5 ps (85.7 ps) at global route (estimate) | `check-clocks` and `check-flat`, T15 (dbf04f6) |
-| Top cells, own | planned 68,500, ceiling 137,000 (205,500 with sign-off's margin) | 73,941 synthesized (T19, 983fdaf); 62,338 in run T7's routed netlist, buffers and ties aside | synthesis, T19; sign-off, T7 (87dda82) |
+| Top cells, own | about 17,000; ceiling 34,000 (51,000 with sign-off's margin) | 74,564 synthesized, a miss | synthesis, T20 (1d7d55b) |
 | Top utilization | 46%, within 3 points | 47.5% routed | `check-cells`, T15 (dbf04f6) |
 | Top die area | at most 212,000 um² | 205,047 um², 1007.2 x 203.6 um | sign-off of T7 (87dda82) |
 | Top IR drop | 1.5% of the supply | 0.97% VDD, 0.92% VSS, with the partitions drawing no current | sign-off, T7 (87dda82) |
@@ -52,20 +51,22 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
-| Coverage of the benches | 90% of lines and branches | top 99.7% and 99.3%, partition 99.2% and 98.5% | CI, 2552532 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 17, partition 28 and 19 | CI, 2552532 |
+| Coverage of the benches | 90% of lines and branches | top 99.5% and 99.1%, partition 98.9% and 98.2% | CI, 1d7d55b |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 18, partition 28 and 19 (top 27 and 18 again at 3c906e0) | CI, 1d7d55b |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size; the partition's sign-off (run P15, SIGNOFF PASS with sign-off 1.6d) and every project check of the partition (lanes, clocks, cells, scan); the partition's hand-off views, committed under `handoff/rua_port/` and compared with a fresh build by sign-off's `rebuilt` check; the TX credit loop within 12 cycles; the top's sign-off items of run T7 listed in its record; coverage in CI; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
+Closed: the specification, models, RTL and testbench at full size, with a test for each of the five faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
 
 Open work, in the order it blocks sign-off:
 
-- The top's setup at SS: -113.9 ps on `core_clk` at run T19's global route, on 1,416 endpoints in all (TNS -48.9 ns), led by the register file's read of the partitions' status counters (330 ps of buffered wire from the west partition) and the windows' request stage, whose launch and capture clocks there lie up to 112 ps apart. The TX credit counters lead at placement (-17.1 ps). Run T19's setup repair at global route works on the worst path alone (`-repair_tns 0`).
-- The routed trunk under the triple-width rule on M6 and M7, the trunk buffers' supply pins in sign-off's grid and ir checks, and hold at global route on the balanced routes: run T19 has them at global route, and no run has routed them in detail.
-- `check-rtl-equiv` on the write windows of run A6 (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
-- Slew after routing (126 pins over at SS after run T15's ECO, mostly buffers of the fastest flavor on long wires in the bank channel and the read crossbar), the top's clock-pin slew and its IR drop with the partitions' current.
+- The partition's per-lane spread, core clock skew and utilization on the repaired RTL (run P16), which run P15 met on the RTL before: find why hold repair put a second delay cell on nine bits of `rx_lane0`, then lay the partition out again.
+- The top on the repaired RTL beyond placement (run T20), with hold repair at FF that takes out its cells on setup-critical paths (commit f46a736), and then the top's setup at SS (run T19: -177.8 ps after hold repair at global route, led by the bin map's path into a window's `bank_q` and the register file's read of the partitions' status counters; the top's registers spread 467.8 to 639.2 ps on the routes, with the gated entry clocks of the windows latest).
+- The routed trunk under the triple-width rule on M6 and M7, the trunk buffers' supply pins in sign-off's grid and ir checks, and the flat per-lane spread from the top's pins: no run has routed them.
+- The sustained throughput with uniform destinations (2.903 and 2.900 against 3.0), and the top's cell count against sign-off's 51,000.
+- `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
+- Slew after routing (126 pins over at SS after run T15's ECO), the top's clock-pin slew and its IR drop with the partitions' current.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 626ea9c, `.ci/run` passed all eight steps in 31 minutes 29 seconds from a clean clone with an empty HOME (at 2552532, 26 minutes 41 seconds, beside run T19's global route). The commit after it changes only how `checks/grant_stage_equiv.sh` lists its files, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 1d7d55b, `.ci/run` passed all eight steps in 47 minutes 16 seconds from a clean clone with an empty HOME, beside the partition's layout; the commits after it change documents, `signoff/pending`, the testbench's register round-trip check (run by sign-off's bench at commit 3c906e0 on both levels, and by the top's mutant draw) and the flat lane check, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
