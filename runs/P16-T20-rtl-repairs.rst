@@ -75,3 +75,15 @@ utilization after routing       60.1%            61.7%             58%, within 3
 ==============================  ===============  ================  ====================
 
 The receive bits were followed from the pins on ``final.odb``. Every bit of every lane has the ``HB4xp67`` delay cell at the pin and the input buffer over it, as in run P15. Bits 18, 19 and 23 to 29 of ``rx_lane0`` carry a second ``HB4xp67`` between the buffer and the capture flip-flop (``hold9352`` to ``hold9373``, put in by the same hold session as the first cells), which makes those bits about 100 ps later than the rest. Why that session needed a second cell on those bits, and what moved ``tx_lane0`` and the core clock's skew, was not traced in this run. These misses stand in ``signoff/pending`` and are the next work at the partition.
+
+Run T20: the top
+----------------
+
+The top was synthesized from the same RTL beside the partition's later stages (74,564 cells with the four partitions and eight SRAMs as boxes; run T19: 73,941) and placed with eight threads once run P16's views were built, at 47% utilization. With ideal clocks at placement its worst setup slack at SS is -18.3 ps (TNS -0.11 ns; run T19: -19.5 ps and -0.61 ns). The worst path now runs from the register port's ``access_addr[9]`` on ``cfg_clk`` into the register file's ``read_data[14]`` on ``core_clk``, the crossing that the handshake qualifies, timed against its 1 ns bound; the TX credit counters follow. The placed layout is ``runs/rua_top/T20_placed.png``.
+
+Run T20 was not taken to the tree stage or global route in this session, so hold repair at FF with its cells on setup-critical paths taken out (commit f46a736) has run only on a copy of a partition database: with the bar raised to catch cells, it took out five cells, and global route and the database were written cleanly.
+
+Not run
+-------
+
+The top's tree stage, global and detailed routing, its sign-off, ``check-flat``, ``check-flat-lanes`` on a routed top, ``check-four-state`` on a final netlist and ``check-rtl-equiv`` on run T20's netlist. The partition's lane, clock and utilization misses were not traced beyond the cells on the receive bits.

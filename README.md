@@ -4,7 +4,7 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P15; runs P14's and P11's are `runs/rua_port/P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
+The port partition after routing and fill (run P16; runs P15's, P14's and P11's are `runs/rua_port/P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
 
 ## Status
 
@@ -24,20 +24,20 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 |---|---|---|---|
 | Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, CI of 1d7d55b |
 | Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, CI of 1d7d55b |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks, sign-off 1.6d (P15's database, configuration of 135308c) | sign-off, P15 (455c903) in T14's build folder |
-| Partition setup slack | 0 at sign-off | +7.3 ps (SS) | sign-off, P15 (455c903) |
-| Partition hold slack | 0 at sign-off | +5.9 ps (FF), scan shift included | sign-off, P15 (455c903) |
-| Partition IR drop | 0.5% of the supply | 0.39% VDD, 0.28% VSS | sign-off, P15 (455c903) |
-| Partition slew | Liberty's 320 ps | within at SS, TT and FF | sign-off, P14 (5aceab7) and P15 (455c903) |
+| Partition sign-off | SIGNOFF PASS | FAIL at commit 1d7d55b: 26 checks passed; electrical (slew), rebuilt (hand-off views not yet written) and record (figures moved by the repairs) failed; the run with the views written and `--record` is in the record of runs P16 and T20 | sign-off 1.6d, P16 (1d7d55b) |
+| Partition setup slack | 0 at sign-off | +7.7 ps (SS) | sign-off, P16 (1d7d55b) |
+| Partition hold slack | 0 at sign-off | +4.0 ps (FF), scan shift included | sign-off, P16 (1d7d55b) |
+| Partition IR drop | 0.5% of the supply | within, both rails | sign-off, P16 (1d7d55b) |
+| Partition slew | Liberty's 320 ps | 2 pins over at SS (350.4 ps), 2 at TT, 19 at FF, a miss | sign-off, P16 (1d7d55b) |
 | Partition utilization | 58%, within 3 points | 61.7% routed, a miss | `check-cells`, P16 (1d7d55b) |
 | Partition cells | about 23,000; ceiling 46,000 (69,000 with sign-off's margin) | 44,905 synthesized, a miss of the required size within the ceiling | synthesis, P16 (1d7d55b) |
-| Partition die area | at most 18,500 um² | 17,839 um², 187.7 x 95.0 um | sign-off, P14 (5aceab7) |
+| Partition die area | at most 18,500 um² | 17,962 um² | sign-off, P16 (1d7d55b) |
 | core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 362.9 ps, 84.8 ps, a miss | `check-clocks`, P16 (1d7d55b) |
 | rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 164.5 ps, 18.6 ps | `check-clocks`, P16 (1d7d55b) |
 | Per-lane spread at the partition's pins, SS | at most 40 ps | RX 32.0 to 33.1 ps on lanes 2 and 3, 129.9 and 126.7 ps on lanes 0 and 1; TX 28.8 to 38.9 ps on lanes 1 to 3, 54.1 ps on lane 0; three misses | `check-lanes`, P16 (1d7d55b) |
 | Per-lane spread at the top's pins, SS and FF | at most 40 ps | not measured on a routed top; RX 33.4 to 37.8 ps, TX 19.8 to 36.5 ps at SS on a placed top with run P15's partition (estimate) | `check-flat-lanes`, placed top of c0bf8b0 |
 | SLVT share | at most 25% of cells | 1.9% in the partition, 11.1% at the top | `check-cells`, P16 (1d7d55b) and T15 (dbf04f6) |
-| Scan flush | every chain shifts its pattern | the partition's 8 chains and the top's 38 pass on the final netlists | `check-scan`, P11 (bca5e6e) and T7 (87dda82) |
+| Scan flush | every chain shifts its pattern | the partition's 8 chains (16,071 flops) on run P16's final netlist; the top's 38 on run T7's | `check-scan`, P16 (1d7d55b) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run; window refill 4 cycles | `check-loops`, 5cad388 |
 | core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 239.5 to 245.7 ps at T19's global route (estimate); 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | flow, T19 (777d640); `check-clocks`, T15 (dbf04f6) |
 | core_clk window over every sink | at most 100 ps, ending by 600 ps | top's sinks 478.6 to 575.9 ps routed; through the hierarchy up to 677.5 ps, 198.9 ps of skew; 478.8 to 564.5 ps (85.7 ps) at global route (estimate) | `check-clocks` and `check-flat`, T15 (dbf04f6) |
