@@ -76,6 +76,8 @@ utilization after routing       60.1%            61.7%             58%, within 3
 
 The receive bits were followed from the pins on ``final.odb``. Every bit of every lane has the ``HB4xp67`` delay cell at the pin and the input buffer over it, as in run P15. Bits 18, 19 and 23 to 29 of ``rx_lane0`` carry a second ``HB4xp67`` between the buffer and the capture flip-flop (``hold9352`` to ``hold9373``, put in by the same hold session as the first cells), which makes those bits about 100 ps later than the rest. Why that session needed a second cell on those bits, and what moved ``tx_lane0`` and the core clock's skew, was not traced in this run. These misses stand in ``signoff/pending`` and are the next work at the partition.
 
+The first whole sign-off run failed electrical (2 pins over the slew limit at SS and 19 at FF), rebuilt (the hand-off views had not been written yet) and record (its figures are P14's, and the repairs and the new workload move the bench figures, power, cell area and wire length by more than 2%). ``make handoff`` then wrote the views, which are committed, and a second whole run with ``--record`` gave SIGNOFF OPEN: 27 checks passed, electrical open on its pending row, setup +7.7 ps at SS and hold +4.0 ps at FF (``runs/rua_port/P16_signoff.txt``). The project's own checks above are not part of that verdict and fail.
+
 Run T20: the top
 ----------------
 

@@ -1,26 +1,26 @@
 name,figure,value
-rua_port,bench_cycles,24582
-rua_port,bench_rx_updates_per_cycle,3.061
-rua_port,bench_tx_updates_per_cycle,3.052
-rua_port,cell_area_um2,10312
-rua_port,core_area_um2,17233.3
-rua_port,die_area_um2,17839.4
-rua_port,excepted_endpoints,712
+rua_port,bench_cycles,25202
+rua_port,bench_rx_updates_per_cycle,2.903
+rua_port,bench_tx_updates_per_cycle,2.9
+rua_port,cell_area_um2,10650
+rua_port,core_area_um2,17353.8
+rua_port,die_area_um2,17962.1
+rua_port,excepted_endpoints,728
 rua_port,exceptions,8
-rua_port,hold_slack_ns,0.007511
+rua_port,hold_slack_ns,0.004031
 rua_port,max_delays_ns,1
 rua_port,period_ns,1
-rua_port,power_mw,20.206
-rua_port,setup_slack_ns,0.010499
-rua_port,synth_cells,44375
-rua_port,timed_endpoints,65030
-rua_port,wire_length_um,542910
+rua_port,power_mw,21.2207
+rua_port,setup_slack_ns,0.007728
+rua_port,synth_cells,44905
+rua_port,timed_endpoints,65110
+rua_port,wire_length_um,577488
 rua_top,bench_cycles,24582
 rua_top,bench_rx_updates_per_cycle,3.061
 rua_top,bench_tx_updates_per_cycle,3.052
 rua_top,cell_area_um2,13364
-rua_top,core_area_um2,2.0244e+05
-rua_top,die_area_um2,2.0505e+05
+rua_top,core_area_um2,202440
+rua_top,die_area_um2,205050
 rua_top,excepted_endpoints,900
 rua_top,exceptions,8
 rua_top,hold_slack_ns,-0.098524

@@ -24,7 +24,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 |---|---|---|---|
 | Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, CI of 1d7d55b |
 | Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, CI of 1d7d55b |
-| Partition sign-off | SIGNOFF PASS | FAIL at commit 1d7d55b: 26 checks passed; electrical (slew), rebuilt (hand-off views not yet written) and record (figures moved by the repairs) failed; the run with the views written and `--record` is in the record of runs P16 and T20 | sign-off 1.6d, P16 (1d7d55b) |
+| Partition sign-off | SIGNOFF PASS | OPEN: 27 checks passed, electrical (slew) open on its pending row; figures recorded in `runs/signoff.csv` (lines in `runs/rua_port/P16_signoff.txt`) | sign-off 1.6d, P16 (1d7d55b) with the views of 6ffe027 |
 | Partition setup slack | 0 at sign-off | +7.7 ps (SS) | sign-off, P16 (1d7d55b) |
 | Partition hold slack | 0 at sign-off | +4.0 ps (FF), scan shift included | sign-off, P16 (1d7d55b) |
 | Partition IR drop | 0.5% of the supply | within, both rails | sign-off, P16 (1d7d55b) |
