@@ -8,7 +8,7 @@ The port partition after routing and fill (run P16; runs P15's, P14's and P11's 
 
 ## Status
 
-The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records runs P16 and T20 (after c68eacc), with the limits of the specification as locked.
+The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run P16's second sign-off (after 6ffe027), with the limits of the specification as locked.
 
 The RTL changed after its freeze for five faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`). Each has a test in the testbench that failed before its mend. The continuous integration run of commit 1d7d55b passed all eight steps in 47 minutes from a clean clone with an empty HOME. The sustained run now draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0.
 
