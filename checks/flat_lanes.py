@@ -3,16 +3,14 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_report import Check, CheckError
-from flat_timing import annotation, tcl_list
+from flat_timing import annotation, flat_settings, run_sta, tcl_list
 from lane_spread import PASS_THROUGH_CELLS, judge_lane, mean_arrivals
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
-FLAT_SESSION = os.path.join(CHECKS, "flat_timing.tcl")
 LANE_SESSION = os.path.join(CHECKS, "flat_lanes.tcl")
 # OpenROAD's estimate_parasitics writes this date into every SPEF that it writes
 ESTIMATE_DATE = "11:11:11 Fri 11 11, 1111"
@@ -155,17 +153,8 @@ def main(check):
     rows_path = os.path.join(args.work, f"lanes_{args.corner}.tsv")
     session = os.path.join(args.work, f"session_{args.corner}.tcl")
     with open(session, "w") as out:
-        out.write(f"set flat(liberty) {tcl_list(args.liberty)}\n")
-        out.write(f"set flat(netlists) {tcl_list([args.block_netlist, args.netlist])}\n")
-        out.write(f"set flat(top) {args.top}\n")
-        out.write(f"set flat(top_spef) {{{top_spef}}}\n")
-        out.write(f"set flat(block_spefs) {tcl_list(block_spefs)}\n")
-        out.write(f"set flat(mode) {args.mode}\n")
-        out.write("set flat(tree_built) 1\n")
-        out.write(f"set flat(sdc) {tcl_list(args.sdc)}\n")
-        out.write("set flat(clocks) {}\n")
-        out.write(f"set flat(sinks) {os.path.join(args.work, f'sinks_{args.corner}.tsv')}\n")
-        out.write(f"source {FLAT_SESSION}\n")
+        sinks = os.path.join(args.work, f"sinks_{args.corner}.tsv")
+        out.write("\n".join(flat_settings(args, block_spefs, top_spef, [], sinks)) + "\n")
         out.write(f"set lanes(rx) {tcl_list(rx_lanes)}\n")
         out.write(f"set lanes(tx) {tcl_list(tx_lanes)}\n")
         out.write(f"set lanes(tx_clocks) {tcl_list(sorted(set(tx_clocks.values())))}\n")
@@ -174,14 +163,7 @@ def main(check):
         out.write(f"set lanes(rows) {rows_path}\n")
         out.write(f"source {LANE_SESSION}\n")
     log_path = os.path.join(args.work, f"sta_{args.corner}.log")
-    check.say(f"timing {args.corner} in sta, log {log_path}")
-    with open(log_path, "w") as log:
-        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", session], stdout=log,
-                                stderr=subprocess.STDOUT).returncode
-    lines = open(log_path).read().splitlines()
-    errors = [line for line in lines if line.startswith(("Error", "[ERROR"))]
-    if status != 0 or errors or "LANES done" not in lines:
-        raise CheckError(f"sta failed ({errors[0] if errors else f'exit {status}'}), see {log_path}")
+    lines = run_sta(check, session, log_path, "LANES done")
     # Stop on SPEF lines that name what the linked netlists lack
     strangers = [line for line in lines if line.startswith("Warning") and ".spef line" in line and "not found" in line]
     if strangers:

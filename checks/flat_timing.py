@@ -17,6 +17,34 @@ def tcl_list(items):
     return "[list " + " ".join("{" + item + "}" for item in items) + "]"
 
 
+def flat_settings(args, block_spefs, top_spef, clocks, sinks):
+    """The flat session's settings, one Tcl line each, ahead of sourcing flat_timing.tcl."""
+    return [f"set flat(liberty) {tcl_list(args.liberty)}",
+            f"set flat(netlists) {tcl_list([args.block_netlist, args.netlist])}",
+            f"set flat(top) {args.top}",
+            f"set flat(top_spef) {{{top_spef}}}",
+            f"set flat(block_spefs) {tcl_list(block_spefs)}",
+            f"set flat(mode) {args.mode}",
+            "set flat(tree_built) 1",
+            f"set flat(sdc) {tcl_list(args.sdc)}",
+            f"set flat(clocks) {tcl_list(clocks)}",
+            f"set flat(sinks) {sinks}",
+            f"source {SESSION}"]
+
+
+def run_sta(check, session, log_path, done):
+    """Run a session in sta and return its log lines; stop on an error or a missing end line."""
+    check.say(f"timing in sta, log {log_path}")
+    with open(log_path, "w") as log:
+        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", session], stdout=log,
+                                stderr=subprocess.STDOUT).returncode
+    lines = open(log_path).read().splitlines()
+    errors = [line for line in lines if line.startswith(("Error", "[ERROR"))]
+    if status != 0 or errors or done not in lines:
+        raise CheckError(f"sta failed ({errors[0] if errors else f'exit {status}'}), see {log_path}")
+    return lines
+
+
 def annotation_report(lines, log_path):
     """Driver pins of report_parasitic_annotation, unannotated and partially annotated."""
     if lines.count("FLAT annotation begin") != 1 or lines.count("FLAT annotation end") != 1:
@@ -138,26 +166,9 @@ def main(check):
     session = os.path.join(args.work, f"session_{args.corner}.tcl")
     clocks = [name for name, _, _ in args.clock]
     with open(session, "w") as out:
-        out.write(f"set flat(liberty) {tcl_list(args.liberty)}\n")
-        out.write(f"set flat(netlists) {tcl_list([args.block_netlist, args.netlist])}\n")
-        out.write(f"set flat(top) {args.top}\n")
-        out.write(f"set flat(top_spef) {{{args.top_spef}}}\n")
-        out.write(f"set flat(block_spefs) {tcl_list(block_spefs)}\n")
-        out.write(f"set flat(mode) {args.mode}\n")
-        out.write("set flat(tree_built) 1\n")
-        out.write(f"set flat(sdc) {tcl_list(args.sdc)}\n")
-        out.write(f"set flat(clocks) {tcl_list(clocks)}\n")
-        out.write(f"set flat(sinks) {sinks}\n")
-        out.write(f"source {SESSION}\n")
+        out.write("\n".join(flat_settings(args, block_spefs, args.top_spef, clocks, sinks)) + "\n")
     log_path = os.path.join(args.work, f"sta_{args.corner}.log")
-    check.say(f"timing {args.corner} in sta, log {log_path}")
-    with open(log_path, "w") as log:
-        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", session], stdout=log,
-                                stderr=subprocess.STDOUT).returncode
-    lines = open(log_path).read().splitlines()
-    errors = [line for line in lines if line.startswith(("Error", "[ERROR"))]
-    if status != 0 or errors or "FLAT done" not in lines:
-        raise CheckError(f"sta failed ({errors[0] if errors else f'exit {status}'}), see {log_path}")
+    lines = run_sta(check, session, log_path, "FLAT done")
     annotation(check, args.corner, lines, log_path, args.show)
 
     # Judge the worst slack
