@@ -16,7 +16,7 @@ Run P16 lays out the partition on that RTL (record above). Its flow's final repo
 
 Run T20 takes the top on the same RTL through synthesis (74,564 cells) and placement; it was not taken further in this session. The top's last global route is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates). Its FF hold session put a delay cell on a setup-critical path of the bin map, so hold repair at FF now takes out every cell of its own that sits on a path missing setup at SS (commit f46a736, not yet run on a top). The last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO. Runs T12 to T19 built the trunk of `core_clk` and its balance on the global routes (records `runs/T12-top-trunk.rst`, `runs/T14-top-trunk-routes.rst`, `runs/T16-top-hold-at-route.rst`).
 
-The per-lane spread is now measured flat from the top's pins as well (`make check-flat-lanes`, also in `make signoff` and the top's hand-off), since the PHY connects there. No routed top exists of the present RTL, so it has not run on one; on a placed top of commit c0bf8b0 with the placement estimate every lane was within 40 ps. The cell ceilings are the specification's, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000 cells, and the top's count misses it.
+The per-lane spread is now measured flat from the top's pins as well (`make check-flat-lanes`, also in `make signoff` and the top's hand-off), since the PHY connects there. No routed top exists of the present RTL, so it has not run on one; on run T20's placed top with the placement estimate it repeats run P16's misses in every copy of the partition (see the table). The cell ceilings are the specification's, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000 cells, and the top's count misses it.
 
 Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB and was stopped by the kernel for memory on this 48 GB machine (runs T7 and T15). It stands as a pending row whose reason starts with 'tool:', and `make check-rtl-equiv` stands in for it, beside sign-off's `equiv`. On run T19's synthesized netlist the stand-in proved 85 of the 90 modules and reached no verdict on the five write windows within 3,600 s each; it has not run on run T20's netlist.
 
@@ -35,7 +35,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 362.9 ps, 84.8 ps, a miss | `check-clocks`, P16 (1d7d55b) |
 | rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 164.5 ps, 18.6 ps | `check-clocks`, P16 (1d7d55b) |
 | Per-lane spread at the partition's pins, SS | at most 40 ps | RX 32.0 to 33.1 ps on lanes 2 and 3, 129.9 and 126.7 ps on lanes 0 and 1; TX 28.8 to 38.9 ps on lanes 1 to 3, 54.1 ps on lane 0; three misses | `check-lanes`, P16 (1d7d55b) |
-| Per-lane spread at the top's pins, SS and FF | at most 40 ps | not measured on a routed top; RX 33.4 to 37.8 ps, TX 19.8 to 36.5 ps at SS on a placed top with run P15's partition (estimate) | `check-flat-lanes`, placed top of c0bf8b0 |
+| Per-lane spread at the top's pins, SS and FF | at most 40 ps | not measured on a routed top; at SS on run T20's placed top with run P16's partition, RX lanes 2 and 3 at 33.7 to 34.8 ps, lanes 0 and 1 at 128.3 to 131.6 ps, TX lanes 1 to 3 at 25.1 to 35.8 ps, lane 0 at 49.9 ps (estimates); FF not run | `check-flat-lanes` code of e68cb30 through `tests/cases/flat_lanes_delay.sh` |
 | SLVT share | at most 25% of cells | 1.9% in the partition, 11.1% at the top | `check-cells`, P16 (1d7d55b) and T15 (dbf04f6) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains (16,071 flops) on run P16's final netlist; the top's 38 on run T7's | `check-scan`, P16 (1d7d55b) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run; window refill 4 cycles | `check-loops`, 5cad388 |
