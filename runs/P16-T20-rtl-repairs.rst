@@ -81,7 +81,7 @@ The first whole sign-off run failed electrical (2 pins over the slew limit at SS
 Run T20: the top
 ----------------
 
-The top was synthesized from the same RTL beside the partition's later stages (74,564 cells with the four partitions and eight SRAMs as boxes; run T19: 73,941) and placed with eight threads once run P16's views were built, at 47% utilization. With ideal clocks at placement its worst setup slack at SS is -18.3 ps (TNS -0.11 ns; run T19: -19.5 ps and -0.61 ns). The worst path now runs from the register port's ``access_addr[9]`` on ``cfg_clk`` into the register file's ``read_data[14]`` on ``core_clk``, the crossing that the handshake qualifies, timed against its 1 ns bound; the TX credit counters follow. The placed layout is ``runs/rua_top/T20_placed.png``.
+The top was synthesized from the same RTL beside the partition's later stages (74,564 cells with the four partitions and eight SRAMs as boxes; run T19: 73,941) and placed with eight threads once run P16's views were built, at 47% utilization. With ideal clocks at placement its worst setup slack at SS is -18.3 ps (TNS -0.11 ns; run T19: -19.5 ps and -0.61 ns). The worst path now runs from the register port's ``access_addr[9]`` on ``cfg_clk`` into the register file's ``read_data[14]`` on ``core_clk``, the crossing that the handshake qualifies, timed against its 1 ns bound; the TX credit counters follow. The placed layout is ``runs/rua_top/T20_placed.png``. ``tests/cases/flat_lanes_delay.sh`` on it (SS, the top's placement estimate, run P16's partition in each copy) shows the partition's lane misses at the top's pins in every copy: RX lanes 0 and 1 at 128.3 to 131.6 ps and TX lane 0 at 49.9 ps, against 33.7 to 34.8 ps on RX lanes 2 and 3 and 25.1 to 35.8 ps on TX lanes 1 to 3, besides the planted 342.0 ps on ``rx1_lane2``.
 
 Run T20 was not taken to the tree stage or global route in this session, so hold repair at FF with its cells on setup-critical paths taken out (commit f46a736) has run only on a copy of a partition database: with the bar raised to catch cells, it took out five cells, and global route and the database were written cleanly.
 
