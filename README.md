@@ -66,7 +66,7 @@ Open work, in the order it blocks sign-off:
 - `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
 - Slew after routing (126 pins over at SS after run T15's ECO), the top's clock-pin slew and its IR drop with the partitions' current.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 1d7d55b, `.ci/run` passed all eight steps in 47 minutes 16 seconds from a clean clone with an empty HOME, beside the partition's layout; the commits after it change documents, `signoff/pending`, the testbench's register round-trip check (run by sign-off's bench at commit 3c906e0 on both levels, and by the top's mutant draw) and the flat lane check, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P14 (the partition) and T7 (the top). Run P15's figures lie within 2% of P14's, so its record check passed without a new recording. The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 4ccfa3e, `.ci/run` passed all eight steps in 44 minutes 8 seconds from a clean clone with an empty HOME (at 1d7d55b, 47 minutes 16 seconds, beside the partition's layout). The commits after it change `signoff/pending`, documents and `checks/flat_lanes.py`, which CI does not run; the last was run through `tests/cases/flat_lanes_delay.sh`. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
