@@ -50,6 +50,10 @@ HOLD_REPAIR_ARGS = -hold_margin 15 -max_buffer_percent 40
 HOLD_SHIFT = 1
 # Delay cells for hold repair, which the platform's *xp* pattern bars elsewhere
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# The partition's hold sessions give each receive lane one delay pair on every bit in scan shift,
+# ahead of the repair (flow/rua_port/hold.tcl)
+HOLD_SCRIPT = flow/rua_port/hold.tcl
+CTS_HOOK_INPUTS = $(HOLD_SCRIPT)
 LANE_INPUTS = rx_lane0 rx_lane1 rx_lane2 rx_lane3
 LANE_OUTPUTS = tx_lane0 tx_lane1 tx_lane2 tx_lane3
 LANE_OUTPUTS_PATTERN = tx_lane*

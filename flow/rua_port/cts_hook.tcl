@@ -106,10 +106,83 @@ proc lane_margin {} {
   return [list $setup $hold $fastest]
 }
 
+# Give each transmit lane register's output its lane cell and one buffer beside it, and keep the net
+# as it is. The register (SDFHx1, the only scan flop the flow maps to) drives its lane's inverter and
+# its other loads (the scan chain's next input), and setup repair buffered those loads wherever it
+# liked: in run P16 fourteen of tx_lane0's registers drove a repair buffer 6 um away, whose wire
+# made their clock-to-output up to 44 ps later than the rest, and the lane's spread 54 ps.
+proc isolate_lane_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port [get_ports $::env(LANE_OUTPUTS_PATTERN)] {
+    # Walk back from the pin to the register
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set lane_load ""
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        error "cts: [get_full_name $port] has no register behind it"
+      }
+      set inst [$driver getInst]
+      set inputs {}
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            set clocked 1
+          }
+          lappend inputs $iterm
+        }
+      }
+      if {$clocked} {
+        break
+      }
+      if {[llength $inputs] != 1} {
+        error "cts: [get_full_name $port] is driven through [$inst getName], not a register"
+      }
+      set lane_load [lindex $inputs 0]
+      set net [$lane_load getNet]
+    }
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      error "cts: net [$net getName] of [get_full_name $port]'s register not found"
+    }
+    set others {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[get_property $pin direction] eq "input" && [[sta::sta_to_db_pin $pin] getId] != [$lane_load getId]} {
+        lappend others $pin
+      }
+    }
+    if {[llength $others]} {
+      lassign [[$driver getInst] getLocation] x y
+      set base [regsub -all {[\[\]]} [get_full_name $port] _]
+      insert_buffer -net [$net getName] -load_pins $others -buffer_cell $::lane_isolation_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name lane_isolation_$base
+    }
+    $net setDoNotTouch 1
+    incr count
+  }
+  if {$count} {
+    estimate_parasitics -placement
+    puts "cts: $count transmit lane register outputs kept to their lane cell and one buffer"
+  }
+}
+set lane_isolation_buffer BUFx2_ASAP7_75t_R
+
 # Hold every lane pin's late arrival within 20 ps of the fastest during setup repair, so that each
 # lane's data-to-clock spread stays inside its 40 ps. The tighter margin is a flow-only constraint on
 # tx_fclk, whose only endpoints are the lane pins, and the SDC is read again after repair.
 proc before_repair {} {
+  isolate_lane_registers
   lassign [lane_margin] setup hold fastest
   set extra [expr {$fastest - 20.0}]
   if {$extra > 0} {
