@@ -104,8 +104,8 @@ proc swap {inst master} {
   return $before
 }
 
-# Cells on a path's data arcs, the launching register included, clock network excluded, each as
-# its timing cell and its database instance
+# Cells on a path's data arcs, the launching register included, clock network and transmit lane
+# registers excluded, each as its timing cell and its database instance
 proc path_cells {path} {
   set names {}
   set cells {}
@@ -116,12 +116,29 @@ proc path_cells {path} {
     }
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
+    if {[dict exists $::lane_registers [[sta::sta_to_db_inst $cell] getName]]} {
+      continue
+    }
     if {[lsearch -exact $names $name] < 0} {
       lappend names $name
       lappend cells [list $cell [sta::sta_to_db_inst $cell]]
     }
   }
   return $cells
+}
+
+# The transmit lanes' registers keep their flavor, since a faster one makes its bit early against
+# the rest of its lane: in run P17 the setup swaps gave some of tx_lane0's registers, whose inputs
+# missed setup, the SLVT flavor, and their clock-to-output came out about 13 ps earlier.
+set lane_registers [dict create]
+if {[info exists ::env(LANE_OUTPUTS_PATTERN)] && $::env(LANE_OUTPUTS_PATTERN) ne ""} {
+  foreach cell [get_cells -quiet [get_fanin -to [get_ports $::env(LANE_OUTPUTS_PATTERN)] -startpoints_only \
+      -only_cells -flat]] {
+    # Skip the top instance, which stands for the input ports
+    if {[get_full_name $cell] ne ""} {
+      dict set lane_registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
 }
 
 proc lane_path {path} {

@@ -110,7 +110,8 @@ proc lane_margin {} {
 # as it is. The register (SDFHx1, the only scan flop the flow maps to) drives its lane's inverter and
 # its other loads (the scan chain's next input), and setup repair buffered those loads wherever it
 # liked: in run P16 fourteen of tx_lane0's registers drove a repair buffer 6 um away, whose wire
-# made their clock-to-output up to 44 ps later than the rest, and the lane's spread 54 ps.
+# made their clock-to-output up to 44 ps later than the rest, and the lane's spread 54 ps. The
+# register's other loads often lie 6 um away already after placement, above the lane's region.
 proc isolate_lane_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -167,6 +168,21 @@ proc isolate_lane_registers {} {
       set base [regsub -all {[\[\]]} [get_full_name $port] _]
       insert_buffer -net [$net getName] -load_pins $others -buffer_cell $::lane_isolation_buffer \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name lane_isolation_$base
+      # The buffer joins its register's region group, since the lane regions are exclusive: left out,
+      # the legalizer put it above the region, up to 7 um from its register (run P17)
+      set group [[$driver getInst] getGroup]
+      if {$group ne "NULL"} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [string match lane_isolation_* [[$iterm getInst] getName]]} {
+            set buffer [$iterm getInst]
+          }
+        }
+        if {$buffer eq ""} {
+          error "cts: no buffer found after insert_buffer on [$net getName]"
+        }
+        $group addInst $buffer
+      }
     }
     $net setDoNotTouch 1
     incr count
