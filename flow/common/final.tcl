@@ -14,7 +14,21 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# global_connect skips dont_touch cells, so the mark is lifted for the connection and put back: run
+# P17's sign-off found the supply pins of the receive lanes' 256 delay cells, marked at the tree
+# stage, on no net
+set marked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend marked $inst
+  }
+}
 global_connect
+foreach inst $marked {
+  $inst setDoNotTouch 1
+}
+puts "final: [llength $marked] dont_touch cells connected to the supplies with the rest"
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $out/final.odb
