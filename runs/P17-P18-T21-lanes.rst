@@ -38,7 +38,7 @@ scan flush             8 chains pass   8 chains pass
 
 The receive lanes are met. The transmit lanes are not: per bit on ``final.odb``, clock-to-output of ``tx_lane0`` and ``tx_lane3`` still ran from 60 to 99 ps. The new buffers had been legalized above the lane regions, which are exclusive, up to 7 um from their registers (``lane_isolation_tx_lane0_23`` at y = 7.2 um, its register at 0.9 um), and the ECO's setup swaps had given registers whose inputs missed setup (``tx_lane0[11]``, ``[12]``) the SLVT flavor, 11 to 13 ps faster than the rest.
 
-Sign-off of run P17 (``make handoff`` with ``HANDOFF_RUN='P17, commit 3dc21e8'``, then ``signoff run signoff/rua_port.toml -j 8 --record`` in a worktree of that commit, ``runs/rua_port/P17_signoff.txt``): SIGNOFF FAIL with 25 checks passed. ``grid`` failed on the 512 supply pins of the 256 delay cells, which sat on no net because the hold session marks them dont_touch and the final stage's ``global_connect`` skips dont_touch cells; ``ir`` could not count their current and errored; ``electrical`` stayed open on its row (9 scan enable pins of the receive buffer over the slew limit at FF, up to 329.1 ps). ``slack`` passed. Run P17's views were not committed, and the figures it wrote to ``runs/signoff.csv`` in its worktree were not kept.
+Sign-off of run P17 (``make handoff`` with ``HANDOFF_RUN='P17, commit 3dc21e8'``, then ``signoff run signoff/rua_port.toml -j 8 --record`` in a worktree of that commit, ``runs/rua_port/P17_signoff.txt``): SIGNOFF FAIL with 25 checks passed. ``grid`` failed on the 512 supply pins of the 256 delay cells, which sat on no net because the hold session marks them dont_touch and the final stage's ``global_connect`` skips dont_touch cells; ``ir`` could not count their current and errored; ``electrical`` stayed open on its row (9 scan enable pins of the receive buffer over the slew limit at FF, up to 329.1 ps). ``slack`` passed. Those views were not committed, and the figures that run wrote to ``runs/signoff.csv`` in its worktree were not kept. Branch ``p17fix`` (commit e9b4908) is commit 3dc21e8 with the final stage's supply fix of commit 06c01f0 (below); in the same build folder it redid the final stage, the GDS and the abstracts alone. A first sign-off of it gave SIGNOFF OPEN with 27 checks passed (``grid`` and ``ir`` passed, ``runs/rua_port/P17_signoff1.txt``); ``make handoff`` with ``HANDOFF_RUN='P17, commit e9b4908'`` then wrote the views now in ``handoff/rua_port/``, and a second run with ``--record`` gave SIGNOFF OPEN again, 27 checks passed, electrical open on its row (9 pins at FF, none at SS or TT), setup +1.9 ps at SS and hold +6.9 ps at FF, IR drop 0.39% (``runs/rua_port/P17_signoff2.txt``; its figures are in ``runs/signoff.csv``). The project checks above were not run again on branch ``p17fix``, whose final stage changed only the supply connections.
 
 Run P18: the buffers in the lane regions, lane registers out of the ECO, supplies of dont_touch cells (commits f685f94, 06c01f0)
 ------------------------------------------------------------------------------------------------------------------------------
