@@ -43,9 +43,27 @@ Sign-off of run P17 (``make handoff`` with ``HANDOFF_RUN='P17, commit 3dc21e8'``
 Run P18: the buffers in the lane regions, lane registers out of the ECO, supplies of dont_touch cells (commits f685f94, 06c01f0)
 ------------------------------------------------------------------------------------------------------------------------------
 
-Commit f685f94 puts each transmit register's buffer into its register's region group and keeps every register behind a transmit pin out of the ECO's setup and hold swaps (tried: 128 of 128 buffers in their groups on run P16's tree; the ECO's SS session on run P17's routed database reached +8.0 ps against +8.1 ps with the swaps). Commit 06c01f0 lifts the dont_touch mark around the final stage's ``global_connect`` (on run P17's ECO database: 512 pins left unconnected without the lift, 0 with it). Run P18 ran from the tree stage in a worktree of commit f685f94, and its final stage again at commit 06c01f0.
+Commit f685f94 puts each transmit register's buffer into its register's region group and keeps every register behind a transmit pin out of the ECO's setup and hold swaps (tried: 128 of 128 buffers in their groups on run P16's tree; the ECO's SS session on run P17's routed database reached +8.0 ps against +8.1 ps with the swaps). Commit 06c01f0 lifts the dont_touch mark around the final stage's ``global_connect`` (on run P17's ECO database: 512 pins left unconnected without the lift, 0 with it). Run P18 ran from the tree stage in a worktree of commit f685f94, whose checkout moved to commit 06c01f0 (which changes only the final stage) while it routed, so its final stage ran at 06c01f0.
 
-Run P18's results are given below once its final stage has reported.
+The tree stage again chose the same delay pairs, and no receive bit got a further cell. At global route, after its FF hold session (which, unlike the top's, does not time setup at SS), setup at SS was -130.6 ps (TNS -0.44 ns): that session had put three ``HB4xp67`` on the receive buffer's read path into ``rxq_update[15]`` (hold9981 to hold9983), with core_clk's skew at 75 ps making hold at FF tight there. The ECO's SS session took setup from -181.0 ps on the router's extraction to +20.0 ps with 155 swaps (none on a lane register), and the FF session left hold at +6.1 ps. The final stage reports +20.0 ps of setup at SS and +6.1 ps of hold at FF, and the router ended with no violation.
+
+The project checks on run P18 (``runs/rua_port/P18_checks.txt``):
+
+=====================  ==============  ==============  ========
+Figure (SS)            Run P17         Run P18         Target
+=====================  ==============  ==============  ========
+spread, rx_lane0 / 1   35.8 / 38.4 ps  34.2 / 40.8 ps  40 ps
+spread, rx_lane2 / 3   26.9 / 27.9 ps  25.6 / 27.5 ps  40 ps
+spread, tx_lane0 / 1   45.4 / 36.0 ps  17.4 / 34.3 ps  40 ps
+spread, tx_lane2 / 3   26.6 / 49.8 ps  9.4 / 19.2 ps   40 ps
+core_clk skew          95.6 ps         97.3 ps         80 ps
+utilization            61.6%           61.7%           58% +- 3
+SLVT share             1.6%            1.7%            25%
+=====================  ==============  ==============  ========
+
+The transmit lanes are met. ``rx_lane1`` misses by 0.8 ps, with its delay pairs equal on every bit; the core clock's skew (54.9 ps after the tree stage, 75 ps at global route, 97.3 ps routed) and the utilization still miss.
+
+``signoff run signoff/rua_port.toml --only power,ir`` in run P18's worktree gave the figures that ``make handoff`` needs; ``make handoff`` with ``HANDOFF_RUN='P18, commit 06c01f0'`` then wrote the views now in ``handoff/rua_port/``, and the whole sign-off with ``--record`` gave SIGNOFF OPEN: 27 checks passed, electrical open on its row (5 pins over the slew limit at SS, worst ``wire9886/A`` at 343.5 ps, none at TT and FF), setup +0.6 ps at SS, hold +6.1 ps at FF, IR drop 0.39% (``runs/rua_port/P18_signoff.txt``; its figures replace run P17's in ``runs/signoff.csv``). The layout is ``runs/rua_port/P18_final.png``.
 
 Run T21: the top's global route (worktree of commit 8b841ce)
 ------------------------------------------------------------

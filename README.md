@@ -4,15 +4,15 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P17; runs P16's, P15's, P14's and P11's are `runs/rua_port/P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
+The port partition after routing and fill (run P18; runs P17's, P16's, P15's, P14's and P11's are `runs/rua_port/P17_final.png`, `P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
 
 ## Status
 
-The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records runs P17, P18 and T21 (after 06c01f0), with the limits of the specification as locked.
+The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run P18's sign-off (after 06c01f0), with the limits of the specification as locked.
 
 The RTL changed after its freeze for five faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`). Each has a test in the testbench that failed before its mend. The continuous integration run of commit 06c01f0 passed all eight steps in 42 minutes 26 seconds from a clean clone with an empty HOME. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
 
-The partition's hand-off views in `handoff/rua_port/` are run P17's, built on branch `p17fix` at commit e9b4908 (commit 3dc21e8 with the final stage's supply fix of 06c01f0). Run P17 gives each receive lane one delay pair on every bit in scan-shift hold repair, which brings the receive lanes to 26.9 to 38.4 ps at SS; its sign-off is OPEN with 27 checks passed and slew open (9 pins at FF), setup +1.9 ps at SS and hold +6.9 ps at FF. It still misses the transmit lanes 0 and 3 (45.4 and 49.8 ps), the core clock's skew in the partition (95.6 ps against 80) and the utilization window (61.6%). The flow on main (commit f685f94) keeps each transmit register's output buffer in its lane region and the lane registers out of the ECO's swaps; run P18 took it through the final stage (see its record). Run P15 (commit 455c903), on the RTL before the repairs, met every target of the partition and passed its sign-off.
+The partition's hand-off views in `handoff/rua_port/` are run P18's (commit 06c01f0). Scan-shift hold repair gives each receive lane one delay pair on every bit, and each transmit lane register keeps its scan buffer beside it in the lane region and its flavor through the ECO. Its sign-off is OPEN, setup +0.6 ps at SS and hold +6.1 ps at FF. The transmit lanes come to 9.4 to 34.3 ps and the receive lanes to 25.6 to 34.2 ps, except `rx_lane1` at 40.8 ps; the core clock's skew in the partition (97.3 ps against 80) and the utilization window (61.7%) still miss. Run P17 (commit 3dc21e8, views of e9b4908 on branch `p17fix`) met the receive lanes but missed transmit lanes 0 and 3. Run P15 (commit 455c903), on the RTL before the repairs, met every target of the partition and passed its sign-off (record `runs/P17-P18-T21-lanes.rst`).
 
 Run T21 takes run T20's placed top through the tree stage with run P16's partition views, and its global route did not converge: the stage's two-hour limit stopped it in its 44th pass against overflow, which lies where the banks' read data meets the read crossbar at the middle of the south edge and in the strips under the partitions. The top's last global route that converged is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates); the last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
 
@@ -22,22 +22,22 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, P17 (e9b4908) |
-| Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, P17 (e9b4908) |
-| Partition sign-off | SIGNOFF PASS | OPEN: 27 checks passed, electrical (slew) open on its pending row; figures recorded in `runs/signoff.csv` (lines in `runs/rua_port/P17_signoff2.txt`) | sign-off 1.6d, P17 (e9b4908) |
-| Partition setup slack | 0 at sign-off | +1.9 ps (SS) | sign-off, P17 (e9b4908) |
-| Partition hold slack | 0 at sign-off | +6.9 ps (FF), scan shift included | sign-off, P17 (e9b4908) |
-| Partition IR drop | 0.5% of the supply | 0.39% | sign-off, P17 (e9b4908) |
-| Partition slew | Liberty's 320 ps | 9 pins over at FF (scan enable pins of the receive buffer, up to 329.1 ps), none at SS and TT, a miss | sign-off, P17 (e9b4908) |
-| Partition utilization | 58%, within 3 points | 61.6% routed, a miss | `check-cells`, P17 (3dc21e8) |
-| Partition cells | about 23,000; ceiling 46,000 (69,000 with sign-off's margin) | 44,905 synthesized, a miss of the required size within the ceiling | sign-off, P17 (e9b4908) |
-| Partition die area | at most 18,500 um² | 17,962 um² | sign-off, P17 (e9b4908) |
-| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 372.1 ps, 95.6 ps, a miss | `check-clocks`, P17 (3dc21e8) |
-| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 160.8 ps, 20.5 ps | `check-clocks`, P17 (3dc21e8) |
-| Per-lane spread at the partition's pins, SS | at most 40 ps | RX 26.9 to 38.4 ps on all four lanes; TX 26.6 and 36.0 ps on lanes 2 and 1, 45.4 ps on lane 0 and 49.8 ps on lane 3, two misses | `check-lanes`, P17 (3dc21e8) |
+| Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, P18 (06c01f0) |
+| Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, P18 (06c01f0) |
+| Partition sign-off | SIGNOFF PASS | OPEN: 27 checks passed, electrical (slew) open on its pending row; figures recorded in `runs/signoff.csv` (lines in `runs/rua_port/P18_signoff.txt`) | sign-off 1.6d, P18 (06c01f0) |
+| Partition setup slack | 0 at sign-off | +0.6 ps (SS) | sign-off, P18 (06c01f0) |
+| Partition hold slack | 0 at sign-off | +6.1 ps (FF), scan shift included | sign-off, P18 (06c01f0) |
+| Partition IR drop | 0.5% of the supply | 0.39% | sign-off, P18 (06c01f0) |
+| Partition slew | Liberty's 320 ps | 5 pins over at SS (worst wire9886/A, 343.5 ps), none at TT and FF, a miss | sign-off, P18 (06c01f0) |
+| Partition utilization | 58%, within 3 points | 61.7% routed, a miss | `check-cells`, P18 (06c01f0) |
+| Partition cells | about 23,000; ceiling 46,000 (69,000 with sign-off's margin) | 44,905 synthesized, a miss of the required size within the ceiling | sign-off, P18 (06c01f0) |
+| Partition die area | at most 18,500 um² | 17,962 um² | sign-off, P18 (06c01f0) |
+| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 375.2 ps, 97.3 ps, a miss | `check-clocks`, P18 (06c01f0) |
+| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 158.7 ps, 17.9 ps | `check-clocks`, P18 (06c01f0) |
+| Per-lane spread at the partition's pins, SS | at most 40 ps | RX 25.6 to 34.2 ps on lanes 0, 2 and 3, 40.8 ps on lane 1; TX 9.4 to 34.3 ps on all four lanes; one miss | `check-lanes`, P18 (06c01f0) |
 | Per-lane spread at the top's pins, SS and FF | at most 40 ps | not measured on a routed top; at SS on run T20's placed top with run P17's partition in every copy, RX lanes 0, 2 and 3 at 28.8 to 37.7 ps, lane 1 at 40.1 ps, TX lanes 1 and 2 at 36.1 and 28.1 ps, lane 0 at 45.0 ps and lane 3 at 48.6 to 48.7 ps; at FF every lane at 9.8 to 26.7 ps (estimates, `runs/rua_top/T20_P17_flat_lanes.txt`) | `checks/flat_lanes.py` on run T20's placement estimate, P17 |
-| SLVT share | at most 25% of cells | 1.6% in the partition, 11.1% at the top | `check-cells`, P17 (3dc21e8) and T15 (dbf04f6) |
-| Scan flush | every chain shifts its pattern | the partition's 8 chains (16,071 flops) on run P17's final netlist; the top's 38 on run T7's | `check-scan`, P17 (3dc21e8) and T7 (87dda82) |
+| SLVT share | at most 25% of cells | 1.7% in the partition, 11.1% at the top | `check-cells`, P18 (06c01f0) and T15 (dbf04f6) |
+| Scan flush | every chain shifts its pattern | the partition's 8 chains (16,071 flops) on run P18's final netlist; the top's 38 on run T7's | `check-scan`, P18 (06c01f0) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run; window refill 4 cycles | `check-loops`, 5cad388 |
 | core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 239.5 to 245.7 ps at T19's global route (estimate); 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | flow, T19 (777d640); `check-clocks`, T15 (dbf04f6) |
 | core_clk window over every sink | at most 100 ps, ending by 600 ps | top's sinks 478.6 to 575.9 ps routed; through the hierarchy up to 677.5 ps, 198.9 ps of skew; 478.8 to 564.5 ps (85.7 ps) at global route (estimate) | `check-clocks` and `check-flat`, T15 (dbf04f6) |
@@ -59,14 +59,14 @@ Closed: the specification, models, RTL and testbench at full size, with a test f
 
 Open work, in the order it blocks sign-off:
 
-- The partition's transmit lanes 0 and 3, core clock skew and utilization (run P17), and its hold repair at FF, which puts delay cells on paths that miss setup at SS (run P18); then a partition run from main's flow through sign-off and hand-off.
+- The partition's `rx_lane1` (40.8 ps), core clock skew (97.3 ps) and utilization (61.7%) in run P18, and its hold repair at FF, which put delay cells on paths that missed setup at SS until the ECO (run P18: -130.6 ps at global route).
 - The top's global route on run T20's placement (run T21 did not converge; overflow at the read crossbar and under the partitions), then its setup at SS (run T19: -177.8 ps after hold repair at global route, led by the write windows' logic), with hold repair at FF that takes out its cells on setup-critical paths (commit f46a736, not yet past a top's global route).
 - The routed trunk under the triple-width rule on M6 and M7, the trunk buffers' supply pins in sign-off's grid and ir checks, and the flat per-lane spread from the top's pins: no run has routed them.
 - The sustained throughput with uniform destinations (2.903 and 2.900 against 3.0), and the top's cell count against sign-off's 51,000.
 - `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
-- Slew after routing (9 pins at FF in the partition; 126 pins over at SS after run T15's ECO at the top), the top's clock-pin slew and its IR drop with the partitions' current.
+- Slew after routing (in the partition, see the table; 126 pins over at SS after run T15's ECO at the top), the top's clock-pin slew and its IR drop with the partitions' current.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P17 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 06c01f0, `.ci/run` passed all eight steps in 42 minutes 26 seconds from a clean clone with an empty HOME (at 4ccfa3e, 44 minutes 8 seconds). The commits after it change records, documents and `signoff/pending`, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P18 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 06c01f0, `.ci/run` passed all eight steps in 42 minutes 26 seconds from a clean clone with an empty HOME (at 4ccfa3e, 44 minutes 8 seconds). The commits after it change records, documents and `signoff/pending`, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
