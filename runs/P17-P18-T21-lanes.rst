@@ -43,7 +43,7 @@ Sign-off of run P17 (``make handoff`` with ``HANDOFF_RUN='P17, commit 3dc21e8'``
 Run P18: the buffers in the lane regions, lane registers out of the ECO, supplies of dont_touch cells (commits f685f94, 06c01f0)
 ------------------------------------------------------------------------------------------------------------------------------
 
-Commit f685f94 puts each transmit register's buffer into its register's region group and keeps every register behind a transmit pin out of the ECO's setup and hold swaps (tried: 128 of 128 buffers in their groups on run P16's tree; the ECO's SS session on run P17's routed database reached +8.0 ps against +8.1 ps with the swaps). Commit 06c01f0 lifts the dont_touch mark around the final stage's ``global_connect`` (on run P17's ECO database: 512 pins left unconnected without the lift, 0 with it). Run P18 ran from the tree stage in a worktree of commit f685f94, whose checkout moved to commit 06c01f0 (which changes only the final stage) while it routed, so its final stage ran at 06c01f0.
+Commit f685f94 puts each transmit register's buffer into its register's region group and keeps every register behind a transmit pin out of the ECO's setup and hold swaps (tried: 128 of 128 buffers in their groups on run P16's tree; the ECO's SS session on run P17's routed database reached +8.0 ps against +8.1 ps with the swaps). Commit 06c01f0 lifts the dont_touch mark around the final stage's ``global_connect`` (on run P17's ECO database: 512 pins left unconnected without the lift, 0 with it). A later commit takes out the top's own ``global_connect`` at the tree stage, which did the same for the trunk buffers alone; no top run has reached its final stage with it. Run P18 ran from the tree stage in a worktree of commit f685f94, whose checkout moved to commit 06c01f0 (which changes only the final stage) while it routed, so its final stage ran at 06c01f0.
 
 The tree stage again chose the same delay pairs, and no receive bit got a further cell. At global route, after its FF hold session (which, unlike the top's, does not time setup at SS), setup at SS was -130.6 ps (TNS -0.44 ns): that session had put three ``HB4xp67`` on the receive buffer's read path into ``rxq_update[15]`` (hold9981 to hold9983), with core_clk's skew at 75 ps making hold at FF tight there. The ECO's SS session took setup from -181.0 ps on the router's extraction to +20.0 ps with 155 swaps (none on a lane register), and the FF session left hold at +6.1 ps. The final stage reports +20.0 ps of setup at SS and +6.1 ps of hold at FF, and the router ended with no violation.
 

@@ -500,11 +500,8 @@ proc after_tree {} {
   }
   puts "cts: trunk joined, the tap drives [llength $roots] tree roots"
 
-  # Connect the trunk buffers' supply pins by the grid's rules first: the final stage's global_connect
-  # skips dont_touch cells, and in run T15's sign-off the ir check could not count the current of the
-  # twelve trunk buffers, whose supply pins were on no supply net
-  global_connect
-  # Keep repair off the trunk from here on
+  # Keep repair off the trunk from here on; the final stage connects the supply pins of dont_touch
+  # cells with the rest (flow/common/final.tcl)
   foreach inst [$block getInsts] {
     if {[string match core_clk_trunk_* [$inst getName]]} {
       $inst setDoNotTouch 1

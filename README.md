@@ -66,7 +66,7 @@ Open work, in the order it blocks sign-off:
 - `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
 - Slew after routing (in the partition, see the table; 126 pins over at SS after run T15's ECO at the top), the top's clock-pin slew and its IR drop with the partitions' current.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P18 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 06c01f0, `.ci/run` passed all eight steps in 42 minutes 26 seconds from a clean clone with an empty HOME (at 4ccfa3e, 44 minutes 8 seconds). The commits after it change records, documents and `signoff/pending`, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P18 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 06c01f0, `.ci/run` passed all eight steps in 42 minutes 26 seconds from a clean clone with an empty HOME (at 4ccfa3e, 44 minutes 8 seconds). The commits after it change records, documents, `signoff/pending`, the partition's hand-off views and the top's tree-stage hook, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
