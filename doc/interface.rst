@@ -196,7 +196,7 @@ The block asserts ``host_out_valid`` for one cycle for each update, and only whi
 Register port
 -------------
 
-The register port is a four-phase handshake on cfg_clk. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holds them until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` falls. The requester must see ``reg_ack`` low before it raises the next request. ``reg_rdata`` is valid while ``reg_ack`` is high, for reads and writes. The access is made on core_clk, and unless a core reset meets the request, ``reg_ack`` rises by the fifth rising edge of cfg_clk that finds ``reg_req`` high.
+The register port is a four-phase handshake on cfg_clk. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, holds them until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` falls. The requester must see ``reg_ack`` low before it raises the next request. ``reg_rdata`` is valid while ``reg_ack`` is high, for reads and writes. The access is made on core_clk, and unless a reset meets the request, ``reg_ack`` rises by the fifth rising edge of cfg_clk that finds ``reg_req`` high.
 
 Registers are 32 bits wide at word addresses. A write to a read-only or unused address is ignored. A read of an unused address returns 0. Fields not listed read as 0.
 
@@ -251,6 +251,7 @@ A write of TIMEOUT during traffic              The next tick uses the new value.
 A host transfer in the first cycle of ready    Accepted.
 A register request in the first cycle after    Accepted. During a core reset a request waits, and is made after the release with the register file at its reset values.
 any reset
+A core reset before ``reg_ack`` rises          The access is made after the release, again if it was made before the reset, with the register file at its reset values. ``reg_ack`` rises once for it.
 A receive reset of port N                      Clears both sides of port N's elastic FIFOs, its deframer and the updates of a packet not yet committed, and takes its link to TRAINING. Committed updates are kept and passed to the top.
 A core reset                                   Clears every register, bin and window, and every port's link goes to TRAINING. The peers see a status packet with ready 0 and ack 0, and restart their counts.
 A register port reset                          Lowers ``reg_ack`` at once and clears ``reg_rdata`` at the first rise of cfg_clk after the reset falls (see Resets). An access already made in the core is not undone.

@@ -346,7 +346,7 @@ Host port and register port
 
 The host port has the write window above and the host scheduler. ``host_ready`` rises when the top's core reset synchronizer releases, two cycles after ``core_rst_n`` is released. The block's output credits are loaded from HOST_CREDITS on that rise.
 
-The register port takes ``reg_req`` into ``core_clk`` through a ``rua_sync``. The access is made on ``core_clk`` in the first cycle of the synchronized request, using the address and data that the requester holds stable, and the core's acknowledge rises in the next cycle. Both follow the synchronized request alone, so a request still up when a core reset ends is made again. The read data is registered on ``core_clk`` and held while the acknowledge crosses back through a ``rua_sync``. On ``cfg_clk`` the acknowledge is taken only while a third ``rua_reset_sync`` shows the core out of reset, because an acknowledge that crosses during a core reset can come from an access that the reset undid. Taking it loads ``reg_rdata``, raises ``reg_ack``, which stays high until ``reg_req`` falls, and lowers the request to the core. A new request waits until the core's acknowledge has fallen. Unless a core reset meets the request, ``reg_ack`` rises by the fifth ``cfg_clk`` edge that finds ``reg_req`` high (four edges measured, five when a request follows the last acknowledge at once).
+The register port takes ``reg_req`` into ``core_clk`` through a ``rua_sync``. The access is made on ``core_clk`` in the first cycle of the synchronized request, using the address and data that the requester holds stable, and the core's acknowledge rises in the next cycle. Both follow the synchronized request alone, so a request still up when a core reset ends is made again. The read data is registered on ``core_clk`` and held while the acknowledge crosses back through a ``rua_sync``. On ``cfg_clk`` the acknowledge is taken only while a third ``rua_reset_sync`` shows the core out of reset, because an acknowledge that crosses during a core reset can come from an access that the reset undid. Taking it loads ``reg_rdata``, raises ``reg_ack``, which stays high until ``reg_req`` falls, and lowers the request to the core. A new request waits until the core's acknowledge has fallen. Unless a reset meets the request, ``reg_ack`` rises by the fifth ``cfg_clk`` edge that finds ``reg_req`` high (four edges measured, five when a request follows the last acknowledge at once).
 
 The register file holds GROUP, ENDPOINT_BITS, TIMEOUT, HOST_CREDITS, PORT_CONTROL and the 32 NEXT_HOP entries on ``core_clk``. PORT_CONTROL drives each partition's ``port_enable``, which is static and needs no synchronizer. The update counters of every port count on ``core_clk``.
 
