@@ -30,10 +30,22 @@ module rua_port_deframer (
   logic [3:0]        unmarked;
   logic [3:0][3:0][7:0] distance;
   logic [3:0]        older;
-  logic [3:0]        outvoted;
-  logic [3:0]        lone;
+  logic [3:0]        agree;
+  logic [3:0]        odd;
+  logic [3:0]        single;
+  logic [31:0]       reference;
+  logic [7:0]        single_seq;
+  logic              ahead;
+  logic              early;
+  logic              deciding;
   logic [3:0]        suspect;
   logic [3:0]        resolve_suspect;
+  logic [3:0]        lost;
+  logic [7:0]        expected_seq;
+  logic [2:0]        window;
+  logic [3:0]        condemned;
+  logic              synced;
+  logic              overrun;
   logic [3:0]        drop;
   logic [3:0]        drop_start;
   logic [3:0]        discarded;
@@ -86,40 +98,36 @@ module rua_port_deframer (
     end
   end
 
-  // Find a lane whose seq differs from three that agree and is not the next one
-  // A start code in a hunting lane's payload can carry any seq, and must not make three good lanes drop their packets.
+  // Find a lane that differs from three equal heads, or is empty beside them
   always_comb begin
     int first;
     int second;
     int third;
-    outvoted = 4'd0;
     for (int lane = 0; lane < 4; lane++) begin
       first = (lane + 1) % 4;
       second = (lane + 2) % 4;
       third = (lane + 3) % 4;
-      if (distance[first][second] == 8'd0 && distance[first][third] == 8'd0
-          && distance[first][lane] != 8'd0 && distance[first][lane] != 8'd1) begin
-        outvoted[lane] = 1'b1;
+      agree[lane] = slice[first] == slice[second] && slice[first] == slice[third];
+      odd[lane] = agree[lane] && slice[first] != slice[lane];
+    end
+  end
+
+  assign single = all_ready ? odd : (~lane_ready & agree);
+  assign reference = single[0] ? slice[1] : slice[0];
+
+  always_comb begin
+    single_seq = 8'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (single[lane]) begin
+        single_seq = slice[lane][15:8];
       end
     end
   end
 
-  // Find a lane whose header differs from three equal ones in another field than seq
-  always_comb begin
-    int first;
-    int second;
-    int third;
-    lone = 4'd0;
-    for (int lane = 0; lane < 4; lane++) begin
-      first = (lane + 1) % 4;
-      second = (lane + 2) % 4;
-      third = (lane + 3) % 4;
-      if (slice[first] == slice[second] && slice[first] == slice[third]
-          && distance[first][lane] == 8'd0 && slice[first] != slice[lane]) begin
-        lone[lane] = 1'b1;
-      end
-    end
-  end
+  // A start code that a lane shows before the others' packet could have ended there is not the
+  // next header. The bound allows two words of lane skew and one cycle of pointer crossing.
+  assign ahead = single_seq == reference[15:8] + 8'd1;
+  assign early = 4'(wait_count) + 4'd2 <= reference[23:20] && !overrun;
 
   // Choose the lanes to read
   always_comb begin
@@ -144,12 +152,13 @@ module rua_port_deframer (
       drop_start = lane_ready;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        drop[lane] = head_valid[lane] && !head_code[lane];
+        drop[lane] = (head_valid[lane] && !head_code[lane]) || condemned[lane];
       end
     end
   end
 
   assign discarded = drop | drop_start;
+  assign deciding = all_ready && !(fields_equal && marks_enough) && !resolving && !in_packet;
   assign head_pop = (start_packet || take_word) ? 4'hF : discarded;
 
   // Track packet position and the wait for lagging lanes
@@ -161,6 +170,12 @@ module rua_port_deframer (
       resolve_lanes <= 4'd0;
       resolve_suspect <= 4'd0;
       suspect <= 4'd0;
+      lost <= 4'd0;
+      expected_seq <= 8'd0;
+      window <= 3'd0;
+      condemned <= 4'd0;
+      synced <= 1'b0;
+      overrun <= 1'b0;
       wait_count <= 3'd0;
     end else begin
       if (start_packet) begin
@@ -174,14 +189,20 @@ module rua_port_deframer (
       end
 
       // Resolve mismatched headers one cycle later, to keep the seq compare off the pop path
-      resolving <= all_ready && !(fields_equal && marks_enough) && !resolving && !in_packet;
+      // A lane that differs from three equal heads has lost their header, so every lane discards, unless
+      // that lane is suspect and discards alone, or shows the next seq late enough to be the next header.
+      resolving <= deciding;
       resolve_suspect <= 4'd0;
       if (unmarked != 4'd0) begin
         resolve_lanes <= unmarked;
-      end else if (outvoted != 4'd0) begin
-        resolve_lanes <= outvoted;
-      end else if ((lone & suspect) != 4'd0) begin
-        resolve_lanes <= lone & suspect;
+      end else if ((odd & suspect) != 4'd0) begin
+        resolve_lanes <= odd;
+      end else if (odd != 4'd0 && ahead && !early) begin
+        resolve_lanes <= ~odd;
+        resolve_suspect <= odd;
+      end else if (odd != 4'd0) begin
+        resolve_lanes <= 4'hF;
+        resolve_suspect <= odd;
       end else if (older == 4'd0) begin
         resolve_lanes <= 4'hF;
       end else begin
@@ -191,9 +212,32 @@ module rua_port_deframer (
         end
       end
 
+      // Expect the next seq from a lane that lost the others' header
+      // Until that packet could have ended in the lane, any start code there comes from its payload.
+      if (start_packet) begin
+        lost <= 4'd0;
+      end else if (deciding && odd == 4'd0 && unmarked == 4'd0) begin
+        lost <= 4'd0;
+      end else if (deciding && (odd & ~suspect) != 4'd0 && unmarked == 4'd0) begin
+        lost <= odd;
+        expected_seq <= reference[15:8] + 8'd1;
+        window <= early ? 3'(reference[23:20] - 4'(wait_count) - 4'd2) : 3'd0;
+      end else if (!in_packet && !resolving && !all_ready && wait_expired) begin
+        lost <= (~lane_ready & (~lane_ready - 4'd1)) == 4'd0 ? single : 4'd0;
+        expected_seq <= reference[15:8] + 8'd1;
+        window <= reference[23:20] > 4'd6 && !overrun ? 3'(reference[23:20] - 4'd6) : 3'd0;
+      end else if (window != 3'd0) begin
+        window <= window - 3'd1;
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        condemned[lane] <= lost[lane] && lane_ready[lane] && !head_pop[lane]
+                           && (slice[lane][15:8] != expected_seq || window != 3'd0);
+      end
+
       // Distrust a lane that lost its start code, or alone was one packet ahead, until the next
       // packet starts. Its head can be a start code in the payload of the packet whose own start
-      // code it lost, and when the other lanes reach the real header of that seq, it alone discards.
+      // code it lost, so when it differs from three equal heads, it alone discards.
       if (start_packet) begin
         suspect <= 4'd0;
       end else if (!in_packet && !resolving && !all_ready && wait_expired) begin
@@ -202,8 +246,22 @@ module rua_port_deframer (
         suspect <= resolve_suspect;
       end
 
-      // Count cycles in which some lanes hold a start code and the others are empty
-      if (in_packet || resolving || all_ready || lane_ready == 4'd0 || wait_expired || (head_valid & ~head_code) != 4'd0) begin
+      // Right after a trailer every lane should show the next header. One that shows a word of data
+      // has taken that header as data in a packet that it joined late with a copy of the header, so
+      // it does not hold the others' wait at zero, and its arrival time says nothing about its skew.
+      if (take_word && remaining == 4'd1) begin
+        synced <= 1'b1;
+      end else if (start_packet || drop_start != 4'd0) begin
+        synced <= 1'b0;
+      end
+      if (start_packet) begin
+        overrun <= 1'b0;
+      end else if (synced && !in_packet && (head_valid & ~head_code) != 4'd0) begin
+        overrun <= 1'b1;
+      end
+
+      // Count cycles in which some lanes hold a start code and the others are empty, or hold data after a trailer
+      if (in_packet || resolving || all_ready || lane_ready == 4'd0 || wait_expired || (head_valid & ~head_code) != 4'd0 && !synced) begin
         wait_count <= 3'd0;
       end else begin
         wait_count <= wait_count + 3'd1;
