@@ -225,7 +225,7 @@ The transmitter sends a count-0 packet or an idle word only in a cycle in which 
 
 On entry to UP the count-0 packet that gives the peer its credits is held for one cycle. The link sets the freed count to the free receive buffer entries in the cycle of entry, and without the hold the first trailer carried the freed count of the old link, which let the peer overrun a full receive buffer (testbench runs ``+test=core_reset`` and ``+test=registers``).
 
-A started packet is completed on the lanes when its link leaves UP, and its remaining updates are sent as they arrive. When the link goes from UP to TRAINING, its trailer carries the complement of its CRC, so the peer drops it and counts it. When ``port_enable`` falls, its trailer carries a good CRC and valid counts, and the transmitter then sends idle words only. The updates of a packet whose first update arrives on ``txq`` while the link is not UP are discarded, and each frees its entry and returns its credit at once.
+A started packet is completed on the lanes when its link leaves UP, and its remaining updates are sent as they arrive. Its header has ready 1 and ack 1 even when it leaves after the link left UP, because only a packet accepted in UP carries updates, and a peer in UP takes ready 0 and ack 0 for a restart. When the link goes from UP to TRAINING, its trailer carries the complement of its CRC, so the peer drops it and counts it. When ``port_enable`` falls, its trailer carries a good CRC and valid counts, and the transmitter then sends idle words only. The updates of a packet whose first update arrives on ``txq`` while the link is not UP are discarded, and each frees its entry and returns its credit at once.
 
 Link control
 ~~~~~~~~~~~~

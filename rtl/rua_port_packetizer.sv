@@ -102,7 +102,10 @@ module rua_port_packetizer
   end
 
   assign pop = send_update;
-  assign header_slice = {8'hFB, header_count, up, up || ack_bit, 2'b00, seq, ~seq};
+
+  // Give a packet with updates the ready and ack bits of UP even when its header leaves after the link
+  // left UP, since only a packet accepted in UP carries updates and a header with ready 0 reads as a restart.
+  assign header_slice = {8'hFB, header_count, up || header_updates, up || ack_bit || header_updates, 2'b00, seq, ~seq};
 
   // Track the packet being sent
   always_ff @(posedge core_clk) begin
@@ -135,7 +138,7 @@ module rua_port_packetizer
 
   // Prepare the trailer counts and their CRC a cycle ahead
   // Complement the CRC of a packet whose link went from UP to TRAINING before its counts were taken, so that the
-  // peer drops it. Its ready bit and counts may already be those of the new link.
+  // peer drops it. Its counts may already be those of the new link.
   assign broken = training && phase == UPDATES;
 
   always_ff @(posedge core_clk) begin
