@@ -153,7 +153,13 @@ Receiving
 
 Each lane is captured on rx_fclk and written into its own elastic FIFO of sixteen words. Between packets a lane writes only start codes. After writing a start code with count N, the lane writes the next N + 1 words whatever they hold, then looks for a start code again. If one of those words is a start code, the lane first writes the words that follow them, up to the next idle word or start code. A lane whose FIFO is full drops the word and looks for the next start code.
 
-On core_clk the four FIFOs are read together. Each FIFO word carries a mark that its lane's write side sets on the start codes that it finds between packets. Words inside a packet are never marked, whatever they hold. A packet starts only when all four lane heads are start codes with the same count, seq, ready and ack, and at least three of them are marked. Between packets a lane discards any head that is not a start code, and an unmarked start code that does not start a packet with the other three heads. If three heads have the same seq and the fourth has another seq that is not one ahead of theirs, only the fourth discards its head. A lane that was empty when the others' wait below ran out, or was alone one seq ahead, can have taken a start code from the payload of the packet whose start code it lost, so until the next packet starts, a head of that lane with the seq of three equal heads but another count, ready or ack is discarded alone. Otherwise, if the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head. If they have the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head. If some lanes hold a start code and the others stay empty for four cycles, the lanes holding a start code discard it. Each discarded lane word adds one to ``link_realigns``. A lane that discards its head therefore goes on to discard the rest of that packet, up to its next start code, and a bit error in one lane loses only the packets that it touches.
+On core_clk the four FIFOs are read together. Each FIFO word carries a mark that its lane's write side sets on the start codes that it finds between packets. Words inside a packet are never marked, whatever they hold. A packet starts only when all four lane heads are start codes with the same count, seq, ready and ack, and at least three of them are marked. Between packets a lane discards any head that is not a start code, and an unmarked start code that does not start a packet with the other three heads. If some lanes hold a start code and the others stay empty for four cycles, the lanes holding a start code discard it. From a trailer until the next packet starts or a start code is discarded, a lane whose head is not a start code counts as empty for this wait.
+
+When three marked heads are equal and the fourth is a marked start code that differs from them in count, seq, ready or ack, the fourth lane has lost their header, and every lane discards its head. There are two exceptions. A suspect lane (below) discards its head alone. If the fourth head's seq is one ahead of theirs and the three have waited N − 1 cycles or more for it, N being their count, it can be the next header, and only the three discard their heads. A lane is suspect until the next packet starts when it was empty as the others' wait ran out, or was the fourth lane above, or alone had a newer seq than the other three.
+
+A lane that lost the header of three equal heads, as the one lane left empty when their wait ran out or as the fourth lane above, can only show start codes from that packet's payload for a while. Until the next packet starts, it discards without waiting for the other lanes every start code whose seq is not one ahead of the lost header's, and every start code that reaches its head less than N − 1 cycles after the others' wait began, N being that header's count. After a trailer at which some lane's next head was not a start code, and until the next packet starts, a head one seq ahead counts as the next header however long the wait was, and no start code is discarded for coming early.
+
+Otherwise, if the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head. If they have the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head. Each discarded lane word adds one to ``link_realigns``. A lane that discards its head therefore goes on to discard the rest of that packet, up to its next start code, and a bit error in one lane loses only the packets that it touches. A copy of the next packet's header slice inside the damaged packet's data, in the same lane, can also cost that next packet. So can a copy of the damaged packet's own header slice that reaches the head during the four-cycle wait.
 
 Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. A marked word in any lane where an update or trailer was due ends the packet as damaged, and is kept as the next header.
 
