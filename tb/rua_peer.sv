@@ -53,6 +53,7 @@ module rua_peer #(
   int loss_words;
   int follow_left;
   bit burst_going;
+  int burst_index;
   localparam int FAKE_HEADER_WORDS = 10;
 
   // Two channel delays, a packet and the DUT's receive path, with margin
@@ -127,6 +128,7 @@ module rua_peer #(
     loss_words = 0;
     follow_left = 0;
     burst_going = 1'b0;
+    burst_index = 0;
     watch_synced = 1'b0;
     watch_left = 0;
     watch_count = 0;
@@ -153,9 +155,9 @@ module rua_peer #(
   end
 
   // Build a packet and queue its words, with the trailer finished when it is sent. One update can carry a
-  // slice that reads as a start code with count 0, in one lane, with a seq ahead of the packet's own.
+  // slice that reads as a start code, in one lane, with its seq an offset from the packet's own.
   function automatic void start_packet(int count, bit ready, bit ack, int code_lane = 0, int code_update = -1,
-                                       int code_ahead = 0);
+                                       int code_ahead = 0, int code_count = 0);
     logic [127:0] header;
     logic [127:0] updates [$];
     logic [127:0] words [$];
@@ -167,7 +169,7 @@ module rua_peer #(
     end
     words = updates;
     if (code_update >= 0 && code_update < count) begin
-      words[code_update][32*code_lane +: 32] = header_slice(0, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
+      words[code_update][32*code_lane +: 32] = header_slice(code_count, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
     end
     if (ready) sent_count = sent_count + 16'(count);
     send_crc = crc_word(32'hFFFF_FFFF, header);
@@ -223,7 +225,7 @@ module rua_peer #(
     int credit;
     int count;
     room = settings.idle_limit - since_idle;
-    if (room < 2) return;
+    if (room < 2 || settings.hold) return;
 
     // Keep the lanes idle after a false start code, then send the packet that must get past it
     if (follow_left > 0) begin
@@ -281,23 +283,28 @@ module rua_peer #(
     return credit >= updates && room >= words;
   endfunction
 
-  // Send the next packet of a burst. The first has one lane slice of its header damaged after its CRC was
-  // taken, so it must be dropped. The updates of the others must all arrive.
+  // Send the next packet of a burst. One has one lane slice of its header damaged after its CRC was taken,
+  // so it must be dropped. The updates of the others must all arrive, and those behind it are listed.
   function automatic void send_burst();
     int count;
+    if (!burst_going) burst_index = 0;
     count = settings.burst.pop_front();
-    if (burst_going) begin
+    if (burst_index != settings.burst_damaged) begin
       start_packet(count, 1'b1, 1'b1);
-      foreach (send_updates[index]) status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+      if (burst_index > settings.burst_damaged) begin
+        foreach (send_updates[index]) status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+      end
     end else begin
       logic [31:0] slice;
-      start_packet(count, 1'b1, 1'b1, settings.burst_lane, settings.burst_code_update, settings.burst_code_ahead);
+      start_packet(count, 1'b1, 1'b1, settings.burst_lane, settings.burst_code_update, settings.burst_code_ahead,
+                   settings.burst_code_count);
       slice = send_words[0][32*settings.burst_lane +: 32];
       send_words[0][32*settings.burst_lane +: 32] = slice ^ settings.burst_flip;
       foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
       say($sformatf("peer %0d: header %h sent as %h in lane %0d", PORT, slice, slice ^ settings.burst_flip,
                     settings.burst_lane));
     end
+    burst_index++;
     burst_going = settings.burst.size() > 0;
   endfunction
 

@@ -1611,27 +1611,40 @@ module rua_tb;
     drain();
   endtask
 
-  // One lane slice of a header damaged, and the packets right behind it, which must all arrive
+  // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
+  // An update of the damaged packet can carry a start code in the same lane.
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field);
+                            string field, int code_count = 0, int lead = 0, int behind = 2);
     int total;
     int left;
     int lost_packets;
     int waited;
+    int updates;
+    int counts [$];
     string code;
+    for (int index = 0; index < lead; index++) counts.push_back(8);
+    counts.push_back(count);
+    for (int index = 0; index < behind; index++) counts.push_back(8);
+    updates = 0;
+    foreach (counts[index]) updates += counts[index];
     waited = 0;
-    while (peer_state[port].credit < count + 16 && waited < 2000) begin
+    while (peer_state[port].credit < updates && waited < 2000) begin
       cycles(10);
       waited += 10;
     end
-    code = code_update < 0 ? "" : $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
+    if (code_update < 0) code = "";
+    else if (code_count == 0 && lead == 0) code = $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
+    else code = $sformatf(", with a start code of count %0d and seq %s in update %0d", code_count, seq_name(code_ahead),
+                          code_update);
     say($sformatf("lane errors: port %0d, lane %0d, %s%s", port, lane, field, code));
     peer_state[port].burst_tags.delete();
+    peer_config[port].burst_damaged = lead;
     peer_config[port].burst_lane = lane;
     peer_config[port].burst_flip = 32'd1 << flip_bit;
     peer_config[port].burst_code_update = code_update;
+    peer_config[port].burst_code_count = code_count;
     peer_config[port].burst_code_ahead = code_ahead;
-    peer_config[port].burst = '{count, 8, 8};
+    peer_config[port].burst = counts;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
       cycles(1);
@@ -1665,6 +1678,58 @@ module rua_tb;
     end
   endtask
 
+  function automatic string seq_name(int offset);
+    if (offset == 0) return "k";
+    if (offset < 0) return $sformatf("k-%0d", -offset);
+    return $sformatf("k+%0d", offset);
+  endfunction
+
+  // Change a port's lane skew while its channel holds idle words only
+  task automatic set_skew(int port, int skew [4]);
+    peer_config[port].hold = 1'b1;
+    while (peer_state[port].sending) cycles(1);
+    cycles(CHANNEL_WORDS + 4);
+    peer_config[port].skew = skew;
+    peer_config[port].hold = 1'b0;
+  endtask
+
+  // Damage the start code of packet k in one lane while an update of k carries a start code in that lane, with
+  // packet k-1 before it and k+1 to k+3 behind it, all of 8 updates and back to back. Each seq class is swept
+  // over every count, each count paired with another update at each skew of 0 to 2 words, and the cases are
+  // shared out over the ports.
+  task automatic payload_codes(int port, int lane);
+    int offsets [5];
+    int skew [4];
+    int update;
+    int index;
+    string field;
+    offsets = '{2, 100, 0, -1, 1};
+    index = 0;
+    for (int spread = 0; spread < 3; spread++) begin
+      foreach (offsets[kind]) begin
+        for (int count = 0; count <= 8; count++) begin
+          // A copy of packet k+1's header slice may cost k+1 as well, so it is left out
+          if (offsets[kind] == 1 && count == 8) continue;
+          index++;
+          if (index % NUM_PORTS != port) continue;
+
+          // Make the damaged lane late, early, or level with a later lane
+          skew = '{0, 0, 0, 0};
+          case ((index / NUM_PORTS) % 3)
+            0: skew[lane] = spread;
+            1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = spread;
+            default: skew[(lane + 1) % 4] = spread;
+          endcase
+          set_skew(port, skew);
+          update = (count + 3 * kind + 5 * spread) % 8;
+          field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3);
+        end
+      end
+    end
+    set_skew(port, '{0, 0, 0, 0});
+  endtask
+
   // Single-lane header errors in each field, and a start code in update data behind a damaged start code
   task automatic lane_errors();
     write_register(REG_TIMEOUT, 64);
@@ -1694,6 +1759,15 @@ module rua_tb;
         lane_error(3, 1, 2, 22, -1, 0, "count 2 read as 6");
         lane_error(3, 0, 8, 28, 3, 100, "start code");
       end
+    join
+    cycles(300);
+
+    say("lane errors: start codes in the payload of a packet whose own start code is damaged in that lane");
+    fork
+      payload_codes(0, 2);
+      payload_codes(1, 0);
+      payload_codes(2, 1);
+      payload_codes(3, 2);
     join
     cycles(300);
   endtask

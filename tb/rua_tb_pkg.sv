@@ -248,12 +248,17 @@ package rua_tb_pkg;
     int hit_lane [$];
     int hit_bit [$];
 
-    // Packets sent back to back, of which the first has one lane of its header damaged
+    // Packets sent back to back, of which one has one lane of its header damaged
     int burst [$];
+    int burst_damaged = 0;
     int burst_lane = 0;
     logic [31:0] burst_flip = '0;
     int burst_code_update = -1;
+    int burst_code_count = 0;
     int burst_code_ahead = 0;
+
+    // Start no packet, so that the lane skew can change on an idle channel
+    bit hold = 1'b0;
 
     // Expected pin cycle of the DUT's first word after its link left UP, and the error of that estimate
     longint break_cycle = -1;
