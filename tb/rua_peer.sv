@@ -89,6 +89,7 @@ module rua_peer #(
   int watch_left;
   int watch_count;
   bit watch_ready;
+  bit watch_ack;
   bit watch_last_ready;
   bit watch_judged;
   longint watch_start;
@@ -133,6 +134,7 @@ module rua_peer #(
     watch_left = 0;
     watch_count = 0;
     watch_ready = 1'b0;
+    watch_ack = 1'b0;
     watch_last_ready = 1'b0;
     watch_judged = 1'b0;
     watch_start = 0;
@@ -707,9 +709,19 @@ module rua_peer #(
   function automatic void watch_packets(logic [127:0] word);
     longint pin_cycle;
     pin_cycle = cycle - CHANNEL_WORDS;
+
+    // A disabled port sends idle words only
+    if (settings.silent_cycle >= 0 && pin_cycle >= settings.silent_cycle && word != IDLE_WORD) begin
+      fail($sformatf("peer %0d: DUT sent %h %0d cycles after PORT_CONTROL was written 0", PORT, word,
+                     pin_cycle - settings.disable_cycle));
+    end
     if (watch_left > 0) begin
-      // A packet cut by a reset or a disabled port ends in idle words
+      // A packet cut by a reset ends in idle words, but one being sent when port_enable falls is completed
       if (word == IDLE_WORD) begin
+        if (settings.disable_cycle >= 0 && pin_cycle >= settings.disable_cycle) begin
+          fail($sformatf("peer %0d: DUT packet of %0d updates cut %0d cycles after PORT_CONTROL was written 0", PORT,
+                         watch_count, pin_cycle - settings.disable_cycle));
+        end
         watch_left = 0;
         return;
       end
@@ -731,11 +743,12 @@ module rua_peer #(
     end
     watch_count = slice_count(word[31:0]);
     watch_ready = word[19];
+    watch_ack = word[18];
     watch_start = pin_cycle;
     watch_left = watch_count + 1;
 
     // Take the CRC only of the packets to be judged, which keeps the other runs fast
-    watch_judged = (!watch_ready && watch_count > 0) || settings.break_cycle >= 0;
+    watch_judged = (!watch_ready && watch_count > 0) || settings.break_cycle >= 0 || settings.disable_cycle >= 0;
     if (watch_judged) watch_crc = crc_word(32'hFFFF_FFFF, word);
 
     // Note the first status packet after packets with ready 1
@@ -753,9 +766,21 @@ module rua_peer #(
     crc = crc_word(watch_crc, {trailer[127:32], 32'd0});
     good = trailer[31:0] == crc;
     inverted = trailer[31:0] == ~crc;
+    if (good) verdict = "good CRC";
+    else if (inverted) verdict = "CRC complemented";
+    else verdict = "bad CRC";
 
     if (good && !watch_ready && watch_count > 0) begin
       fail($sformatf("peer %0d: DUT sent a good packet with ready 0 and %0d updates", PORT, watch_count));
+    end
+
+    // A packet being sent when port_enable falls is completed as a packet of UP, and no other may follow
+    if (settings.disable_cycle >= 0 && end_cycle >= settings.disable_cycle) begin
+      status.disable_packets++;
+      if (!watch_ready || !watch_ack || !good) begin
+        fail($sformatf("peer %0d: DUT packet of %0d updates ending %0d cycles after PORT_CONTROL was written 0 has ready %0d, ack %0d and a %s",
+                       PORT, watch_count, end_cycle - settings.disable_cycle, watch_ready, watch_ack, verdict));
+      end
     end
 
     // A packet that started in UP and ends after its link left UP must carry the complement of its CRC. Within
@@ -764,9 +789,6 @@ module rua_peer #(
     lead = settings.break_cycle - watch_start;
     lag = end_cycle - settings.break_cycle;
     if (lead < -settings.break_jitter || lag < -settings.break_jitter) return;
-    if (good) verdict = "good CRC";
-    else if (inverted) verdict = "CRC complemented";
-    else verdict = "bad CRC";
     say($sformatf("peer %0d: DUT packet of %0d updates, header %0d words before its link left UP, trailer %0d after, %s",
                   PORT, watch_count, lead, lag, verdict));
     if (lag <= settings.break_jitter) return;

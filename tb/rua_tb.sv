@@ -1906,6 +1906,117 @@ module rua_tb;
     cycles(300);
   endtask
 
+  // Pin time of the last full packet that left right behind a count-0 packet. The count-0 packet mostly delayed
+  // it by a cycle after its first update came on txq, and the packets that follow it back to back stay a cycle
+  // behind.
+  realtime late_header_ns [NUM_PORTS] = '{0.0, 0.0, 0.0, 0.0};
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_cadence
+    int left = 0;
+    int last_count = -1;
+
+    always @(posedge tx_fclk[port]) begin
+      logic [31:0] slice;
+      slice = tx_lane[port][0];
+      if (left > 0) begin
+        left--;
+      end else if (!is_start(slice)) begin
+        last_count = -1;
+      end else begin
+        if (slice_count(slice) == 8 && slice[19] && last_count == 0) late_header_ns[port] = $realtime;
+        last_count = slice_count(slice);
+        left = last_count + 1;
+      end
+    end
+  end
+
+  // Cycles of the last write of PORT_CONTROL 0 to each port, whose losses are allowed once its link is back up
+  longint disable_requested [NUM_PORTS] = '{-1, -1, -1, -1};
+  longint disable_done [NUM_PORTS] = '{-1, -1, -1, -1};
+
+  // Once a port's link is back up, allow the losses of its last write of PORT_CONTROL 0 and check its stream again
+  function automatic bit port_settled(int port);
+    if (peer_state[port].state != LINK_UP || peer_state[port].dut_state != LINK_UP) return 1'b0;
+    if (disable_done[port] >= 0) begin
+      board.allow_link_loss(port, disable_done[port], peer_state[port].up_cycle, LINK_LOSS,
+                            "sent to a port while it was disabled");
+      allow_restart_loss(port, disable_requested[port] - 100, "sent by a peer while its port was disabled");
+      disable_done[port] = -1;
+    end
+    peer_config[port].check_tx = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // Write PORT_CONTROL 0 to the first port that sends a late header, with the request taken a chosen number of
+  // cycles after that header, check the packets around the fall of port_enable, and enable the port again
+  task automatic disable_in_cadence(int delay);
+    realtime header_ns;
+    realtime release_ns;
+    realtime half_ns;
+    int port;
+    int packets;
+    int waited;
+
+    // Hold cfg_clk low until the port and the moment are known. At a steady phase the packet cadence of 10 cycles
+    // hardly moves against the 10.001 ns of cfg_clk, and every write would land at the same point of it.
+    if (!cfg_clk) @(posedge cfg_clk);
+    half_ns = clock_half_ns[CFG_CLOCK];
+    clock_running[CFG_CLOCK] = 1'b0;
+    @(negedge cfg_clk);
+    port = -1;
+    waited = 0;
+    while (port < 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+      for (int candidate = 0; candidate < NUM_PORTS; candidate++) begin
+        if (port_settled(candidate) && port < 0 && late_header_ns[candidate] > $realtime - period_ns) port = candidate;
+      end
+    end
+    if (port < 0) begin
+      fail("link breaks: no full packet right behind a count-0 packet in 4000 cycles");
+      clock_running[CFG_CLOCK] = 1'b1;
+      return;
+    end
+    header_ns = late_header_ns[port];
+
+    // Raise the request, and restart cfg_clk with a short last low phase, so that its rising edge comes the
+    // chosen number of cycles after the header, midway between two core_clk edges. The clock model wakes within
+    // 0.25 ns of the restart.
+    disable_requested[port] = cycle;
+    packets = peer_state[port].disable_packets;
+    peer_config[port].disable_cycle = cycle;
+    release_ns = header_ns + (real'(delay) - 0.425) * period_ns;
+    if (release_ns < $realtime) fail($sformatf("link breaks: a request %0d cycles after a header comes too late", delay));
+    fork
+      write_register(REG_PORT_CONTROL + port, 0);
+      begin
+        #(release_ns - $realtime);
+        clock_half_ns[CFG_CLOCK] = 0.3 * period_ns;
+        clock_running[CFG_CLOCK] = 1'b1;
+        #(0.26 * period_ns);
+        clock_half_ns[CFG_CLOCK] = half_ns;
+
+        // The packets being sent when port_enable falls end well within 40 cycles
+        peer_config[port].silent_cycle = cycle + 40;
+      end
+    join
+
+    // Enable the port again. It stays silent until the write has crossed into core_clk, which takes longer than
+    // its last idle words take to reach the peer.
+    disable_done[port] = cycle;
+    fork
+      write_register(REG_PORT_CONTROL + port, 1);
+      begin
+        cycles(CHANNEL_WORDS + 5);
+        peer_config[port].check_tx = 1'b0;
+        peer_config[port].disable_cycle = -1;
+        peer_config[port].silent_cycle = -1;
+      end
+    join
+    say($sformatf("link breaks: port %0d disabled by a request taken %0d cycles after a late header, %0d packets ended after it",
+                  port, delay, peer_state[port].disable_packets - packets));
+  endtask
+
   // Receive resets and peer restarts while the DUT sends back-to-back packets
   task automatic run_link_breaks();
     int bin_set [$];
@@ -1973,6 +2084,16 @@ module rua_tb;
         busy_break(3, 1'b0, 6);
       end
     join
+
+    // The writes go over every phase of the packet cadence six times, each to the first port that shows a late
+    // header, so the ports mostly take turns and train again in between
+    say("link breaks: PORT_CONTROL written 0 at every phase of the packet cadence");
+    for (int index = 0; index < 60; index++) disable_in_cadence(1 + index % 10);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      wait_link(port, 2000);
+      void'(port_settled(port));
+    end
+    cycles(300);
 
     broken = 0;
     for (int port = 0; port < NUM_PORTS; port++) broken += peer_state[port].broken_packets;

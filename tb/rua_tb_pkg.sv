@@ -263,6 +263,11 @@ package rua_tb_pkg;
     // Expected pin cycle of the DUT's first word after its link left UP, and the error of that estimate
     longint break_cycle = -1;
     int break_jitter = 1;
+
+    // Pin cycles after a write of PORT_CONTROL 0: from the first, every DUT packet must be one of UP, and from the
+    // second every word must be idle
+    longint disable_cycle = -1;
+    longint silent_cycle = -1;
   endclass
 
   // Peer status, written by the peer models
@@ -289,6 +294,7 @@ package rua_tb_pkg;
     longint restart_cycle = 0;
     longint down_cycle = 0;
     int broken_packets = 0;
+    int disable_packets = 0;
   endclass
 
   class host_settings;
