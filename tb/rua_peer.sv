@@ -53,6 +53,7 @@ module rua_peer #(
   int loss_words;
   int follow_left;
   bit burst_going;
+  int burst_index;
   localparam int FAKE_HEADER_WORDS = 10;
 
   // Two channel delays, a packet and the DUT's receive path, with margin
@@ -88,6 +89,7 @@ module rua_peer #(
   int watch_left;
   int watch_count;
   bit watch_ready;
+  bit watch_ack;
   bit watch_last_ready;
   bit watch_judged;
   longint watch_start;
@@ -127,10 +129,12 @@ module rua_peer #(
     loss_words = 0;
     follow_left = 0;
     burst_going = 1'b0;
+    burst_index = 0;
     watch_synced = 1'b0;
     watch_left = 0;
     watch_count = 0;
     watch_ready = 1'b0;
+    watch_ack = 1'b0;
     watch_last_ready = 1'b0;
     watch_judged = 1'b0;
     watch_start = 0;
@@ -153,9 +157,9 @@ module rua_peer #(
   end
 
   // Build a packet and queue its words, with the trailer finished when it is sent. One update can carry a
-  // slice that reads as a start code with count 0, in one lane, with a seq ahead of the packet's own.
+  // slice that reads as a start code, in one lane, with its seq an offset from the packet's own.
   function automatic void start_packet(int count, bit ready, bit ack, int code_lane = 0, int code_update = -1,
-                                       int code_ahead = 0);
+                                       int code_ahead = 0, int code_count = 0);
     logic [127:0] header;
     logic [127:0] updates [$];
     logic [127:0] words [$];
@@ -167,7 +171,7 @@ module rua_peer #(
     end
     words = updates;
     if (code_update >= 0 && code_update < count) begin
-      words[code_update][32*code_lane +: 32] = header_slice(0, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
+      words[code_update][32*code_lane +: 32] = header_slice(code_count, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
     end
     if (ready) sent_count = sent_count + 16'(count);
     send_crc = crc_word(32'hFFFF_FFFF, header);
@@ -223,7 +227,7 @@ module rua_peer #(
     int credit;
     int count;
     room = settings.idle_limit - since_idle;
-    if (room < 2) return;
+    if (room < 2 || settings.hold) return;
 
     // Keep the lanes idle after a false start code, then send the packet that must get past it
     if (follow_left > 0) begin
@@ -281,23 +285,28 @@ module rua_peer #(
     return credit >= updates && room >= words;
   endfunction
 
-  // Send the next packet of a burst. The first has one lane slice of its header damaged after its CRC was
-  // taken, so it must be dropped. The updates of the others must all arrive.
+  // Send the next packet of a burst. One has one lane slice of its header damaged after its CRC was taken,
+  // so it must be dropped. The updates of the others must all arrive, and those behind it are listed.
   function automatic void send_burst();
     int count;
+    if (!burst_going) burst_index = 0;
     count = settings.burst.pop_front();
-    if (burst_going) begin
+    if (burst_index != settings.burst_damaged) begin
       start_packet(count, 1'b1, 1'b1);
-      foreach (send_updates[index]) status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+      if (burst_index > settings.burst_damaged) begin
+        foreach (send_updates[index]) status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+      end
     end else begin
       logic [31:0] slice;
-      start_packet(count, 1'b1, 1'b1, settings.burst_lane, settings.burst_code_update, settings.burst_code_ahead);
+      start_packet(count, 1'b1, 1'b1, settings.burst_lane, settings.burst_code_update, settings.burst_code_ahead,
+                   settings.burst_code_count);
       slice = send_words[0][32*settings.burst_lane +: 32];
       send_words[0][32*settings.burst_lane +: 32] = slice ^ settings.burst_flip;
       foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
       say($sformatf("peer %0d: header %h sent as %h in lane %0d", PORT, slice, slice ^ settings.burst_flip,
                     settings.burst_lane));
     end
+    burst_index++;
     burst_going = settings.burst.size() > 0;
   endfunction
 
@@ -700,9 +709,19 @@ module rua_peer #(
   function automatic void watch_packets(logic [127:0] word);
     longint pin_cycle;
     pin_cycle = cycle - CHANNEL_WORDS;
+
+    // A disabled port sends idle words only
+    if (settings.silent_cycle >= 0 && pin_cycle >= settings.silent_cycle && word != IDLE_WORD) begin
+      fail($sformatf("peer %0d: DUT sent %h %0d cycles after PORT_CONTROL was written 0", PORT, word,
+                     pin_cycle - settings.disable_cycle));
+    end
     if (watch_left > 0) begin
-      // A packet cut by a reset or a disabled port ends in idle words
+      // A packet cut by a reset ends in idle words, but one being sent when port_enable falls is completed
       if (word == IDLE_WORD) begin
+        if (settings.disable_cycle >= 0 && pin_cycle >= settings.disable_cycle) begin
+          fail($sformatf("peer %0d: DUT packet of %0d updates cut %0d cycles after PORT_CONTROL was written 0", PORT,
+                         watch_count, pin_cycle - settings.disable_cycle));
+        end
         watch_left = 0;
         return;
       end
@@ -724,11 +743,12 @@ module rua_peer #(
     end
     watch_count = slice_count(word[31:0]);
     watch_ready = word[19];
+    watch_ack = word[18];
     watch_start = pin_cycle;
     watch_left = watch_count + 1;
 
     // Take the CRC only of the packets to be judged, which keeps the other runs fast
-    watch_judged = (!watch_ready && watch_count > 0) || settings.break_cycle >= 0;
+    watch_judged = (!watch_ready && watch_count > 0) || settings.break_cycle >= 0 || settings.disable_cycle >= 0;
     if (watch_judged) watch_crc = crc_word(32'hFFFF_FFFF, word);
 
     // Note the first status packet after packets with ready 1
@@ -746,9 +766,21 @@ module rua_peer #(
     crc = crc_word(watch_crc, {trailer[127:32], 32'd0});
     good = trailer[31:0] == crc;
     inverted = trailer[31:0] == ~crc;
+    if (good) verdict = "good CRC";
+    else if (inverted) verdict = "CRC complemented";
+    else verdict = "bad CRC";
 
     if (good && !watch_ready && watch_count > 0) begin
       fail($sformatf("peer %0d: DUT sent a good packet with ready 0 and %0d updates", PORT, watch_count));
+    end
+
+    // A packet being sent when port_enable falls is completed as a packet of UP, and no other may follow
+    if (settings.disable_cycle >= 0 && end_cycle >= settings.disable_cycle) begin
+      status.disable_packets++;
+      if (!watch_ready || !watch_ack || !good) begin
+        fail($sformatf("peer %0d: DUT packet of %0d updates ending %0d cycles after PORT_CONTROL was written 0 has ready %0d, ack %0d and a %s",
+                       PORT, watch_count, end_cycle - settings.disable_cycle, watch_ready, watch_ack, verdict));
+      end
     end
 
     // A packet that started in UP and ends after its link left UP must carry the complement of its CRC. Within
@@ -757,9 +789,6 @@ module rua_peer #(
     lead = settings.break_cycle - watch_start;
     lag = end_cycle - settings.break_cycle;
     if (lead < -settings.break_jitter || lag < -settings.break_jitter) return;
-    if (good) verdict = "good CRC";
-    else if (inverted) verdict = "CRC complemented";
-    else verdict = "bad CRC";
     say($sformatf("peer %0d: DUT packet of %0d updates, header %0d words before its link left UP, trailer %0d after, %s",
                   PORT, watch_count, lead, lag, verdict));
     if (lag <= settings.break_jitter) return;

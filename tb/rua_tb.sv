@@ -1611,27 +1611,40 @@ module rua_tb;
     drain();
   endtask
 
-  // One lane slice of a header damaged, and the packets right behind it, which must all arrive
+  // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
+  // An update of the damaged packet can carry a start code in the same lane.
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field);
+                            string field, int code_count = 0, int lead = 0, int behind = 2);
     int total;
     int left;
     int lost_packets;
     int waited;
+    int updates;
+    int counts [$];
     string code;
+    for (int index = 0; index < lead; index++) counts.push_back(8);
+    counts.push_back(count);
+    for (int index = 0; index < behind; index++) counts.push_back(8);
+    updates = 0;
+    foreach (counts[index]) updates += counts[index];
     waited = 0;
-    while (peer_state[port].credit < count + 16 && waited < 2000) begin
+    while (peer_state[port].credit < updates && waited < 2000) begin
       cycles(10);
       waited += 10;
     end
-    code = code_update < 0 ? "" : $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
+    if (code_update < 0) code = "";
+    else if (code_count == 0 && lead == 0) code = $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
+    else code = $sformatf(", with a start code of count %0d and seq %s in update %0d", code_count, seq_name(code_ahead),
+                          code_update);
     say($sformatf("lane errors: port %0d, lane %0d, %s%s", port, lane, field, code));
     peer_state[port].burst_tags.delete();
+    peer_config[port].burst_damaged = lead;
     peer_config[port].burst_lane = lane;
     peer_config[port].burst_flip = 32'd1 << flip_bit;
     peer_config[port].burst_code_update = code_update;
+    peer_config[port].burst_code_count = code_count;
     peer_config[port].burst_code_ahead = code_ahead;
-    peer_config[port].burst = '{count, 8, 8};
+    peer_config[port].burst = counts;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
       cycles(1);
@@ -1665,6 +1678,58 @@ module rua_tb;
     end
   endtask
 
+  function automatic string seq_name(int offset);
+    if (offset == 0) return "k";
+    if (offset < 0) return $sformatf("k-%0d", -offset);
+    return $sformatf("k+%0d", offset);
+  endfunction
+
+  // Change a port's lane skew while its channel holds idle words only
+  task automatic set_skew(int port, int skew [4]);
+    peer_config[port].hold = 1'b1;
+    while (peer_state[port].sending) cycles(1);
+    cycles(CHANNEL_WORDS + 4);
+    peer_config[port].skew = skew;
+    peer_config[port].hold = 1'b0;
+  endtask
+
+  // Damage the start code of packet k in one lane while an update of k carries a start code in that lane, with
+  // packet k-1 before it and k+1 to k+3 behind it, all of 8 updates and back to back. Each seq class is swept
+  // over every count, each count paired with another update at each skew of 0 to 2 words, and the cases are
+  // shared out over the ports.
+  task automatic payload_codes(int port, int lane);
+    int offsets [5];
+    int skew [4];
+    int update;
+    int index;
+    string field;
+    offsets = '{2, 100, 0, -1, 1};
+    index = 0;
+    for (int spread = 0; spread < 3; spread++) begin
+      foreach (offsets[kind]) begin
+        for (int count = 0; count <= 8; count++) begin
+          // A copy of packet k+1's header slice may cost k+1 as well, so it is left out
+          if (offsets[kind] == 1 && count == 8) continue;
+          index++;
+          if (index % NUM_PORTS != port) continue;
+
+          // Make the damaged lane late, early, or level with a later lane
+          skew = '{0, 0, 0, 0};
+          case ((index / NUM_PORTS) % 3)
+            0: skew[lane] = spread;
+            1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = spread;
+            default: skew[(lane + 1) % 4] = spread;
+          endcase
+          set_skew(port, skew);
+          update = (count + 3 * kind + 5 * spread) % 8;
+          field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3);
+        end
+      end
+    end
+    set_skew(port, '{0, 0, 0, 0});
+  endtask
+
   // Single-lane header errors in each field, and a start code in update data behind a damaged start code
   task automatic lane_errors();
     write_register(REG_TIMEOUT, 64);
@@ -1694,6 +1759,15 @@ module rua_tb;
         lane_error(3, 1, 2, 22, -1, 0, "count 2 read as 6");
         lane_error(3, 0, 8, 28, 3, 100, "start code");
       end
+    join
+    cycles(300);
+
+    say("lane errors: start codes in the payload of a packet whose own start code is damaged in that lane");
+    fork
+      payload_codes(0, 2);
+      payload_codes(1, 0);
+      payload_codes(2, 1);
+      payload_codes(3, 2);
     join
     cycles(300);
   endtask
@@ -1832,6 +1906,117 @@ module rua_tb;
     cycles(300);
   endtask
 
+  // Pin time of the last full packet that left right behind a count-0 packet. The count-0 packet mostly delayed
+  // it by a cycle after its first update came on txq, and the packets that follow it back to back stay a cycle
+  // behind.
+  realtime late_header_ns [NUM_PORTS] = '{0.0, 0.0, 0.0, 0.0};
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_cadence
+    int left = 0;
+    int last_count = -1;
+
+    always @(posedge tx_fclk[port]) begin
+      logic [31:0] slice;
+      slice = tx_lane[port][0];
+      if (left > 0) begin
+        left--;
+      end else if (!is_start(slice)) begin
+        last_count = -1;
+      end else begin
+        if (slice_count(slice) == 8 && slice[19] && last_count == 0) late_header_ns[port] = $realtime;
+        last_count = slice_count(slice);
+        left = last_count + 1;
+      end
+    end
+  end
+
+  // Cycles of the last write of PORT_CONTROL 0 to each port, whose losses are allowed once its link is back up
+  longint disable_requested [NUM_PORTS] = '{-1, -1, -1, -1};
+  longint disable_done [NUM_PORTS] = '{-1, -1, -1, -1};
+
+  // Once a port's link is back up, allow the losses of its last write of PORT_CONTROL 0 and check its stream again
+  function automatic bit port_settled(int port);
+    if (peer_state[port].state != LINK_UP || peer_state[port].dut_state != LINK_UP) return 1'b0;
+    if (disable_done[port] >= 0) begin
+      board.allow_link_loss(port, disable_done[port], peer_state[port].up_cycle, LINK_LOSS,
+                            "sent to a port while it was disabled");
+      allow_restart_loss(port, disable_requested[port] - 100, "sent by a peer while its port was disabled");
+      disable_done[port] = -1;
+    end
+    peer_config[port].check_tx = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // Write PORT_CONTROL 0 to the first port that sends a late header, with the request taken a chosen number of
+  // cycles after that header, check the packets around the fall of port_enable, and enable the port again
+  task automatic disable_in_cadence(int delay);
+    realtime header_ns;
+    realtime release_ns;
+    realtime half_ns;
+    int port;
+    int packets;
+    int waited;
+
+    // Hold cfg_clk low until the port and the moment are known. At a steady phase the packet cadence of 10 cycles
+    // hardly moves against the 10.001 ns of cfg_clk, and every write would land at the same point of it.
+    if (!cfg_clk) @(posedge cfg_clk);
+    half_ns = clock_half_ns[CFG_CLOCK];
+    clock_running[CFG_CLOCK] = 1'b0;
+    @(negedge cfg_clk);
+    port = -1;
+    waited = 0;
+    while (port < 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+      for (int candidate = 0; candidate < NUM_PORTS; candidate++) begin
+        if (port_settled(candidate) && port < 0 && late_header_ns[candidate] > $realtime - period_ns) port = candidate;
+      end
+    end
+    if (port < 0) begin
+      fail("link breaks: no full packet right behind a count-0 packet in 4000 cycles");
+      clock_running[CFG_CLOCK] = 1'b1;
+      return;
+    end
+    header_ns = late_header_ns[port];
+
+    // Raise the request, and restart cfg_clk with a short last low phase, so that its rising edge comes the
+    // chosen number of cycles after the header, midway between two core_clk edges. The clock model wakes within
+    // 0.25 ns of the restart.
+    disable_requested[port] = cycle;
+    packets = peer_state[port].disable_packets;
+    peer_config[port].disable_cycle = cycle;
+    release_ns = header_ns + (real'(delay) - 0.425) * period_ns;
+    if (release_ns < $realtime) fail($sformatf("link breaks: a request %0d cycles after a header comes too late", delay));
+    fork
+      write_register(REG_PORT_CONTROL + port, 0);
+      begin
+        #(release_ns - $realtime);
+        clock_half_ns[CFG_CLOCK] = 0.3 * period_ns;
+        clock_running[CFG_CLOCK] = 1'b1;
+        #(0.26 * period_ns);
+        clock_half_ns[CFG_CLOCK] = half_ns;
+
+        // The packets being sent when port_enable falls end well within 40 cycles
+        peer_config[port].silent_cycle = cycle + 40;
+      end
+    join
+
+    // Enable the port again. It stays silent until the write has crossed into core_clk, which takes longer than
+    // its last idle words take to reach the peer.
+    disable_done[port] = cycle;
+    fork
+      write_register(REG_PORT_CONTROL + port, 1);
+      begin
+        cycles(CHANNEL_WORDS + 5);
+        peer_config[port].check_tx = 1'b0;
+        peer_config[port].disable_cycle = -1;
+        peer_config[port].silent_cycle = -1;
+      end
+    join
+    say($sformatf("link breaks: port %0d disabled by a request taken %0d cycles after a late header, %0d packets ended after it",
+                  port, delay, peer_state[port].disable_packets - packets));
+  endtask
+
   // Receive resets and peer restarts while the DUT sends back-to-back packets
   task automatic run_link_breaks();
     int bin_set [$];
@@ -1899,6 +2084,16 @@ module rua_tb;
         busy_break(3, 1'b0, 6);
       end
     join
+
+    // The writes go over every phase of the packet cadence six times, each to the first port that shows a late
+    // header, so the ports mostly take turns and train again in between
+    say("link breaks: PORT_CONTROL written 0 at every phase of the packet cadence");
+    for (int index = 0; index < 60; index++) disable_in_cadence(1 + index % 10);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      wait_link(port, 2000);
+      void'(port_settled(port));
+    end
+    cycles(300);
 
     broken = 0;
     for (int port = 0; port < NUM_PORTS; port++) broken += peer_state[port].broken_packets;

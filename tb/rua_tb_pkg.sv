@@ -248,16 +248,26 @@ package rua_tb_pkg;
     int hit_lane [$];
     int hit_bit [$];
 
-    // Packets sent back to back, of which the first has one lane of its header damaged
+    // Packets sent back to back, of which one has one lane of its header damaged
     int burst [$];
+    int burst_damaged = 0;
     int burst_lane = 0;
     logic [31:0] burst_flip = '0;
     int burst_code_update = -1;
+    int burst_code_count = 0;
     int burst_code_ahead = 0;
+
+    // Start no packet, so that the lane skew can change on an idle channel
+    bit hold = 1'b0;
 
     // Expected pin cycle of the DUT's first word after its link left UP, and the error of that estimate
     longint break_cycle = -1;
     int break_jitter = 1;
+
+    // Pin cycles after a write of PORT_CONTROL 0: from the first, every DUT packet must be one of UP, and from the
+    // second every word must be idle
+    longint disable_cycle = -1;
+    longint silent_cycle = -1;
   endclass
 
   // Peer status, written by the peer models
@@ -284,6 +294,7 @@ package rua_tb_pkg;
     longint restart_cycle = 0;
     longint down_cycle = 0;
     int broken_packets = 0;
+    int disable_packets = 0;
   endclass
 
   class host_settings;
