@@ -1614,7 +1614,7 @@ module rua_tb;
   // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
   // An update of the damaged packet can carry a start code in the same lane.
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field, int code_count = 0, int lead = 0, int behind = 2);
+                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0);
     int total;
     int left;
     int lost_packets;
@@ -1644,6 +1644,7 @@ module rua_tb;
     peer_config[port].burst_code_update = code_update;
     peer_config[port].burst_code_count = code_count;
     peer_config[port].burst_code_ahead = code_ahead;
+    peer_config[port].burst_excused = excused;
     peer_config[port].burst = counts;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
@@ -1664,7 +1665,7 @@ module rua_tb;
     end while (left < peer_state[port].burst_tags.size() && waited < 400);
     total = peer_state[port].burst_tags.size() / 8;
     lost_packets = 0;
-    for (int packet = 0; packet < total; packet++) begin
+    for (int packet = excused; packet < total; packet++) begin
       for (int index = 8 * packet; index < 8 * packet + 8; index++) begin
         if (!board.records[peer_state[port].burst_tags[index]].delivered) begin
           lost_packets++;
@@ -1673,8 +1674,9 @@ module rua_tb;
       end
     end
     if (lost_packets > 0) begin
-      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost",
-                     port, lane, field, code, lost_packets, total));
+      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost%s",
+                     port, lane, field, code, lost_packets, total - excused,
+                     excused > 0 ? $sformatf(" (the first %0d behind it not counted)", excused) : ""));
     end
   endtask
 
@@ -1708,7 +1710,8 @@ module rua_tb;
     for (int spread = 0; spread < 3; spread++) begin
       foreach (offsets[kind]) begin
         for (int count = 0; count <= 8; count++) begin
-          // A copy of packet k+1's header slice may cost k+1 as well, so it is left out
+          // A copy of packet k+1's header slice may cost k+1 as well, so it is left out. A copy of k's own
+          // header slice may also cost k+1 (interface, Receiving), so k+1 is not counted then, but k+2 and k+3 are.
           if (offsets[kind] == 1 && count == 8) continue;
           index++;
           if (index % NUM_PORTS != port) continue;
@@ -1723,7 +1726,7 @@ module rua_tb;
           set_skew(port, skew);
           update = (count + 3 * kind + 5 * spread) % 8;
           field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
-          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3);
+          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3, offsets[kind] == 0 && count == 8);
         end
       end
     end

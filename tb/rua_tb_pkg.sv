@@ -255,6 +255,7 @@ package rua_tb_pkg;
     logic [31:0] burst_flip = '0;
     int burst_code_update = -1;
     int burst_code_count = 0;
+    int burst_excused = 0;
     int burst_code_ahead = 0;
 
     // Start no packet, so that the lane skew can change on an idle channel
