@@ -172,7 +172,7 @@ A port's link is DOWN, TRAINING or UP. It is DOWN while ``port_enable`` is low, 
 
 - In DOWN the transmitter sends idle words only, and received packets are dropped. A packet being sent when ``port_enable`` falls is completed, with a good CRC and valid counts, before the idle words.
 - In TRAINING the transmitter sends a status packet, with count 0, ready 0 and its ack bit, every 32 cycles. Its ack bit is cleared on entry to TRAINING and set by a good packet with ready 0. A good packet with ready 0 and ack 1, or with ready 1 while the ack bit is set, moves the port to UP. The updates of a packet with ready 1 that moves the port to UP are accepted.
-- In UP every packet has ready 1 and ack 1. A good packet with ready 0 and ack 0 means that the peer restarted, and moves the port to TRAINING with its ack bit set. A good packet with ready 0 and ack 1 is ignored.
+- In UP every packet has ready 1 and ack 1, and so has every packet that carries updates, also one completed after the link left UP. A good packet with ready 0 and ack 0 means that the peer restarted, and moves the port to TRAINING with its ack bit set. A good packet with ready 0 and ack 1 is ignored.
 - A stop of rx_fclk of 64 core_clk cycles or more takes the port to TRAINING, and it stays there until the clock runs again. A stop of up to 60 cycles leaves the link UP, but can lose the packet that it interrupts. That packet counts in ``link_crc_errors``, or, when the lanes are skewed, its words can count in ``link_realigns`` instead.
 - The port drops every packet that it receives, and uses none of its fields, for 128 cycles after the release of its link logic, which comes a few cycles after ``rx_rst_n`` or ``core_rst_n`` rises. It goes on sending status packets meanwhile. A packet is judged at its trailer, so packets that start at the pins up to about 117 cycles after the release, less one for each update that they carry, are dropped. The 128 cycles start again when rx_fclk runs after a stop, but only after a stop long enough to take the link to TRAINING. Packets that the peer sent before the restart can still be in the channel and the FIFOs, and a port must not come up on one of them.
 - A good packet with ready 1 that reaches a port in TRAINING whose ack bit is clear is dropped, and none of its fields is used.

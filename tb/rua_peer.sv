@@ -773,8 +773,8 @@ module rua_peer #(
     else if (inverted) verdict = "CRC complemented";
     else verdict = "bad CRC";
 
-    if (good && !watch_ready && watch_count > 0) begin
-      fail($sformatf("peer %0d: DUT sent a good packet with ready 0 and %0d updates", PORT, watch_count));
+    if (!watch_ready && watch_count > 0) begin
+      fail($sformatf("peer %0d: DUT sent a packet with ready 0, %0d updates and a %s", PORT, watch_count, verdict));
     end
 
     // A packet being sent when port_enable falls is completed as a packet of UP, and no other may follow

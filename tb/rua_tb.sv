@@ -1730,6 +1730,20 @@ module rua_tb;
         end
       end
     end
+
+    // Copy the damaged packet's own header slice into each update in turn, which starts the packet with the
+    // lane out of step when the copy comes within the skew allowance
+    for (int update = 0; update < 8; update++) begin
+      skew = '{0, 0, 0, 0};
+      case ((update + port) % 3)
+        0: skew[lane] = 1;
+        1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = 2;
+        default: skew[(lane + 1) % 4] = 1;
+      endcase
+      set_skew(port, skew);
+      field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+      lane_error(port, lane, 8, 28, update, 0, field, 8, 1, 3, 1);
+    end
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
