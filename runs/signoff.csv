@@ -2,19 +2,19 @@ name,figure,value
 rua_port,bench_cycles,25202
 rua_port,bench_rx_updates_per_cycle,2.903
 rua_port,bench_tx_updates_per_cycle,2.9
-rua_port,cell_area_um2,10657.8
-rua_port,core_area_um2,17353.8
-rua_port,die_area_um2,17962.1
+rua_port,cell_area_um2,10601.1
+rua_port,core_area_um2,17434.4
+rua_port,die_area_um2,18044
 rua_port,excepted_endpoints,728
 rua_port,exceptions,8
-rua_port,hold_slack_ns,0.006137
+rua_port,hold_slack_ns,0.005353
 rua_port,max_delays_ns,1
 rua_port,period_ns,1
-rua_port,power_mw,21.2018
-rua_port,setup_slack_ns,0.000581
-rua_port,synth_cells,44905
-rua_port,timed_endpoints,65110
-rua_port,wire_length_um,576393
+rua_port,power_mw,20.9103
+rua_port,setup_slack_ns,-0.002382
+rua_port,synth_cells,45134
+rua_port,timed_endpoints,65194
+rua_port,wire_length_um,587053
 rua_top,bench_cycles,24582
 rua_top,bench_rx_updates_per_cycle,3.061
 rua_top,bench_tx_updates_per_cycle,3.052
