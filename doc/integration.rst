@@ -147,7 +147,7 @@ The partition's VDD and VSS are 18 M6 straps each, 0.288 um wide, at a pitch of 
 Top
 ~~~
 
-The top's die was 1007.2 x 203.6 um in run T7. Along its south edge lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, and each partition's keep-out continues into the top's strip below it. Each lane and forwarded clock pin of the top is placed on the south edge directly under the partition pin that it feeds, with each ``rx_rst_nN`` 1.152 um west of its ``rx_fclkN``. The host, register, clock, reset and scan pins are placed in the middle of the north edge at a pitch of 0.384 um. All signal pins are on M5. The top's pin order is open until a routed top of the present flow exists.
+The top's die was 1007.2 x 203.6 um in run T7. Along its south edge lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, and each partition's keep-out continues into the top's strip below it. Each lane and forwarded clock pin of the top is placed on the south edge directly under the partition pin that it feeds, and each ``rx_rst_nN`` on the north edge directly above the partition pin that it feeds. The host, register, clock, reset and scan pins are placed in the middle of the north edge at a pitch of 0.384 um. All signal pins are on M5. The top's pin order is open until a routed top of the present flow exists.
 
 The top brings its supplies out on M9 straps, 1.2 um wide at a pitch of 10 um, over M8 straps of the same pitch and M7 straps over the whole die. The chip feeds each rail through bumps at a pitch of 50 um, with the VSS sites 25 um east of the VDD sites. Sign-off's settings of the top place 20 x 4 sites for each rail on run T7's die, with VDD columns from x = 18.08 um and rows centered at y = 26.79, 76.79, 126.79 and 176.79 um, and take each as a 16 um pad on the M9 straps. The specification states 18 x 3 sites, which predates the die of run T7.
 

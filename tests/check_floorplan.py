@@ -20,7 +20,7 @@ TARGETS = {
         "utilization": 46.0,
         "top_layer": "M7",
         "lane_pins": r"(rx|tx)\d_lane(\d)(\[\d+\])?",
-        "south_pins": r"(rx|tx)\d_lane\d(\[\d+\])?|rx_fclk\d|tx_fclk\d|rx_rst_n\d",
+        "south_pins": r"(rx|tx)\d_lane\d(\[\d+\])?|rx_fclk\d|tx_fclk\d",
         "scan_chains": 38,
     },
 }

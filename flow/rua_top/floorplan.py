@@ -110,6 +110,7 @@ for inst in ports[:2]:
     x += port_width + port_channel
 
 # Place the SRAM pairs, pins facing the pair channel
+cluster_x0 = x
 for pair in range(pairs):
     west, east = srams[2 * pair], srams[2 * pair + 1]
     place(west, x, "MY")
@@ -140,9 +141,16 @@ for inst in ports:
     print(f"floorplan: keep-out of {inst.getName()} {keepout.xMin() / dbu:.3f} {keepout.yMin() / dbu:.3f} "
           f"{keepout.xMax() / dbu:.3f} {keepout.yMax() / dbu:.3f}, no {' '.join(blocked_layers)}")
 
-# Cut rows at the macros and at the keep-outs, so that no cell or rail enters a keep-out
+# Leave no rows in the strip under the bank cluster
+# The SRAMs' read data pins start at their south edge, and the placer packed the read crossbar's
+# select gates into this strip (2,581 cells, 1,444 of them AO22x1, run T21). Their wires to the other
+# banks then ran east and west over the SRAMs, where M6 is the only free horizontal layer, and global
+# routing overflowed at x = 450 to 550 um. Above the cluster the same gates have M2, M4 and M6.
+strip = odb.Rect(um(snap(cluster_x0, macro_grid)), um(margin_y), um(snap(cluster_x1, macro_grid)), um(base_y))
+
+# Cut rows at the macros, at the keep-outs and under the cluster, so that no cell or rail enters them
 design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
-for index, keepout in enumerate(keepouts):
+for index, keepout in enumerate(keepouts + [strip]):
     for row in list(block.getRows()):
         box = row.getBBox()
         if box.yMax() <= keepout.yMin() or box.yMin() >= keepout.yMax():

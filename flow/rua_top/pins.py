@@ -9,7 +9,6 @@ out = os.environ["BUILD_DIR"]
 layer = "M5"
 pin_size = "0.024 0.4"
 north_pitch = 0.384
-reset_offset = 1.152
 
 tech = Tech()
 for lef in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
@@ -66,12 +65,13 @@ for name, term in ports.items():
     place(name, x, 0)
     south += 1
 
-# Place each receive reset beside its receive clock
+# Place each receive reset on the north edge above the partition pin that it feeds
+# The partition blocks M1 to M6 and its pin is on its north edge, so from the south edge the net had
+# to cross the partition on M7, and global routing overflowed in a column through each partition
+# (run T21).
 for name in matching(r"rx_rst_n\d"):
-    clock = ports[f"rx_fclk{name[-1]}"]
-    box = clock.getBBox()
-    place(name, (box.xMin() + box.xMax()) / 2 / dbu - reset_offset, 0)
-    south += 1
+    inst, x, y = partition_pin(ports[name])
+    place(name, x, height)
 
 # Place host, register, clock, reset and scan ports in the middle of the north edge
 north = (matching(r"scan_in.*")
@@ -90,7 +90,7 @@ for index, name in enumerate(north):
 missing = sorted(set(ports) - placed)
 if missing:
     raise SystemExit(f"pins: no place for {' '.join(missing)}")
-print(f"pins: {south} ports on the south edge under the partitions, {len(north)} on the north edge "
+print(f"pins: {south} ports on the south edge under the partitions, {len(north)} in the middle of the north edge "
       f"from {start:.2f} to {start + (len(north) - 1) * north_pitch:.2f} um, layer {layer}")
 
 design.writeDb(f"{out}/floorplan.odb")
