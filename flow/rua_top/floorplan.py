@@ -110,7 +110,6 @@ for inst in ports[:2]:
     x += port_width + port_channel
 
 # Place the SRAM pairs, pins facing the pair channel
-cluster_x0 = x
 for pair in range(pairs):
     west, east = srams[2 * pair], srams[2 * pair + 1]
     place(west, x, "MY")
@@ -141,24 +140,9 @@ for inst in ports:
     print(f"floorplan: keep-out of {inst.getName()} {keepout.xMin() / dbu:.3f} {keepout.yMin() / dbu:.3f} "
           f"{keepout.xMax() / dbu:.3f} {keepout.yMax() / dbu:.3f}, no {' '.join(blocked_layers)}")
 
-# Leave no rows under the bank cluster or in the channels on either side of it
-# The SRAMs' read data pins start at their south edge, and the placer packed the read crossbar's
-# select gates into the strip under them (2,581 cells, 1,444 of them AO22x1, run T21). Their wires to
-# the other banks then ran east and west over the SRAMs, where M6 is the only free horizontal layer,
-# and global routing overflowed at x = 450 to 550 um. With the strip closed the gates went into the
-# channels between the cluster and u_port1 and u_port2 (3,702 cells), which a partition, with no
-# layer below M7, closes on one side, and global routing overflowed there 3,450 times (run T22).
-# Above the cluster the same gates have M2, M4 and M6.
-macro_top = max(inst.getBBox().yMax() for inst in ports + srams)
-west_port = max((inst for inst in ports if inst.getBBox().xMax() <= um(cluster_x0)), key=lambda inst: inst.getBBox().xMax())
-east_port = min((inst for inst in ports if inst.getBBox().xMin() >= um(cluster_x1)), key=lambda inst: inst.getBBox().xMin())
-closed = [odb.Rect(west_port.getBBox().xMax(), um(margin_y), east_port.getBBox().xMin(), um(base_y)),
-          odb.Rect(west_port.getBBox().xMax(), um(base_y), um(snap(cluster_x0, macro_grid)), macro_top),
-          odb.Rect(um(snap(cluster_x1, macro_grid)), um(base_y), east_port.getBBox().xMin(), macro_top)]
-
-# Cut rows at the macros, at the keep-outs and in the closed areas, so that no cell or rail enters them
+# Cut rows at the macros and at the keep-outs, so that no cell or rail enters a keep-out
 design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
-for index, keepout in enumerate(keepouts + closed):
+for index, keepout in enumerate(keepouts):
     for row in list(block.getRows()):
         box = row.getBBox()
         if box.yMax() <= keepout.yMin() or box.yMin() >= keepout.yMax():
