@@ -4,17 +4,17 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P18; runs P17's, P16's, P15's, P14's and P11's are `runs/rua_port/P17_final.png`, `P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
+The port partition after routing and fill (run P19; runs P18's, P17's, P16's, P15's, P14's and P11's are `runs/rua_port/P18_final.png`, `P17_final.png`, `P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png`, run T22's tree stage in `runs/rua_top/T22_cts_clock.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
 
 ## Status
 
-The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run P18's sign-off (after 06c01f0), with the limits of the specification as locked.
+The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run P19's sign-off and runs T22 to T24 (after 904037a), with the limits of the specification as locked.
 
-The RTL changed after its freeze for five faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`). Each has a test in the testbench that failed before its mend. The continuous integration run of commit 06c01f0 passed all eight steps in 42 minutes 26 seconds from a clean clone with an empty HOME. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
+The RTL changed after its freeze for seven faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`). Each has a test in the testbench that failed before its mend. A start code in a damaged packet's data that copies that packet's own header slice, or the next packet's, can still cost the next packet, as the interface states. The continuous integration run of commit e29204e passed all eight steps in 41 minutes 21 seconds from a clean clone with an empty HOME. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
 
-The partition's hand-off views in `handoff/rua_port/` are run P18's (commit 06c01f0). Scan-shift hold repair gives each receive lane one delay pair on every bit, and each transmit lane register keeps its scan buffer beside it in the lane region and its flavor through the ECO. Its sign-off is OPEN, setup +0.6 ps at SS and hold +6.1 ps at FF. The transmit lanes come to 9.4 to 34.3 ps and the receive lanes to 25.6 to 34.2 ps, except `rx_lane1` at 40.8 ps; the core clock's skew in the partition (97.3 ps against 80) and the utilization window (61.7%) still miss. Run P17 (commit 3dc21e8, views of e9b4908 on branch `p17fix`) met the receive lanes but missed transmit lanes 0 and 3. Run P15 (commit 455c903), on the RTL before the repairs, met every target of the partition and passed its sign-off (record `runs/P17-P18-T21-lanes.rst`).
+The partition's hand-off views in `handoff/rua_port/` are run P19's, laid out on the mended RTL (commit 8efff01) with the flow of run P18. Every lane is met at the partition's pins (receive 19.0 to 33.1 ps, transmit 9.8 to 23.0 ps). Its recorded sign-off failed on one setup endpoint at SS (-2.4 ps, the `rxq_credit` input into its register, where the flow's own report gave +8.5 ps) and on clock-pin slew at TT (91.5 ps on 9 receive buffer registers), with slew after routing open (31 pins over at SS, the worst twelve on one buffer's net at up to 637.7 ps). Those now stand in pending rows, beside the core clock's skew in the partition (107.6 ps against 80) and the utilization window (61.1%); an ECO of the routed database for them has not been run. Run P19's partition is 188.784 x 95.58 um, larger than run P18's 188.46 x 95.31 um, since its core is sized from the synthesized cells (45,134). Run P18 (commit 06c01f0, the RTL before the last two mends) passed its slack and clocks checks with `rx_lane1` at 40.8 ps.
 
-Run T21 takes run T20's placed top through the tree stage with run P16's partition views, and its global route did not converge: the stage's two-hour limit stopped it in its 44th pass against overflow, which lies where the banks' read data meets the read crossbar at the middle of the south edge and in the strips under the partitions. The top's last global route that converged is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates); the last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
+No top exists of the present RTL past its tree stage. Runs T22 and T23 (with run P18's partition views) closed the rows under the bank cluster and then beside it, to keep the read crossbar's select gates off the banks' pins, and made global routing worse: a three-pass global route of the tree stage overflowed 5,240 and 26,111 times, against 1,744 for run T21. Run T24 keeps run T21's floorplan with the receive resets moved to the north edge above their partition pins (commits 96776dc to df0e0f6). Its tree stage missed setup at SS by 103.3 ps, and a three-pass global route of it overflowed 1,998 times: 852 on the trunk's center net under its triple-width rule, 891 where the banks' read data meets the read crossbar under the SRAMs, and no longer in a column through each partition. Its own global route was stopped with the session, so whether it converges is not known. The top's last global route that converged is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates); the last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
 
 The per-lane spread is also measured flat from the top's pins (`make check-flat-lanes`, also in `make signoff` and the top's hand-off), since the PHY connects there. No routed top exists of the present RTL; on run T20's placed top with the placement estimate and run P17's partition it repeats the partition's transmit misses in every copy, and `rx_lane1` comes to 40.1 ps (see the table). The cell ceilings are the specification's, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000 cells, and the top's count misses it.
 
@@ -22,22 +22,22 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, P18 (06c01f0) |
-| Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, P18 (06c01f0) |
-| Partition sign-off | SIGNOFF PASS | OPEN: 27 checks passed, electrical (slew) open on its pending row; figures recorded in `runs/signoff.csv` (lines in `runs/rua_port/P18_signoff.txt`) | sign-off 1.6d, P18 (06c01f0) |
-| Partition setup slack | 0 at sign-off | +0.6 ps (SS) | sign-off, P18 (06c01f0) |
-| Partition hold slack | 0 at sign-off | +6.1 ps (FF), scan shift included | sign-off, P18 (06c01f0) |
-| Partition IR drop | 0.5% of the supply | 0.39% | sign-off, P18 (06c01f0) |
-| Partition slew | Liberty's 320 ps | 5 pins over at SS (worst wire9886/A, 343.5 ps), none at TT and FF, a miss | sign-off, P18 (06c01f0) |
-| Partition utilization | 58%, within 3 points | 61.7% routed, a miss | `check-cells`, P18 (06c01f0) |
-| Partition cells | about 23,000; ceiling 46,000 (69,000 with sign-off's margin) | 44,905 synthesized, a miss of the required size within the ceiling | sign-off, P18 (06c01f0) |
-| Partition die area | at most 18,500 um² | 17,962 um² | sign-off, P18 (06c01f0) |
-| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 375.2 ps, 97.3 ps, a miss | `check-clocks`, P18 (06c01f0) |
-| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 158.7 ps, 17.9 ps | `check-clocks`, P18 (06c01f0) |
-| Per-lane spread at the partition's pins, SS | at most 40 ps | RX 25.6 to 34.2 ps on lanes 0, 2 and 3, 40.8 ps on lane 1; TX 9.4 to 34.3 ps on all four lanes; one miss | `check-lanes`, P18 (06c01f0) |
+| Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, P19 (8efff01) |
+| Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, P19 (8efff01) |
+| Partition sign-off | SIGNOFF PASS | FAIL as recorded: 24 checks passed, slack (one endpoint) and clocks (clock-pin slew at TT) failed, electrical (slew) open; all three stand in pending rows since (lines in `runs/rua_port/P19_signoff.txt`, figures in `runs/signoff.csv`) | sign-off 1.6d, P19 (8efff01) |
+| Partition setup slack | 0 at sign-off | -2.4 ps (SS) on one endpoint, `rxq_credit` into `rxq_credit_in` (flow: +8.5 ps), a miss | sign-off, P19 (8efff01) |
+| Partition hold slack | 0 at sign-off | +5.4 ps (FF), scan shift included | sign-off, P19 (8efff01) |
+| Partition IR drop | 0.5% of the supply | 0.37% | sign-off, P19 (8efff01) |
+| Partition slew | Liberty's 320 ps | 31 pins over at SS (worst _66489_/A1, 637.7 ps, on one BUFx5 net), 38 at TT, 49 at FF; clock pins at TT up to 91.5 ps against 60 on 9 pins; misses | sign-off, P19 (8efff01) |
+| Partition utilization | 58%, within 3 points | 61.1% routed, a miss | `check-cells`, P19 (8efff01) |
+| Partition cells | about 23,000; ceiling 46,000 (69,000 with sign-off's margin) | 45,134 synthesized, a miss of the required size within the ceiling | sign-off, P19 (8efff01) |
+| Partition die area | at most 18,500 um² | 18,044 um², 188.784 x 95.58 um | sign-off, P19 (8efff01) |
+| core_clk in the partition, at SS | insertion at most 600 ps, skew at most 80 ps | 381.0 ps, 107.6 ps, a miss | `check-clocks`, P19 (8efff01) |
+| rx_fclk in the partition, at SS | insertion at most 350 ps, skew at most 80 ps | 160.1 ps, 18.7 ps | `check-clocks`, P19 (8efff01) |
+| Per-lane spread at the partition's pins, SS | at most 40 ps | RX 19.0 to 33.1 ps, TX 9.8 to 23.0 ps, every lane met | `check-lanes`, P19 (8efff01) |
 | Per-lane spread at the top's pins, SS and FF | at most 40 ps | not measured on a routed top; at SS on run T20's placed top with run P17's partition in every copy, RX lanes 0, 2 and 3 at 28.8 to 37.7 ps, lane 1 at 40.1 ps, TX lanes 1 and 2 at 36.1 and 28.1 ps, lane 0 at 45.0 ps and lane 3 at 48.6 to 48.7 ps; at FF every lane at 9.8 to 26.7 ps (estimates, `runs/rua_top/T20_P17_flat_lanes.txt`) | `checks/flat_lanes.py` on run T20's placement estimate, P17 |
-| SLVT share | at most 25% of cells | 1.7% in the partition, 11.1% at the top | `check-cells`, P18 (06c01f0) and T15 (dbf04f6) |
-| Scan flush | every chain shifts its pattern | the partition's 8 chains (16,071 flops) on run P18's final netlist; the top's 38 on run T7's | `check-scan`, P18 (06c01f0) and T7 (87dda82) |
+| SLVT share | at most 25% of cells | 2.0% in the partition, 11.1% at the top | `check-cells`, P19 (8efff01) and T15 (dbf04f6) |
+| Scan flush | every chain shifts its pattern | the partition's 8 chains (16,092 flops) on run P19's final netlist; the top's 38 on run T7's | `check-scan`, P19 (8efff01) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run; window refill 4 cycles | `check-loops`, 5cad388 |
 | core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 239.5 to 245.7 ps at T19's global route (estimate); 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | flow, T19 (777d640); `check-clocks`, T15 (dbf04f6) |
 | core_clk window over every sink | at most 100 ps, ending by 600 ps | top's sinks 478.6 to 575.9 ps routed; through the hierarchy up to 677.5 ps, 198.9 ps of skew; 478.8 to 564.5 ps (85.7 ps) at global route (estimate) | `check-clocks` and `check-flat`, T15 (dbf04f6) |
@@ -51,22 +51,22 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
-| Coverage of the benches | 90% of lines and branches | top 99.5% and 99.1%, partition 98.9% and 98.2% | CI, 1d7d55b |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 26 and 18, partition 28 and 19 (top 27 and 18 again at 3c906e0) | CI, 1d7d55b |
+| Coverage of the benches | 90% of lines and branches | top 99.2% and 98.9%, partition 98.3% and 98.0% | CI, e29204e |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 16, partition 28 and 19 | CI, e29204e |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size, with a test for each of the five faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
+Closed: the specification, models, RTL and testbench at full size, with a test for each of the seven faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; every lane's spread at the partition's pins (run P19); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
 
 Open work, in the order it blocks sign-off:
 
-- The partition's `rx_lane1` (40.8 ps), core clock skew (97.3 ps) and utilization (61.7%) in run P18, and its hold repair at FF, which put delay cells on paths that missed setup at SS until the ECO (run P18: -130.6 ps at global route).
-- The top's global route on run T20's placement (run T21 did not converge; overflow at the read crossbar and under the partitions), then its setup at SS (run T19: -177.8 ps after hold repair at global route, led by the write windows' logic), with hold repair at FF that takes out its cells on setup-critical paths (commit f46a736, not yet past a top's global route).
+- An ECO of run P19's routed partition for its one setup endpoint, its clock-pin slew at TT and its slew after routing, then its core clock skew (107.6 ps) and utilization (61.1%), and its hold repair at FF, which put delay cells on paths that missed setup at SS until the ECO (run P19: -153.8 ps at global route).
+- The top on run P19's partition, whose outline has grown: its global route (run T21 did not converge, runs T22 and T23 overflowed more; run T24 in its record), then its setup at SS (run T19: -177.8 ps after hold repair at global route, led by the write windows' logic), with hold repair at FF that takes out its cells on setup-critical paths (commit f46a736, not yet past a top's global route).
 - The routed trunk under the triple-width rule on M6 and M7, the trunk buffers' supply pins in sign-off's grid and ir checks, and the flat per-lane spread from the top's pins: no run has routed them.
 - The sustained throughput with uniform destinations (2.903 and 2.900 against 3.0), and the top's cell count against sign-off's 51,000.
 - `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
 - Slew after routing (in the partition, see the table; 126 pins over at SS after run T15's ECO at the top), the top's clock-pin slew and its IR drop with the partitions' current.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P18 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 06c01f0, `.ci/run` passed all eight steps in 42 minutes 26 seconds from a clean clone with an empty HOME (at 4ccfa3e, 44 minutes 8 seconds). The commits after it change records, documents, `signoff/pending`, the partition's hand-off views and the top's tree-stage hook, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P19 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit e29204e, `.ci/run` passed all eight steps in 41 minutes 21 seconds from a clean clone with an empty HOME (at 06c01f0, 42 minutes 26 seconds). The commits after it change records, documents, `signoff/pending`, the testbench guide, the partition's hand-off views and the top's floorplan pins, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
