@@ -14,7 +14,7 @@ The RTL changed after its freeze for seven faults seen at the pins: the register
 
 The partition's hand-off views in `handoff/rua_port/` are run P19's, laid out on the mended RTL (commit 8efff01) with the flow of run P18. Every lane is met at the partition's pins (receive 19.0 to 33.1 ps, transmit 9.8 to 23.0 ps). Its recorded sign-off failed on one setup endpoint at SS (-2.4 ps, the `rxq_credit` input into its register, where the flow's own report gave +8.5 ps) and on clock-pin slew at TT (91.5 ps on 9 receive buffer registers), with slew after routing open (31 pins over at SS, the worst twelve on one buffer's net at up to 637.7 ps). Those now stand in pending rows, beside the core clock's skew in the partition (107.6 ps against 80) and the utilization window (61.1%); an ECO of the routed database for them has not been run. Run P19's partition is 188.784 x 95.58 um, larger than run P18's 188.46 x 95.31 um, since its core is sized from the synthesized cells (45,134). Run P18 (commit 06c01f0, the RTL before the last two mends) passed its slack and clocks checks with `rx_lane1` at 40.8 ps.
 
-No top exists of the present RTL past its tree stage. Runs T22 and T23 (with run P18's partition views) closed the rows under the bank cluster and then beside it, to keep the read crossbar's select gates off the banks' pins, and made global routing worse: a three-pass global route of the tree stage overflowed 5,240 and 26,111 times, against 1,744 for run T21. Run T24 keeps run T21's floorplan with the receive resets moved to the north edge above their partition pins (commits 96776dc to df0e0f6). Its tree stage missed setup at SS by 103.3 ps, and a three-pass global route of it overflowed 1,998 times: 852 on the trunk's center net under its triple-width rule, 891 where the banks' read data meets the read crossbar under the SRAMs, and no longer in a column through each partition. Its own global route was stopped with the session, so whether it converges is not known. The top's last global route that converged is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates); the last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
+No top exists of the present RTL past its tree stage. Runs T22 and T23 (with run P18's partition views) closed the rows under the bank cluster and then beside it, to keep the read crossbar's select gates off the banks' pins, and made global routing worse: a three-pass global route of the tree stage overflowed 5,240 and 26,111 times, against 1,744 for run T21. Run T24 keeps run T21's floorplan with the receive resets moved to the north edge above their partition pins (commits 96776dc to df0e0f6). Its tree stage missed setup at SS by 103.3 ps, and a three-pass global route of it overflowed 1,998 times: 852 on the trunk's center net under its triple-width rule, 891 where the banks' read data meets the read crossbar under the SRAMs, and no longer in a column through each partition. Its own global route had run 18 passes against overflow without converging when it was stopped with the session, so whether it converges is not known. The top's last global route that converged is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates); the last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
 
 The per-lane spread is also measured flat from the top's pins (`make check-flat-lanes`, also in `make signoff` and the top's hand-off), since the PHY connects there. No routed top exists of the present RTL; on run T20's placed top with the placement estimate and run P17's partition it repeats the partition's transmit misses in every copy, and `rx_lane1` comes to 40.1 ps (see the table). The cell ceilings are the specification's, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000 cells, and the top's count misses it.
 
