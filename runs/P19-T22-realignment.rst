@@ -69,7 +69,7 @@ A three-pass global route of the tree-stage database left 1,998 overflowed track
 - 891 lie at x = 450 to 550 um, y = 0 to 50 um, where the banks' read data meets the read crossbar's select gates in the strip under the SRAMs, as in run T21.
 - No column through a partition remains.
 
-The stage's own global route had run 18 passes against overflow in 26 minutes without converging when it was stopped with the session (run T19's converged in 24 passes, run T21's had not in 44); whether it converges is not known.
+The stage's own global route had run 18 passes against overflow in 26 minutes without converging when it was stopped with the session (run T19's converged in 24 passes, run T21's had not in 44); whether it converges is not known. Its tree-stage picture is ``runs/rua_top/T24_cts_clock.png``, where the worst path runs from the bin state at the cluster's middle to ``u_port3``'s credit registers 400 um east. No picture of run T23 was kept, since run T24 rebuilt its database.
 
 Not run
 -------
