@@ -294,10 +294,10 @@ module rua_peer #(
     if (burst_index != settings.burst_damaged) begin
       start_packet(count, 1'b1, 1'b1);
       if (burst_index > settings.burst_damaged) begin
-        foreach (send_updates[index]) status.burst_tags.push_back(int'(tag_of(send_updates[index])));
-      end
-      if (burst_index > settings.burst_damaged && burst_index <= settings.burst_damaged + settings.burst_excused) begin
-        foreach (send_updates[index]) board.excuse(send_updates[index]);
+        foreach (send_updates[index]) begin
+          status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+          if (burst_index <= settings.burst_damaged + settings.burst_excused) board.excuse(send_updates[index]);
+        end
       end
     end else begin
       logic [31:0] slice;
