@@ -1695,13 +1695,25 @@ module rua_tb;
     peer_config[port].hold = 1'b0;
   endtask
 
+  // Make the damaged lane late, early, or level with a later lane, and name the skew for the log
+  task automatic skew_shape(int port, int lane, int shape, int words, output string field);
+    int skew [4];
+    skew = '{0, 0, 0, 0};
+    case (shape)
+      0: skew[lane] = words;
+      1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = words;
+      default: skew[(lane + 1) % 4] = words;
+    endcase
+    set_skew(port, skew);
+    field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+  endtask
+
   // Damage the start code of packet k in one lane while an update of k carries a start code in that lane, with
   // packet k-1 before it and k+1 to k+3 behind it, all of 8 updates and back to back. Each seq class is swept
   // over every count, each count paired with another update at each skew of 0 to 2 words, and the cases are
   // shared out over the ports.
   task automatic payload_codes(int port, int lane);
     int offsets [5];
-    int skew [4];
     int update;
     int index;
     string field;
@@ -1716,16 +1728,8 @@ module rua_tb;
           index++;
           if (index % NUM_PORTS != port) continue;
 
-          // Make the damaged lane late, early, or level with a later lane
-          skew = '{0, 0, 0, 0};
-          case ((index / NUM_PORTS) % 3)
-            0: skew[lane] = spread;
-            1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = spread;
-            default: skew[(lane + 1) % 4] = spread;
-          endcase
-          set_skew(port, skew);
+          skew_shape(port, lane, (index / NUM_PORTS) % 3, spread, field);
           update = (count + 3 * kind + 5 * spread) % 8;
-          field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
           lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3, offsets[kind] == 0 && count == 8);
         end
       end
@@ -1734,14 +1738,7 @@ module rua_tb;
     // Copy the damaged packet's own header slice into each update in turn, which starts the packet with the
     // lane out of step when the copy comes within the skew allowance
     for (int update = 0; update < 8; update++) begin
-      skew = '{0, 0, 0, 0};
-      case ((update + port) % 3)
-        0: skew[lane] = 1;
-        1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = 2;
-        default: skew[(lane + 1) % 4] = 1;
-      endcase
-      set_skew(port, skew);
-      field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+      skew_shape(port, lane, (update + port) % 3, (update + port) % 3 == 1 ? 2 : 1, field);
       lane_error(port, lane, 8, 28, update, 0, field, 8, 1, 3, 1);
     end
     set_skew(port, '{0, 0, 0, 0});
