@@ -926,32 +926,48 @@ module rua_tb;
     drain();
   endtask
 
-  // Receive reset of one port in mid-packet
-  task automatic run_rx_reset();
+  // Receive reset of one port while its peer sends an update, and the link back up
+  task automatic receive_reset(int port);
     longint asserted;
     int restarts;
+    while (peer_state[port].pin_kind != HIT_UPDATE) @(posedge rx_fclk[port]);
+    #(0.2 * period_ns);
+    restarts = peer_state[port].restarts;
+    peer_config[port].check_tx = 1'b0;
+    rx_rst_n[port] = 1'b0;
+    asserted = cycle;
+    repeat (10) @(posedge rx_fclk[port]);
+    #(0.3 * period_ns);
+    rx_rst_n[port] = 1'b1;
+    cycles(40);
+    peer_config[port].check_tx = 1'b1;
+    wait_links(2000);
+    if (peer_state[port].restarts == restarts) fail($sformatf("peer %0d did not see its link restart", port));
+    board.allow_link_loss(port, asserted + 20, peer_state[port].up_cycle, LINK_LOSS,
+                          $sformatf("sent to port %0d while its link restarted", port));
+    allow_restart_loss(port, asserted - CHANNEL_WORDS - 40,
+                       $sformatf("sent by peer %0d but not committed before its receive reset", port));
+  endtask
+
+  // Receive resets in mid-packet
+  task automatic run_rx_reset();
     peer_config[2].skew = '{0, 1, 0, 0};
     startup();
     peer_traffic(4'hF, 1'b1, 100);
     cycles(2000);
 
     say("receive reset: port 2 in mid-packet, one word of lane skew");
-    while (peer_state[2].pin_kind != HIT_UPDATE) @(posedge rx_fclk[2]);
-    #(0.2 * period_ns);
-    restarts = peer_state[2].restarts;
-    peer_config[2].check_tx = 1'b0;
-    rx_rst_n[2] = 1'b0;
-    asserted = cycle;
-    repeat (10) @(posedge rx_fclk[2]);
-    #(0.3 * period_ns);
-    rx_rst_n[2] = 1'b1;
-    cycles(40);
-    peer_config[2].check_tx = 1'b1;
-    wait_links(2000);
-    if (peer_state[2].restarts == restarts) fail("peer 2 did not see its link restart");
-    board.allow_link_loss(2, asserted + 20, peer_state[2].up_cycle, LINK_LOSS, "sent to port 2 while its link restarted");
-    allow_restart_loss(2, asserted - CHANNEL_WORDS - 40, "sent by peer 2 but not committed before its receive reset");
+    receive_reset(2);
     cycles(2000);
+
+    // Every lane then hunts through update data, where each can mark a start code of its own, so the four heads
+    // can all differ before the lanes find a header together
+    say("receive reset: every port in turn, a start code in lane 0 or 2 of every update, up to two words of lane skew");
+    start_code_percent = 100;
+    for (int port = 0; port < NUM_PORTS; port++) set_skew(port, '{port % 3, 0, (port + 1) % 3, 1});
+    cycles(200);
+    for (int port = 0; port < NUM_PORTS; port++) receive_reset(port);
+    start_code_percent = 0;
     drain();
   endtask
 
