@@ -54,6 +54,7 @@ module rua_peer #(
   int follow_left;
   bit burst_going;
   int burst_index;
+  int gap_left;
   localparam int FAKE_HEADER_WORDS = 10;
 
   // Two channel delays, a packet and the DUT's receive path, with margin
@@ -130,6 +131,7 @@ module rua_peer #(
     follow_left = 0;
     burst_going = 1'b0;
     burst_index = 0;
+    gap_left = 0;
     watch_synced = 1'b0;
     watch_left = 0;
     watch_count = 0;
@@ -253,6 +255,12 @@ module rua_peer #(
       return;
     end
 
+    // Keep the lanes idle behind the damaged packet of a burst
+    if (burst_going && gap_left > 0) begin
+      gap_left--;
+      return;
+    end
+
     credit = int'($signed(peer_freed - sent_count));
     if (settings.burst.size() > 0 && (burst_going || burst_fits(credit, room))) begin
       send_burst();
@@ -286,7 +294,8 @@ module rua_peer #(
   endfunction
 
   // Send the next packet of a burst. One has one lane slice of its header damaged after its CRC was taken,
-  // so it must be dropped. The updates of the others must all arrive, and those behind it are listed.
+  // so it must be dropped, and can have idle words behind it. The updates of the others must all arrive, and
+  // those behind it are listed.
   function automatic void send_burst();
     int count;
     if (!burst_going) burst_index = 0;
@@ -306,6 +315,7 @@ module rua_peer #(
       slice = send_words[0][32*settings.burst_lane +: 32];
       send_words[0][32*settings.burst_lane +: 32] = slice ^ settings.burst_flip;
       foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
+      gap_left = settings.burst_gap;
       say($sformatf("peer %0d: header %h sent as %h in lane %0d", PORT, slice, slice ^ settings.burst_flip,
                     settings.burst_lane));
     end
@@ -379,6 +389,7 @@ module rua_peer #(
     freed_count = '0;
     expect_ack = status.dut_state == LINK_UP;
     burst_going = 1'b0;
+    gap_left = 0;
     status.restart_cycle = cycle;
     say($sformatf("peer %0d: restarts its link", PORT));
   endfunction

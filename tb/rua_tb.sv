@@ -1630,7 +1630,8 @@ module rua_tb;
   // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
   // An update of the damaged packet can carry a start code in the same lane.
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0);
+                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0,
+                            int gap = 0);
     int total;
     int left;
     int lost_packets;
@@ -1638,6 +1639,7 @@ module rua_tb;
     int updates;
     int counts [$];
     string code;
+    string lost_names;
     for (int index = 0; index < lead; index++) counts.push_back(8);
     counts.push_back(count);
     for (int index = 0; index < behind; index++) counts.push_back(8);
@@ -1661,6 +1663,7 @@ module rua_tb;
     peer_config[port].burst_code_count = code_count;
     peer_config[port].burst_code_ahead = code_ahead;
     peer_config[port].burst_excused = excused;
+    peer_config[port].burst_gap = gap;
     peer_config[port].burst = counts;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
@@ -1681,17 +1684,19 @@ module rua_tb;
     end while (left < peer_state[port].burst_tags.size() && waited < 400);
     total = peer_state[port].burst_tags.size() / 8;
     lost_packets = 0;
+    lost_names = "";
     for (int packet = excused; packet < total; packet++) begin
       for (int index = 8 * packet; index < 8 * packet + 8; index++) begin
         if (!board.records[peer_state[port].burst_tags[index]].delivered) begin
           lost_packets++;
+          lost_names = {lost_names, lost_names == "" ? "" : " and ", seq_name(packet + 1)};
           break;
         end
       end
     end
     if (lost_packets > 0) begin
-      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost%s",
-                     port, lane, field, code, lost_packets, total - excused,
+      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost, %s%s",
+                     port, lane, field, code, lost_packets, total - excused, lost_names,
                      excused > 0 ? $sformatf(" (the first %0d behind it not counted)", excused) : ""));
     end
   endtask
@@ -1711,14 +1716,19 @@ module rua_tb;
     peer_config[port].hold = 1'b0;
   endtask
 
-  // Make the damaged lane late, early, or level with a later lane, and name the skew for the log
+  // Make the damaged lane late, early, level with a later lane, or late with the lane before it, and name the skew
+  // for the log
   task automatic skew_shape(int port, int lane, int shape, int words, output string field);
     int skew [4];
     skew = '{0, 0, 0, 0};
     case (shape)
       0: skew[lane] = words;
       1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = words;
-      default: skew[(lane + 1) % 4] = words;
+      2: skew[(lane + 1) % 4] = words;
+      default: begin
+        skew[lane] = words;
+        skew[(lane + 3) % 4] = words;
+      end
     endcase
     set_skew(port, skew);
     field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
@@ -1760,8 +1770,24 @@ module rua_tb;
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
+  // Leave nine or ten idle words behind packet k, whose start code is damaged in one lane while update 6 or 7 carries
+  // in that lane a start code with the next seq and a count other than 8. The damaged lane and the lane before it
+  // are two words late, so the next header reaches the other lanes two words apart while that start code waits.
+  task automatic gap_code(int port, int lane);
+    int gap;
+    string field;
+    gap = 9 + port % 2;
+    skew_shape(port, lane, 3, 2, field);
+    field = $sformatf("%s, %0d idle words behind", field, gap);
+    lane_error(port, lane, 8, 28, 6 + port / 2, 1, field, 2 * port + 1, 1, 3, 0, gap);
+    set_skew(port, '{0, 0, 0, 0});
+  endtask
+
   // Single-lane header errors in each field, and a start code in update data behind a damaged start code
   task automatic lane_errors();
+    logic [31:0] data;
+    logic [31:0] realigns_before [NUM_PORTS];
+    logic [31:0] crc_before [NUM_PORTS];
     write_register(REG_TIMEOUT, 64);
     say("lane errors: one lane slice of a header damaged, two packets of 8 updates right behind it");
     fork
@@ -1800,6 +1826,26 @@ module rua_tb;
       payload_codes(3, 2);
     join
     cycles(300);
+
+    // The damaged packet never starts, so the other three lanes discard its ten words each and no CRC error is counted
+    say("lane errors: idle words behind a damaged packet whose payload carries a start code with the next seq");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_REALIGNS + port, realigns_before[port]);
+      read_register(REG_CRC_ERRORS + port, crc_before[port]);
+    end
+    fork
+      gap_code(0, 2);
+      gap_code(1, 0);
+      gap_code(2, 1);
+      gap_code(3, 2);
+    join
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_REALIGNS + port, data);
+      if (data - realigns_before[port] < 3 * 10) begin
+        fail($sformatf("REALIGNS[%0d] rose by %0d for a packet lost in three lanes", port, data - realigns_before[port]));
+      end
+      expect_register(REG_CRC_ERRORS + port, crc_before[port]);
+    end
   endtask
 
   // Delay from the cause of a link break to the DUT's first status packet, measured on quiet links

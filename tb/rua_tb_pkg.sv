@@ -248,7 +248,7 @@ package rua_tb_pkg;
     int hit_lane [$];
     int hit_bit [$];
 
-    // Packets sent back to back, of which one has one lane of its header damaged
+    // Packets sent back to back, of which one has one lane of its header damaged and can have idle words behind it
     int burst [$];
     int burst_damaged = 0;
     int burst_lane = 0;
@@ -257,6 +257,7 @@ package rua_tb_pkg;
     int burst_code_count = 0;
     int burst_excused = 0;
     int burst_code_ahead = 0;
+    int burst_gap = 0;
 
     // Start no packet, so that the lane skew can change on an idle channel
     bit hold = 1'b0;
