@@ -41,6 +41,7 @@ module rua_port_deframer (
   logic [3:0]        suspect;
   logic [3:0]        resolve_suspect;
   logic [3:0]        lost;
+  logic [3:0]        lost_ready;
   logic [7:0]        expected_seq;
   logic [2:0]        window;
   logic [3:0]        condemned;
@@ -129,6 +130,11 @@ module rua_port_deframer (
   assign ahead = single_seq == reference[15:8] + 8'd1;
   assign early = 4'(wait_count) + 4'd2 <= reference[23:20] && !overrun;
 
+  // When the wait runs out, a lane that lost the header discards its start code alone and the others wait again.
+  // That start code can have waited since before their next header arrived, which may so far have reached only the
+  // lanes without skew.
+  assign lost_ready = lane_ready & lost;
+
   // Choose the lanes to read
   always_comb begin
     drop = 4'd0;
@@ -149,7 +155,7 @@ module rua_port_deframer (
     end else if (all_ready) begin
       start_packet = fields_equal && marks_enough;
     end else if (wait_expired) begin
-      drop_start = lane_ready;
+      drop_start = lost_ready != 4'd0 ? lost_ready : lane_ready;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         drop[lane] = (head_valid[lane] && !head_code[lane]) || condemned[lane];
@@ -222,7 +228,7 @@ module rua_port_deframer (
         lost <= odd;
         expected_seq <= reference[15:8] + 8'd1;
         window <= early ? 3'(reference[23:20] - 4'(wait_count) - 4'd2) : 3'd0;
-      end else if (!in_packet && !resolving && !all_ready && wait_expired) begin
+      end else if (!in_packet && !resolving && !all_ready && wait_expired && lost_ready == 4'd0) begin
         lost <= (~lane_ready & (~lane_ready - 4'd1)) == 4'd0 ? single : 4'd0;
         expected_seq <= reference[15:8] + 8'd1;
         window <= reference[23:20] > 4'd6 && !overrun ? 3'(reference[23:20] - 4'd6) : 3'd0;
@@ -240,7 +246,7 @@ module rua_port_deframer (
       // code it lost, so when it differs from three equal heads, it alone discards.
       if (start_packet) begin
         suspect <= 4'd0;
-      end else if (!in_packet && !resolving && !all_ready && wait_expired) begin
+      end else if (!in_packet && !resolving && !all_ready && wait_expired && lost_ready == 4'd0) begin
         suspect <= ~lane_ready;
       end else if (resolving && resolve_suspect != 4'd0) begin
         suspect <= resolve_suspect;
