@@ -188,12 +188,14 @@ pointer crossing (Gray pointer, two synchronizer stages, head load)         4
 lane skew that the PHY may leave between the lanes of a link                2
 wait for an empty lane, four cycles and the cycle in which it ends          5
 peak in a lane that waits                                                   about 11
-second hold at the next header, behind a false start code with its seq     4
+second hold at the next header, behind a false start code with its seq      4
 peak after a second hold                                                    about 15
+second hold after idle words taken into a false start code's span           up to 10
+peak after that hold, from a drained FIFO                                   about 14
 depth                                                                       16
 ==========================================================================  ===========
 
-A word written on ``rx_fclk`` reaches the head on ``core_clk`` after about four cycles, so each lane holds about four words in steady operation, and the earliest lane of a link up to two more. When one lane loses a start code, the other lanes hold the next start code at their heads while the lost lane stays empty. They wait four cycles and drop their start code in the fifth, while a word of the packet arrives in each cycle, which brings them to about eleven words. They then discard the rest of that packet one word a cycle as its words and the next packet's still arrive one a cycle, so their level does not fall until idle words let the read side catch up. The lane that lost the start code discards its own words side by side with them. Only a start code with the next seq from the last words of the lost packet holds them again, at the next header, for up to four cycles (see Realignment), which brings them to about fifteen words. A copy of the damaged header slice can hold them about as long, and costs the next packet in any case. At full load an eight-word FIFO overflowed during the wait, dropped a word of the next packet and hunted past its start code, so the next packet was lost as well (testbench run ``+test=link_errors``). Sixteen words leave about five for drift and for that backlog after one hold, and about one after a second hold. A second realignment at full load before the backlog has drained is not covered by the margin, and the testbench spaces its full-load errors with short quiet periods for that reason.
+A word written on ``rx_fclk`` reaches the head on ``core_clk`` after about four cycles, so each lane holds about four words in steady operation, and the earliest lane of a link up to two more. When one lane loses a start code, the other lanes hold the next start code at their heads while the lost lane stays empty. They wait four cycles and drop their start code in the fifth, while a word of the packet arrives in each cycle, which brings them to about eleven words. They then discard the rest of that packet one word a cycle as its words and the next packet's still arrive one a cycle, so their level does not fall until idle words let the read side catch up. The lane that lost the start code discards its own words side by side with them. Only a start code with the next seq from the last words of the lost packet holds them again, at the next header, for up to four cycles (see Realignment), which brings them to about fifteen words. A copy of the damaged header slice can hold them about as long, and costs the next packet in any case. When idle words follow the lost packet, the read side drains the backlog in them before that hold, but the span of the start code can take in idle words, and the hold then lasts as many cycles as the span has words, plus the skew. A count of 7 or 8 over six to eight idle words holds the lanes without skew for about twelve cycles, which fills their FIFOs at full load, and the next packets overflow them. At full load an eight-word FIFO overflowed during the wait, dropped a word of the next packet and hunted past its start code, so the next packet was lost as well (testbench run ``+test=link_errors``). Sixteen words leave about five for drift and for that backlog after one hold, and about one after a second hold. A second realignment at full load before the backlog has drained is not covered by the margin, and the testbench spaces its full-load errors with short quiet periods for that reason.
 
 The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2 words in 1,024. The idle word that every transmitter sends at least once in 1,024 words is not written, so the read side always catches up.
 
@@ -204,9 +206,9 @@ A packet starts when all four heads are start codes with the same count, seq, re
 
 The four-cycle wait is counted in cycles in which at least one lane holds a start code, at least one lane is empty, and no lane holds a word that is not a start code. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. Right after a trailer, however, every lane of an aligned link shows the next header or nothing. A lane that shows data there joined the last packet late with a copy of its header and took the next header as data, so its words count as empty for the wait, and its arrival times are not used until the next packet starts. The other lanes then lose only their next packet. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
 
-A lane that has lost a start code hunts through the payload of that packet and can mark a start code there, with any count and seq. It can discard that start code and the words of its span only one a cycle, and the other lanes must not hold their heads meanwhile, because at full load each cycle of holding adds a word to their FIFOs. When three heads are equal and the fourth differs, every lane therefore discards its head, and the lanes discard their spans side by side. The three keep their heads only when the fourth is suspect, or when its seq is one ahead and it arrived late enough to be the next header. The next header reaches the head of a lane that lost a header of count N no earlier than N − 1 cycles after the others started to wait, because the packet takes N + 2 words and the lane can lead by two words of skew and a cycle of pointer crossing. Until the next packet starts, that lane discards on its own every start code that comes earlier or has another seq than the next one, so a start code from the payload is discarded as it arrives. A start code with the next seq from the last words of the payload is kept until the others reach their next header, since it may be that header. It then leads the lane's real header by two words at most, which bounds the second hold in Lane capture and elastic FIFOs.
+A lane that has lost a start code hunts through the payload of that packet and can mark a start code there, with any count and seq. It can discard that start code and the words of its span only one a cycle, and the other lanes must not hold their heads meanwhile, because at full load each cycle of holding adds a word to their FIFOs. When three heads are equal and the fourth differs, every lane therefore discards its head, and the lanes discard their spans side by side. The three keep their heads only when the fourth is suspect, or when its seq is one ahead and it arrived late enough to be the next header. The next header reaches the head of a lane that lost a header of count N no earlier than N − 1 cycles after the others started to wait, because the packet takes N + 2 words and the lane can lead by two words of skew and a cycle of pointer crossing. Until the next packet starts, that lane discards on its own every start code that comes earlier or has another seq than the next one, so a start code from the payload is discarded as it arrives. A start code with the next seq from the last words of the payload is kept until the others reach their next header, since it may be that header. When idle words follow the lost packet, the other lanes go empty while it is held, and the four-cycle wait starts. If the idle words outlast the wait, the start code is discarded among them, and the lane drains its span while the others are empty. Otherwise the wait can run out just after the next header has reached the lanes without skew but not yet a skewed lane. Only the lane that lost the header then discards its start code, and the others keep their heads and wait again, since their header came within the skew and the lane's real header follows the span of the discarded start code. Without idle words the kept start code leads the lane's real header by two words at most. With idle words behind the lost packet its span of count + 1 words can also take them in. This sets the second hold in Lane capture and elastic FIFOs.
 
-A copy of the damaged header slice that arrives during the wait looks like a skewed header, and a copy of the next header slice that arrives late enough looks like that header. The read side cannot tell either from the real one, and the packet after the damaged one is lost as well.
+A copy of the damaged header slice that arrives during the wait looks like a skewed header, and a copy of the next header slice that arrives late enough looks like that header. The read side cannot tell either from the real one, and the packet after the damaged one is lost as well. When idle words follow the damaged packet, a lane that took a copy of the next header slice writes them as payload and still holds words of the real next packet after the trailer. Those words count as empty for the wait, so the other lanes lose the packet after that too.
 
 Sequence numbers matter because a bit error that destroys one lane's start code leaves that lane waiting for the next one. Without seq, that lane would be one packet behind the others for good, and with equal counts every later packet would fail its CRC. With seq, the other lanes see that their heads are older and discard them until all four agree again.
 
