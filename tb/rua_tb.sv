@@ -926,32 +926,48 @@ module rua_tb;
     drain();
   endtask
 
-  // Receive reset of one port in mid-packet
-  task automatic run_rx_reset();
+  // Receive reset of one port while its peer sends an update, and the link back up
+  task automatic receive_reset(int port);
     longint asserted;
     int restarts;
+    while (peer_state[port].pin_kind != HIT_UPDATE) @(posedge rx_fclk[port]);
+    #(0.2 * period_ns);
+    restarts = peer_state[port].restarts;
+    peer_config[port].check_tx = 1'b0;
+    rx_rst_n[port] = 1'b0;
+    asserted = cycle;
+    repeat (10) @(posedge rx_fclk[port]);
+    #(0.3 * period_ns);
+    rx_rst_n[port] = 1'b1;
+    cycles(40);
+    peer_config[port].check_tx = 1'b1;
+    wait_links(2000);
+    if (peer_state[port].restarts == restarts) fail($sformatf("peer %0d did not see its link restart", port));
+    board.allow_link_loss(port, asserted + 20, peer_state[port].up_cycle, LINK_LOSS,
+                          $sformatf("sent to port %0d while its link restarted", port));
+    allow_restart_loss(port, asserted - CHANNEL_WORDS - 40,
+                       $sformatf("sent by peer %0d but not committed before its receive reset", port));
+  endtask
+
+  // Receive resets in mid-packet
+  task automatic run_rx_reset();
     peer_config[2].skew = '{0, 1, 0, 0};
     startup();
     peer_traffic(4'hF, 1'b1, 100);
     cycles(2000);
 
     say("receive reset: port 2 in mid-packet, one word of lane skew");
-    while (peer_state[2].pin_kind != HIT_UPDATE) @(posedge rx_fclk[2]);
-    #(0.2 * period_ns);
-    restarts = peer_state[2].restarts;
-    peer_config[2].check_tx = 1'b0;
-    rx_rst_n[2] = 1'b0;
-    asserted = cycle;
-    repeat (10) @(posedge rx_fclk[2]);
-    #(0.3 * period_ns);
-    rx_rst_n[2] = 1'b1;
-    cycles(40);
-    peer_config[2].check_tx = 1'b1;
-    wait_links(2000);
-    if (peer_state[2].restarts == restarts) fail("peer 2 did not see its link restart");
-    board.allow_link_loss(2, asserted + 20, peer_state[2].up_cycle, LINK_LOSS, "sent to port 2 while its link restarted");
-    allow_restart_loss(2, asserted - CHANNEL_WORDS - 40, "sent by peer 2 but not committed before its receive reset");
+    receive_reset(2);
     cycles(2000);
+
+    // Every lane then hunts through update data, where each can mark a start code of its own, so the four heads
+    // can all differ before the lanes find a header together
+    say("receive reset: every port in turn, a start code in lane 0 or 2 of every update, up to two words of lane skew");
+    start_code_percent = 100;
+    for (int port = 0; port < NUM_PORTS; port++) set_skew(port, '{port % 3, 0, (port + 1) % 3, 1});
+    cycles(200);
+    for (int port = 0; port < NUM_PORTS; port++) receive_reset(port);
+    start_code_percent = 0;
     drain();
   endtask
 
@@ -1614,7 +1630,8 @@ module rua_tb;
   // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
   // An update of the damaged packet can carry a start code in the same lane.
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0);
+                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0,
+                            int gap = 0);
     int total;
     int left;
     int lost_packets;
@@ -1622,6 +1639,7 @@ module rua_tb;
     int updates;
     int counts [$];
     string code;
+    string lost_names;
     for (int index = 0; index < lead; index++) counts.push_back(8);
     counts.push_back(count);
     for (int index = 0; index < behind; index++) counts.push_back(8);
@@ -1645,6 +1663,7 @@ module rua_tb;
     peer_config[port].burst_code_count = code_count;
     peer_config[port].burst_code_ahead = code_ahead;
     peer_config[port].burst_excused = excused;
+    peer_config[port].burst_gap = gap;
     peer_config[port].burst = counts;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
@@ -1665,17 +1684,19 @@ module rua_tb;
     end while (left < peer_state[port].burst_tags.size() && waited < 400);
     total = peer_state[port].burst_tags.size() / 8;
     lost_packets = 0;
+    lost_names = "";
     for (int packet = excused; packet < total; packet++) begin
       for (int index = 8 * packet; index < 8 * packet + 8; index++) begin
         if (!board.records[peer_state[port].burst_tags[index]].delivered) begin
           lost_packets++;
+          lost_names = {lost_names, lost_names == "" ? "" : " and ", seq_name(packet + 1)};
           break;
         end
       end
     end
     if (lost_packets > 0) begin
-      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost%s",
-                     port, lane, field, code, lost_packets, total - excused,
+      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost, %s%s",
+                     port, lane, field, code, lost_packets, total - excused, lost_names,
                      excused > 0 ? $sformatf(" (the first %0d behind it not counted)", excused) : ""));
     end
   endtask
@@ -1695,13 +1716,30 @@ module rua_tb;
     peer_config[port].hold = 1'b0;
   endtask
 
+  // Make the damaged lane late, early, level with a later lane, or late with the lane before it, and name the skew
+  // for the log
+  task automatic skew_shape(int port, int lane, int shape, int words, output string field);
+    int skew [4];
+    skew = '{0, 0, 0, 0};
+    case (shape)
+      0: skew[lane] = words;
+      1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = words;
+      2: skew[(lane + 1) % 4] = words;
+      default: begin
+        skew[lane] = words;
+        skew[(lane + 3) % 4] = words;
+      end
+    endcase
+    set_skew(port, skew);
+    field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+  endtask
+
   // Damage the start code of packet k in one lane while an update of k carries a start code in that lane, with
   // packet k-1 before it and k+1 to k+3 behind it, all of 8 updates and back to back. Each seq class is swept
   // over every count, each count paired with another update at each skew of 0 to 2 words, and the cases are
   // shared out over the ports.
   task automatic payload_codes(int port, int lane);
     int offsets [5];
-    int skew [4];
     int update;
     int index;
     string field;
@@ -1716,16 +1754,8 @@ module rua_tb;
           index++;
           if (index % NUM_PORTS != port) continue;
 
-          // Make the damaged lane late, early, or level with a later lane
-          skew = '{0, 0, 0, 0};
-          case ((index / NUM_PORTS) % 3)
-            0: skew[lane] = spread;
-            1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = spread;
-            default: skew[(lane + 1) % 4] = spread;
-          endcase
-          set_skew(port, skew);
+          skew_shape(port, lane, (index / NUM_PORTS) % 3, spread, field);
           update = (count + 3 * kind + 5 * spread) % 8;
-          field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
           lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3, offsets[kind] == 0 && count == 8);
         end
       end
@@ -1734,21 +1764,30 @@ module rua_tb;
     // Copy the damaged packet's own header slice into each update in turn, which starts the packet with the
     // lane out of step when the copy comes within the skew allowance
     for (int update = 0; update < 8; update++) begin
-      skew = '{0, 0, 0, 0};
-      case ((update + port) % 3)
-        0: skew[lane] = 1;
-        1: for (int other = 0; other < 4; other++) if (other != lane) skew[other] = 2;
-        default: skew[(lane + 1) % 4] = 1;
-      endcase
-      set_skew(port, skew);
-      field = $sformatf("start code, lane skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+      skew_shape(port, lane, (update + port) % 3, (update + port) % 3 == 1 ? 2 : 1, field);
       lane_error(port, lane, 8, 28, update, 0, field, 8, 1, 3, 1);
     end
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
+  // Leave nine or ten idle words behind packet k, whose start code is damaged in one lane while update 6 or 7 carries
+  // in that lane a start code with the next seq and a count other than 8. The damaged lane and the lane before it
+  // are two words late, so the next header reaches the other lanes two words apart while that start code waits.
+  task automatic gap_code(int port, int lane);
+    int gap;
+    string field;
+    gap = 9 + port % 2;
+    skew_shape(port, lane, 3, 2, field);
+    field = $sformatf("%s, %0d idle words behind", field, gap);
+    lane_error(port, lane, 8, 28, 6 + port / 2, 1, field, 2 * port + 1, 1, 3, 0, gap);
+    set_skew(port, '{0, 0, 0, 0});
+  endtask
+
   // Single-lane header errors in each field, and a start code in update data behind a damaged start code
   task automatic lane_errors();
+    logic [31:0] data;
+    logic [31:0] realigns_before [NUM_PORTS];
+    logic [31:0] crc_before [NUM_PORTS];
     write_register(REG_TIMEOUT, 64);
     say("lane errors: one lane slice of a header damaged, two packets of 8 updates right behind it");
     fork
@@ -1787,6 +1826,26 @@ module rua_tb;
       payload_codes(3, 2);
     join
     cycles(300);
+
+    // The damaged packet never starts, so the other three lanes discard its ten words each and no CRC error is counted
+    say("lane errors: idle words behind a damaged packet whose payload carries a start code with the next seq");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_REALIGNS + port, realigns_before[port]);
+      read_register(REG_CRC_ERRORS + port, crc_before[port]);
+    end
+    fork
+      gap_code(0, 2);
+      gap_code(1, 0);
+      gap_code(2, 1);
+      gap_code(3, 2);
+    join
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_REALIGNS + port, data);
+      if (data - realigns_before[port] < 3 * 10) begin
+        fail($sformatf("REALIGNS[%0d] rose by %0d for a packet lost in three lanes", port, data - realigns_before[port]));
+      end
+      expect_register(REG_CRC_ERRORS + port, crc_before[port]);
+    end
   endtask
 
   // Delay from the cause of a link break to the DUT's first status packet, measured on quiet links
