@@ -28,7 +28,7 @@ UTILIZATION_TOLERANCE = 3.0
 KEEPOUT_WIDTH = 10.0
 KEEPOUT_DEPTH = 4.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
-MACRO_ORIENTS = {"fakeram_256x128": {"R0", "MY"}, "rua_port": {"R0"}}
+MACRO_ORIENTS = {"fakeram_256x128": {"MX", "R180"}, "rua_port": {"R0"}}
 CHANNEL_MAX = 12.0
 NON_SCAN_FLOPS = r"DFFASRHQN.*"
 
@@ -218,8 +218,8 @@ def main():
         print(f"check_floorplan: planted {term.getName()} on the north edge")
     elif args.plant == "macro_orient":
         victim = next(inst for inst in block.getInsts() if inst.getMaster().getName() in MACRO_ORIENTS)
-        victim.setOrient("MX")
-        print(f"check_floorplan: planted {victim.getName()} in MX")
+        victim.setOrient("R90")
+        print(f"check_floorplan: planted {victim.getName()} in R90")
 
     elif args.plant == "chain_mix":
         cache = {}

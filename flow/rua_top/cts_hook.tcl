@@ -267,20 +267,28 @@ proc build_trunk {} {
   puts "cts: trunk of $count buffers ($::env(TRUNK_BUFFER)) to [join $ends {, }]"
 }
 
-# Route the trunk under its wide rule, but for the center's input net, whose three loads stand side
-# by side on the trunk's row. Under the rule that net kept global route's overflow for 50 passes
-# before the router dropped the rule on it alone (run T19's first try).
+# Route the trunk under its wide rule, but for the center buffer's two nets, whose pins stand side by
+# side with both taps on the trunk's row. Under the rule the input net kept global route's overflow
+# for 50 passes before the router dropped the rule on it alone (run T19's first try), and the output
+# net alone put 852 overflowed tracks in the three gcells round the center (run T24).
 proc route_trunk {} {
   create_ndr -name core_clk_trunk -width $::env(TRUNK_NDR) -spacing $::env(TRUNK_NDR)
+  set center [[ord::get_db_block] findInst core_clk_trunk_center]
+  set center_nets {}
+  foreach iterm [$center getITerms] {
+    if {[$iterm getNet] ne "NULL" && [string match core_clk_trunk_* [[$iterm getNet] getName]]} {
+      lappend center_nets [[$iterm getNet] getName]
+    }
+  }
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {[string match core_clk_trunk_* $name] && $name ne "core_clk_trunk_center_in"} {
+    if {[string match core_clk_trunk_* $name] && [lsearch -exact $center_nets $name] < 0} {
       assign_ndr -ndr core_clk_trunk -net $name
       incr count
     }
   }
-  puts "cts: $count trunk nets given the rule $::env(TRUNK_NDR)"
+  puts "cts: $count trunk nets given the rule $::env(TRUNK_NDR), the center's [join $center_nets { and }] left on the default"
 }
 
 if {[[ord::get_db_block] findInst core_clk_trunk_root] eq "NULL"} {

@@ -109,12 +109,17 @@ for inst in ports[:2]:
     place(inst, x, "R0")
     x += port_width + port_channel
 
-# Place the SRAM pairs, pins facing the pair channel
+# Place the SRAM pairs, pins facing the pair channel and read data pins at the north end
+# Unflipped, the read data pins lie along the south 37 um of each macro, and the placer packed the
+# read crossbar's select gates among them (2,581 cells in the strip under the SRAMs, run T21). Their
+# wires to the other banks then ran over the SRAMs, where M6 is the only free horizontal layer, and
+# global routing overflowed there in every run from T21 to T24. Flipped, the read data leaves next
+# to the crossbar north of the cluster, and the address, control and clock pins face the strip.
 for pair in range(pairs):
     west, east = srams[2 * pair], srams[2 * pair + 1]
-    place(west, x, "MY")
+    place(west, x, "R180")
     x += sram_width + pair_channel
-    place(east, x, "R0")
+    place(east, x, "MX")
     x += sram_width + pair_gap
 cluster_x1 = x - pair_gap
 
