@@ -218,6 +218,7 @@ def main():
         print(f"check_floorplan: planted {term.getName()} on the north edge")
     elif args.plant == "macro_orient":
         victim = next(inst for inst in block.getInsts() if inst.getMaster().getName() in MACRO_ORIENTS)
+        victim.setPlacementStatus("PLACED")
         victim.setOrient("R90")
         print(f"check_floorplan: planted {victim.getName()} in R90")
 
