@@ -71,7 +71,7 @@ SRAM clock pins                 45 ps ahead of the top registers' mean      a br
 Window                          at most 100 ps, ending by 600 ps            ``check-clocks``, ``check-flat``
 ==============================  ==========================================  ==============================================
 
-The trunk is built in the tree stage before the tree (``flow/rua_top/cts_hook.tcl``). A root buffer stands under the clock pin, and a center buffer on the axis of the partitions' clock pins, 8 um above them. From the center, two mirrored branches of repeaters at most 160 um apart end in a buffer over the middle of each pair of partitions, which drives one leaf buffer over each partition's clock pin. Each partition's clock pin lies 2.16 um east of the middle of its north edge, so the axis lies 2.16 um east of the die's center line, and the trunk is symmetric about it. Its buffers are ``BUFx24_ASAP7_75t_SL`` placed as FIRM, and its nets are routed at triple width and spacing on M6 and M7: the kit's W.3 rules bar widths that are even multiples of the minimum, which run T15's double-width trunk broke at 33 places in sign-off's DRC deck. From global route on, every clock net that drives no register, the trunk among them, routes on M6 and M7 (``CLOCK_ROUTE_LAYERS``); the short nets from the leaf buffers to the partitions' pins take the signal layers. On M4 to M7, global route had put the trunk on M4 and M5 and up to 37 um out of its row. The tree builder never sees the trunk: the partitions' clock pins and the trunk's root are joined after the tree, so the trunk is not buffered again.
+The trunk is built in the tree stage before the tree (``flow/rua_top/cts_hook.tcl``). A root buffer stands under the clock pin, and a center buffer on the axis of the partitions' clock pins, 8 um above them. From the center, two mirrored branches of repeaters at most 160 um apart end in a buffer over the middle of each pair of partitions, which drives one leaf buffer over each partition's clock pin. Each partition's clock pin lies 2.16 um east of the middle of its north edge, so the axis lies 2.16 um east of the die's center line, and the trunk is symmetric about it. Its buffers are ``BUFx24_ASAP7_75t_SL`` placed as FIRM, and its nets, but for the two on the center buffer whose pins stand side by side with both taps, are routed at triple width and spacing on M6 and M7: the kit's W.3 rules bar widths that are even multiples of the minimum, which run T15's double-width trunk broke at 33 places in sign-off's DRC deck. From global route on, every clock net that drives no register, the trunk among them, routes on M6 and M7 (``CLOCK_ROUTE_LAYERS``); the short nets from the leaf buffers to the partitions' pins take the signal layers. On M4 to M7, global route had put the trunk on M4 and M5 and up to 37 um out of its row. The tree builder never sees the trunk: the partitions' clock pins and the trunk's root are joined after the tree, so the trunk is not buffered again.
 
 The partitions' insertion in the table comes from the clock report of the partition's SS timing view, which the tree stage reads. The partition's tree is not changed for the top, so its 73.4 ps of skew takes most of the window, and the top's registers are centered on the partitions' mean.
 
@@ -571,7 +571,7 @@ The die grew from the plan with the measured partition outline, since the partit
 
 Along its south edge, from west to east, lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, each partition facing its PHY and raised 4 um above the core edge. The channels beside the partitions are 8 um wide and the ends about 2 um. The host port, the register port, ``core_clk`` and scan enter on the north edge near the middle. The band of about 100 um above the partitions and the cluster holds the write windows, the crossbars, the bin state and the schedulers, around the cluster. The strip below each partition holds the top's lane buffers.
 
-The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 84.0 um with its pins and supply rails on M4 along its west edge. In each pair the west macro is mirrored (MY) and the east one is not (R0), so that both face one channel that holds their input registers and hold buffers. The floorplan script gives these pair channels whatever the south row leaves after the partitions, their channels and the SRAMs, which is 20.4 um each at this die width, and the cluster comes to 218.2 um. A pair channel holds cells, so it is not one of the plain channels that the 12 um limit applies to. With the placer free to fill them, the pair channels took the read crossbar and bank channel logic and global routing overflowed 6,871 edges around them (run T5); with soft blockages over them, routing had no overflow but the read crossbar's first registers moved north of the cluster and missed setup by 556 ps (run T6). Only the banks' own input and output registers belong in the channels. The macros keep R0 or MY, because rotation would put their M4 pins and rails across the tracks.
+The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 84.0 um with its pins and supply rails on M4 along its west edge. In each pair the west macro is turned by 180 degrees (R180) and the east one is mirrored about its horizontal axis (MX), so that both face one channel that holds their input registers and hold buffers, and both have their read data pins at the north end, next to the read crossbar. Their address, control and clock pins then face the strip under the cluster. The floorplan script gives these pair channels whatever the south row leaves after the partitions, their channels and the SRAMs, which is 20.4 um each at this die width, and the cluster comes to 218.2 um. A pair channel holds cells, so it is not one of the plain channels that the 12 um limit applies to. With the placer free to fill them, the pair channels took the read crossbar and bank channel logic and global routing overflowed 6,871 edges around them (run T5); with soft blockages over them, routing had no overflow but the read crossbar's first registers moved north of the cluster and missed setup by 556 ps (run T6). Only the banks' own input and output registers belong in the channels. The macros keep MX or R180, because a quarter turn would put their M4 pins and rails across the tracks.
 
 Port partition
 ~~~~~~~~~~~~~~
