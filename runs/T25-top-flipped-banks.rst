@@ -29,4 +29,26 @@ The overflow that remains in run T25 names the bank channel's nets most often (1
 Global route
 ------------
 
-Run T25's own global route (eight threads) converged after 10 of its 50 extra passes against overflow, in 8 minutes 54 seconds, with no overflow and 14.0% of the routing resources used.
+Run T25's own global route (eight threads) converged after 10 of its 50 extra passes against overflow, in 8 minutes 54 seconds, with no overflow and 14.0% of the routing resources used (M2 19.7%, M4 18.7%, M6 18.3%). Before any repair, setup at SS was -284.6 ps (TNS -91.4 ns), led by the register port's ``access_addr`` into the register file's ``read_data``, which crosses from cfg_clk within its 1 ns bound. The stage's slew repair, setup repair (five passes) and hold sessions took 75 minutes for the first two and 6 and 30 minutes for the hold sessions at SS and at FF with SS, which put in 1,034 and 996 hold cells and took 14 cells out of setup-critical paths. The stage's own reports on the global-route estimate (``runs/rua_top/T25_grt_excerpt.txt``):
+
+============================================  ==============  ==============
+Figure, global route after its repairs        Run T19         Run T25
+============================================  ==============  ==============
+setup at SS (ps)                              -177.8          -121.7
+TNS at SS (ns)                                -67.9           -59.2
+hold at FF (ps)                               -46.6           -21.3
+hold at SS (ps)                               not reported    +2.1
+trunk at the partitions' pins (ps)            239.5 to 245.7  309.5 to 322.6
+the top's registers (ps)                      not reported    558.2 to 697.0
+SRAM clock pins (ps)                          not reported    585.7 to 594.7
+============================================  ==============  ==============
+
+The worst setup paths at SS now end on the bank channel's write data registers (``u_bank_channel/wdata_n_q[79]``), which the flip has put in the strip under the cluster, 84 um below the write windows; in cfg_clk the register file's ``read_data[15]`` misses by 46.3 ps. The worst hold misses at FF are on ``gen_window[4].u_window/in_taken`` and the bank channel's write data (-21.3 and -20.4 ps). The trunk reaches the partitions about 70 ps later than run T19's, and the top's registers end up to 97 ps past the 600 ps insertion target, so the tree's balance on the routes needs work before the clock targets can be met. The picture of the global route is ``runs/rua_top/T25_grt_clock.png``: the trunk's segments and end branches step north round the logic beside the cluster instead of running straight along their row, which accounts for part of the later trunk.
+
+Run T25 was stopped as its detailed routing began, since the RTL had changed again (commit e526244, a mend in the partition's deframer) and the partition's views will change with its next layout, so this top would be placed again in any case. Run T26 was stopped after its tree stage and its diagnostic global route.
+
+Not run
+-------
+
+- Detailed routing, the final stage, sign-off and the flat checks of run T25.
+- A top on the partition's routed ECO of run P19, or on the RTL of commit e526244.
