@@ -4,17 +4,17 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P19; runs P18's, P17's, P16's, P15's, P14's and P11's are `runs/rua_port/P18_final.png`, `P17_final.png`, `P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png`, runs T22's and T24's tree stages in `runs/rua_top/T22_cts_clock.png` and `T24_cts_clock.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
+The port partition after routing and fill (run P19; runs P18's, P17's, P16's, P15's, P14's and P11's are `runs/rua_port/P18_final.png`, `P17_final.png`, `P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png`, runs T22's and T24's tree stages in `runs/rua_top/T22_cts_clock.png` and `T24_cts_clock.png`, run T25's tree stage and global route in `runs/rua_top/T25_cts_clock.png` and `T25_grt_clock.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
 
 ## Status
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date at the commit that records run P19's sign-off and runs T22 to T24 (after 904037a), with the limits of the specification as locked.
 
-The RTL changed after its freeze for seven faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`). Each has a test in the testbench that failed before its mend. A start code in a damaged packet's data that copies that packet's own header slice, or the next packet's, can still cost the next packet, as the interface states. The continuous integration run of commit e29204e passed all eight steps in 41 minutes 21 seconds from a clean clone with an empty HOME. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
+The RTL changed after its freeze for eight faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`); then the loss of the next packet when idle words follow a damaged packet whose data carries a start code with the next seq in that lane (commit e526244, found by the testbench case of commit 9de3e40). Each has a test in the testbench that failed before its mend. Three single-lane inputs can still cost an undamaged packet, as the interface states (Receiving): a copy of the next packet's header slice in the damaged packet's data (with idle words behind, the packet after it too), a copy of the damaged packet's own header slice during the four-cycle wait, and a start code with the next seq and a count of 7 or 8 in the last two updates with six to eight idle words behind. No layout has been made of the RTL of commit e526244: every figure of a layout below is of the RTL before it. The continuous integration run of commit e29204e passed all eight steps in 41 minutes 21 seconds from a clean clone with an empty HOME. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
 
 The partition's hand-off views in `handoff/rua_port/` are run P19's, laid out on the mended RTL (commit 8efff01) with the flow of run P18. Every lane is met at the partition's pins (receive 19.0 to 33.1 ps, transmit 9.8 to 23.0 ps). Its recorded sign-off failed on one setup endpoint at SS (-2.4 ps, the `rxq_credit` input into its register, where the flow's own report gave +8.5 ps) and on clock-pin slew at TT (91.5 ps on 9 receive buffer registers), with slew after routing open (31 pins over at SS, the worst twelve on one buffer's net at up to 637.7 ps). Those now stand in pending rows, beside the core clock's skew in the partition (107.6 ps against 80) and the utilization window (61.1%); an ECO of the routed database for them has not been run. Run P19's partition is 188.784 x 95.58 um, larger than run P18's 188.46 x 95.31 um, since its core is sized from the synthesized cells (45,134). Run P18 (commit 06c01f0, the RTL before the last two mends) passed its slack and clocks checks with `rx_lane1` at 40.8 ps.
 
-No top exists of the present RTL past its tree stage. Runs T22 and T23 (with run P18's partition views) closed the rows under the bank cluster and then beside it, to keep the read crossbar's select gates off the banks' pins, and made global routing worse: a three-pass global route of the tree stage overflowed 5,240 and 26,111 times, against 1,744 for run T21. Run T24 keeps run T21's floorplan with the receive resets moved to the north edge above their partition pins (commits 96776dc to df0e0f6). Its tree stage missed setup at SS by 103.3 ps, and a three-pass global route of it overflowed 1,998 times: 852 on the trunk's center net under its triple-width rule, 891 where the banks' read data meets the read crossbar under the SRAMs, and no longer in a column through each partition. Its own global route had run 18 passes against overflow without converging when it was stopped with the session, so whether it converges is not known. The top's last global route that converged is run T19 (record `runs/T19-top-grant-stage.rst`), which missed setup at SS by 177.8 ps after hold repair and hold at FF by 46.6 ps (estimates); the last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
+No routed top exists of the present RTL. Run T25 (commit 8551f33, on run P19's partition views before its ECO) flips the SRAMs vertically, the west one of each pair to R180 and the east one to MX, so that their read data pins face the read crossbar north of the cluster, and leaves the trunk's center nets off the triple-width rule (record `runs/T25-top-flipped-banks.rst`). A three-pass global route of its tree stage overflowed 256 times, against 1,998 for run T24 and 760 for run T26, which made the second change alone, and its own global route converged after 10 extra passes with no overflow. After that stage's repairs it misses setup at SS by 121.7 ps (TNS -59.2 ns), led by the bank channel's write data registers that the flip has put in the strip under the cluster, and hold at FF by 21.3 ps (estimates). On the global routes the trunk reaches the partitions at 309.5 to 322.6 ps and the top's registers end at 697.0 ps. Run T25 was stopped as detailed routing began, since the partition's next layout on the RTL of commit e526244 will change its views. The last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
 
 The per-lane spread is also measured flat from the top's pins (`make check-flat-lanes`, also in `make signoff` and the top's hand-off), since the PHY connects there. No routed top exists of the present RTL; on run T20's placed top with the placement estimate and run P17's partition it repeats the partition's transmit misses in every copy, and `rx_lane1` comes to 40.1 ps (see the table). The cell ceilings are the specification's, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000 cells, and the top's count misses it.
 
@@ -39,15 +39,15 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | SLVT share | at most 25% of cells | 2.0% in the partition, 11.1% at the top | `check-cells`, P19 (8efff01) and T15 (dbf04f6) |
 | Scan flush | every chain shifts its pattern | the partition's 8 chains (16,092 flops) on run P19's final netlist; the top's 38 on run T7's | `check-scan`, P19 (8efff01) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run; window refill 4 cycles | `check-loops`, 5cad388 |
-| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 239.5 to 245.7 ps at T19's global route (estimate); 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | flow, T19 (777d640); `check-clocks`, T15 (dbf04f6) |
-| core_clk window over every sink | at most 100 ps, ending by 600 ps | top's sinks 478.6 to 575.9 ps routed; through the hierarchy up to 677.5 ps, 198.9 ps of skew; 478.8 to 564.5 ps (85.7 ps) at global route (estimate) | `check-clocks` and `check-flat`, T15 (dbf04f6) |
-| Top cells, own | about 17,000; ceiling 34,000 (51,000 with sign-off's margin) | 74,564 synthesized, a miss | synthesis, T20 (1d7d55b) |
+| core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 309.5 to 322.6 ps at T25's global route, a miss (estimate); 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | flow, T25 (8551f33); `check-clocks`, T15 (dbf04f6) |
+| core_clk window over every sink | at most 100 ps, ending by 600 ps | top's registers 558.2 to 697.0 ps, SRAMs 585.7 to 594.7 ps and the partitions' registers 544.0 to 664.7 ps at T25's global route, a miss (estimates); top's sinks 478.6 to 575.9 ps routed in T15, through the hierarchy up to 677.5 ps, 198.9 ps of skew | flow, T25 (8551f33); `check-clocks` and `check-flat`, T15 (dbf04f6) |
+| Top cells, own | about 17,000; ceiling 34,000 (51,000 with sign-off's margin) | 74,564 synthesized, a miss | synthesis, T25 (8551f33) |
 | Top utilization | 46%, within 3 points | 47.5% routed | `check-cells`, T15 (dbf04f6) |
 | Top die area | at most 212,000 um² | 205,047 um², 1007.2 x 203.6 um | sign-off of T7 (87dda82) |
 | Top IR drop | 1.5% of the supply | 0.97% VDD, 0.92% VSS, with the partitions drawing no current | sign-off, T7 (87dda82) |
-| Top setup slack | 0 at sign-off | -149.7 ps (SS) at T19's global route, -113.9 ps on core_clk (estimates); -164.1 ps (SS) after T15's ECO | flow, T19 (777d640); final stage, T15 (dbf04f6) |
-| Top hold slack | 0 at sign-off | -22.9 ps (SS), -48.0 ps (FF) after the ECO | final stage, T15 (dbf04f6) |
-| Top detailed route | no violations | 9 Rect Only on M5 on the trunk after 64 iterations in 179 minutes (T7: none, 50 minutes) | T15 (dbf04f6) |
+| Top setup slack | 0 at sign-off | -121.7 ps (SS) at T25's global route after its repairs (estimate); -164.1 ps (SS) after T15's ECO | flow, T25 (8551f33); final stage, T15 (dbf04f6) |
+| Top hold slack | 0 at sign-off | +2.1 ps (SS), -21.3 ps (FF) at T25's global route (estimates); -22.9 ps (SS), -48.0 ps (FF) after T15's ECO | flow, T25 (8551f33); final stage, T15 (dbf04f6) |
+| Top global and detailed route | no overflow, no violations | T25's global route: no overflow after 10 extra passes in 8 minutes 54 seconds, not routed in detail; T15: 9 Rect Only on M5 on the trunk after 64 iterations in 179 minutes | T25 (8551f33), T15 (dbf04f6) |
 | core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
@@ -55,16 +55,16 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 16, partition 28 and 19 | CI, e29204e |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size, with a test for each of the seven faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; every lane's spread at the partition's pins (run P19); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
+Closed: the specification, models, RTL and testbench at full size, with a test for each of the eight faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; every lane's spread at the partition's pins (run P19); the top's global route without overflow (run T25); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
 
 Open work, in the order it blocks sign-off:
 
-- An ECO of run P19's routed partition for its one setup endpoint, its clock-pin slew at TT and its slew after routing, then its core clock skew (107.6 ps) and utilization (61.1%), and its hold repair at FF, which put delay cells on paths that missed setup at SS until the ECO (run P19: -153.8 ps at global route).
-- The top on run P19's partition, whose outline has grown: its global route (run T21 did not converge, runs T22 and T23 overflowed more; run T24 in its record), then its setup at SS (run T19: -177.8 ps after hold repair at global route, led by the write windows' logic), with hold repair at FF that takes out its cells on setup-critical paths (commit f46a736, not yet past a top's global route).
-- The routed trunk under the triple-width rule on M6 and M7, the trunk buffers' supply pins in sign-off's grid and ir checks, and the flat per-lane spread from the top's pins: no run has routed them.
+- A layout of the partition on the RTL of commit e526244, with the routed ECO stage, then its sign-off; its core clock skew and utilization (run P19: 107.6 ps and 61.1%).
+- The top on that partition's views with run T25's floorplan: its setup at SS (run T25: -121.7 ps at global route, led by the bank channel's write data registers in the strip under the cluster), hold at FF, the tree's balance on the routes (the trunk at 309.5 to 322.6 ps, the top's registers up to 697.0 ps), detailed routing, the final stage, sign-off and the flat checks.
+- The routed trunk under the triple-width rule on M6 and M7 and the trunk buffers' supply pins in sign-off's grid and ir checks: no run has routed them.
 - The sustained throughput with uniform destinations (2.903 and 2.900 against 3.0), and the top's cell count against sign-off's 51,000.
 - `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
-- Slew after routing (in the partition, see the table; 126 pins over at SS after run T15's ECO at the top), the top's clock-pin slew and its IR drop with the partitions' current.
+- The top's slew after routing (126 pins over at SS after run T15's ECO), its clock-pin slew and its IR drop with the partitions' current.
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P19 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit e29204e, `.ci/run` passed all eight steps in 41 minutes 21 seconds from a clean clone with an empty HOME (at 06c01f0, 42 minutes 26 seconds). The commits after it change records, documents, `signoff/pending`, the testbench guide, the partition's hand-off views and the top's floorplan pins, which CI does not run. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
