@@ -294,14 +294,16 @@ module rua_peer #(
   endfunction
 
   // Send the next packet of a burst. One has one lane slice of its header damaged after its CRC was taken,
-  // so it must be dropped, and can have idle words behind it. The updates of the others must all arrive, and
-  // those behind it are listed.
+  // so it must be dropped, and can have idle words behind it. The packet right behind it can carry a start code
+  // in the same lane. The updates of the others must all arrive, and those behind it are listed.
   function automatic void send_burst();
     int count;
     if (!burst_going) burst_index = 0;
     count = settings.burst.pop_front();
     if (burst_index != settings.burst_damaged) begin
-      start_packet(count, 1'b1, 1'b1);
+      start_packet(count, 1'b1, 1'b1, settings.burst_lane,
+                   burst_index == settings.burst_damaged + 1 ? settings.burst_next_update : -1,
+                   settings.burst_next_ahead, settings.burst_next_count);
       if (burst_index > settings.burst_damaged) begin
         foreach (send_updates[index]) begin
           status.burst_tags.push_back(int'(tag_of(send_updates[index])));

@@ -969,6 +969,13 @@ module rua_tb;
     for (int port = 0; port < NUM_PORTS; port++) receive_reset(port);
     start_code_percent = 0;
     drain();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      logic [31:0] realigns;
+      logic [31:0] crc_errors;
+      read_register(REG_REALIGNS + port, realigns);
+      read_register(REG_CRC_ERRORS + port, crc_errors);
+      say($sformatf("receive reset: port %0d, REALIGNS %0d, CRC_ERRORS %0d", port, realigns, crc_errors));
+    end
   endtask
 
   // Bit errors on the lanes
@@ -1631,7 +1638,7 @@ module rua_tb;
   // An update of the damaged packet can carry a start code in the same lane.
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
                             string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0,
-                            int gap = 0);
+                            int gap = 0, int next_update = -1, int next_count = 0, int next_ahead = 0);
     int total;
     int left;
     int lost_packets;
@@ -1664,6 +1671,9 @@ module rua_tb;
     peer_config[port].burst_code_ahead = code_ahead;
     peer_config[port].burst_excused = excused;
     peer_config[port].burst_gap = gap;
+    peer_config[port].burst_next_update = next_update;
+    peer_config[port].burst_next_count = next_count;
+    peer_config[port].burst_next_ahead = next_ahead;
     peer_config[port].burst = counts;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
@@ -1846,6 +1856,27 @@ module rua_tb;
       end
       expect_register(REG_CRC_ERRORS + port, crc_before[port]);
     end
+    cycles(300);
+
+    // The first start code takes k+1's header into its payload and the second then ends k+1 as damaged. Until k+2's
+    // header is in, the lane that holds the second start code must wait for the other three, as no trailer was read.
+    say("lane errors: a start code in the damaged packet that spans the next header, and another in that packet");
+    fork
+      double_code(0);
+      double_code(1);
+      double_code(2);
+      double_code(3);
+    join
+  endtask
+
+  // Damage packet k's start code in lane 1 while its update 1 carries a start code of count 8 in that lane, and
+  // update 5, 6 or 7 of k+1 a copy of k+3's header slice. k+1 and k+2 are lost, and k+3 and k+4 must arrive.
+  task automatic double_code(int port);
+    string field;
+    skew_shape(port, 1, port % 3, 1 + port % 3 % 2, field);
+    field = $sformatf("%s, a copy of the header slice of k+3 in update %0d of k+1", field, 5 + port % 3);
+    lane_error(port, 1, 8, 28, 1, 100, field, 8, 1, 4, 2, 0, 5 + port % 3, 8, 2);
+    set_skew(port, '{0, 0, 0, 0});
   endtask
 
   // Delay from the cause of a link break to the DUT's first status packet, measured on quiet links

@@ -258,6 +258,9 @@ package rua_tb_pkg;
     int burst_excused = 0;
     int burst_code_ahead = 0;
     int burst_gap = 0;
+    int burst_next_update = -1;
+    int burst_next_count = 0;
+    int burst_next_ahead = 0;
 
     // Start no packet, so that the lane skew can change on an idle channel
     bit hold = 1'b0;
