@@ -1,5 +1,5 @@
 Runs P17, P18 and T21: the partition's lane cells, and the top's global route
-============================================================================
+=============================================================================
 
 Run P16 laid out the partition on the repaired RTL of commit 1d7d55b and missed three lane spreads that run P15 had met (``rx_lane0`` 129.9 ps, ``rx_lane1`` 126.7 ps, ``tx_lane0`` 54.1 ps at SS), with the core clock's skew at 84.8 ps against 80. The RTL did not change in these runs: every change is in the partition's flow, and runs P17 and P18 start from run P16's placement and scan stitching (stamps unchanged), at the tree stage. Run T21 takes run T20's placed top on with run P16's partition views.
 
@@ -41,7 +41,7 @@ The receive lanes are met. The transmit lanes are not: per bit on ``final.odb``,
 Sign-off of run P17 (``make handoff`` with ``HANDOFF_RUN='P17, commit 3dc21e8'``, then ``signoff run signoff/rua_port.toml -j 8 --record`` in a worktree of that commit, ``runs/rua_port/P17_signoff.txt``): SIGNOFF FAIL with 25 checks passed. ``grid`` failed on the 512 supply pins of the 256 delay cells, which sat on no net because the hold session marks them dont_touch and the final stage's ``global_connect`` skips dont_touch cells; ``ir`` could not count their current and errored; ``electrical`` stayed open on its row (9 scan enable pins of the receive buffer over the slew limit at FF, up to 329.1 ps). ``slack`` passed. Those views were not committed, and the figures that run wrote to ``runs/signoff.csv`` in its worktree were not kept. Branch ``p17fix`` (commit e9b4908) is commit 3dc21e8 with the final stage's supply fix of commit 06c01f0 (below); in the same build folder it redid the final stage, the GDS and the abstracts alone. A first sign-off of it gave SIGNOFF OPEN with 27 checks passed (``grid`` and ``ir`` passed, ``runs/rua_port/P17_signoff1.txt``); ``make handoff`` with ``HANDOFF_RUN='P17, commit e9b4908'`` then wrote the views now in ``handoff/rua_port/``, and a second run with ``--record`` gave SIGNOFF OPEN again, 27 checks passed, electrical open on its row (9 pins at FF, none at SS or TT), setup +1.9 ps at SS and hold +6.9 ps at FF, IR drop 0.39% (``runs/rua_port/P17_signoff2.txt``; its figures are in ``runs/signoff.csv``). The project checks above were not run again on branch ``p17fix``, whose final stage changed only the supply connections.
 
 Run P18: the buffers in the lane regions, lane registers out of the ECO, supplies of dont_touch cells (commits f685f94, 06c01f0)
-------------------------------------------------------------------------------------------------------------------------------
+--------------------------------------------------------------------------------------------------------------------------------
 
 Commit f685f94 puts each transmit register's buffer into its register's region group and keeps every register behind a transmit pin out of the ECO's setup and hold swaps (tried: 128 of 128 buffers in their groups on run P16's tree; the ECO's SS session on run P17's routed database reached +8.0 ps against +8.1 ps with the swaps). Commit 06c01f0 lifts the dont_touch mark around the final stage's ``global_connect`` (on run P17's ECO database: 512 pins left unconnected without the lift, 0 with it). A later commit takes out the top's own ``global_connect`` at the tree stage, which did the same for the trunk buffers alone; no top run has reached its final stage with it. Run P18 ran from the tree stage in a worktree of commit f685f94, whose checkout moved to commit 06c01f0 (which changes only the final stage) while it routed, so its final stage ran at 06c01f0.
 
