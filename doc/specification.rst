@@ -576,7 +576,7 @@ The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 
 Port partition
 ~~~~~~~~~~~~~~
 
-Each partition is 187.7 x 95.0 um (2:1), with its south edge 4 um above the top's core edge, against 155 x 78 um in the plan. The flow sizes the outline from the scan netlist's cell area at 52% utilization, so that the routed partition ends near the 58% target (see Utilization). Its 17,839 um² is within the partition's die area goal of 18,500 um², the outline that 58% gives on run P14's routed cells: 10,312 / 0.58 = 17,779 um² of core, about 18,400 um² with the margins. Lane pins are on the south edge on M5 in lane order, lane 0 to the west, with each lane's receive and transmit bits together. ``rx_fclk`` and ``tx_fclk`` sit on either side of the keep-out. The core-side pins are on the north edge. The capture flip-flops, FIFO write sides and lane output registers are placed in regions over their own lane's pins. The receive buffer settles at the north edge without a region, and the TX buffer in the middle of the partition (runs P3 and P4).
+Each partition is 187.7 x 95.0 um (2:1), with its south edge 4 um above the top's core edge, against 155 x 78 um in the plan. The flow sizes the outline from the scan netlist's cell area at 51% utilization, so that the routed partition ends near the 58% target (see Utilization). Its 17,839 um² is within the partition's die area goal of 18,500 um², the outline that 58% gives on run P14's routed cells: 10,312 / 0.58 = 17,779 um² of core, about 18,400 um² with the margins. Lane pins are on the south edge on M5 in lane order, lane 0 to the west, with each lane's receive and transmit bits together. ``rx_fclk`` and ``tx_fclk`` sit on either side of the keep-out. The core-side pins are on the north edge. The capture flip-flops, FIFO write sides and lane output registers are placed in regions over their own lane's pins. The receive buffer settles at the north edge without a region, and the TX buffer in the middle of the partition (runs P3 and P4).
 
 The south edge carries 258 pins outside a 14 um gap around the keep-out, and the north edge about 320. Both are far below the M5 track count. On the north edge the ``rxq`` and ``txq`` bits of each lane's 32-bit slice sit over that lane's column, and the control, status, clock, reset and scan pins sit in the middle.
 
@@ -691,7 +691,7 @@ Bin count
 Utilization
 ~~~~~~~~~~~
 
-Utilization is the area of cells and macros over the core area less the keep-outs. At the top, the partitions and the SRAMs count as macros. The flow sizes the top's core from its netlist at the target, and the partition's at 52% (``CORE_UTILIZATION``), since the tree, hold and repair buffers add about 11% of cell area in the partition (run P6). ``make check-cells`` holds the routed design within 3 points of the target (``UTILIZATION_TARGET``).
+Utilization is the area of cells and macros over the core area less the keep-outs. At the top, the partitions and the SRAMs count as macros. The flow sizes the top's core from its netlist at the target, and the partition's at 51% (``CORE_UTILIZATION``), since the tree, hold and repair buffers add about 11% of cell area in the partition (run P6), and at 52% runs P18 and P19 came to 61.7% and 61.1% routed. ``make check-cells`` holds the routed design within 3 points of the target (``UTILIZATION_TARGET``).
 
 =================================================  ============================  ============================
 Quantity                                           ``rua_port``                  ``rua_top``

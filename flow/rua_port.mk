@@ -4,10 +4,11 @@
 SYNTH_KEEP_MODULES = rua_port_fwd_clock rua_clock_gate
 
 # Floorplan
-# The keep-out takes 10 x 2.9 um of the core, which the sizing adds back. The core is sized for 52%
+# The keep-out takes 10 x 2.9 um of the core, which the sizing adds back. The core is sized for 51%
 # of the scan netlist's area, so that the tree, hold and repair buffers (11% more area in run P6)
-# end near the specification's 58% (UTILIZATION_TARGET, which check-cells judges).
-CORE_UTILIZATION = 52
+# end near the specification's 58% (UTILIZATION_TARGET, which check-cells judges): at 52%, runs
+# P18 and P19 came to 61.7% and 61.1% routed.
+CORE_UTILIZATION = 51
 UTILIZATION_TARGET = 58
 CORE_ASPECT = 0.5
 CORE_MARGIN = 1.08 1.08
@@ -65,10 +66,14 @@ INVERTED_CLOCK_OUTPUTS = tx_fclk
 GROUTE_ADJUSTMENTS = M2-M6 0.25
 GROUTE_ARGS = -congestion_iterations 50 -verbose
 GROUTE_REPAIR_TIMING_ARGS =
-# Buffer wires over 120 um: the routed slew missed the limit on two wires of 143 and 192 um (21 and 60
-# loads) whose drivers were already of the fastest flavor
-GROUTE_REPAIR_DESIGN_ARGS = -max_wire_length 120
+# Buffer wires over 70 um: the routed slew missed the limit on two wires of 143 and 192 um (21 and 60
+# loads) whose drivers were already of the fastest flavor, and in run P19 on a BUFx5 that drove 13
+# loads up to 100 um away (525 ps at global route, 638 ps at sign-off) under the former 120 um bound
+GROUTE_REPAIR_DESIGN_ARGS = -max_wire_length 70
 DETAILED_ROUTE_ARGS = -droute_end_iter 64
+# The ECO's setup sessions read the router's extraction, which gave run P19's input rxq_credit 10.9 ps
+# more slack than sign-off (+8.5 against -2.4 ps)
+ECO_SETUP_MARGIN = 15
 
 # Project checks
 CLOCK_CHECK_ARGS = --clock core_clk:600:80 --clock rx_fclk:350:80

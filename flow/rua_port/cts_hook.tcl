@@ -53,6 +53,69 @@ proc after_tree {} {
   set_dont_touch $inverter
   puts "cts: hung $::fwd_inverter/A on $best, [format %.1f [expr {$best_distance / 2000.0}]] um from its driver"
   place_lane_input_buffers
+  center_gated_leaves
+}
+
+# Move the last buffer of each gated branch of the receive buffer to the middle of its registers, for
+# the legalizer at setup repair to settle. The tree builder leaves these buffers at its branch points,
+# at one end of their registers: in run P19 a BUFx12f at x = 65.8 um drove ten entry registers at
+# x = 61.7 to 91.6 um, whose clock pins came out at up to 95.5 ps of slew against 60, and these
+# entries were the core clock's latest sinks.
+proc center_gated_leaves {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  set largest 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match "clknet_*u_rx_buffer*gated_clk" [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        set driver [$term getInst]
+      } else {
+        lappend loads [$term getInst]
+      }
+    }
+    # Only branches that end on registers: a buffer among the loads is a branch point
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set leaf 1
+    foreach load $loads {
+      if {[string match "BUF*" [[$load getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach load $loads {
+      set box [$load getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set box [$driver getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {round(($x0 + $x1 - $width) / 2.0)}]
+    set y [expr {round(($y0 + $y1 - $height) / 2.0)}]
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr moved
+    set largest [expr {max($largest, $distance)}]
+  }
+  if {$moved == 0} {
+    error "cts: no gated leaf of the receive buffer found"
+  }
+  puts [format "cts: %d gated leaf buffers of the receive buffer moved to their registers' middle, by up to %.1f um" \
+    $moved $largest]
 }
 
 # Move each receive lane's input buffer into the bottom row over its pin, for the legalizer at setup
