@@ -133,6 +133,14 @@ proc before_hold_repair {} {
     puts [format "hold: %s lane delay %s on each of %d bits, worst hold %.1f ps" \
       $bus [join $chosen { + }] [llength $names] $worst]
   }
+
+  # Clear the swapped cells' nets before the repair, which stops (EST-0104) while nets edited since
+  # the last estimate stay marked: an estimate from global routes leaves them marked, and one from
+  # placement clears them
+  if {$::routed} {
+    estimate_parasitics -placement
+    estimate
+  }
 }
 
 source flow/common/clocks.tcl
