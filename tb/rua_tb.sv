@@ -1860,22 +1860,26 @@ module rua_tb;
 
     // The first start code takes k+1's header into its payload and the second then ends k+1 as damaged. Until k+2's
     // header is in, the lane that holds the second start code must wait for the other three, as no trailer was read.
+    // The later the first start code, the longer the other lanes wait for it at k's header.
     say("lane errors: a start code in the damaged packet that spans the next header, and another in that packet");
-    fork
-      double_code(0);
-      double_code(1);
-      double_code(2);
-      double_code(3);
-    join
+    for (int update = 1; update <= 5; update += 2) begin
+      fork
+        double_code(0, update);
+        double_code(1, update);
+        double_code(2, update);
+        double_code(3, update);
+      join
+      cycles(100);
+    end
   endtask
 
-  // Damage packet k's start code in lane 1 while its update 1 carries a start code of count 8 in that lane, and
-  // update 5, 6 or 7 of k+1 a copy of k+3's header slice. k+1 and k+2 are lost, and k+3 and k+4 must arrive.
-  task automatic double_code(int port);
+  // Damage packet k's start code in lane 1 while one of its updates carries a start code of count 8 in that lane,
+  // and update 5, 6 or 7 of k+1 a copy of k+3's header slice. k+1 and k+2 may be lost, and k+3 and k+4 must arrive.
+  task automatic double_code(int port, int update);
     string field;
     skew_shape(port, 1, port % 3, 1 + port % 3 % 2, field);
     field = $sformatf("%s, a copy of the header slice of k+3 in update %0d of k+1", field, 5 + port % 3);
-    lane_error(port, 1, 8, 28, 1, 100, field, 8, 1, 4, 2, 0, 5 + port % 3, 8, 2);
+    lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, 2, 0, 5 + port % 3, 8, 2);
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
