@@ -174,6 +174,7 @@ module rua_peer #(
     words = updates;
     if (code_update >= 0 && code_update < count) begin
       words[code_update][32*code_lane +: 32] = header_slice(code_count, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
+      board.carry_code(updates[code_update], words[code_update]);
     end
     if (ready) sent_count = sent_count + 16'(count);
     send_crc = crc_word(32'hFFFF_FFFF, header);

@@ -31,6 +31,7 @@ package rua_tb_scoreboard;
 
   class scoreboard;
     record_t records [int];
+    int carried_tags [logic [127:0]];
     int next_serial [NUM_SOURCES];
     int last_serial [NUM_BINS][NUM_SOURCES][NUM_SOURCES];
     longint injected [NUM_SOURCES];
@@ -79,6 +80,16 @@ package rua_tb_scoreboard;
       return update;
     endfunction
 
+    // An update whose data the peer changed after it was recorded. A start code put into lane 1 replaces the tag,
+    // so the update is then found by its whole value.
+    function void carry_code(logic [127:0] update, logic [127:0] carried);
+      int tag;
+      tag = int'(tag_of(update));
+      if (!records.exists(tag)) return;
+      records[tag].update = carried;
+      if (tag_of(carried) != tag_of(update)) carried_tags[carried] = tag;
+    endfunction
+
     // A packet that the DUT must drop
     function void mark_dropped(logic [127:0] update);
       int tag;
@@ -119,7 +130,8 @@ package rua_tb_scoreboard;
       int source;
       int serial;
       tag = int'(tag_of(update));
-      source = int'(tag_of(update) >> 29);
+      if (!records.exists(tag) && carried_tags.exists(update)) tag = carried_tags[update];
+      source = int'(32'(tag) >> 29);
       serial = tag & 32'h1FFF_FFFF;
       if (!records.exists(tag)) begin
         fail($sformatf("port %0d delivered an unknown update %h", port, update));
