@@ -20,6 +20,7 @@ module rua_port_deframer (
   logic [2:0]        wait_count;
   logic              wait_expired;
   logic              in_packet;
+  logic [3:0]        trusted;
   logic [3:0]        remaining;
   logic              resolving;
   logic [3:0]        resolve_lanes;
@@ -144,7 +145,7 @@ module rua_port_deframer (
     abort_packet = 1'b0;
     if (in_packet) begin
       if (&head_valid) begin
-        if (|head_start) begin
+        if (|(head_start & trusted)) begin
           abort_packet = 1'b1;
         end else begin
           take_word = 1'b1;
@@ -171,6 +172,7 @@ module rua_port_deframer (
   always_ff @(posedge core_clk) begin
     if (!link_rst_n) begin
       in_packet <= 1'b0;
+      trusted <= 4'd0;
       remaining <= 4'd0;
       resolving <= 1'b0;
       resolve_lanes <= 4'd0;
@@ -192,6 +194,15 @@ module rua_port_deframer (
       end
       if (take_word) begin
         remaining <= remaining - 4'd1;
+      end
+
+      // Trust a lane's marks once its header or a later word was marked
+      // A lane that joined with an unmarked header took it into the span of a payload start code and marks the
+      // next start code that it meets, which can be payload of this packet, so that first mark is read as data.
+      if (start_packet) begin
+        trusted <= head_start;
+      end else if (take_word) begin
+        trusted <= trusted | head_start;
       end
 
       // Resolve mismatched headers one cycle later, to keep the seq compare off the pop path
