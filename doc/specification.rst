@@ -58,7 +58,7 @@ Static timing sees ``tx_fclk`` as a clock generated from ``core_clk`` with inver
 Distribution of ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``core_clk`` register of both levels must be reached at SS within one latency window, at most 100 ps wide and ending by 600 ps, so that the skew through the hierarchy stays within 100 ps. A trunk of fixed buffers carries the clock from its north-edge pin to the four partitions. The top's own registers, clock gates and SRAMs hang on taps beside the trunk's center buffer, so that paths across a partition's boundary share the trunk's upper part with the partition.
+Every ``core_clk`` register of both levels must be reached at SS within one latency window, at most 100 ps wide and ending by 600 ps, so that the skew through the hierarchy stays within 100 ps. A trunk of fixed buffers carries the clock from its north-edge pin to the four partitions. The top's own registers, clock gates and SRAMs hang on taps at the trunk's center, so that paths across a partition's boundary share the trunk's upper part with the partition.
 
 ==============================  ==========================================  ==============================================
 Group                           Budget at SS                                Built by
@@ -71,7 +71,7 @@ SRAM clock pins                 45 ps ahead of the top registers' mean      a br
 Window                          at most 100 ps, ending by 600 ps            ``check-clocks``, ``check-flat``
 ==============================  ==========================================  ==============================================
 
-The trunk is built in the tree stage before the tree (``flow/rua_top/cts_hook.tcl``). A root buffer stands under the clock pin, and a center buffer on the axis of the partitions' clock pins, 8 um above them. From the center, two mirrored branches of repeaters at most 160 um apart end in a buffer over the middle of each pair of partitions, which drives one leaf buffer over each partition's clock pin. Each partition's clock pin lies 2.16 um east of the middle of its north edge, so the axis lies 2.16 um east of the die's center line, and the trunk is symmetric about it. Its buffers are ``BUFx24_ASAP7_75t_SL`` placed as FIRM, and its nets, but for the two on the center buffer whose pins stand side by side with both taps, are routed at triple width and spacing on M6 and M7: the kit's W.3 rules bar widths that are even multiples of the minimum, which run T15's double-width trunk broke at 33 places in sign-off's DRC deck. From global route on, every clock net that drives no register, the trunk among them, routes on M6 and M7 (``CLOCK_ROUTE_LAYERS``); the short nets from the leaf buffers to the partitions' pins take the signal layers. On M4 to M7, global route had put the trunk on M4 and M5 and up to 37 um out of its row. The tree builder never sees the trunk: the partitions' clock pins and the trunk's root are joined after the tree, so the trunk is not buffered again.
+The trunk is built in the tree stage before the tree (``flow/rua_top/cts_hook.tcl``). A root buffer stands below the north edge on the axis of the partitions' clock pins, and its output net, the center net, runs down the axis to the trunk's row, 8 um above those pins. The tree's two taps and a launch buffer for each branch hang on the center net, the launch buffers 20 um either side of the axis. From each launch buffer a branch of repeaters at most 160 um apart ends in a buffer over the middle of its pair of partitions, which drives one leaf buffer over each partition's clock pin. Each partition's clock pin lies 2.16 um east of the middle of its north edge, so the axis lies 2.16 um east of the die's center line, and the trunk is symmetric about it. Its buffers are ``BUFx24_ASAP7_75t_SL`` placed as FIRM, and its nets, but for the center net, whose pins stand side by side with both taps, are routed at triple width and spacing on M6 and M7: the kit's W.3 rules bar widths that are even multiples of the minimum, which run T15's double-width trunk broke at 33 places in sign-off's DRC deck. From global route on, every clock net that drives no register, the trunk among them, routes on M6 and M7 (``CLOCK_ROUTE_LAYERS``); the short nets from the leaf buffers to the partitions' pins take the signal layers. On M4 to M7, global route had put the trunk on M4 and M5 and up to 37 um out of its row. The tree builder never sees the trunk: the partitions' clock pins and the trunk's root are joined after the tree, so the trunk is not buffered again.
 
 The partitions' insertion in the table comes from the clock report of the partition's SS timing view, which the tree stage reads. The partition's tree is not changed for the top, so its 73.4 ps of skew takes most of the window, and the top's registers are centered on the partitions' mean.
 

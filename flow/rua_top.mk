@@ -77,6 +77,8 @@ export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 # Repeaters at most this far apart (um), and the trunk's run this far above the partitions' clock pins
 export TRUNK_SEGMENT = 160
 export TRUNK_RISE = 8.0
+# Each branch's launch buffer stands this far from the axis (um)
+export TRUNK_LAUNCH = 20.0
 # The tree's end branches run this far above the trunk's pair buffers (um)
 export END_BRANCH_RISE = 3.0
 # Triple width and spacing on the trunk's own layers. With M4 and M5 in the rule too, run T15's
@@ -118,7 +120,7 @@ export TREE_MAX_WIRE_LENGTH = 150
 GRT_HOOK_INPUTS = flow/rua_top/route_balance.tcl
 HOLD_SCRIPT = flow/rua_top/hold.tcl
 CTS_HOOK_INPUTS = $(HOLD_SCRIPT) flow/rua_top/hold_corners.tcl $(PORT_CLOCK_REPORT) "HANG_DELAY_CELL=$(HANG_DELAY_CELL)" \
-  "TRUNK_BUFFER=$(TRUNK_BUFFER)" "TRUNK_SEGMENT=$(TRUNK_SEGMENT)" "TRUNK_RISE=$(TRUNK_RISE)" "END_BRANCH_RISE=$(END_BRANCH_RISE)" "TRUNK_NDR=$(TRUNK_NDR)" "TRUNK_WIRE_RC=$(TRUNK_WIRE_RC)" \
+  "TRUNK_BUFFER=$(TRUNK_BUFFER)" "TRUNK_SEGMENT=$(TRUNK_SEGMENT)" "TRUNK_LAUNCH=$(TRUNK_LAUNCH)" "TRUNK_RISE=$(TRUNK_RISE)" "END_BRANCH_RISE=$(END_BRANCH_RISE)" "TRUNK_NDR=$(TRUNK_NDR)" "TRUNK_WIRE_RC=$(TRUNK_WIRE_RC)" \
   "SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)" "LONG_DELAY_NEED=$(LONG_DELAY_NEED)" "LONG_DELAY_CELL=$(LONG_DELAY_CELL)" \
   "FINE_DELAY_CELL=$(FINE_DELAY_CELL)" "SHORT_DELAY_NEED=$(SHORT_DELAY_NEED)" "DELAY_TOLERANCE=$(DELAY_TOLERANCE)" \
   "TREE_MAX_WIRE_LENGTH=$(TREE_MAX_WIRE_LENGTH)" \

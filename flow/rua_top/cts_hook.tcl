@@ -4,7 +4,7 @@
 # of the partitions' clock pins, so that the four pins have equal latency by construction. The trunk
 # is placed in the tree stage before the tree is built, apart from the clock, and joined to it after
 # the tree. The top's own registers, clock gates and SRAMs get the tree builder's tree, which hangs
-# on a tap beside the trunk's center buffer, delayed so that its registers end with the partitions'.
+# on a tap at the trunk's center, delayed so that its registers end with the partitions'.
 # Late leaves of that tree move onto earlier branch nets and early ones get delay cells. A second tap
 # feeds a branch to each end of the die. The SRAMs stay off the tree builder's tree and get a branch of
 # their own from the tap, delayed to end a set lead ahead of the top's registers.
@@ -188,9 +188,9 @@ proc trunk_chain {name from x y {status FIRM}} {
   return $driver
 }
 
-# Build the trunk once, in the tree stage, before the tree: a root buffer under the clock port, a
-# center buffer on the partitions' axis, one branch buffer over each pair of partitions and one leaf
-# buffer over each partition's clock pin. The root's input and the partitions' pins are joined after
+# Build the trunk once, in the tree stage, before the tree: a root buffer on the partitions' axis
+# under the clock port, a launch buffer either side of the axis, one branch buffer over each pair of
+# partitions and one leaf buffer over each partition's clock pin. The root's input and the partitions' pins are joined after
 # the tree, so the tree builder neither sees the trunk nor buffers it again.
 proc build_trunk {} {
   set block [ord::get_db_block]
@@ -221,31 +221,31 @@ proc build_trunk {} {
   puts [format "cts: trunk axis at %.3f um, %.3f um from the die's center line, trunk at y %.3f um" $axis \
     [expr {$axis - ([$die xMin] + [$die xMax]) / 2.0 / $dbu}] $trunk_y]
 
-  # Root under the port, and the center buffer with a tap on either side of it: one for the tree
-  # builder's tree and one for the tree's end branches
+  # Root on the axis under the north edge, and its net down the axis to the trunk's row, where the
+  # tree's two taps and one launch buffer for each branch hang on it. The root stands on the axis
+  # rather than under the port, so that the net reaches both launch buffers alike.
   set term [$block findBTerm core_clk]
   set box [$term getBBox]
-  set root [trunk_buffer core_clk_trunk_root [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {[$box yMin] / double($dbu) - 2.0}]]
+  set root [trunk_buffer core_clk_trunk_root $axis [expr {[$box yMin] / double($dbu) - 2.0}]]
   set rise [trunk_chain core_clk_trunk_rise $root $axis $trunk_y]
-  set center_in [trunk_net core_clk_trunk_center_in $rise]
-  set center [trunk_buffer core_clk_trunk_center $axis $trunk_y]
-  trunk_load $center_in $center
+  set center [trunk_net core_clk_trunk_center $rise]
   set tap_width [expr {[[[ord::get_db] findMaster $::env(TRUNK_BUFFER)] getWidth] / double($dbu)}]
-  set tap [trunk_buffer core_clk_trunk_tap [expr {$axis + $tap_width + 0.5}] $trunk_y]
-  trunk_load $center_in $tap
-  set end_tap [trunk_buffer core_clk_trunk_end_tap [expr {$axis - $tap_width - 0.5}] $trunk_y]
-  trunk_load $center_in $end_tap
-  set center_out [trunk_net core_clk_trunk_center_out $center]
+  set tap [trunk_buffer core_clk_trunk_tap [expr {$axis + $tap_width / 2.0 + 0.5}] $trunk_y]
+  trunk_load $center $tap
+  set end_tap [trunk_buffer core_clk_trunk_end_tap [expr {$axis - $tap_width / 2.0 - 0.5}] $trunk_y]
+  trunk_load $center $end_tap
 
-  # The center's output net must reach both branches alike, so the first repeater of each branch
-  # stands at the same distance from it (trunk_chain)
-  # Two branches, mirrored, each ending in a buffer over the middle of its pair of partitions, with a
-  # leaf buffer over each partition's pin
+  # Two branches, mirrored, each from its launch buffer to a buffer over the middle of its pair of
+  # partitions, with a leaf buffer over each partition's pin. Each launch buffer stands
+  # TRUNK_LAUNCH um from the axis, so that the center net stays short and every long run is on the
+  # wide rule. With one center buffer driving both branches, its 310 um output net had to stay on the
+  # default rule, and on run T25's routes it took 89 to 99 ps and stepped up to 48 um north of its row.
   set ends {}
-  foreach side {west east} pair [list [list $pin0 $pin1] [list $pin2 $pin3]] {
+  foreach side {west east} sign {-1 1} pair [list [list $pin0 $pin1] [list $pin2 $pin3]] {
+    set launch [trunk_buffer core_clk_trunk_${side}_launch [expr {$axis + $sign * $::env(TRUNK_LAUNCH)}] $trunk_y]
+    trunk_load $center $launch
     set branch_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2.0}]
-    set driver [trunk_chain core_clk_trunk_$side $center $branch_x $trunk_y]
+    set driver [trunk_chain core_clk_trunk_$side $launch $branch_x $trunk_y]
     set pair_in [trunk_net core_clk_trunk_${side}_pair_in $driver]
     set branch [trunk_buffer core_clk_trunk_${side}_pair $branch_x $trunk_y]
     trunk_load $pair_in $branch
@@ -267,28 +267,21 @@ proc build_trunk {} {
   puts "cts: trunk of $count buffers ($::env(TRUNK_BUFFER)) to [join $ends {, }]"
 }
 
-# Route the trunk under its wide rule, but for the center buffer's two nets, whose pins stand side by
-# side with both taps on the trunk's row. Under the rule the input net kept global route's overflow
-# for 50 passes before the router dropped the rule on it alone (run T19's first try), and the output
+# Route the trunk under its wide rule, but for the center net, whose pins stand side by side with
+# both taps on the trunk's row. Under the rule that net kept global route's overflow for 50 passes
+# before the router dropped the rule on it alone (run T19's first try), and the center buffer's output
 # net alone put 852 overflowed tracks in the three gcells round the center (run T24).
 proc route_trunk {} {
   create_ndr -name core_clk_trunk -width $::env(TRUNK_NDR) -spacing $::env(TRUNK_NDR)
-  set center [[ord::get_db_block] findInst core_clk_trunk_center]
-  set center_nets {}
-  foreach iterm [$center getITerms] {
-    if {[$iterm getNet] ne "NULL" && [string match core_clk_trunk_* [[$iterm getNet] getName]]} {
-      lappend center_nets [[$iterm getNet] getName]
-    }
-  }
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {[string match core_clk_trunk_* $name] && [lsearch -exact $center_nets $name] < 0} {
+    if {[string match core_clk_trunk_* $name] && $name ne "core_clk_trunk_center"} {
       assign_ndr -ndr core_clk_trunk -net $name
       incr count
     }
   }
-  puts "cts: $count trunk nets given the rule $::env(TRUNK_NDR), the center's [join $center_nets { and }] left on the default"
+  puts "cts: $count trunk nets given the rule $::env(TRUNK_NDR), core_clk_trunk_center left on the default"
 }
 
 if {[[ord::get_db_block] findInst core_clk_trunk_root] eq "NULL"} {
