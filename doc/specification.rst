@@ -75,7 +75,7 @@ The trunk is built in the tree stage before the tree (``flow/rua_top/cts_hook.tc
 
 The partitions' insertion in the table comes from the clock report of the partition's SS timing view, which the tree stage reads. The partition's tree is not changed for the top, so its 73.4 ps of skew takes most of the window, and the top's registers are centered on the partitions' mean.
 
-The tree builder's tree hangs on one tap beside the center buffer. Its head buffer is delayed until the mean of the top's registers meets the partitions' mean. Leaves that end more than 30 ps late and are not behind a clock gate are moved onto an earlier net of the tree within 120 um, and every leaf that ends more than 30 ps early gets delay cells at its buffer's input. A second tap drives a branch to each end of the die, over the middle of each pair of partitions, for the registers there that the tree builder reaches late. The SRAMs' clock pins leave the tree builder's tree and get a buffer each, driven by one head buffer, which is delayed to end 45 ps ahead of the registers' mean. The bank read path borrows that lead, about 25 ps of which goes to the derates on the unshared branches, and the rest of the 100 ps window is kept as margin. A register beside each SRAM would add a cycle to the transmit credit loop, which has none to spare, so the read path keeps its one cycle.
+The tree builder's tree hangs on one tap on the center net. Its head buffer is delayed until the mean of the top's registers meets the partitions' mean. Leaves that end more than 30 ps late and are not behind a clock gate are moved onto an earlier net of the tree within 120 um, and every leaf that ends more than 30 ps early gets delay cells at its buffer's input. A second tap drives a branch to each end of the die, over the middle of each pair of partitions, for the registers there that the tree builder reaches late. The SRAMs' clock pins leave the tree builder's tree and get a buffer each, driven by one head buffer, which is delayed to end 45 ps ahead of the registers' mean. The bank read path borrows that lead, about 25 ps of which goes to the derates on the unshared branches, and the rest of the 100 ps window is kept as margin. A register beside each SRAM would add a cycle to the transmit credit loop, which has none to spare, so the read path keeps its one cycle.
 
 The placement estimate gives every clock net M5 resistance at its default width, so the tree stage times the trunk with a wire of its own when it sets the root delay: 11.0 ohm/um and 0.17 fF/um, the wire that reproduces the trunk's latency on its global routes. On run T12's tree stage, global route on M6 and M7 put the four pins at 243.0 to 248.0 ps at SS, and this wire puts them at 241.8 to 243.7 ps. The kit's M6 and M7 resistance halved for the double width (6.1 ohm/um) gave 205.3 to 206.4 ps, because the routes detour round the logic and climb to M6 through via stacks. The stage's later reports, which use the estimate for every net, show the partitions later than that.
 
