@@ -571,7 +571,7 @@ The die grew from the plan with the measured partition outline, since the partit
 
 Along its south edge, from west to east, lie ``u_port0``, ``u_port1``, the bank cluster, ``u_port2`` and ``u_port3``, each partition facing its PHY and raised 4 um above the core edge. The channels beside the partitions are 8 um wide and the ends about 2 um. The host port, the register port, ``core_clk`` and scan enter on the north edge near the middle. The band of about 100 um above the partitions and the cluster holds the write windows, the crossbars, the bin state and the schedulers, around the cluster. The strip below each partition holds the top's lane buffers.
 
-The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 84.0 um with its pins and supply rails on M4 along its west edge. In each pair the west macro is turned by 180 degrees (R180) and the east one is mirrored about its horizontal axis (MX), so that both face one channel that holds their input registers and hold buffers, and both have their read data pins at the north end, next to the read crossbar. Their address, control and clock pins then face the strip under the cluster. The floorplan script gives these pair channels whatever the south row leaves after the partitions, their channels and the SRAMs, which is 20.4 um each at this die width, and the cluster comes to 218.2 um. A pair channel holds cells, so it is not one of the plain channels that the 12 um limit applies to. With the placer free to fill them, the pair channels took the read crossbar and bank channel logic and global routing overflowed 6,871 edges around them (run T5); with soft blockages over them, routing had no overflow but the read crossbar's first registers moved north of the cluster and missed setup by 556 ps (run T6). Only the banks' own input and output registers belong in the channels. Each pair channel therefore keeps its soft blockage, and the placement stage fixes the two banks' write data and address registers (``u_bank_channel/wdata_n_q`` and ``addr_n_q``, 136 for each SRAM) in the rows at the channel's north end, each in the half of the channel on its own SRAM's side. They then lie next to the write crossbar that feeds them, and the wire down the channel to the pins falls on the path from the register to the SRAM, which has the whole cycle. The macros keep MX or R180, because a quarter turn would put their M4 pins and rails across the tracks.
+The bank cluster holds four pairs of SRAMs. Each ``fakeram_256x128`` is 16.72 x 84.0 um with its pins and supply rails on M4 along its west edge. In each pair the west macro is turned by 180 degrees (R180) and the east one is mirrored about its horizontal axis (MX), so that both face one channel that holds their input registers and hold buffers, and both have their read data pins at the north end, next to the read crossbar. Their address, control and clock pins then face the strip under the cluster. The floorplan script gives these pair channels whatever the south row leaves after the partitions, their channels and the SRAMs, which is 20.4 um each at this die width, and the cluster comes to 218.2 um. A pair channel holds cells, so it is not one of the plain channels that the 12 um limit applies to. With the placer free to fill them, the pair channels took the read crossbar and bank channel logic and global routing overflowed 6,871 edges around them (run T5); with soft blockages over them, routing had no overflow but the read crossbar's first registers moved north of the cluster and missed setup by 556 ps (run T6). Only the banks' own input and output registers belong in the channels. The macros keep MX or R180, because a quarter turn would put their M4 pins and rails across the tracks.
 
 Port partition
 ~~~~~~~~~~~~~~

@@ -74,67 +74,6 @@ for west, east in zip(srams[0::2], srams[1::2]):
 if channels != len(srams) // 2:
     raise SystemExit(f"regions: {channels} channels for {len(srams)} SRAMs")
 
-# Fix each SRAM's write data and address registers at the north end of its pair channel, packed
-# from the SRAM's edge in its half of the channel. There they lie next to the write crossbar that
-# feeds them, and the wire down the channel falls on the path to the SRAM, which has the whole cycle.
-# Under the soft blockage alone the placer put them in the strip under the cluster, 84 um below the
-# write windows (run T25). Fixed, they stay put, while hold and repair cells can still enter the
-# channel beside them.
-
-# First free site of a row's half from the SRAM's edge
-def free_x(row, width, from_west, taken):
-    box = row.getBBox()
-    site = row.getSite().getWidth()
-    middle = (box.xMin() + box.xMax()) // 2
-    if from_west:
-        x, step, fits = box.xMin(), site, lambda x: x + width <= middle
-    else:
-        x, step, fits = box.xMax() - width, -site, lambda x: x >= middle
-    while fits(x):
-        if all(x + width <= left or x >= right for left, right in taken[row.getName()]):
-            return x
-        x += step
-    return None
-
-
-# Fill each channel's rows from the north end, the registers of the northmost pins first
-taps = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP")]
-fixed = 0
-for west, east in zip(srams[0::2], srams[1::2]):
-    x0 = west.getBBox().xMax()
-    x1 = east.getBBox().xMin()
-    rows = sorted((row for row in block.getRows() if x0 <= row.getBBox().xMin() and row.getBBox().xMax() <= x1),
-                  key=lambda row: -row.getBBox().yMin())
-    taken = {row.getName(): [] for row in rows}
-    for box in taps:
-        for row in rows:
-            if box.yMin() == row.getBBox().yMin() and row.getBBox().xMin() <= box.xMin() < row.getBBox().xMax():
-                taken[row.getName()].append((box.xMin(), box.xMax()))
-    for sram in (west, east):
-        registers = []
-        for iterm in sram.getITerms():
-            if not re.match(r"(wd_in|addr_in)\[", iterm.getMTerm().getName()) or iterm.getNet() is None:
-                continue
-            driver = next((other.getInst() for other in iterm.getNet().getITerms() if other.isOutputSignal()), None)
-            if driver is not None and re.match(r"u_bank_channel/(wdata|addr)_n_q\[", driver.getName().replace("\\", "")):
-                registers.append((-iterm.getBBox().yMin(), driver))
-        for _, driver in sorted(registers, key=lambda item: item[0]):
-            width = driver.getMaster().getWidth()
-            for row in rows:
-                x = free_x(row, width, sram is west, taken)
-                if x is not None:
-                    break
-            else:
-                raise SystemExit(f"regions: no room in the channel for {driver.getName()}")
-            driver.setOrient(row.getOrient())
-            driver.setLocation(x, row.getBBox().yMin())
-            driver.setPlacementStatus("FIRM")
-            taken[row.getName()].append((x, x + width))
-            fixed += 1
-print(f"regions: {fixed} bank input registers fixed at the north end of their pair channels")
-if fixed == 0:
-    raise SystemExit("regions: no bank input register found on the SRAM pins")
-
 # Region groups by name
 def make_region(name, box, members):
     x0, y0, x1, y1 = box
