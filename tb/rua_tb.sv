@@ -1858,28 +1858,40 @@ module rua_tb;
     end
     cycles(300);
 
-    // The first start code takes k+1's header into its payload and the second then ends k+1 as damaged. Until k+2's
-    // header is in, the lane that holds the second start code must wait for the other three, as no trailer was read.
+    // The first start code takes k+1's header into its payload, and the lane marks the second one where an update
+    // of k+1 is due. That lane joined k+1 with an unmarked header, so the mark is read as data and k+1 arrives.
     // The later the first start code, the longer the other lanes wait for it at k's header.
     say("lane errors: a start code in the damaged packet that spans the next header, and another in that packet");
     for (int update = 1; update <= 5; update += 2) begin
       fork
-        double_code(0, update);
-        double_code(1, update);
-        double_code(2, update);
-        double_code(3, update);
+        double_code(0, update, 5, 8, 0);
+        double_code(1, update, 6, 8, 0);
+        double_code(2, update, 7, 8, 0);
+        double_code(3, update, 5, 8, 0);
       join
       cycles(100);
     end
+
+    // A second start code of count 1 ends its span inside k+1, and the lane hunts past the trailer of k+1 to the
+    // header of k+2, which it marks where an update of k+1 is due. That second mark ends k+1, so only k+1 is lost.
+    say("lane errors: a start code in the damaged packet that spans the next header, and a short one in that packet");
+    fork
+      double_code(0, 1, 2, 1, 1);
+      double_code(1, 1, 3, 1, 1);
+      double_code(2, 1, 4, 1, 1);
+      double_code(3, 1, 2, 1, 1);
+    join
   endtask
 
   // Damage packet k's start code in lane 1 while one of its updates carries a start code of count 8 in that lane,
-  // and update 5, 6 or 7 of k+1 a copy of k+3's header slice. k+1 and k+2 may be lost, and k+3 and k+4 must arrive.
-  task automatic double_code(int port, int update);
+  // and another update of k+1 a start code with the seq of k+3. k+3 and k+4 must always arrive, and the packets
+  // before them unless excused.
+  task automatic double_code(int port, int update, int next_update, int next_count, int excused);
     string field;
     skew_shape(port, 1, port % 3, 1 + port % 3 % 2, field);
-    field = $sformatf("%s, a copy of the header slice of k+3 in update %0d of k+1", field, 5 + port % 3);
-    lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, 2, 0, 5 + port % 3, 8, 2);
+    if (next_count == 8) field = $sformatf("%s, a copy of the header slice of k+3 in update %0d of k+1", field, next_update);
+    else field = $sformatf("%s, a start code of count %0d and seq k+3 in update %0d of k+1", field, next_count, next_update);
+    lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, excused, 0, next_update, next_count, 2);
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
