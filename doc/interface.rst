@@ -159,9 +159,9 @@ When three marked heads are equal and the fourth is a marked start code that dif
 
 A lane that lost the header of three equal heads, as the one lane left empty when their wait ran out or as the fourth lane above, can only show start codes from that packet's payload for a while. Until the next packet starts, it discards without waiting for the other lanes every start code whose seq is not one ahead of the lost header's, and every start code that reaches its head less than N − 1 cycles after the others' wait began, N being that header's count. If the four-cycle wait runs out while that lane holds a start code, only that lane discards it, and the other lanes keep their heads and wait again. After a trailer at which some lane's next head was not a start code, and until the next packet starts, a head one seq ahead counts as the next header however long the wait was, and no start code is discarded for coming early.
 
-Otherwise, if the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head. If they have the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head. Each discarded lane word adds one to ``link_realigns``. A lane that discards its head therefore goes on to discard the rest of that packet, up to its next start code, and a bit error in one lane loses only the packets that it touches. A copy of the next packet's header slice inside the damaged packet's data, in the same lane, can also cost that next packet, and when two to ten idle words follow the damaged packet, the packet after it as well. A copy of the damaged packet's own header slice that reaches the head during the four-cycle wait can also cost the next packet. A start code with the next seq and a count of 7 or 8 that is no copy of the next header slice, in one of the last two updates and with six to eight idle words behind the damaged packet, writes most of those idle words into its lane's FIFO. The other lanes then hold the next header for about twelve cycles while that lane discards them, and at full load their FIFOs can overflow and cost a later packet. When a start code in the damaged packet's data spans the next header in that lane, a start code in the next packet's data, in the same lane, ends the next packet as damaged, and the packet after it is lost too.
+Otherwise, if the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head. If they have the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head. Each discarded lane word adds one to ``link_realigns``. A lane that discards its head therefore goes on to discard the rest of that packet, up to its next start code, and a bit error in one lane loses only the packets that it touches. A copy of the next packet's header slice inside the damaged packet's data, in the same lane, can also cost that next packet, and when two to ten idle words follow the damaged packet, the packet after it as well. A copy of the damaged packet's own header slice that reaches the head during the four-cycle wait can also cost the next packet. A start code with the next seq and a count of 7 or 8 that is no copy of the next header slice, in one of the last two updates and with six to eight idle words behind the damaged packet, writes most of those idle words into its lane's FIFO. The other lanes then hold the next header for about twelve cycles while that lane discards them, and at full load their FIFOs can overflow and cost a later packet. When a start code in the damaged packet's data spans the next header in that lane, a start code in the next packet's data, in the same lane, whose span ends before that packet's trailer makes the lane skip the rest of the next packet, which is lost too.
 
-Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. A marked word in any lane where an update or trailer was due ends the packet as damaged, and is kept as the next header.
+Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. A marked word where an update or trailer was due ends the packet as damaged, and is kept as the next header. The exception is the first marked word of a lane whose header was unmarked, which is read as data.
 
 A packet is good when its trailer's crc matches. The updates of a good packet are committed to the receive buffer, and its ready, ack, sent and freed fields are used. A packet that is damaged or whose crc does not match is dropped, its updates are discarded, none of its fields is used, and ``link_crc_errors`` counts it.
 

@@ -210,12 +210,14 @@ A lane that has lost a start code hunts through the payload of that packet and c
 
 A copy of the damaged header slice that arrives during the wait looks like a skewed header, and a copy of the next header slice that arrives late enough looks like that header. The read side cannot tell either from the real one, and the packet after the damaged one is lost as well. When idle words follow the damaged packet, a lane that took a copy of the next header slice writes them as payload and still holds words of the real next packet after the trailer. Those words count as empty for the wait, so the other lanes lose the packet after that too.
 
+Inside a packet a marked word ends the packet, except the first one in a lane whose header was unmarked. Such a lane took the header into the span of a start code in the last packet's payload and writes on past the span up to the next start code, which it marks although it can be payload of the packet being read. Ending the packet there would hold that lane while the others discard the rest of the packet, and the others would later hold their next header for as many cycles. At full load that second hold, on top of the wait at the damaged header, fills the FIFOs and costs a later packet. The word is read as data instead, and the packet passes its CRC. Each lane keeps a trust bit for this, set at the start by the header's mark and by any marked word read inside the packet. A later mark in that lane still ends the packet, because a start code whose span ends inside the packet sends the lane hunting past its last words, and the next header then comes early.
+
 Sequence numbers matter because a bit error that destroys one lane's start code leaves that lane waiting for the next one. Without seq, that lane would be one packet behind the others for good, and with equal counts every later packet would fail its CRC. With seq, the other lanes see that their heads are older and discard them until all four agree again.
 
 Deframer and CRC
 ~~~~~~~~~~~~~~~~
 
-The deframer reads the lanes in lockstep and passes each word to the CRC check, which splits each step of the CRC-32 into a data half and a state half in two pipeline stages and compares the result with the trailer's crc field in a third. The CRC covers the header, the updates and the trailer with its crc field taken as zero, so the trailer's sent and freed counts are protected too. Each update is written into the receive buffer as it leaves the check. On a match at the trailer the packet commits: its updates become visible to the top, and its header and trailer fields are used. Otherwise the receive buffer's write pointer returns to its commit pointer and ``link_crc_errors`` counts the packet. A marked start code where an update or the trailer was due ends the packet in the same way and is kept as the next header.
+The deframer reads the lanes in lockstep and passes each word to the CRC check, which splits each step of the CRC-32 into a data half and a state half in two pipeline stages and compares the result with the trailer's crc field in a third. The CRC covers the header, the updates and the trailer with its crc field taken as zero, so the trailer's sent and freed counts are protected too. Each update is written into the receive buffer as it leaves the check. On a match at the trailer the packet commits: its updates become visible to the top, and its header and trailer fields are used. Otherwise the receive buffer's write pointer returns to its commit pointer and ``link_crc_errors`` counts the packet. A marked start code where an update or the trailer was due ends the packet in the same way, in the lanes given under Realignment, and is kept as the next header.
 
 An update that finds the receive buffer full, which only a peer that breaks the credit rule can cause, is not written, and its packet is dropped at the trailer without being counted. Because the peer's sent count includes its updates, their credit comes back with the next good trailer.
 

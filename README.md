@@ -10,7 +10,7 @@ The port partition after routing and fill (run P19; runs P18's, P17's, P16's, P1
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date after commit 82b57a7, which merges the testbench for the top's mutant 101, with the limits of the specification as locked.
 
-The RTL changed after its freeze for eight faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`); then the loss of the next packet when idle words follow a damaged packet whose data carries a start code with the next seq in that lane (commit e526244, found by the testbench case of commit 9de3e40). Each has a test in the testbench that failed before its mend. Four single-lane inputs can still cost an undamaged packet, as the interface states (Receiving): a copy of the next packet's header slice in the damaged packet's data (with idle words behind, the packet after it too), a copy of the damaged packet's own header slice during the four-cycle wait, a start code with the next seq and a count of 7 or 8 in the last two updates with six to eight idle words behind, and a start code in the damaged packet's data that spans the next header followed by another start code in the next packet's data, which costs the two packets behind the damaged one (the last case of `link_errors`). With the first of those start codes in update 3 or 5, the design lost a third or fourth packet on some lane skews in runs outside the bench (testbench guide, Inputs found outside the bench). No layout has been made of the RTL of commit e526244: every figure of a layout below is of the RTL before it. The continuous integration run of commit 626b8e8 passed all eight steps in 47 minutes 12 seconds from a clean clone with an empty HOME. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
+The RTL changed after its freeze for nine faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`); then the loss of the next packet when idle words follow a damaged packet whose data carries a start code with the next seq in that lane (commit e526244, found by the testbench case of commit 9de3e40); then the loss of a third or fourth packet when a start code in the damaged packet's data spans the next header and another start code follows in that packet's data (commit ddadc55, found by the testbench cases of commit d1f225b). Each has a test in the testbench that failed before its mend. Four single-lane inputs can still cost an undamaged packet, as the interface states (Receiving): a copy of the next packet's header slice in the damaged packet's data (with idle words behind, the packet after it too), a copy of the damaged packet's own header slice during the four-cycle wait, a start code with the next seq and a count of 7 or 8 in the last two updates with six to eight idle words behind, and a start code in the damaged packet's data that spans the next header followed by a start code in the next packet's data whose span ends before that packet's trailer, which costs the next packet (the last round of `link_errors`). No layout has been made of the RTL of commits e526244 and ddadc55: every figure of a layout below is of the RTL before it. The continuous integration run of commit 626b8e8 passed all eight steps in 47 minutes 12 seconds from a clean clone with an empty HOME. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
 
 The partition's hand-off views in `handoff/rua_port/` are run P19's, laid out on the mended RTL (commit 8efff01) with the flow of run P18. Every lane is met at the partition's pins (receive 19.0 to 33.1 ps, transmit 9.8 to 23.0 ps). Its recorded sign-off failed on one setup endpoint at SS (-2.4 ps, the `rxq_credit` input into its register, where the flow's own report gave +8.5 ps) and on clock-pin slew at TT (91.5 ps on 9 receive buffer registers), with slew after routing open (31 pins over at SS, the worst twelve on one buffer's net at up to 637.7 ps). Those now stand in pending rows, beside the core clock's skew in the partition (107.6 ps against 80) and the utilization window (61.1%). A routed-database ECO for them (slew and setup repair with new buffers, the slow clock leaf's buffer moved, incremental global and detailed route) was tried outside the repository on run P19's database: its first round routed with no violation but left setup at SS at -95.8 ps, 132 pins over the slew limit and 4 clock pins over 60 ps on its own extraction, worse than before (its figures before the ECO equalled sign-off's). A second round had not finished, and the ECO is not part of the flow or the repository. Run P19's partition is 188.784 x 95.58 um, larger than run P18's 188.46 x 95.31 um, since its core is sized from the synthesized cells (45,134). Run P18 (commit 06c01f0, the RTL before the last two mends) passed its slack and clocks checks with `rx_lane1` at 40.8 ps.
 
