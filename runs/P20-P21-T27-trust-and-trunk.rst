@@ -1,5 +1,5 @@
 Runs P20, P21, T27 and T28: the partition's flow after run P19, the deframer's trust bit, and the top's trunk without a center buffer
-===================================================================================================================================
+=====================================================================================================================================
 
 Partition flow after run P19
 ----------------------------
@@ -11,7 +11,7 @@ Run P19 missed four figures, and commit da01331 changes the partition's flow onc
 - Setup at SS missed by 2.4 ps on the input ``rxq_credit``, where the ECO's session on the router's extraction read +8.5 ps. The ECO's setup margin is now 15 ps.
 - Utilization came to 61.1% routed (run P18: 61.7%), against 58% within 3 points. The core is now sized at 51% of the scan netlist's cell area in place of 52%.
 
-Run P20 took the partition on the RTL of commit e526244 from synthesis with six threads (45,230 cells, die 190.674 x 96.660 um). At the tree stage setup at SS was +13.8 ps after repair (run P19: -41.8 ps). At global route the slew repair found 44 violations and put in 566 buffers on 462 nets, setup after repair was +0.9 ps at SS, and no pin was over its slew limit. The core clock's skew at global route was 100.9 ps (run P19: 97.1 ps), so moving the gated leaves did not bring the skew down.
+Run P20 took the partition on the RTL of commit e526244 from synthesis with six threads (45,230 cells, die 190.674 x 96.660 um). At the tree stage setup at SS was +13.8 ps after repair (run P19: -41.8 ps). At global route the slew repair found 44 violations and put in 566 buffers on 462 nets, setup after repair was +0.9 ps at SS, no pin was over its slew limit, and hold after the sessions was +14.0 ps at FF (+15.1 ps in scan shift). The core clock's skew at global route was 100.9 ps (run P19: 97.1 ps), so moving the gated leaves did not bring the skew down.
 
 The last hold session at global route (FF, scan shift) chose rx_lane0's delay pair again, the first time that the flow's second choice ran on a miss (worst hold 10.1 ps against the 15 ps margin), and ``repair_timing`` then stopped with EST-0104 (inconsistent parasitics state). An estimate from global routes leaves the nets edited since the last estimate marked, and the repair refuses to start with marked nets. Commit 7361b55 runs a placement estimate and then the global-route estimate after the choice. On run P20's ``grt_hold_FF`` database, outside the flow, the session then ran to the end with a worst hold of 15.1 ps. Run P20 was started again from its tree stage on that commit, and its global route repeated the figures above. It was stopped in detailed routing once the deframer's mend below was made, so it has no routed figures.
 
@@ -19,6 +19,37 @@ The deframer's trust bit
 ------------------------
 
 With the first start code of the damaged packet's lane data put in update 3 or 5 in place of update 1 (the double start code case of ``link_errors``, commit d1f225b), the RTL of commit e526244 lost packet k+3 or k+4 as well as the two that the bench excuses, in five cases on ports 0, 1 and 3. The lane that had lost k's header took k+1's header into the span of that start code unmarked, wrote on past the span and marked the copy of k+3's header slice in k+1's data. That mark ended k+1 as damaged, the lane held the copy for four cycles and condemned a copy of k+2's header for a fifth, and the other lanes' sixteen-word FIFOs overflowed while they held k+3's header. Commit ddadc55 gives the deframer a trust bit for each lane, set from the header's mark at the start of a packet and by every marked word taken in it, and only a mark in a trusted lane ends the packet (four flip-flops and an AND gate a lane). A sweep of the lane write sides, FIFOs and deframer outside the repository took the cases that lose k+3 or k+4 from 224,232 of 559,872 to none, and every case of the last mend's sweeps lost the same packets as before. Both benches pass. The bench's scoreboard now follows an update whose lane 1 slice the peer replaced with a start code (commit e98d33a), since such an update can now leave the DUT.
+
+Run P21: the partition on the trust bit
+---------------------------------------
+
+Run P21 took the partition on the RTL of commit 9e1de43 (the trust bit) with the flow of commit 7361b55 from synthesis to its views, in a build folder that started empty, with twelve threads (45,418 cells, die 190.836 x 96.660 um, 18,446 um²). The tree stage moved 1,280 gated leaf buffers and ended at +15.0 ps of setup at SS. At global route the slew repair put in 596 buffers on 515 nets and setup after repair was +0.6 ps at SS. The shift session at FF chose the delay pairs of rx_lane0 and rx_lane1 again (HB4xp67 + HB4xp67 and HB3xp67 + HB3xp67, against the tree stage's HB2xp67 + HB3xp67), which the flow now does without stopping. Detailed routing took 45 minutes and ended with no violation. The ECO's SS session made 125 swaps and its FF session none, and the final stage reports +16.4 ps of setup at SS and +3.9 ps of hold at FF.
+
+``make handoff`` with ``HANDOFF_RUN='P21, commit 9e1de43'`` wrote the views now in ``handoff/rua_port/``. The whole sign-off with ``--record``, in a worktree checked out at commit 9604a44 (the layout's RTL and flow with the later testbench rounds and documents), gave SIGNOFF OPEN with 24 checks passed (``runs/rua_port/P21_signoff.txt``; its figures replace run P19's in ``runs/signoff.csv``). Each of the three open checks stands on its pending row, whose reason now gives run P21's figures:
+
+- ``slack``: setup at SS -7.2 ps on 2 of 32,286 endpoints, the input ``txq_first`` into ``txq_first_in``, where the flow read +16.4 ps. Sign-off launches the core-side inputs at the register that it takes as the core clock's mean arrival, a receive buffer entry at 350.5 ps, and the path carries two ``HB4xp67`` hold cells. The cause of the 23.6 ps between the two readings (run P19: 10.9 ps) is not traced. Hold +3.9 ps at FF.
+- ``clocks``: clock-pin slew at TT up to 86.6 ps against 60 on 26 of 16,100 pins, nearly all of them rx_lane0's capture and FIFO write registers on ``rx_fclk``. The receive buffer's entries are no longer among them.
+- ``electrical``: 66 pins over the 320 ps slew limit at SS (worst 345.4 ps), 48 at TT and 72 at FF (360.4 ps), on drivers that have no faster flavor for the ECO. Run P19's worst, 637.7 ps, is gone.
+- IR drop and power pass (power 21.3 mW), as do bench, coverage and the mutant draw (28 of 30, 19 of 20).
+
+The project checks (``runs/rua_port/P21_checks.txt``):
+
+=====================  ==============  ==============  ========
+Figure (SS)            Run P19         Run P21         Target
+=====================  ==============  ==============  ========
+spread, rx_lane0 / 1   31.9 / 19.7 ps  83.2 / 59.5 ps  40 ps
+spread, rx_lane2 / 3   33.1 / 19.0 ps  30.2 / 25.8 ps  40 ps
+spread, tx_lane0 / 1   9.8 / 23.0 ps   7.4 / 27.2 ps   40 ps
+spread, tx_lane2 / 3   12.7 / 11.2 ps  19.7 / 11.1 ps  40 ps
+core_clk skew          107.6 ps        105.7 ps        80 ps
+rx_fclk skew           18.7 ps         34.5 ps         80 ps
+utilization            61.1%           60.8%           58% +- 3
+SLVT share             2.0%            1.7%            25%
+=====================  ==============  ==============  ========
+
+Utilization is now met. Two receive lanes miss their spread. The flow's own reports took rx_lane0 from 16.6 ps at the tree stage to 46.5 ps at global route, where its pair was chosen again with the larger delay cells, so the second choice should keep the tree stage's pair unless the lane's hold needs more, and it should spread the added delay over the bits that lack it. The core clock's skew is unchanged by the moved leaf buffers: its latest sinks are still the receive buffer's entries behind their gates. The layout is ``runs/rua_port/P21_final.png``.
+
+Run T29, the top on run P21's views with the trunk of commit f7d308f, was started at commit 9604a44 with six threads. Its synthesis (74,564 cells, as run T25's) and floorplan were done, and its placement was running when this record was written.
 
 Runs T27 and T28: the trunk without a center buffer
 ---------------------------------------------------
@@ -48,3 +79,5 @@ Not run
 
 - Runs T27 and T28 ran no global-route stage with its repairs and hold sessions, no detailed routing and no sign-off.
 - Run P20 has no routed figures.
+- No ECO of run P21's routed database was run for its setup endpoints, slew or lanes.
+- No top has been laid out on run P21's views past its placement.
