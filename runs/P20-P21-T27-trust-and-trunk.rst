@@ -47,7 +47,7 @@ utilization            61.1%           60.8%           58% +- 3
 SLVT share             2.0%            1.7%            25%
 =====================  ==============  ==============  ========
 
-Utilization is now met. Two receive lanes miss their spread. The flow's own reports took rx_lane0 from 16.6 ps at the tree stage to 46.5 ps at global route, where its pair was chosen again with the larger delay cells, so the second choice should keep the tree stage's pair unless the lane's hold needs more, and it should spread the added delay over the bits that lack it. The core clock's skew is unchanged by the moved leaf buffers: its latest sinks are still the receive buffer's entries behind their gates. The layout is ``runs/rua_port/P21_final.png``.
+Utilization is now met. Two receive lanes miss their spread. The flow's own reports took rx_lane0 from 16.6 ps at the tree stage to 46.5 ps at global route, where its pair was chosen again with the larger delay cells. ``check-lanes`` reads each bit's rise and fall together: rx_lane1's rises alone spread over 25.2 ps and its falls over 24.9 ps, but together over 59.5 ps, since the larger delay cells put the two edges some 35 ps apart, which the flow's report, with one value a bit, does not show. The pair choice must judge rises and falls together, as ``check-lanes`` does. The core clock's skew is unchanged by the moved leaf buffers: its latest sinks are still the receive buffer's entries behind their gates. The layout is ``runs/rua_port/P21_final.png``.
 
 Run T29, the top on run P21's views with the trunk of commit f7d308f, was started at commit 9604a44 with six threads. Its synthesis (74,564 cells, as run T25's) and floorplan were done, and its placement was running when this record was written.
 
