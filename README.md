@@ -55,7 +55,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 17, partition 28 and 19 | sign-off's draw at f7edd31 (top), CI at 626b8e8 (partition; the top's there 27 and 16) |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
-Closed: the specification, models, RTL and testbench at full size, with a test for each of the nine faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; the partition's utilization (run P21) and every lane's spread at its pins on the RTL before the last two mends (run P19); the top's global route without overflow (run T25); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
+Closed: the specification, models, RTL and testbench at full size, with a test for each of the nine faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; the partition's utilization and its transmit lanes' spread (run P21); the top's global route without overflow (run T25); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
 
 Open work, in the order it blocks sign-off:
 
