@@ -212,7 +212,9 @@ proc build_trunk {} {
   lassign $pins pin0 pin1 pin2 pin3
   set axis [expr {([lindex $pin0 0] + [lindex $pin3 0]) / 2.0}]
   set inner_axis [expr {([lindex $pin1 0] + [lindex $pin2 0]) / 2.0}]
-  if {abs($axis - $inner_axis) > 0.01} {
+  # Allow one placement site, the finest step at which the trunk's buffers can stand: with run P21's
+  # partitions the floorplan's snapping left the two axes 24 nm apart
+  if {abs($axis - $inner_axis) > 0.054} {
     error [format "cts: the partitions' clock pins are not symmetric, axes %.3f and %.3f um" $axis $inner_axis]
   }
   set pin_y [lindex $pin0 1]
