@@ -146,6 +146,23 @@ proc trunk_buffer {name x y {status FIRM}} {
   set box [$best getBBox]
   set site [[$best getSite] getWidth]
   set origin [expr {[$box xMin] + round(($x * $dbu - $width / 2.0 - [$box xMin]) / $site) * $site}]
+
+  # Step off a tap cell in the row, to the nearer side: the buffer is fixed, so the legalizer would
+  # not move it (run T29: two trunk buffers over taps on run P21's partitions). A step of a few sites
+  # changes the trunk's delay by far less than a picosecond.
+  foreach tap [$block getInsts] {
+    if {![string match TAPCELL* [[$tap getMaster] getName]]} {
+      continue
+    }
+    set tap_box [$tap getBBox]
+    if {[$tap_box yMin] != [$box yMin] || [$tap_box xMax] <= $origin || [$tap_box xMin] >= $origin + $width} {
+      continue
+    }
+    set right [expr {[$box xMin] + ceil(double([$tap_box xMax] - [$box xMin]) / $site) * $site}]
+    set left [expr {[$box xMin] + floor(double([$tap_box xMin] - $width - [$box xMin]) / $site) * $site}]
+    set origin [expr {$right - $origin < $origin - $left ? $right : $left}]
+    puts [format "cts: trunk buffer %s moved off tap %s to x %.3f um" $name [$tap getName] [expr {$origin / double($dbu)}]]
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient [$best getOrient]
   $inst setLocation [expr {int($origin)}] [$box yMin]
