@@ -1881,6 +1881,17 @@ module rua_tb;
       double_code(2, 1, 4, 1, 1);
       double_code(3, 1, 2, 1, 1);
     join
+    cycles(100);
+
+    // Put the short start code in update 1 of k+1, so that five words of k+1 are still ahead of the other lanes
+    // when its end is marked. They must discard them without giving up the header of k+2 in that lane.
+    say("lane errors: a start code in the damaged packet that spans the next header, and a short one early in that packet");
+    fork
+      double_code(0, 1, 1, 1, 1);
+      double_code(1, 1, 1, 1, 1);
+      double_code(2, 1, 1, 1, 1);
+      double_code(3, 1, 1, 1, 1);
+    join
   endtask
 
   // Damage packet k's start code in lane 1 while one of its updates carries a start code of count 8 in that lane,
