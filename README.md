@@ -52,7 +52,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
 | Coverage of the benches | 90% of lines and branches | top 99.8% and 99.8%, partition 99.7% and 99.6%; only the receive buffer's overflow branch is not reached | CI, 626b8e8 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 16 (survivor 101, caught before the deframer's trust bit, now escapes; no test yet), partition 28 and 19 | sign-off's draw at 4820302 (top, outside CI), P21's sign-off (partition) |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 16 (survivor 101, which escaped after the deframer's trust bit, is caught by the link_errors round of commit 6ab2442, shown on the mutant applied by hand; the draw was not run again), partition 28 and 19 | sign-off's draw at 4820302 (top, outside CI), P21's sign-off (partition) |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
 Closed: the specification, models, RTL and testbench at full size, with a test for each of the nine faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; the partition's utilization and its transmit lanes' spread (run P21); the top's global route without overflow (run T25); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
@@ -65,8 +65,7 @@ Open work, in the order it blocks sign-off:
 - The sustained throughput with uniform destinations (2.903 and 2.900 against 3.0), and the top's cell count against sign-off's 51,000.
 - `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
 - The top's slew after routing (126 pins over at SS after run T15's ECO), its clock-pin slew and its IR drop with the partitions' current.
-- The bench's runs take 44 to 45 s together at both levels, against the 40 s that sign-off's guide asks for, since gate-level and mutant runs repeat them (41 s before the rounds of commit 832c3e8).
-- A test for the top's mutant 101 in the deframer, which the bench caught before the trust bit and no longer does (testbench guide, Mutants that survive).
+- The bench's runs took 44 to 45 s together at both levels in one measurement on this busy machine (41 s before the rounds of commit 832c3e8) and 31.5 to 36.6 s in others, against the 40 s that sign-off's guide asks for, since gate-level and mutant runs repeat them; no measurement on an idle machine was made.
 
 The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P21 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 626b8e8, `.ci/run` passed all eight steps in 47 minutes 12 seconds from a clean clone with an empty HOME, on a machine busy with other runs (at e29204e, 41 minutes 21 seconds). The commits after it change the RTL (the deframer's mends of commits e526244 and ddadc55), the testbench, the partition's and the top's flow, records, documents and pending rows, and were not run in CI; both benches pass in sign-off's own runs (run P21's sign-off at commit 9604a44 for the partition, and a run of design and bench at commit 832c3e8, whose RTL and testbench are those of 9604a44, for the top). The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
