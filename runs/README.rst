@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Overflow is the placer's estimate of overflowed routing tiles before global route, and the global router's after it. The DRC count of run P5 is the router's own, at the iteration where the run was stopped, and its timing is that of global route. Run P6's timing is the flow's report after its ECO on the router's extraction, and its DRC count is the router's; sign-off's figures for it are in its record. Run P7's, P8's, P11's, P12's, P14's, P15's and T7's timing is sign-off's, run P13's the flow's final reports, where "FF s" is hold in scan shift; P7's functional hold was met. Run T8's timing is the flow's at global route after hold repair; its DRC count is the router's at its sixth iteration, where the run was lost with its machine, and its cells are the synthesized count. Run T9's timing is the flow's after hold repair at the tree stage, its overflow the global router's, and its cells the synthesized count; it was stopped in setup repair at global route. Run T10's and T11's timing is the flow's at global route before any repair there (its hold after the tree stage equals run T9's), its overflow the global router's, and its cells the synthesized count. Run T12's timing is the flow's at global route after hold repair at SS and FF, and run T13's is the flow's at global route after its repairs on the placement estimate; their cells are the synthesized count. Run T14's timing is the flow's at global route before any repair, since the stage was stopped in its clock balance; run T15's is the final stage's own reports after the ECO, and its DRC count the router's at the end of detailed routing. Run T16's timing is the flow's at global route after hold repair at SS and at FF with SS, and run T17's and T18's after setup repair there, where each was stopped. Run T19's timing is the flow's at global route after hold repair at SS and at FF with SS, as run T16's. The cells of runs T14 to T20 are the synthesized count. Run P16's timing is sign-off's, and its cells the synthesized count; run T20's timing is at placement with ideal clocks. Run P17's and P18's timing is sign-off's, and their cells the synthesized count. Run T21's timing is the tree stage's after setup repair, and its overflow the global router's after three passes in a separate try of the same database, since its own global route was stopped by the stage's time limit. Run P19's timing is sign-off's, and its cells the synthesized count. Runs T22 to T24's timing is the tree stage's after setup repair, and their overflow the sum of the overflowed tracks that the congestion report lists after a separate three-pass global route of the tree-stage database, which for run T21 gives 1,744. Run T25's timing is the flow's at global route after hold repair at SS and at FF with SS, its overflow its own global route's; run T26's is as runs T22 to T24's. Run P20's timing is the flow's at global route after its repairs, and its cells the synthesized count; run P21's timing is sign-off's, and its cells the synthesized count. Run T29's timing is at placement with ideal clocks. Runs T27's and T28's timing is the tree stage's after setup repair, and their overflow the overflowed tracks of a three-pass global route of the tree-stage database, as runs T22 to T26's.
+Each row is one run of the flow or the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Overflow is the placer's estimate of overflowed routing tiles before global route, and the global router's after it. The DRC count of run P5 is the router's own, at the iteration where the run was stopped, and its timing is that of global route. Run P6's timing is the flow's report after its ECO on the router's extraction, and its DRC count is the router's; sign-off's figures for it are in its record. Run P7's, P8's, P11's, P12's, P14's, P15's and T7's timing is sign-off's, run P13's the flow's final reports, where "FF s" is hold in scan shift; P7's functional hold was met. Run T8's timing is the flow's at global route after hold repair; its DRC count is the router's at its sixth iteration, where the run was lost with its machine, and its cells are the synthesized count. Run T9's timing is the flow's after hold repair at the tree stage, its overflow the global router's, and its cells the synthesized count; it was stopped in setup repair at global route. Run T10's and T11's timing is the flow's at global route before any repair there (its hold after the tree stage equals run T9's), its overflow the global router's, and its cells the synthesized count. Run T12's timing is the flow's at global route after hold repair at SS and FF, and run T13's is the flow's at global route after its repairs on the placement estimate; their cells are the synthesized count. Run T14's timing is the flow's at global route before any repair, since the stage was stopped in its clock balance; run T15's is the final stage's own reports after the ECO, and its DRC count the router's at the end of detailed routing. Run T16's timing is the flow's at global route after hold repair at SS and at FF with SS, and run T17's and T18's after setup repair there, where each was stopped. Run T19's timing is the flow's at global route after hold repair at SS and at FF with SS, as run T16's. The cells of runs T14 to T20 are the synthesized count. Run P16's timing is sign-off's, and its cells the synthesized count; run T20's timing is at placement with ideal clocks. Run P17's and P18's timing is sign-off's, and their cells the synthesized count. Run T21's timing is the tree stage's after setup repair, and its overflow the global router's after three passes in a separate try of the same database, since its own global route was stopped by the stage's time limit. Run P19's timing is sign-off's, and its cells the synthesized count. Runs T22 to T24's timing is the tree stage's after setup repair, and their overflow the sum of the overflowed tracks that the congestion report lists after a separate three-pass global route of the tree-stage database, which for run T21 gives 1,744. Run T25's timing is the flow's at global route after hold repair at SS and at FF with SS, its overflow its own global route's; run T26's is as runs T22 to T24's. Run P20's timing is the flow's at global route after its repairs, and its cells the synthesized count; run P21's timing is sign-off's, and its cells the synthesized count. Run T29's timing is the tree stage's after setup repair, and its overflow the placer's estimate. Runs T27's and T28's timing is the tree stage's after setup repair, and their overflow the overflowed tracks of a three-pass global route of the tree-stage database, as runs T22 to T26's.
 
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 Run    Level     Stage reached          WNS (ps)     TNS (ns)  Hold (ps)   Overfl  DRC         Cells  Area (um2)       Record
@@ -55,7 +55,7 @@ T25    rua_top   global route           -121.7       -59.2     -21.3 FF    0    
 T26    rua_top   tree stage             -82.3 tree   -38.6     -78.4 tree  760     n/a         74.6k  205,589 (core)   T25-top-flipped-banks.rst
 T27    rua_top   tree stage             -76.7 tree   -22.7     n/a         347     n/a         74.6k  205,589 (core)   P20-P21-T27-trust-and-trunk.rst
 T28    rua_top   tree stage             -99.0 tree   -31.6     n/a         951     n/a         74.6k  205,589 (core)   P20-P21-T27-trust-and-trunk.rst
-T29    rua_top   placement              -35.1        -0.259    +9.7 ideal  26.6%   n/a         74.6k  209,086 (core)   P20-P21-T27-trust-and-trunk.rst
+T29    rua_top   tree stage             -96.9 tree   -32.1     -59.8 tree  26.6%   n/a         74.6k  209,086 (core)   P20-P21-T27-trust-and-trunk.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
 Pictures and report excerpts of each level are in the folder of that level. Runs A1 to A3 (A1-top-arbitration.rst) compared arbitration schemes by simulation and synthesis and reached no layout stage.

@@ -14,7 +14,7 @@ The RTL changed after its freeze for nine faults seen at the pins: the register 
 
 The partition's hand-off views in `handoff/rua_port/` are run P21's, laid out on the RTL of commit 9e1de43 with the flow of commit 7361b55 (record `runs/P20-P21-T27-trust-and-trunk.rst`). That flow moves each gated leaf buffer of the receive buffer to the middle of its registers, buffers wires over 70 um at global route, keeps 15 ps of setup margin in the routed ECO, sizes the core at 51%, and lets the global-route hold sessions choose a receive lane's delay pair again. Its recorded sign-off is OPEN with 24 checks passed: setup at SS misses by 7.2 ps on two input endpoints (`txq_first`, where the flow's own report gave +16.4 ps), clock-pin slew at TT reaches 86.6 ps on 26 pins (rx_lane0's registers), and 66 pins exceed the slew limit at SS by up to 25.4 ps, each on its pending row. Utilization (60.8%) is now met, but `check-lanes` fails rx_lane0 at 83.2 ps and rx_lane1 at 59.5 ps, after the global-route stage chose larger delay pairs for them, and the core clock's skew stays at 105.7 ps. No ECO of run P21's routed database was run. Run P19 (commit 8efff01, the RTL before the last two mends) met every lane, missed setup by 2.4 ps and reached 637.7 ps of slew on one net. A routed-database ECO of run P19 was tried outside the repository, came out worse (setup at SS -95.8 ps, 132 pins over the slew limit), and is not part of the flow.
 
-No routed top exists of the present RTL. Run T29 (on run P21's views) was placed (setup -35.1 ps at SS with ideal clocks, die 1023.786 x 206.820 um) and its tree stage, stopped twice by the new partitions' outline (commits 4820302 and 9347726), was running again when this README was written. Runs T27 and T28 re-ran run T25's tree stage with a trunk that has no center buffer (commit f7d308f): the root stands on the trunk's axis and one launch buffer for each branch stands 20 um from it, so that every long trunk run keeps the wide rule. On a three-pass global route of the tree stage the trunk then reaches the partitions at 237.1 to 246.0 ps (run T25: 300.1 to 305.7 ps), the top's registers end by 634.9 ps (661.7 ps) and overflow falls from 436 to 347 tracks (estimates); run T28's registers fixed at the channel mouths were reverted. Run T25 (commit 8551f33, on run P19's partition views before its ECO) flips the SRAMs vertically, the west one of each pair to R180 and the east one to MX, so that their read data pins face the read crossbar north of the cluster, and leaves the trunk's center nets off the triple-width rule (record `runs/T25-top-flipped-banks.rst`). A three-pass global route of its tree stage overflowed 256 times, against 1,998 for run T24 and 760 for run T26, which made the second change alone, and its own global route converged after 10 extra passes with no overflow. After that stage's repairs it misses setup at SS by 121.7 ps (TNS -59.2 ns), led by the bank channel's write data registers that the flip has put in the strip under the cluster, and hold at FF by 21.3 ps (estimates). On the global routes the trunk reaches the partitions at 309.5 to 322.6 ps and the top's registers end at 697.0 ps. Run T25 was stopped as detailed routing began, since the partition's next layout on the RTL of commit e526244 will change its views. The last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
+No routed top exists of the present RTL. Run T29 (on run P21's views) was placed (setup -35.1 ps at SS with ideal clocks, die 1023.786 x 206.820 um) and after two stops of its tree stage on the new partitions' outline (commits 4820302 and 9347726) it ended that stage at -96.9 ps of setup at SS (run T25: -78.7 ps); its global route has not run. Runs T27 and T28 re-ran run T25's tree stage with a trunk that has no center buffer (commit f7d308f): the root stands on the trunk's axis and one launch buffer for each branch stands 20 um from it, so that every long trunk run keeps the wide rule. On a three-pass global route of the tree stage the trunk then reaches the partitions at 237.1 to 246.0 ps (run T25: 300.1 to 305.7 ps), the top's registers end by 634.9 ps (661.7 ps) and overflow falls from 436 to 347 tracks (estimates); run T28's registers fixed at the channel mouths were reverted. Run T25 (commit 8551f33, on run P19's partition views before its ECO) flips the SRAMs vertically, the west one of each pair to R180 and the east one to MX, so that their read data pins face the read crossbar north of the cluster, and leaves the trunk's center nets off the triple-width rule (record `runs/T25-top-flipped-banks.rst`). A three-pass global route of its tree stage overflowed 256 times, against 1,998 for run T24 and 760 for run T26, which made the second change alone, and its own global route converged after 10 extra passes with no overflow. After that stage's repairs it misses setup at SS by 121.7 ps (TNS -59.2 ns), led by the bank channel's write data registers that the flip has put in the strip under the cluster, and hold at FF by 21.3 ps (estimates). On the global routes the trunk reaches the partitions at 309.5 to 322.6 ps and the top's registers end at 697.0 ps. Run T25 was stopped as detailed routing began, since the partition's next layout on the RTL of commit e526244 will change its views. The last routed top is run T15 (commit dbf04f6), which missed setup by 164.1 ps at SS after its ECO.
 
 The per-lane spread is also measured flat from the top's pins (`make check-flat-lanes`, also in `make signoff` and the top's hand-off), since the PHY connects there. No routed top exists of the present RTL; on run T20's placed top with the placement estimate and run P17's partition it repeats the partition's transmit misses in every copy, and `rx_lane1` comes to 40.1 ps (see the table). The cell ceilings are the specification's, 46,000 for the partition and 34,000 for the top, so sign-off allows 69,000 and 51,000 cells, and the top's count misses it.
 
@@ -60,7 +60,7 @@ Closed: the specification, models, RTL and testbench at full size, with a test f
 Open work, in the order it blocks sign-off:
 
 - The partition's receive lanes 0 and 1 (run P21: 83.2 and 59.5 ps against 40), since the global-route hold session's second choice of a lane's delay pair widens the spread; its setup at SS on the core-side inputs, which the flow reads 23.6 ps better than sign-off; its clock-pin slew on rx_lane0's registers, its routed slew and its core clock skew (105.7 ps); by a new layout or an ECO of run P21's routed database.
-- The top on the partition's views (run T29, placed, with the trunk of run T27) with run T25's floorplan: its setup at SS (run T25: -121.7 ps at global route, led by the bank channel's write data registers in the strip under the cluster), hold at FF, the tree's balance on the routes (run T27's three-pass estimate: the trunk at 237.1 to 246.0 ps, 48 gated leaves of the write windows past 600 ps, up to 634.9 ps), detailed routing, the final stage, sign-off and the flat checks.
+- The top on the partition's views (run T29, at its tree stage, with the trunk of run T27) with run T25's floorplan: its setup at SS (run T25: -121.7 ps at global route, led by the bank channel's write data registers in the strip under the cluster), hold at FF, the tree's balance on the routes (run T27's three-pass estimate: the trunk at 237.1 to 246.0 ps, 48 gated leaves of the write windows past 600 ps, up to 634.9 ps), detailed routing, the final stage, sign-off and the flat checks.
 - The routed trunk under the triple-width rule on M6 and M7 and the trunk buffers' supply pins in sign-off's grid and ir checks: no run has routed them.
 - The sustained throughput with uniform destinations (2.903 and 2.900 against 3.0), and the top's cell count against sign-off's 51,000.
 - `check-rtl-equiv` on the write windows (no verdict within 3,600 s each), and the `rtl` check's 'tool:' row, which needs a final netlist of the top.
