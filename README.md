@@ -8,7 +8,7 @@ The port partition after routing and fill (run P21; runs P19's, P18's, P17's, P1
 
 ## Status
 
-The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date after commit 9604a44 and the sign-off of run P21, with the limits of the specification as locked.
+The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date after commit 9347726, with run P21's sign-off, run T29's tree stage and the link_errors round of commit 6ab2442, with the limits of the specification as locked.
 
 The RTL changed after its freeze for nine faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`); then the loss of the next packet when idle words follow a damaged packet whose data carries a start code with the next seq in that lane (commit e526244, found by the testbench case of commit 9de3e40); then the loss of a third or fourth packet when a start code in the damaged packet's data spans the next header and another start code follows in that packet's data (commit ddadc55, found by the testbench cases of commit d1f225b). Each has a test in the testbench that failed before its mend. Four single-lane inputs can still cost an undamaged packet, as the interface states (Receiving): a copy of the next packet's header slice in the damaged packet's data (with idle words behind, the packet after it too), a copy of the damaged packet's own header slice during the four-cycle wait, a start code with the next seq and a count of 7 or 8 in the last two updates with six to eight idle words behind, and a start code in the damaged packet's data that spans the next header followed by a start code in the next packet's data whose span ends before that packet's trailer, which costs the next packet (the last round of `link_errors`). Run P21 lays out the partition on the RTL of both mends (commit 9e1de43); every figure of a top layout below is of the RTL before them. The continuous integration run of commit 626b8e8 passed all eight steps in 47 minutes 12 seconds from a clean clone with an empty HOME; no continuous integration run was made of the later commits. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
 
