@@ -1863,34 +1863,29 @@ module rua_tb;
     // The later the first start code, the longer the other lanes wait for it at k's header.
     say("lane errors: a start code in the damaged packet that spans the next header, and another in that packet");
     for (int update = 1; update <= 5; update += 2) begin
-      fork
-        double_code(0, update, 5, 8, 0);
-        double_code(1, update, 6, 8, 0);
-        double_code(2, update, 7, 8, 0);
-        double_code(3, update, 5, 8, 0);
-      join
+      double_code_ports(update, '{5, 6, 7, 5}, 8, 0);
       cycles(100);
     end
 
     // A second start code of count 1 ends its span inside k+1, and the lane hunts past the trailer of k+1 to the
     // header of k+2, which it marks where an update of k+1 is due. That second mark ends k+1, so only k+1 is lost.
     say("lane errors: a start code in the damaged packet that spans the next header, and a short one in that packet");
-    fork
-      double_code(0, 1, 2, 1, 1);
-      double_code(1, 1, 3, 1, 1);
-      double_code(2, 1, 4, 1, 1);
-      double_code(3, 1, 2, 1, 1);
-    join
+    double_code_ports(1, '{2, 3, 4, 2}, 1, 1);
     cycles(100);
 
     // Put the short start code in update 1 of k+1, so that five words of k+1 are still ahead of the other lanes
     // when its end is marked. They must discard them without giving up the header of k+2 in that lane.
     say("lane errors: a start code in the damaged packet that spans the next header, and a short one early in that packet");
+    double_code_ports(1, '{1, 1, 1, 1}, 1, 1);
+  endtask
+
+  // Run double_code on the four ports at once, each with its own update for the second start code
+  task automatic double_code_ports(int update, int next_update [4], int next_count, int excused);
     fork
-      double_code(0, 1, 1, 1, 1);
-      double_code(1, 1, 1, 1, 1);
-      double_code(2, 1, 1, 1, 1);
-      double_code(3, 1, 1, 1, 1);
+      double_code(0, update, next_update[0], next_count, excused);
+      double_code(1, update, next_update[1], next_count, excused);
+      double_code(2, update, next_update[2], next_count, excused);
+      double_code(3, update, next_update[3], next_count, excused);
     join
   endtask
 
