@@ -4,7 +4,7 @@ Mbira-RUA is the remote update aggregator of a supercomputer NIC. It takes 128-b
 
 ![Routed port partition](runs/rua_port/final.png)
 
-The port partition after routing and fill (run P21; runs P19's, P18's, P17's, P16's, P15's, P14's and P11's are `runs/rua_port/P19_final.png`, `P18_final.png`, `P17_final.png`, `P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png`, runs T22's and T24's tree stages in `runs/rua_top/T22_cts_clock.png` and `T24_cts_clock.png`, run T25's tree stage and global route in `runs/rua_top/T25_cts_clock.png` and `T25_grt_clock.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
+The port partition after routing and fill (run P21; runs P19's, P18's, P17's, P16's, P15's, P14's and P11's are `runs/rua_port/P19_final.png`, `P18_final.png`, `P17_final.png`, `P16_final.png`, `P15_final.png`, `P14_final.png` and `P11_final.png`): the 80-entry receive buffer along the north edge, the TX buffer below it, the lane registers in their regions over the pins on the south edge, and the keep-out between lanes 1 and 2. The top's tree stage and global route on the `core_clk` trunk are drawn in `runs/rua_top/T12_cts_clock.png`, `T12_grt_clock.png`, `T13_grt_hold_SS_clock.png`, `T14_cts_clock.png` and `T15_grt_clock.png`, with the worst path and a congestion map, and run T15's routed and filled database in `runs/rua_top/T15_final_clock.png`, run T20's placement in `runs/rua_top/T20_placed.png`, runs T22's and T24's tree stages in `runs/rua_top/T22_cts_clock.png` and `T24_cts_clock.png`, run T25's tree stage and global route in `runs/rua_top/T25_cts_clock.png` and `T25_grt_clock.png`, run T29's placement and tree stage in `runs/rua_top/T29_placed.png` and `T29_cts_clock.png` (`make picture STAGE=final`, which draws clock nets along their guides and times the worst path on the global-route estimate, and where the filler cells hide the logic's colors); run T7's routed layout is `runs/rua_top/final.png`.
 
 ## Status
 
