@@ -49,7 +49,7 @@ SLVT share             2.0%            1.7%            25%
 
 Utilization is now met. Two receive lanes miss their spread. The flow's own reports took rx_lane0 from 16.6 ps at the tree stage to 46.5 ps at global route, where its pair was chosen again with the larger delay cells. ``check-lanes`` reads each bit's rise and fall together: rx_lane1's rises alone spread over 25.2 ps and its falls over 24.9 ps, but together over 59.5 ps, since the larger delay cells put the two edges some 35 ps apart, which the flow's report, with one value a bit, does not show. The pair choice must judge rises and falls together, as ``check-lanes`` does. The core clock's skew is unchanged by the moved leaf buffers: its latest sinks are still the receive buffer's entries behind their gates. The layout is ``runs/rua_port/P21_final.png``.
 
-Run T29 takes the top on run P21's views with the trunk of commit f7d308f, with six threads. Its synthesis gave 74,564 cells (as run T25), its die is 1023.786 x 206.820 um (211,740 um², against at most 212,000), and placement ended at -35.1 ps of setup at SS with ideal clocks (TNS -0.26 ns; run T25: -17.0 ps) with 26.6% of the placer's tiles overflowed (``runs/rua_top/T29_placed.png``). Its tree stage stopped twice. First the trunk found the partitions' outer and inner clock pin axes 24 nm apart, left by the floorplan's snapping, against a bound of 10 nm, which commit 4820302 widens to one placement site. Then legalization failed (DPL-0033), since the leaf buffer over ``u_port0``'s pin and the west pair buffer stood over tap cells and, being fixed, were not moved; commit 9347726 steps such a buffer to the nearer free side of the tap. On that commit the tree stage ran to its end at -96.9 ps of setup at SS (TNS -32.1 ns; run T25: -78.7 ps, -23.9 ns) and -59.8 ps of hold before global route's hold sessions. The worst path runs inside ``gen_window[2]``, from ``arrival_update_q[113]``, whose clock arrives at 697 ps, to ``request[1]``, clocked at 572 ps, so 125 ps of the top's own skew decides it, as in run T27 (``runs/rua_top/T29_cts_clock.png``). Run T29 was left there, ahead of its global route.
+Run T29 takes the top on run P21's views with the trunk of commit f7d308f, with six threads. Its synthesis gave 74,564 cells (as run T25), its die is 1023.786 x 206.820 um (211,740 um², against at most 212,000), and placement ended at -35.1 ps of setup at SS with ideal clocks (TNS -0.26 ns; run T25: -17.0 ps) with 26.6% of the placer's tiles overflowed (``runs/rua_top/T29_placed.png``). Its tree stage stopped twice. First the trunk found the partitions' outer and inner clock pin axes 24 nm apart, left by the floorplan's snapping, against a bound of 10 nm, which commit 4820302 widens to one placement site. Then legalization failed (DPL-0033), since the leaf buffer over ``u_port0``'s pin and the west pair buffer stood over tap cells and, being fixed, were not moved; commit 9347726 steps such a buffer to the nearer free side of the tap. On that commit the tree stage ran to its end at -96.9 ps of setup at SS (TNS -32.1 ns; run T25: -78.7 ps, -23.9 ns) and -59.8 ps of hold before global route's hold sessions. The worst path runs inside ``gen_window[2]``, from ``arrival_update_q[113]``, whose clock arrives at 697 ps, to ``request[1]``, clocked at 572 ps, so 125 ps of the top's own skew decides it, as 126 ps did in run T28 (``runs/rua_top/T29_cts_clock.png``). Run T29 was left there, ahead of its global route.
 
 Runs T27 and T28: the trunk without a center buffer
 ---------------------------------------------------
