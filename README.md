@@ -10,7 +10,7 @@ The port partition after routing and fill (run P21; runs P19's, P18's, P17's, P1
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date after commit 9347726, with run P21's sign-off, run T29's tree stage and the link_errors round of commit 6ab2442, with the limits of the specification as locked.
 
-The RTL changed after its freeze for nine faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`); then the loss of the next packet when idle words follow a damaged packet whose data carries a start code with the next seq in that lane (commit e526244, found by the testbench case of commit 9de3e40); then the loss of a third or fourth packet when a start code in the damaged packet's data spans the next header and another start code follows in that packet's data (commit ddadc55, found by the testbench cases of commit d1f225b). Each has a test in the testbench that failed before its mend. Four single-lane inputs can still cost an undamaged packet, as the interface states (Receiving): a copy of the next packet's header slice in the damaged packet's data (with idle words behind, the packet after it too), a copy of the damaged packet's own header slice during the four-cycle wait, a start code with the next seq and a count of 7 or 8 in the last two updates with six to eight idle words behind, and a start code in the damaged packet's data that spans the next header followed by a start code in the next packet's data whose span ends before that packet's trailer, which costs the next packet (the last round of `link_errors`). Run P21 lays out the partition on the RTL of both mends (commit 9e1de43); every figure of a top layout below is of the RTL before them. The continuous integration run of commit 626b8e8 passed all eight steps in 47 minutes 12 seconds from a clean clone with an empty HOME; no continuous integration run was made of the later commits. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
+The RTL changed after its freeze for nine faults seen at the pins: the register handshake across a core reset, the loss of undamaged packets after a bit error in one lane, the CRC and counts of a packet cut by a link break, `host_out_valid` while `host_ready` is low, and the read crossbar's check after a short core reset (commits b9d4a64 to 1d7d55b, record `runs/P16-T20-rtl-repairs.rst`); then the loss of up to three undamaged packets after a start code in a hunting lane's data, and a packet with ready 0 and updates after `port_enable` fell (commits 1a53ae6 and bc482c2, record `runs/P19-T22-realignment.rst`); then the loss of the next packet when idle words follow a damaged packet whose data carries a start code with the next seq in that lane (commit e526244, found by the testbench case of commit 9de3e40); then the loss of a third or fourth packet when a start code in the damaged packet's data spans the next header and another start code follows in that packet's data (commit ddadc55, found by the testbench cases of commit d1f225b). Each has a test in the testbench that failed before its mend. Four single-lane inputs can still cost an undamaged packet, as the interface states (Receiving): a copy of the next packet's header slice in the damaged packet's data (with idle words behind, the packet after it too), a copy of the damaged packet's own header slice during the four-cycle wait, a start code with the next seq and a count of 7 or 8 in the last two updates with six to eight idle words behind, and a start code in the damaged packet's data that spans the next header followed by a start code in the next packet's data whose span ends before that packet's trailer, which costs the next packet (the last round of `link_errors`). Run P21 lays out the partition on the RTL of both mends (commit 9e1de43); every figure of a top layout below is of the RTL before them. The continuous integration run of commit cd90668 passed all eight steps in 39 minutes 40 seconds from a clean clone with an empty HOME; the commits after it change only records, pictures and documents. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
 
 The partition's hand-off views in `handoff/rua_port/` are run P21's, laid out on the RTL of commit 9e1de43 with the flow of commit 7361b55 (record `runs/P20-P21-T27-trust-and-trunk.rst`). That flow moves each gated leaf buffer of the receive buffer to the middle of its registers, buffers wires over 70 um at global route, keeps 15 ps of setup margin in the routed ECO, sizes the core at 51%, and lets the global-route hold sessions choose a receive lane's delay pair again. Its recorded sign-off is OPEN with 24 checks passed: setup at SS misses by 7.2 ps on two input endpoints (`txq_first`, where the flow's own report gave +16.4 ps), clock-pin slew at TT reaches 86.6 ps on 26 pins (rx_lane0's registers), and 66 pins exceed the slew limit at SS by up to 25.4 ps, each on its pending row. Utilization (60.8%) is now met, but `check-lanes` fails rx_lane0 at 83.2 ps and rx_lane1 at 59.5 ps, after the global-route stage chose larger delay pairs for them, and the core clock's skew stays at 105.7 ps. No ECO of run P21's routed database was run. Run P19 (commit 8efff01, the RTL before the last two mends) met every lane, missed setup by 2.4 ps and reached 637.7 ps of slew on one net. A routed-database ECO of run P19 was tried outside the repository, came out worse (setup at SS -95.8 ps, 132 pins over the slew limit), and is not part of the flow.
 
@@ -51,8 +51,8 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
-| Coverage of the benches | 90% of lines and branches | top 99.8% and 99.8%, partition 99.7% and 99.6%; only the receive buffer's overflow branch is not reached | CI, 626b8e8 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 16 (survivor 101, which escaped after the deframer's trust bit, is caught by the link_errors round of commit 6ab2442, shown on the mutant applied by hand; the draw was not run again), partition 28 and 19 | sign-off's draw at 4820302 (top, outside CI), P21's sign-off (partition) |
+| Coverage of the benches | 90% of lines and branches | top 99.8% and 99.8%, partition 99.7% and 99.6%; only the receive buffer's overflow branch is not reached | CI, cd90668 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 17 (survivor 101, which escaped after the deframer's trust bit, is caught by the link_errors round of commit 6ab2442), partition 28 and 19 | CI, cd90668 |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
 Closed: the specification, models, RTL and testbench at full size, with a test for each of the nine faults mended after the freeze; coverage and the mutant draws in CI; the TX credit loop within 12 cycles; the partition's utilization and its transmit lanes' spread (run P21); the top's global route without overflow (run T25); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
@@ -67,7 +67,7 @@ Open work, in the order it blocks sign-off:
 - The top's slew after routing (126 pins over at SS after run T15's ECO), its clock-pin slew and its IR drop with the partitions' current.
 - The bench's runs took 44 to 45 s together at both levels in one measurement on this busy machine (41 s before the rounds of commit 832c3e8) and 31.5 to 36.6 s in others, against the 40 s that sign-off's guide asks for, since gate-level and mutant runs repeat them; no measurement on an idle machine was made.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P21 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit 626b8e8, `.ci/run` passed all eight steps in 47 minutes 12 seconds from a clean clone with an empty HOME, on a machine busy with other runs (at e29204e, 41 minutes 21 seconds). The commits after it change the RTL (the deframer's mends of commits e526244 and ddadc55), the testbench, the partition's and the top's flow, records, documents and pending rows, and were not run in CI; both benches pass in sign-off's own runs (run P21's sign-off at commit 9604a44 for the partition, and a run of design and bench at commit 832c3e8, whose RTL and testbench are those of 9604a44, for the top). The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P21 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit cd90668, `.ci/run` passed all eight steps in 39 minutes 40 seconds from a clean clone with an empty HOME, with the top's synthesis the longest step (25 minutes), against an aim of 20 minutes; the commits after it change only records, pictures and documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
