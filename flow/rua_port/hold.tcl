@@ -5,8 +5,7 @@
 # the cells that its own miss asks for, and a bit a few ps short of one cell's reach gets a second
 # one: in run P16 nine bits of rx_lane0 and three of rx_lane1 carried two HB4xp67 where the rest
 # carried one, and the two lanes' data-to-clock spread rose from 8 ps to 80 ps and more. Here each
-# receive lane gets the same pair of delay cells on every bit, the pair that meets the worst bit's
-# hold with the repair's margin by the least, ahead of the repair.
+# receive lane gets the same pair of delay cells on every bit, ahead of the repair.
 
 # Delay cells in rising order of delay: a buffer and the kit's delay cells, which the tools may not
 # pick (DONT_USE_CELLS), so they are only placed here by hand.
@@ -22,6 +21,26 @@ proc lane_input_hold {bus} {
     }
   }
   return $worst
+}
+
+# Spread (ps) of one receive lane's data-to-clock offsets at its capture registers, over every bit,
+# rises and falls together, each offset the mean of early and late arrival less the clock's
+proc lane_input_spread {bus} {
+  set offsets {}
+  foreach name [bus_ports $bus] {
+    foreach pin [get_pins -quiet [get_fanout -from [get_ports $name] -endpoints_only -flat]] {
+      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+      set clock [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]
+      foreach edge {rise fall} {
+        set data [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2.0}]
+        lappend offsets [expr {$data - $clock}]
+      }
+    }
+  }
+  if {![llength $offsets]} {
+    error "hold: no capture registers found behind $bus"
+  }
+  return [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
 }
 
 # The delay pair of one lane bit: the two cells that follow its pin, named lane_delay_* (insert_buffer
@@ -99,10 +118,13 @@ proc before_hold_repair {} {
     }
     unset_dont_touch [get_cells $cells]
 
-    # Try every pair on every bit, and keep the one that meets the margin by the least, else the one
-    # that comes nearest to it
+    # Try every pair on every bit. Of the pairs that meet the margin keep the one with the least spread,
+    # else the one that comes nearest to the margin. Choosing by hold alone, run P21's global-route
+    # session took HB4xp67 pairs on rx_lane0, whose rises and falls arrive about 35 ps apart, and the
+    # lane's spread rose to 83.2 ps against 40 ps.
     set chosen ""
     set chosen_worst -1e9
+    set chosen_spread 1e9
     foreach first $::lane_delay_masters {
       foreach second $::lane_delay_masters {
         if {[lsearch $::lane_delay_masters $second] < [lsearch $::lane_delay_masters $first]} {
@@ -114,12 +136,17 @@ proc before_hold_repair {} {
         }
         estimate
         set worst [lane_input_hold $bus]
-        puts [format "hold: %s lane delay %s + %s, worst hold %.1f ps" $bus $first $second $worst]
-        set better [expr {$chosen_worst < $margin ? $worst > $chosen_worst
-          : $worst >= $margin && $worst < $chosen_worst}]
+        set spread [lane_input_spread $bus]
+        puts [format "hold: %s lane delay %s + %s, worst hold %.1f ps, spread %.1f ps" $bus $first $second $worst $spread]
+        if {$worst >= $margin} {
+          set better [expr {$chosen_worst < $margin || $spread < $chosen_spread - 0.5}]
+        } else {
+          set better [expr {$chosen_worst < $margin && $worst > $chosen_worst}]
+        }
         if {$better} {
           set chosen [list $first $second]
           set chosen_worst $worst
+          set chosen_spread $spread
         }
       }
     }
@@ -130,8 +157,8 @@ proc before_hold_repair {} {
     estimate
     set worst [lane_input_hold $bus]
     set_dont_touch [get_cells $cells]
-    puts [format "hold: %s lane delay %s on each of %d bits, worst hold %.1f ps" \
-      $bus [join $chosen { + }] [llength $names] $worst]
+    puts [format "hold: %s lane delay %s on each of %d bits, worst hold %.1f ps, spread %.1f ps" \
+      $bus [join $chosen { + }] [llength $names] $worst [lane_input_spread $bus]]
   }
 
   # Clear the swapped cells' nets before the repair, which stops (EST-0104) while nets edited since

@@ -123,6 +123,22 @@ proc delay_to {loads target name} {
 
 # Trunk buffers and nets
 
+# Tap cells of the row at a height (dbu), collected once for all trunk buffers
+proc row_taps {y} {
+  if {![info exists ::row_tap_table]} {
+    set ::row_tap_table [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        dict lappend ::row_tap_table [[$inst getBBox] yMin] $inst
+      }
+    }
+  }
+  if {[dict exists $::row_tap_table $y]} {
+    return [dict get $::row_tap_table $y]
+  }
+  return {}
+}
+
 # Place a trunk buffer on the row and site nearest to a point (um), fixed against the legalizer
 proc trunk_buffer {name x y {status FIRM}} {
   set block [ord::get_db_block]
@@ -150,12 +166,9 @@ proc trunk_buffer {name x y {status FIRM}} {
   # Step off a tap cell in the row, to the nearer side: the buffer is fixed, so the legalizer would
   # not move it (run T29: two trunk buffers over taps on run P21's partitions). A step of a few sites
   # changes the trunk's delay by far less than a picosecond.
-  foreach tap [$block getInsts] {
-    if {![string match TAPCELL* [[$tap getMaster] getName]]} {
-      continue
-    }
+  foreach tap [row_taps [$box yMin]] {
     set tap_box [$tap getBBox]
-    if {[$tap_box yMin] != [$box yMin] || [$tap_box xMax] <= $origin || [$tap_box xMin] >= $origin + $width} {
+    if {[$tap_box xMax] <= $origin || [$tap_box xMin] >= $origin + $width} {
       continue
     }
     set right [expr {[$box xMin] + ceil(double([$tap_box xMax] - [$box xMin]) / $site) * $site}]
