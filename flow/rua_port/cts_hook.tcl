@@ -54,6 +54,96 @@ proc after_tree {} {
   puts "cts: hung $::fwd_inverter/A on $best, [format %.1f [expr {$best_distance / 2000.0}]] um from its driver"
   place_lane_input_buffers
   center_gated_leaves
+  join_capture_leaves
+}
+
+# Hang each receive lane's capture flip-flops on one leaf net, the one that already holds most of
+# them, and move its buffer to the middle of its loads. The tree builder split a lane's 32 flops over
+# two to five leaves, and at global route two leaves of rx_lane0 came 24 ps apart (run P22), which
+# went straight into the lane's spread and into the delay that its hold in shift asks for. A leaf
+# left with no load loses its buffer.
+proc join_capture_leaves {} {
+  set block [ord::get_db_block]
+  foreach bus $::env(LANE_INPUTS) {
+    set clock_terms {}
+    foreach name [bus_ports $bus] {
+      foreach pin [get_pins -quiet [get_fanout -from [get_ports $name] -endpoints_only -flat]] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        foreach term [$inst getITerms] {
+          if {[$term isClocked]} {
+            lappend clock_terms $term
+          }
+        }
+      }
+    }
+    if {[llength $clock_terms] == 0} {
+      error "cts: no capture flip-flops found behind $bus"
+    }
+    set counts [dict create]
+    foreach term $clock_terms {
+      dict incr counts [[$term getNet] getName]
+    }
+    set target ""
+    set most 0
+    dict for {name count} $counts {
+      if {$count > $most} {
+        set target $name
+        set most $count
+      }
+    }
+    set target_net [$block findNet $target]
+    set moved 0
+    foreach term $clock_terms {
+      set net [$term getNet]
+      if {$net eq $target_net} {
+        continue
+      }
+      $term disconnect
+      $term connect $target_net
+      incr moved
+      remove_empty_leaf $net
+    }
+    set driver ""
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach term [$target_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        continue
+      }
+      set box [[$term getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {$driver eq ""} {
+      error "cts: leaf net $target of $bus has no driver"
+    }
+    set box [$driver getBBox]
+    $driver setLocation [expr {round(($x0 + $x1 - [$box getDX]) / 2.0)}] [expr {round(($y0 + $y1 - [$box getDY]) / 2.0)}]
+    $driver setPlacementStatus PLACED
+    puts [format "cts: %s capture flops on %s (%d of them moved from %d other leaves), driver %s moved to their middle" \
+      $bus $target $moved [expr {[dict size $counts] - 1}] [$driver getName]]
+  }
+}
+
+# Take out a leaf buffer whose net has no load left
+proc remove_empty_leaf {net} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term isInputSignal]} {
+      return
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set name [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  puts "cts: removed leaf buffer $name, left without loads"
 }
 
 # Move the last buffer of each gated branch of the receive buffer to the middle of its registers, for
