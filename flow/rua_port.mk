@@ -39,7 +39,10 @@ SCAN_STRIP_WIDTH = 3.0
 CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Balance levels across the clock gates: each gated entry of the receive buffer hangs two buffer levels
+# below its gate, and at run P22's global route those entries were the 570 latest of 13,619 core_clk
+# registers (340 to 369 ps at SS, the bulk at 290 to 330 ps), which set the partition's 89.8 ps of skew.
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -balance_levels
 CTS_DETACH_PINS = u_fwd_clock.u_fclk_inv/A
 CTS_HOOK = flow/rua_port/cts_hook.tcl
 CTS_REPAIR_TIMING_ARGS =
