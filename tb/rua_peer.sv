@@ -158,10 +158,9 @@ module rua_peer #(
     send_lane3 = IDLE_SLICE;
   end
 
-  // Build a packet and queue its words, with the trailer finished when it is sent. One update can carry a
-  // slice that reads as a start code, in one lane, with its seq an offset from the packet's own.
-  function automatic void start_packet(int count, bit ready, bit ack, int code_lane = 0, int code_update = -1,
-                                       int code_ahead = 0, int code_count = 0);
+  // Build a packet and queue its words, with the trailer finished when it is sent. A packet of a burst can carry
+  // slices of its own in its update data and have its header damaged after the CRC is taken.
+  function automatic void start_packet(int count, bit ready, bit ack, burst_packet shape = null);
     logic [127:0] header;
     logic [127:0] updates [$];
     logic [127:0] words [$];
@@ -172,9 +171,13 @@ module rua_peer #(
       updates.push_back(board.inject(PORT, pick_bin(settings.bin_set)));
     end
     words = updates;
-    if (code_update >= 0 && code_update < count) begin
-      words[code_update][32*code_lane +: 32] = header_slice(code_count, 1'b1, 1'b1, header[15:8] + 8'(code_ahead));
-      board.carry_code(updates[code_update], words[code_update]);
+    if (shape != null) begin
+      foreach (shape.slice_update[index]) begin
+        if (shape.slice_update[index] < count) begin
+          words[shape.slice_update[index]][32*shape.slice_lane[index] +: 32] = shape.slice_for(index, header[15:8]);
+        end
+      end
+      foreach (words[index]) if (words[index] != updates[index]) board.carry_code(updates[index], words[index]);
     end
     if (ready) sent_count = sent_count + 16'(count);
     send_crc = crc_word(32'hFFFF_FFFF, header);
@@ -182,6 +185,10 @@ module rua_peer #(
     send_ready = ready;
     send_sent = ready ? sent_count : 16'd0;
 
+    if (shape != null && shape.damaged()) begin
+      say($sformatf("peer %0d: header %h sent as %h", PORT, header, header ^ shape.flip));
+      header = header ^ shape.flip;
+    end
     send_words.push_back(header);
     send_kinds.push_back(HIT_HEADER);
     foreach (words[index]) begin
@@ -256,7 +263,7 @@ module rua_peer #(
       return;
     end
 
-    // Keep the lanes idle behind the damaged packet of a burst
+    // Keep the lanes idle behind a packet of a burst that asks for it
     if (burst_going && gap_left > 0) begin
       gap_left--;
       return;
@@ -288,40 +295,29 @@ module rua_peer #(
     updates = 0;
     words = 0;
     foreach (settings.burst[index]) begin
-      updates += settings.burst[index];
-      words += settings.burst[index] + 2;
+      updates += settings.burst[index].count;
+      words += settings.burst[index].count + 2 + settings.burst[index].gap;
     end
     return credit >= updates && room >= words;
   endfunction
 
-  // Send the next packet of a burst. One has one lane slice of its header damaged after its CRC was taken,
-  // so it must be dropped, and can have idle words behind it. The packet right behind it can carry a start code
-  // in the same lane. The updates of the others must all arrive, and those behind it are listed.
+  // Send the next packet of a burst. The updates of a packet with a damaged header must not arrive, and those of
+  // the others are listed with the packet's place in the burst.
   function automatic void send_burst();
-    int count;
+    burst_packet packet;
     if (!burst_going) burst_index = 0;
-    count = settings.burst.pop_front();
-    if (burst_index != settings.burst_damaged) begin
-      start_packet(count, 1'b1, 1'b1, settings.burst_lane,
-                   burst_index == settings.burst_damaged + 1 ? settings.burst_next_update : -1,
-                   settings.burst_next_ahead, settings.burst_next_count);
-      if (burst_index > settings.burst_damaged) begin
-        foreach (send_updates[index]) begin
-          status.burst_tags.push_back(int'(tag_of(send_updates[index])));
-          if (burst_index <= settings.burst_damaged + settings.burst_excused) board.excuse(send_updates[index]);
-        end
+    packet = settings.burst.pop_front();
+    start_packet(packet.count, 1'b1, 1'b1, packet);
+    foreach (send_updates[index]) begin
+      if (packet.damaged()) begin
+        board.mark_dropped(send_updates[index]);
+      end else begin
+        status.burst_tags.push_back(int'(tag_of(send_updates[index])));
+        status.burst_owners.push_back(burst_index);
+        if (packet.excused) board.excuse(send_updates[index]);
       end
-    end else begin
-      logic [31:0] slice;
-      start_packet(count, 1'b1, 1'b1, settings.burst_lane, settings.burst_code_update, settings.burst_code_ahead,
-                   settings.burst_code_count);
-      slice = send_words[0][32*settings.burst_lane +: 32];
-      send_words[0][32*settings.burst_lane +: 32] = slice ^ settings.burst_flip;
-      foreach (send_updates[index]) board.mark_dropped(send_updates[index]);
-      gap_left = settings.burst_gap;
-      say($sformatf("peer %0d: header %h sent as %h in lane %0d", PORT, slice, slice ^ settings.burst_flip,
-                    settings.burst_lane));
     end
+    gap_left = packet.gap;
     burst_index++;
     burst_going = settings.burst.size() > 0;
   endfunction

@@ -1634,47 +1634,39 @@ module rua_tb;
     drain();
   endtask
 
-  // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
-  // An update of the damaged packet can carry a start code in the same lane.
-  task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0,
-                            int gap = 0, int next_update = -1, int next_count = 0, int next_ahead = 0);
-    int total;
-    int left;
-    int lost_packets;
-    int waited;
+  function automatic burst_packet packet_of(int count);
+    burst_packet packet;
+    packet = new(count);
+    return packet;
+  endfunction
+
+  // Send a burst on one port and check that every packet whose header the bench left whole leaves the DUT within
+  // 400 cycles, unless excused. Packets are named from the first damaged one, k.
+  task automatic burst_case(int port, burst_packet packets [$], string label);
     int updates;
-    int counts [$];
-    string code;
+    int waited;
+    int left;
+    int first_damaged;
+    int lost_packets;
+    int checked;
+    bit lost [$];
     string lost_names;
-    for (int index = 0; index < lead; index++) counts.push_back(8);
-    counts.push_back(count);
-    for (int index = 0; index < behind; index++) counts.push_back(8);
     updates = 0;
-    foreach (counts[index]) updates += counts[index];
+    first_damaged = -1;
+    foreach (packets[index]) begin
+      updates += packets[index].count;
+      if (packets[index].damaged() && first_damaged < 0) first_damaged = index;
+      lost.push_back(1'b0);
+    end
     waited = 0;
     while (peer_state[port].credit < updates && waited < 2000) begin
       cycles(10);
       waited += 10;
     end
-    if (code_update < 0) code = "";
-    else if (code_count == 0 && lead == 0) code = $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
-    else code = $sformatf(", with a start code of count %0d and seq %s in update %0d", code_count, seq_name(code_ahead),
-                          code_update);
-    say($sformatf("lane errors: port %0d, lane %0d, %s%s", port, lane, field, code));
+    say(label);
     peer_state[port].burst_tags.delete();
-    peer_config[port].burst_damaged = lead;
-    peer_config[port].burst_lane = lane;
-    peer_config[port].burst_flip = 32'd1 << flip_bit;
-    peer_config[port].burst_code_update = code_update;
-    peer_config[port].burst_code_count = code_count;
-    peer_config[port].burst_code_ahead = code_ahead;
-    peer_config[port].burst_excused = excused;
-    peer_config[port].burst_gap = gap;
-    peer_config[port].burst_next_update = next_update;
-    peer_config[port].burst_next_count = next_count;
-    peer_config[port].burst_next_ahead = next_ahead;
-    peer_config[port].burst = counts;
+    peer_state[port].burst_owners.delete();
+    peer_config[port].burst = packets;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
       cycles(1);
@@ -1682,7 +1674,7 @@ module rua_tb;
     end
     if (peer_config[port].burst.size() > 0) fail($sformatf("peer %0d did not send its packets", port));
 
-    // Count the packets behind the damaged one whose updates all left the DUT
+    // Wait for the updates of the whole packets
     waited = 0;
     do begin
       cycles(20);
@@ -1692,23 +1684,50 @@ module rua_tb;
         if (board.records[peer_state[port].burst_tags[index]].delivered) left++;
       end
     end while (left < peer_state[port].burst_tags.size() && waited < 400);
-    total = peer_state[port].burst_tags.size() / 8;
+
+    // Name the packets that lost an update
+    foreach (peer_state[port].burst_tags[index]) begin
+      if (!board.records[peer_state[port].burst_tags[index]].delivered) lost[peer_state[port].burst_owners[index]] = 1'b1;
+    end
     lost_packets = 0;
+    checked = 0;
     lost_names = "";
-    for (int packet = excused; packet < total; packet++) begin
-      for (int index = 8 * packet; index < 8 * packet + 8; index++) begin
-        if (!board.records[peer_state[port].burst_tags[index]].delivered) begin
-          lost_packets++;
-          lost_names = {lost_names, lost_names == "" ? "" : " and ", seq_name(packet + 1)};
-          break;
-        end
+    foreach (packets[index]) begin
+      if (packets[index].damaged() || packets[index].excused || packets[index].count == 0) continue;
+      checked++;
+      if (lost[index]) begin
+        lost_packets++;
+        lost_names = {lost_names, lost_names == "" ? "" : " and ", seq_name(index - first_damaged)};
       end
     end
-    if (lost_packets > 0) begin
-      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost, %s%s",
-                     port, lane, field, code, lost_packets, total - excused, lost_names,
-                     excused > 0 ? $sformatf(" (the first %0d behind it not counted)", excused) : ""));
+    if (lost_packets > 0) fail($sformatf("%s: %0d of %0d whole packets lost, %s", label, lost_packets, checked, lost_names));
+  endtask
+
+  // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
+  // An update of the damaged packet can carry a start code in the same lane.
+  task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
+                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0,
+                            int gap = 0, int next_update = -1, int next_count = 0, int next_ahead = 0);
+    burst_packet packets [$];
+    burst_packet packet;
+    string code;
+    for (int index = 0; index < lead; index++) packets.push_back(packet_of(8));
+    packet = new(count);
+    packet.damage(lane, flip_bit);
+    if (code_update >= 0) packet.put_code(code_update, lane, code_count, 1'b1, 1'b1, code_ahead);
+    packet.gap = gap;
+    packets.push_back(packet);
+    for (int index = 0; index < behind; index++) begin
+      packet = new(8);
+      if (index == 0 && next_update >= 0) packet.put_code(next_update, lane, next_count, 1'b1, 1'b1, next_ahead);
+      packet.excused = index < excused;
+      packets.push_back(packet);
     end
+    if (code_update < 0) code = "";
+    else if (code_count == 0 && lead == 0) code = $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
+    else code = $sformatf(", with a start code of count %0d and seq %s in update %0d", code_count, seq_name(code_ahead),
+                          code_update);
+    burst_case(port, packets, $sformatf("lane errors: port %0d, lane %0d, %s%s", port, lane, field, code));
   endtask
 
   function automatic string seq_name(int offset);

@@ -228,6 +228,57 @@ package rua_tb_pkg;
     return bin_of(update[123:104]);
   endfunction
 
+  // One packet of a burst: its count, a mask that damages its header after the CRC is taken, slices put into its
+  // update data, and the idle words sent behind it. A packet with a damaged header must be dropped.
+  class burst_packet;
+    int count = 8;
+    logic [127:0] flip = '0;
+    bit excused = 1'b0;
+    int gap = 0;
+    int slice_update [$];
+    int slice_lane [$];
+    logic [31:0] slice_value [$];
+    bit slice_code [$];
+    int slice_ahead [$];
+
+    function new(int count = 8);
+      this.count = count;
+    endfunction
+
+    function void damage(int lane, int bit_index);
+      flip[32*lane + bit_index] = ~flip[32*lane + bit_index];
+    endfunction
+
+    function bit damaged();
+      return flip != '0;
+    endfunction
+
+    // A start code whose seq is an offset from the packet's own
+    function void put_code(int update, int lane, int code_count, bit ready, bit ack, int ahead);
+      slice_update.push_back(update);
+      slice_lane.push_back(lane);
+      slice_value.push_back(header_slice(code_count, ready, ack, 8'd0));
+      slice_code.push_back(1'b1);
+      slice_ahead.push_back(ahead);
+    endfunction
+
+    function void put_slice(int update, int lane, logic [31:0] value);
+      slice_update.push_back(update);
+      slice_lane.push_back(lane);
+      slice_value.push_back(value);
+      slice_code.push_back(1'b0);
+      slice_ahead.push_back(0);
+    endfunction
+
+    // Slice value for a packet with a given seq
+    function logic [31:0] slice_for(int index, logic [7:0] seq);
+      logic [31:0] value;
+      value = slice_value[index];
+      if (!slice_code[index]) return value;
+      return header_slice(slice_count(value), value[19], value[18], seq + 8'(slice_ahead[index]));
+    endfunction
+  endclass
+
   // Peer settings, written by the tests and read by the peer models
   class peer_settings;
     bit traffic = 1'b0;
@@ -248,19 +299,8 @@ package rua_tb_pkg;
     int hit_lane [$];
     int hit_bit [$];
 
-    // Packets sent back to back, of which one has one lane of its header damaged and can have idle words behind it
-    int burst [$];
-    int burst_damaged = 0;
-    int burst_lane = 0;
-    logic [31:0] burst_flip = '0;
-    int burst_code_update = -1;
-    int burst_code_count = 0;
-    int burst_excused = 0;
-    int burst_code_ahead = 0;
-    int burst_gap = 0;
-    int burst_next_update = -1;
-    int burst_next_count = 0;
-    int burst_next_ahead = 0;
+    // Packets sent back to back, apart from the idle words that each asks for behind it
+    burst_packet burst [$];
 
     // Start no packet, so that the lane skew can change on an idle channel
     bit hold = 1'b0;
@@ -295,6 +335,7 @@ package rua_tb_pkg;
     longint packet_cycles [$];
     int packet_counts [$];
     int burst_tags [$];
+    int burst_owners [$];
     bit sending = 1'b0;
     longint restart_cycle = 0;
     longint down_cycle = 0;
