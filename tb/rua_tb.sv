@@ -1185,6 +1185,7 @@ module rua_tb;
     expect_register(REG_REALIGNS + 3, quiet_realigns);
     say($sformatf("link errors: REALIGNS[1] %0d, REALIGNS[2] %0d", realigns, data));
     lane_errors();
+    lane_bursts();
   endtask
 
   // Receive clocks off frequency, quiet links, and a stopped clock
@@ -1918,6 +1919,248 @@ module rua_tb;
     else field = $sformatf("%s, a start code of count %0d and seq k+3 in update %0d of k+1", field, next_count, next_update);
     lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, excused, 0, next_update, next_count, 2);
     set_skew(port, '{0, 0, 0, 0});
+  endtask
+
+  // Link counters of every port at the start of a round of bursts
+  logic [31:0] crc_mark [NUM_PORTS];
+  logic [31:0] realign_mark [NUM_PORTS];
+
+  task automatic mark_link_counts();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_CRC_ERRORS + port, crc_mark[port]);
+      read_register(REG_REALIGNS + port, realign_mark[port]);
+    end
+  endtask
+
+  // Each packet with a damaged header slice fails its CRC, and no lane word is discarded
+  task automatic expect_link_counts(string what, int damaged [NUM_PORTS]);
+    logic [31:0] crc_errors;
+    logic [31:0] realigns;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_CRC_ERRORS + port, crc_errors);
+      read_register(REG_REALIGNS + port, realigns);
+      if (crc_errors - crc_mark[port] != damaged[port] || realigns != realign_mark[port]) begin
+        fail($sformatf("%s: CRC_ERRORS[%0d] rose by %0d and REALIGNS[%0d] by %0d for %0d damaged packets", what, port,
+                       crc_errors - crc_mark[port], port, realigns - realign_mark[port], damaged[port]));
+      end
+      crc_mark[port] = crc_errors;
+      realign_mark[port] = realigns;
+    end
+  endtask
+
+  // Draw a lane skew of 0 to 2 words for every lane, and name it for the log
+  task automatic random_skew(int port, output string name);
+    int skew [4];
+    foreach (skew[lane]) skew[lane] = $urandom % 3;
+    set_skew(port, skew);
+    name = $sformatf("skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+  endtask
+
+  function automatic string header_field(int bit_index);
+    case (bit_index)
+      19: return "ready bit";
+      18: return "ack bit";
+      23: return "count 8 read as 0";
+      default: return $sformatf("bit %0d", bit_index);
+    endcase
+  endfunction
+
+  // Damage the ready bit, the ack bit or a count of 8 in one lane of packets k and k+1, and send k+2 to k+9 behind
+  // them, each followed by 0 to 3 idle words. A count-0 packet ahead lets the lanes align to the new skew.
+  task automatic two_errors(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int bits [2];
+    int choices [3];
+    string skew;
+    choices = '{19, 18, 23};
+    lane = $urandom % 4;
+    random_skew(port, skew);
+    packets.push_back(packet_of(0));
+    for (int index = 0; index < 10; index++) begin
+      packet = packet_of(8);
+      if (index < 2) begin
+        bits[index] = choices[$urandom % 3];
+        packet.damage(lane, bits[index]);
+      end else begin
+        packet.gap = $urandom % 4;
+      end
+      packets.push_back(packet);
+    end
+    burst_case(port, packets, $sformatf("two damaged headers: port %0d, lane %0d, %s, %s in k, %s in k+1", port, lane,
+                                        skew, header_field(bits[0]), header_field(bits[1])));
+  endtask
+
+  // Count-0 packets two idle words apart, each with the ready bit flipped in a lane drawn at random, then two full
+  // packets
+  task automatic status_errors(int port, int count);
+    burst_packet packets [$];
+    burst_packet packet;
+    string skew;
+    random_skew(port, skew);
+    packets.push_back(packet_of(0));
+    for (int index = 0; index < count; index++) begin
+      packet = packet_of(0);
+      packet.damage($urandom % 4, 19);
+      packet.gap = 2;
+      packets.push_back(packet);
+    end
+    packets.push_back(packet_of(8));
+    packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("damaged count-0 headers: port %0d, %s, %0d packets", port, skew, count));
+  endtask
+
+  // Break k's start code in lane 0, 1 or 2 while update 6 or 7 carries in that lane a start code with the next seq,
+  // of count 7 with ack 1 or of count 8 with ack 0, and leave 6 to 8 idle words before k+1 to k+4
+  task automatic next_code(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int update;
+    int gap;
+    bit full;
+    string skew;
+    lane = $urandom % 3;
+    update = 6 + $urandom % 2;
+    gap = 6 + $urandom % 3;
+    full = 1'($urandom);
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.damage(lane, 28);
+    packet.put_code(update, lane, full ? 8 : 7, 1'b1, !full, 1);
+    packet.gap = gap;
+    packets.push_back(packet);
+    for (int index = 0; index < 4; index++) packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("start code of k+1 in k: port %0d, lane %0d, %s, count %0d and ack %0d in update %0d, %0d idle words",
+                                        port, lane, skew, full ? 8 : 7, !full, update, gap));
+  endtask
+
+  // Break k's start code in lane 0, 1 or 2 while update 6 or 7 carries in that lane a copy of k+1's header slice,
+  // and leave 2 to 10 idle words before k+1 to k+4
+  task automatic next_copy(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int update;
+    int gap;
+    string skew;
+    lane = $urandom % 3;
+    update = 6 + $urandom % 2;
+    gap = 2 + $urandom % 9;
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.damage(lane, 28);
+    packet.put_code(update, lane, 8, 1'b1, 1'b1, 1);
+    packet.gap = gap;
+    packets.push_back(packet);
+    for (int index = 0; index < 4; index++) packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("copy of k+1's header slice in k: port %0d, lane %0d, %s, update %0d, %0d idle words",
+                                        port, lane, skew, update, gap));
+  endtask
+
+  // Break k's start code in lane 0, 1 or 2 while update 1 to 5 carries in that lane a start code of count 8 and seq
+  // k+2 or k+100, whose span takes in k+1's header. Then k+1 carries in that lane, as its own data, a start code
+  // whose span ends before its trailer, or an idle slice at or after the update of the first start code. k+2 to
+  // k+5 follow back to back.
+  task automatic spanning_code(int port, bit idle);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int update;
+    int ahead;
+    int next_update;
+    int next_count;
+    int next_ahead;
+    bit next_ready;
+    bit next_ack;
+    string skew;
+    string second;
+    int aheads [3];
+    aheads = '{1, 2, 99};
+    lane = $urandom % 3;
+    update = 1 + $urandom % 5;
+    ahead = $urandom % 2 == 0 ? 2 : 100;
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.damage(lane, 28);
+    packet.put_code(update, lane, 8, 1'b1, 1'b1, ahead);
+    packets.push_back(packet);
+    packet = packet_of(8);
+    if (idle) begin
+      next_update = update + $urandom % (8 - update);
+      packet.put_slice(next_update, lane, IDLE_SLICE);
+      second = $sformatf("an idle slice in update %0d of k+1", next_update);
+    end else begin
+      next_update = $urandom % 7;
+      next_count = $urandom % (7 - next_update);
+      next_ahead = aheads[$urandom % 3];
+      next_ready = 1'($urandom);
+      next_ack = 1'($urandom);
+      packet.put_code(next_update, lane, next_count, next_ready, next_ack, next_ahead);
+      second = $sformatf("count %0d, ready %0d, ack %0d and seq %s in update %0d of k+1", next_count, next_ready,
+                         next_ack, seq_name(next_ahead + 1), next_update);
+    end
+    packets.push_back(packet);
+    for (int index = 0; index < 4; index++) packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("start code across k+1's header: port %0d, lane %0d, %s, seq %s in update %0d of k, %s",
+                                        port, lane, skew, seq_name(ahead), update, second));
+  endtask
+
+  typedef enum int {TWO_ERRORS, NEXT_CODE, NEXT_COPY, SHORT_CODE, IDLE_SLICE_IN_NEXT} burst_kind_t;
+
+  task automatic burst_on(int port, burst_kind_t kind);
+    case (kind)
+      TWO_ERRORS: two_errors(port);
+      NEXT_CODE: next_code(port);
+      NEXT_COPY: next_copy(port);
+      SHORT_CODE: spanning_code(port, 1'b0);
+      default: spanning_code(port, 1'b1);
+    endcase
+  endtask
+
+  // Rounds of one kind of burst, each on the four ports at once with a case drawn for each, and the link counters
+  // of every port checked after them
+  task automatic burst_rounds(burst_kind_t kind, int rounds, string what);
+    int damaged [NUM_PORTS];
+    say($sformatf("lane bursts: %s, %0d rounds", what, rounds));
+    for (int round = 0; round < rounds; round++) begin
+      fork
+        burst_on(0, kind);
+        burst_on(1, kind);
+        burst_on(2, kind);
+        burst_on(3, kind);
+      join
+    end
+    foreach (damaged[port]) damaged[port] = kind == TWO_ERRORS ? 2 * rounds : rounds;
+    expect_link_counts(what, damaged);
+  endtask
+
+  // Receive cases in which one lane's bit errors must cost only the damaged packets, whatever that lane carries in
+  // its data and however many idle words follow
+  task automatic lane_bursts();
+    int count [NUM_PORTS];
+    mark_link_counts();
+    burst_rounds(TWO_ERRORS, 2, "ready, ack or count damaged in one lane of two headers in a row");
+
+    say("lane bursts: count-0 packets with the ready bit damaged in one lane");
+    foreach (count[port]) count[port] = 10 + $urandom % 7;
+    fork
+      status_errors(0, count[0]);
+      status_errors(1, count[1]);
+      status_errors(2, count[2]);
+      status_errors(3, count[3]);
+    join
+    expect_link_counts("damaged count-0 headers", count);
+
+    burst_rounds(NEXT_CODE, 4, "a start code with the next seq late in a damaged packet, idle words behind");
+    burst_rounds(NEXT_COPY, 2, "a copy of the next header slice late in a damaged packet, idle words behind");
+    burst_rounds(SHORT_CODE, 2, "a start code across the next header, and a short one in that packet");
+    burst_rounds(IDLE_SLICE_IN_NEXT, 2, "a start code across the next header, and an idle slice in that packet");
+    for (int port = 0; port < NUM_PORTS; port++) set_skew(port, '{0, 0, 0, 0});
   endtask
 
   // Delay from the cause of a link break to the DUT's first status packet, measured on quiet links
