@@ -55,7 +55,9 @@ module rua_peer #(
   bit burst_going;
   int burst_index;
   int gap_left;
-  localparam int FAKE_HEADER_WORDS = 10;
+
+  // Cycles that a false start code in an idle slot can wait at its lane's head before it is discarded
+  localparam int FALSE_CODE_WAIT = 4;
 
   // Two channel delays, a packet and the DUT's receive path, with margin
   localparam int CREDIT_WAIT = 150;
@@ -200,8 +202,7 @@ module rua_peer #(
     send_updates = updates;
     send_data = count > 0;
 
-    // A packet that starts among the payload words of a false start code may be lost, since that lane takes
-    // its header for payload
+    // A packet that starts while a false start code waits may be lost
     if (loss_words > 0) foreach (updates[index]) board.excuse(updates[index]);
 
     // A lane more than four words behind the others loses the packet
@@ -314,7 +315,6 @@ module rua_peer #(
       end else begin
         status.burst_tags.push_back(int'(tag_of(send_updates[index])));
         status.burst_owners.push_back(burst_index);
-        if (packet.excused) board.excuse(send_updates[index]);
       end
     end
     gap_left = packet.gap;
@@ -354,13 +354,12 @@ module rua_peer #(
       default: word[bit_index % 32] = ~word[bit_index % 32];
     endcase
 
-    // Record what the DUT may or must lose. A false start code in an idle slot makes its lane write the next
-    // nine words as payload, which hides the header of a packet starting among them.
-    if (wanted == HIT_HEADER) begin
-      foreach (send_updates[index]) board.excuse(send_updates[index]);
-    end else if (wanted == HIT_IDLE) begin
+    // Record what the DUT may or must lose. While a false start code waits in its lane, the other lanes can skip
+    // idle words as far as their skew allows, so its wait can take in a header up to FALSE_CODE_WAIT plus the
+    // skew spread words behind it. The count falls once in this cycle.
+    if (wanted == HIT_IDLE) begin
       if (bit_index < 0) begin
-        loss_words = FAKE_HEADER_WORDS;
+        loss_words = FALSE_CODE_WAIT + skew_spread() + 1;
         follow_left = settings.follow_words;
       end
     end else begin

@@ -960,8 +960,7 @@ module rua_tb;
     receive_reset(2);
     cycles(2000);
 
-    // Every lane then hunts through update data, where each can mark a start code of its own, so the four heads
-    // can all differ before the lanes find a header together
+    // The port then looks for a header in update data that carries a start code in lane 0 or 2
     say("receive reset: every port in turn, a start code in lane 0 or 2 of every update, up to two words of lane skew");
     start_code_percent = 100;
     for (int port = 0; port < NUM_PORTS; port++) set_skew(port, '{port % 3, 0, (port + 1) % 3, 1});
@@ -1048,11 +1047,10 @@ module rua_tb;
     logic [31:0] realigns_before [NUM_PORTS];
     logic [31:0] crc_before [NUM_PORTS];
     logic [31:0] quiet_realigns;
-    int realigns;
+    int crc_errors;
     startup();
 
-    // Send updates with slices like start codes, which the lanes must carry as data. They are left out of the
-    // later cases, since a lane that hunts through a damaged packet would take one for a header.
+    // Send updates with slices like start codes, which the lanes must carry as data
     say("link errors: update data that looks like start codes, full load");
     start_code_percent = 5;
     peer_traffic(4'hF, 1'b1, 100);
@@ -1065,8 +1063,8 @@ module rua_tb;
       expect_register(REG_REALIGNS + port, 0);
     end
 
-    // Light load uses packets of up to four updates, so that a packet and the next header fit a lane FIFO,
-    // and peers that free their buffers in bursts, so that credit packets leave the links mostly idle.
+    // Light load uses packets of up to four updates and peers that free their buffers in bursts, so that the links
+    // are mostly idle
     say("link errors: light load, idle and header slices of port 1");
     peer_traffic(4'hF, 1'b1, 10);
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1091,21 +1089,28 @@ module rua_tb;
     wait_hits(4000);
     cycles(300);
 
+    // Each idle slot with one slice damaged is discarded and counted
+    read_register(REG_REALIGNS + 1, data);
+    if (data < 2) fail($sformatf("REALIGNS[1] is %0d after two damaged idle slices", data));
+
     say("link errors: damaged updates, trailer counts and CRC on port 0, light load");
     crc_hit(0, HIT_CRC, 0, 7);
     crc_hit(0, HIT_UPDATE, 2, 17);
     crc_hit(0, HIT_TRAILER_SENT, 1, 3);
     crc_hit(0, HIT_TRAILER_FREED, 1, 9);
 
-    say("link errors: dropped headers on port 2, light load");
+    // Each header with one start code slice damaged fails its CRC, and no lane word is discarded
+    say("link errors: damaged start codes on port 2, light load");
     for (int index = 0; index < 12; index++) begin
       hit(2, HIT_HEADER, index % 4, 24 + index % 8);
       wait_hits(4000);
       cycles(100);
     end
     cycles(300);
+    expect_register(REG_CRC_ERRORS + 2, 12);
+    expect_register(REG_REALIGNS + 2, 0);
 
-    // A lane still discarding the payload of a false start code must not stop a packet behind it
+    // A false start code must cost no packet that starts after its wait
     say("link errors: false start code on each lane of port 0, a packet 12 words later");
     peer_config[0].follow_words = 12;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1115,7 +1120,7 @@ module rua_tb;
     end
     peer_config[0].follow_words = 0;
 
-    // Start from empty bins and buffers, since a credit packet close behind a late packet lets it through
+    // Start from empty bins and buffers, so that the peers send little else while a lane is late
     drain();
     say("link errors: one lane of each port six words late, so every packet is lost");
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1132,7 +1137,9 @@ module rua_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       read_register(REG_REALIGNS + port, data);
       say($sformatf("link errors: REALIGNS[%0d] rose by %0d", port, data - realigns_before[port]));
-      if (data - realigns_before[port] < 3 * 4 * 6) begin
+      // The late lane's six words of each packet are discarded and counted. The words that the other lanes give
+      // up while they wait for it are taken without a count.
+      if (data - realigns_before[port] < 3 * 6) begin
         fail($sformatf("REALIGNS[%0d] rose by %0d for three late packets", port, data - realigns_before[port]));
       end
       expect_register(REG_CRC_ERRORS + port, crc_before[port]);
@@ -1161,29 +1168,21 @@ module rua_tb;
       int bits [16];
       lanes = '{1, 2, 0, 3, 2, 1, 3, 0, 0, 1, 2, 3, 3, 2, 1, 0};
       bits = '{30, 23, 19, 20, 8, 2, 26, 14, 31, 10, 5, 28, 12, 0, 24, 9};
-      // Each realignment leaves the lane FIFOs a few words fuller until idle words drain them, so let the
-      // links go quiet between errors as they would between rare bit errors
       foreach (lanes[index]) begin
         hit(1, HIT_HEADER, lanes[index], bits[index]);
         wait_hits(4000);
-        cycles(60);
-        peer_traffic(4'hF, 1'b0, 100);
         cycles(100);
-        peer_traffic(4'hF, 1'b1, 100);
-        cycles(200);
       end
     end
     cycles(250);
 
     drain();
-    read_register(REG_REALIGNS + 1, data);
-    realigns = int'(data);
-    if (realigns == 0) fail("REALIGNS[1] did not count the damaged headers");
-    read_register(REG_REALIGNS + 2, data);
-    if (data == 0) fail("REALIGNS[2] did not count the dropped headers");
+    read_register(REG_CRC_ERRORS + 1, data);
+    crc_errors = int'(data);
+    if (crc_errors < 3 + 16) fail($sformatf("CRC_ERRORS[1] is %0d after 19 damaged headers", crc_errors));
     expect_register(REG_CRC_ERRORS + 3, 0);
     expect_register(REG_REALIGNS + 3, quiet_realigns);
-    say($sformatf("link errors: REALIGNS[1] %0d, REALIGNS[2] %0d", realigns, data));
+    say($sformatf("link errors: CRC_ERRORS[1] %0d", crc_errors));
     lane_errors();
     lane_bursts();
   endtask
@@ -1642,7 +1641,7 @@ module rua_tb;
   endfunction
 
   // Send a burst on one port and check that every packet whose header the bench left whole leaves the DUT within
-  // 400 cycles, unless excused. Packets are named from the first damaged one, k.
+  // 400 cycles. Packets are named from the first damaged one, k.
   task automatic burst_case(int port, burst_packet packets [$], string label);
     int updates;
     int waited;
@@ -1694,7 +1693,7 @@ module rua_tb;
     checked = 0;
     lost_names = "";
     foreach (packets[index]) begin
-      if (packets[index].damaged() || packets[index].excused || packets[index].count == 0) continue;
+      if (packets[index].damaged() || packets[index].count == 0) continue;
       checked++;
       if (lost[index]) begin
         lost_packets++;
@@ -1707,8 +1706,8 @@ module rua_tb;
   // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
   // An update of the damaged packet can carry a start code in the same lane.
   task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0,
-                            int gap = 0, int next_update = -1, int next_count = 0, int next_ahead = 0);
+                            string field, int code_count = 0, int lead = 0, int behind = 2, int gap = 0,
+                            int next_update = -1, int next_count = 0, int next_ahead = 0);
     burst_packet packets [$];
     burst_packet packet;
     string code;
@@ -1721,7 +1720,6 @@ module rua_tb;
     for (int index = 0; index < behind; index++) begin
       packet = new(8);
       if (index == 0 && next_update >= 0) packet.put_code(next_update, lane, next_count, 1'b1, 1'b1, next_ahead);
-      packet.excused = index < excused;
       packets.push_back(packet);
     end
     if (code_update < 0) code = "";
@@ -1778,46 +1776,40 @@ module rua_tb;
     for (int spread = 0; spread < 3; spread++) begin
       foreach (offsets[kind]) begin
         for (int count = 0; count <= 8; count++) begin
-          // A copy of packet k+1's header slice may cost k+1 as well, so it is left out. A copy of k's own
-          // header slice may also cost k+1 (interface, Receiving), so k+1 is not counted then, but k+2 and k+3 are.
-          if (offsets[kind] == 1 && count == 8) continue;
           index++;
           if (index % NUM_PORTS != port) continue;
 
           skew_shape(port, lane, (index / NUM_PORTS) % 3, spread, field);
           update = (count + 3 * kind + 5 * spread) % 8;
-          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3, offsets[kind] == 0 && count == 8);
+          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3);
         end
       end
     end
 
-    // Copy the damaged packet's own header slice into each update in turn, which starts the packet with the
-    // lane out of step when the copy comes within the skew allowance
+    // Copy the damaged packet's own header slice into each update in turn
     for (int update = 0; update < 8; update++) begin
       skew_shape(port, lane, (update + port) % 3, (update + port) % 3 == 1 ? 2 : 1, field);
-      lane_error(port, lane, 8, 28, update, 0, field, 8, 1, 3, 1);
+      lane_error(port, lane, 8, 28, update, 0, field, 8, 1, 3);
     end
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
   // Leave nine or ten idle words behind packet k, whose start code is damaged in one lane while update 6 or 7 carries
   // in that lane a start code with the next seq and a count other than 8. The damaged lane and the lane before it
-  // are two words late, so the next header reaches the other lanes two words apart while that start code waits.
+  // are two words late.
   task automatic gap_code(int port, int lane);
     int gap;
     string field;
     gap = 9 + port % 2;
     skew_shape(port, lane, 3, 2, field);
     field = $sformatf("%s, %0d idle words behind", field, gap);
-    lane_error(port, lane, 8, 28, 6 + port / 2, 1, field, 2 * port + 1, 1, 3, 0, gap);
+    lane_error(port, lane, 8, 28, 6 + port / 2, 1, field, 2 * port + 1, 1, 3, gap);
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
   // Single-lane header errors in each field, and a start code in update data behind a damaged start code
   task automatic lane_errors();
-    logic [31:0] data;
-    logic [31:0] realigns_before [NUM_PORTS];
-    logic [31:0] crc_before [NUM_PORTS];
+    int damaged [NUM_PORTS];
     write_register(REG_TIMEOUT, 64);
     say("lane errors: one lane slice of a header damaged, two packets of 8 updates right behind it");
     fork
@@ -1857,67 +1849,54 @@ module rua_tb;
     join
     cycles(300);
 
-    // The damaged packet never starts, so the other three lanes discard its ten words each and no CRC error is counted
+    // The damaged packet fails its CRC, and no lane word is discarded
     say("lane errors: idle words behind a damaged packet whose payload carries a start code with the next seq");
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      read_register(REG_REALIGNS + port, realigns_before[port]);
-      read_register(REG_CRC_ERRORS + port, crc_before[port]);
-    end
+    mark_link_counts();
     fork
       gap_code(0, 2);
       gap_code(1, 0);
       gap_code(2, 1);
       gap_code(3, 2);
     join
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      read_register(REG_REALIGNS + port, data);
-      if (data - realigns_before[port] < 3 * 10) begin
-        fail($sformatf("REALIGNS[%0d] rose by %0d for a packet lost in three lanes", port, data - realigns_before[port]));
-      end
-      expect_register(REG_CRC_ERRORS + port, crc_before[port]);
-    end
+    damaged = '{1, 1, 1, 1};
+    expect_link_counts("idle words behind a damaged packet", damaged);
     cycles(300);
 
-    // The first start code takes k+1's header into its payload, and the lane marks the second one where an update
-    // of k+1 is due. That lane joined k+1 with an unmarked header, so the mark is read as data and k+1 arrives.
-    // The later the first start code, the longer the other lanes wait for it at k's header.
+    // Every packet but k must arrive however far into k the first start code is
     say("lane errors: a start code in the damaged packet that spans the next header, and another in that packet");
     for (int update = 1; update <= 5; update += 2) begin
-      double_code_ports(update, '{5, 6, 7, 5}, 8, 0);
+      double_code_ports(update, '{5, 6, 7, 5}, 8);
       cycles(100);
     end
 
-    // A second start code of count 1 ends its span inside k+1, and the lane hunts past the trailer of k+1 to the
-    // header of k+2, which it marks where an update of k+1 is due. That second mark ends k+1, so only k+1 is lost.
+    // The second start code's span ends inside k+1, two to five updates before its trailer
     say("lane errors: a start code in the damaged packet that spans the next header, and a short one in that packet");
-    double_code_ports(1, '{2, 3, 4, 2}, 1, 1);
+    double_code_ports(1, '{2, 3, 4, 2}, 1);
     cycles(100);
 
-    // Put the short start code in update 1 of k+1, so that five words of k+1 are still ahead of the other lanes
-    // when its end is marked. They must discard them without giving up the header of k+2 in that lane.
+    // With the short start code in update 1 of k+1, five more updates of k+1 follow the end of its span
     say("lane errors: a start code in the damaged packet that spans the next header, and a short one early in that packet");
-    double_code_ports(1, '{1, 1, 1, 1}, 1, 1);
+    double_code_ports(1, '{1, 1, 1, 1}, 1);
   endtask
 
   // Run double_code on the four ports at once, each with its own update for the second start code
-  task automatic double_code_ports(int update, int next_update [4], int next_count, int excused);
+  task automatic double_code_ports(int update, int next_update [4], int next_count);
     fork
-      double_code(0, update, next_update[0], next_count, excused);
-      double_code(1, update, next_update[1], next_count, excused);
-      double_code(2, update, next_update[2], next_count, excused);
-      double_code(3, update, next_update[3], next_count, excused);
+      double_code(0, update, next_update[0], next_count);
+      double_code(1, update, next_update[1], next_count);
+      double_code(2, update, next_update[2], next_count);
+      double_code(3, update, next_update[3], next_count);
     join
   endtask
 
   // Damage packet k's start code in lane 1 while one of its updates carries a start code of count 8 in that lane,
-  // and another update of k+1 a start code with the seq of k+3. k+3 and k+4 must always arrive, and the packets
-  // before them unless excused.
-  task automatic double_code(int port, int update, int next_update, int next_count, int excused);
+  // and another update of k+1 a start code with the seq of k+3. Every packet but k must arrive.
+  task automatic double_code(int port, int update, int next_update, int next_count);
     string field;
     skew_shape(port, 1, port % 3, 1 + port % 3 % 2, field);
     if (next_count == 8) field = $sformatf("%s, a copy of the header slice of k+3 in update %0d of k+1", field, next_update);
     else field = $sformatf("%s, a start code of count %0d and seq k+3 in update %0d of k+1", field, next_count, next_update);
-    lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, excused, 0, next_update, next_count, 2);
+    lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, 0, next_update, next_count, 2);
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
