@@ -5,6 +5,7 @@
             "rtl/rua_clock_gate.sv",
             "rtl/rua_port_fwd_clock.sv",
             "rtl/rua_port_lane_rx.sv",
+            "rtl/rua_port_rx_framer.sv",
             "rtl/rua_port_elastic_fifo.sv",
             "rtl/rua_port_clock_monitor.sv",
             "rtl/rua_port_deframer.sv",

@@ -41,12 +41,20 @@ module rua_port (
   logic               rx_side_released;
   logic               link_rst_n;
   logic [3:0][31:0]   rx_lanes;
-  logic [3:0]         lane_write;
-  logic [3:0][32:0]   lane_data;
+  logic [3:0]         lane_keep;
+  logic [3:0]         lane_skip;
+  logic [3:0][13:0]   lane_fields;
+  logic [3:0]         lane_start;
+  logic [3:0]         lane_idle;
+  logic [3:0]         lane_next_idle;
+  logic [3:0]         lane_next_other;
+  logic [3:0]         lane_delay_full;
+  logic [3:0][31:0]   lane_head;
+  logic               fifo_write;
+  logic               fifo_mark;
   logic [3:0]         fifo_full;
   logic [3:0]         head_valid;
   logic [3:0][32:0]   head_data;
-  logic [3:0]         head_code;
   logic [3:0]         head_pop;
   logic               word_header;
   logic               word_update;
@@ -142,25 +150,47 @@ module rua_port (
       .rx_fclk       (rx_fclk),
       .rx_side_rst_n (rx_side_rst_n),
       .lane          (rx_lanes[lane]),
-      .fifo_full     (fifo_full[lane]),
-      .write_enable  (lane_write[lane]),
-      .write_data    (lane_data[lane])
+      .keep          (lane_keep[lane]),
+      .skip          (lane_skip[lane]),
+      .head_fields   (lane_fields[lane]),
+      .head_start    (lane_start[lane]),
+      .head_idle     (lane_idle[lane]),
+      .next_idle     (lane_next_idle[lane]),
+      .next_other    (lane_next_other[lane]),
+      .delay_full    (lane_delay_full[lane]),
+      .head          (lane_head[lane])
     );
 
     rua_port_elastic_fifo u_fifo (
       .rx_fclk       (rx_fclk),
       .rx_side_rst_n (rx_side_rst_n),
-      .write_enable  (lane_write[lane]),
-      .write_data    (lane_data[lane]),
+      .write_enable  (fifo_write),
+      .write_data    ({fifo_mark, lane_head[lane]}),
       .full          (fifo_full[lane]),
       .core_clk      (core_clk),
       .link_rst_n    (link_rst_n),
       .head_valid    (head_valid[lane]),
       .head_data     (head_data[lane]),
-      .head_code     (head_code[lane]),
       .head_pop      (head_pop[lane])
     );
   end
+
+  // Frame the four lanes together
+  rua_port_rx_framer u_rx_framer (
+    .rx_fclk       (rx_fclk),
+    .rx_side_rst_n (rx_side_rst_n),
+    .head_fields   (lane_fields),
+    .head_start    (lane_start),
+    .head_idle     (lane_idle),
+    .next_idle     (lane_next_idle),
+    .next_other    (lane_next_other),
+    .delay_full    (lane_delay_full),
+    .fifo_full     (fifo_full),
+    .keep          (lane_keep),
+    .skip          (lane_skip),
+    .write_enable  (fifo_write),
+    .write_mark    (fifo_mark)
+  );
 
   rua_port_clock_monitor u_clock_monitor (
     .rx_fclk       (rx_fclk),
@@ -176,7 +206,6 @@ module rua_port (
     .link_rst_n   (link_rst_n),
     .head_valid   (head_valid),
     .head_data    (head_data),
-    .head_code    (head_code),
     .head_pop     (head_pop),
     .word_header  (word_header),
     .word_update  (word_update),

@@ -1,7 +1,7 @@
 // Lane elastic FIFO
 
 module rua_port_elastic_fifo #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 ) (
   input  logic        rx_fclk,
   input  logic        rx_side_rst_n,
@@ -12,7 +12,6 @@ module rua_port_elastic_fifo #(
   input  logic        link_rst_n,
   output logic        head_valid,
   output logic [32:0] head_data,
-  output logic        head_code,
   input  logic        head_pop
 );
 
@@ -69,13 +68,11 @@ module rua_port_elastic_fifo #(
   assign load = not_empty && (!head_valid || head_pop);
   assign read_next = read_pointer + 1'b1;
 
-  // Flag start codes at the head, marked or not, so that the read side needs no decode on its pop path
   assign read_data = storage[read_pointer[ADDRESS-1:0]];
 
   always_ff @(posedge core_clk) begin
     if (load) begin
       head_data <= read_data;
-      head_code <= (read_data[31:24] == 8'hFB) && (read_data[23:20] <= 4'd8) && (read_data[7:0] == ~read_data[15:8]);
     end
   end
 

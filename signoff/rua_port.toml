@@ -150,6 +150,6 @@ built = "build/handoff/rua_port/rua_port_scan_order.csv"
 # keeps one register for both, and the RTL comparison finds no partner for the pointer's bit and the
 # Gray bits built from it (sign-off 1.6d, run P15's netlist). What they feed rests on its random runs.
 [[retimed]]
-registers = ["g_lane*.u_fifo.read_pointer[4]", "g_lane*.u_fifo.write_pointer[4]", "g_lane*.u_fifo.read_gray[3]",
-  "g_lane*.u_fifo.read_gray[4]", "g_lane*.u_fifo.u_write_sync.async_in[3]", "g_lane*.u_fifo.u_write_sync.async_in[4]"]
+registers = ["g_lane*.u_fifo.read_pointer[3]", "g_lane*.u_fifo.write_pointer[3]", "g_lane*.u_fifo.read_gray[2]",
+  "g_lane*.u_fifo.read_gray[3]", "g_lane*.u_fifo.u_write_sync.async_in[2]", "g_lane*.u_fifo.u_write_sync.async_in[3]"]
 reason = "synthesis merges each lane FIFO pointer's top bit with the equal top bit of its Gray count"
