@@ -40,7 +40,7 @@ The plan was reviewed twice before design work. The first review (D1 to D13) wor
    * - D6
      - At light load a bit error turns one lane's idle word into data, that lane runs one word ahead, and every later packet fails its CRC.
      - serious
-     - Between packets each lane writes only start codes. A packet starts only on four matching heads, and lagging words are discarded and counted.
+     - One framer writes the four lanes together, so no lane can run ahead of the others. Idle words are not written, and a word that matches no header, such as an idle word with a bit error in one lane, is written without a mark and discarded and counted by the read side.
      - ``+test=link_errors``. ``+test=rx_reset`` (one word of lane skew).
    * - D7
      - A destroyed header drops a whole packet whose credits are never freed, and after eight such packets the direction stops.
@@ -80,7 +80,7 @@ The plan was reviewed twice before design work. The first review (D1 to D13) wor
    * - S1
      - One bit error destroys one lane's start code. That lane takes the next packet's start code as its header and stays a packet behind, and with equal sizes every later packet fails.
      - serious
-     - Sequence numbers in each header slice. A lane that discards its head discards up to its next marked word. Lanes that hold a start code give it up after four cycles while another lane stays empty. Lane FIFOs hold sixteen words, because eight overflowed during that wait at full load and lost the next packet too.
+     - Sequence numbers in each header slice. The framer takes a header from three equal start codes beside a damaged fourth slice once the lanes are aligned, so the damaged packet fails its CRC and no lane falls out of step. Late lanes are waited for before the FIFOs, without writing, so eight-word FIFOs suffice.
      - ``+test=link_errors`` (damaged header slices at light and full load). ``+test=clocks`` (two words of lane skew).
    * - S2
      - A link restart granted the sender the whole receive buffer as credit while the buffer still held committed updates, so the sender could overrun it.
@@ -115,7 +115,7 @@ The plan was reviewed twice before design work. The first review (D1 to D13) wor
    * - T1
      - A slice of update data that looks like a start code was marked as a header, and good packets were dropped.
      - serious
-     - A lane marks only the start codes that it finds between packets. Words inside a packet are never marked.
+     - The framer marks only the headers that it finds between packets. Words inside a packet are written whatever they hold and never marked.
      - ``+test=link_errors`` (start codes in 5% of updates at full load).
    * - C1
      - The top's drop was measured without the partitions' current. Run T7's sign-off found no partition run in its build folder, so its total of 97.2 mW left out about 81 mW of partition power, and its worst drop of 0.97% and its 0.02% at the partition pins read low.

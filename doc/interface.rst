@@ -80,7 +80,7 @@ Port                          Dir    Clock     Use
 ``link_up``                   out    core_clk  the link is up and the counts below are valid
 ``link_peer_freed`` [15:0]    out    core_clk  the peer's freed count from its last good trailer
 ``link_crc_errors`` [15:0]    out    core_clk  packets dropped for a bad CRC or a short packet
-``link_realigns`` [15:0]      out    core_clk  lane words discarded to realign the lanes
+``link_realigns`` [15:0]      out    core_clk  slices other than idle words in the words discarded between packets
 ``port_enable``               in     core_clk  static: the link may train
 ``scan_en``                   in               scan shift enable
 ``scan_in`` [7:0]             in               scan chain inputs
@@ -151,19 +151,28 @@ Every lane of an idle word is ``32'h0707_0707``. A transmitter sends an idle wor
 Receiving
 ~~~~~~~~~
 
-Each lane is captured on rx_fclk and written into its own elastic FIFO of sixteen words. Between packets a lane writes only start codes. After writing a start code with count N, the lane writes the next N + 1 words whatever they hold, then looks for a start code again. If one of those words is a start code, the lane first writes the words that follow them, up to the next idle word or start code. A lane whose FIFO is full drops the word and looks for the next start code.
+The four lanes of a port share its rx_fclk, so the skew between them stays the same while the link runs. The PHY may leave two words of skew, and the receiver takes up a spread of up to four words.
 
-On core_clk the four FIFOs are read together. Each FIFO word carries a mark that its lane's write side sets on the start codes that it finds between packets. Words inside a packet are never marked, whatever they hold. A packet starts only when all four lane heads are start codes with the same count, seq, ready and ack, and at least three of them are marked. Between packets a lane discards any head that is not a start code, and an unmarked start code that does not start a packet with the other three heads. If some lanes hold a start code and the others stay empty for four cycles, the lanes holding a start code discard it. From a trailer until the next packet starts or a start code is discarded, a lane whose head is not a start code counts as empty for this wait.
+Each lane is captured on rx_fclk, registered once more and shifted through four further taps, so that it holds its last five words. Each word is flagged as it enters as a start code, an idle word or other. A lane's head is the tap that its delay selects, 0 to 4 words back. In each cycle a lane takes its head (the delay stays), keeps it (the delay rises by one), or takes it and skips the word behind it (the delay falls by one). One framer on rx_fclk decides this for the four lanes, and writes the four heads into the port's four elastic FIFOs of eight words, all four or none.
 
-When three marked heads are equal and the fourth is a marked start code that differs from them in count, seq, ready or ack, the fourth lane has lost their header, and every lane discards its head. There are two exceptions. A suspect lane (below) discards its head alone. If the fourth head's seq is one ahead of theirs and the three have waited N − 1 cycles or more for it, N being their count, it can be the next header, and only the three discard their heads. A lane is suspect until the next packet starts when it was empty as the others' wait ran out, or was the fourth lane above, or alone had a newer seq than the other three.
+Inside a packet the framer writes the four heads in every cycle up to the trailer, count + 1 words after the header, whatever they hold. Between packets it compares the heads that are start codes. The leading fields are the count, seq, ready and ack that most of them share, on a tie those of the lowest-numbered lane among the tied groups, and the leading lanes are those whose head is a start code with the leading fields. A header at which all four heads agree locks the link, and it stays locked until the next align step or receive reset. Between packets the framer takes the first of these steps that applies:
 
-A lane that lost the header of three equal heads, as the one lane left empty when their wait ran out or as the fourth lane above, can only show start codes from that packet's payload for a while. Until the next packet starts, it discards without waiting for the other lanes every start code whose seq is not one ahead of the lost header's, and every start code that reaches its head less than N − 1 cycles after the others' wait began, N being that header's count. If the four-cycle wait runs out while that lane holds a start code, only that lane discards it, and the other lanes keep their heads and wait again. After a trailer at which some lane's next head was not a start code, and until the next packet starts, a head one seq ahead counts as the next header however long the wait was, and no start code is discarded for coming early.
+#. Header: all four lanes are leading lanes, or, while the link is locked, three are and the fourth head is not an idle word. The four heads are written with a mark, and the packet has the leading count. A fourth head that differs is written as it is, so the packet fails its CRC.
+#. Align: at least one lane is leading, fewer than four align steps have come in a row, every leading lane has a delay below 4, and some head is an idle word or the link is not locked. Each leading lane keeps its head. Every other lane takes its head, and skips the word behind it when its delay is above 0 and that word is an idle word, or, while the link is not locked, any word but a start code. Nothing is written, and the link is no longer locked.
+#. Quiet: every head is an idle word. Every lane takes its head. When every delay is above 0 and every lane's next word is an idle word, each lane skips that word as well. Nothing is written.
+#. Discard: in any other case every lane takes its head, and the four are written without a mark.
 
-Otherwise, if the heads are start codes with different seq numbers, the lanes whose seq is older (behind the newest by 1 to 127) discard their head. If they have the same seq but differ in count, ready or ack, or their seq numbers are exactly 128 apart, every lane discards its head. Each discarded lane word adds one to ``link_realigns``. A lane that discards its head therefore goes on to discard the rest of that packet, up to its next start code, and a bit error in one lane loses only the packets that it touches. A copy of the next packet's header slice inside the damaged packet's data, in the same lane, can also cost that next packet, and when two to ten idle words follow the damaged packet, the packet after it as well. A copy of the damaged packet's own header slice that reaches the head during the four-cycle wait can also cost the next packet. A start code with the next seq and a count of 7 or 8 that is no copy of the next header slice, in one of the last two updates and with six to eight idle words behind the damaged packet, writes most of those idle words into its lane's FIFO. The other lanes then hold the next header for about twelve cycles while that lane discards them, and at full load their FIFOs can overflow and cost a later packet. When a start code in the damaged packet's data spans the next header in that lane, a start code in the next packet's data, in the same lane, whose span ends before that packet's trailer makes the lane skip the rest of the next packet, which is lost too.
+When any FIFO is full, the framer writes nothing in that cycle, takes the four heads, and is between packets. A receive reset sets every delay to 0 and leaves the link unlocked.
 
-Inside a packet the four lanes are read in lockstep, one word a cycle while all four hold a word. A marked word where an update or trailer was due ends the packet as damaged, and is kept as the next header. The exception is the first marked word of a lane whose header was unmarked, which is read as data.
+On core_clk the four FIFOs are read together, one word from each, whenever every FIFO holds a word. Between packets a marked word is a header. Its count is the count that at least three of its slices share, and count + 1 more words follow. An unmarked word is discarded, and each of its slices that is not an idle word adds one to ``link_realigns``. Words that the framer takes without writing them are not counted. Inside a packet each word is an update, and the last one the trailer, whatever they hold. A marked word where an update or the trailer was due ends the packet as damaged, and is kept as the next header.
 
-A packet is good when its trailer's crc matches. The updates of a good packet are committed to the receive buffer, and its ready, ack, sent and freed fields are used. A packet that is damaged or whose crc does not match is dropped, its updates are discarded, none of its fields is used, and ``link_crc_errors`` counts it.
+You can therefore expect the following.
+
+- While the link is locked, a bit error in one lane loses only the packet that it damages, wherever it falls in the packet, whatever the other slices of that lane hold (start codes, copies of a header slice, idle-like slices), and however many idle words follow. The packet fails its CRC and counts in ``link_crc_errors``.
+- Bit errors in two or more lanes of one header lose that packet, and its words are discarded.
+- A start code that errors make out of an idle word, and a header damaged in two or more lanes, can start align steps. The packet that reaches the lanes during those steps can be lost, and the link is aligned again at the next header that reaches all four lanes within four align steps.
+- Before the first header that locks the link after a receive reset, a damaged header slice can put its lane out of step, and packets are lost until the link is aligned again in the same way.
+- A lane more than four words behind the others loses every packet, without CRC errors, until the skew is back within four words.
 
 Link start
 ~~~~~~~~~~
@@ -258,7 +267,7 @@ A host transfer in the first cycle of ready    Accepted.
 A register request in the first cycle after    Accepted. During a core reset a request waits, and is made after the release with the register file at its reset values.
 any reset
 A core reset before ``reg_ack`` rises          The access is made after the release, again if it was made before the reset, with the register file at its reset values. ``reg_ack`` rises once for it.
-A receive reset of port N                      Clears both sides of port N's elastic FIFOs, its deframer and the updates of a packet not yet committed, and takes its link to TRAINING. Committed updates are kept and passed to the top.
+A receive reset of port N                      Clears both sides of port N's elastic FIFOs, its framer, its deframer and the updates of a packet not yet committed, and takes its link to TRAINING. Committed updates are kept and passed to the top.
 A core reset                                   Clears every register, bin and window, and every port's link goes to TRAINING. The peers see a status packet with ready 0 and ack 0, and restart their counts.
 A register port reset                          Lowers ``reg_ack`` at once and clears ``reg_rdata`` at the first rise of cfg_clk after the reset falls (see Resets). An access already made in the core is not undone.
 A core reset during a register access          An access that has not been acknowledged on ``reg_ack`` when ``core_rst_n`` is asserted is made again after the release, with the register file at its reset values, and ``reg_ack`` rises once for it. An access acknowledged before the reset is cleared with the other registers.

@@ -176,7 +176,7 @@ These cases come from the models' traces and from the hazards that the models le
 #. **Restart on a stale status packet.** Let the peer model, in TRAINING with its ack bit set, send two status packets 32 cycles apart, so that the block comes up on the first. Assert the block's ``core_rst_n`` for 10 cycles right after it has sent its count-0 packet, and release it before the second status packet arrives. Let the peer model come up on the block's count-0 packet from before the reset and send full traffic. The peer model must never hold more credit than 80 less the updates that the block has not freed, and after traffic stops both credits must return to 80. Under the contract as written this case gives the peer too much credit.
 #. **Link start with a full receive buffer.** Stop the top from taking updates from port N (hold its window full), fill port N's receive buffer, and restart the link from the peer. The credit that the peer receives at link start must equal 80 less the updates still held, and no update may be lost when they drain.
 #. **Bit error in a trailer's counts.** Flip one bit of the freed field, and in another run of the sent field, of a trailer at full load. The packet must be dropped and counted in ``link_crc_errors``, its updates discarded, and the credit must come back through the next good trailer, with 80 credits after traffic stops.
-#. **Lost start code on one lane.** Corrupt the start code of lane 2 in the header of an eight-update packet, once at light load and once at full load. Only that packet may be lost. ``link_realigns`` must grow by 3 × (8 + 2), ``link_crc_errors`` must not change, and the next packet must arrive whole with no duplicate.
+#. **Lost start code on one lane.** Corrupt the start code of lane 2 in the header of an eight-update packet, once at light load and once at full load. Only that packet may be lost. It must fail its CRC, so ``link_crc_errors`` grows by one and ``link_realigns`` does not change, and the next packet must arrive whole with no duplicate.
 #. **Core reset while rx_fclk is stopped.** Stop ``rx_fclk2`` for 200 cycles, assert ``core_rst_n`` for 20 cycles in the middle of the stop, and restart the clock. No word written before the stop may be delivered, the link must come up, and a lane transfer and a host transfer in the first cycle after release must be accepted.
 #. **Quiet link.** Let a link carry only count-0 packets, one every 256 cycles, for 5,000 cycles. ``link_up`` must stay high and no status packet may be sent.
 #. **Receive reset against committed updates.** Assert ``rx_rst_n1`` asynchronously at full load, in the cycle in which a trailer commits a packet, and in the cycles just before and after. Committed updates must all reach the top exactly once and in order, and the packet whose trailer had not been checked must be lost whole.

@@ -109,7 +109,7 @@ Level           Chains  Clock                ``scan_in`` bits at the top        
 ``rua_top``     1       ``cfg_clk``          37                                 about 40
 ==============  ======  ===================  =================================  =====================
 
-The planned lengths divide the flip-flop counts given under Sizes and margins. The receive clock chain of a partition holds the capture and staging registers and the storage of the four sixteen-word FIFOs, which makes it the longest, and it takes about 12.5 us to load at 200 MHz. The flow stitches the partition's chains after placement (run P6): seven chains of 1,940 flip-flops on ``core_clk`` and one of 2,471 on ``rx_fclk``, with the four reset synchronizer flip-flops left off. Shift neighbors follow their clock gate, then their lane region, and only the rest follow location alone, so that a shift path shares most of its clock branch: ordered by location alone (run P5), the chains took 12,933 hold buffers after the tree, and ordered by gate 291. The scan flip-flop (``SDFHx1``) has only an inverted output, so a chain returns its pattern true when its length is even and inverted when it is odd. The seven ``core_clk`` chains of a partition have even length; its ``rx_fclk`` chain of 2,471 returns the pattern inverted. Stitched on run T2's placement, the top's five ``core_clk`` chains hold about 2,516 flip-flops each and its ``cfg_clk`` chain 81.
+The planned lengths divide the flip-flop counts given under Sizes and margins. The receive clock chain of a partition holds the capture registers, the lane taps and the storage of the four eight-word FIFOs, which makes it the longest, and it takes about 12.5 us to load at 200 MHz. The flow stitches the partition's chains after placement (run P6): seven chains of 1,940 flip-flops on ``core_clk`` and one of 2,471 on ``rx_fclk``, with the four reset synchronizer flip-flops left off. Shift neighbors follow their clock gate, then their lane region, and only the rest follow location alone, so that a shift path shares most of its clock branch: ordered by location alone (run P5), the chains took 12,933 hold buffers after the tree, and ordered by gate 291. The scan flip-flop (``SDFHx1``) has only an inverted output, so a chain returns its pattern true when its length is even and inverted when it is odd. The seven ``core_clk`` chains of a partition have even length; its ``rx_fclk`` chain of 2,471 returns the pattern inverted. Stitched on run T2's placement, the top's five ``core_clk`` chains hold about 2,516 flip-flops each and its ``cfg_clk`` chain 81.
 
 Every ``scan_out`` bit at the top leaves through an AND gate with ``scan_en`` and a buffer at the port. The last flip-flop of a chain has no reset, so without the gate ``scan_out`` would be unknown after reset in functional operation. In ``shift`` the gate passes the chain unchanged.
 
@@ -173,51 +173,47 @@ Data flows north through the receive path and south through the transmit path. E
 Lane capture and elastic FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins, registered once more while its start code is recognized, and written into its own elastic FIFO of sixteen words. A small write-side state machine in each lane decides which words are written. Between packets it hunts and writes only start codes, so idle words never enter the FIFO. After a start code with count N it writes the next N + 1 words whatever they hold, then hunts again. If one of those words is a start code, it first writes the words that follow, up to the next idle word or start code, because that start code can be the next header behind a count that a bit error made too large. A lane whose FIFO is full drops the word and hunts for the next start code.
+Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins (``captured``), and once more in ``word`` together with a start-code flag and an idle flag decoded from the captured word. Four further taps shift the word on with its flags, so that the lane holds its last five words. A one-hot delay of 0 to 4 selects the lane's head among the five taps, and with it the flags of the word behind the head. Each lane's capture column, taps and delay (``g_lane[L].u_lane_rx``) are placed beside its pins, with its FIFO's write side.
 
-Each FIFO entry holds 33 bits, the 32-bit slice and a mark. The write side sets the mark only on start codes that it finds while hunting. Words inside a packet are never marked, because update and crc slices can look like a start code. Inside a packet the read side uses only the mark, so such a slice is carried as data. Between packets it takes an unmarked start code only beside three marked heads with the same fields. Each FIFO's head register also holds a start-code flag, decoded as the word loads, so that the read side adds no decode to its pop path.
+The framer ``u_rx_framer`` reads the flags of the four heads and their count, seq, ready and ack fields, and in the same cycle sets each lane's delay and the write enable and mark of the four FIFOs (see Realignment). To fit that decision into one ``rx_fclk`` cycle, the flags are decoded once as each word enters ``word``, and only the 14 header bits of the heads are compared. The four FIFOs share the write enable and the mark, so they always hold the same number of words. Each entry holds 33 bits, the 32-bit slice and the mark. In steady operation the latest lane of a link has a delay of 0, so its words are written from ``word`` and the taps add no cycle to the receive path.
 
 On ``core_clk`` the four FIFOs are read together, one word from each, whenever every lane holds a word. Reading all lanes of a link only once each holds a word removes the skew between lanes, in the same way as the two-dimensional FIFO described in "User Logic Development for the Muon Identifier Common Readout Unit for the ALICE Experiment at the Large Hadron Collider", section System Architecture, subsection Data Synchronization. There, one FIFO per local card is read once the AND of their empty flags shows that all have data. Here, one FIFO per lane is read once all four are non-empty.
 
-The FIFO depth must cover the pointer crossing, the lane skew and the wait for a lane that has lost its start code:
+The FIFO depth must cover the pointer crossing, the read side's hold at the end of a damaged packet, and the drift between the two clocks:
 
 ==========================================================================  ===========
 Item                                                                        Words
 ==========================================================================  ===========
 pointer crossing (Gray pointer, two synchronizer stages, head load)         4
-lane skew that the PHY may leave between the lanes of a link                2
-wait for an empty lane, four cycles and the cycle in which it ends          5
-peak in a lane that waits                                                   about 11
-second hold at the next header, behind a false start code with its seq      4
-peak after a second hold                                                    about 15
-second hold after idle words taken into a false start code's span           up to 10
-peak after that hold, from a drained FIFO                                   about 14
-depth                                                                       16
+hold at a marked word where an update or the trailer was due                1
+drift between ``rx_fclk`` and ``core_clk``, 200 ppm over 1,024 words        0.2
+lane skew and align steps, taken up before the FIFOs                        0
+depth                                                                       8
 ==========================================================================  ===========
 
-A word written on ``rx_fclk`` reaches the head on ``core_clk`` after about four cycles, so each lane holds about four words in steady operation, and the earliest lane of a link up to two more. When one lane loses a start code, the other lanes hold the next start code at their heads while the lost lane stays empty. They wait four cycles and drop their start code in the fifth, while a word of the packet arrives in each cycle, which brings them to about eleven words. They then discard the rest of that packet one word a cycle as its words and the next packet's still arrive one a cycle, so their level does not fall until idle words let the read side catch up. The lane that lost the start code discards its own words side by side with them. Only a start code with the next seq from the last words of the lost packet holds them again, at the next header, for up to four cycles (see Realignment), which brings them to about fifteen words. A copy of the damaged header slice can hold them about as long, and costs the next packet in any case. When idle words follow the lost packet, the read side drains the backlog in them before that hold, but the span of the start code can take in idle words, and the hold then lasts as many cycles as the span has words, plus the skew. A count of 7 or 8 over six to eight idle words holds the lanes without skew for about twelve cycles, which fills their FIFOs at full load, and the next packets overflow them. At full load an eight-word FIFO overflowed during the wait, dropped a word of the next packet and hunted past its start code, so the next packet was lost as well (testbench run ``+test=link_errors``). Sixteen words leave about five for drift and for that backlog after one hold, and about one after a second hold. A second realignment at full load before the backlog has drained is not covered by the margin, and the testbench spaces its full-load errors with short quiet periods for that reason.
-
-The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2 words in 1,024. The idle word that every transmitter sends at least once in 1,024 words is not written, so the read side always catches up.
+A word written on ``rx_fclk`` reaches the head on ``core_clk`` after about four cycles, so each lane holds about four words in steady operation. The read side reads in every cycle in which all four FIFOs hold a word, and holds a word for one cycle only where a marked word ends a damaged packet. The delays take up the skew between lanes, and an align step writes nothing, so neither the skew nor a wait for a late lane fills a FIFO. Eight words leave about three for drift and that hold. The ``rx_fclk`` and ``core_clk`` of two ends can differ by 200 ppm, which is 0.2 words in 1,024. The idle word that every transmitter sends at least once in 1,024 words is not written, so the read side always catches up.
 
 Realignment
 ~~~~~~~~~~~
 
-A packet starts when all four heads are start codes with the same count, seq, ready and ack, and at least three of them are marked. The rules for heads that disagree are given in the interface specification (section Receiving). Between packets the read side discards every head that is not a start code, so a lane that discards its start code goes on to discard the rest of that packet, up to its next start code.
+Between packets the framer takes one of four steps, header, align, quiet or discard, by the rules given in the interface specification (section Receiving). Inside a packet it writes every word, so no slice of a packet is judged by what it holds, and a start code, a copy of a header slice or an idle-like slice in a packet's data changes nothing.
 
-The four-cycle wait is counted in cycles in which at least one lane holds a start code, at least one lane is empty, and no lane holds a word that is not a start code. Any other cycle clears it. A lane that is only skewed therefore never triggers it, and a lane that is still discarding the rest of an old packet holds the others' wait at zero. Right after a trailer, however, every lane of an aligned link shows the next header or nothing. A lane that shows data there joined the last packet late with a copy of its header and took the next header as data, so its words count as empty for the wait, and its arrival times are not used until the next packet starts. The other lanes then lose only their next packet. When heads agree on seq but differ in count, ready or ack, or their seq numbers are 128 apart, every lane discards its head. Each discarded word adds one to ``link_realigns``.
+The delays take up the skew. After a receive reset every delay is 0 and the link is not locked. The lanes that show the first header early keep it in align steps while the later lanes take their idle words, until all four show it. The header step then writes it and locks the link. The lanes share one forwarded clock, so the delays stay as they are from then on. Quiet steps lower all four delays together while each is above 0 and every lane's next word is idle, which keeps the spacing of the lanes and brings the latest lane's delay back to 0.
 
-A lane that has lost a start code hunts through the payload of that packet and can mark a start code there, with any count and seq. It can discard that start code and the words of its span only one a cycle, and the other lanes must not hold their heads meanwhile, because at full load each cycle of holding adds a word to their FIFOs. When three heads are equal and the fourth differs, every lane therefore discards its head, and the lanes discard their spans side by side. The three keep their heads only when the fourth is suspect, or when its seq is one ahead and it arrived late enough to be the next header. The next header reaches the head of a lane that lost a header of count N no earlier than N − 1 cycles after the others started to wait, because the packet takes N + 2 words and the lane can lead by two words of skew and a cycle of pointer crossing. Until the next packet starts, that lane discards on its own every start code that comes earlier or has another seq than the next one, so a start code from the payload is discarded as it arrives. A start code with the next seq from the last words of the payload is kept until the others reach their next header, since it may be that header. When idle words follow the lost packet, the other lanes go empty while it is held, and the four-cycle wait starts. If the idle words outlast the wait, the start code is discarded among them, and the lane drains its span while the others are empty. Otherwise the wait can run out just after the next header has reached the lanes without skew but not yet a skewed lane. Only the lane that lost the header then discards its start code, and the others keep their heads and wait again, since their header came within the skew and the lane's real header follows the span of the discarded start code. Without idle words the kept start code leads the lane's real header by two words at most. With idle words behind the lost packet its span of count + 1 words can also take them in. This sets the second hold in Lane capture and elastic FIFOs.
+While the link is locked, the header step takes three equal start codes beside a fourth head that is not an idle word. A header slice that a bit error damaged is therefore written in its place, and its packet fails its CRC. An align step needs an idle head while the link is locked, and a bit error in one lane never puts an idle word beside a start code, so it leaves every delay as it is. A bit error in an idle word is discarded with the other lanes' idle words and counted.
 
-A copy of the damaged header slice that arrives during the wait looks like a skewed header, and a copy of the next header slice that arrives late enough looks like that header. The read side cannot tell either from the real one, and the packet after the damaged one is lost as well. When idle words follow the damaged packet, a lane that took a copy of the next header slice writes them as payload and still holds words of the real next packet after the trailer. Those words count as empty for the wait, so the other lanes lose the packet after that too.
+An align step unlocks the link. While it is unlocked, a header needs four equal start codes, and a lane that is not leading skips any word but a start code behind its head, so that a lane that shows the last words of a packet beside the others' header catches up by up to two words a cycle. This aligns the lanes after a receive reset in back-to-back traffic, where no idle head may come. It also undoes the align steps of a start code that errors made out of an idle word. That start code leads alone and is kept while the other lanes take their idle words. When their header arrives, the three lead, and the lane with the false start code takes it and skips the idle words behind it until its own header comes up.
 
-Inside a packet a marked word ends the packet, except the first one in a lane whose header was unmarked. Such a lane took the header into the span of a start code in the last packet's payload and writes on past the span up to the next start code, which it marks although it can be payload of the packet being read. Ending the packet there would hold that lane while the others discard the rest of the packet, and the others would later hold their next header for as many cycles. At full load that second hold, on top of the wait at the damaged header, fills the FIFOs and costs a later packet. The word is read as data instead, and the packet passes its CRC. Each lane keeps a trust bit for this, set at the start by the header's mark and by any marked word read inside the packet. A later mark in that lane still ends the packet, because a start code whose span ends inside the packet sends the lane hunting past its last words, and the next header then comes early.
+The wait count limits align steps to four in a row, and no leading lane's delay may pass 4. When either limit is reached the heads are discarded, so a lane more than four words late loses its packets without CRC errors.
 
-Sequence numbers matter because a bit error that destroys one lane's start code leaves that lane waiting for the next one. Without seq, that lane would be one packet behind the others for good, and with equal counts every later packet would fail its CRC. With seq, the other lanes see that their heads are older and discard them until all four agree again.
+A full FIFO cuts the packet being written, and the framer looks for a header in the next cycle. The read side then meets that header's mark where a word of the cut packet was due, and ends the cut packet as damaged. The read side needs nothing but the marks, so it holds no state beyond its position in the packet.
+
+Sequence numbers make the headers of consecutive packets differ, so a lane that shows another packet's header never joins the leading lanes.
 
 Deframer and CRC
 ~~~~~~~~~~~~~~~~
 
-The deframer reads the lanes in lockstep and passes each word to the CRC check, which splits each step of the CRC-32 into a data half and a state half in two pipeline stages and compares the result with the trailer's crc field in a third. The CRC covers the header, the updates and the trailer with its crc field taken as zero, so the trailer's sent and freed counts are protected too. Each update is written into the receive buffer as it leaves the check. On a match at the trailer the packet commits: its updates become visible to the top, and its header and trailer fields are used. Otherwise the receive buffer's write pointer returns to its commit pointer and ``link_crc_errors`` counts the packet. A marked start code where an update or the trailer was due ends the packet in the same way, in the lanes given under Realignment, and is kept as the next header.
+The deframer reads the lanes in lockstep and passes each word to the CRC check, which splits each step of the CRC-32 into a data half and a state half in two pipeline stages and compares the result with the trailer's crc field in a third. The CRC covers the header, the updates and the trailer with its crc field taken as zero, so the trailer's sent and freed counts are protected too. Each update is written into the receive buffer as it leaves the check. On a match at the trailer the packet commits: its updates become visible to the top, and its header and trailer fields are used. Otherwise the receive buffer's write pointer returns to its commit pointer and ``link_crc_errors`` counts the packet. A marked word where an update or the trailer was due ends the packet in the same way, and is kept as the next header.
 
 An update that finds the receive buffer full, which only a peer that breaks the credit rule can cause, is not written, and its packet is dropped at the trailer without being counted. Because the peer's sent count includes its updates, their credit comes back with the next good trailer.
 
@@ -637,17 +633,18 @@ Port partition                                  Flip-flops      Basis
 receive buffer entries                          10,240          80 x 128
 TX buffer entries                               1,980           12 x (128 + 32 + 4 + 1), update, CRC data half,
                                                                 count and first flag
-elastic FIFO storage                            2,112           4 lanes x 16 x 33
-lane capture, staging and output registers      384             3 x 128
+elastic FIFO storage                            1,056           4 lanes x 8 x 33
+lane capture, taps and output registers         896             7 x 128
 deframer and CRC pipeline                       about 620       four 128-bit word registers and control
 receive buffer write and read ports             about 420       write and read registers, entry selects
 boundary, pointers, link control, counters      about 700
-total, planned                                  about 16,460
+total, planned                                  about 15,910
 synthesized for run P3, eight-word FIFOs        14,967
 netlist of run P11, sixteen-word FIFOs          16,055          run P7's synthesis (commit d8af39b)
+synthesized, lane taps and eight-word FIFOs     15,516          ``make synth`` of commit 9f55962
 ==============================================  ==============  ===============================================
 
-Run P3's netlist was made before the FIFOs were deepened to sixteen words and before the link hold-off was added. The deeper FIFOs add 1,056 flip-flops to it. Run P11 is built on run P7's synthesis (commit d8af39b), and the partition's RTL has not changed since that commit, so its netlist gives the count of the current RTL. It holds 16,055 flip-flops, about 400 fewer than planned. The scan swap turns 16,051 of them into scan flip-flops, all of which are on the eight chains, and leaves the four with asynchronous reset in the reset synchronizers. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
+Run P3's netlist was made before the FIFOs were deepened to sixteen words and before the link hold-off was added. The deeper FIFOs add 1,056 flip-flops to it. Run P11 is built on run P7's synthesis (commit d8af39b) and holds 16,055 flip-flops. The scan swap turns 16,051 of them into scan flip-flops, all of which are on the eight chains, and leaves the four with asynchronous reset in the reset synchronizers. The lane taps, the framer and the eight-word FIFOs of commit 9f55962 synthesize to 15,516 flip-flops, about 400 fewer than planned. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
 
 ==============================================  ==============  ===============================================
 Top                                             Flip-flops      Basis
