@@ -166,6 +166,8 @@ When any FIFO is full, the framer writes nothing in that cycle, takes the four h
 
 On core_clk the four FIFOs are read together, one word from each, whenever every FIFO holds a word. Between packets a marked word is a header. Its count is the count that at least three of its slices share, and count + 1 more words follow. An unmarked word is discarded, and each of its slices that is not an idle word adds one to ``link_realigns``. Words that the framer takes without writing them are not counted. Inside a packet each word is an update, and the last one the trailer, whatever they hold. A marked word where an update or the trailer was due ends the packet as damaged, and is kept as the next header.
 
+A packet is good when its trailer's crc matches. The updates of a good packet are committed to the receive buffer, and its ready, ack, sent and freed fields are used. A packet that is damaged or whose crc does not match is dropped, its updates are discarded, none of its fields is used, and ``link_crc_errors`` counts it.
+
 You can therefore expect the following.
 
 - While the link is locked, a bit error in one lane loses only the packet that it damages, wherever it falls in the packet, whatever the other slices of that lane hold (start codes, copies of a header slice, idle-like slices), and however many idle words follow. The packet fails its CRC and counts in ``link_crc_errors``.
