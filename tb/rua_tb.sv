@@ -2089,7 +2089,39 @@ module rua_tb;
                                         port, lane, skew, seq_name(ahead), update, second));
   endtask
 
-  typedef enum int {TWO_ERRORS, NEXT_CODE, NEXT_COPY, SHORT_CODE, IDLE_SLICE_IN_NEXT} burst_kind_t;
+  // Send a whole packet k-1 one of whose updates carries a start code in lane 0 or 2 and an idle slice in the other,
+  // then break one lane of k's header in the ready bit, the ack bit, the start code or a count of 8, and send k+1
+  // and k+2 behind it
+  task automatic framing_data(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int update;
+    int code_lane;
+    int lane;
+    int bit_index;
+    int choices [4];
+    string skew;
+    choices = '{19, 18, 28, 23};
+    update = $urandom % 8;
+    code_lane = 2 * ($urandom % 2);
+    lane = $urandom % 4;
+    bit_index = choices[$urandom % 4];
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.put_code(update, code_lane, $urandom % 9, 1'($urandom), 1'($urandom), $urandom % 256);
+    packet.put_slice(update, 2 - code_lane, IDLE_SLICE);
+    packets.push_back(packet);
+    packet = packet_of(8);
+    packet.damage(lane, bit_index);
+    packets.push_back(packet);
+    packets.push_back(packet_of(8));
+    packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("start code and idle slice in k-1: port %0d, %s, start code in lane %0d of update %0d, %s of lane %0d in k",
+                                        port, skew, code_lane, update, bit_index == 28 ? "start code" : header_field(bit_index), lane));
+  endtask
+
+  typedef enum int {TWO_ERRORS, NEXT_CODE, NEXT_COPY, SHORT_CODE, IDLE_SLICE_IN_NEXT, FRAMING_DATA} burst_kind_t;
 
   task automatic burst_on(int port, burst_kind_t kind);
     case (kind)
@@ -2097,7 +2129,8 @@ module rua_tb;
       NEXT_CODE: next_code(port);
       NEXT_COPY: next_copy(port);
       SHORT_CODE: spanning_code(port, 1'b0);
-      default: spanning_code(port, 1'b1);
+      IDLE_SLICE_IN_NEXT: spanning_code(port, 1'b1);
+      default: framing_data(port);
     endcase
   endtask
 
@@ -2139,6 +2172,7 @@ module rua_tb;
     burst_rounds(NEXT_COPY, 2, "a copy of the next header slice late in a damaged packet, idle words behind");
     burst_rounds(SHORT_CODE, 2, "a start code across the next header, and a short one in that packet");
     burst_rounds(IDLE_SLICE_IN_NEXT, 2, "a start code across the next header, and an idle slice in that packet");
+    burst_rounds(FRAMING_DATA, 2, "a start code and an idle slice in one update of a whole packet, a damaged header behind it");
     for (int port = 0; port < NUM_PORTS; port++) set_skew(port, '{0, 0, 0, 0});
   endtask
 
