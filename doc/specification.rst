@@ -173,9 +173,9 @@ Data flows north through the receive path and south through the transmit path. E
 Lane capture and elastic FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins (``captured``), and once more in ``word`` together with a start-code flag and an idle flag decoded from the captured word. Four further taps shift the word on with its flags, so that the lane holds its last five words. A one-hot delay of 0 to 4 selects the lane's head among the five taps, and with it the flags of the word behind the head. Each lane's capture column, taps and delay (``g_lane[L].u_lane_rx``) are placed beside its pins, with its FIFO's write side.
+Each lane is registered on ``rx_fclk`` in a column of 32 capture flip-flops over its own pins (``captured``), and once more in ``word`` together with a start-code flag and an idle flag decoded from the captured word. Three further taps shift the word on with its flags. A one-hot delay of 0 to 4 places the lane's head 0 to 4 words back, and the head is held in a register of its own with its start and idle flags and the idle and other flags of the word behind it. In each cycle the lane selects, from the taps as they shift and the present delay, the three words that follow its head, and the framer's decision picks the next head among them: a kept head stays, a taken head gives way to the next word, and a skip passes one more. A head four words back is reached only by keeping a head three words back, so the head register holds that word and no fifth tap is needed. Each lane's capture column, taps, delay and head (``g_lane[L].u_lane_rx``) are placed beside its pins, with its FIFO's write side. Synthesis names the head flip-flops after the FIFO's write data (``g_lane[L].u_fifo.write_data``), which the lane's region takes in as well.
 
-The framer ``u_rx_framer`` reads the flags of the four heads and their count, seq, ready and ack fields, and in the same cycle sets each lane's delay and the write enable and mark of the four FIFOs (see Realignment). To fit that decision into one ``rx_fclk`` cycle, the flags are decoded once as each word enters ``word``, and only the 14 header bits of the heads are compared. The four FIFOs share the write enable and the mark, so they always hold the same number of words. Each entry holds 33 bits, the 32-bit slice and the mark. In steady operation the latest lane of a link has a delay of 0, so its words are written from ``word`` and the taps add no cycle to the receive path.
+The framer ``u_rx_framer`` reads the flags of the four heads and their count, seq, ready and ack fields, and in the same cycle sets each lane's delay and next head and the write enable and mark of the four FIFOs (see Realignment). To fit that decision into one ``rx_fclk`` cycle, the flags are decoded once as each word enters ``word``, the heads and their flags start the cycle in flip-flops, and only the 14 header bits of the heads are compared. The four FIFOs share the write enable and the mark, so they always hold the same number of words. Each entry holds 33 bits, the registered head and the mark. In steady operation the latest lane of a link has a delay of 0, so its head register holds a copy of ``word`` and the taps add no cycle to the receive path.
 
 On ``core_clk`` the four FIFOs are read together, one word from each, whenever every lane holds a word. Reading all lanes of a link only once each holds a word removes the skew between lanes, in the same way as the two-dimensional FIFO described in "User Logic Development for the Muon Identifier Common Readout Unit for the ALICE Experiment at the Large Hadron Collider", section System Architecture, subsection Data Synchronization. There, one FIFO per local card is read once the AND of their empty flags shows that all have data. Here, one FIFO per lane is read once all four are non-empty.
 
@@ -634,17 +634,17 @@ receive buffer entries                          10,240          80 x 128
 TX buffer entries                               1,980           12 x (128 + 32 + 4 + 1), update, CRC data half,
                                                                 count and first flag
 elastic FIFO storage                            1,056           4 lanes x 8 x 33
-lane capture, taps and output registers         896             7 x 128
+lane capture, taps, heads and output registers  896             7 x 128
 deframer and CRC pipeline                       about 620       four 128-bit word registers and control
 receive buffer write and read ports             about 420       write and read registers, entry selects
 boundary, pointers, link control, counters      about 700
 total, planned                                  about 15,910
 synthesized for run P3, eight-word FIFOs        14,967
 netlist of run P11, sixteen-word FIFOs          16,055          run P7's synthesis (commit d8af39b)
-synthesized, lane taps and eight-word FIFOs     15,516          ``make synth`` of commit 9f55962
+synthesized, lane heads and eight-word FIFOs    15,524          ``make synth`` of commit 6ee92c8
 ==============================================  ==============  ===============================================
 
-Run P3's netlist was made before the FIFOs were deepened to sixteen words and before the link hold-off was added. The deeper FIFOs add 1,056 flip-flops to it. Run P11 is built on run P7's synthesis (commit d8af39b) and holds 16,055 flip-flops. The scan swap turns 16,051 of them into scan flip-flops, all of which are on the eight chains, and leaves the four with asynchronous reset in the reset synchronizers. The lane taps, the framer and the eight-word FIFOs of commit 9f55962 synthesize to 15,516 flip-flops, about 400 fewer than planned. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
+Run P3's netlist was made before the FIFOs were deepened to sixteen words and before the link hold-off was added. The deeper FIFOs add 1,056 flip-flops to it. Run P11 is built on run P7's synthesis (commit d8af39b) and holds 16,055 flip-flops. The scan swap turns 16,051 of them into scan flip-flops, all of which are on the eight chains, and leaves the four with asynchronous reset in the reset synchronizers. The lanes with their registered heads, the framer and the eight-word FIFOs of commit 6ee92c8 synthesize to 15,524 flip-flops, about 390 fewer than planned. The receive buffer and TX buffer entries sit behind one clock gate each, so they cost no enable multiplexers.
 
 ==============================================  ==============  ===============================================
 Top                                             Flip-flops      Basis
