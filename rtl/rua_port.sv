@@ -43,6 +43,7 @@ module rua_port (
   logic [3:0][31:0]   rx_lanes;
   logic [3:0]         lane_keep;
   logic [3:0]         lane_skip;
+  logic               lane_restart;
   logic [3:0][13:0]   lane_fields;
   logic [3:0]         lane_start;
   logic [3:0]         lane_idle;
@@ -152,6 +153,7 @@ module rua_port (
       .lane          (rx_lanes[lane]),
       .keep          (lane_keep[lane]),
       .skip          (lane_skip[lane]),
+      .restart       (lane_restart),
       .head_fields   (lane_fields[lane]),
       .head_start    (lane_start[lane]),
       .head_idle     (lane_idle[lane]),
@@ -188,6 +190,7 @@ module rua_port (
     .fifo_full     (fifo_full),
     .keep          (lane_keep),
     .skip          (lane_skip),
+    .restart       (lane_restart),
     .write_enable  (fifo_write),
     .write_mark    (fifo_mark)
   );

@@ -6,6 +6,7 @@ module rua_port_lane_rx (
   input  logic [31:0] lane,
   input  logic        keep,
   input  logic        skip,
+  input  logic        restart,
   output logic [13:0] head_fields,
   output logic        head_start,
   output logic        head_idle,
@@ -70,7 +71,7 @@ module rua_port_lane_rx (
 
   // Step the one-hot delay as the framer keeps, takes or skips the head
   always_ff @(posedge rx_fclk) begin
-    if (!rx_side_rst_n) begin
+    if (!rx_side_rst_n || restart) begin
       delay <= 5'b00001;
     end else if (keep) begin
       delay <= delay << 1;
@@ -111,7 +112,9 @@ module rua_port_lane_rx (
 
   // Register the head of the next cycle, so that the framer starts from flops
   always_ff @(posedge rx_fclk) begin
-    if (!keep) begin
+    if (restart) begin
+      head <= captured;
+    end else if (!keep) begin
       head <= skip ? following[2] : following[1];
     end
   end
@@ -121,6 +124,11 @@ module rua_port_lane_rx (
     if (!rx_side_rst_n) begin
       head_start <= 1'b0;
       head_idle <= 1'b1;
+      next_idle <= 1'b0;
+      next_other <= 1'b0;
+    end else if (restart) begin
+      head_start <= captured_start;
+      head_idle <= captured_idle;
       next_idle <= 1'b0;
       next_other <= 1'b0;
     end else if (keep) begin

@@ -12,6 +12,7 @@ module rua_port_rx_framer (
   input  logic [3:0]       fifo_full,
   output logic [3:0]       keep,
   output logic [3:0]       skip,
+  output logic             restart,
   output logic             write_enable,
   output logic             write_mark
 );
@@ -26,6 +27,7 @@ module rua_port_rx_framer (
   logic            agreed;
   logic            majority;
   logic            header;
+  logic            align_due;
   logic            align;
   logic            quiet;
   logic            in_packet;
@@ -74,13 +76,19 @@ module rua_port_rx_framer (
   assign agreed = &leading;
   assign majority = (match[0][1] && (match[0][2] || match[0][3])) || (match[0][2] && match[0][3]) || (match[1][2] && match[1][3]);
   assign header = agreed || (locked && majority && !(|(~leading & head_idle)));
-  assign align = |leading && wait_count != WAIT_LIMIT && !(|(leading & delay_full)) && (|head_idle || !locked);
+  assign align_due = |leading && wait_count != WAIT_LIMIT && (|head_idle || !locked);
+  assign align = align_due && !(|(leading & delay_full));
   assign quiet = &head_idle;
   assign count = leading[0] ? head_fields[0][13:10] : head_fields[1][13:10];
 
   assign start_packet = !full && !in_packet && header;
   assign take_word = !full && in_packet;
   assign waiting = !full && !in_packet && !header && align;
+
+  // Restart every lane at delay 0 when a leading lane cannot be kept any longer
+  // A spread of three or four words can otherwise leave one lane at delay 4 and another at 0, where neither an
+  // align step nor a quiet step moves the delays again and no header is framed.
+  assign restart = !full && !in_packet && !header && align_due && |(leading & delay_full);
 
   // Choose what each lane does with its head
   always_comb begin
@@ -116,7 +124,7 @@ module rua_port_rx_framer (
       wait_count <= waiting ? wait_count + 3'd1 : 3'd0;
       if (start_packet && agreed) begin
         locked <= 1'b1;
-      end else if (waiting) begin
+      end else if (waiting || restart) begin
         locked <= 1'b0;
       end
     end
