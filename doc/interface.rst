@@ -160,7 +160,7 @@ Inside a packet the framer writes the four heads in every cycle up to the traile
 #. Header: all four lanes are leading lanes, or, while the link is locked, three are and the fourth head is not an idle word. The four heads are written with a mark, and the packet has the leading count. A fourth head that differs is written as it is, so the packet fails its CRC.
 #. Align: at least one lane is leading, fewer than four align steps have come in a row, every leading lane has a delay below 4, and some head is an idle word or the link is not locked. Each leading lane keeps its head. Every other lane takes its head, and skips the word behind it when its delay is above 0 and that word is an idle word, or, while the link is not locked, any word but a start code. Nothing is written, and the link is no longer locked.
 #. Quiet: every head is an idle word. Every lane takes its head. When every delay is above 0 and every lane's next word is an idle word, each lane skips that word as well. Nothing is written.
-#. Discard: in any other case every lane takes its head, and the four are written without a mark.
+#. Discard: in any other case every lane takes its head, and the four are written without a mark. When the align step was refused only because a leading lane has a delay of 4, this step also returns every delay to 0 and unlocks the link, so the lanes align again from the next header.
 
 When any FIFO is full, the framer writes nothing in that cycle, takes the four heads, and is between packets. A receive reset sets every delay to 0 and leaves the link unlocked.
 

@@ -204,7 +204,7 @@ While the link is locked, the header step takes three equal start codes beside a
 
 An align step unlocks the link. While it is unlocked, a header needs four equal start codes, and a lane that is not leading skips any word but a start code behind its head, so that a lane that shows the last words of a packet beside the others' header catches up by up to two words a cycle. This aligns the lanes after a receive reset in back-to-back traffic, where no idle head may come. It also undoes the align steps of a start code that errors made out of an idle word. That start code leads alone and is kept while the other lanes take their idle words. When their header arrives, the three lead, and the lane with the false start code takes it and skips the idle words behind it until its own header comes up.
 
-The wait count limits align steps to four in a row, and no leading lane's delay may pass 4. When either limit is reached the heads are discarded, so a lane more than four words late loses its packets without CRC errors.
+The wait count limits align steps to four in a row, and no leading lane's delay may pass 4. When either limit is reached the heads are discarded, so a lane more than four words late loses its packets without CRC errors. A leading lane at a delay of 4 also returns every delay to 0 and unlocks the link, because a spread of three or four words can otherwise leave one lane at 4 and another at 0, where neither an align step nor a quiet step moves the delays again. The lanes then align at the next header as after a receive reset.
 
 A full FIFO cuts the packet being written, and the framer looks for a header in the next cycle. The read side then meets that header's mark where a word of the cut packet was due, and ends the cut packet as damaged. The read side needs nothing but the marks, so it holds no state beyond its position in the packet.
 
