@@ -34,6 +34,7 @@ module rua_port_rx_framer (
   logic [3:0]      remaining;
   logic [2:0]      wait_count;
   logic            locked;
+  logic            partial;
   logic            start_packet;
   logic            take_word;
   logic            waiting;
@@ -115,6 +116,7 @@ module rua_port_rx_framer (
       in_packet <= 1'b0;
       wait_count <= 3'd0;
       locked <= 1'b0;
+      partial <= 1'b0;
     end else begin
       if (start_packet) begin
         in_packet <= 1'b1;
@@ -122,10 +124,16 @@ module rua_port_rx_framer (
         in_packet <= 1'b0;
       end
       wait_count <= waiting ? wait_count + 3'd1 : 3'd0;
+      // Unlock at the second header in a row that only three lanes agree on
+      // One lane out of step locks the link with a copy of the header in its data, and then shows
+      // data at every header.
       if (start_packet && agreed) begin
         locked <= 1'b1;
-      end else if (waiting || restart) begin
+      end else if (waiting || restart || (start_packet && partial)) begin
         locked <= 1'b0;
+      end
+      if (start_packet) begin
+        partial <= !agreed;
       end
     end
   end
