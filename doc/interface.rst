@@ -171,10 +171,11 @@ A packet is good when its trailer's crc matches. The updates of a good packet ar
 You can therefore expect the following.
 
 - While the link is locked, a bit error in one lane loses only the packet that it damages, wherever it falls in the packet, whatever the other slices of that lane hold (start codes, copies of a header slice, idle-like slices), and however many idle words follow. The packet fails its CRC and counts in ``link_crc_errors``.
-- Bit errors in two or more lanes of one header lose that packet, and its words are discarded.
+- Bit errors in two or more lanes of one header lose that packet, and its words are discarded. While they are discarded, an update whose slices in three lanes are equal start codes is taken as a header, and its count can take in the next header, so that packet can be lost too.
 - A start code that errors make out of an idle word, and a header damaged in two or more lanes, can start align steps. The packet that reaches the lanes during those steps can be lost, and the link is aligned again at the next header that reaches all four lanes within four align steps.
 - Before the first header that locks the link after a receive reset, a damaged header slice can put its lane out of step, and packets are lost until the link is aligned again in the same way.
-- A lane more than four words behind the others loses every packet, without CRC errors, until the skew is back within four words.
+- A lane more than four words behind the others loses every packet until the skew is back within four words. Packets with idle words between them are discarded and count in ``link_realigns``. Packets back to back are taken with the late lane's word in their header and count in ``link_crc_errors``.
+- After a receive reset at full load with the lanes spread over more than two words, copies of the header slice in the update data can leave a lane out of step until the next idle words.
 
 Link start
 ~~~~~~~~~~
