@@ -155,12 +155,12 @@ The four lanes of a port share its rx_fclk, so the skew between them stays the s
 
 Each lane is captured on rx_fclk, registered once more and shifted on, so that its head can be any of its last five words. Each word is flagged as it enters as a start code, an idle word or other. A lane's head is the word that its delay selects, 0 to 4 words back. In each cycle a lane takes its head (the delay stays), keeps it (the delay rises by one), or takes it and skips the word behind it (the delay falls by one). One framer on rx_fclk decides this for the four lanes, and writes the four heads into the port's four elastic FIFOs of eight words, all four or none.
 
-Inside a packet the framer writes the four heads in every cycle up to the trailer, count + 1 words after the header, whatever they hold. Between packets it compares the heads that are start codes. The leading fields are the count, seq, ready and ack that most of them share, on a tie those of the lowest-numbered lane among the tied groups, and the leading lanes are those whose head is a start code with the leading fields. A header at which all four heads agree locks the link, and it stays locked until the next align step or receive reset. Between packets the framer takes the first of these steps that applies:
+Inside a packet the framer writes the four heads in every cycle up to the trailer, count + 1 words after the header, whatever they hold. Between packets it compares the heads that are start codes. The leading fields are the count, seq, ready and ack that most of them share, on a tie those of the lowest-numbered lane among the tied groups, and the leading lanes are those whose head is a start code with the leading fields. A header at which all four heads agree locks the link, and it stays locked until the next align step, the second header in a row at which only three agree, or a receive reset. Between packets the framer takes the first of these steps that applies:
 
 #. Header: all four lanes are leading lanes, or, while the link is locked, three are and the fourth head is not an idle word. The four heads are written with a mark, and the packet has the leading count. A fourth head that differs is written as it is, so the packet fails its CRC.
 #. Align: at least one lane is leading, fewer than four align steps have come in a row, every leading lane has a delay below 4, and some head is an idle word or the link is not locked. Each leading lane keeps its head. Every other lane takes its head, and skips the word behind it when its delay is above 0 and that word is an idle word, or, while the link is not locked, any word but a start code. Nothing is written, and the link is no longer locked.
 #. Quiet: every head is an idle word. Every lane takes its head. When every delay is above 0 and every lane's next word is an idle word, each lane skips that word as well. Nothing is written.
-#. Discard: in any other case every lane takes its head, and the four are written without a mark.
+#. Discard: in any other case every lane takes its head, and the four are written without a mark. When the align step was refused only because a leading lane has a delay of 4, this step also returns every delay to 0 and unlocks the link, so the lanes align again from the next header.
 
 When any FIFO is full, the framer writes nothing in that cycle, takes the four heads, and is between packets. A receive reset sets every delay to 0 and leaves the link unlocked.
 
@@ -171,10 +171,11 @@ A packet is good when its trailer's crc matches. The updates of a good packet ar
 You can therefore expect the following.
 
 - While the link is locked, a bit error in one lane loses only the packet that it damages, wherever it falls in the packet, whatever the other slices of that lane hold (start codes, copies of a header slice, idle-like slices), and however many idle words follow. The packet fails its CRC and counts in ``link_crc_errors``.
-- Bit errors in two or more lanes of one header lose that packet, and its words are discarded.
+- Bit errors in two or more lanes of one header lose that packet, and its words are discarded. While they are discarded, an update whose slices in three lanes are equal start codes is taken as a header, and its count can take in the next header, so that packet can be lost too.
 - A start code that errors make out of an idle word, and a header damaged in two or more lanes, can start align steps. The packet that reaches the lanes during those steps can be lost, and the link is aligned again at the next header that reaches all four lanes within four align steps.
 - Before the first header that locks the link after a receive reset, a damaged header slice can put its lane out of step, and packets are lost until the link is aligned again in the same way.
-- A lane more than four words behind the others loses every packet, without CRC errors, until the skew is back within four words.
+- A lane more than four words behind the others loses every packet until the skew is back within four words. Packets with idle words between them are discarded and count in ``link_realigns``. Packets back to back are taken with the late lane's word in their header and count in ``link_crc_errors``.
+- After a receive reset at full load with the lanes spread over more than two words, copies of the header slice in the update data can leave a lane out of step until the next idle words.
 
 Link start
 ~~~~~~~~~~
