@@ -155,7 +155,7 @@ The four lanes of a port share its rx_fclk, so the skew between them stays the s
 
 Each lane is captured on rx_fclk, registered once more and shifted on, so that its head can be any of its last five words. Each word is flagged as it enters as a start code, an idle word or other. A lane's head is the word that its delay selects, 0 to 4 words back. In each cycle a lane takes its head (the delay stays), keeps it (the delay rises by one), or takes it and skips the word behind it (the delay falls by one). One framer on rx_fclk decides this for the four lanes, and writes the four heads into the port's four elastic FIFOs of eight words, all four or none.
 
-Inside a packet the framer writes the four heads in every cycle up to the trailer, count + 1 words after the header, whatever they hold. Between packets it compares the heads that are start codes. The leading fields are the count, seq, ready and ack that most of them share, on a tie those of the lowest-numbered lane among the tied groups, and the leading lanes are those whose head is a start code with the leading fields. A header at which all four heads agree locks the link, and it stays locked until the next align step, the second header in a row at which only three agree, or a receive reset. Between packets the framer takes the first of these steps that applies:
+Inside a packet the framer writes the four heads in every cycle up to the trailer, count + 1 words after the header, whatever they hold. Between packets it compares the heads that are start codes. The leading fields are the count, seq, ready and ack that most of them share, on a tie those of the lowest-numbered lane among the tied groups, and the leading lanes are those whose head is a start code with the leading fields. A header at which all four heads agree locks the link, and it stays locked until the next align step, the second header in a row at which the same lane shows no start code, or a receive reset. Between packets the framer takes the first of these steps that applies:
 
 #. Header: all four lanes are leading lanes, or, while the link is locked, three are and the fourth head is not an idle word. The four heads are written with a mark, and the packet has the leading count. A fourth head that differs is written as it is, so the packet fails its CRC.
 #. Align: at least one lane is leading, fewer than four align steps have come in a row, every leading lane has a delay below 4, and some head is an idle word or the link is not locked. Each leading lane keeps its head. Every other lane takes its head, and skips the word behind it when its delay is above 0 and that word is an idle word, or, while the link is not locked, any word but a start code. Nothing is written, and the link is no longer locked.

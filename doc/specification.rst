@@ -202,7 +202,7 @@ The delays take up the skew. After a receive reset every delay is 0 and the link
 
 While the link is locked, the header step takes three equal start codes beside a fourth head that is not an idle word. A header slice that a bit error damaged is therefore written in its place, and its packet fails its CRC. An align step needs an idle head while the link is locked, and a bit error in one lane never puts an idle word beside a start code, so it leaves every delay as it is. A bit error in an idle word is discarded with the other lanes' idle words and counted.
 
-An align step unlocks the link, and so does the second header in a row that only three lanes agree on. A lane that is out of step can lock the link where a copy of the header slice in its data stands beside the others' header, and it then shows data at every later header. At full load no idle head comes to free it, so the second such header unlocks the link and the next one aligns it. A bit error in the same lane of two headers in a row costs only those two packets, since the next header agrees in all four lanes and locks the link again.
+An align step unlocks the link, and so does the second header in a row at which the same lane shows no start code. A lane that is out of step can lock the link where a copy of the header slice in its data stands beside the others' header, and it then shows data at every later header. At full load no idle head comes to free it, so the second such header unlocks the link and the next one aligns it. A bit error in the count, ready or ack of a lane's header slice leaves a start code there, so any number of such headers in a row keeps the link locked, and each costs only its own packet. Two broken start codes in the same lane of two headers in a row cost only those two packets when the next header agrees in all four lanes.
 
 While it is unlocked, a header needs four equal start codes, and a lane that is not leading skips any word but a start code behind its head, so that a lane that shows the last words of a packet beside the others' header catches up by up to two words a cycle. This aligns the lanes after a receive reset in back-to-back traffic, where no idle head may come. It also undoes the align steps of a start code that errors made out of an idle word. That start code leads alone and is kept while the other lanes take their idle words. When their header arrives, the three lead, and the lane with the false start code takes it and skips the idle words behind it until its own header comes up.
 

@@ -34,7 +34,7 @@ module rua_port_rx_framer (
   logic [3:0]      remaining;
   logic [2:0]      wait_count;
   logic            locked;
-  logic            partial;
+  logic [3:0]      stray;
   logic            start_packet;
   logic            take_word;
   logic            waiting;
@@ -116,7 +116,7 @@ module rua_port_rx_framer (
       in_packet <= 1'b0;
       wait_count <= 3'd0;
       locked <= 1'b0;
-      partial <= 1'b0;
+      stray <= 4'd0;
     end else begin
       if (start_packet) begin
         in_packet <= 1'b1;
@@ -124,16 +124,16 @@ module rua_port_rx_framer (
         in_packet <= 1'b0;
       end
       wait_count <= waiting ? wait_count + 3'd1 : 3'd0;
-      // Unlock at the second header in a row that only three lanes agree on
+      // Unlock at the second header in a row at which the same lane shows no start code
       // One lane out of step locks the link with a copy of the header in its data, and then shows
-      // data at every header.
+      // data at every header. A lane whose header fields took a bit error still shows a start code.
       if (start_packet && agreed) begin
         locked <= 1'b1;
-      end else if (waiting || restart || (start_packet && partial)) begin
+      end else if (waiting || restart || (start_packet && (stray & ~head_start) != 4'd0)) begin
         locked <= 1'b0;
       end
       if (start_packet) begin
-        partial <= !agreed;
+        stray <= ~head_start;
       end
     end
   end
