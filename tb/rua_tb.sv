@@ -960,8 +960,7 @@ module rua_tb;
     receive_reset(2);
     cycles(2000);
 
-    // Every lane then hunts through update data, where each can mark a start code of its own, so the four heads
-    // can all differ before the lanes find a header together
+    // The port then looks for a header in update data that carries a start code in lane 0 or 2
     say("receive reset: every port in turn, a start code in lane 0 or 2 of every update, up to two words of lane skew");
     start_code_percent = 100;
     for (int port = 0; port < NUM_PORTS; port++) set_skew(port, '{port % 3, 0, (port + 1) % 3, 1});
@@ -1048,11 +1047,10 @@ module rua_tb;
     logic [31:0] realigns_before [NUM_PORTS];
     logic [31:0] crc_before [NUM_PORTS];
     logic [31:0] quiet_realigns;
-    int realigns;
+    int crc_errors;
     startup();
 
-    // Send updates with slices like start codes, which the lanes must carry as data. They are left out of the
-    // later cases, since a lane that hunts through a damaged packet would take one for a header.
+    // Send updates with slices like start codes, which the lanes must carry as data
     say("link errors: update data that looks like start codes, full load");
     start_code_percent = 5;
     peer_traffic(4'hF, 1'b1, 100);
@@ -1065,8 +1063,8 @@ module rua_tb;
       expect_register(REG_REALIGNS + port, 0);
     end
 
-    // Light load uses packets of up to four updates, so that a packet and the next header fit a lane FIFO,
-    // and peers that free their buffers in bursts, so that credit packets leave the links mostly idle.
+    // Light load uses packets of up to four updates and peers that free their buffers in bursts, so that the links
+    // are mostly idle
     say("link errors: light load, idle and header slices of port 1");
     peer_traffic(4'hF, 1'b1, 10);
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1091,21 +1089,28 @@ module rua_tb;
     wait_hits(4000);
     cycles(300);
 
+    // Each idle slot with one slice damaged is discarded and counted
+    read_register(REG_REALIGNS + 1, data);
+    if (data < 2) fail($sformatf("REALIGNS[1] is %0d after two damaged idle slices", data));
+
     say("link errors: damaged updates, trailer counts and CRC on port 0, light load");
     crc_hit(0, HIT_CRC, 0, 7);
     crc_hit(0, HIT_UPDATE, 2, 17);
     crc_hit(0, HIT_TRAILER_SENT, 1, 3);
     crc_hit(0, HIT_TRAILER_FREED, 1, 9);
 
-    say("link errors: dropped headers on port 2, light load");
+    // Each header with one start code slice damaged fails its CRC, and no lane word is discarded
+    say("link errors: damaged start codes on port 2, light load");
     for (int index = 0; index < 12; index++) begin
       hit(2, HIT_HEADER, index % 4, 24 + index % 8);
       wait_hits(4000);
       cycles(100);
     end
     cycles(300);
+    expect_register(REG_CRC_ERRORS + 2, 12);
+    expect_register(REG_REALIGNS + 2, 0);
 
-    // A lane still discarding the payload of a false start code must not stop a packet behind it
+    // A false start code must cost no packet that starts after its wait
     say("link errors: false start code on each lane of port 0, a packet 12 words later");
     peer_config[0].follow_words = 12;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1115,7 +1120,7 @@ module rua_tb;
     end
     peer_config[0].follow_words = 0;
 
-    // Start from empty bins and buffers, since a credit packet close behind a late packet lets it through
+    // Start from empty bins and buffers, so that the peers send little else while a lane is late
     drain();
     say("link errors: one lane of each port six words late, so every packet is lost");
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1132,7 +1137,9 @@ module rua_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       read_register(REG_REALIGNS + port, data);
       say($sformatf("link errors: REALIGNS[%0d] rose by %0d", port, data - realigns_before[port]));
-      if (data - realigns_before[port] < 3 * 4 * 6) begin
+      // The late lane's six words of each packet are discarded and counted. The words that the other lanes give
+      // up while they wait for it are taken without a count.
+      if (data - realigns_before[port] < 3 * 6) begin
         fail($sformatf("REALIGNS[%0d] rose by %0d for three late packets", port, data - realigns_before[port]));
       end
       expect_register(REG_CRC_ERRORS + port, crc_before[port]);
@@ -1161,30 +1168,23 @@ module rua_tb;
       int bits [16];
       lanes = '{1, 2, 0, 3, 2, 1, 3, 0, 0, 1, 2, 3, 3, 2, 1, 0};
       bits = '{30, 23, 19, 20, 8, 2, 26, 14, 31, 10, 5, 28, 12, 0, 24, 9};
-      // Each realignment leaves the lane FIFOs a few words fuller until idle words drain them, so let the
-      // links go quiet between errors as they would between rare bit errors
       foreach (lanes[index]) begin
         hit(1, HIT_HEADER, lanes[index], bits[index]);
         wait_hits(4000);
-        cycles(60);
-        peer_traffic(4'hF, 1'b0, 100);
         cycles(100);
-        peer_traffic(4'hF, 1'b1, 100);
-        cycles(200);
       end
     end
     cycles(250);
 
     drain();
-    read_register(REG_REALIGNS + 1, data);
-    realigns = int'(data);
-    if (realigns == 0) fail("REALIGNS[1] did not count the damaged headers");
-    read_register(REG_REALIGNS + 2, data);
-    if (data == 0) fail("REALIGNS[2] did not count the dropped headers");
+    read_register(REG_CRC_ERRORS + 1, data);
+    crc_errors = int'(data);
+    if (crc_errors < 3 + 16) fail($sformatf("CRC_ERRORS[1] is %0d after 19 damaged headers", crc_errors));
     expect_register(REG_CRC_ERRORS + 3, 0);
     expect_register(REG_REALIGNS + 3, quiet_realigns);
-    say($sformatf("link errors: REALIGNS[1] %0d, REALIGNS[2] %0d", realigns, data));
+    say($sformatf("link errors: CRC_ERRORS[1] %0d", crc_errors));
     lane_errors();
+    lane_bursts();
   endtask
 
   // Receive clocks off frequency, quiet links, and a stopped clock
@@ -1634,47 +1634,39 @@ module rua_tb;
     drain();
   endtask
 
-  // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
-  // An update of the damaged packet can carry a start code in the same lane.
-  task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
-                            string field, int code_count = 0, int lead = 0, int behind = 2, int excused = 0,
-                            int gap = 0, int next_update = -1, int next_count = 0, int next_ahead = 0);
-    int total;
-    int left;
-    int lost_packets;
-    int waited;
+  function automatic burst_packet packet_of(int count);
+    burst_packet packet;
+    packet = new(count);
+    return packet;
+  endfunction
+
+  // Send a burst on one port and check that every packet whose header the bench left whole leaves the DUT within
+  // 400 cycles. Packets are named from the first damaged one, k.
+  task automatic burst_case(int port, burst_packet packets [$], string label);
     int updates;
-    int counts [$];
-    string code;
+    int waited;
+    int left;
+    int first_damaged;
+    int lost_packets;
+    int checked;
+    bit lost [$];
     string lost_names;
-    for (int index = 0; index < lead; index++) counts.push_back(8);
-    counts.push_back(count);
-    for (int index = 0; index < behind; index++) counts.push_back(8);
     updates = 0;
-    foreach (counts[index]) updates += counts[index];
+    first_damaged = -1;
+    foreach (packets[index]) begin
+      updates += packets[index].count;
+      if (packets[index].damaged() && first_damaged < 0) first_damaged = index;
+      lost.push_back(1'b0);
+    end
     waited = 0;
     while (peer_state[port].credit < updates && waited < 2000) begin
       cycles(10);
       waited += 10;
     end
-    if (code_update < 0) code = "";
-    else if (code_count == 0 && lead == 0) code = $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
-    else code = $sformatf(", with a start code of count %0d and seq %s in update %0d", code_count, seq_name(code_ahead),
-                          code_update);
-    say($sformatf("lane errors: port %0d, lane %0d, %s%s", port, lane, field, code));
+    say(label);
     peer_state[port].burst_tags.delete();
-    peer_config[port].burst_damaged = lead;
-    peer_config[port].burst_lane = lane;
-    peer_config[port].burst_flip = 32'd1 << flip_bit;
-    peer_config[port].burst_code_update = code_update;
-    peer_config[port].burst_code_count = code_count;
-    peer_config[port].burst_code_ahead = code_ahead;
-    peer_config[port].burst_excused = excused;
-    peer_config[port].burst_gap = gap;
-    peer_config[port].burst_next_update = next_update;
-    peer_config[port].burst_next_count = next_count;
-    peer_config[port].burst_next_ahead = next_ahead;
-    peer_config[port].burst = counts;
+    peer_state[port].burst_owners.delete();
+    peer_config[port].burst = packets;
     waited = 0;
     while (peer_config[port].burst.size() > 0 && waited < 2000) begin
       cycles(1);
@@ -1682,7 +1674,7 @@ module rua_tb;
     end
     if (peer_config[port].burst.size() > 0) fail($sformatf("peer %0d did not send its packets", port));
 
-    // Count the packets behind the damaged one whose updates all left the DUT
+    // Wait for the updates of the whole packets
     waited = 0;
     do begin
       cycles(20);
@@ -1692,23 +1684,49 @@ module rua_tb;
         if (board.records[peer_state[port].burst_tags[index]].delivered) left++;
       end
     end while (left < peer_state[port].burst_tags.size() && waited < 400);
-    total = peer_state[port].burst_tags.size() / 8;
+
+    // Name the packets that lost an update
+    foreach (peer_state[port].burst_tags[index]) begin
+      if (!board.records[peer_state[port].burst_tags[index]].delivered) lost[peer_state[port].burst_owners[index]] = 1'b1;
+    end
     lost_packets = 0;
+    checked = 0;
     lost_names = "";
-    for (int packet = excused; packet < total; packet++) begin
-      for (int index = 8 * packet; index < 8 * packet + 8; index++) begin
-        if (!board.records[peer_state[port].burst_tags[index]].delivered) begin
-          lost_packets++;
-          lost_names = {lost_names, lost_names == "" ? "" : " and ", seq_name(packet + 1)};
-          break;
-        end
+    foreach (packets[index]) begin
+      if (packets[index].damaged() || packets[index].count == 0) continue;
+      checked++;
+      if (lost[index]) begin
+        lost_packets++;
+        lost_names = {lost_names, lost_names == "" ? "" : " and ", seq_name(index - first_damaged)};
       end
     end
-    if (lost_packets > 0) begin
-      fail($sformatf("lane errors: port %0d, lane %0d, %s%s: %0d of the %0d packets behind the damaged one lost, %s%s",
-                     port, lane, field, code, lost_packets, total - excused, lost_names,
-                     excused > 0 ? $sformatf(" (the first %0d behind it not counted)", excused) : ""));
+    if (lost_packets > 0) fail($sformatf("%s: %0d of %0d whole packets lost, %s", label, lost_packets, checked, lost_names));
+  endtask
+
+  // One lane slice of a header damaged, with full packets before it and right behind it, which must all arrive.
+  // An update of the damaged packet can carry a start code in the same lane.
+  task automatic lane_error(int port, int lane, int count, int flip_bit, int code_update, int code_ahead,
+                            string field, int code_count = 0, int lead = 0, int behind = 2, int gap = 0,
+                            int next_update = -1, int next_count = 0, int next_ahead = 0);
+    burst_packet packets [$];
+    burst_packet packet;
+    string code;
+    for (int index = 0; index < lead; index++) packets.push_back(packet_of(8));
+    packet = new(count);
+    packet.damage(lane, flip_bit);
+    if (code_update >= 0) packet.put_code(code_update, lane, code_count, 1'b1, 1'b1, code_ahead);
+    packet.gap = gap;
+    packets.push_back(packet);
+    for (int index = 0; index < behind; index++) begin
+      packet = new(8);
+      if (index == 0 && next_update >= 0) packet.put_code(next_update, lane, next_count, 1'b1, 1'b1, next_ahead);
+      packets.push_back(packet);
     end
+    if (code_update < 0) code = "";
+    else if (code_count == 0 && lead == 0) code = $sformatf(", with a start code of seq +%0d in update %0d", code_ahead, code_update);
+    else code = $sformatf(", with a start code of count %0d and seq %s in update %0d", code_count, seq_name(code_ahead),
+                          code_update);
+    burst_case(port, packets, $sformatf("lane errors: port %0d, lane %0d, %s%s", port, lane, field, code));
   endtask
 
   function automatic string seq_name(int offset);
@@ -1758,46 +1776,40 @@ module rua_tb;
     for (int spread = 0; spread < 3; spread++) begin
       foreach (offsets[kind]) begin
         for (int count = 0; count <= 8; count++) begin
-          // A copy of packet k+1's header slice may cost k+1 as well, so it is left out. A copy of k's own
-          // header slice may also cost k+1 (interface, Receiving), so k+1 is not counted then, but k+2 and k+3 are.
-          if (offsets[kind] == 1 && count == 8) continue;
           index++;
           if (index % NUM_PORTS != port) continue;
 
           skew_shape(port, lane, (index / NUM_PORTS) % 3, spread, field);
           update = (count + 3 * kind + 5 * spread) % 8;
-          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3, offsets[kind] == 0 && count == 8);
+          lane_error(port, lane, 8, 28, update, offsets[kind], field, count, 1, 3);
         end
       end
     end
 
-    // Copy the damaged packet's own header slice into each update in turn, which starts the packet with the
-    // lane out of step when the copy comes within the skew allowance
+    // Copy the damaged packet's own header slice into each update in turn
     for (int update = 0; update < 8; update++) begin
       skew_shape(port, lane, (update + port) % 3, (update + port) % 3 == 1 ? 2 : 1, field);
-      lane_error(port, lane, 8, 28, update, 0, field, 8, 1, 3, 1);
+      lane_error(port, lane, 8, 28, update, 0, field, 8, 1, 3);
     end
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
   // Leave nine or ten idle words behind packet k, whose start code is damaged in one lane while update 6 or 7 carries
   // in that lane a start code with the next seq and a count other than 8. The damaged lane and the lane before it
-  // are two words late, so the next header reaches the other lanes two words apart while that start code waits.
+  // are two words late.
   task automatic gap_code(int port, int lane);
     int gap;
     string field;
     gap = 9 + port % 2;
     skew_shape(port, lane, 3, 2, field);
     field = $sformatf("%s, %0d idle words behind", field, gap);
-    lane_error(port, lane, 8, 28, 6 + port / 2, 1, field, 2 * port + 1, 1, 3, 0, gap);
+    lane_error(port, lane, 8, 28, 6 + port / 2, 1, field, 2 * port + 1, 1, 3, gap);
     set_skew(port, '{0, 0, 0, 0});
   endtask
 
   // Single-lane header errors in each field, and a start code in update data behind a damaged start code
   task automatic lane_errors();
-    logic [31:0] data;
-    logic [31:0] realigns_before [NUM_PORTS];
-    logic [31:0] crc_before [NUM_PORTS];
+    int damaged [NUM_PORTS];
     write_register(REG_TIMEOUT, 64);
     say("lane errors: one lane slice of a header damaged, two packets of 8 updates right behind it");
     fork
@@ -1837,68 +1849,331 @@ module rua_tb;
     join
     cycles(300);
 
-    // The damaged packet never starts, so the other three lanes discard its ten words each and no CRC error is counted
+    // The damaged packet fails its CRC, and no lane word is discarded
     say("lane errors: idle words behind a damaged packet whose payload carries a start code with the next seq");
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      read_register(REG_REALIGNS + port, realigns_before[port]);
-      read_register(REG_CRC_ERRORS + port, crc_before[port]);
-    end
+    mark_link_counts();
     fork
       gap_code(0, 2);
       gap_code(1, 0);
       gap_code(2, 1);
       gap_code(3, 2);
     join
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      read_register(REG_REALIGNS + port, data);
-      if (data - realigns_before[port] < 3 * 10) begin
-        fail($sformatf("REALIGNS[%0d] rose by %0d for a packet lost in three lanes", port, data - realigns_before[port]));
-      end
-      expect_register(REG_CRC_ERRORS + port, crc_before[port]);
-    end
+    damaged = '{1, 1, 1, 1};
+    expect_link_counts("idle words behind a damaged packet", damaged);
     cycles(300);
 
-    // The first start code takes k+1's header into its payload, and the lane marks the second one where an update
-    // of k+1 is due. That lane joined k+1 with an unmarked header, so the mark is read as data and k+1 arrives.
-    // The later the first start code, the longer the other lanes wait for it at k's header.
+    // Every packet but k must arrive however far into k the first start code is
     say("lane errors: a start code in the damaged packet that spans the next header, and another in that packet");
     for (int update = 1; update <= 5; update += 2) begin
-      double_code_ports(update, '{5, 6, 7, 5}, 8, 0);
+      double_code_ports(update, '{5, 6, 7, 5}, 8);
       cycles(100);
     end
 
-    // A second start code of count 1 ends its span inside k+1, and the lane hunts past the trailer of k+1 to the
-    // header of k+2, which it marks where an update of k+1 is due. That second mark ends k+1, so only k+1 is lost.
+    // The second start code's span ends inside k+1, two to five updates before its trailer
     say("lane errors: a start code in the damaged packet that spans the next header, and a short one in that packet");
-    double_code_ports(1, '{2, 3, 4, 2}, 1, 1);
+    double_code_ports(1, '{2, 3, 4, 2}, 1);
     cycles(100);
 
-    // Put the short start code in update 1 of k+1, so that five words of k+1 are still ahead of the other lanes
-    // when its end is marked. They must discard them without giving up the header of k+2 in that lane.
+    // With the short start code in update 1 of k+1, five more updates of k+1 follow the end of its span
     say("lane errors: a start code in the damaged packet that spans the next header, and a short one early in that packet");
-    double_code_ports(1, '{1, 1, 1, 1}, 1, 1);
+    double_code_ports(1, '{1, 1, 1, 1}, 1);
   endtask
 
   // Run double_code on the four ports at once, each with its own update for the second start code
-  task automatic double_code_ports(int update, int next_update [4], int next_count, int excused);
+  task automatic double_code_ports(int update, int next_update [4], int next_count);
     fork
-      double_code(0, update, next_update[0], next_count, excused);
-      double_code(1, update, next_update[1], next_count, excused);
-      double_code(2, update, next_update[2], next_count, excused);
-      double_code(3, update, next_update[3], next_count, excused);
+      double_code(0, update, next_update[0], next_count);
+      double_code(1, update, next_update[1], next_count);
+      double_code(2, update, next_update[2], next_count);
+      double_code(3, update, next_update[3], next_count);
     join
   endtask
 
   // Damage packet k's start code in lane 1 while one of its updates carries a start code of count 8 in that lane,
-  // and another update of k+1 a start code with the seq of k+3. k+3 and k+4 must always arrive, and the packets
-  // before them unless excused.
-  task automatic double_code(int port, int update, int next_update, int next_count, int excused);
+  // and another update of k+1 a start code with the seq of k+3. Every packet but k must arrive.
+  task automatic double_code(int port, int update, int next_update, int next_count);
     string field;
     skew_shape(port, 1, port % 3, 1 + port % 3 % 2, field);
     if (next_count == 8) field = $sformatf("%s, a copy of the header slice of k+3 in update %0d of k+1", field, next_update);
     else field = $sformatf("%s, a start code of count %0d and seq k+3 in update %0d of k+1", field, next_count, next_update);
-    lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, excused, 0, next_update, next_count, 2);
+    lane_error(port, 1, 8, 28, update, 100, field, 8, 1, 4, 0, next_update, next_count, 2);
     set_skew(port, '{0, 0, 0, 0});
+  endtask
+
+  // Link counters of every port at the start of a round of bursts
+  logic [31:0] crc_mark [NUM_PORTS];
+  logic [31:0] realign_mark [NUM_PORTS];
+
+  task automatic mark_link_counts();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_CRC_ERRORS + port, crc_mark[port]);
+      read_register(REG_REALIGNS + port, realign_mark[port]);
+    end
+  endtask
+
+  // Each packet with a damaged header slice fails its CRC, and no lane word is discarded
+  task automatic expect_link_counts(string what, int damaged [NUM_PORTS]);
+    logic [31:0] crc_errors;
+    logic [31:0] realigns;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_CRC_ERRORS + port, crc_errors);
+      read_register(REG_REALIGNS + port, realigns);
+      if (crc_errors - crc_mark[port] != damaged[port] || realigns != realign_mark[port]) begin
+        fail($sformatf("%s: CRC_ERRORS[%0d] rose by %0d and REALIGNS[%0d] by %0d for %0d damaged packets", what, port,
+                       crc_errors - crc_mark[port], port, realigns - realign_mark[port], damaged[port]));
+      end
+      crc_mark[port] = crc_errors;
+      realign_mark[port] = realigns;
+    end
+  endtask
+
+  // Draw a lane skew of 0 to 2 words for every lane, and name it for the log
+  task automatic random_skew(int port, output string name);
+    int skew [4];
+    foreach (skew[lane]) skew[lane] = $urandom % 3;
+    set_skew(port, skew);
+    name = $sformatf("skew %0d%0d%0d%0d", skew[0], skew[1], skew[2], skew[3]);
+  endtask
+
+  function automatic string header_field(int bit_index);
+    case (bit_index)
+      19: return "ready bit";
+      18: return "ack bit";
+      23: return "count 8 read as 0";
+      default: return $sformatf("bit %0d", bit_index);
+    endcase
+  endfunction
+
+  // Damage the ready bit, the ack bit or a count of 8 in one lane of packets k and k+1, and send k+2 to k+9 behind
+  // them, each followed by 0 to 3 idle words. A count-0 packet ahead lets the lanes align to the new skew.
+  task automatic two_errors(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int bits [2];
+    int choices [3];
+    string skew;
+    choices = '{19, 18, 23};
+    lane = $urandom % 4;
+    random_skew(port, skew);
+    packets.push_back(packet_of(0));
+    for (int index = 0; index < 10; index++) begin
+      packet = packet_of(8);
+      if (index < 2) begin
+        bits[index] = choices[$urandom % 3];
+        packet.damage(lane, bits[index]);
+      end else begin
+        packet.gap = $urandom % 4;
+      end
+      packets.push_back(packet);
+    end
+    burst_case(port, packets, $sformatf("two damaged headers: port %0d, lane %0d, %s, %s in k, %s in k+1", port, lane,
+                                        skew, header_field(bits[0]), header_field(bits[1])));
+  endtask
+
+  // Count-0 packets two idle words apart, each with the ready bit flipped in a lane drawn at random, then two full
+  // packets
+  task automatic status_errors(int port, int count);
+    burst_packet packets [$];
+    burst_packet packet;
+    string skew;
+    random_skew(port, skew);
+    packets.push_back(packet_of(0));
+    for (int index = 0; index < count; index++) begin
+      packet = packet_of(0);
+      packet.damage($urandom % 4, 19);
+      packet.gap = 2;
+      packets.push_back(packet);
+    end
+    packets.push_back(packet_of(8));
+    packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("damaged count-0 headers: port %0d, %s, %0d packets", port, skew, count));
+  endtask
+
+  // Break k's start code in lane 0, 1 or 2 while update 6 or 7 carries in that lane a start code with the next seq,
+  // of count 7 with ack 1 or of count 8 with ack 0, and leave 6 to 8 idle words before k+1 to k+4
+  task automatic next_code(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int update;
+    int gap;
+    bit full;
+    string skew;
+    lane = $urandom % 3;
+    update = 6 + $urandom % 2;
+    gap = 6 + $urandom % 3;
+    full = 1'($urandom);
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.damage(lane, 28);
+    packet.put_code(update, lane, full ? 8 : 7, 1'b1, !full, 1);
+    packet.gap = gap;
+    packets.push_back(packet);
+    for (int index = 0; index < 4; index++) packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("start code of k+1 in k: port %0d, lane %0d, %s, count %0d and ack %0d in update %0d, %0d idle words",
+                                        port, lane, skew, full ? 8 : 7, !full, update, gap));
+  endtask
+
+  // Break k's start code in lane 0, 1 or 2 while update 6 or 7 carries in that lane a copy of k+1's header slice,
+  // and leave 2 to 10 idle words before k+1 to k+4
+  task automatic next_copy(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int update;
+    int gap;
+    string skew;
+    lane = $urandom % 3;
+    update = 6 + $urandom % 2;
+    gap = 2 + $urandom % 9;
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.damage(lane, 28);
+    packet.put_code(update, lane, 8, 1'b1, 1'b1, 1);
+    packet.gap = gap;
+    packets.push_back(packet);
+    for (int index = 0; index < 4; index++) packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("copy of k+1's header slice in k: port %0d, lane %0d, %s, update %0d, %0d idle words",
+                                        port, lane, skew, update, gap));
+  endtask
+
+  // Break k's start code in lane 0, 1 or 2 while update 1 to 5 carries in that lane a start code of count 8 and seq
+  // k+2 or k+100, whose span takes in k+1's header. Then k+1 carries in that lane, as its own data, a start code
+  // whose span ends before its trailer, or an idle slice at or after the update of the first start code. k+2 to
+  // k+5 follow back to back.
+  task automatic spanning_code(int port, bit idle);
+    burst_packet packets [$];
+    burst_packet packet;
+    int lane;
+    int update;
+    int ahead;
+    int next_update;
+    int next_count;
+    int next_ahead;
+    bit next_ready;
+    bit next_ack;
+    string skew;
+    string second;
+    int aheads [3];
+    aheads = '{1, 2, 99};
+    lane = $urandom % 3;
+    update = 1 + $urandom % 5;
+    ahead = $urandom % 2 == 0 ? 2 : 100;
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.damage(lane, 28);
+    packet.put_code(update, lane, 8, 1'b1, 1'b1, ahead);
+    packets.push_back(packet);
+    packet = packet_of(8);
+    if (idle) begin
+      next_update = update + $urandom % (8 - update);
+      packet.put_slice(next_update, lane, IDLE_SLICE);
+      second = $sformatf("an idle slice in update %0d of k+1", next_update);
+    end else begin
+      next_update = $urandom % 7;
+      next_count = $urandom % (7 - next_update);
+      next_ahead = aheads[$urandom % 3];
+      next_ready = 1'($urandom);
+      next_ack = 1'($urandom);
+      packet.put_code(next_update, lane, next_count, next_ready, next_ack, next_ahead);
+      second = $sformatf("count %0d, ready %0d, ack %0d and seq %s in update %0d of k+1", next_count, next_ready,
+                         next_ack, seq_name(next_ahead + 1), next_update);
+    end
+    packets.push_back(packet);
+    for (int index = 0; index < 4; index++) packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("start code across k+1's header: port %0d, lane %0d, %s, seq %s in update %0d of k, %s",
+                                        port, lane, skew, seq_name(ahead), update, second));
+  endtask
+
+  // Send a whole packet k-1 one of whose updates carries a start code in lane 0 or 2 and an idle slice in the other,
+  // then break one lane of k's header in the ready bit, the ack bit, the start code or a count of 8, and send k+1
+  // and k+2 behind it
+  task automatic framing_data(int port);
+    burst_packet packets [$];
+    burst_packet packet;
+    int update;
+    int code_lane;
+    int lane;
+    int bit_index;
+    int choices [4];
+    string skew;
+    choices = '{19, 18, 28, 23};
+    update = $urandom % 8;
+    code_lane = 2 * ($urandom % 2);
+    lane = $urandom % 4;
+    bit_index = choices[$urandom % 4];
+    random_skew(port, skew);
+    packets.push_back(packet_of(8));
+    packet = packet_of(8);
+    packet.put_code(update, code_lane, $urandom % 9, 1'($urandom), 1'($urandom), $urandom % 256);
+    packet.put_slice(update, 2 - code_lane, IDLE_SLICE);
+    packets.push_back(packet);
+    packet = packet_of(8);
+    packet.damage(lane, bit_index);
+    packets.push_back(packet);
+    packets.push_back(packet_of(8));
+    packets.push_back(packet_of(8));
+    burst_case(port, packets, $sformatf("start code and idle slice in k-1: port %0d, %s, start code in lane %0d of update %0d, %s of lane %0d in k",
+                                        port, skew, code_lane, update, bit_index == 28 ? "start code" : header_field(bit_index), lane));
+  endtask
+
+  typedef enum int {TWO_ERRORS, NEXT_CODE, NEXT_COPY, SHORT_CODE, IDLE_SLICE_IN_NEXT, FRAMING_DATA} burst_kind_t;
+
+  task automatic burst_on(int port, burst_kind_t kind);
+    case (kind)
+      TWO_ERRORS: two_errors(port);
+      NEXT_CODE: next_code(port);
+      NEXT_COPY: next_copy(port);
+      SHORT_CODE: spanning_code(port, 1'b0);
+      IDLE_SLICE_IN_NEXT: spanning_code(port, 1'b1);
+      default: framing_data(port);
+    endcase
+  endtask
+
+  // Rounds of one kind of burst, each on the four ports at once with a case drawn for each, and the link counters
+  // of every port checked after them
+  task automatic burst_rounds(burst_kind_t kind, int rounds, string what);
+    int damaged [NUM_PORTS];
+    say($sformatf("lane bursts: %s, %0d rounds", what, rounds));
+    for (int round = 0; round < rounds; round++) begin
+      fork
+        burst_on(0, kind);
+        burst_on(1, kind);
+        burst_on(2, kind);
+        burst_on(3, kind);
+      join
+    end
+    foreach (damaged[port]) damaged[port] = kind == TWO_ERRORS ? 2 * rounds : rounds;
+    expect_link_counts(what, damaged);
+  endtask
+
+  // Receive cases in which one lane's bit errors must cost only the damaged packets, whatever that lane carries in
+  // its data and however many idle words follow
+  task automatic lane_bursts();
+    int count [NUM_PORTS];
+    mark_link_counts();
+    burst_rounds(TWO_ERRORS, 2, "ready, ack or count damaged in one lane of two headers in a row");
+
+    say("lane bursts: count-0 packets with the ready bit damaged in one lane");
+    foreach (count[port]) count[port] = 10 + $urandom % 7;
+    fork
+      status_errors(0, count[0]);
+      status_errors(1, count[1]);
+      status_errors(2, count[2]);
+      status_errors(3, count[3]);
+    join
+    expect_link_counts("damaged count-0 headers", count);
+
+    burst_rounds(NEXT_CODE, 4, "a start code with the next seq late in a damaged packet, idle words behind");
+    burst_rounds(NEXT_COPY, 2, "a copy of the next header slice late in a damaged packet, idle words behind");
+    burst_rounds(SHORT_CODE, 2, "a start code across the next header, and a short one in that packet");
+    burst_rounds(IDLE_SLICE_IN_NEXT, 2, "a start code across the next header, and an idle slice in that packet");
+    burst_rounds(FRAMING_DATA, 2, "a start code and an idle slice in one update of a whole packet, a damaged header behind it");
+    for (int port = 0; port < NUM_PORTS; port++) set_skew(port, '{0, 0, 0, 0});
   endtask
 
   // Delay from the cause of a link break to the DUT's first status packet, measured on quiet links
