@@ -1,7 +1,7 @@
 Mbira-RUA design review
 =======================
 
-The plan was reviewed twice before design work. The first review (D1 to D13) worked ordinary operation, errors and mode changes, and the budgets. The second (S1 to S6) worked the link protocol and the resets of the fixed plan. Rows L1 and T1 record faults that the link model and the testbench later found in the design. A third review (C1 to C8) worked the revised clock plan and the closure work, on the figures of the routed runs of both levels. Each row gives the failing case, its severity, the fix that is now in the specification, and what covers it. The fixes of C3 to C5 apply to the top's next tree stage, and that of C8 to the hand-off target, and none of these is in the specification yet. A fourth review (R1 to R4) worked the receive framing that replaces the lanes' own write sides and the read side's realignment, in which one framer delays each lane of a port by 0 to 4 words and aligns the lanes on idle words. It worked both clocks cycle by cycle, and its fixes are not in the specification yet. A testbench run is named by its ``+test`` name (``tb/README.rst``), a model by its file, and a flow run by its name in ``runs/``. "Planned" marks a check that does not run yet.
+The plan was reviewed twice before design work. The first review (D1 to D13) worked ordinary operation, errors and mode changes, and the budgets. The second (S1 to S6) worked the link protocol and the resets of the fixed plan. Rows L1 and T1 record faults that the link model and the testbench later found in the design. A third review (C1 to C8) worked the revised clock plan and the closure work, on the figures of the routed runs of both levels. Each row gives the failing case, its severity, the fix that is now in the specification, and what covers it. The fixes of C3 to C5 apply to the top's next tree stage, and that of C8 to the hand-off target, and none of these is in the specification yet. A fourth review (R1 to R4) worked the first form of the receive framing that replaces the lanes' own write sides and the read side's realignment, in which one framer delays each lane of a port by 0 to 4 words and aligns the lanes on idle words. It worked both clocks cycle by cycle. The fixes of R1 to R4 are in the specification (sections Lane capture and elastic FIFOs and Realignment) and the interface (section Receiving). A testbench run is named by its ``+test`` name (``tb/README.rst``), a model by its file, and a flow run by its name in ``runs/``. "Planned" marks a check that does not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -160,20 +160,20 @@ The plan was reviewed twice before design work. The first review (D1 to D13) wor
    * - R1
      - At full load the framer never brings back a lane that is two or more words out of step. Packets then come back to back with one idle word in 512, and the header step takes three equal start codes beside any head that is not idle, so it writes the out-of-step lane's word of another packet into the header's slot, and every later packet fails its CRC. The align and quiet steps move a delay only where idle words lie ahead of a header in the late lane, which one idle word cannot give for an offset of two. Two legal inputs put a lane out of step without any skew. A header broken in lanes 1 and 2, whose update 7 carries a start code in lane 0 and ``32'h0707_0707`` in lane 1 and whose update 8 carries ``32'h0707_0707`` in lane 1, leaves lane 1 two words ahead and loses all of 120 later packets. A start code made of the first of two to five idle words before a header does the same with lanes late by 0, 1, 2 and 0 words. One word out of step loses every packet up to the next idle word, about 50.
      - serious
-     - Each lane is aligned on the header slice itself. Each lane keeps taps 0 to 8. Between packets, when a head is a start code, the framer looks for the same slice in every lane's taps, moves each lane that holds it to that tap, and writes the header once all four lanes hold it, or three after a wait. While a lane lacks it, all four lanes are held together for up to four cycles, which writes nothing and loses no word. Idle words only shorten all delays together, so update data never moves one lane against another. The receive path gets up to four cycles more latency, which the credit loop must take.
-     - ``+test=link_errors`` with both inputs at full load and 120 full packets behind each, which must arrive, planned.
+     - The framer keeps a lock, set by a header at which all four lanes agree. Only while the link is locked does the header step take three equal start codes beside a fourth head that is not an idle word, and only then does an align step need an idle head. While it is unlocked a header needs all four lanes, and in an align step a lane that is not leading skips any word but a start code, so a lane out of step catches up at the next header by up to two words a cycle. An align step unlocks the link, and so does the second header in a row at which the same lane shows no start code, which frees a lane that locked out of step on a copy of the header slice in its data.
+     - ``+test=link_errors`` covers one lane's bit errors at full load with start codes, copies and idle slices in that lane's data (its lane bursts). The two inputs of this row, with full packets behind them that must arrive, are planned.
    * - R2
      - With the lanes spread over three or four words, some delay states never frame a header again, at any load. The align step stops as soon as a lane that must keep its head has delay 4, and the quiet step shortens delays only while every delay is above 0. With lanes late by 0, 0, 0 and 4 words (delays 4, 4, 4 and 0), ``rx_fclk`` stops for 64 cycles or more, which takes the link to TRAINING without a receive reset, and comes back with lane 0 one word later. At every status packet lanes 1 to 3 show the header while lane 0 shows an idle word, lanes 1 and 2 cannot keep their heads, and the header is written unmarked and discarded, so the link never leaves TRAINING. A receive reset in mid-packet at full load, with lanes late by 0, 1, 3 and 3 words and ``32'h0707_0707`` in update data, leads to the same lock (delays 4, 4, 0 and 4). A spread of two words has no such state.
      - serious
-     - The alignment of R1. Its delays of 0 to 8 leave four words of room on either side of a lane, and no step waits for one lane's delay alone.
-     - ``+test=clocks`` with lanes late by 0, 0, 0 and 4 words and ``rx_fclk`` stopped and restarted with lane 0 one word later, and ``+test=rx_reset`` with lanes late by 0, 1, 3 and 3 words and idle-like update slices. Each link must come up again, planned.
+     - When an align step is refused only because a leading lane has a delay of 4, the discard step also returns every delay to 0 and unlocks the link, so the lanes align again from the next header as at link start.
+     - ``+test=clocks`` with lanes late by 0, 0, 0 and 4 words and ``rx_fclk`` stopped and restarted with lane 0 one word later, and ``+test=rx_reset`` with lanes late by 0, 1, 3 and 3 words and idle-like update slices, planned.
    * - R3
      - A header broken in two lanes is written unmarked, and the framer then hunts through that packet's updates. An update whose lanes 0 to 2 (operand and address, which the block never reads) carry one start code is taken as a header, its count takes in the next header, and the next packet is lost although it is undamaged. This happened in all 200 cases tried with lanes late by 0 to 2 words.
      - serious
-     - Two equal start codes with no idle head are framed as a header too, which fails its CRC. Each lane's FIFO word carries its own mark, set where the lane's slice matched, and the read side takes the count from the first marked lane. A header broken in three or more lanes still sends the framer hunting, and the interface must say that such a packet can cost the next one.
-     - ``+test=link_errors`` with a full packet whose header is broken in lanes 0 and 3 and whose update 5 carries a start code of count 8 in lanes 0 to 2, and full packets behind it that must arrive, planned.
+     - None in the design: a header broken in two or more lanes is outside the promise for one lane's bit errors. The interface (section Receiving) states that the next packet can be lost when the damaged packet's data holds equal start codes in three lanes.
+     - A stated limit, not tested.
    * - R4
      - A lane more than four words behind the others is said to lose every packet without a CRC error. At full load the header step takes the other lanes' start codes beside the late lane's word of the packet before, so the packets are framed and fail their CRC. Sixty full packets with one lane five words late gave 58 CRC errors.
      - minor
-     - The interface gives the outcome for both spacings. Packets separated by idle words count in ``link_realigns``, and back-to-back packets in ``link_crc_errors``. With the alignment of R1 the limit becomes the range of its taps.
-     - ``+test=link_errors`` with its three packets whose lane is six words late also sent back to back, planned.
+     - The interface (section Receiving) gives the outcome for both spacings: packets with idle words between them are discarded and count in ``link_realigns``, and packets back to back fail their CRC and count in ``link_crc_errors``.
+     - ``+test=link_errors`` sends its three packets with one lane six words late with idle words between them. The back-to-back form is planned.
