@@ -1187,6 +1187,139 @@ module rua_tb;
     lane_bursts();
   endtask
 
+  // Spread the lanes of every port over four words, so that lane 0 or 2 is held at a delay of 4, then stop every
+  // receive clock and restart it with one lane a word later. At the first header the late lane shows an idle word
+  // and a leading lane cannot be kept, so the heads are discarded and every delay restarts from 0.
+  task automatic spread_restart();
+    int original [NUM_PORTS][4];
+    int spread_skew [NUM_PORTS][4];
+    int later_skew [NUM_PORTS][4];
+    int restarts [NUM_PORTS];
+    logic [31:0] realigns [NUM_PORTS];
+    logic [31:0] data;
+    longint stopped;
+    spread_skew = '{'{0, 3, 4, 3}, '{4, 3, 0, 3}, '{0, 0, 0, 4}, '{3, 4, 0, 4}};
+    later_skew = '{'{0, 4, 4, 3}, '{4, 4, 0, 3}, '{1, 0, 0, 4}, '{4, 4, 0, 4}};
+
+    say("clocks: lanes spread over four words, traffic");
+    for (int port = 0; port < NUM_PORTS; port++) original[port] = peer_config[port].skew;
+    traffic_off();
+    fork
+      set_skew(0, spread_skew[0]);
+      set_skew(1, spread_skew[1]);
+      set_skew(2, spread_skew[2]);
+      set_skew(3, spread_skew[3]);
+    join
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(1000);
+
+    // Stop on quiet links, so that an idle word stands before the first header after the restart
+    traffic_off();
+    cycles(300);
+    for (int port = 0; port < NUM_PORTS; port++) read_register(REG_REALIGNS + port, realigns[port]);
+
+    say("clocks: every receive clock stopped for 100 cycles, one lane of each port a word later at the restart");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      restarts[port] = peer_state[port].restarts;
+      peer_config[port].check_tx = 1'b0;
+      clock_running[RX_CLOCK + port] = 1'b0;
+    end
+    stopped = cycle;
+    cycles(100);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      expect_register(REG_PORT_STATUS + port, 0);
+      peer_config[port].skew = later_skew[port];
+      clock_running[RX_CLOCK + port] = 1'b1;
+    end
+    cycles(40);
+    checks_on(1'b1);
+    wait_links(3000);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (peer_state[port].restarts == restarts[port]) fail($sformatf("peer %0d did not see its link restart", port));
+      board.allow_link_loss(port, stopped + 100, peer_state[port].up_cycle, LINK_LOSS, "sent to a port whose receive clock stopped");
+      allow_restart_loss(port, stopped - CHANNEL_WORDS - 40, "sent by a peer before its clock stopped");
+
+      // Count the three header slices of the leading lanes, written unmarked where the delays restart
+      read_register(REG_REALIGNS + port, data);
+      say($sformatf("clocks: REALIGNS[%0d] rose by %0d after the restart", port, data - realigns[port]));
+      if (data - realigns[port] < 3) fail($sformatf("REALIGNS[%0d] rose by %0d, not by 3 or more, where the delays restart",
+                                                    port, data - realigns[port]));
+    end
+
+    say("clocks: traffic on the restarted lanes");
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(1000);
+    traffic_off();
+    fork
+      set_skew(0, original[0]);
+      set_skew(1, original[1]);
+      set_skew(2, original[2]);
+      set_skew(3, original[3]);
+    join
+  endtask
+
+  // Stop every receive clock for 40 cycles at full load and restart it with one lane a word later, lane 3 on ports
+  // 1 to 3, where it was kept at a delay above 0. The link stays up and locked, so the late lane's word stands in
+  // the next two headers, which fail their CRC, and the second unlocks the link. The third header is aligned and
+  // must arrive, so the packet cut by the stop and the two behind it are the only losses.
+  task automatic short_stop();
+    int original [NUM_PORTS][4];
+    int later_skew [NUM_PORTS][4];
+    logic [31:0] crc_errors [NUM_PORTS];
+    logic [31:0] realigns [NUM_PORTS];
+    logic [31:0] data;
+    longint stopped;
+    longint restarted;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      original[port] = peer_config[port].skew;
+      later_skew[port] = original[port];
+      later_skew[port][port == 0 ? 0 : 3]++;
+    end
+
+    say("clocks: every receive clock stopped for 40 cycles at full load, one lane of each port a word later");
+    peer_traffic(4'hF, 1'b1, 100);
+    cycles(600);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_register(REG_CRC_ERRORS + port, crc_errors[port]);
+      read_register(REG_REALIGNS + port, realigns[port]);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) clock_running[RX_CLOCK + port] = 1'b0;
+    stopped = cycle;
+    cycles(40);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      peer_config[port].skew = later_skew[port];
+      clock_running[RX_CLOCK + port] = 1'b1;
+    end
+    restarted = cycle;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      board.allow_loss(1 << port, 5'h1F, stopped - CHANNEL_WORDS - 20, restarted + 12, 3 * 8,
+                       "in the packet cut by a short clock stop or in the next two headers");
+    end
+    cycles(1000);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (peer_state[port].state != LINK_UP) fail($sformatf("link %0d left UP in a 40-cycle clock stop", port));
+      read_register(REG_REALIGNS + port, data);
+      say($sformatf("clocks: REALIGNS[%0d] rose by %0d after the short stop", port, data - realigns[port]));
+
+      // Only the cut packet's 40 lane slices can be discarded, since the next two headers are taken and the third
+      // is aligned without a discard
+      if (data - realigns[port] > 40) fail($sformatf("REALIGNS[%0d] rose by %0d, more than the 40 slices of the cut packet",
+                                                     port, data - realigns[port]));
+      read_register(REG_CRC_ERRORS + port, data);
+      say($sformatf("clocks: CRC_ERRORS[%0d] rose by %0d after the short stop", port, data - crc_errors[port]));
+      if (data - crc_errors[port] > 3) fail($sformatf("CRC_ERRORS[%0d] rose by %0d, not by 3 or fewer, after a short stop",
+                                                      port, data - crc_errors[port]));
+    end
+
+    traffic_off();
+    fork
+      set_skew(0, original[0]);
+      set_skew(1, original[1]);
+      set_skew(2, original[2]);
+      set_skew(3, original[3]);
+    join
+  endtask
+
   // Receive clocks off frequency, quiet links, and a stopped clock
   task automatic run_clocks();
     int restarts [NUM_PORTS];
@@ -1238,6 +1371,8 @@ module rua_tb;
       allow_restart_loss(port, stopped - CHANNEL_WORDS - 40, "sent by a peer before its clock stopped");
     end
     cycles(500);
+    spread_restart();
+    short_stop();
 
     say("clocks: rx_fclk3 stopped, core reset, clock restarted");
     peer_traffic(4'hF, 1'b1, 100);
