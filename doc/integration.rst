@@ -3,7 +3,7 @@ Mbira-RUA integration
 
 Mbira-RUA is the remote update aggregator of the NIC. It is delivered as one hard block, ``rua_top``, built in ASAP7 at 1.0 GHz, which holds eight ``fakeram_256x128`` banks and four copies of the hardened port partition ``rua_port``. Each partition terminates one fabric link of four 32-bit lanes in each direction and faces its PHY on the block's south edge. The host port, the register port, ``core_clk``, ``cfg_clk`` and scan enter on the north edge. This guide gives what you need to place the block in the NIC and to connect it to the PHYs: the views, the clocks, the resets, the PHY interface, the pins and supplies, the timing at the pins and scan. The ports, the link format and the registers are described in the interface specification, and the units behind the pins in the specification.
 
-The partition's figures below come from run P14 (commit 5aceab7), the last whole sign-off run that passed, except the table of open items, whose figures are run P21's (commit 9e1de43), the hand-off's run. The top has no routed database of the present flow yet, so its views are not built and its figures are open. Where a figure of the top is given, it is from run T7 (commit 87dda82), the last routed top, which was built on an earlier flow and on run P11's partition.
+The partition's figures below come from run P14 (commit 5aceab7), the last whole sign-off run that passed, except the table of open items, whose figures are run P23's (commit e892735), the hand-off's run. The top has no routed database of the present flow yet, so its views are not built and its figures are open. Where a figure of the top is given, it is from run T7 (commit 87dda82), the last routed top, which was built on an earlier flow and on run P11's partition.
 
 Hand-off views
 --------------
@@ -30,7 +30,7 @@ File                               Contents
 ``reports/``                       lane spread, clock latency, cell figures, timing at the pins, power and drop
 =================================  ============================================================================
 
-Only the partition's LEF, Liberty models, pin order and scan description are kept in the repository, in ``handoff/rua_port/``; they are now those of run P21 (commit 9e1de43), written by ``make handoff`` in a worktree of that layout. Sign-off's ``rebuilt`` check compares each of them with the one that ``make handoff`` has just written. A second hand-off of run P14 wrote all ten byte for byte, and ``signoff run signoff/rua_port.toml --only rebuilt`` passed 10 of 10. The GDS, netlists, SPEF and DEF are always rebuilt and never committed.
+Only the partition's LEF, Liberty models, pin order and scan description are kept in the repository, in ``handoff/rua_port/``; they are now those of run P23 (commit e892735), written by ``make handoff`` in a worktree of that layout. Sign-off's ``rebuilt`` check compares each of them with the one that ``make handoff`` has just written. A second hand-off of run P14 wrote all ten byte for byte, and ``signoff run signoff/rua_port.toml --only rebuilt`` passed 10 of 10. The GDS, netlists, SPEF and DEF are always rebuilt and never committed.
 
 The timing models are written by ``write_timing_model``, one corner and one mode in each OpenROAD session, from the hand-off SDC of that mode without its driving cells. They are nominal: the derates and the port drivers and loads of the SDC are not in them, so you apply your own. Each clock pin carries its insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` groups. The forwarded clock is left out of the models' constraints, so each model keeps the arc from ``core_clk`` to ``tx_fclk``, with only the rise of ``core_clk`` to the fall of ``tx_fclk`` and the fall of ``core_clk`` to its rise.
 
@@ -216,10 +216,8 @@ These items are open at the hand-off, each with its figure and run. ``signoff/pe
 =================================  =========================================================================================================
 Item                               Figure
 =================================  =========================================================================================================
-the partition's timing             setup -7.2 ps at SS on two endpoints, the input txq_first (P21)
-the partition's lanes              rx_lane0 83.2 ps and rx_lane1 59.5 ps of spread at SS against 40 ps (P21)
-the partition's clock              core_clk skew 105.7 ps against 80 ps, clock-pin slew 86.6 ps at TT against 60 on 26 pins (P21)
-the partition's slew               66 pins over 320 ps at SS (up to 345.4 ps), 48 at TT, 72 at FF (P21)
+the partition's timing             setup -23.9 ps at SS on four endpoints, core-side inputs such as txq_valid (P23)
+the partition's clock              core_clk skew 99.2 ps against 80 ps, clock-pin slew 64.3 ps at TT against 60 on 7 pins (P23)
 the lane spread at the top's pins  not measured: no routed top of the present RTL
 the top's views                    not built: no routed top of the present RTL
 the top's setup and hold           -177.8 ps at SS and -46.6 ps at FF at global route (T19, estimates); runs T21 to T23 did not converge

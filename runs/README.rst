@@ -27,6 +27,8 @@ P18    rua_port  GDS, sign-off          +0.6         0         +6.1 FF     0    
 P19    rua_port  GDS, sign-off          -2.4         -0.002    +5.4 FF     0       0           45.1k  17,434 (core)    P19-T22-realignment.rst
 P20    rua_port  global route           +0.9         0         +14.0 FF    0       n/a         45.2k  17,815 (core)    P20-P21-T27-trust-and-trunk.rst
 P21    rua_port  GDS, sign-off          -7.2         -0.011    +3.9 FF     0       0           45.4k  17,830 (core)    P20-P21-T27-trust-and-trunk.rst
+P22    rua_port  global route           -49.5        -0.096    +12.5 FF    0       n/a         45.4k  17,830 (core)    P22-P23-T30-framer.rst
+P23    rua_port  GDS, sign-off          +17.4 flow   0         +4.2 FF     0       0           41.0k  16,751 (core)    P22-P23-T30-framer.rst
 T1     rua_top   placement              -177         -158      +9.7 ideal  29.9%   n/a         85.6k  187,396 (core)   T1-top-legal-placement.rst
 T2     rua_top   placement              -152         -94.5     +9.8 ideal  30.4%   n/a         76.0k  186,665 (core)   T2-top-pipelined-pick.rst
 T3     rua_top   placement              -6.9         -0.145    +9.9 ideal  30.4%   n/a         76.3k  186,759 (core)   T2-top-pipelined-pick.rst
@@ -56,6 +58,7 @@ T26    rua_top   tree stage             -82.3 tree   -38.6     -78.4 tree  760  
 T27    rua_top   tree stage             -76.7 tree   -22.7     n/a         347     n/a         74.6k  205,589 (core)   P20-P21-T27-trust-and-trunk.rst
 T28    rua_top   tree stage             -99.0 tree   -31.6     n/a         951     n/a         74.6k  205,589 (core)   P20-P21-T27-trust-and-trunk.rst
 T29    rua_top   tree stage             -96.9 tree   -32.1     -59.8 tree  26.6%   n/a         74.6k  209,086 (core)   P20-P21-T27-trust-and-trunk.rst
+T30    rua_top   global route, stopped  -112.6 tree  -49.1     -141.8 SS   n/a     n/a         74.6k  209,079 (core)   P22-P23-T30-framer.rst
 =====  ========  =====================  ===========  ========  ==========  ======  ==========  =====  ===============  ==========================
 
 Pictures and report excerpts of each level are in the folder of that level. Runs A1 to A3 (A1-top-arbitration.rst) compared arbitration schemes by simulation and synthesis and reached no layout stage.
