@@ -186,6 +186,7 @@ Item                                                                        Word
 ==========================================================================  ===========
 pointer crossing (Gray pointer, two synchronizer stages, head load)         4
 hold at a marked word where an update or the trailer was due                1
+read pointer's return to the write side, as the full flag sees it           2
 drift between ``rx_fclk`` and ``core_clk``, 200 ppm over 1,024 words        0.2
 lane skew and align steps, taken up before the FIFOs                        0
 depth                                                                       8
