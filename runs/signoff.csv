@@ -2,19 +2,19 @@ name,figure,value
 rua_port,bench_cycles,25202
 rua_port,bench_rx_updates_per_cycle,2.903
 rua_port,bench_tx_updates_per_cycle,2.9
-rua_port,cell_area_um2,10786.1
-rua_port,core_area_um2,17829.9
-rua_port,die_area_um2,18446.2
-rua_port,excepted_endpoints,728
+rua_port,cell_area_um2,10031
+rua_port,core_area_um2,16750.5
+rua_port,die_area_um2,17348.2
+rua_port,excepted_endpoints,680
 rua_port,exceptions,8
-rua_port,hold_slack_ns,0.003915
+rua_port,hold_slack_ns,0.005807
 rua_port,max_delays_ns,1
 rua_port,period_ns,1
-rua_port,power_mw,21.3156
-rua_port,setup_slack_ns,-0.007226
-rua_port,synth_cells,45418
-rua_port,timed_endpoints,65210
-rua_port,wire_length_um,591112
+rua_port,power_mw,19.7398
+rua_port,setup_slack_ns,-0.023904
+rua_port,synth_cells,41047
+rua_port,timed_endpoints,62922
+rua_port,wire_length_um,560633
 rua_top,bench_cycles,24582
 rua_top,bench_rx_updates_per_cycle,3.061
 rua_top,bench_tx_updates_per_cycle,3.052

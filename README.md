@@ -24,7 +24,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 |---|---|---|---|
 | Sustained throughput, in | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.903, a miss | sign-off bench, P23 (e892735) |
 | Sustained throughput, out | at least 3.0 updates per cycle, destinations uniform over the 20-bit space | 2.900, a miss | sign-off bench, P23 (e892735) |
-| Partition sign-off | SIGNOFF PASS | OPEN: slack (four input endpoints) and clocks (clock-pin slew at TT) open on their pending rows, every other check passed (figures in `runs/signoff.csv`) | sign-off 1.6d, P23 (e892735) |
+| Partition sign-off | SIGNOFF PASS | OPEN as recorded: 25 checks passed, slack (four input endpoints) and clocks (clock-pin slew at TT) open on their pending rows (lines in `runs/rua_port/P23_signoff.txt`, figures in `runs/signoff.csv`) | sign-off 1.6d, P23 (e892735) |
 | Partition setup slack | 0 at sign-off | -23.9 ps (SS) on 4 endpoints, `txq_valid` into `txq_valid_in` (flow: +17.4 ps), a miss | sign-off, P23 (e892735) |
 | Partition hold slack | 0 at sign-off | +5.8 ps (FF), scan shift included | sign-off, P23 (e892735) |
 | Partition IR drop | 0.5% of the supply | passes | sign-off, P23 (e892735) |
@@ -37,7 +37,7 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | Per-lane spread at the partition's pins, SS | at most 40 ps | RX 30.3, 32.1, 39.3 and 23.4 ps; TX 12.2, 20.6, 12.8 and 11.2 ps | `check-lanes`, P23 (e892735) |
 | Per-lane spread at the top's pins, SS and FF | at most 40 ps | not measured on a routed top; at SS on run T20's placed top with run P17's partition in every copy, RX lanes 0, 2 and 3 at 28.8 to 37.7 ps, lane 1 at 40.1 ps, TX lanes 1 and 2 at 36.1 and 28.1 ps, lane 0 at 45.0 ps and lane 3 at 48.6 to 48.7 ps; at FF every lane at 9.8 to 26.7 ps (estimates, `runs/rua_top/T20_P17_flat_lanes.txt`) | `checks/flat_lanes.py` on run T20's placement estimate, P17 |
 | SLVT share | at most 25% of cells | 2.3% in the partition, 11.1% at the top | `check-cells`, P23 (e892735) and T15 (dbf04f6) |
-| Scan flush | every chain shifts its pattern | the partition's 8 chains (16,092 flops) on run P19's final netlist; the top's 38 on run T7's | `check-scan`, P19 (8efff01) and T7 (87dda82) |
+| Scan flush | every chain shifts its pattern | the partition's 8 chains (15,524 flops) on run P23's final netlist; the top's 38 on run T7's | `check-scan`, P23 (e892735) and T7 (87dda82) |
 | TX credit loop | at most 12 cycles | 10 to 11 in tx_loop, 10 to 12 in the workload run; window refill 4 cycles | `check-loops`, 5cad388 |
 | core_clk trunk to the partitions | at most 250 ps at SS, the four within 10 ps | 237.1 to 246.0 ps on a three-pass global route of T27's tree stage (estimate, not a full global-route stage); 309.5 to 322.6 ps at T25's global route; 336.6 to 370.8 ps routed in T15 (pair nets detoured on M2 and M4) | T27 (f7d308f); flow, T25 (8551f33); `check-clocks`, T15 (dbf04f6) |
 | core_clk window over every sink | at most 100 ps, ending by 600 ps | top's registers 558.2 to 697.0 ps, SRAMs 585.7 to 594.7 ps and the partitions' registers 544.0 to 664.7 ps at T25's global route, a miss (estimates); top's sinks 478.6 to 575.9 ps routed in T15, through the hierarchy up to 677.5 ps, 198.9 ps of skew | flow, T25 (8551f33); `check-clocks` and `check-flat`, T15 (dbf04f6) |
