@@ -67,7 +67,7 @@ Open work, in the order it blocks sign-off:
 - The top's slew after routing (126 pins over at SS after run T15's ECO), its clock-pin slew and its IR drop with the partitions' current.
 - The bench's twelve runs simulate 190,893 cycles at seed 1, 27.5 s at the partition and 27.7 s at the top in one measurement on this busy machine, against the 40 s of sign-off's guide; partition mutant survivor 95 (a lane's head flag at a delay restart) changes only the count of REALIGNS, which the bench bounds but does not predict.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P21 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit cd90668, `.ci/run` passed all eight steps in 39 minutes 40 seconds from a clean clone with an empty HOME, with the top's synthesis the longest step (25 minutes), against an aim of 20 minutes; the commits after it change only records, pictures and documents. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P23 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit fe573ba, `.ci/run` passed all eight steps in about 50 minutes from a clean clone with an empty HOME, at low priority beside run P23's sign-off, with the top's synthesis the longest step (2,073 s), against an aim of 20 minutes; the commits after it change records, pending rows, the hand-off views, the testbench guide and documents. At commit 49128cf, before the clocks run's delay restart tests, the partition's mutant draw caught 25 of 30 and failed that step. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
