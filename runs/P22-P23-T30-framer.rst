@@ -75,4 +75,4 @@ Run T30 took the top of commit e2b5957 from synthesis, with run P21's committed 
 Not run
 -------
 
-No top was laid out on run P23's views, and no ECO of run P21 was run.
+No top was laid out on run P23's views, and no ECO of run P21 was run. No picture of run T30 was drawn; its die and placed setup slack equal run T29's, whose placement is drawn in ``runs/rua_top/T29_placed.png``, and the two placements were not compared cell by cell. The flow's own clock report times the receive lanes on rises alone, so its lane spreads above read lower than ``check-lanes``, which takes rises and falls together.

@@ -1204,12 +1204,7 @@ module rua_tb;
     say("clocks: lanes spread over four words, traffic");
     for (int port = 0; port < NUM_PORTS; port++) original[port] = peer_config[port].skew;
     traffic_off();
-    fork
-      set_skew(0, spread_skew[0]);
-      set_skew(1, spread_skew[1]);
-      set_skew(2, spread_skew[2]);
-      set_skew(3, spread_skew[3]);
-    join
+    set_skews(spread_skew);
     peer_traffic(4'hF, 1'b1, 100);
     cycles(1000);
 
@@ -1250,12 +1245,7 @@ module rua_tb;
     peer_traffic(4'hF, 1'b1, 100);
     cycles(1000);
     traffic_off();
-    fork
-      set_skew(0, original[0]);
-      set_skew(1, original[1]);
-      set_skew(2, original[2]);
-      set_skew(3, original[3]);
-    join
+    set_skews(original);
   endtask
 
   // Stop every receive clock for 40 cycles at full load and restart it with one lane a word later, lane 3 on ports
@@ -1312,12 +1302,7 @@ module rua_tb;
     end
 
     traffic_off();
-    fork
-      set_skew(0, original[0]);
-      set_skew(1, original[1]);
-      set_skew(2, original[2]);
-      set_skew(3, original[3]);
-    join
+    set_skews(original);
   endtask
 
   // Receive clocks off frequency, quiet links, and a stopped clock
@@ -1877,6 +1862,16 @@ module rua_tb;
     cycles(CHANNEL_WORDS + 4);
     peer_config[port].skew = skew;
     peer_config[port].hold = 1'b0;
+  endtask
+
+  // Set the skew of every port, each between its own packets
+  task automatic set_skews(int skew [NUM_PORTS][4]);
+    fork
+      set_skew(0, skew[0]);
+      set_skew(1, skew[1]);
+      set_skew(2, skew[2]);
+      set_skew(3, skew[3]);
+    join
   endtask
 
   // Make the damaged lane late, early, level with a later lane, or late with the lane before it, and name the skew

@@ -29,8 +29,7 @@ proc lane_input_spread {bus} {
   set offsets {}
   foreach name [bus_ports $bus] {
     foreach pin [get_pins -quiet [get_fanout -from [get_ports $name] -endpoints_only -flat]] {
-      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
-      set clock [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]
+      set clock [clock_pin_latency [register_clock_pin $pin]]
       foreach edge {rise fall} {
         set data [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2.0}]
         lappend offsets [expr {$data - $clock}]
