@@ -8,7 +8,7 @@ The port partition after routing and fill (run P23; runs P21's, P19's, P18's, P1
 
 ## Status
 
-The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date after commit fa9ae46, with run P23's sign-off and project checks and the continuous integration run of commit fe573ba, with the limits of the specification as locked.
+The design is not signed off. Every miss stands in `signoff/pending` with its figure and reason, and the figures below come from the runs and commits that each row names. This README was last brought up to date after commit d2795cf, with run P23's sign-off and project checks and the continuous integration run of commit d2795cf, with the limits of the specification as locked.
 
 The RTL changed after its freeze for faults seen at the pins, each with a test in the testbench that failed before its mend (records `runs/P16-T20-rtl-repairs.rst`, `runs/P19-T22-realignment.rst` and `runs/P22-P23-T30-framer.rst`). The last of them rebuilt the receive side (commits 9f55962 to e892735): one framer on `rx_fclk` now frames the four lanes of a port together, delaying each lane by 0 to 4 words to take up the skew, and writes all four elastic FIFOs of eight words at once. While the link is locked, a bit error in one lane loses only the packet that it damages, whatever that lane's data holds and however many idle words follow (interface, section Receiving, which also states the losses that remain for a header damaged in two lanes, a start code made out of an idle word, and spreads beyond two words). The `link_errors` run of the testbench holds a test for each input of two damaged headers in one lane and of start codes, copies and idle slices in a damaged lane's data, and each failed on the RTL of commit 9e1de43. The design review of the new framing is rows R1 to R4 of `doc/design_review.rst`. The sustained run draws its destinations uniformly from the 20-bit space, with GROUP and ENDPOINT_BITS at their reset values, and carries 2.903 updates per cycle in and 2.900 out, which misses the target of 3.0. The reference model traces the loss to the fabric ports' picks: with 16 live bins each port serves four, and in 7.3% of its cycles a port is free to send and none of its bins holds a full packet; 64 bins, a write window of 10 updates or 16 banks each reach 3.0 in the model, and each is a change of RTL and size (record `runs/P17-P18-T21-lanes.rst`).
 
@@ -51,8 +51,8 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
-| Coverage of the benches | 90% of lines and branches | top 99.8% and 99.8%, partition 99.6% and 99.6%; only the receive buffer's overflow branch is not reached | sign-off, fe573ba |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 19, partition 27 and 18 (survivors and findings in `tb/README.rst`) | sign-off, fe573ba |
+| Coverage of the benches | 90% of lines and branches | top 99.8% and 99.8%, partition 99.6% and 99.6%; only the receive buffer's overflow branch is not reached | sign-off, fe573ba (testbench unchanged in behavior at d2795cf) |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 19, partition 27 and 18 (survivors and findings in `tb/README.rst`) | sign-off, fe573ba (testbench unchanged in behavior at d2795cf) |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
 Closed: the specification, models, RTL and testbench at full size, with a test for each fault mended after the freeze; the receive framing, whose single-lane losses the interface no longer allows beyond the damaged packet; coverage and the mutant draws at both levels (commit fe573ba); the TX credit loop within 12 cycles; the top's global route without overflow (run T25); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
@@ -67,7 +67,7 @@ Open work, in the order it blocks sign-off:
 - The top's slew after routing (126 pins over at SS after run T15's ECO), its clock-pin slew and its IR drop with the partitions' current.
 - The bench's twelve runs simulate 190,893 cycles at seed 1, 27.5 s at the partition and 27.7 s at the top in one measurement on this busy machine, against the 40 s of sign-off's guide; partition mutant survivor 95 (a lane's head flag at a delay restart) changes only the count of REALIGNS, which the bench bounds but does not predict.
 
-The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P23 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit fe573ba, `.ci/run` passed all eight steps in about 50 minutes from a clean clone with an empty HOME, at low priority beside run P23's sign-off, with the top's synthesis the longest step (2,073 s), against an aim of 20 minutes; the commits after it change records, pending rows, the hand-off views, the testbench guide and documents. At commit 49128cf, before the clocks run's delay restart tests, the partition's mutant draw caught 25 of 30 and failed that step. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
+The run records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures of runs P23 (the partition) and T7 (the top). The project's own checks for what sign-off does not measure are in `checks/` (see its guide). At commit d2795cf, `.ci/run` passed all eight steps in 42 minutes 17 seconds from a clean clone with an empty HOME on an otherwise idle machine, with the top's synthesis the longest step (1,798 s), against an aim of 20 minutes. At commit 49128cf, before the clocks run's delay restart tests, the partition's mutant draw caught 25 of 30 and failed that step. The peaks were 23.1 GB for the top's function checks (bounded at 24 GB), 13.9 GB for the top's synthesis and about 1 GB for each of the partition's steps, as measured at commit c353435. CI does not run `check-rtl-equiv`, `check-loops` or `checks/grant_stage_equiv.sh`.
 
 ## Using the repository
 
