@@ -51,8 +51,8 @@ Sign-off's `rtl` check cannot serve the top: its Yosys session grew to 45.7 GB a
 | core_clk through the hierarchy, routed | insertion at most 600 ps, skew at most 100 ps | 677.5 ps, 198.9 ps in flat timing (T7: 891.7 ps, 340.4 ps) | `check-flat`, T15 (dbf04f6) with P15 |
 | Flat timing | met at SS and FF | setup -164.1 ps SS, +53.6 ps FF; hold -22.9 ps SS, -62.3 ps FF; every driver annotated | `check-flat`, T15 (dbf04f6) with P15 |
 | Summed IR drop | at most 2% | 0.41% VDD, 0.30% VSS, without the partitions' current at the top | `checks/ir_sum.py`, P11 (bca5e6e) and T7 (87dda82) |
-| Coverage of the benches | 90% of lines and branches | top 99.8% and 99.8%, partition 99.6% and 99.6%; only the receive buffer's overflow branch is not reached | sign-off, fe573ba (testbench unchanged in behavior at d2795cf) |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 19, partition 27 and 18 (survivors and findings in `tb/README.rst`) | sign-off, fe573ba (testbench unchanged in behavior at d2795cf) |
+| Coverage of the benches | 90% of lines and branches | top 99.8% and 99.8%, partition 99.6% and 99.6%; only the receive buffer's overflow branch is not reached | CI, d2795cf (the same at fe573ba) |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | top 27 and 19, partition 27 and 18 (survivors and findings in `tb/README.rst`) | CI, d2795cf (the same at fe573ba) |
 | Four-state reset | no control output unknown after reset | none on the RTL and on the top's final netlist with the partitions | `check-four-state`, T7 (87dda82, final stage d03d753) |
 
 Closed: the specification, models, RTL and testbench at full size, with a test for each fault mended after the freeze; the receive framing, whose single-lane losses the interface no longer allows beyond the damaged packet; coverage and the mutant draws at both levels (commit fe573ba); the TX credit loop within 12 cycles; the top's global route without overflow (run T25); the top's sign-off items of run T7 listed in its record; the RTL of commit 983fdaf (run A6), whose allocation is proved equal to that of the frozen RTL.
